@@ -1,0 +1,355 @@
+Interface
+=========
+
+This document states what is seen at the ports of ``coquina_sfmt`` and what the configuration entries do. It is complete enough to verify the block from, and the testbench and the reference model are written from it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 14 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - (104 MHz)
+     - Core clock, period 9.615 ns.
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core reset, active low.
+   * - ``clk_rx``
+     - in
+     - (62.5 MHz)
+     - Stream clock from the MAC, period 16 ns, asynchronous to ``clk_core``.
+   * - ``rst_rx_n``
+     - in
+     - async
+     - Stream reset, active low.
+   * - ``s_axis_tdata[31:0]``
+     - in
+     - clk_rx
+     - Stream data. Byte 0 is ``tdata[7:0]`` and comes first in the byte order.
+   * - ``s_axis_tkeep[3:0]``
+     - in
+     - clk_rx
+     - Byte enables. Every beat must have all four set.
+   * - ``s_axis_tvalid``
+     - in
+     - clk_rx
+     - Beat valid.
+   * - ``s_axis_tlast``
+     - in
+     - clk_rx
+     - Last beat of a packet.
+   * - ``s_axis_tuser``
+     - in
+     - clk_rx
+     - Bad-frame flag from the MAC, read on the ``tlast`` beat only.
+   * - ``s_axis_tready``
+     - out
+     - clk_rx
+     - The block takes a beat on a rising ``clk_rx`` edge with ``tvalid`` and ``tready`` high.
+   * - ``port_r[15:0]``, ``port_g[15:0]``, ``port_b[15:0]``
+     - out
+     - sh_clk fall
+     - Serial data of the 16 ports, one bit of one column a ``sh_clk`` period.
+   * - ``port_lat``
+     - out
+     - sh_clk fall
+     - Latch strobe of the LED drivers, active high.
+   * - ``port_oe_n``
+     - out
+     - sh_clk fall
+     - Output enable of the LED drivers, active low.
+   * - ``port_row[2:0]``
+     - out
+     - sh_clk fall
+     - Multiplex row address.
+   * - ``sh_clk``
+     - out
+     - clk_core / 4
+     - Shift clock, 26 MHz, high for two ``clk_core`` cycles and low for two.
+   * - ``scan_clk``
+     - in
+     - (25 MHz)
+     - Test clock, used in shift mode only.
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 selects shift mode. Held at 0 in functional operation.
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - Scan shift enable. Held at 0 in functional operation.
+   * - ``scan_in[7:0]``
+     - in
+     - scan_clk
+     - Scan chain inputs.
+   * - ``scan_out[7:0]``
+     - out
+     - see below
+     - Scan chain outputs in shift mode, status flags in functional mode.
+
+Every ``port_*`` output and ``sh_clk`` changes only on the ``clk_core`` edge at which ``sh_clk`` falls. The status flags on ``scan_out`` are the last flip-flops of the eight scan chains, so in functional mode they show the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bit
+     - Clock
+     - Status flag
+   * - 0
+     - clk_core
+     - Correction window busy: set on the cycle the window opens, cleared after the last plane word of the row is written.
+   * - 1
+     - clk_core
+     - Display active (shifting rows).
+   * - 2
+     - clk_core
+     - Front frame select (0: frame 0 is displayed).
+   * - 3
+     - clk_core
+     - Back frame damaged.
+   * - 4
+     - clk_core
+     - Frame swap pending.
+   * - 5
+     - clk_core
+     - Configuration commit pending (gamma or gain waiting for the gap between windows).
+   * - 6
+     - clk_core
+     - Packet path held in reset (core side).
+   * - 7
+     - clk_rx
+     - Packet unit discarding beats through the next ``tlast``.
+
+Each flag lags the event that it reports by at most two ``clk_core`` cycles (``clk_rx`` cycles for bit 7). Flag 0 is the throughput probe: the number of ``clk_core`` cycles that it is high for a row is that row's write time, which must not exceed 1,000 cycles.
+
+Packets
+-------
+
+A packet is a run of beats that ends with ``tlast``. Its first beat is the header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Header bits
+     - Field
+   * - ``[31:24]``
+     - Sync, always ``0xC5``.
+   * - ``[23:20]``
+     - Type.
+   * - ``[19:8]``
+     - Argument.
+   * - ``[7:0]``
+     - Check, equal to ``0x5A ^ hdr[31:24] ^ hdr[23:16] ^ hdr[15:8]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 24 50
+
+   * - Type
+     - Packet
+     - Argument
+     - Payload
+   * - 1
+     - Pixel
+     - ``[9:0]`` first logical run *n0*
+     - Six words a run, runs *n0*, *n0+1* and so on (wrapping at 1,024).
+   * - 2
+     - Map
+     - ``[4:0]`` first entry
+     - 1 to 32 words, one entry each, in ``[9:0]``.
+   * - 3
+     - Gamma
+     - ``[4:0]`` first entry
+     - 1 to 24 words, one segment each.
+   * - 4
+     - Gain
+     - ``[7:0]`` first address
+     - 1 to 32 words, one gain entry each.
+   * - 5
+     - Scan settings
+     - 0
+     - Exactly one word: brightness in ``[6:0]``.
+   * - 6
+     - Display control
+     - ``[0]`` blank
+     - None.
+   * - 7
+     - Frame end
+     - 0
+     - None.
+
+A packet is bad when any of the following holds. A bad packet changes no configuration.
+
+- ``tuser`` is high on its ``tlast`` beat.
+- A beat has ``tkeep`` other than ``4'b1111``.
+- The header fails its sync or check, or carries a type not listed above.
+- A map, gamma or gain packet has no payload, more payload words than its limit, or entries that run past the end of its table (32 map entries, 24 gamma segments, 192 gain addresses).
+- A scan settings packet has other than one payload word, or a display control or frame end packet has any payload.
+
+A header that fails its check is not a packet start. From it, and after every reset of the packet path, the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header. The unused upper bits of payload words are ignored.
+
+Pixel packets and the frame store
+---------------------------------
+
+The region is 64 columns by 128 rows. Panel row *R* (0 to 127) is row ``R mod 8`` of port ``R / 8``. A frame holds three banks, one a color, of 1,024 words. The word at address ``R*8 + g`` holds columns ``8g`` to ``8g+7`` of panel row *R*, column ``8g+j`` in bits ``[8j+7:8j]``.
+
+The sender numbers runs logically. Run *n* (0 to 1,023) belongs to module ``m = n[9:5]``, at local row ``n[4:1]`` and local group ``n[0]``, and is written at word address ``(map[m] + 8*n[4:1] + n[0]) mod 1024`` of the back frame. Its 24 bytes (stream byte ``4w+b`` is byte *b* of payload word *w*) are pixels 0 to 7 in turn, each as R, G, B. Pixel *j* of the run goes to byte *j* of each of the three words, and all 64 bits of each word are written.
+
+A run that is incomplete at ``tlast`` is not written. If a pixel packet is bad or ends with an incomplete run, the back frame is marked damaged. Runs written before the fault stay written.
+
+A frame end packet that finds the back frame damaged clears the mark and does nothing else, so the display keeps the last good frame. Otherwise it requests a swap of front and back. The swap is made at the next correction refresh boundary (see below), or at once while the display is blanked. While a swap is pending the block holds the next pixel run and every packet behind it, and ``tready`` falls once the crossing FIFO is full. ``tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles).
+
+Configuration entries
+---------------------
+
+All packets are taken in stream order. A configuration packet is staged and takes effect only after its ``tlast`` beat has been found good.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Table
+     - Entry
+     - Takes effect
+   * - Module map, 32 entries
+     - ``[9:0]`` word address of the module's top left run
+     - For the next pixel run after the commit.
+   * - Gamma, 24 segments (entry ``8c + s``, color *c*: 0 R, 1 G, 2 B)
+     - ``[13:0]`` base, ``[24:16]`` slope
+     - At the first gap between correction windows. The stream is held until then.
+   * - Gain, 256 x 32 table, addresses 0 to 191 used
+     - ``[9:0]`` R, ``[19:10]`` G, ``[29:20]`` B, each unsigned with 512 for 1.0
+     - At the first gap between correction windows. The stream is held until then.
+   * - Scan settings
+     - Brightness, 0 to 64
+     - At the next display refresh boundary.
+   * - Display control
+     - Blank (1) or on (0)
+     - Blank at the next display refresh boundary, on at the next correction refresh boundary.
+
+Gain addresses 0 to 127 hold the row gain of panel row *R*, and addresses 128 to 191 the column gain of column ``x = address - 128``. A gap between windows is a time when no correction window is open and the next one opens no sooner than 64 cycles later, so a commit never overlaps a window and a row is never corrected with two settings.
+
+Reset values: map entry *m* is ``128*m[4:2] + 2*m[1:0]`` (modules of 16 rows by 16 columns, in reading order), gamma segment ``8c+s`` has base ``2048*s`` and slope 64 (the value is the pixel times 64), brightness is 64 and the display is blanked. The gain table and the frames are memories and hold no defined value after power-up. They must be written before the first unblank.
+
+Correction
+----------
+
+For pixel value *p* of color *c* in panel row *R* and column *x*, with segment ``s = p[7:5]``:
+
+- ``gamma = min(16383, base[c][s] + slope[c][s] * p[4:0])``
+- ``v = min(16383, (gamma * rowgain[c][R] * colgain[c][x]) >> 18)``
+
+The 14-bit value *v* is displayed as 14 bit planes. Plane *k* holds bit *k* of *v*.
+
+Display timing
+--------------
+
+The display works in rows, refreshes and slots, all counted at the port pins in ``sh_clk`` periods. A period begins at a falling edge of ``sh_clk``. The LED drivers shift on the rising edge and latch on the falling edge of ``port_lat``.
+
+A row time is 900 periods (3,600 ``clk_core`` cycles). A refresh is eight row times, 0 to 7. Row time *t* shifts the planes of multiplex row *t* and, in parallel, corrects multiplex row ``t+1 mod 8`` into the other plane buffer. A row time has 14 slots. Slot 0 has 68 periods and slots 1 to 13 have 64.
+
+- In slot 0 the first four periods shift zeros, and the next 64 shift columns 63 down to 0. In slots 1 to 13 the 64 periods shift columns 63 down to 0. After a slot, driver stage *x* holds column *x*.
+- ``port_lat`` is high for the last period of each slot.
+- The plane shifted in slot *j* is lit in slot *j+1*, and the plane shifted in slot 13 is lit in slot 0 of the next row time. It is lit from the first period of that slot for *w* periods, ``w = (W * brightness) >> 6``, where *W* is the slot's weight below.
+- ``port_oe_n`` is low exactly while a plane is lit, so it is high while ``port_lat`` is high.
+- ``port_row`` changes to *t* at period 63 of slot 0 of row time *t*. Periods 63 to 67 of slot 0 are dark, and the plane of row ``t-1`` lit in periods 0 to 62 of that slot is still shown at row ``t-1``.
+
+Slot schedule. Each slot shows one plane, chosen by the slot *j* and a refresh counter *f* (0 to 31) that steps at every display refresh boundary. Over 32 refreshes plane *k* is lit for exactly ``2^k`` periods at brightness 64, so each LED is lit for *v* periods in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Slot *j*
+     - Plane
+     - Weight *W*
+   * - 0 to 3
+     - 13
+     - 63
+   * - 4, 5
+     - 12
+     - 63
+   * - 6
+     - 11
+     - 63
+   * - 7
+     - 10
+     - 32
+   * - 8
+     - 9
+     - 16
+   * - 9
+     - 8
+     - 8
+   * - 10
+     - 7
+     - 4
+   * - 11
+     - 6
+     - 2
+   * - 12
+     - 5
+     - 1
+   * - 13
+     - by *f*
+     - by *f*
+
+Slot 13 by refresh counter *f* (plane, weight): 0 (13, 63), 1 (12, 63), 2 (11, 32), 3 (4, 16), 4 (13, 63), 5 (3, 8), 6 (12, 1), 7 (2, 4), 8 (13, 2), 9 (1, 2), 10 (0, 1), and 11 to 31 (0, 0), which stays dark.
+
+Refresh boundaries. The display refresh boundary is the start of row time 0. Brightness is sampled there for all slots shifted in that refresh, *f* steps there, and a blank takes effect there. The correction refresh boundary is the start of row time 7, whose window corrects row 0. A pending frame swap and an unblank take effect there.
+
+Blanked display. ``port_oe_n`` is high, ``sh_clk``, ``port_lat`` and the data are low, no window opens and no plane buffer is read. ``port_row`` keeps its value. The row timer keeps running. After an unblank, row time 7 corrects row 0 with the display still dark, and shifting starts at row time 0. Slot 0 of that first row time is dark, because no slot 13 was shifted before it. After a core reset the display is blanked.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its own domain. The minimum asserted length of either reset is 256 ns (16 ``clk_rx`` periods), which covers both synchronizers and the handshake between the two sides of the packet path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n``
+     - Resets all ``clk_core`` logic at once: configuration to its reset values, display blanked, ports at idle (``port_oe_n`` high, ``port_lat``, ``sh_clk``, ``port_row`` and data low). It reaches the ``clk_rx`` side through a synchronizer, so ``tready`` falls on the second or third ``clk_rx`` edge after the assertion and the packet unit is reset on that edge. Beats taken before then are lost with the packet that they belong to.
+   * - ``rst_rx_n``
+     - Resets the ``clk_rx`` side at once (``tready`` falls asynchronously). It reaches the ``clk_core`` side through a synchronizer, which then clears the FIFO read side and dispatch on a clock edge and aborts the packet in progress: a partial pixel run is dropped, the back frame is marked damaged, and staged configuration entries are discarded. The rest of the core keeps running, and the display is not disturbed.
+
+The packet path leaves reset only when both sides have seen both resets released, so the FIFO's two pointers start together. ``tready`` rises no earlier than the fourth ``clk_rx`` edge after both resets are released. The first beat after that is taken as a header if it passes the check, and otherwise the packet unit discards through the next ``tlast``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - A gain or gamma packet during a correction window
+     - Its entries are staged, the stream is held behind it, and the commit is made at the next gap between windows. The row being corrected uses the old entries throughout.
+   * - Pixel packets after a frame end and before the swap
+     - The first pixel run is held, and ``tready`` falls when the FIFO fills. The run is written into the new back frame after the swap.
+   * - A map packet and a pixel run on the same entry
+     - Stream order decides. A run before the map packet's ``tlast`` uses the old entry, and every run after it the new one.
+   * - Two runs that map to the same word
+     - The later run's data remains.
+   * - A frame end while a swap is pending
+     - It waits behind the held stream and is processed after the swap.
+   * - Scan settings and display control written mid-refresh
+     - They take effect at the boundaries given above, so every row of a refresh is lit with one brightness.
+   * - A blank and an unblank in the same refresh
+     - The later packet decides.
+   * - Both resets at once, or one during the other
+     - The packet path stays in reset until both are released, then restarts as after either reset alone.
