@@ -1,0 +1,455 @@
+Specification
+=============
+
+Coquina-SFMT is the pixel mapper and scan formatter of an LED receiving-card controller. It takes pixel and configuration packets from the Ethernet MAC on a 32-bit AXI4-Stream, keeps two frames in six frame banks, corrects every pixel for gamma and seam gain, and drives a cabinet region of 64 columns by 128 rows through 16 shift-register ports at 1/8 scan with 14-bit grayscale. The block is one flat level, ``coquina_sfmt``, in IHP SG13G2 at 104 MHz, with nine SRAM macros and about 31,000 placed cells.
+
+The ports, the packet formats, the configuration entries, the correction formula, the display timing and the effect of each reset are specified in the document *Interface*. This document describes how the block meets them, and derives the sizes and margins of the implementation.
+
+Data flow
+---------
+
+Data enters at the packet pins on the south edge, moves north into the frame banks and the correction lanes, and returns south to the port pins. The units are listed in that order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 54
+
+   * - Unit
+     - Module
+     - Clock region
+     - Function
+   * - Packet unit
+     - ``pkt_rx``
+     - clk_rx
+     - Registers the stream at the pins, checks headers, discards beats through ``tlast`` after a bad header or a reset, drives ``s_axis_tready`` from a flop and writes tagged words into the FIFO.
+   * - Crossing FIFO
+     - ``cdc_fifo``
+     - clk_rx and clk_core
+     - Asynchronous FIFO of 16 words of 36 bits, stored in clk_rx flops, with Gray pointers.
+   * - Dispatch
+     - ``pkt_dispatch``
+     - clk_core, ungated
+     - Reads the FIFO, sends pixel and frame-end packets to the mapper and configuration packets to the configuration unit, and holds the stream while either is busy.
+   * - Configuration
+     - ``cfg_regs``
+     - cfg
+     - Module map, gamma segments, brightness and display control, a staging buffer of 32 entries, and the write port of the gain table.
+   * - Mapper
+     - ``pix_map``
+     - fw
+     - Packs each run of eight pixels into three 64-bit color words, looks the run up in the module map and writes one word into each back-frame bank. Keeps the damaged mark and the pending swap.
+   * - Frame store
+     - ``frame_store``
+     - fw
+     - Six frame banks, front and back select, and the read capture of the front frame.
+   * - Scan sequencer
+     - ``scan_seq``
+     - clk_core, ungated (window buffer in cor)
+     - Row timer, refresh counter, slot schedule, frame-swap point, read schedule of the correction window, the window buffer of 48 words of 64 bits, lane feed and display sequencing.
+   * - Correction lanes
+     - ``corr_lane`` x N_LANES
+     - cor
+     - Piecewise-linear gamma, then the product with the row and column gains, clamped to 14 bits.
+   * - Gain table
+     - ``gain_table``
+     - cor
+     - The 256x32 gain macro, column-gain reads and a cache of the 16 row gains of the next row.
+   * - Corner turn
+     - ``corner_turn``
+     - cor
+     - Two column stages of 48 values of 14 bits in ping-pong. Each column is written as 14 plane words.
+   * - Plane output
+     - ``plane_out``
+     - pb (output registers ungated)
+     - Two plane buffers in ping-pong, the read pipeline, the ``sh_clk`` divider and the port output registers.
+   * - Clock control
+     - ``clock_ctrl``
+     - clk_core, ungated
+     - Test clock muxes at the two roots, the four regional gates and their enable flops.
+   * - Reset control
+     - ``reset_ctrl``
+     - both
+     - Reset synchronizers of both domains and the reset of the two sides of the packet path.
+
+N_LANES is the sizing parameter of the design. It must divide 48, so 4, 6 and 8 are legal, and 6 is the default. It is fixed after the first synthesis at the value that brings the placed cell count nearest to 31,000. Every synchronizer is a two-flop cell behind the ``sync_2ff`` wrapper, every clock gate is an ``sg13g2_slgcp_1`` behind ``clk_gate``, and every macro is instantiated through ``sram_1024x64`` or ``sram_256x32``.
+
+A frame-bank word holds eight horizontally adjacent pixels of one row in one color, as given in *Interface*, section Pixel packets and the frame store. The mapper writes three words for each run, one into each back-frame bank, with every bit written.
+
+Memories
+--------
+
+Every wrapper ties the byte mask to all ones, the BIST inputs low and ``A_DLY`` high. The macro is ``u_macro`` inside each wrapper instance below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 20 8 16
+
+   * - Wrapper instance
+     - Macro
+     - Use
+     - Region
+     - Row and orientation
+   * - ``u_frame_store.u_bank_0r``, ``u_bank_0g``, ``u_bank_0b``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - Frame 0, R, G, B (FB_R0, FB_G0, FB_B0)
+     - fw
+     - Row F0, MX (pins north)
+   * - ``u_frame_store.u_bank_1r``, ``u_bank_1g``, ``u_bank_1b``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - Frame 1, R, G, B (FB_R1, FB_G1, FB_B1)
+     - fw
+     - Row F1, R0 (pins south)
+   * - ``u_plane_out.u_pb0``, ``u_plane_out.u_pb1``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - Plane buffers PB0 and PB1, bits 47 to 0
+     - pb
+     - Row P, R0 (pins south)
+   * - ``u_gain_table``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Gain table, addresses 0 to 191 used
+     - cor
+     - North band, pins toward the lanes
+
+A frame bank uses all 1,024 words (128 rows by 8 column groups). A plane buffer uses 896 words, plane word *k* of column *x* at address ``k*64 + x``. The gain table uses 192 of its 256 entries.
+
+Every ``A_DOUT`` bit of every macro is captured by a flop with no logic in front of it, placed within 100 um of the pin, and every macro input is driven straight from a flop. The read path budget is derived under Sizes and margins.
+
+Row schedule
+------------
+
+A multiplex row is displayed for one row time of 3,600 ``clk_core`` cycles. While row *t* is displayed from one plane buffer, row *t+1* is corrected into the other in a correction window that opens at the start of the row time. The window must have written all 896 plane words of the next row within 1,000 cycles. The window proceeds as follows.
+
+1. The 16 row gains of the next row (panel rows ``8p + t+1`` for port *p*) are read from the gain table into the row-gain cache.
+2. For each column group *g*, 16 words are read from each of the three front-frame banks (rows ``8p + t+1``, group *g*) into the window buffer, which then holds 48 words of 64 bits.
+3. The lanes take the 48 values of column *x* (16 ports by 3 colors) in 48 / N_LANES cycles, which is 8 cycles with six lanes. One column-gain entry is read for each column.
+4. The corner turn stages the 48 corrected values of the column and writes them as 14 plane words, bit *k* of all 48 values in plane word *k*. The two column stages alternate, so the lanes fill one while the other is written.
+
+The plane-buffer write port takes one word a cycle, so every column costs 14 cycles and a row costs 896 write cycles. This port is the bottleneck. The lanes need 8 of the 14 cycles of a column, which leaves 6 cycles a column to hide the refill of the window buffer. The refill for the next group is made in two halves (ports 0 to 7, then ports 8 to 15), each as soon as the lanes have passed its last use in column 7 of the current group. Bank data reaches the window buffer through the capture register in channel C and a second register in the north band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of the window
+     - Cycles
+   * - First refill of the window buffer
+     - 18
+   * - Lane and column-stage latency
+     - about 12
+   * - Plane writes, 64 columns of 14 words
+     - 896
+   * - Refill stalls, at most 5 in each of 8 groups
+     - 40 at most
+   * - Total, against the limit of 1,000
+     - about 970
+
+With four lanes a column takes 12 cycles and only 2 cycles a column are left for the refill, so the stall allowance must be checked again if N_LANES is set to 4. The window's length is measured at the ports by status flag 0 (*Interface*, section Ports).
+
+Display timing at the pins
+--------------------------
+
+Display timing is specified in *Interface*, section Display timing, and summarized here. Every ``port_*`` output and ``sh_clk`` is loaded only on the ``clk_core`` edge at which ``sh_clk`` falls, so the display is counted in ``sh_clk`` periods of four ``clk_core`` cycles. A row time is 900 periods, made of 14 slots. Slot 0 has 68 periods, of which the first four shift zeros, and slots 1 to 13 have 64. ``port_lat`` is high in the last period of each slot, and the plane shifted in a slot is lit in the next slot for a width given by the slot's weight and the brightness. The row address changes at period 63 of slot 0 with the display dark, after the last plane of the previous row has been lit and before plane data of the new row is latched.
+
+A refresh is eight row times (28,800 cycles, 3.61 kHz). The slot schedule chooses each slot's plane from the slot number and a refresh counter that runs over 32 refreshes. At brightness 64 every bit plane *k* is lit for exactly 2\ :sup:`k` periods over the 32 refreshes, so the 14-bit value is shown exactly.
+
+The plane data take 4 ``clk_core`` cycles from the plane-buffer read to the pin (read, capture, select and re-register, output register). ``port_lat``, ``port_oe_n`` and ``port_row`` are produced through a pipeline of the same length, so they count against the last shifted column as seen at the pins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 28
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Uncertainty, setup / hold (ns)
+   * - ``clk_core``
+     - Port ``clk_core`` on the west edge
+     - 9.615
+     - 0.29 / 0.05
+   * - ``clk_rx``
+     - Port ``clk_rx`` on the south edge, asynchronous to ``clk_core``
+     - 16.0
+     - 0.48 / 0.05
+   * - ``sh_clk``
+     - ``clk_core`` divided by 4 and forwarded on port ``sh_clk``
+     - 38.46
+     - 0.29 / 0.05
+   * - ``scan_clk``
+     - Port ``scan_clk`` on the west edge, shift mode only
+     - 40.0
+     - 0.48 / 0.05
+
+The only paths between ``clk_rx`` and ``clk_core`` are the FIFO's Gray pointers, its data words (which are qualified by the pointers) and the reset synchronizers of the packet path. They are bounded in the constraints by a maximum delay that ignores clock latency, and have no hold check.
+
+The block has two modes, ``func`` and ``shift``. In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock muxes at the ``clk_core`` and ``clk_rx`` roots (``u_clock_ctrl.u_core_mux`` and ``u_rx_mux``) select ``scan_clk``, every clock gate is forced on through its test enable, and the reset synchronizers are bypassed so that reset stays inactive. Every flop is a scan flop, stitched into eight chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 48
+
+   * - Chains
+     - Flops
+     - Head and tail
+   * - 0 to 6
+     - ``clk_core`` flops
+     - ``scan_in[k]`` to the status flop that drives ``scan_out[k]``
+   * - 7
+     - ``clk_rx`` flops
+     - ``scan_in[7]`` to the status flop that drives ``scan_out[7]``
+
+Chains are stitched by location after the first global placement. A lockup latch is placed wherever a chain passes between the ``clk_core`` and ``clk_rx`` trees, and no chain ends on the first stage of a synchronizer. In functional mode the chain tails show the status flags of *Interface*, section Ports.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously in its own domain, and every flop has an asynchronous reset. The effect of each reset at the ports and its minimum length are given in *Interface*, section Resets. Inside the block the two resets are combined into four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Signal
+     - Source
+     - Resets
+   * - ``core_rst_n``
+     - ``rst_core_n`` through ``u_reset_ctrl.u_core_sync``
+     - All ``clk_core`` logic.
+   * - ``rx_rst_n``
+     - ``rst_rx_n`` through ``u_reset_ctrl.u_rx_sync``
+     - The ``clk_rx`` logic outside the packet path (the status flag on ``scan_out[7]``).
+   * - ``pkt_core_rst_n``
+     - ``core_rst_n`` at once, or ``rx_rst_n`` through ``u_rx_to_core`` and one more register, on a ``clk_core`` edge
+     - The read side of the FIFO and the dispatch. Its inverse is the synchronous abort of the mapper and the configuration unit.
+   * - ``pkt_rx_rst_n``
+     - ``rx_rst_n`` at once, or ``pkt_core_rst_n`` through ``u_core_to_rx``, on a ``clk_rx`` edge
+     - The packet unit and the write side of the FIFO, including ``s_axis_tready``.
+
+A reset of one domain therefore reaches the other only through a synchronizer, and acts there on that domain's clock edge. The clk_rx side of the packet path is released only after the core side, so the two FIFO pointers restart together. The mapper and the configuration unit keep their clocks during an abort, which drops a partial run and the staged entries and marks the back frame damaged.
+
+The minimum length of 256 ns is set by the longest crossing. A reset that starts on the ``clk_core`` side must be seen by the two-flop synchronizer of the ``clk_rx`` side, which needs the level over three ``clk_rx`` edges (48 ns) from any phase. The minimum is 16 ``clk_rx`` periods (26 ``clk_core`` cycles), more than five times that.
+
+Clock plan
+----------
+
+``clk_core`` enters on the west edge at the height of channel C. A trunk of placed buffers runs east along channel C, with one riser north through the west corridor and channel V1 and one riser south through channel V2. The four regional gates sit at planned taps on the trunk, and the tree builder builds each gated subtree from its tap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 24 11 11
+
+   * - Region
+     - Gate
+     - Tap
+     - Contents
+     - Planned insertion (ns)
+     - Measured insertion (ns)
+   * - fw
+     - ``u_clock_ctrl.u_fw_gate``
+     - Middle of channel C
+     - Mapper, frame store, six frame banks
+     - 2.2
+     - not measured yet
+   * - cor
+     - ``u_clock_ctrl.u_cor_gate``
+     - Foot of the north band above V1
+     - Window buffer, lanes, gain table, corner turn
+     - 2.2
+     - not measured yet
+   * - pb
+     - ``u_clock_ctrl.u_pb_gate``
+     - South end of V2
+     - Plane buffers, read capture and select
+     - 2.2
+     - not measured yet
+   * - cfg
+     - ``u_clock_ctrl.u_cfg_gate``
+     - West part of the north band
+     - Configuration unit
+     - 2.2
+     - not measured yet
+   * - ungated
+     - none
+     - Trunk
+     - Dispatch, sequencer control and row timer, output registers, ``sh_clk`` divider, gate-enable flops, synchronizers
+     - 2.2
+     - not measured yet
+
+Insertion is counted at the slow corner to every clock pin, the SRAM clock pins included. The measured column is filled from the clock report of the first routed run. The planned insertion leaves 0.5 ns of margin to the limit of 2.7 ns, and the planned skew of 0.4 ns leaves 0.2 ns to the limit of 0.6 ns. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
+
+Each regional enable is registered by a flop placed beside its gate and clocked from a balanced ungated leaf, so the enable flops count in the skew at the same insertion as every other sink. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 8 ns (9.615 ns less 0.9 ns of early arrival, the uncertainty and the flop and gate overheads). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
+
+The ungated ``clk_core`` sinks are about 5% of the ``clk_core`` flops, so about 95% sit behind the regional gates, against the required 85%. All eight 1024-word macros are behind the fw and pb gates. Synthesis adds leaf clock gates below the regional ones.
+
+``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. The FIFO storage has leaf gates on write.
+
+Floorplan
+---------
+
+The outline is about 1.6 to 1, with the long edge south against the chip's I/O strip. The macros are placed in three rows along the south half of the core with their pins facing channel C or the south strip, and the logic that does not serve the bank interface or the port pins sits in the north band. The boxes below are in millimeters from the lower left corner of the core, and move with the outline when it is fixed at RTL freeze from the measured area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Region
+     - Box (x by y, mm)
+     - Contents
+   * - South strip
+     - 1.34 to 2.97 by 0 to 0.05
+     - PB read capture, PB select, port output registers, ``sh_clk`` divider
+   * - Row P
+     - 1.34 to 2.97 by 0.05 to 0.39
+     - PB0 under FB_G0 and PB1 under FB_B0
+   * - Packet area
+     - 0.50 to 1.30 by 0 to 0.39
+     - Packet unit, FIFO, dispatch, mapper
+   * - Row F0
+     - 0.50 to 2.97 by 0.45 to 0.79
+     - FB_R0, FB_G0, FB_B0
+   * - Channel C
+     - 0.50 to 2.97 by 0.79 to 0.97
+     - Bank address and data registers, read capture registers, tie cells
+   * - Row F1
+     - 0.50 to 2.97 by 0.97 to 1.31
+     - FB_R1, FB_G1, FB_B1, aligned over row F0
+   * - North band
+     - 0 to 2.99 by 1.33 to 1.87
+     - Configuration and gain table (west), window buffer and lanes (center), corner turn (east, above V2)
+   * - West corridor
+     - 0 to 0.50 by 0 to 1.33
+     - ``clk_core`` trunk entry, the mapper's write bus to channel C
+
+The 60 um gaps between the macro columns line up into two vertical channels. V1 runs between FB_R and FB_G at x 1.284 to 1.344 mm, and V2 runs between FB_G and FB_B, and between PB0 and PB1, at x 2.129 to 2.189 mm. Every macro keeps a 20 um halo. Soft placement blockages keep logic out of the mouths of the two channels.
+
+The frame banks block Metal1 to Metal4, and the corner turn's 48-bit plane words must reach the plane buffers' pins on their south edge. V2 is the only route that does not cross a macro, and it ends between the two plane buffers. The corner turn is therefore placed at the north end of V2, and its write bus (48 data bits, 10 address bits and the enables) is registered there and again in the south strip.
+
+Channel C holds only the bank interface, because all bank signal pins of rows F0 and F1 sit on its edges. Its cell density must stay at or under 55%. The window buffer (3,072 flops) and its select would have filled the channel to about 69%, so they are placed in the north band beside the lanes. The three captured 64-bit bank words cross row F1 on TopMetal1, with a register at each end, which adds 2 cycles to every refill and is counted in the row schedule.
+
+The pins of the packet stream and of the port bus are on the south edge in the order of the chip's I/O strip. The pin order is given in the integration notes (section South-edge pin order). ``clk_core``, ``rst_core_n`` and the scan ports are on the west edge, with ``clk_core`` at the height of channel C.
+
+Power plan
+----------
+
+VDD and VSS are carried by Metal1 rails in the standard-cell rows, Metal5 stripes across the SRAMs' Metal4 supply pins, and TopMetal1 straps. The block's supply pins are its TopMetal1 straps, and nothing is drawn on TopMetal2, which belongs to the chip grid. Static IR drop is analysed with the chip grid's TopMetal2 straps taken to cross the block every 150 um, and their crossings with the block's TopMetal1 straps are the power sources. The limit of 3% per rail is the block's share of the chip's drop.
+
+Standby is the blanked display with no packets. All four regional gates are then off, because no correction window opens, no plane buffer is read and no packet reaches the mapper or the configuration unit. Only the ungated ``clk_core`` sinks and the ``clk_rx`` tree keep switching. Standby standard-cell power must be at most 15% of full load, which is measured by the power runs.
+
+Sizes and margins
+-----------------
+
+The main sizes and margins of the implementation are derived below from the macro data of the PDK at the slow corner.
+
+**Macro area.** The 1024x64 macro is 784.48 by 336.46 um (0.264 mm\ :sup:`2`) and the 256x32 macro is 416.64 by 118.78 um (0.049 mm\ :sup:`2`). Eight of the first and one of the second take 2.16 mm\ :sup:`2`.
+
+**Core.** With about 0.80 mm\ :sup:`2` of standard cells and 53% starting utilization (macros and cells over the core), the core needs 2.96 / 0.53 = 5.59 mm\ :sup:`2`, which is 2.99 by 1.87 mm at 1.6 to 1. A row of three macros with two 60 um channels is 2,473 um long. From the 0.50 mm west corridor and with the 20 um halo at the east end, the row needs 2.994 mm, so the core width must not be rounded below that.
+
+**Heights.** Each macro row is 336 um high. Row P (0.050 to 0.386 mm), row F0 (0.450 to 0.786 mm) and row F1 (0.970 to 1.306 mm) leave 184 um for channel C and 24 um to the north band, which keeps every halo inside the core and clear of the next row.
+
+**SRAM read path.** The 1024x64 macro's clock-to-output is 7.27 to 7.44 ns at the slow corner over its load and slew range, and 7.8 ns with the 5% derate. The cycle offers 9.615 ns less 0.29 ns of uncertainty, which is 9.325 ns, so about 1.5 ns remains for the wire to the capture flop and its setup. This is why every ``A_DOUT`` bit is captured next to the pin with no logic in front. Hold into ``A_DIN`` and ``A_ADDR`` is up to 0.41 ns at the fast corner and 1.05 ns at the slow one, and is repaired at both.
+
+**Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5.
+
+**Port budgets.** The budgets are counted from the mean clock arrival at the port registers, so insertion delay does not consume them. Every port has a register at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 16 30
+
+   * - Ports
+     - Clock (ns)
+     - Uncertainty (ns)
+     - External delay (ns)
+     - Left in the block (ns)
+   * - ``s_axis_*`` inputs
+     - 16.0
+     - 0.48
+     - 6.4
+     - 9.12, pin to register
+   * - ``s_axis_tready``
+     - 16.0
+     - 0.48
+     - 7.2
+     - 8.32, register to pin
+   * - ``port_*``
+     - 9.615
+     - 0.29
+     - 4.3
+     - 5.03, register to pin
+   * - Every port in shift mode
+     - 40.0
+     - 0.48
+     - 10.0
+     - 29.52
+
+The 53 ``port_*`` outputs and ``sh_clk`` are launched by flops in the south strip on the same ``clk_core`` edge, so they change together at the pins. Their spread (local skew plus the difference in clock-to-pin delay) must stay within the 1.2 ns window after the fall of ``sh_clk``.
+
+**Throughput.** With six lanes, 3,072 values of a row are corrected in 512 cycles, and the 896 plane writes with the refill take about 970 of the 1,000 cycles allowed (see Row schedule).
+
+Targets
+-------
+
+Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Target
+     - Limit
+     - Planned
+     - Checked by
+   * - Setup and hold slack in both modes, both corners
+     - 0 ns or more
+     - met
+     - Sign-off timing
+   * - Clock insertion delay per domain, SRAM clock pins included
+     - 2.7 ns at most
+     - 2.2 ns
+     - Project clock script
+   * - Clock skew per domain, SRAM clock pins included
+     - 0.6 ns at most
+     - 0.4 ns
+     - Project clock script
+   * - Change of every ``port_*`` output after the fall of ``sh_clk`` at the pins
+     - 1.2 ns at most
+     - launched on one edge
+     - Project window script
+   * - Plane-buffer read to port pin
+     - 5 cycles at most
+     - 4 cycles
+     - Testbench
+   * - Correction window of a row (``bench_row_write_cycles``)
+     - 1,000 cycles at most
+     - about 970
+     - Testbench workload run
+   * - ``clk_core`` flops behind regional gates
+     - 85% at least
+     - about 95%
+     - Project gating script
+   * - 1024-word macros behind regional gates
+     - 8 of 8
+     - 8 of 8
+     - Project gating script
+   * - Standby standard-cell power against full load
+     - 15% at most
+     - not estimated
+     - Project power script
+   * - Static IR drop per rail
+     - 3% at most
+     - not estimated
+     - Sign-off power grid
+   * - Starting utilization
+     - 53%
+     - 53%
+     - Floorplan check
+   * - Cell density in channel C
+     - 55% at most
+     - bank interface only
+     - Floorplan check
+   * - Placed cells
+     - 62,000 at most
+     - about 31,000
+     - Sign-off
