@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture of the block was reviewed before design work by reviewers who had only the requirements and the architecture. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans and the design's own hazards), recomputed its budgets and reported only faults that they could show with a failing case. Findings R1 to R10 come from that review. Findings S1 to S4 come from a second review of the same kind, made after the display timing and the resets had been specified. Every fix is now part of the specification or of *Interface*.
+The architecture of the block was reviewed before design work by reviewers who had only the requirements and the architecture. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans and the design's own hazards), recomputed its budgets and reported only faults that they could show with a failing case. Findings R1 to R10 come from that review. Findings S1 to S4 come from a second review of the same kind, made after the display timing and the resets had been specified. The fixes are now part of the specification or of *Interface*.
 
 Tests are named by their testbench run (``+test=NAME``) and checks by their make target. A run or target that does not exist yet is marked planned.
 
@@ -23,12 +23,12 @@ Findings
      - The row address lags the shifting by one plane. The plane shifted in slot 13 is lit in slot 0 of the next row time at the old address, and the address changes at period 63 of slot 0 with the display dark.
      - ``+test=panel`` (planned): panel model with single pixels of 1 and 8,192 on rows 0 and 7.
    * - R2
-     - Output-enable widths counted in ``clk_core`` cycles broke the 1.2 ns window. A width of 5 or 6 cycles moved an OE edge 9.6 to 28.8 ns away from every ``sh_clk`` fall, and a LAT of one ``sh_clk`` period spanned a rising edge.
+     - Output-enable widths counted in ``clk_core`` cycles broke the 1.2 ns window. A width of 5 or 6 cycles moved an OE edge 9.6 to 28.8 ns away from any ``sh_clk`` fall, and a LAT of one ``sh_clk`` period spanned a rising edge.
      - serious
-     - Every ``port_*`` output is loaded only on the edge at which ``sh_clk`` falls, and every width is counted in ``sh_clk`` periods. LAT is high for the last period of a slot, and the drivers latch on its falling edge. OE is off while LAT is high.
-     - ``+test=workload`` and ``+test=settings`` (planned): pin monitor with odd brightness values. Window script on the routed layout at every corner (planned).
+     - The ``port_*`` outputs are loaded only on the edge at which ``sh_clk`` falls, and widths are counted in ``sh_clk`` periods. LAT is high for the last period of a slot, and the drivers latch on its falling edge. OE is off while LAT is high.
+     - ``+test=workload`` and ``+test=settings`` (planned): pin monitor with odd brightness values. Window script on the routed layout at each corner (planned).
    * - R3
-     - Binary-weighted 14-bit grayscale did not fit the stated rates. One slot of 64 periods a plane lets OE reach 63 periods, so binary weights fitted only planes 0 to 5, while 14 bits need 16,383 LSB units in a row of 3,584 shift cycles.
+     - Binary-weighted 14-bit grayscale did not fit the stated rates. With one slot of 64 periods a plane, OE reaches at most 63 periods and binary weights fitted only planes 0 to 5, while 14 bits need 16,383 LSB units in a row of 3,584 shift cycles.
      - serious
      - The shift rate and refresh are kept, and the weighting is spread over 32 refreshes by the slot schedule of S1.
      - ``+test=grayscale`` (planned).
@@ -36,27 +36,27 @@ Findings
      - Bad packets could not be dropped once written. The MAC flags a bad frame only on ``tlast``, after most of a long packet has left the 16-word FIFO, so a corrupt map entry took effect and misplaced a module in every later frame.
      - serious
      - Configuration packets carry at most 32 entries, are staged and are committed only on a good ``tlast``. A run that is incomplete at ``tlast`` is dropped, and a back frame that took a bad or truncated pixel packet is marked damaged and is not swapped.
-     - ``+test=bad_packets`` (planned): ``tuser`` on ``tlast`` and truncated packets of every type.
+     - ``+test=bad_packets`` (planned): ``tuser`` on ``tlast`` and truncated packets of each type.
    * - R5
      - A ``clk_rx`` reset in mid-packet made payload look like a header. The MAC is not reset and kept sending beats 21 to 49, and a pixel word decoded as a map header overwrote the map.
      - serious
-     - Headers carry a sync field and a check. After every reset of the packet path, and after a header that fails its check, the packet unit discards beats through the next ``tlast``.
-     - ``+test=rx_reset`` (planned): ``rst_rx_n`` at every beat of pixel and configuration packets from a MAC that is not reset.
+     - Headers carry a sync field and a check. After a reset of the packet path, and after a header that fails its check, the packet unit discards beats through the next ``tlast``.
+     - ``+test=rx_reset`` (planned): ``rst_rx_n`` at each beat of pixel and configuration packets from a MAC that is not reset.
    * - R6
      - One-sided resets broke the FIFO and the port rule. ``tready`` fell 2 to 3 ``clk_rx`` edges after ``rst_core_n`` while beats were still accepted, and an rx reset moved the Gray write pointer by several bits at once, so the read side could see 23 words and replay a consumed map entry.
      - serious
-     - Either reset resets both sides of the packet path, and the ``clk_rx`` side is released only after the core side, so the two pointers restart together. Beats taken before the core reset reaches the ``clk_rx`` side are lost with their packet (see S2).
+     - Either reset resets both sides of the packet path, and the ``clk_rx`` side is released only after the core side. The two pointers restart together. Beats taken before the core reset reaches the ``clk_rx`` side are lost with their packet (see S2).
      - ``+test=rx_reset``, ``+test=core_reset`` and ``+test=reset_min`` (planned): each reset in each cycle of a FIFO transfer, at the minimum length, alone and together.
    * - R7
      - Settings and unblanking took effect mid-row. A table written at cycle 2,000 of a row gave planes 0 to 6 old widths and planes 7 to 13 new ones, and an unblank mid-row showed stale or uninitialized plane buffers (X in four-state simulation).
      - minor
-     - Brightness and a blank take effect at the display refresh boundary. An unblank takes effect at the correction refresh boundary, and the first slot after it is dark, so no uninitialized plane data is lit.
+     - Brightness and a blank take effect at the display refresh boundary. An unblank takes effect at the correction refresh boundary, and the first slot after it is dark. No uninitialized plane data is lit.
      - ``+test=settings`` (planned): settings and unblanks at many offsets of a row. Four-state reset simulation in the simulator (planned).
    * - R8
-     - Enable flops clocked from the trunk broke the 0.6 ns skew. The cor region has over 4,400 sinks and four buffer levels below its gate, so a flop at the tap led the leaves by at least 0.85 ns.
+     - Enable flops clocked from the trunk broke the 0.6 ns skew. The cor region has over 4,400 sinks and four buffer levels below its gate. A flop at the tap therefore led the leaves by at least 0.85 ns.
      - serious
      - Each enable flop sits beside its gate and is clocked from a balanced ungated leaf. The gate's clock pin is early by its subtree's insertion, which leaves the enable path about 8 ns.
-     - Clock skew script over every ``clk_core`` clock pin (planned). Clock-gating slack at the slow corner in ``make signoff`` (planned).
+     - Clock skew script over all ``clk_core`` clock pins (planned). Clock-gating slack at the slow corner in ``make signoff`` (planned).
    * - R9
      - Channel C was overfilled. The window buffer (3,072 flops), 384 capture flops and the lane select needed 0.26 mm\ :sup:`2` of the 0.376 mm\ :sup:`2` in the channel (69%) before clock buffers, ties and hold cells, while all 2,100 bank signal pins sit on its edges.
      - serious
@@ -66,11 +66,11 @@ Findings
      - The outline as drawn was illegal. Three macros and two 60 um gaps need 2,473 um, past the 2.95 mm core edge, with no room for the 20 um halo.
      - minor
      - The core is 2.99 by 1.87 mm at 53% utilization, and the outline is set again at RTL freeze from the measured area. The macro row needs 2.994 mm including the west corridor and the east halo.
-     - Floorplan check of CI (planned): every macro legal with its halo inside the core, utilization at 53%.
+     - Floorplan check of CI (planned): each macro legal with its halo inside the core, utilization at 53%.
    * - S1
-     - One slot a plane made brighter pixels darker. Planes 6 to 13 were capped at one slot of 63 periods, so a value of 128 was lit for less time than 127, and 8,192 for less than 8,191.
+     - One slot a plane made brighter pixels darker. Planes 6 to 13 were capped at one slot of 63 periods. A value of 128 was then lit for less time than 127, and 8,192 for less than 8,191.
      - serious
-     - The slot schedule runs over 32 refreshes and lights plane *k* for exactly 2\ :sup:`k` periods at brightness 64, so every value is shown with exact binary weights.
+     - The slot schedule runs over 32 refreshes and lights plane *k* for exactly 2\ :sup:`k` periods at brightness 64, which gives exact binary weights.
      - ``+test=grayscale`` (planned): on-time sums of the panel model, where 127 and 128, and 8,191 and 8,192, differ by exactly one period.
    * - S2
      - An asynchronous reset of one domain disturbed running logic of the other. ``rst_rx_n`` cleared the dispatch in the middle of a map write, and ``rst_core_n`` dropped ``tready`` asynchronously into a running MAC.
@@ -80,7 +80,7 @@ Findings
    * - S3
      - A ``clk_rx`` reset alone left half a run in the mapper, and let an incomplete frame be displayed.
      - serious
-     - After every reset of the packet path the mapper and the configuration unit take a synchronous abort, which drops the partial run and the staged entries and marks the back frame damaged.
+     - After each reset of the packet path the mapper and the configuration unit take a synchronous abort, which drops the partial run and the staged entries and marks the back frame damaged.
      - ``+test=rx_reset`` (planned).
    * - S4
      - The four spare periods of a row shifted plane 0 by four columns.

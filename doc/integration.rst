@@ -6,14 +6,14 @@ Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the 
 LED drivers
 -----------
 
-Every ``port_*`` output and ``sh_clk`` changes only at the falling edge of ``sh_clk``, and the 53 ``port_*`` outputs change within 1.2 ns after it at the pins. The LED drivers must therefore shift on the rising edge of ``sh_clk`` and latch on the falling edge of ``port_lat``, with a latch that is transparent while ``port_lat`` is high. ``sh_clk`` is high for two ``clk_core`` cycles and low for two (19.2 ns each), so a driver sees at least 18.0 ns of setup before the rising edge and 19.2 ns of hold after it, less the skew of the board traces. The latch closes on the complete plane without a pause in ``sh_clk``.
+The ``port_*`` outputs and ``sh_clk`` change only at the falling edge of ``sh_clk``, and the 53 ``port_*`` outputs change within 1.2 ns after it at the pins. The LED drivers must therefore shift on the rising edge of ``sh_clk`` and latch on the falling edge of ``port_lat``, with a latch that is transparent while ``port_lat`` is high. ``sh_clk`` is high for two ``clk_core`` cycles and low for two (19.2 ns each), so a driver sees at least 18.0 ns of setup before the rising edge and 19.2 ns of hold after it, less the skew of the board traces. The latch closes on the complete plane without a pause in ``sh_clk``.
 
 ``port_oe_n`` is active low and is high while ``port_lat`` is high. The block drives no output-enable pulse shorter than one ``sh_clk`` period.
 
 Grayscale
 ---------
 
-The block keeps the 14-bit data path, the 26 MHz shift rate and the refresh of 3.61 kHz (eight row times of 28,800 ``clk_core`` cycles). Within one refresh the 14 slots of a row cannot give binary weights to all 14 planes, so the weighting is spread over 32 refreshes by the slot schedule of *Interface*, section Display timing. At brightness 64 every bit plane *k* is lit for exactly 2\ :sup:`k` periods over the 32 refreshes, so an LED with value *v* is lit for exactly *v* periods of ``sh_clk``.
+The block keeps the 14-bit data path, the 26 MHz shift rate and the refresh of 3.61 kHz (eight row times, 28,800 ``clk_core`` cycles). The 14 slots of a row cannot give binary weights to all 14 planes within one refresh, and the weighting is spread over 32 refreshes by the slot schedule of *Interface*, section Display timing. At brightness 64 bit plane *k* is lit for 2\ :sup:`k` periods over the 32 refreshes, and an LED with value *v* is lit for *v* periods of ``sh_clk`` in all.
 
 .. list-table::
    :header-rows: 1
@@ -22,24 +22,24 @@ The block keeps the 14-bit data path, the 26 MHz shift rate and the refresh of 3
    * - Planes
      - Lit
    * - 5 to 10
-     - In every refresh, at 3.61 kHz.
+     - In each refresh, at 3.61 kHz.
    * - 11 to 13
-     - In every refresh, with a remainder once every 32 refreshes.
+     - In each refresh, with a remainder once in 32 refreshes.
    * - 0 to 4
-     - Once every 32 refreshes, at 113 Hz.
+     - Once in 32 refreshes, at 113 Hz.
 
 The lowest five planes therefore repeat at 113 Hz, and the panel must accept that rate at low gray levels. At full code an LED is lit for 16,383 of the 28,800 periods for which its row is selected in 32 refreshes (57%).
 
-Below brightness 64 each slot's width is scaled and rounded down, so small weights are lost first. A weight of 1 gives no light below brightness 64, a weight of 2 none below 32, and so on. The 14-bit weighting is exact only at brightness 64.
+Below brightness 64 each slot's width is scaled and rounded down, and small weights are lost first. A weight of 1 gives no light below brightness 64, a weight of 2 none below 32, and so on. The 14-bit weighting is exact only at brightness 64.
 
 MAC and packet stream
 ---------------------
 
-The stream runs on ``clk_rx`` (62.5 MHz) from the MAC. Every beat must have all four ``tkeep`` bits set, every packet ends with ``tlast``, and ``tuser`` is read only on the ``tlast`` beat.
+The stream runs on ``clk_rx`` (62.5 MHz) from the MAC. Each beat must have all four ``tkeep`` bits set, each packet ends with ``tlast``, and ``tuser`` is read only on the ``tlast`` beat.
 
 While a frame swap is pending the block holds the stream, and ``s_axis_tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles, 277 us). The MAC must buffer the incoming data for that time without loss. For every 1 Gb/s of line rate this is about 35 kB.
 
-The MAC need not be reset with the block. After every reset of the packet path the block discards beats through the next ``tlast``, so only the interrupted packet is lost.
+The MAC need not be reset with the block. After a reset of the packet path the block discards beats through the next ``tlast``, and only the interrupted packet is lost.
 
 South-edge pin order
 --------------------
@@ -86,12 +86,12 @@ The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` must b
 Status flags
 ------------
 
-In functional mode ``scan_out[7:0]`` carries the status flags of *Interface*, section Ports. Bits 0 to 6 come from ``clk_core`` flops and bit 7 from a ``clk_rx`` flop, so the chip must synchronize every flag into the clock of the logic that reads it.
+In functional mode ``scan_out[7:0]`` carries the status flags of *Interface*, section Ports. Bits 0 to 6 come from ``clk_core`` flops and bit 7 from a ``clk_rx`` flop. The chip must synchronize each flag into the clock of the logic that reads it.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the checkout.
+The Makefile builds these views from the checkout.
 
 .. list-table::
    :header-rows: 1

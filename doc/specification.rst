@@ -71,14 +71,14 @@ Data enters at the packet pins on the south edge, moves north into the frame ban
      - both
      - Reset synchronizers of both domains and the reset of the two sides of the packet path.
 
-N_LANES is the sizing parameter of the design. It must divide 48, so 4, 6 and 8 are legal, and 6 is the default. It is fixed after the first synthesis at the value that brings the placed cell count nearest to 31,000. Every synchronizer is a two-flop cell behind the ``sync_2ff`` wrapper, every clock gate is an ``sg13g2_slgcp_1`` behind ``clk_gate``, and every macro is instantiated through ``sram_1024x64`` or ``sram_256x32``.
+N_LANES is the sizing parameter of the design. It must divide 48, and the legal values are 4, 6 and 8, with 6 as the default. It is fixed after the first synthesis at the value that brings the placed cell count nearest to 31,000. Synchronizers are two-flop cells behind the ``sync_2ff`` wrapper, clock gates are ``sg13g2_slgcp_1`` cells behind ``clk_gate``, and the macros are instantiated through ``sram_1024x64`` and ``sram_256x32``.
 
-A frame-bank word holds eight horizontally adjacent pixels of one row in one color, as given in *Interface*, section Pixel packets and the frame store. The mapper writes three words for each run, one into each back-frame bank, with every bit written.
+A frame-bank word holds eight horizontally adjacent pixels of one row in one color, as given in *Interface*, section Pixel packets and the frame store. The mapper writes three words for each run, one into each back-frame bank, with all 64 bits written.
 
 Memories
 --------
 
-Every wrapper ties the byte mask to all ones, the BIST inputs low and ``A_DLY`` high. The macro is ``u_macro`` inside each wrapper instance below.
+Each wrapper ties the byte mask to all ones, the BIST inputs low and ``A_DLY`` high. The macro is ``u_macro`` inside each wrapper instance below.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ Every wrapper ties the byte mask to all ones, the BIST inputs low and ``A_DLY`` 
 
 A frame bank uses all 1,024 words (128 rows by 8 column groups). A plane buffer uses 896 words, plane word *k* of column *x* at address ``k*64 + x``. The gain table uses 192 of its 256 entries.
 
-Every ``A_DOUT`` bit of every macro is captured by a flop with no logic in front of it, placed within 100 um of the pin, and every macro input is driven straight from a flop. The read path budget is derived under Sizes and margins.
+Each ``A_DOUT`` bit is captured by a flop with no logic in front of it, placed within 100 um of the pin. The macro inputs are driven straight from flops. The read path budget is derived under Sizes and margins.
 
 Row schedule
 ------------
@@ -122,9 +122,9 @@ A multiplex row is displayed for one row time of 3,600 ``clk_core`` cycles. Whil
 1. The 16 row gains of the next row (panel rows ``8p + t+1`` for port *p*) are read from the gain table into the row-gain cache.
 2. For each column group *g*, 16 words are read from each of the three front-frame banks (rows ``8p + t+1``, group *g*) into the window buffer, which then holds 48 words of 64 bits.
 3. The lanes take the 48 values of column *x* (16 ports by 3 colors) in 48 / N_LANES cycles, which is 8 cycles with six lanes. One column-gain entry is read for each column.
-4. The corner turn stages the 48 corrected values of the column and writes them as 14 plane words, bit *k* of all 48 values in plane word *k*. The two column stages alternate, so the lanes fill one while the other is written.
+4. The corner turn stages the 48 corrected values of the column and writes them as 14 plane words, bit *k* of all 48 values in plane word *k*. The lanes fill one column stage while the other is written.
 
-The plane-buffer write port takes one word a cycle, so every column costs 14 cycles and a row costs 896 write cycles. This port is the bottleneck. The lanes need 8 of the 14 cycles of a column, which leaves 6 cycles a column to hide the refill of the window buffer. The refill for the next group is made in two halves (ports 0 to 7, then ports 8 to 15), each as soon as the lanes have passed its last use in column 7 of the current group. Bank data reaches the window buffer through the capture register in channel C and a second register in the north band.
+The plane-buffer write port is the bottleneck. It takes one word a cycle, which makes 14 cycles a column and 896 write cycles a row. The lanes need 8 of the 14 cycles of a column, which leaves 6 cycles a column to hide the refill of the window buffer. The refill for the next group is made in two halves (ports 0 to 7, then ports 8 to 15), each as soon as the lanes have passed its last use in column 7 of the current group. Bank data reaches the window buffer through the capture register in channel C and a second register in the north band.
 
 .. list-table::
    :header-rows: 1
@@ -143,16 +143,16 @@ The plane-buffer write port takes one word a cycle, so every column costs 14 cyc
    * - Total, against the limit of 1,000
      - about 970
 
-With four lanes a column takes 12 cycles and only 2 cycles a column are left for the refill, so the stall allowance must be checked again if N_LANES is set to 4. The window's length is measured at the ports by status flag 0 (*Interface*, section Ports).
+With four lanes a column takes 12 cycles and leaves only 2 cycles a column for the refill. The stall allowance must be checked again if N_LANES is set to 4. The window's length is measured at the ports by status flag 0 (*Interface*, section Ports).
 
 Display timing at the pins
 --------------------------
 
-Display timing is specified in *Interface*, section Display timing, and summarized here. Every ``port_*`` output and ``sh_clk`` is loaded only on the ``clk_core`` edge at which ``sh_clk`` falls, so the display is counted in ``sh_clk`` periods of four ``clk_core`` cycles. A row time is 900 periods, made of 14 slots. Slot 0 has 68 periods, of which the first four shift zeros, and slots 1 to 13 have 64. ``port_lat`` is high in the last period of each slot, and the plane shifted in a slot is lit in the next slot for a width given by the slot's weight and the brightness. The row address changes at period 63 of slot 0 with the display dark, after the last plane of the previous row has been lit and before plane data of the new row is latched.
+Display timing is specified in *Interface*, section Display timing, and summarized here. The ``port_*`` outputs and ``sh_clk`` are loaded only on the ``clk_core`` edge at which ``sh_clk`` falls, and the display is counted in ``sh_clk`` periods of four ``clk_core`` cycles. A row time is 900 periods, made of 14 slots. Slot 0 has 68 periods, of which the first four shift zeros, and slots 1 to 13 have 64. ``port_lat`` is high in the last period of each slot, and the plane shifted in a slot is lit in the next slot for a width given by the slot's weight and the brightness. The row address changes at period 63 of slot 0 with the display dark, after the last plane of the previous row has been lit and before plane data of the new row is latched.
 
-A refresh is eight row times (28,800 cycles, 3.61 kHz). The slot schedule chooses each slot's plane from the slot number and a refresh counter that runs over 32 refreshes. At brightness 64 every bit plane *k* is lit for exactly 2\ :sup:`k` periods over the 32 refreshes, so the 14-bit value is shown exactly.
+A refresh is eight row times (28,800 cycles, 3.61 kHz). The slot schedule chooses each slot's plane from the slot number and a refresh counter that runs over 32 refreshes. At brightness 64 bit plane *k* is lit for 2\ :sup:`k` periods over the 32 refreshes, which shows the 14-bit value with exact binary weights.
 
-The plane data take 4 ``clk_core`` cycles from the plane-buffer read to the pin (read, capture, select and re-register, output register). ``port_lat``, ``port_oe_n`` and ``port_row`` are produced through a pipeline of the same length, so they count against the last shifted column as seen at the pins.
+The plane data take 4 ``clk_core`` cycles from the plane-buffer read to the pin (read, capture, select and re-register, output register). ``port_lat``, ``port_oe_n`` and ``port_row`` are produced through a pipeline of the same length and count against the last shifted column as seen at the pins.
 
 Clocks and modes
 ----------------
@@ -205,7 +205,7 @@ Chains are stitched by location after the first global placement. A lockup latch
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in its own domain, and every flop has an asynchronous reset. The effect of each reset at the ports and its minimum length are given in *Interface*, section Resets. Inside the block the two resets are combined into four.
+Each reset is asserted asynchronously and released synchronously in its own domain, and all flops have an asynchronous reset. The effect of each reset at the ports and its minimum length are given in *Interface*, section Resets. Inside the block the two resets are combined into four.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ Each reset is asserted asynchronously and released synchronously in its own doma
      - ``rx_rst_n`` at once, or ``pkt_core_rst_n`` through ``u_core_to_rx``, on a ``clk_rx`` edge
      - The packet unit and the write side of the FIFO, including ``s_axis_tready``.
 
-A reset of one domain therefore reaches the other only through a synchronizer, and acts there on that domain's clock edge. The clk_rx side of the packet path is released only after the core side, so the two FIFO pointers restart together. The mapper and the configuration unit keep their clocks during an abort, which drops a partial run and the staged entries and marks the back frame damaged.
+A reset of one domain therefore reaches the other only through a synchronizer, and acts there on that domain's clock edge. The ``clk_rx`` side of the packet path is released only after the core side, which makes the two FIFO pointers restart together. The mapper and the configuration unit keep their clocks during an abort, which drops a partial run and the staged entries and marks the back frame damaged.
 
 The minimum length of 256 ns is set by the longest crossing. A reset that starts on the ``clk_core`` side must be seen by the two-flop synchronizer of the ``clk_rx`` side, which needs the level over three ``clk_rx`` edges (48 ns) from any phase. The minimum is 16 ``clk_rx`` periods (26 ``clk_core`` cycles), more than five times that.
 
@@ -277,11 +277,11 @@ Clock plan
      - 2.2
      - not measured yet
 
-Insertion is counted at the slow corner to every clock pin, the SRAM clock pins included. The measured column is filled from the clock report of the first routed run. The planned insertion leaves 0.5 ns of margin to the limit of 2.7 ns, and the planned skew of 0.4 ns leaves 0.2 ns to the limit of 0.6 ns. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column is filled from the clock report of the first routed run. The planned insertion leaves 0.5 ns of margin to the limit of 2.7 ns, and the planned skew of 0.4 ns leaves 0.2 ns to the limit of 0.6 ns. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
 
-Each regional enable is registered by a flop placed beside its gate and clocked from a balanced ungated leaf, so the enable flops count in the skew at the same insertion as every other sink. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 8 ns (9.615 ns less 0.9 ns of early arrival, the uncertainty and the flop and gate overheads). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
+Each regional enable is registered by a flop placed beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 8 ns (9.615 ns less 0.9 ns of early arrival, the uncertainty and the flop and gate overheads). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
 
-The ungated ``clk_core`` sinks are about 5% of the ``clk_core`` flops, so about 95% sit behind the regional gates, against the required 85%. All eight 1024-word macros are behind the fw and pb gates. Synthesis adds leaf clock gates below the regional ones.
+The ungated ``clk_core`` sinks are about 5% of the ``clk_core`` flops. About 95% sit behind the regional gates, against the required 85%. All eight 1024-word macros are behind the fw and pb gates. Synthesis adds leaf clock gates below the regional ones.
 
 ``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. The FIFO storage has leaf gates on write.
 
@@ -322,7 +322,7 @@ The outline is about 1.6 to 1, with the long edge south against the chip's I/O s
      - 0 to 0.50 by 0 to 1.33
      - ``clk_core`` trunk entry, the mapper's write bus to channel C
 
-The 60 um gaps between the macro columns line up into two vertical channels. V1 runs between FB_R and FB_G at x 1.284 to 1.344 mm, and V2 runs between FB_G and FB_B, and between PB0 and PB1, at x 2.129 to 2.189 mm. Every macro keeps a 20 um halo. Soft placement blockages keep logic out of the mouths of the two channels.
+The 60 um gaps between the macro columns line up into two vertical channels. V1 runs between FB_R and FB_G at x 1.284 to 1.344 mm, and V2 runs between FB_G and FB_B, and between PB0 and PB1, at x 2.129 to 2.189 mm. Each macro keeps a 20 um halo. Soft placement blockages keep logic out of the mouths of the two channels.
 
 The frame banks block Metal1 to Metal4, and the corner turn's 48-bit plane words must reach the plane buffers' pins on their south edge. V2 is the only route that does not cross a macro, and it ends between the two plane buffers. The corner turn is therefore placed at the north end of V2, and its write bus (48 data bits, 10 address bits and the enables) is registered there and again in the south strip.
 
@@ -346,13 +346,13 @@ The main sizes and margins of the implementation are derived below from the macr
 
 **Core.** With about 0.80 mm\ :sup:`2` of standard cells and 53% starting utilization (macros and cells over the core), the core needs 2.96 / 0.53 = 5.59 mm\ :sup:`2`, which is 2.99 by 1.87 mm at 1.6 to 1. A row of three macros with two 60 um channels is 2,473 um long. From the 0.50 mm west corridor and with the 20 um halo at the east end, the row needs 2.994 mm, so the core width must not be rounded below that.
 
-**Heights.** Each macro row is 336 um high. Row P (0.050 to 0.386 mm), row F0 (0.450 to 0.786 mm) and row F1 (0.970 to 1.306 mm) leave 184 um for channel C and 24 um to the north band, which keeps every halo inside the core and clear of the next row.
+**Heights.** Each macro row is 336 um high. Row P (0.050 to 0.386 mm), row F0 (0.450 to 0.786 mm) and row F1 (0.970 to 1.306 mm) leave 184 um for channel C and 24 um to the north band, which keeps all halos inside the core and clear of the next row.
 
-**SRAM read path.** The 1024x64 macro's clock-to-output is 7.27 to 7.44 ns at the slow corner over its load and slew range, and 7.8 ns with the 5% derate. The cycle offers 9.615 ns less 0.29 ns of uncertainty, which is 9.325 ns, so about 1.5 ns remains for the wire to the capture flop and its setup. This is why every ``A_DOUT`` bit is captured next to the pin with no logic in front. Hold into ``A_DIN`` and ``A_ADDR`` is up to 0.41 ns at the fast corner and 1.05 ns at the slow one, and is repaired at both.
+**SRAM read path.** The 1024x64 macro's clock-to-output is 7.27 to 7.44 ns at the slow corner over its load and slew range, and 7.8 ns with the 5% derate. The cycle offers 9.615 ns less 0.29 ns of uncertainty, which is 9.325 ns. About 1.5 ns remains for the wire to the capture flop and its setup, which is why each ``A_DOUT`` bit is captured next to the pin with no logic in front. Hold into ``A_DIN`` and ``A_ADDR`` is up to 0.41 ns at the fast corner and 1.05 ns at the slow one, and is repaired at both.
 
 **Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5.
 
-**Port budgets.** The budgets are counted from the mean clock arrival at the port registers, so insertion delay does not consume them. Every port has a register at its pin.
+**Port budgets.** The budgets are counted from the mean clock arrival at the port registers, and insertion delay does not consume them. Each port has a register at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -378,13 +378,13 @@ The main sizes and margins of the implementation are derived below from the macr
      - 0.29
      - 4.3
      - 5.03, register to pin
-   * - Every port in shift mode
+   * - All ports in shift mode
      - 40.0
      - 0.48
      - 10.0
      - 29.52
 
-The 53 ``port_*`` outputs and ``sh_clk`` are launched by flops in the south strip on the same ``clk_core`` edge, so they change together at the pins. Their spread (local skew plus the difference in clock-to-pin delay) must stay within the 1.2 ns window after the fall of ``sh_clk``.
+The 53 ``port_*`` outputs and ``sh_clk`` are launched by flops in the south strip on the same ``clk_core`` edge. Their spread (local skew plus the difference in clock-to-pin delay) must stay within the 1.2 ns window after the fall of ``sh_clk``.
 
 **Throughput.** With six lanes, 3,072 values of a row are corrected in 512 cycles, and the 896 plane writes with the refill take about 970 of the 1,000 cycles allowed (see Row schedule).
 
@@ -413,7 +413,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - 0.6 ns at most
      - 0.4 ns
      - Project clock script
-   * - Change of every ``port_*`` output after the fall of ``sh_clk`` at the pins
+   * - Change of the ``port_*`` outputs after the fall of ``sh_clk`` at the pins
      - 1.2 ns at most
      - launched on one edge
      - Project window script
