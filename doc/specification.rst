@@ -288,7 +288,7 @@ The ungated ``clk_core`` sinks are about 5% of the ``clk_core`` flops. About 95%
 Floorplan
 ---------
 
-The outline is about 1.6 to 1, with the long edge south against the chip's I/O strip. The macros are placed in three rows along the south half of the core with their pins facing channel C or the south strip, and the logic that does not serve the bank interface or the port pins sits in the north band. The boxes below are in millimeters from the lower left corner of the core, and move with the outline when it is fixed at RTL freeze from the measured area.
+The outline is about 1.6 to 1, with the long edge south against the chip's I/O strip. The macros are placed in three rows below the north band, with their pins facing channel C or the south strip, and the logic that does not serve the bank interface or the port pins sits in the north band. The boxes below are in millimeters from the lower left corner of the core, and move with the outline when it is fixed at RTL freeze from the measured area.
 
 .. list-table::
    :header-rows: 1
