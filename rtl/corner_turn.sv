@@ -1,0 +1,115 @@
+module corner_turn #(
+  parameter int N_LANES = 6
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  feed_valid,
+  input  logic [N_LANES*14-1:0] lane_value,
+  output logic                  plane_write,
+  output logic [9:0]            plane_addr,
+  output logic [47:0]           plane_data
+);
+
+  // register stages of corr_lane from its inputs to its value
+  localparam int LANE_LATENCY = 6;
+  localparam int VALUES_PER_LANE = 48 / N_LANES;
+
+  // value q of a column: ports 0 to 7 first, then ports 8 to 15, colors R, G, B within each half
+  function automatic int position(input int q);
+    return 16 * ((q % 24) / 8) + 8 * (q / 24) + q % 8;
+  endfunction
+
+  logic [LANE_LATENCY-1:0] valid_delay;
+  logic                    lane_valid;
+  logic [3:0]              value_index;
+  logic                    column_done;
+  logic [1:0][47:0][13:0]  stage;
+  logic                    fill_stage;
+  logic                    drain_stage;
+  logic                    drain_active;
+  logic [3:0]              plane_index;
+  logic [5:0]              column;
+  logic [47:0]             plane_bits;
+
+  // lane output valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[LANE_LATENCY-2:0], feed_valid};
+    end
+  end
+
+  assign lane_valid = valid_delay[LANE_LATENCY-1];
+  assign column_done = lane_valid && (value_index == 4'(VALUES_PER_LANE - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      value_index <= '0;
+    end else if (lane_valid) begin
+      value_index <= column_done ? 4'd0 : value_index + 4'd1;
+    end
+  end
+
+  // column stages
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else if (lane_valid) begin
+      for (int q = 0; q < 48; q++) begin
+        if (value_index == 4'(q / N_LANES)) begin
+          stage[fill_stage][position(q)] <= lane_value[14*(q % N_LANES) +: 14];
+        end
+      end
+    end
+  end
+
+  // drain a full stage as 14 plane words while the lanes fill the other
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_stage <= 1'b0;
+      drain_stage <= 1'b0;
+      drain_active <= 1'b0;
+      plane_index <= '0;
+      column <= '0;
+    end else begin
+      if (drain_active && plane_index == 4'd13) begin
+        column <= column + 6'd1;
+      end
+      if (column_done) begin
+        fill_stage <= ~fill_stage;
+        drain_stage <= fill_stage;
+        drain_active <= 1'b1;
+        plane_index <= '0;
+      end else if (drain_active) begin
+        if (plane_index == 4'd13) begin
+          drain_active <= 1'b0;
+        end else begin
+          plane_index <= plane_index + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 48; b++) begin
+      plane_bits[b] = stage[drain_stage][b][plane_index];
+    end
+  end
+
+  // write bus register at the north end of the channel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_write <= 1'b0;
+      plane_addr <= '0;
+      plane_data <= '0;
+    end else begin
+      plane_write <= drain_active;
+      if (drain_active) begin
+        plane_addr <= {plane_index, column};
+        plane_data <= plane_bits;
+      end
+    end
+  end
+
+endmodule
