@@ -134,6 +134,129 @@ module coquina_sfmt #(
   // packet path end
 
   // display path begin
+  logic                   period_last;
+  logic                   display_read;
+  logic [9:0]             display_addr;
+  logic                   display_buffer;
+  logic                   display_shift;
+  logic                   display_lat;
+  logic                   display_lit;
+  logic                   display_row_load;
+  logic [2:0]             display_row;
+  logic                   write_buffer;
+  logic                   gain_rd_en;
+  logic [7:0]             gain_rd_addr;
+  logic [479:0]           row_gain_cache;
+  logic [29:0]            column_gain;
+  logic                   feed_valid;
+  logic [N_LANES*8-1:0]   feed_pixel;
+  logic [N_LANES*2-1:0]   feed_color;
+  logic [N_LANES*10-1:0]  feed_row_gain;
+  logic [N_LANES*14-1:0]  lane_value;
+  logic                   plane_write;
+  logic [9:0]             plane_addr;
+  logic [47:0]            plane_data;
+
+  scan_seq #(
+    .N_LANES (N_LANES)
+  ) u_scan_seq (
+    .clk_root         (clk_core_root),
+    .clk_cor          (clk_cor),
+    .rst_n            (core_rst_n),
+    .period_last      (period_last),
+    .blank_request    (blank_request),
+    .brightness       (brightness),
+    .commit_ok        (commit_ok),
+    .swap_ok          (swap_ok),
+    .window_busy      (window_busy),
+    .display_active   (display_active),
+    .cor_request      (cor_request_seq),
+    .pb_request       (pb_request_seq),
+    .fw_request       (fw_request_seq),
+    .bank_rd_en       (bank_rd_en),
+    .bank_rd_addr     (bank_rd_addr),
+    .bank_rd_valid    (bank_rd_valid),
+    .bank_rd_data     (bank_rd_data),
+    .gain_rd_en       (gain_rd_en),
+    .gain_rd_addr     (gain_rd_addr),
+    .row_gain_cache   (row_gain_cache),
+    .feed_valid       (feed_valid),
+    .feed_pixel       (feed_pixel),
+    .feed_color       (feed_color),
+    .feed_row_gain    (feed_row_gain),
+    .display_read     (display_read),
+    .display_addr     (display_addr),
+    .display_buffer   (display_buffer),
+    .display_shift    (display_shift),
+    .display_lat      (display_lat),
+    .display_lit      (display_lit),
+    .display_row_load (display_row_load),
+    .display_row      (display_row),
+    .write_buffer     (write_buffer)
+  );
+
+  gain_table u_gain_table (
+    .clk            (clk_cor),
+    .rst_n          (core_rst_n),
+    .gain_wr_en     (gain_wr_en),
+    .gain_wr_addr   (gain_wr_addr),
+    .gain_wr_data   (gain_wr_data),
+    .read_en        (gain_rd_en),
+    .read_addr      (gain_rd_addr),
+    .row_gain_cache (row_gain_cache),
+    .column_gain    (column_gain)
+  );
+
+  for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane
+    corr_lane u_lane (
+      .clk         (clk_cor),
+      .rst_n       (core_rst_n),
+      .gamma_table (gamma_table),
+      .pixel       (feed_pixel[8*lane +: 8]),
+      .color       (feed_color[2*lane +: 2]),
+      .row_gain    (feed_row_gain[10*lane +: 10]),
+      .column_gain (column_gain),
+      .value       (lane_value[14*lane +: 14])
+    );
+  end
+
+  corner_turn #(
+    .N_LANES (N_LANES)
+  ) u_corner_turn (
+    .clk         (clk_cor),
+    .rst_n       (core_rst_n),
+    .feed_valid  (feed_valid),
+    .lane_value  (lane_value),
+    .plane_write (plane_write),
+    .plane_addr  (plane_addr),
+    .plane_data  (plane_data)
+  );
+
+  plane_out u_plane_out (
+    .clk_root         (clk_core_root),
+    .clk_pb           (clk_pb),
+    .rst_n            (core_rst_n),
+    .period_last      (period_last),
+    .display_read     (display_read),
+    .display_addr     (display_addr),
+    .display_buffer   (display_buffer),
+    .display_shift    (display_shift),
+    .display_lat      (display_lat),
+    .display_lit      (display_lit),
+    .display_row_load (display_row_load),
+    .display_row      (display_row),
+    .plane_write      (plane_write),
+    .plane_addr       (plane_addr),
+    .plane_data       (plane_data),
+    .write_buffer     (write_buffer),
+    .port_r           (port_r),
+    .port_g           (port_g),
+    .port_b           (port_b),
+    .port_lat         (port_lat),
+    .port_oe_n        (port_oe_n),
+    .port_row         (port_row),
+    .sh_clk           (sh_clk)
+  );
   // display path end
 
   // status flags on the scan chain tails

@@ -7,13 +7,13 @@ module reset_ctrl (
   output logic core_rst_n,
   output logic rx_rst_n,
   output logic pkt_core_rst_n,
+  output logic pkt_core_held,
   output logic pkt_rx_rst_n
 );
 
   logic core_sync_n;
   logic rx_sync_n;
   logic rx_seen_core_n;
-  logic pkt_core_q;
   logic pkt_seen_rx_n;
 
   // own-domain synchronizers: asynchronous assert, synchronous release
@@ -39,25 +39,19 @@ module reset_ctrl (
   sync_2ff u_rx_to_core (
     .clk   (clk_core),
     .rst_n (core_rst_n),
-    .d     (rx_rst_n),
+    .d     (rx_sync_n),
     .q     (rx_seen_core_n)
   );
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      pkt_core_q <= 1'b0;
-    end else begin
-      pkt_core_q <= rx_seen_core_n;
-    end
-  end
-
-  assign pkt_core_rst_n = pkt_core_q | scan_mode;
+  // one stage shorter than the FIFO's write pointer path
+  assign pkt_core_rst_n = rx_seen_core_n | scan_mode;
+  assign pkt_core_held  = !rx_seen_core_n;
 
   // the rx side follows the core side of the packet path, so it is released last
   sync_2ff u_core_to_rx (
     .clk   (clk_rx),
     .rst_n (rx_rst_n),
-    .d     (pkt_core_rst_n),
+    .d     (rx_seen_core_n),
     .q     (pkt_seen_rx_n)
   );
 

@@ -1,0 +1,71 @@
+module pkt_dispatch (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        fifo_empty,
+  input  logic [33:0] fifo_rd_data,
+  output logic        fifo_rd_en,
+
+  output logic        pix_valid,
+  output logic [34:0] pix_word,
+  input  logic        pix_ready,
+  output logic        pix_active,
+
+  output logic        cfg_valid,
+  output logic [32:0] cfg_word,
+  input  logic        cfg_ready,
+  input  logic        cfg_busy,
+  output logic        cfg_active
+);
+
+  logic        in_packet;
+  logic        to_mapper;
+  logic        out_valid;
+  logic        out_to_mapper;
+  logic [34:0] out_word;
+  logic        fifo_last;
+  logic        fifo_to_mapper;
+  logic        out_header;
+  logic        out_held;
+  logic        out_taken;
+  logic        load;
+
+  // pixel and frame end packets go to the mapper, the rest to configuration
+  assign fifo_last      = fifo_rd_data[32];
+  assign fifo_to_mapper = in_packet ? to_mapper : ((fifo_rd_data[22:20] == 3'd1) || (fifo_rd_data[22:20] == 3'd7));
+
+  // A header waits while a gain or gamma commit is pending, so the stream stays behind it.
+  assign out_header = out_word[34];
+  assign out_held   = out_header && cfg_busy;
+  assign pix_valid  = out_valid && out_to_mapper && !out_held;
+  assign cfg_valid  = out_valid && !out_to_mapper && !out_held;
+  assign out_taken  = (pix_valid && pix_ready) || (cfg_valid && cfg_ready);
+  assign load       = !fifo_empty && (!out_valid || out_taken);
+  assign fifo_rd_en = load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_packet     <= 1'b0;
+      to_mapper     <= 1'b0;
+      out_valid     <= 1'b0;
+      out_to_mapper <= 1'b0;
+      out_word      <= 35'd0;
+    end else if (load) begin
+      in_packet     <= !fifo_last;
+      to_mapper     <= fifo_to_mapper;
+      out_valid     <= 1'b1;
+      out_to_mapper <= fifo_to_mapper;
+      out_word      <= {!in_packet, fifo_rd_data};
+    end else if (out_taken) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  assign pix_word  = out_word;
+  assign cfg_word  = {out_word[34:32], out_word[29:0]};
+
+  // regional clock requests
+  assign pix_active = (out_valid && out_to_mapper) || (in_packet && to_mapper);
+  assign cfg_active = (out_valid && !out_to_mapper) || (in_packet && !to_mapper);
+
+endmodule

@@ -1,0 +1,178 @@
+module pkt_rx (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [31:0] s_axis_tdata,
+  input  logic [3:0]  s_axis_tkeep,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tlast,
+  input  logic        s_axis_tuser,
+  output logic        s_axis_tready,
+
+  input  logic [4:0]  fifo_level,
+  output logic        fifo_wr_en,
+  output logic [33:0] fifo_wr_data,
+
+  output logic        discarding
+);
+
+  typedef enum logic [1:0] {
+    HEADER,
+    PAYLOAD,
+    DISCARD
+  } state_t;
+
+  state_t      state;
+  state_t      next_state;
+  logic [31:0] beat_data;
+  logic [3:0]  beat_keep;
+  logic        beat_last;
+  logic        beat_user;
+  logic        beat_valid;
+  logic [5:0]  remaining;
+  logic        unlimited;
+
+  // stream registers at the pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_data  <= 32'd0;
+      beat_keep  <= 4'd0;
+      beat_last  <= 1'b0;
+      beat_user  <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      beat_data  <= s_axis_tdata;
+      beat_keep  <= s_axis_tkeep;
+      beat_last  <= s_axis_tlast;
+      beat_user  <= s_axis_tuser;
+      beat_valid <= s_axis_tvalid & s_axis_tready;
+    end
+  end
+
+  // header check
+  logic [2:0] packet_type;
+  logic [7:0] check;
+  logic       header_ok;
+  logic       keep_ok;
+
+  assign packet_type = beat_data[22:20];
+  assign check       = 8'h5A ^ beat_data[31:24] ^ beat_data[23:16] ^ beat_data[15:8];
+  assign header_ok   = (beat_data[31:24] == 8'hC5) && (beat_data[7:0] == check) && !beat_data[23] && (packet_type != 3'd0);
+  assign keep_ok     = &beat_keep;
+
+  // payload limit of each type
+  logic [4:0] first_entry;
+  logic [7:0] first_address;
+  logic [5:0] header_limit;
+  logic       header_unlimited;
+  logic       header_needs_payload;
+
+  assign first_entry   = beat_data[12:8];
+  assign first_address = beat_data[15:8];
+
+  always_comb begin
+    header_limit         = 6'd0;
+    header_unlimited     = 1'b0;
+    header_needs_payload = 1'b1;
+    case (packet_type)
+      3'd1: begin
+        header_unlimited     = 1'b1;
+        header_needs_payload = 1'b0;
+      end
+      3'd2: header_limit = 6'd32 - {1'b0, first_entry};
+      3'd3: begin
+        if (first_entry < 5'd24) begin
+          header_limit = 6'd24 - {1'b0, first_entry};
+        end
+      end
+      3'd4: begin
+        if (first_address <= 8'd160) begin
+          header_limit = 6'd32;
+        end else if (first_address < 8'd192) begin
+          header_limit = 6'(8'd192 - first_address);
+        end
+      end
+      3'd5: header_limit = 6'd1;
+      default: header_needs_payload = 1'b0;
+    endcase
+  end
+
+  // packet state
+  logic write_last;
+  logic write_bad;
+  logic over_limit;
+
+  assign over_limit = !unlimited && (remaining == 6'd0);
+
+  always_comb begin
+    next_state = state;
+    fifo_wr_en = 1'b0;
+    write_last = 1'b0;
+    write_bad  = 1'b0;
+    if (beat_valid) begin
+      case (state)
+        HEADER: begin
+          if (header_ok) begin
+            fifo_wr_en = 1'b1;
+            write_bad  = !keep_ok || (beat_last && (beat_user || header_needs_payload));
+            write_last = beat_last || !keep_ok;
+            if (!beat_last) begin
+              next_state = keep_ok ? PAYLOAD : DISCARD;
+            end
+          end else if (!beat_last) begin
+            next_state = DISCARD;
+          end
+        end
+        PAYLOAD: begin
+          fifo_wr_en = 1'b1;
+          write_bad  = !keep_ok || over_limit || (beat_last && beat_user);
+          write_last = beat_last || write_bad;
+          if (beat_last) begin
+            next_state = HEADER;
+          end else if (write_bad) begin
+            next_state = DISCARD;
+          end
+        end
+        default: begin
+          if (beat_last) begin
+            next_state = HEADER;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign fifo_wr_data = {write_bad, write_last, beat_data};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state     <= HEADER;
+      remaining <= 6'd0;
+      unlimited <= 1'b0;
+    end else begin
+      state <= next_state;
+      if (beat_valid && (state == HEADER)) begin
+        remaining <= header_limit;
+        unlimited <= header_unlimited;
+      end else if (fifo_wr_en && !over_limit && !unlimited) begin
+        remaining <= remaining - 6'd1;
+      end
+    end
+  end
+
+  assign discarding = (state == DISCARD);
+
+  // tready leaves room for the beat in the pin registers and the one that tready still admits
+  logic [5:0] committed;
+
+  assign committed = {1'b0, fifo_level} + {5'd0, fifo_wr_en} + {5'd0, s_axis_tready};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= (committed <= 6'd15);
+    end
+  end
+
+endmodule
