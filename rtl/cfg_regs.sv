@@ -1,0 +1,177 @@
+module cfg_regs (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             packet_abort,
+
+  input  logic             word_valid,
+  input  logic [32:0]      word,
+  output logic             word_ready,
+  output logic             busy,
+
+  input  logic             commit_ok,
+  output logic             commit_pending,
+
+  output logic [32*10-1:0] map_table,
+  output logic [24*23-1:0] gamma_table,
+  output logic [6:0]       brightness,
+  output logic             blank_request,
+
+  output logic             gain_request,
+  output logic             gain_wr_en,
+  output logic [7:0]       gain_wr_addr,
+  output logic [29:0]      gain_wr_data
+);
+
+  localparam logic [2:0] MAP     = 3'd2;
+  localparam logic [2:0] GAMMA   = 3'd3;
+  localparam logic [2:0] GAIN    = 3'd4;
+  localparam logic [2:0] SCAN    = 3'd5;
+  localparam logic [2:0] DISPLAY = 3'd6;
+  localparam logic [2:0] NONE    = 3'd0;
+
+  logic        header;
+  logic        bad;
+  logic        last;
+  logic [29:0] data;
+  logic        take;
+  logic [2:0]  packet_type;
+  logic [7:0]  argument;
+  logic [5:0]  count;
+  logic [4:0]  stage_index;
+  logic [29:0] staging [32];
+  logic [31:0] staged;
+  logic [2:0]  commit_type;
+  logic        gain_active;
+  logic [4:0]  gain_index;
+  logic        gain_step;
+  logic        gain_done;
+
+  assign header = word[32];
+  assign bad    = word[31];
+  assign last   = word[30];
+  assign data   = word[29:0];
+
+  assign busy           = (commit_type != NONE) || gain_wr_en;
+  assign word_ready     = !busy;
+  assign take           = word_valid && word_ready;
+  assign commit_pending = (commit_type == GAMMA) || (commit_type == GAIN) || gain_wr_en;
+  assign gain_request   = (commit_type == GAIN) || gain_wr_en;
+
+  // Map and gamma entries are staged at their table index, so a commit is a parallel copy.
+  // Gain entries are staged from 0 and written out one a cycle.
+  assign stage_index = ((packet_type == MAP) || (packet_type == GAMMA)) ? argument[4:0] + count[4:0] : count[4:0];
+
+  // packet intake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_type <= NONE;
+      argument    <= 8'd0;
+      count       <= 6'd0;
+    end else if (take) begin
+      if (header) begin
+        packet_type <= data[22:20];
+        argument    <= data[15:8];
+        count       <= 6'd0;
+      end else begin
+        count <= count + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 32; i++) begin
+        staging[i] <= 30'd0;
+      end
+    end else if (take && !header && !bad) begin
+      staging[stage_index] <= data;
+    end
+  end
+
+  // commit
+  assign gain_step = (commit_type == GAIN) && (gain_active || (commit_ok && !packet_abort));
+  assign gain_done = gain_step && ({1'b0, gain_index} == count - 6'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged      <= 32'd0;
+      commit_type <= NONE;
+      gain_active <= 1'b0;
+      gain_index  <= 5'd0;
+    end else if (packet_abort && !gain_active) begin
+      staged      <= 32'd0;
+      commit_type <= NONE;
+    end else begin
+      if (take && header) begin
+        staged <= 32'd0;
+      end else if (take && !bad) begin
+        staged[stage_index] <= 1'b1;
+      end
+
+      if (take && last && !bad) begin
+        commit_type <= header ? data[22:20] : packet_type;
+      end else if (gain_done) begin
+        commit_type <= NONE;
+      end else if ((commit_type == MAP) || (commit_type == SCAN) || (commit_type == DISPLAY)) begin
+        commit_type <= NONE;
+      end else if ((commit_type == GAMMA) && commit_ok) begin
+        commit_type <= NONE;
+      end
+
+      if (gain_done) begin
+        gain_active <= 1'b0;
+        gain_index  <= 5'd0;
+      end else if (gain_step) begin
+        gain_active <= 1'b1;
+        gain_index  <= gain_index + 5'd1;
+      end
+    end
+  end
+
+  // gain table writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_wr_en   <= 1'b0;
+      gain_wr_addr <= 8'd0;
+      gain_wr_data <= 30'd0;
+    end else begin
+      gain_wr_en <= gain_step;
+      if (gain_step) begin
+        gain_wr_addr <= argument + {3'd0, gain_index};
+        gain_wr_data <= staging[gain_index];
+      end
+    end
+  end
+
+  // tables
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int m = 0; m < 32; m++) begin
+        map_table[m*10 +: 10] <= 10'(128 * (m / 4) + 2 * (m % 4));
+      end
+      for (int i = 0; i < 24; i++) begin
+        gamma_table[i*23 +: 23] <= {9'd64, 14'(2048 * (i % 8))};
+      end
+      brightness    <= 7'd64;
+      blank_request <= 1'b1;
+    end else if (!packet_abort) begin
+      for (int m = 0; m < 32; m++) begin
+        if ((commit_type == MAP) && staged[m]) begin
+          map_table[m*10 +: 10] <= staging[m][9:0];
+        end
+      end
+      for (int i = 0; i < 24; i++) begin
+        if ((commit_type == GAMMA) && commit_ok && staged[i]) begin
+          gamma_table[i*23 +: 23] <= {staging[i][24:16], staging[i][13:0]};
+        end
+      end
+      if (commit_type == SCAN) begin
+        brightness <= staging[0][6:0];
+      end
+      if (commit_type == DISPLAY) begin
+        blank_request <= argument[0];
+      end
+    end
+  end
+
+endmodule
