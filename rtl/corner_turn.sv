@@ -92,8 +92,13 @@ module corner_turn #(
   end
 
   always_comb begin
-    for (int b = 0; b < 48; b++) begin
-      plane_bits[b] = stage[drain_stage][b][plane_index];
+    plane_bits = '0;
+    for (int k = 0; k < 14; k++) begin
+      if (plane_index == 4'(k)) begin
+        for (int b = 0; b < 48; b++) begin
+          plane_bits[b] = stage[drain_stage][b][k];
+        end
+      end
     end
   end
 

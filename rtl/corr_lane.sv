@@ -32,7 +32,15 @@ module corr_lane (
 
   // gamma segment lookup
   assign entry = {color, 3'b000} + {2'b00, pixel[7:5]};
-  assign segment = gamma_table[23*entry +: 23];
+
+  always_comb begin
+    segment = '0;
+    for (int index = 0; index < 24; index++) begin
+      if (entry == 5'(index)) begin
+        segment = gamma_table[23*index +: 23];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +97,13 @@ module corr_lane (
   end
 
   // column gain product, split the same way
-  assign gain_4 = column_gain[10*color_4 +: 10];
+  always_comb begin
+    case (color_4)
+      2'd0: gain_4 = column_gain[9:0];
+      2'd1: gain_4 = column_gain[19:10];
+      default: gain_4 = column_gain[29:20];
+    endcase
+  end
 
   // the low five bits of the product never carry into the bits kept after the shift
   always_ff @(posedge clk or negedge rst_n) begin
