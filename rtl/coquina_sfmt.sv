@@ -23,8 +23,11 @@ module coquina_sfmt #(
 
   input  logic        scan_clk,
   input  logic        scan_mode,
+  // scan_en and scan_in reach the flops when the chains are stitched
+  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
   input  logic [7:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out
 );
 
@@ -43,6 +46,7 @@ module coquina_sfmt #(
   logic rx_rst_n;
   logic pkt_core_rst_n;
   logic pkt_rx_rst_n;
+  logic pkt_core_held;
 
   // regional clock requests
   logic fw_request_map;
@@ -54,17 +58,23 @@ module coquina_sfmt #(
 
   // packet path
   logic        fifo_wr_en;
-  logic [35:0] fifo_wr_data;
-  logic        fifo_full;
+  logic [33:0] fifo_wr_data;
+  logic [4:0]  fifo_level;
   logic        fifo_rd_en;
-  logic [35:0] fifo_rd_data;
+  logic [33:0] fifo_rd_data;
   logic        fifo_empty;
   logic        pix_valid;
-  logic [35:0] pix_word;
+  logic [34:0] pix_word;
   logic        pix_ready;
+  logic        pix_active;
+  logic        map_ready;
+  logic        map_busy;
   logic        cfg_valid;
-  logic [35:0] cfg_word;
+  logic [32:0] cfg_word;
   logic        cfg_ready;
+  logic        cfg_active;
+  logic        cfg_word_ready;
+  logic        cfg_busy;
 
   // configuration outputs
   logic [32*10-1:0] map_table;
@@ -127,10 +137,118 @@ module coquina_sfmt #(
     .core_rst_n     (core_rst_n),
     .rx_rst_n       (rx_rst_n),
     .pkt_core_rst_n (pkt_core_rst_n),
-    .pkt_rx_rst_n   (pkt_rx_rst_n)
+    .pkt_rx_rst_n   (pkt_rx_rst_n),
+    .pkt_core_held  (pkt_core_held)
   );
 
   // packet path begin
+  pkt_rx u_pkt_rx (
+    .clk           (clk_rx_root),
+    .rst_n         (pkt_rx_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tready (s_axis_tready),
+    .fifo_level    (fifo_level),
+    .fifo_wr_en    (fifo_wr_en),
+    .fifo_wr_data  (fifo_wr_data),
+    .discarding    (discarding)
+  );
+
+  cdc_fifo #(
+    .WIDTH (34)
+  ) u_cdc_fifo (
+    .wr_clk   (clk_rx_root),
+    .wr_rst_n (pkt_rx_rst_n),
+    .wr_en    (fifo_wr_en),
+    .wr_data  (fifo_wr_data),
+    .wr_level (fifo_level),
+    .rd_clk   (clk_core_root),
+    .rd_rst_n (pkt_core_rst_n),
+    .rd_en    (fifo_rd_en),
+    .rd_data  (fifo_rd_data),
+    .empty    (fifo_empty)
+  );
+
+  pkt_dispatch u_pkt_dispatch (
+    .clk          (clk_core_root),
+    .rst_n        (pkt_core_rst_n),
+    .fifo_empty   (fifo_empty),
+    .fifo_rd_data (fifo_rd_data),
+    .fifo_rd_en   (fifo_rd_en),
+    .pix_valid    (pix_valid),
+    .pix_word     (pix_word),
+    .pix_ready    (pix_ready),
+    .pix_active   (pix_active),
+    .cfg_valid    (cfg_valid),
+    .cfg_word     (cfg_word),
+    .cfg_ready    (cfg_ready),
+    .cfg_busy     (cfg_busy),
+    .cfg_active   (cfg_active)
+  );
+
+  // a handshake into a gated region completes only on an edge that the region receives
+  assign pix_ready = map_ready & fw_clock_on;
+  assign cfg_ready = cfg_word_ready & cfg_clock_on;
+
+  // The mapper and configuration stay clocked through a packet-path reset, which
+  // reaches them as a synchronous abort.
+  assign fw_request_map  = pix_active | map_busy | pkt_core_held;
+  assign cfg_request_cfg = cfg_active | cfg_busy | pkt_core_held;
+
+  cfg_regs u_cfg_regs (
+    .clk            (clk_cfg),
+    .rst_n          (core_rst_n),
+    .packet_abort   (pkt_core_held),
+    .word_valid     (cfg_valid),
+    .word           (cfg_word),
+    .word_ready     (cfg_word_ready),
+    .busy           (cfg_busy),
+    .commit_ok      (commit_ok),
+    .commit_pending (commit_pending),
+    .map_table      (map_table),
+    .gamma_table    (gamma_table),
+    .brightness     (brightness),
+    .blank_request  (blank_request),
+    .gain_request   (cor_request_cfg),
+    .gain_wr_en     (gain_wr_en),
+    .gain_wr_addr   (gain_wr_addr),
+    .gain_wr_data   (gain_wr_data)
+  );
+
+  pix_map u_pix_map (
+    .clk          (clk_fw),
+    .rst_n        (core_rst_n),
+    .packet_abort (pkt_core_held),
+    .word_valid   (pix_valid),
+    .word         (pix_word),
+    .word_ready   (map_ready),
+    .map_table    (map_table),
+    .swap_ok      (swap_ok),
+    .swap         (swap),
+    .bank_wr_en   (bank_wr_en),
+    .bank_wr_addr (bank_wr_addr),
+    .bank_wr_data (bank_wr_data),
+    .back_damaged (back_damaged),
+    .swap_pending (swap_pending),
+    .busy         (map_busy)
+  );
+
+  frame_store u_frame_store (
+    .clk          (clk_fw),
+    .rst_n        (core_rst_n),
+    .swap         (swap),
+    .front_select (front_select),
+    .wr_en        (bank_wr_en),
+    .wr_addr      (bank_wr_addr),
+    .wr_data      (bank_wr_data),
+    .rd_en        (bank_rd_en),
+    .rd_addr      (bank_rd_addr),
+    .rd_valid     (bank_rd_valid),
+    .rd_data      (bank_rd_data)
+  );
   // packet path end
 
   // display path begin
@@ -267,7 +385,7 @@ module coquina_sfmt #(
     if (!core_rst_n) begin
       core_status <= 7'd0;
     end else begin
-      core_status <= {~pkt_core_rst_n, commit_pending, swap_pending, back_damaged, front_select, display_active, window_busy};
+      core_status <= {pkt_core_held, commit_pending, swap_pending, back_damaged, front_select, display_active, window_busy};
     end
   end
 
