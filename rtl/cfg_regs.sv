@@ -5,7 +5,6 @@ module cfg_regs (
 
   input  logic             word_valid,
   input  logic [32:0]      word,
-  output logic             word_ready,
   output logic             busy,
 
   input  logic             commit_ok,
@@ -33,11 +32,9 @@ module cfg_regs (
   logic        bad;
   logic        last;
   logic [29:0] data;
-  logic        take;
   logic [2:0]  packet_type;
   logic [7:0]  argument;
-  logic [5:0]  count;
-  logic [4:0]  stage_index;
+  logic [5:0]  stage_index;
   logic [29:0] staging [32];
   logic [31:0] staged;
   logic [2:0]  commit_type;
@@ -51,29 +48,29 @@ module cfg_regs (
   assign last   = word[30];
   assign data   = word[29:0];
 
+  // Dispatch holds the next header while busy, so no word arrives then.
   assign busy           = (commit_type != NONE) || gain_wr_en;
-  assign word_ready     = !busy;
-  assign take           = word_valid && word_ready;
   assign commit_pending = (commit_type == GAMMA) || (commit_type == GAIN) || gain_wr_en;
   assign gain_request   = (commit_type == GAIN) || gain_wr_en;
 
   // Map and gamma entries are staged at their table index, so a commit is a parallel copy.
   // Gain entries are staged from 0 and written out one a cycle.
-  assign stage_index = ((packet_type == MAP) || (packet_type == GAMMA)) ? argument[4:0] + count[4:0] : count[4:0];
-
-  // packet intake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_type <= NONE;
       argument    <= 8'd0;
-      count       <= 6'd0;
-    end else if (take) begin
+      stage_index <= 6'd0;
+    end else if (word_valid) begin
       if (header) begin
         packet_type <= data[22:20];
         argument    <= data[15:8];
-        count       <= 6'd0;
+        if ((data[22:20] == MAP) || (data[22:20] == GAMMA)) begin
+          stage_index <= {1'b0, data[12:8]};
+        end else begin
+          stage_index <= 6'd0;
+        end
       end else begin
-        count <= count + 6'd1;
+        stage_index <= stage_index + 6'd1;
       end
     end
   end
@@ -83,14 +80,14 @@ module cfg_regs (
       for (int i = 0; i < 32; i++) begin
         staging[i] <= 30'd0;
       end
-    end else if (take && !header && !bad) begin
-      staging[stage_index] <= data;
+    end else if (word_valid && !header && !bad) begin
+      staging[stage_index[4:0]] <= data;
     end
   end
 
   // commit
   assign gain_step = (commit_type == GAIN) && (gain_active || (commit_ok && !packet_abort));
-  assign gain_done = gain_step && ({1'b0, gain_index} == count - 6'd1);
+  assign gain_done = gain_step && ({1'b0, gain_index} == stage_index - 6'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,13 +99,13 @@ module cfg_regs (
       staged      <= 32'd0;
       commit_type <= NONE;
     end else begin
-      if (take && header) begin
+      if (word_valid && header) begin
         staged <= 32'd0;
-      end else if (take && !bad) begin
-        staged[stage_index] <= 1'b1;
+      end else if (word_valid && !bad) begin
+        staged[stage_index[4:0]] <= 1'b1;
       end
 
-      if (take && last && !bad) begin
+      if (word_valid && last && !bad) begin
         commit_type <= header ? data[22:20] : packet_type;
       end else if (gain_done) begin
         commit_type <= NONE;

@@ -73,7 +73,6 @@ module coquina_sfmt #(
   logic [32:0] cfg_word;
   logic        cfg_ready;
   logic        cfg_active;
-  logic        cfg_word_ready;
   logic        cfg_busy;
 
   // configuration outputs
@@ -191,7 +190,7 @@ module coquina_sfmt #(
 
   // a handshake into a gated region completes only on an edge that the region receives
   assign pix_ready = map_ready & fw_clock_on;
-  assign cfg_ready = cfg_word_ready & cfg_clock_on;
+  assign cfg_ready = cfg_clock_on;
 
   // The mapper and configuration stay clocked through a packet-path reset, which
   // reaches them as a synchronous abort.
@@ -204,7 +203,6 @@ module coquina_sfmt #(
     .packet_abort   (pkt_core_held),
     .word_valid     (cfg_valid),
     .word           (cfg_word),
-    .word_ready     (cfg_word_ready),
     .busy           (cfg_busy),
     .commit_ok      (commit_ok),
     .commit_pending (commit_pending),
