@@ -24,7 +24,7 @@ module corr_lane (
   logic [18:0] row_high_3;
   logic [1:0]  color_3;
   logic [23:0] product_4;
-  logic [1:0]  color_4;
+  logic [9:0]  column_gain_3;
   logic [9:0]  gain_4;
   logic [23:0] column_low_5;
   logic [28:0] column_high_5;
@@ -86,26 +86,26 @@ module corr_lane (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_4 <= '0;
-      color_4 <= '0;
-    end else begin
-      product_4 <= 24'(row_low_3) + {row_high_3, 5'd0};
-      color_4 <= color_3;
-    end
-  end
-
-  // column gain product, split the same way
+  // column gain of the value's color
   always_comb begin
-    case (color_4)
-      2'd0: gain_4 = column_gain[9:0];
-      2'd1: gain_4 = column_gain[19:10];
-      default: gain_4 = column_gain[29:20];
+    case (color_3)
+      2'd0: column_gain_3 = column_gain[9:0];
+      2'd1: column_gain_3 = column_gain[19:10];
+      default: column_gain_3 = column_gain[29:20];
     endcase
   end
 
-  // the low five bits of the product never carry into the bits kept after the shift
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_4 <= '0;
+      gain_4 <= '0;
+    end else begin
+      product_4 <= 24'(row_low_3) + {row_high_3, 5'd0};
+      gain_4 <= column_gain_3;
+    end
+  end
+
+  // column gain product, split the same way; the low five bits of the product never carry into the bits kept after the shift
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_low_5 <= '0;

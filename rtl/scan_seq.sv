@@ -260,7 +260,7 @@ module scan_seq #(
     if (window_busy && window_cycle >= 10'(ROW_GAIN_FIRST) && window_cycle <= 10'(ROW_GAIN_LAST)) begin
       gain_rd_en = 1'b1;
       gain_rd_addr = {1'b0, 4'(window_cycle - 10'(ROW_GAIN_FIRST)), correct_row};
-    end else if (column_active && column_phase == 4'd2) begin
+    end else if (column_active && column_phase == 4'd1) begin
       gain_rd_en = 1'b1;
     end
   end
