@@ -196,7 +196,7 @@ A packet is bad when any of the following holds. A bad packet changes no configu
 - A map, gamma or gain packet has no payload, more payload words than its limit, or entries that run past the end of its table (32 map entries, 24 gamma segments, 192 gain addresses).
 - A scan settings packet has other than one payload word, or a display control or frame end packet has any payload.
 
-A header that fails its check is not a packet start. From it, and after every reset of the packet path, the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header. The unused upper bits of payload words are ignored.
+A header that fails its check is not a packet start. From it the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header. After a reset of the packet path the first beat is taken as a header only if it passes the check, and otherwise the unit discards in the same way, because the MAC may be in the middle of a packet. The unused upper bits of payload words are ignored.
 
 Pixel packets and the frame store
 ---------------------------------
@@ -207,7 +207,7 @@ The sender numbers runs logically. Run *n* (0 to 1,023) belongs to module ``m = 
 
 A run that is incomplete at ``tlast`` is not written. If a pixel packet is bad or ends with an incomplete run, the back frame is marked damaged. Runs written before the fault stay written.
 
-A frame end packet that finds the back frame damaged clears the mark and does nothing else, so the display keeps the last good frame. Otherwise it requests a swap of front and back. The swap is made at the next correction refresh boundary (see below), or at once while the display is blanked. While a swap is pending the block holds the next pixel run and every packet behind it, and ``tready`` falls once the crossing FIFO is full. ``tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles).
+A core reset leaves the damaged mark clear. A frame end packet that finds the back frame damaged clears the mark and does nothing else, so the display keeps the last good frame. Otherwise it requests a swap of front and back. The swap is made at the next correction refresh boundary (see below), or at once while the display is blanked. While a swap is pending the block holds the next pixel run and every packet behind it, and ``tready`` falls once the crossing FIFO is full. ``tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles).
 
 Configuration entries
 ---------------------
