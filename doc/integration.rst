@@ -66,7 +66,7 @@ The pins of the south edge follow the ballout of the previous receiving card. Th
      - 1.36 to 2.97
      - For *p* from 8 to 15: ``port_r[p]``, ``port_g[p]``, ``port_b[p]``
 
-The west edge holds ``clk_core`` at the height of channel C, then ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``.
+The west edge holds 21 pins between y 0.88 and 1.30 mm, listed from south to north. ``clk_core`` comes first, at the height of channel C, followed by ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``.
 
 Power
 -----
