@@ -40,7 +40,7 @@ Findings
    * - R5
      - A ``clk_rx`` reset in mid-packet made payload look like a header. The MAC is not reset and kept sending beats 21 to 49, and a pixel word decoded as a map header overwrote the map.
      - serious
-     - Headers carry a sync field and a check. After a reset of the packet path, and after a header that fails its check, the packet unit discards beats through the next ``tlast``.
+     - Headers carry a sync field and a check. After a reset of the packet path the first beat is taken as a header only if it passes the check. Otherwise, and after any header that fails its check, the packet unit discards beats through the next ``tlast``.
      - ``+test=rx_reset`` (planned): ``rst_rx_n`` at each beat of pixel and configuration packets from a MAC that is not reset.
    * - R6
      - One-sided resets broke the FIFO and the port rule. ``tready`` fell 2 to 3 ``clk_rx`` edges after ``rst_core_n`` while beats were still accepted, and an rx reset moved the Gray write pointer by several bits at once, so the read side could see 23 words and replay a consumed map entry.

@@ -39,7 +39,7 @@ The stream runs on ``clk_rx`` (62.5 MHz) from the MAC. Each beat must have all f
 
 While a frame swap is pending the block holds the stream, and ``s_axis_tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles, 277 us). The MAC must buffer the incoming data for that time without loss. For every 1 Gb/s of line rate this is about 35 kB.
 
-The MAC need not be reset with the block. After a reset of the packet path the block discards beats through the next ``tlast``, and only the interrupted packet is lost.
+The MAC need not be reset with the block. After a reset of the packet path the block takes the first beat as a header only if it passes the header check, and otherwise discards beats through the next ``tlast``. Only the interrupted packet is lost.
 
 South-edge pin order
 --------------------

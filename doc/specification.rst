@@ -227,7 +227,7 @@ Each reset is asserted asynchronously and released synchronously in its own doma
      - ``rx_rst_n`` at once, or ``pkt_core_rst_n`` through ``u_core_to_rx``, on a ``clk_rx`` edge
      - The packet unit and the write side of the FIFO, including ``s_axis_tready``.
 
-A reset of one domain therefore reaches the other only through a synchronizer, and acts there on that domain's clock edge. The ``clk_rx`` side of the packet path is released only after the core side, which makes the two FIFO pointers restart together. The mapper and the configuration unit keep their clocks during an abort, which drops a partial run and the staged entries and marks the back frame damaged.
+A reset of one domain therefore reaches the other only through a synchronizer, and acts there on that domain's clock edge. The ``clk_rx`` side of the packet path is released only after the core side, which makes the two FIFO pointers restart together. The mapper and the configuration unit keep their clocks during an abort. An abort that starts while the packet path runs drops a partial run and the staged entries, and marks the back frame damaged.
 
 The minimum length of 256 ns is set by the longest crossing. A reset that starts on the ``clk_core`` side must be seen by the two-flop synchronizer of the ``clk_rx`` side, which needs the level over three ``clk_rx`` edges (48 ns) from any phase. The minimum is 16 ``clk_rx`` periods (26 ``clk_core`` cycles), more than five times that.
 
