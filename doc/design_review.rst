@@ -61,12 +61,12 @@ Findings
      - Channel C was overfilled. The window buffer (3,072 flops), 384 capture flops and the lane select needed 0.26 mm\ :sup:`2` of the 0.376 mm\ :sup:`2` in the channel (69%) before clock buffers, ties and hold cells, while all 2,100 bank signal pins sit on its edges.
      - serious
      - The window buffer and its select are placed in the north band beside the lanes. The captured bank words cross row F1 on TopMetal1 with a register at each end, which adds 2 cycles to every refill and keeps the row within about 970 of 1,000 cycles.
-     - Channel C density of 55% at most and no global-route overflow there, in the floorplan check of CI (planned). ``+test=workload`` (planned): ``FIGURE row_write_cycles`` at most 1,000.
+     - Channel C density of 55% at most and no global-route overflow there, in ``make check-floorplan`` (planned). ``+test=workload`` (planned): ``FIGURE row_write_cycles`` at most 1,000.
    * - R10
      - The outline as drawn was illegal. Three macros and two 60 um gaps need 2,473 um, past the 2.95 mm core edge, with no room for the 20 um halo.
      - minor
      - The core is 2.99 by 1.87 mm at 53% utilization, and the outline is set again at RTL freeze from the measured area. The macro row needs 2.994 mm including the west corridor and the east halo.
-     - Floorplan check of CI (planned): each macro legal with its halo inside the core, utilization at 53%.
+     - ``make check-floorplan`` (planned): each macro legal with its halo inside the core, utilization at 53%.
    * - S1
      - One slot a plane made brighter pixels darker. Planes 6 to 13 were capped at one slot of 63 periods. A value of 128 was then lit for less time than 127, and 8,192 for less than 8,191.
      - serious
@@ -132,7 +132,7 @@ The same readings recomputed the following figures and found them within their l
      - Global routing in CI (planned)
    * - South-edge pin count
      - 42 packet pins and 54 port-bus pins
-     - Floorplan check of CI (planned)
+     - ``make check-floorplan`` (planned)
    * - Clock insertion delay
      - estimate 2.3 to 2.6 ns against 2.7 ns
      - Clock script (planned)
