@@ -14,8 +14,11 @@ set_clock_uncertainty -setup 0.29 [get_clocks sh_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks sh_clk]
 
 # functional mode
-# scan_mode holds the root muxes on clk_core and clk_rx and the clock gates on their enables
+# scan_mode holds the root muxes on clk_core and clk_rx and the clock gates on their enables, and
+# scan_en selects the functional input of every flop. The chain links stay timed, since the flops'
+# checks on their scan inputs do not depend on scan_en.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -50,8 +53,6 @@ set_input_delay {*}$core_arrival -max 4.8075 $core_test_inputs
 set_input_delay {*}$core_arrival -min 0.0 $core_test_inputs
 set_input_delay {*}$rx_arrival -max 8.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$rx_arrival -min 0.0 [get_ports {scan_in[7]}]
-set_input_delay {*}$rx_arrival -max 8.0 -add_delay [get_ports scan_en]
-set_input_delay {*}$rx_arrival -min 0.0 -add_delay [get_ports scan_en]
 set core_flags [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_arrival -max 4.8075 $core_flags
 set_output_delay {*}$core_arrival -min 0.0 $core_flags
