@@ -9,6 +9,7 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 
 export OPENROAD_EXE = $(LAYPNR)
+LAYOUT_SHELL = $(LAYPNR)
 
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/coquina_sfmt.v
