@@ -1,0 +1,19 @@
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+read_lef $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_def $env(PLACED_DEF)
+
+# the grid would hide the cells
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    }
+  }
+}
+
+save_image -resolution 2.5 $env(PICTURE)
