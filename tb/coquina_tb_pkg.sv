@@ -1,0 +1,21 @@
+package coquina_tb_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import coquina_model_pkg::*;
+
+  coquina_model model;
+  int errors;
+  longint core_cycle;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("%t ERROR %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%t %s", $realtime, text);
+  endfunction
+
+endpackage

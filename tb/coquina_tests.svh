@@ -1,0 +1,569 @@
+  // flags against the model once the stream is quiet and no swap waits
+  task automatic check_frame_flags(string where);
+    if (scan_out[4] === 1'b1) return;
+    if (scan_out[2] !== model.front[0])
+      fail($sformatf("%s: front frame flag %b, model expects %0d", where, scan_out[2], model.front));
+    if (scan_out[3] !== model.damaged)
+      fail($sformatf("%s: damage flag %b, model expects %b", where, scan_out[3], model.damaged));
+  endtask
+
+  // gamma that reaches 1, 127, 128, 8191, 8192 and 16383 with unity gains
+  function automatic void step_gamma();
+    default_gamma();
+    for (int c = 0; c < 3; c++) begin
+      gamma_value[8 * c + 0] = {9'd1, 2'd0, 14'd0};
+      gamma_value[8 * c + 1] = {9'd1, 2'd0, 14'd112};
+      gamma_value[8 * c + 2] = {9'd1, 2'd0, 14'd8176};
+      gamma_value[8 * c + 3] = {9'd1, 2'd0, 14'd16370};
+    end
+  endfunction
+
+  localparam bit [7:0] LEVEL_1     = 8'd1;
+  localparam bit [7:0] LEVEL_127   = 8'd47;
+  localparam bit [7:0] LEVEL_128   = 8'd48;
+  localparam bit [7:0] LEVEL_8191  = 8'd79;
+  localparam bit [7:0] LEVEL_8192  = 8'd80;
+
+  // single pixels on panel rows 0 and 7 of the first and last port
+  function automatic void single_pixels();
+    dark_image();
+    image[0][0][0]    = LEVEL_1;
+    image[1][0][33]   = LEVEL_8192;
+    image[2][7][63]   = LEVEL_1;
+    image[0][7][17]   = LEVEL_8192;
+    image[1][120][5]  = LEVEL_8192;
+    image[2][127][40] = LEVEL_1;
+    image[0][127][62] = LEVEL_8192;
+  endfunction
+
+  task automatic test_panel();
+    unity_gains();
+    step_gamma();
+    single_pixels();
+    bring_up(64, 1);
+    wait_refreshes(3);
+    send_brightness(37);
+    wait_refreshes(3);
+    send_brightness(64);
+    wait_refreshes(2);
+  endtask
+
+  task automatic test_grayscale();
+    unity_gains();
+    step_gamma();
+    random_image();
+    single_pixels();
+    for (int r = 8; r < 128; r += 8) begin
+      image[0][r + 1][10] = LEVEL_127;
+      image[0][r + 1][11] = LEVEL_128;
+      image[1][r + 2][20] = LEVEL_8191;
+      image[1][r + 2][21] = LEVEL_8192;
+      image[2][r + 3][62] = LEVEL_127;
+      image[2][r + 3][63] = LEVEL_128;
+    end
+    bring_up(64, 1);
+    check_ontime();
+  endtask
+
+  task automatic test_workload();
+    int frames = 4;
+    void'($value$plusargs("frames=%d", frames));
+    random_gains(420, 600);
+    default_gamma();
+    random_image();
+    bring_up(64, 1);
+    for (int f = 0; f < frames; f++) begin
+      random_image();
+      send_frame();
+      send_frame_end();
+      if (f == 1) begin
+        random_gains(400, 620);
+        send_gains(0, 32);
+        send_gains(128, 32);
+      end
+    end
+    drain(100);
+    wait_refreshes(2);
+    check_frame_flags("workload");
+  endtask
+
+  task automatic test_settings();
+    int values[$] = '{1, 63, 13, 51, 0, 45, 3, 29, 64, 17, 5, 33, 61, 2, 37, 64};
+    unity_gains();
+    random_gamma();
+    random_image();
+    bring_up(37, 1);
+
+    // brightness at many offsets of a row
+    foreach (values[i]) begin
+      wait_window($urandom_range(ROW_CYCLES - 200) + 10 * i);
+      send_brightness(values[i]);
+      if (i % 2 == 1) wait_refreshes(1);
+    end
+    wait_refreshes(2);
+
+    // blank and unblank at many offsets
+    for (int i = 0; i < 3; i++) begin
+      wait_window($urandom_range(ROW_CYCLES - 100));
+      blank();
+      cycles($urandom_range(REFRESH_CYCLES));
+      unblank();
+      wait_refreshes(1);
+    end
+
+    // a blank and an unblank in the same refresh: the later decides
+    begin
+      int stops = u_scan.stops;
+      wait_window($urandom_range(1000));
+      send_display(1);
+      send_display(0);
+      wait_refreshes(2);
+      if (u_scan.stops != stops) fail("blank followed by unblank in one refresh stopped the display");
+    end
+  endtask
+
+  task automatic test_bad_packets();
+    bit [9:0]  entries[$];
+    bit [31:0] words[$];
+    random_gains(450, 560);
+    default_gamma();
+    random_image();
+    bring_up(64, 1);
+
+    // configuration packets that must change nothing
+    for (int e = 0; e < 32; e++) entries.push_back(10'($urandom));
+    send_map(0, entries, 1);
+    random_gains(300, 700);
+    send_gains(0, 32, 1);
+    random_gamma();
+    send_gamma(0, 8, 1);
+    send_brightness(21, 1);
+    send_display(1, 1);
+    send_frame_end(1);
+    drain(300);
+
+    // tkeep faults at a random beat
+    words = '{make_header(PKT_MAP, 0), 32'd5, 32'd9, 32'd100};
+    send(words, 0, $urandom_range(3));
+    words = '{make_header(PKT_GAIN, 64), 32'h1234_5678, 32'h0fed_cba9};
+    send(words, 0, $urandom_range(2));
+    words = '{make_header(PKT_GAMMA, 2), 32'h0040_1000};
+    send(words, 0, 1);
+    words = '{make_header(PKT_SETTINGS, 0), 32'd9};
+    send(words, 0, $urandom_range(1));
+    words = '{make_header(PKT_DISPLAY, 1)};
+    send(words, 0, 0);
+    words = '{make_header(PKT_FRAME_END, 0)};
+    send(words, 0, 0);
+
+    // truncated or overlong payloads, entries past the end of a lookup
+    words = '{make_header(PKT_MAP, 3)};
+    send(words);
+    words = '{make_header(PKT_GAMMA, 0)};
+    send(words);
+    words = '{make_header(PKT_GAIN, 0)};
+    send(words);
+    words = '{make_header(PKT_SETTINGS, 0)};
+    send(words);
+    words = '{make_header(PKT_SETTINGS, 0), 32'd20, 32'd20};
+    send(words);
+    words = '{make_header(PKT_DISPLAY, 1), 32'd0};
+    send(words);
+    words = '{make_header(PKT_FRAME_END, 0), 32'd0};
+    send(words);
+    words = '{make_header(PKT_MAP, 0)};
+    for (int e = 0; e < 33; e++) words.push_back(32'($urandom_range(1023)));
+    send(words);
+    words = '{make_header(PKT_MAP, 20)};
+    for (int e = 0; e < 13; e++) words.push_back(32'($urandom_range(1023)));
+    send(words);
+    words = '{make_header(PKT_GAMMA, 0)};
+    for (int e = 0; e < 25; e++) words.push_back($urandom);
+    send(words);
+    words = '{make_header(PKT_GAMMA, 20)};
+    for (int e = 0; e < 5; e++) words.push_back($urandom);
+    send(words);
+    words = '{make_header(PKT_GAMMA, 25), $urandom};
+    send(words);
+    words = '{make_header(PKT_GAIN, 0)};
+    for (int e = 0; e < 33; e++) words.push_back($urandom);
+    send(words);
+    words = '{make_header(PKT_GAIN, 180)};
+    for (int e = 0; e < 13; e++) words.push_back($urandom);
+    send(words);
+    words = '{make_header(PKT_GAIN, 200), $urandom};
+    send(words);
+
+    // headers that fail their check or carry no listed type
+    words = '{make_header(PKT_MAP, 0) ^ 32'h0100_0000, 32'd0, 32'd0, 32'd0};
+    send(words);
+    words = '{make_header(PKT_GAIN, 0) ^ 32'h0000_0001, 32'd0, 32'd0, 32'd0};
+    send(words);
+    words = '{make_header(0, 0), 32'd0, 32'd0};
+    send(words);
+    words = '{make_header(8, 0), 32'd0, 32'd0};
+    send(words);
+    words = '{make_header(15, 1)};
+    send(words);
+    discard_seen = 0;
+    words = '{make_header(PKT_DISPLAY, 1) ^ 32'h0000_0080, make_header(PKT_DISPLAY, 1), noise(), noise(), noise()};
+    send(words);
+    drain(300);
+    if (!discard_seen) fail("discard flag never rose for a header that failed its check");
+    check_frame_flags("after bad configuration packets");
+    wait_refreshes(1);
+
+    // pixel packets: tuser, incomplete run, tkeep fault; each frame end only clears the mark
+    random_image();
+    send_pixels(0, 40, 1);
+    drain(100);
+    if (scan_out[3] !== 1'b1) fail("pixel packet with tuser did not mark the back frame damaged");
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after tuser");
+    pixel_packet(words, 300, 3);
+    void'(words.pop_back());
+    void'(words.pop_back());
+    send(words);
+    drain(100);
+    if (scan_out[3] !== 1'b1) fail("pixel packet with an incomplete run did not mark the back frame damaged");
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after an incomplete run");
+    pixel_packet(words, 700, 5);
+    send(words, 0, 1 + $urandom_range(29));
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after a tkeep fault");
+    wait_refreshes(1);
+
+    // a good frame after all that, with the map the model kept
+    random_image();
+    send_frame();
+    send_frame_end();
+    drain(100);
+    wait_refreshes(2);
+    check_frame_flags("good frame");
+  endtask
+
+  // one rx reset after a given number of beats of the last queued packet
+  task automatic rx_reset_at(longint beat_target, int packet_kind);
+    bit     pixel_open;
+    bit     frame_end_open;
+    longint remaining_start;
+    wait (accepted >= beat_target);
+    #(0.001 * $urandom_range(7000));
+    assert_rx(pixel_open);
+    frame_end_open = packet_kind == PKT_FRAME_END || (packet_kind == PKT_PIXEL && !pixel_open);
+    #(256.0 + 0.001 * $urandom_range(60000) - 20.0);
+    check_path_flag(1);
+    #(20.0);
+    discard_seen = 0;
+    remaining_start = beats.size() + presenting;
+    rst_rx_n = 1;
+    settle_path(pixel_open, frame_end_open);
+    check_path_flag(0);
+    if (remaining_start >= 2 && !discard_seen && !header_passes(current.data))
+      fail("discard flag never rose while the rest of an interrupted packet went by");
+  endtask
+
+  task automatic test_rx_reset();
+    bit [9:0]  entries[$];
+    bit [31:0] words[$];
+    int        length;
+    unity_gains();
+    default_gamma();
+    random_image();
+    bring_up(64, 0);
+
+    // rst_rx_n after each beat of each packet type, display blanked
+    for (int kind = PKT_PIXEL; kind <= PKT_FRAME_END; kind++) begin
+      case (kind)
+        PKT_PIXEL:    length = 13;
+        PKT_MAP:      length = 5;
+        PKT_GAMMA:    length = 4;
+        PKT_GAIN:     length = 4;
+        PKT_SETTINGS: length = 2;
+        default:      length = 1;
+      endcase
+      for (int k = 1; k <= length; k++) begin
+        longint start;
+        drain(100);
+        start = accepted;
+        case (kind)
+          PKT_PIXEL: send_pixels($urandom_range(1023), 2);
+          PKT_MAP: begin
+            entries.delete();
+            for (int e = 4; e < 8; e++) entries.push_back(model.map[e]);
+            send_map(4, entries);
+          end
+          PKT_GAMMA:    send_gamma(9, 3);
+          PKT_GAIN:     send_gains(100, 3);
+          PKT_SETTINGS: send_brightness(model.brightness);
+          PKT_DISPLAY:  send_display(1);
+          default:      send_frame_end();
+        endcase
+        rx_reset_at(start + k, kind);
+
+        // the packet behind the interrupted one is taken
+        send_frame_end();
+        drain(200);
+        check_frame_flags($sformatf("frame end after rx reset at beat %0d of packet type %0d", k, kind));
+      end
+    end
+
+    // one-sided reset with the display running: the last good frame stays shown
+    random_image();
+    send_frame();
+    send_frame_end();
+    drain(200);
+    check_frame_flags("reload after the reset sweep");
+    settle_model();
+    unblank();
+    wait_refreshes(1);
+
+    // in the middle of a map write
+    begin
+      longint start = accepted;
+      entries.delete();
+      for (int e = 0; e < 32; e++) entries.push_back(model.map[(e + 5) % 32]);
+      send_map(0, entries);
+      rx_reset_at(start + 1 + $urandom_range(30), PKT_MAP);
+    end
+
+    // in the middle of a run of a long pixel packet
+    for (int k = 0; k < 6; k++) begin
+      longint start = accepted;
+      random_image();
+      send_frame();
+      rx_reset_at(start + 1 + 6 * (100 + 37 * k) + k, PKT_PIXEL);
+      if (scan_out[3] !== 1'b1) fail("pixel packet cut by rst_rx_n did not mark the back frame damaged");
+      send_frame_end();
+      drain(100);
+      check_frame_flags("frame end after a cut pixel packet");
+    end
+    wait_refreshes(1);
+
+    // later runs land where the new map puts them
+    entries.delete();
+    for (int e = 0; e < 32; e++) entries.push_back(model.map[(e + 7) % 32]);
+    send_map(0, entries);
+    random_image();
+    send_frame();
+    send_frame_end();
+    drain(100);
+    wait_refreshes(2);
+    check_frame_flags("frame after the resets");
+  endtask
+
+  task automatic reload_and_show();
+    random_gains(450, 560);
+    load_display(64);
+    unblank();
+    wait_refreshes(1);
+  endtask
+
+  task automatic test_core_reset();
+    unity_gains();
+    default_gamma();
+    random_image();
+    bring_up(64, 1);
+    wait_refreshes(1);
+
+    // core reset in the middle of a frame write, the stream keeps coming
+    begin
+      longint target = accepted + 500 + $urandom_range(3000);
+      random_image();
+      send_frame();
+      wait (accepted >= target);
+      #(0.001 * $urandom_range(9000));
+      assert_core();
+      #(256.0 + 0.001 * $urandom_range(100000));
+      rst_core_n = 1;
+      after_core_release();
+      drain(200);
+      check_frame_flags("core reset in a frame write");
+    end
+    reload_and_show();
+
+    // core reset in the middle of a map write: the map returns to its reset values
+    begin
+      bit [9:0] entries[$];
+      longint target = accepted + 1 + $urandom_range(25);
+      for (int e = 0; e < 32; e++) entries.push_back(map_reset_value((e + 3) % 32));
+      send_map(0, entries);
+      wait (accepted >= target);
+      #(0.001 * $urandom_range(9000));
+      assert_core();
+      #(256.0);
+      rst_core_n = 1;
+      after_core_release();
+    end
+    reload_and_show();
+
+    // both resets, together and one inside the other, in mid traffic
+    for (int i = 0; i < 2; i++) begin
+      longint target = accepted + 200 + $urandom_range(4000);
+      bit pixel_open;
+      random_image();
+      send_frame();
+      wait (accepted >= target);
+      assert_core();
+      if (i == 0) assert_rx(pixel_open);
+      #(100.0 + 0.001 * $urandom_range(50000));
+      if (i == 1) assert_rx(pixel_open);
+      #(256.0);
+      rst_core_n = 1;
+      #(0.001 * $urandom_range(60000));
+      rst_rx_n = 1;
+      after_core_release();
+      drain(200);
+      check_frame_flags("both resets in a frame write");
+    end
+    reload_and_show();
+  endtask
+
+  // both resets at the minimum length, at each core cycle of a beat's transfer
+  task automatic test_reset_min();
+    bit pixel_open;
+    unity_gains();
+    default_gamma();
+    random_image();
+    bring_up(64, 0);
+    for (int mode = 0; mode < 5; mode++) begin
+      for (int step = 0; step < 24; step++) begin
+        longint start = accepted;
+        drain(60);
+        send_frame_end();
+        wait (accepted > start);
+        @(posedge clk_rx);
+        #(core_half * step + 0.001 * $urandom_range(2000));
+        case (mode)
+          0: begin
+            assert_core();
+            #(256.0);
+            rst_core_n = 1;
+          end
+          1: begin
+            assert_rx(pixel_open);
+            #(256.0);
+            rst_rx_n = 1;
+          end
+          2: begin
+            assert_core();
+            assert_rx(pixel_open);
+            #(256.0);
+            rst_core_n = 1;
+            rst_rx_n = 1;
+          end
+          3: begin
+            assert_core();
+            #(100.0);
+            assert_rx(pixel_open);
+            #(156.0);
+            rst_core_n = 1;
+            #(100.0);
+            rst_rx_n = 1;
+          end
+          default: begin
+            assert_rx(pixel_open);
+            #(60.0);
+            assert_core();
+            #(196.0);
+            rst_rx_n = 1;
+            #(60.0);
+            rst_core_n = 1;
+          end
+        endcase
+        if (mode == 1) settle_path(0, 1);
+        else after_core_release();
+        wait (s_axis_tready === 1'b1);
+
+        // a beat in the first cycle that the path takes one
+        send_frame_end();
+        drain(100);
+        check_frame_flags($sformatf("frame end after reset mode %0d step %0d", mode, step));
+      end
+    end
+  endtask
+
+  task automatic test_config_window();
+    bit [9:0] entries[$];
+    random_gains(430, 600);
+    default_gamma();
+    random_image();
+    bring_up(64, 1);
+
+    // gain and gamma packets that end inside a correction window
+    for (int i = 0; i < 6; i++) begin
+      wait_window($urandom_range(700));
+      random_gains(380, 640);
+      if (i % 3 == 2) begin
+        random_gamma();
+        send_gamma(8 * (i % 3), 8);
+      end else begin
+        send_gains(32 * $urandom_range(5), 32);
+      end
+      send_pixels($urandom_range(1023), 1);
+      wait_refreshes(1);
+    end
+
+    // frame swap under back-pressure: the next frame waits behind the swap
+    random_image();
+    send_frame();
+    send_frame_end();
+    random_image();
+    send_frame();
+    send_frame_end();
+    max_stall_edges = 0;
+    drain(100);
+    if (max_stall_edges < 16) fail("tready never held the stream while a swap was pending");
+    if (max_stall_edges > REFRESH_CYCLES * 10 / 16 + 200)
+      fail($sformatf("tready held the stream for %0d clk_rx cycles", max_stall_edges));
+    wait_refreshes(2);
+    check_frame_flags("two frames under back-pressure");
+
+    // map and runs on the same entry, two runs on one word
+    random_image();
+    send_frame();
+    entries = '{10'd520};
+    send_pixels(32 * 3, 4);
+    send_map(3, entries);
+    send_pixels(32 * 3, 4);
+    entries = '{map_reset_value(9)};
+    send_map(10, entries);
+    send_pixels(32 * 9 + 8, 2);
+    random_image();
+    send_pixels(32 * 10 + 8, 2);
+    entries = '{map_reset_value(3), map_reset_value(4)};
+    send_map(3, entries);
+    entries = '{map_reset_value(10)};
+    send_map(10, entries);
+    send_frame_end();
+    drain(100);
+    wait_refreshes(2);
+    check_frame_flags("map and run order");
+  endtask
+
+  task automatic test_standby();
+    power_on();
+    cycles(REFRESH_CYCLES + REFRESH_CYCLES / 2);
+    if (u_scan.starts != 0 || u_scan.windows != 0) fail("display activity while blanked with no packets");
+    if (scan_out[1:0] !== 2'b00) fail($sformatf("status flags %b while in standby", scan_out));
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "panel":         test_panel();
+      "grayscale":     test_grayscale();
+      "workload":      test_workload();
+      "settings":      test_settings();
+      "bad_packets":   test_bad_packets();
+      "rx_reset":      test_rx_reset();
+      "core_reset":    test_core_reset();
+      "reset_min":     test_reset_min();
+      "config_window": test_config_window();
+      "standby":       test_standby();
+      default:         fail($sformatf("no test named %s", name));
+    endcase
+  endtask
