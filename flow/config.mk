@@ -30,6 +30,7 @@ export CORNERS = slow fast
 # core 3000 x 1935.36 um (6250 sites by 512 rows) on the row grid
 export DIE_AREA = 0 0 3020.16 1958.04
 export CORE_AREA = 10.08 11.34 3010.08 1946.70
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.txt
