@@ -47,7 +47,6 @@ place_macro -macro_name [$inst getName] -location [list [expr {$core_x + 120.0}]
 # halos as hard blockages
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
-  $inst setPlacementStatus FIXED
   set box [$inst getBBox]
   set halo [expr {round(20.0 * $dbu)}]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
