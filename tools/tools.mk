@@ -3,6 +3,8 @@
 # simulation: poppy
 # equivalence: eqcheck
 
+comma := ,
+
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 POPPY ?= poppy
@@ -17,3 +19,24 @@ SYNTH_NETLIST = $(SYNTH_DIR)/coquina_sfmt.v
 $(SYNTH_NETLIST): $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	TMPDIR=/tmp $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(N_LANES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# equivalence of the synthesis netlist with the RTL
+# The checker refuses paths through links, so it runs in the real build folder with its inputs one level down.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top coquina_sfmt $(addprefix --lib ,$(STDCELL_SLOW) $(SRAM_SLOW)) -G N_LANES=$(N_LANES) \
+	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(wildcard rtl/*.sv) 2> $(EQUIV_DIR)/ref.log
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'coquina_sfmt'" "verilog_design2_top: 'coquina_sfmt'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(STDCELL_SLOW) $(SRAM_SLOW))]" \
+	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: ['clk_core', 'clk_rx', 'scan_clk']" \
+	  "control_rule: off" "hints: ['in/hints']" "threads: 4" "budget_wall_s: 1800" "report_json: report.json" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; exit $$status
