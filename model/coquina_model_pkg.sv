@@ -259,35 +259,35 @@ package coquina_model_pkg;
     correction  lookup;
     frame_image frame[2];
     int         front;
-    bit         damaged;
+    bit         damaged = 0;
 
     // what the display may show next, oldest first
     frame_image shown[$];
     correction  corrections[$];
     int         brightnesses[$];
-    int         commits_staged;
+    int         commits_staged = 0;
 
     // parser
-    int         state;
+    int         state = 0;
     bit [31:0]  header;
     bit [31:0]  payload[$];
-    bit         keep_fault;
-    int         run_next;
+    bit         keep_fault = 0;
+    int         run_next = 0;
     bit [31:0]  run_words[$];
 
     // counts
-    int         packets_good;
-    int         packets_bad;
-    int         runs_written;
-    int         swaps;
-    int         damage_clears;
-    int         last_kind;
-    bit         last_good;
+    int         packets_good = 0;
+    int         packets_bad = 0;
+    int         runs_written = 0;
+    int         swaps = 0;
+    int         damage_clears = 0;
+    int         last_kind = 0;
+    bit         last_good = 0;
 
     function new();
       frame[0] = new();
       frame[1] = new();
-      lookup    = new();
+      lookup   = new();
       reset_core(0);
     endfunction
 

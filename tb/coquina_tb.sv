@@ -7,9 +7,9 @@ module coquina_tb;
   import coquina_tb_pkg::*;
 
   logic        clk_core = 0;
-  logic        rst_core_n = 0;
+  logic        rst_core_n = 1;
   logic        clk_rx = 0;
-  logic        rst_rx_n = 0;
+  logic        rst_rx_n = 1;
   logic [31:0] s_axis_tdata = '0;
   logic [3:0]  s_axis_tkeep = '0;
   logic        s_axis_tvalid = 0;
@@ -31,7 +31,7 @@ module coquina_tb;
 
   coquina_sfmt dut (.*);
 
-  bit armed;
+  bit armed = '0;
 
   pin_monitor u_pins (
     .clk_core   (clk_core),
@@ -85,18 +85,18 @@ module coquina_tb;
 
   beat_t  beats[$];
   beat_t  current;
-  bit     presenting;
-  bit     taken;
-  bit     taken_in_reset;
+  bit     presenting = '0;
+  bit     taken = '0;
+  bit     taken_in_reset = '0;
   int     gap_percent = 5;
-  longint accepted;
-  longint accepted_lasts;
-  longint last_accept_cycle;
-  int     core_reset_edges;
-  int     released_edges;
-  int     stall_edges;
-  int     max_stall_edges;
-  bit     discard_seen;
+  longint accepted = 0;
+  longint accepted_lasts = 0;
+  longint last_accept_cycle = 0;
+  int     core_reset_edges = 0;
+  int     released_edges = 0;
+  int     stall_edges = 0;
+  int     max_stall_edges = 0;
+  bit     discard_seen = '0;
   bit     trace_ready = $test$plusargs("trace_ready");
 
   always @(posedge clk_rx) begin
@@ -144,8 +144,8 @@ module coquina_tb;
   // packets
 
   bit [7:0]  image[3][128][64];
-  bit [29:0] gain_value[GAIN_ENTRIES];
-  bit [24:0] gamma_value[GAMMA_ENTRIES];
+  bit [29:0] gain_value[GAIN_ENTRIES] = '{default: 0};
+  bit [24:0] gamma_value[GAMMA_ENTRIES] = '{default: 0};
 
   function automatic bit [3:0] bad_keep();
     bit [3:0] keep;
@@ -318,8 +318,8 @@ module coquina_tb;
       fail($sformatf("packet path reset flag %b, expected %b", scan_out[6], expected));
   endtask
 
-  int damaged_after_core_reset;
-  int damaged_without_pixel;
+  int damaged_after_core_reset = 0;
+  int damaged_without_pixel = 0;
 
   // after a core reset the memories are trusted again only once rewritten
   task automatic after_core_release();
@@ -354,7 +354,9 @@ module coquina_tb;
 
   // bring-up
 
+  // the resets start high and fall before the first clock edge, so every flop sees an asserting edge
   task automatic power_on();
+    #(0.5);
     rst_core_n = 0;
     rst_rx_n   = 0;
     model.reset_core(0);
@@ -453,7 +455,7 @@ module coquina_tb;
   // run control
   string  test_name = "workload";
   int     seed = 1;
-  longint limit_us;
+  longint limit_us = 0;
 
   initial begin
     $timeformat(-9, 0, " ns", 12);

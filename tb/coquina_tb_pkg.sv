@@ -6,8 +6,8 @@ package coquina_tb_pkg;
   import coquina_model_pkg::*;
 
   coquina_model model;
-  int errors;
-  longint core_cycle;
+  int errors = 0;
+  longint core_cycle = 0;
 
   function automatic void fail(string text);
     errors++;

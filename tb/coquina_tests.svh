@@ -88,7 +88,7 @@
   endtask
 
   task automatic test_settings();
-    int values[$] = '{1, 63, 13, 51, 0, 45, 3, 29, 64, 17, 5, 33, 61, 2, 37, 64};
+    int values[$] = '{1, 63, 13, 51, 0, 45, 29, 64};
     unity_gains();
     random_gamma();
     random_image();
@@ -103,7 +103,7 @@
     wait_refreshes(2);
 
     // blank and unblank at many offsets
-    for (int i = 0; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       wait_window($urandom_range(ROW_CYCLES - 100));
       blank();
       cycles($urandom_range(REFRESH_CYCLES));

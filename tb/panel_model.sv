@@ -9,11 +9,12 @@ module panel_model (
   input logic [15:0] port_b
 );
 
-  bit [63:0]   shift [48];
-  bit [63:0]   latch [48];
+  bit [63:0]   shift [48] = '{default: 0};
+  bit [63:0]   latch [48] = '{default: 0};
   int unsigned ontime [8][48][64];
-  int          lit_cycles;
-  bit          summing;
+  int          lit_cycles = 0;
+  logic [2:0]  lit_row = '0;
+  bit          summing = '0;
 
   function automatic bit line_data(int line);
     int port = line / 3;
@@ -41,15 +42,19 @@ module panel_model (
   end
 
   // on-time per led and row address
+  // the row address may change on the edge that ends a pulse, so keep the one it was lit at
   always @(posedge clk_core) begin
-    if (port_oe_n === 1'b0) lit_cycles++;
+    if (port_oe_n === 1'b0) begin
+      lit_cycles++;
+      lit_row = port_row;
+    end
   end
 
   always @(posedge port_oe_n) begin
-    if (summing && lit_cycles > 0 && !$isunknown(port_row)) begin
+    if (summing && lit_cycles > 0 && !$isunknown(lit_row)) begin
       for (int line = 0; line < 48; line++) begin
         for (int x = 0; x < 64; x++) begin
-          if (latch[line][x]) ontime[port_row][line][x] += lit_cycles;
+          if (latch[line][x]) ontime[lit_row][line][x] += lit_cycles;
         end
       end
     end

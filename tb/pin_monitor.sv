@@ -14,12 +14,12 @@ module pin_monitor (
   import coquina_tb_pkg::*;
 
   logic [52:0] ports;
-  logic [52:0] ports_q;
-  logic        sh_q;
-  logic        reset_q;
-  int          high_count;
-  int          low_count;
-  int          changes;
+  logic [52:0] ports_q = '0;
+  logic        sh_q = '0;
+  logic        reset_q = '0;
+  int          high_count = 0;
+  int          low_count = 0;
+  int          changes = 0;
 
   assign ports = {port_r, port_g, port_b, port_lat, port_oe_n, port_row};
 

@@ -27,64 +27,64 @@ module scan_checker (
   );
 
   // pins of the previous sample
-  logic       sh_q;
-  logic       lat_q;
-  logic       oe_q;
-  logic [2:0] row_q;
-  bit         window_q;
-  bit         commit_q;
+  logic       sh_q = '0;
+  logic       lat_q = '0;
+  logic       oe_q = '0;
+  logic [2:0] row_q = '0;
+  bit         window_q = '0;
+  bit         commit_q = '0;
 
   // position in the row time
-  bit running;
-  int slot;
-  int rises;
-  int row_time;
-  int low_count;
+  bit running = '0;
+  int slot = 0;
+  int rises = 0;
+  int row_time = 0;
+  int low_count = 0;
 
   // plane lit in the current slot
-  bit        lit_valid;
-  int        lit_row;
-  int        lit_slot;
-  bit        lit_across;
-  bit [31:0] lit_refreshes;
-  int        oe_cycles;
-  bit        oe_done;
+  bit        lit_valid = '0;
+  int        lit_row = 0;
+  int        lit_slot = 0;
+  bit        lit_across = '0;
+  bit [31:0] lit_refreshes = '0;
+  int        oe_cycles = 0;
+  bit        oe_done = '0;
 
   // what the schedule and the model still allow
-  bit [31:0] refresh_mask;
-  bit [31:0] brightness_mask;
-  int        brightness_before;
-  int        frame_low;
-  int        frame_high;
+  bit [31:0] refresh_mask = '0;
+  bit [31:0] brightness_mask = '0;
+  int        brightness_before = 0;
+  int        frame_low = 0;
+  int        frame_high = 0;
   row_planes candidates[$];
-  bit        row_failed;
+  bit        row_failed = '0;
 
   // correction windows
-  int     window_cycles;
-  longint window_rise;
-  bit     window_rise_running;
-  longint dark_window;
-  longint dark_window_first;
-  bit     dark_pending;
-  longint commit_fall;
-  longint blank_seen;
-  longint unblank_seen;
+  int     window_cycles = 0;
+  longint window_rise = 0;
+  bit     window_rise_running = '0;
+  longint dark_window = 0;
+  longint dark_window_first = 0;
+  bit     dark_pending = '0;
+  longint commit_fall = 0;
+  longint blank_seen = 0;
+  longint unblank_seen = 0;
 
   // results
-  int refreshes;
-  int rows;
-  int slots;
-  int starts;
-  int stops;
-  int windows;
-  int max_window;
-  int planes_compared;
+  int refreshes = 0;
+  int rows = 0;
+  int slots = 0;
+  int starts = 0;
+  int stops = 0;
+  int windows = 0;
+  int max_window = 0;
+  int planes_compared = 0;
 
   // on-time sum over whole refreshes
-  bit sum_request;
-  bit sum_active;
-  bit sum_done;
-  int sum_count;
+  bit sum_request = '0;
+  bit sum_active = '0;
+  bit sum_done = '0;
+  int sum_count = 0;
   int sum_target = 32;
 
   function automatic int slot_length(int index);
