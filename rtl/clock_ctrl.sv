@@ -15,10 +15,11 @@ module clock_ctrl (
   output logic clk_pb,
   output logic clk_cfg,
   output logic fw_clock_on,
-  output logic cor_clock_on,
-  output logic pb_clock_on,
   output logic cfg_clock_on
 );
+
+  logic cor_clock_on;
+  logic pb_clock_on;
 
   // test clock selection at the roots
   clk_mux u_core_mux (

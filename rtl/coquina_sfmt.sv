@@ -39,8 +39,6 @@ module coquina_sfmt #(
   logic clk_pb;
   logic clk_cfg;
   logic fw_clock_on;
-  logic cor_clock_on;
-  logic pb_clock_on;
   logic cfg_clock_on;
   logic core_rst_n;
   logic rx_rst_n;
@@ -122,8 +120,6 @@ module coquina_sfmt #(
     .clk_pb        (clk_pb),
     .clk_cfg       (clk_cfg),
     .fw_clock_on   (fw_clock_on),
-    .cor_clock_on  (cor_clock_on),
-    .pb_clock_on   (pb_clock_on),
     .cfg_clock_on  (cfg_clock_on)
   );
 
