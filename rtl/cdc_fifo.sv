@@ -3,6 +3,7 @@ module cdc_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             scan_mode,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic [4:0]       wr_level,
@@ -24,7 +25,7 @@ module cdc_fifo #(
   logic [4:0]       write_gray_seen;
   logic [4:0]       write_next;
   logic [4:0]       read_next;
-  logic [WIDTH-1:0] storage [16];
+  logic [WIDTH-1:0] words [16];
 
   // write side
   assign write_next = write_binary + 5'd1;
@@ -40,10 +41,23 @@ module cdc_fifo #(
   end
 
   // Storage has no reset: a clk_rx reset must not clear a word that the core side is reading.
-  always_ff @(posedge wr_clk) begin
-    if (wr_en) begin
-      storage[write_binary[3:0]] <= wr_data;
+  // The block keeps the name storage, by which the crossing constraints find the words.
+  for (genvar index = 0; index < 16; index++) begin : storage
+    logic             word_clk;
+    logic [WIDTH-1:0] data;
+
+    clk_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (wr_en && write_binary[3:0] == 4'(index)),
+      .test_enable (scan_mode),
+      .gclk        (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data <= wr_data;
     end
+
+    assign words[index] = data;
   end
 
   for (genvar i = 0; i < 5; i++) begin : g_read_sync
@@ -82,7 +96,7 @@ module cdc_fifo #(
   end
 
   assign empty     = (read_gray == write_gray_seen);
-  assign rd_data   = storage[read_binary[3:0]];
+  assign rd_data   = words[read_binary[3:0]];
   assign read_next = read_binary + 5'd1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin

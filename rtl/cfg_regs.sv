@@ -1,6 +1,7 @@
 module cfg_regs (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_mode,
   input  logic             packet_abort,
 
   input  logic             word_valid,
@@ -75,14 +76,26 @@ module cfg_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 32; i++) begin
-        staging[i] <= 30'd0;
+  for (genvar entry = 0; entry < 32; entry++) begin : g_staging
+    logic        entry_clk;
+    logic [29:0] entry_data;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (word_valid && !header && !bad && stage_index[4:0] == 5'(entry)),
+      .test_enable (scan_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data <= 30'd0;
+      end else begin
+        entry_data <= data;
       end
-    end else if (word_valid && !header && !bad) begin
-      staging[stage_index[4:0]] <= data;
     end
+
+    assign staging[entry] = entry_data;
   end
 
   // commit
@@ -126,42 +139,83 @@ module cfg_regs (
   end
 
   // gain table writes
+  logic gain_clk;
+
+  clk_gate u_gain_gate (
+    .clk         (clk),
+    .enable      (gain_step),
+    .test_enable (scan_mode),
+    .gclk        (gain_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain_wr_en   <= 1'b0;
-      gain_wr_addr <= 8'd0;
-      gain_wr_data <= 30'd0;
+      gain_wr_en <= 1'b0;
     end else begin
       gain_wr_en <= gain_step;
-      if (gain_step) begin
-        gain_wr_addr <= argument + {3'd0, gain_index};
-        gain_wr_data <= staging[gain_index];
-      end
     end
   end
 
-  // tables
+  always_ff @(posedge gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_wr_addr <= 8'd0;
+      gain_wr_data <= 30'd0;
+    end else begin
+      gain_wr_addr <= argument + {3'd0, gain_index};
+      gain_wr_data <= staging[gain_index];
+    end
+  end
+
+  // tables, one gate an entry
+  for (genvar entry = 0; entry < 32; entry++) begin : g_map
+    logic       entry_clk;
+    logic [9:0] entry_data;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (!packet_abort && commit_type == MAP && staged[entry]),
+      .test_enable (scan_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data <= 10'(128 * (entry / 4) + 2 * (entry % 4));
+      end else begin
+        entry_data <= staging[entry][9:0];
+      end
+    end
+
+    assign map_table[entry*10 +: 10] = entry_data;
+  end
+
+  for (genvar entry = 0; entry < 24; entry++) begin : g_gamma
+    logic        entry_clk;
+    logic [22:0] entry_data;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (!packet_abort && commit_type == GAMMA && commit_ok && staged[entry]),
+      .test_enable (scan_mode),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data <= {9'd64, 14'(2048 * (entry % 8))};
+      end else begin
+        entry_data <= {staging[entry][24:16], staging[entry][13:0]};
+      end
+    end
+
+    assign gamma_table[entry*23 +: 23] = entry_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int m = 0; m < 32; m++) begin
-        map_table[m*10 +: 10] <= 10'(128 * (m / 4) + 2 * (m % 4));
-      end
-      for (int i = 0; i < 24; i++) begin
-        gamma_table[i*23 +: 23] <= {9'd64, 14'(2048 * (i % 8))};
-      end
       brightness    <= 7'd64;
       blank_request <= 1'b1;
     end else if (!packet_abort) begin
-      for (int m = 0; m < 32; m++) begin
-        if ((commit_type == MAP) && staged[m]) begin
-          map_table[m*10 +: 10] <= staging[m][9:0];
-        end
-      end
-      for (int i = 0; i < 24; i++) begin
-        if ((commit_type == GAMMA) && commit_ok && staged[i]) begin
-          gamma_table[i*23 +: 23] <= {staging[i][24:16], staging[i][13:0]};
-        end
-      end
       if (commit_type == SCAN) begin
         brightness <= staging[0][6:0];
       end

@@ -155,16 +155,17 @@ module coquina_sfmt #(
   cdc_fifo #(
     .WIDTH (34)
   ) u_cdc_fifo (
-    .wr_clk   (clk_rx_root),
-    .wr_rst_n (pkt_rx_rst_n),
-    .wr_en    (fifo_wr_en),
-    .wr_data  (fifo_wr_data),
-    .wr_level (fifo_level),
-    .rd_clk   (clk_core_root),
-    .rd_rst_n (pkt_core_rst_n),
-    .rd_en    (fifo_rd_en),
-    .rd_data  (fifo_rd_data),
-    .empty    (fifo_empty)
+    .wr_clk    (clk_rx_root),
+    .wr_rst_n  (pkt_rx_rst_n),
+    .scan_mode (scan_mode),
+    .wr_en     (fifo_wr_en),
+    .wr_data   (fifo_wr_data),
+    .wr_level  (fifo_level),
+    .rd_clk    (clk_core_root),
+    .rd_rst_n  (pkt_core_rst_n),
+    .rd_en     (fifo_rd_en),
+    .rd_data   (fifo_rd_data),
+    .empty     (fifo_empty)
   );
 
   pkt_dispatch u_pkt_dispatch (
@@ -196,6 +197,7 @@ module coquina_sfmt #(
   cfg_regs u_cfg_regs (
     .clk            (clk_cfg),
     .rst_n          (core_rst_n),
+    .scan_mode      (scan_mode),
     .packet_abort   (pkt_core_held),
     .word_valid     (cfg_valid),
     .word           (cfg_word),
@@ -215,6 +217,7 @@ module coquina_sfmt #(
   pix_map u_pix_map (
     .clk          (clk_fw),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .packet_abort (pkt_core_held),
     .word_valid   (pix_valid),
     .word         (pix_word),

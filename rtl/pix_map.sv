@@ -1,6 +1,7 @@
 module pix_map (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_mode,
   input  logic           packet_abort,
 
   input  logic           word_valid,
@@ -52,7 +53,6 @@ module pix_map (
       pixel_packet <= 1'b0;
       word_index   <= 3'd0;
       run          <= 10'd0;
-      run_bits     <= 192'd0;
       run_full     <= 1'b0;
       back_damaged <= 1'b0;
       swap_pending <= 1'b0;
@@ -93,9 +93,6 @@ module pix_map (
         if (bad || (last && (word_index != 3'd5))) begin
           back_damaged <= 1'b1;
         end
-        if (!bad) begin
-          run_bits[word_index*32 +: 32] <= data;
-        end
         if (!bad && (word_index == 3'd5)) begin
           run_full <= 1'b1;
         end
@@ -106,6 +103,29 @@ module pix_map (
         end
       end
     end
+  end
+
+  // run packing, one gate a stream word
+  for (genvar slot = 0; slot < 6; slot++) begin : g_run
+    logic        slot_clk;
+    logic [31:0] slot_word;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (!packet_abort && take && !header && pixel_packet && !bad && word_index == 3'(slot)),
+      .test_enable (scan_mode),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_word <= '0;
+      end else begin
+        slot_word <= data;
+      end
+    end
+
+    assign run_bits[slot*32 +: 32] = slot_word;
   end
 
   // map lookup
