@@ -278,6 +278,7 @@ module coquina_sfmt #(
     .clk_root         (clk_core_root),
     .clk_cor          (clk_cor),
     .rst_n            (core_rst_n),
+    .scan_mode        (scan_mode),
     .period_last      (period_last),
     .blank_request    (blank_request),
     .brightness       (brightness),
@@ -313,6 +314,7 @@ module coquina_sfmt #(
   gain_table u_gain_table (
     .clk            (clk_cor),
     .rst_n          (core_rst_n),
+    .scan_mode      (scan_mode),
     .gain_wr_en     (gain_wr_en),
     .gain_wr_addr   (gain_wr_addr),
     .gain_wr_data   (gain_wr_data),
@@ -340,6 +342,7 @@ module coquina_sfmt #(
   ) u_corner_turn (
     .clk         (clk_cor),
     .rst_n       (core_rst_n),
+    .scan_mode   (scan_mode),
     .feed_valid  (feed_valid),
     .lane_value  (lane_value),
     .plane_write (plane_write),
@@ -351,6 +354,7 @@ module coquina_sfmt #(
     .clk_root         (clk_core_root),
     .clk_pb           (clk_pb),
     .rst_n            (core_rst_n),
+    .scan_mode        (scan_mode),
     .period_last      (period_last),
     .display_read     (display_read),
     .display_addr     (display_addr),

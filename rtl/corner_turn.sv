@@ -3,6 +3,7 @@ module corner_turn #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_mode,
   input  logic                  feed_valid,
   input  logic [N_LANES*14-1:0] lane_value,
   output logic                  plane_write,
@@ -51,15 +52,29 @@ module corner_turn #(
     end
   end
 
-  // column stages
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage <= '0;
-    end else if (lane_valid) begin
-      for (int q = 0; q < 48; q++) begin
-        if (value_index == 4'(q / N_LANES)) begin
-          stage[fill_stage][position(q)] <= lane_value[14*(q % N_LANES) +: 14];
+  // column stages, the values of one lane slot on one gate
+  for (genvar fill = 0; fill < 2; fill++) begin : g_stage
+    for (genvar slot = 0; slot < VALUES_PER_LANE; slot++) begin : g_slot
+      logic                     slot_clk;
+      logic [N_LANES-1:0][13:0] slot_value;
+
+      clk_gate u_gate (
+        .clk         (clk),
+        .enable      (lane_valid && fill_stage == 1'(fill) && value_index == 4'(slot)),
+        .test_enable (scan_mode),
+        .gclk        (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_value <= '0;
+        end else begin
+          slot_value <= lane_value;
         end
+      end
+
+      for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane
+        assign stage[fill][position(slot * N_LANES + lane)] = slot_value[lane];
       end
     end
   end
@@ -103,17 +118,30 @@ module corner_turn #(
   end
 
   // write bus register at the north end of the channel
+  logic bus_clk;
+
+  clk_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (drain_active),
+    .test_enable (scan_mode),
+    .gclk        (bus_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plane_write <= 1'b0;
+    end else begin
+      plane_write <= drain_active;
+    end
+  end
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
+    if (!rst_n) begin
       plane_addr <= '0;
       plane_data <= '0;
     end else begin
-      plane_write <= drain_active;
-      if (drain_active) begin
-        plane_addr <= {plane_index, column};
-        plane_data <= plane_bits;
-      end
+      plane_addr <= {plane_index, column};
+      plane_data <= plane_bits;
     end
   end
 

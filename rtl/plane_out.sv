@@ -2,6 +2,7 @@ module plane_out (
   input  logic        clk_root,
   input  logic        clk_pb,
   input  logic        rst_n,
+  input  logic        scan_mode,
   output logic        period_last,
 
   input  logic        display_read,
@@ -82,7 +83,6 @@ module plane_out (
       memory_write_1 <= 1'b0;
       addr_0 <= '0;
       addr_1 <= '0;
-      wdata <= '0;
     end else begin
       enable_0 <= write_0 | read_0;
       enable_1 <= write_1 | read_1;
@@ -98,9 +98,23 @@ module plane_out (
       end else if (read_1) begin
         addr_1 <= display_addr;
       end
-      if (plane_write) begin
-        wdata <= plane_data;
-      end
+    end
+  end
+
+  logic wdata_clk;
+
+  clk_gate u_wdata_gate (
+    .clk         (clk_pb),
+    .enable      (plane_write),
+    .test_enable (scan_mode),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wdata <= '0;
+    end else begin
+      wdata <= plane_data;
     end
   end
 
@@ -133,10 +147,19 @@ module plane_out (
     end
   end
 
-  always_ff @(posedge clk_pb or negedge rst_n) begin
+  logic select_clk;
+
+  clk_gate u_select_gate (
+    .clk         (clk_pb),
+    .enable      (phase == 2'd2),
+    .test_enable (scan_mode),
+    .gclk        (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       selected <= '0;
-    end else if (phase == 2'd2) begin
+    end else begin
       selected <= period_buffer ? capture_1 : capture_0;
     end
   end

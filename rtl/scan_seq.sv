@@ -4,6 +4,7 @@ module scan_seq #(
   input  logic                  clk_root,
   input  logic                  clk_cor,
   input  logic                  rst_n,
+  input  logic                  scan_mode,
   input  logic                  period_last,
   input  logic                  blank_request,
   input  logic [6:0]            brightness,
@@ -148,6 +149,8 @@ module scan_seq #(
   logic [191:0] north_data;
   logic [47:0][63:0] window_word;
   logic [47:0][7:0]  column_byte;
+  logic [23:0][7:0]  column_low;
+  logic [23:0][7:0]  column_high;
 
   // row timer
   assign slot_end = period_last && (period == ((slot == 4'd0) ? 7'd67 : 7'd63));
@@ -353,66 +356,128 @@ module scan_seq #(
   end
 
   // north band register in front of the window buffer
+  logic north_clk;
+
+  clk_gate u_north_gate (
+    .clk         (clk_cor),
+    .enable      (bank_rd_valid),
+    .test_enable (scan_mode),
+    .gclk        (north_clk)
+  );
+
   always_ff @(posedge clk_cor or negedge rst_n) begin
     if (!rst_n) begin
       north_valid <= 1'b0;
-      north_port <= '0;
-      north_data <= '0;
     end else begin
       north_valid <= bank_rd_valid;
-      if (bank_rd_valid) begin
-        north_port <= read_port_3;
-        north_data <= bank_rd_data;
-      end
     end
   end
 
-  // window buffer, 48 words of one column group
-  always_ff @(posedge clk_cor or negedge rst_n) begin
+  always_ff @(posedge north_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_word <= '0;
-    end else if (north_valid) begin
-      for (int q = 0; q < 48; q++) begin
-        if (north_port == 4'(port_of(q))) begin
-          window_word[q] <= north_data[64*color_of(q) +: 64];
-        end
+      north_port <= '0;
+      north_data <= '0;
+    end else begin
+      north_port <= read_port_3;
+      north_data <= bank_rd_data;
+    end
+  end
+
+  // window buffer, 48 words of one column group, the three words of a port on one gate
+  for (genvar port = 0; port < 16; port++) begin : g_window
+    logic             port_clk;
+    logic [2:0][63:0] port_word;
+
+    clk_gate u_gate (
+      .clk         (clk_cor),
+      .enable      (north_valid && north_port == 4'(port)),
+      .test_enable (scan_mode),
+      .gclk        (port_clk)
+    );
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_word <= '0;
+      end else begin
+        port_word <= north_data;
       end
+    end
+
+    for (genvar color = 0; color < 3; color++) begin : g_color
+      assign window_word[24*(port/8) + 8*color + port%8] = port_word[color];
     end
   end
 
   // column bytes, each half loaded as the lanes reach it
-  always_ff @(posedge clk_cor or negedge rst_n) begin
+  logic low_clk;
+  logic high_clk;
+
+  clk_gate u_low_gate (
+    .clk         (clk_cor),
+    .enable      (load_low),
+    .test_enable (scan_mode),
+    .gclk        (low_clk)
+  );
+
+  clk_gate u_high_gate (
+    .clk         (clk_cor),
+    .enable      (load_high),
+    .test_enable (scan_mode),
+    .gclk        (high_clk)
+  );
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
     if (!rst_n) begin
-      column_byte <= '0;
+      column_low <= '0;
     end else begin
       for (int q = 0; q < 24; q++) begin
-        if (load_low) begin
-          column_byte[q] <= window_word[q][8*column[2:0] +: 8];
-        end
-        if (load_high) begin
-          column_byte[q+24] <= window_word[q+24][8*column[2:0] +: 8];
-        end
+        column_low[q] <= window_word[q][8*column[2:0] +: 8];
       end
     end
   end
 
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_high <= '0;
+    end else begin
+      for (int q = 0; q < 24; q++) begin
+        column_high[q] <= window_word[q+24][8*column[2:0] +: 8];
+      end
+    end
+  end
+
+  assign column_byte = {column_high, column_low};
+
   // lane feed: lane l takes value i*N_LANES + l in feed cycle i
+  logic feed_clk;
+
+  clk_gate u_feed_gate (
+    .clk         (clk_cor),
+    .enable      (feed_now),
+    .test_enable (scan_mode),
+    .gclk        (feed_clk)
+  );
+
   always_ff @(posedge clk_cor or negedge rst_n) begin
     if (!rst_n) begin
       feed_valid <= 1'b0;
+    end else begin
+      feed_valid <= feed_now;
+    end
+  end
+
+  always_ff @(posedge feed_clk or negedge rst_n) begin
+    if (!rst_n) begin
       feed_pixel <= '0;
       feed_color <= '0;
       feed_row_gain <= '0;
     end else begin
-      feed_valid <= feed_now;
-      if (feed_now) begin
-        for (int lane = 0; lane < N_LANES; lane++) begin
-          for (int i = 0; i < VALUES_PER_LANE; i++) begin
-            if (feed_index == 4'(i)) begin
-              feed_pixel[8*lane +: 8] <= column_byte[i*N_LANES + lane];
-              feed_color[2*lane +: 2] <= 2'(color_of(i*N_LANES + lane));
-              feed_row_gain[10*lane +: 10] <= row_gain_cache[30*port_of(i*N_LANES + lane) + 10*color_of(i*N_LANES + lane) +: 10];
-            end
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        for (int i = 0; i < VALUES_PER_LANE; i++) begin
+          if (feed_index == 4'(i)) begin
+            feed_pixel[8*lane +: 8] <= column_byte[i*N_LANES + lane];
+            feed_color[2*lane +: 2] <= 2'(color_of(i*N_LANES + lane));
+            feed_row_gain[10*lane +: 10] <= row_gain_cache[30*port_of(i*N_LANES + lane) + 10*color_of(i*N_LANES + lane) +: 10];
           end
         end
       end
