@@ -1,5 +1,5 @@
 module coquina_sfmt #(
-  parameter int N_LANES = 6
+  parameter int N_LANES = 4
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
