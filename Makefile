@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 BUILD = build
-N_LANES ?= 6
+N_LANES ?= 4
 
 include tools/tools.mk
 OPENROAD ?= openroad
