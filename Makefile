@@ -43,3 +43,19 @@ doc/layout_placed.png: $(PLACED_DEF) scripts/picture.tcl scripts/png_palette.py
 
 clean-flow:
 	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/objects $(BUILD)/flow/reports
+
+# continuous integration: function, flow through placement, equivalence, early sign-off, floorplan targets
+CI_STEPS = ci-signoff place equiv early check-floorplan check-floorplan-bad
+
+.PHONY: ci ci-signoff
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci step $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "ci step $$step: FAIL"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run signoff/coquina_sfmt.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci
