@@ -40,3 +40,7 @@ equiv: $(SYNTH_NETLIST)
 	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: ['clk_core', 'clk_rx', 'scan_clk']" \
 	  "control_rule: off" "hints: ['in/hints']" "threads: 4" "budget_wall_s: 1800" "report_json: report.json" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; exit $$status
+
+# four-state simulation of a file list, for the project's own checks
+# $(call four_state_sim,FILE_LIST,TOP,LOG,OPTIONS): the log, and the simulator's exit status in LOG.status
+four_state_sim = $(POPPY) sim -nospecify -DFUNCTIONAL --threads 4 $(4) -f $(1) --top $(2) --seed 1 > $(3) 2>&1; echo $$? > $(3).status
