@@ -59,3 +59,171 @@ ci:
 
 ci-signoff:
 	signoff run signoff/coquina_sfmt.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci
+
+# project sign-off scripts, for the targets that the sign-off command does not measure
+OWN = $(BUILD)/own
+FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_GDS = $(RESULTS)/6_final.gds
+OWN_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
+OWN_CORNERS = slow typ fast
+STDCELL_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_1024x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
+# extracted parasitics, read as SPEF_DIR/CORNER.spef where given
+SPEF_DIR ?=
+
+OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing x-after-reset scan-shift
+OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS))
+
+.PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "check $$check: pass"; \
+	  else failed=$$((failed + 1)); echo "check $$check: FAIL"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+own-bad:
+	@passed=0; failed=0; \
+	for check in $(OWN_BAD); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "check $$check: fails as expected"; \
+	  else failed=$$((failed + 1)); echo "check $$check: did not fail as expected"; fi; \
+	done; \
+	echo "bad inputs: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# timing scripts, one session a corner
+# $(call corner_runs,SCRIPT,DEF,SDC,FOLDER,CORNERS)
+corner_runs = mkdir -p $(4); status=0; \
+  for corner in $(5); do \
+    LAYOUT_DEF=$(2) LAYOUT_SDC=$(3) LAYOUT_CORNER=$$corner LAYOUT_SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$$corner.spef) \
+      $(OPENROAD) -exit -no_init -threads 4 $(1) > $(4)/$$corner.log 2>&1 || status=1; \
+    grep -v "^\[INFO\|^OpenROAD \|^Features \|^This program\|^Components of" $(4)/$$corner.log; \
+  done; \
+  exit $$status
+
+clock-tree:
+	@$(call corner_runs,scripts/clock_tree_report.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/clock_tree,$(OWN_CORNERS))
+
+sh-clk-window:
+	@$(call corner_runs,scripts/sh_clk_window.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/sh_clk_window,$(OWN_CORNERS))
+
+$(OWN)/cases/clock_tree_bad.def $(OWN)/cases/sh_clk_window_bad.def: tests/cases/timing_cases.py
+	mkdir -p $(OWN)/cases
+	python3 tests/cases/timing_cases.py $(OWN)/cases/clock_tree_bad.def $(OWN)/cases/sh_clk_window_bad.def
+
+clock-tree-bad: $(OWN)/cases/clock_tree_bad.def
+	@! ( $(call corner_runs,scripts/clock_tree_report.tcl,$<,tests/cases/timing_small.sdc,$(OWN)/cases/clock_tree,slow) )
+	grep -q "FAIL, clk_core skew" $(OWN)/cases/clock_tree/slow.log
+
+sh-clk-window-bad: $(OWN)/cases/sh_clk_window_bad.def
+	@! ( $(call corner_runs,scripts/sh_clk_window.tcl,$<,tests/cases/timing_small.sdc,$(OWN)/cases/sh_clk_window,slow) )
+	grep -q "FAIL, port_g\[5\] changes" $(OWN)/cases/sh_clk_window/slow.log
+
+# layout scripts
+gated-share:
+	cd scripts && python3 gated_share.py $(abspath $(OWN_DEF))
+
+gated-share-bad:
+	mkdir -p $(OWN)/cases
+	! (cd scripts && python3 gated_share.py ../tests/cases/gated_share_bad.def) > $(OWN)/cases/gated_share.log
+	grep -q "FAIL, gated share" $(OWN)/cases/gated_share.log
+
+utilization:
+	cd scripts && python3 utilization.py $(abspath $(OWN_DEF))
+
+utilization-bad:
+	mkdir -p $(OWN)/cases
+	! (cd scripts && python3 utilization.py ../tests/cases/utilization_bad.def) > $(OWN)/cases/utilization.log
+	grep -q "FAIL, .* outside" $(OWN)/cases/utilization.log
+
+tm2-spacing:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS) coquina_sfmt
+
+tm2-spacing-bad:
+	mkdir -p $(OWN)/cases
+	$(PYTHON_EXE) tests/cases/tm2_spacing_bad.py $(OWN)/cases/tm2_spacing_bad.gds
+	! $(PYTHON_EXE) scripts/tm2_spacing.py $(OWN)/cases/tm2_spacing_bad.gds coquina_sfmt > $(OWN)/cases/tm2_spacing.log
+	grep -q "FAIL, 1 places" $(OWN)/cases/tm2_spacing.log
+
+# cell models from Liberty, for the simulations
+$(OWN)/cells.v: scripts/cell_models.py
+	mkdir -p $(OWN)
+	python3 scripts/cell_models.py $(STDCELL_TYP) 0.1 $@
+
+# no unknown control output after reset, on the RTL
+$(OWN)/x_after_reset/files.f: design.json $(OWN)/cells.v
+	mkdir -p $(OWN)/x_after_reset
+	printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) > $@
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" >> $@
+	echo tests/x_after_reset_tb.sv >> $@
+
+x-after-reset: $(OWN)/x_after_reset/files.f
+	$(call four_state_sim,$<,x_after_reset_tb,$(OWN)/x_after_reset/sim.log)
+	python3 scripts/x_after_reset.py $(OWN)/x_after_reset/sim.log
+
+x-after-reset-bad: $(OWN)/x_after_reset/files.f
+	rm -rf $(OWN)/x_bad && mkdir -p $(OWN)/x_bad && cp -r rtl $(OWN)/x_bad/rtl
+	sed -f tests/cases/x_after_reset_unreset.sed rtl/plane_out.sv > $(OWN)/x_bad/rtl/plane_out.sv
+	! cmp -s rtl/plane_out.sv $(OWN)/x_bad/rtl/plane_out.sv
+	sed 's|^rtl/|$(OWN)/x_bad/rtl/|' $< > $(OWN)/x_bad/files.f
+	$(call four_state_sim,$(OWN)/x_bad/files.f,x_after_reset_tb,$(OWN)/x_bad/sim.log)
+	! python3 scripts/x_after_reset.py $(OWN)/x_bad/sim.log
+	grep -q "X_AFTER_RESET FAIL" $(OWN)/x_bad/sim.log
+
+# netlist of the layout
+$(OWN)/netlist/coquina_sfmt.v: $(OWN_DEF) scripts/write_netlist.tcl
+	mkdir -p $(OWN)/netlist
+	LAYOUT_DEF=$< NETLIST=$@ $(OPENROAD) -exit -no_init scripts/write_netlist.tcl > $(OWN)/netlist/netlist.log 2>&1
+
+# scan shift through every chain of the stitched layout
+
+$(OWN)/scan/chain_lengths.svh: $(OWN_DEF) scripts/scan_chains.py
+	mkdir -p $(OWN)/scan
+	cd scripts && python3 scan_chains.py $(abspath $<) $(abspath $@) | tee $(abspath $(OWN)/scan/chains.txt); test $${PIPESTATUS[0]} -eq 0
+
+$(OWN)/scan/files.f: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v
+	mkdir -p $(OWN)/scan
+	printf '%s\n' $(abspath $^) $(SRAM_MODELS) tests/scan_shift_tb.sv > $@
+
+scan-shift: $(OWN)/scan/files.f $(OWN)/scan/chain_lengths.svh
+	$(call four_state_sim,$<,scan_shift_tb,$(OWN)/scan/sim.log,+incdir+$(OWN)/scan)
+	python3 scripts/scan_shift.py $(OWN)/scan/sim.log $(OWN)/scan/chain_lengths.svh
+
+scan-shift-bad: $(OWN)/scan/files.f $(OWN)/scan/chain_lengths.svh
+	sed -f tests/cases/scan_shift_cut.sed $(OWN)/netlist/coquina_sfmt.v > $(OWN)/scan/cut.v
+	! cmp -s $(OWN)/netlist/coquina_sfmt.v $(OWN)/scan/cut.v
+	sed 's|netlist/coquina_sfmt.v$$|scan/cut.v|' $< > $(OWN)/scan/cut.f
+	$(call four_state_sim,$(OWN)/scan/cut.f,scan_shift_tb,$(OWN)/scan/cut.log,+incdir+$(OWN)/scan)
+	! python3 scripts/scan_shift.py $(OWN)/scan/cut.log $(OWN)/scan/chain_lengths.svh
+
+# standby against full-load standard-cell power, with the bench's activity on the layout's netlist
+$(OWN)/power/files.f: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v design.json
+	mkdir -p $(OWN)/power
+	printf '%s\n' $(abspath $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v) $(SRAM_MODELS) > $@
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $@
+
+$(OWN)/power/workload.vcd: $(OWN)/power/files.f
+	$(call four_state_sim,$<,coquina_tb,$(OWN)/power/workload.log,+incdir+tb -vcd $@ +test=workload +seed=1)
+	grep -q "^BENCH PASS" $(OWN)/power/workload.log
+
+$(OWN)/power/standby.vcd: $(OWN)/power/files.f
+	$(call four_state_sim,$<,coquina_tb,$(OWN)/power/standby.log,+incdir+tb -vcd $@ +test=standby +seed=2)
+	grep -q "^BENCH PASS" $(OWN)/power/standby.log
+
+# $(call power_run,DEF,SDC,WORKLOAD_VCD,STANDBY_VCD,LOG)
+power_run = POWER_SCOPE=coquina_tb/dut POWER_WORKLOAD=$(3) POWER_STANDBY=$(4) LAYOUT_DEF=$(1) LAYOUT_SDC=$(2) \
+  LAYOUT_CORNER=typ LAYOUT_SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/typ.spef) \
+  $(OPENROAD) -exit -no_init -threads 4 scripts/power_ratio.tcl > $(5) 2>&1; status=$$?; \
+  grep -v "^\[INFO\|^OpenROAD \|^Features \|^This program\|^Components of" $(5); exit $$status
+
+power-ratio: $(OWN)/power/workload.vcd $(OWN)/power/standby.vcd
+	@$(call power_run,$(OWN_DEF),constraints/func.sdc,$(OWN)/power/workload.vcd,$(OWN)/power/standby.vcd,$(OWN)/power/ratio.log)
+
+power-ratio-bad: $(OWN)/cases/sh_clk_window_bad.def
+	python3 tests/cases/power_cases.py $(OWN)/cases/power_full.vcd $(OWN)/cases/power_standby.vcd
+	@! ( $(call power_run,$<,tests/cases/timing_small.sdc,$(OWN)/cases/power_full.vcd,$(OWN)/cases/power_standby.vcd,$(OWN)/cases/power.log) )
+	grep -q "FAIL, standby is" $(OWN)/cases/power.log

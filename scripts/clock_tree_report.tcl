@@ -1,0 +1,198 @@
+source [file join [file dirname [info script]] load_layout.tcl]
+
+set insertion_limit 2.7
+set skew_limit 0.6
+set typical_slew_limit 0.150
+set macro_count 9
+set faults {}
+
+# the input through which each tree cell passes the functional clock
+proc clock_input {master} {
+  switch -regexp -- $master {
+    {^sg13g2_(buf|inv|dlygate)} { return A }
+    {^sg13g2_slgcp_} { return CLK }
+    {^sg13g2_mux2_} { return A0 }
+  }
+  return ""
+}
+
+# root port and regional gate of a clock net, remembered for every net on the way
+proc trace_net {net} {
+  global traced tree_cells
+  set path {}
+  while {![info exists traced($net)]} {
+    lappend path $net
+    set ports [get_ports -quiet -of_objects [get_nets $net] -filter "direction == input"]
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $ports]} {
+      set result [list [get_full_name [lindex $ports 0]] ungated]
+      break
+    }
+    if {[llength $drivers] != 1 || [llength $path] > 200} {
+      set result [list "undriven $net" ungated]
+      break
+    }
+    set instance [[lindex $drivers 0] instance]
+    set name [get_full_name $instance]
+    set master [get_property $instance ref_name]
+    set through [clock_input $master]
+    if {$through eq ""} {
+      set result [list "logic $name ($master)" ungated]
+      break
+    }
+    set tree_cells($name) $master
+    set next [get_nets -quiet -of_objects [get_pins $name/$through]]
+    if {[regexp {^u_clock_ctrl\.u_(\w+)_gate\.} $name -> region] && [string match sg13g2_slgcp_* $master]} {
+      set result [list [lindex [trace_net [get_full_name $next]] 0] $region]
+      break
+    }
+    if {$next eq ""} {
+      set result [list "unconnected $name/$through" ungated]
+      break
+    }
+    set net [get_full_name $next]
+  }
+  if {![info exists result]} {
+    set result $traced($net)
+  }
+  foreach step $path {
+    set traced($step) $result
+  }
+  return $result
+}
+
+# sinks: register clock pins and macro clock pins
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {![string match sg13g2_slgcp_* [get_property [$pin instance] ref_name]]} {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+set macro_pins 0
+foreach pin [get_pins -quiet -hierarchical */A_CLK] {
+  dict set sinks [get_full_name $pin] $pin
+  incr macro_pins
+}
+if {$macro_pins != $macro_count} {
+  lappend faults "$macro_pins SRAM clock pins (A_CLK) found, expected $macro_count"
+}
+
+# arrival of the rising edge at every sink
+array set traced {}
+array set tree_cells {}
+set arrivals [dict create]
+set unclocked {}
+dict for {name pin} $sinks {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    lappend unclocked $name
+    continue
+  }
+  lassign [trace_net [get_full_name $net]] root region
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked $name
+    continue
+  }
+  dict lappend arrivals $root [list $arrival $region $name]
+}
+if {[llength $unclocked]} {
+  lappend faults "[llength $unclocked] sinks without a clock arrival, first [lindex $unclocked 0]"
+}
+puts "tree cells on clock paths: [array size tree_cells] (buffers, inverters, gates, muxes)"
+
+proc summary {entries} {
+  set times [lmap entry $entries { lindex $entry 0 }]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [list [llength $times] $low $mean $high]
+}
+
+# insertion and skew by domain, at the slow corner
+if {$corner eq "slow"} {
+  puts "\nlate arrival of the rising edge at the sinks, with the constraints' derates (ns)"
+  puts [format "%-10s %-9s %7s %7s %7s %7s" domain region sinks min mean max]
+  foreach domain {clk_core clk_rx} {
+    if {![dict exists $arrivals $domain]} {
+      lappend faults "no sinks traced to $domain"
+      continue
+    }
+    set entries [dict get $arrivals $domain]
+    foreach region {fw cor pb cfg ungated} {
+      set part [lsearch -all -inline -index 1 -exact $entries $region]
+      if {[llength $part]} {
+        puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f" $domain $region {*}[summary $part]]
+      }
+    }
+    lassign [summary $entries] count low mean high
+    set skew [expr {$high - $low}]
+    set sorted [lsort -real -index 0 $entries]
+    puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f   insertion %.3f (limit %.1f), skew %.3f (limit %.1f)" \
+      $domain all $count $low $mean $high $high $insertion_limit $skew $skew_limit]
+    puts "  earliest [lindex $sorted 0 2], latest [lindex $sorted end 2]"
+    if {$high > $insertion_limit} {
+      lappend faults [format "%s insertion %.3f ns over %.1f ns" $domain $high $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      lappend faults [format "%s skew %.3f ns over %.1f ns" $domain $skew $skew_limit]
+    }
+  }
+  foreach root [dict keys $arrivals] {
+    if {$root ni {clk_core clk_rx}} {
+      lappend faults "[llength [dict get $arrivals $root]] sinks traced to $root"
+    }
+  }
+}
+
+# slew at every pin of the clock nets
+set sdc_text [read [open $layout_sdc]]
+set sdc_limit ""
+if {[regexp -line {^\s*set_max_transition\s+(?:.*\s)?-clock_path\s.*} $sdc_text line]} {
+  regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)} $line -> sdc_limit
+  puts "constraints limit the clock-path slew: $line"
+} else {
+  puts "constraints set no set_max_transition -clock_path"
+}
+set slews {}
+foreach net [array names traced] {
+  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+    set slew 0.0
+    foreach side {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $side]
+      if {[string is double -strict $value] && $value > $slew} {
+        set slew $value
+      }
+    }
+    lappend slews [list $slew [get_full_name $pin]]
+  }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over 0
+foreach entry $slews {
+  if {[lindex $entry 0] > $typical_slew_limit} {
+    incr over
+  }
+}
+puts [format "\nclock-path slew at %d pins: worst %.3f ns at %s, %d over %.3f ns" \
+  [llength $slews] [lindex $slews 0 0] [lindex $slews 0 1] $over $typical_slew_limit]
+foreach entry [lrange $slews 0 4] {
+  puts [format "  %.3f %s" {*}$entry]
+}
+if {![llength $slews]} {
+  lappend faults "no clock-path pins found"
+} elseif {$corner eq "typ" && $over} {
+  lappend faults [format "%d clock-path pins over %.0f ps at the typical corner" $over [expr {$typical_slew_limit * 1000}]]
+}
+if {$sdc_limit ne "" && [lindex $slews 0 0] > $sdc_limit} {
+  lappend faults "clock-path slew [lindex $slews 0 0] over the constraints' $sdc_limit"
+}
+
+foreach fault $faults {
+  puts "clock tree ($corner): FAIL, $fault"
+}
+if {[llength $faults]} {
+  exit 1
+}
+puts "clock tree ($corner): PASS"
+exit 0
