@@ -354,9 +354,10 @@ module coquina_tb;
 
   // bring-up
 
-  // the resets start high and fall before the first clock edge, so every flop sees an asserting edge
+  // the resets start high for a few clock edges, so the reset synchronizers fill and every
+  // flop behind them sees the asserting edge, which a two-state start at zero would hide
   task automatic power_on();
-    #(0.5);
+    #(70.0);
     rst_core_n = 0;
     rst_rx_n   = 0;
     model.reset_core(0);

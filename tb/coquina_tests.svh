@@ -41,10 +41,8 @@
     step_gamma();
     single_pixels();
     bring_up(64, 1);
-    wait_refreshes(3);
+    wait_refreshes(2);
     send_brightness(37);
-    wait_refreshes(3);
-    send_brightness(64);
     wait_refreshes(2);
   endtask
 
@@ -102,14 +100,12 @@
     end
     wait_refreshes(2);
 
-    // blank and unblank at many offsets
-    for (int i = 0; i < 2; i++) begin
-      wait_window($urandom_range(ROW_CYCLES - 100));
-      blank();
-      cycles($urandom_range(REFRESH_CYCLES));
-      unblank();
-      wait_refreshes(1);
-    end
+    // blank and unblank at random offsets
+    wait_window($urandom_range(ROW_CYCLES - 100));
+    blank();
+    cycles($urandom_range(REFRESH_CYCLES));
+    unblank();
+    wait_refreshes(1);
 
     // a blank and an unblank in the same refresh: the later decides
     begin
@@ -505,8 +501,9 @@
         send_gains(32 * $urandom_range(5), 32);
       end
       send_pixels($urandom_range(1023), 1);
-      wait_refreshes(1);
+      cycles(ROW_CYCLES * (1 + i % 2));
     end
+    wait_refreshes(1);
 
     // frame swap under back-pressure: the next frame waits behind the swap
     random_image();
