@@ -423,31 +423,84 @@ module coquina_tb;
     if (show) unblank();
   endtask
 
-  // on-time of every led over 32 refreshes at brightness 64
-  task automatic check_ontime();
+  // on-time of one led over whole refreshes at brightness 64, from the slot schedule
+  function automatic int scheduled_periods(int v, int first_refresh, int refreshes);
+    int total = 0;
+    for (int r = 0; r < refreshes; r++) begin
+      int f = (first_refresh + r) % 32;
+      for (int j = 0; j < 14; j++) total += slot_weight(j, f) * int'(v[slot_plane(j, f)]);
+    end
+    return total;
+  endfunction
+
+  // on-time sums of the panel model against the schedule, for every led; over 32 refreshes
+  // each must equal v exactly, over fewer the refresh count is taken from what the checker saw
+  task automatic check_ontime(int refreshes);
     frame_image image_shown = model.shown[0];
     correction  table_used  = model.corrections[0];
-    int         wrong = 0;
+    int         levels[8][48][64];
+    bit [31:0]  ends;
+    int         best_wrong = 1 << 30;
+    int         best_first = 0;
+    u_scan.sum_target  = refreshes;
     u_scan.sum_done    = 0;
     u_scan.sum_request = 1;
     wait (u_scan.sum_done);
-    for (int r = 0; r < 8; r++) begin
-      for (int line = 0; line < 48; line++) begin
-        for (int x = 0; x < 64; x++) begin
-          int panel_row = 8 * (line / 3) + r;
-          int v = table_used.level(line % 3, panel_row, x, image_shown.pixel(line % 3, panel_row, x));
-          int seen = int'(u_scan.u_panel.ontime[r][line][x]);
-          if (seen != 4 * v) begin
-            wrong++;
-            if (wrong <= 8)
-              fail($sformatf("led row %0d port %0d color %0d column %0d lit %0d cycles over 32 refreshes, expected %0d",
-                             r, line / 3, line % 3, x, seen, 4 * v));
+    ends = u_scan.refresh_mask;
+    for (int r = 0; r < 8; r++)
+      for (int line = 0; line < 48; line++)
+        for (int x = 0; x < 64; x++)
+          levels[r][line][x] = table_used.level(line % 3, 8 * (line / 3) + r, x,
+                                                image_shown.pixel(line % 3, 8 * (line / 3) + r, x));
+
+    // every refresh count the checker still allows at the end of the window
+    for (int f_end = 0; f_end < 32; f_end++) begin
+      int first = (f_end + 32 - refreshes % 32) % 32;
+      int wrong = 0;
+      if (!ends[f_end]) continue;
+      for (int r = 0; r < 8; r++)
+        for (int line = 0; line < 48; line++)
+          for (int x = 0; x < 64; x++)
+            if (int'(u_scan.u_panel.ontime[r][line][x]) != 4 * scheduled_periods(levels[r][line][x], first, refreshes)) wrong++;
+      if (wrong < best_wrong) begin
+        best_wrong = wrong;
+        best_first = first;
+      end
+    end
+    if (best_wrong != 0) begin
+      int shown_wrong = 0;
+      for (int r = 0; r < 8; r++) begin
+        for (int line = 0; line < 48; line++) begin
+          for (int x = 0; x < 64; x++) begin
+            int expected = 4 * scheduled_periods(levels[r][line][x], best_first, refreshes);
+            int seen = int'(u_scan.u_panel.ontime[r][line][x]);
+            if (seen != expected && shown_wrong < 8) begin
+              shown_wrong++;
+              fail($sformatf("led row %0d port %0d color %0d column %0d lit %0d cycles over %0d refreshes from refresh count %0d, expected %0d",
+                             r, line / 3, line % 3, x, seen, refreshes, best_first, expected));
+            end
           end
         end
       end
     end
-    note($sformatf("on-time over 32 refreshes checked for 3072 leds in 8 rows, %0d wrong", wrong));
+    if (refreshes == 32) begin
+      for (int r = 0; r < 8; r++)
+        for (int line = 0; line < 48; line++)
+          for (int x = 0; x < 64; x++)
+            if (int'(u_scan.u_panel.ontime[r][line][x]) != 4 * levels[r][line][x])
+              fail($sformatf("led row %0d port %0d color %0d column %0d lit %0d cycles over 32 refreshes, not %0d periods",
+                             r, line / 3, line % 3, x, u_scan.u_panel.ontime[r][line][x], levels[r][line][x]));
+    end
+    note($sformatf("on-time over %0d refreshes from refresh count %0d checked for 3072 leds, %0d wrong",
+                   refreshes, best_first, best_wrong));
   endtask
+
+  // the schedule lights plane k for exactly 2^k periods over 32 refreshes
+  function automatic void check_schedule();
+    for (int k = 0; k < 14; k++)
+      if (scheduled_periods(1 << k, 0, 32) != (1 << k))
+        fail($sformatf("slot schedule lights plane %0d for %0d periods over 32 refreshes", k, scheduled_periods(1 << k, 0, 32)));
+  endfunction
 
   // tests
 

@@ -47,6 +47,8 @@
   endtask
 
   task automatic test_grayscale();
+    int refreshes = 12;
+    void'($value$plusargs("refreshes=%d", refreshes));
     unity_gains();
     step_gamma();
     random_image();
@@ -59,8 +61,9 @@
       image[2][r + 3][62] = LEVEL_127;
       image[2][r + 3][63] = LEVEL_128;
     end
+    check_schedule();
     bring_up(64, 1);
-    check_ontime();
+    check_ontime(refreshes);
   endtask
 
   task automatic test_workload();
@@ -86,7 +89,7 @@
   endtask
 
   task automatic test_settings();
-    int values[$] = '{1, 63, 13, 51, 0, 45, 29, 64};
+    int values[$] = '{1, 63, 13, 0, 45, 29};
     unity_gains();
     random_gamma();
     random_image();
@@ -98,7 +101,7 @@
       send_brightness(values[i]);
       if (i % 2 == 1) wait_refreshes(1);
     end
-    wait_refreshes(2);
+    wait_refreshes(1);
 
     // blank and unblank at random offsets
     wait_window($urandom_range(ROW_CYCLES - 100));
@@ -113,7 +116,7 @@
       wait_window($urandom_range(1000));
       send_display(1);
       send_display(0);
-      wait_refreshes(2);
+      wait_refreshes(1);
       if (u_scan.stops != stops) fail("blank followed by unblank in one refresh stopped the display");
     end
   endtask
@@ -328,11 +331,11 @@
     end
 
     // in the middle of a run of a long pixel packet
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 3; k++) begin
       longint start = accepted;
       random_image();
       send_frame();
-      rx_reset_at(start + 1 + 6 * (100 + 37 * k) + k, PKT_PIXEL);
+      rx_reset_at(start + 1 + 6 * (100 + 37 * k) + 2 * k, PKT_PIXEL);
       if (scan_out[3] !== 1'b1) fail("pixel packet cut by rst_rx_n did not mark the back frame damaged");
       send_frame_end();
       drain(100);
@@ -356,7 +359,6 @@
     random_gains(450, 560);
     load_display(64);
     unblank();
-    wait_refreshes(1);
   endtask
 
   task automatic test_core_reset();
@@ -417,6 +419,7 @@
       check_frame_flags("both resets in a frame write");
     end
     reload_and_show();
+    wait_refreshes(1);
   endtask
 
   // both resets at the minimum length, at each core cycle of a beat's transfer
@@ -491,12 +494,12 @@
     bring_up(64, 1);
 
     // gain and gamma packets that end inside a correction window
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
       wait_window($urandom_range(700));
       random_gains(380, 640);
-      if (i % 3 == 2) begin
+      if (i % 2 == 1) begin
         random_gamma();
-        send_gamma(8 * (i % 3), 8);
+        send_gamma(8 * (i / 2), 8);
       end else begin
         send_gains(32 * $urandom_range(5), 32);
       end

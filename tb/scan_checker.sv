@@ -123,6 +123,7 @@ module scan_checker (
     if (!dark_pending || core_cycle - dark_window_first < 3560 || core_cycle - dark_window_first > 3660)
       fail($sformatf("display started %0d cycles after the correction window of row 0, not one row time",
                      core_cycle - dark_window_first));
+    if (starts == 0) note($sformatf("display started %0d cycles after the correction window of row 0", core_cycle - dark_window_first));
     dark_pending    = 0;
     running         = 1;
     slot            = 0;
