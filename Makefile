@@ -199,6 +199,7 @@ scan-shift-bad: $(OWN)/scan/files.f $(OWN)/scan/chain_lengths.svh
 	sed 's|netlist/coquina_sfmt.v$$|scan/cut.v|' $< > $(OWN)/scan/cut.f
 	$(call four_state_sim,$(OWN)/scan/cut.f,scan_shift_tb,$(OWN)/scan/cut.log,+incdir+$(OWN)/scan)
 	! python3 scripts/scan_shift.py $(OWN)/scan/cut.log $(OWN)/scan/chain_lengths.svh
+	grep -q "wrong [1-9]" $(OWN)/scan/cut.log
 
 # standby against full-load standard-cell power, with the bench's activity on the layout's netlist
 $(OWN)/power/files.f: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v design.json

@@ -99,7 +99,11 @@ dict for {name pin} $sinks {
 if {[llength $unclocked]} {
   lappend faults "[llength $unclocked] sinks without a clock arrival, first [lindex $unclocked 0]"
 }
-puts "tree cells on clock paths: [array size tree_cells] (buffers, inverters, gates, muxes)"
+set buffers [llength [lsearch -all -regexp [lmap {name master} [array get tree_cells] { set master }] {^sg13g2_(buf|inv|dlygate)}]]
+puts "tree cells on clock paths: [array size tree_cells], of which $buffers buffers and inverters"
+if {!$buffers} {
+  puts "no clock tree is built: the clock nets are timed unbuffered, as placed"
+}
 
 proc summary {entries} {
   set times [lmap entry $entries { lindex $entry 0 }]

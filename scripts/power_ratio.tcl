@@ -13,7 +13,7 @@ proc cell_power {vcd} {
   }
   read_vcd -scope $scope $vcd
   with_output_to_variable annotation { report_activity_annotation }
-  with_output_to_variable report { report_power }
+  with_output_to_variable report { report_power -digits 6 }
   set groups [dict create]
   foreach line [split $report \n] {
     if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leakage total]} {
