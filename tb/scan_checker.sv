@@ -70,6 +70,13 @@ module scan_checker (
   longint blank_seen = 0;
   longint unblank_seen = 0;
 
+  int     active_mismatch = 0;
+  int     swap_cycles = 0;
+  longint swap_fall = 0;
+  longint front_change = 0;
+  longint swap_seen = 0;
+  logic   front_q = 1'bx;
+
   // results
   int refreshes = 0;
   int rows = 0;
@@ -341,6 +348,8 @@ module scan_checker (
 
     if (!armed || rst_core_n !== 1'b1) begin
       restart();
+      active_mismatch = 0;
+      swap_cycles  = 0;
       window_q     = 0;
       commit_q     = 0;
       dark_pending = 0;
@@ -427,10 +436,29 @@ module scan_checker (
         dark_pending = 0;
       end
 
+      // display active and swap pending flags
+      active_mismatch = (scan_out[1] === 1'b1) != running ? active_mismatch + 1 : 0;
+      if (active_mismatch == 40) fail($sformatf("display active flag %b for 40 cycles while the pins %s", scan_out[1], running ? "shift" : "are stopped"));
+      if (scan_out[4] === 1'b1) begin
+        swap_cycles++;
+        if (swap_cycles == REFRESH_CYCLES + ROW_CYCLES) fail("frame swap pending for more than a refresh");
+      end else begin
+        if (swap_cycles != 0) swap_fall = core_cycle;
+        swap_cycles = 0;
+      end
+      if (scan_out[4] === 1'b1) swap_seen = core_cycle;
+      if (scan_out[2] !== front_q && front_q !== 1'bx) begin
+        front_change = core_cycle;
+        if (running && core_cycle - swap_seen > 8) fail("front frame changed while shifting with no swap pending");
+      end
+      if (swap_fall == core_cycle - 4 && front_change < core_cycle - 8)
+        fail("swap pending flag fell without a change of the front frame flag");
+
       window_q = window;
       commit_q = commit;
     end
 
+    front_q = armed && rst_core_n === 1'b1 ? scan_out[2] : 1'bx;
     sh_q  = sh_clk;
     lat_q = port_lat;
     oe_q  = port_oe_n;
