@@ -245,6 +245,14 @@
     check_frame_flags("good frame");
   endtask
 
+  // pixel words that carry the sync and a listed type but fail the check, as a map header would
+  function automatic void header_like_image();
+    bit [7:0] pattern[4] = '{8'hbe, 8'h00, 8'h20, 8'hc5};
+    for (int c = 0; c < 3; c++)
+      for (int r = 0; r < 128; r++)
+        for (int x = 0; x < 64; x++) image[c][r][x] = pattern[(3 * (x % 8) + c) % 4];
+  endfunction
+
   // one rx reset after a given number of beats of the last queued packet
   task automatic rx_reset_at(longint beat_target, int packet_kind);
     bit     pixel_open;
@@ -290,7 +298,10 @@
         drain(100);
         start = accepted;
         case (kind)
-          PKT_PIXEL: send_pixels($urandom_range(1023), 2);
+          PKT_PIXEL: begin
+            header_like_image();
+            send_pixels($urandom_range(1023), 2);
+          end
           PKT_MAP: begin
             entries.delete();
             for (int e = 4; e < 8; e++) entries.push_back(model.map[e]);
