@@ -18,18 +18,19 @@ proc clock_input {master} {
 
 # root port and regional gate of a clock net, remembered for every net on the way
 proc trace_net {net} {
-  global traced tree_cells
+  global traced tree_cells clock_nets
   set path {}
-  while {![info exists traced($net)]} {
-    lappend path $net
-    set ports [get_ports -quiet -of_objects [get_nets $net] -filter "direction == input"]
-    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+  while {![info exists traced([get_full_name $net])]} {
+    lappend path [get_full_name $net]
+    set clock_nets([get_full_name $net]) $net
+    set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $ports]} {
       set result [list [get_full_name [lindex $ports 0]] ungated]
       break
     }
     if {[llength $drivers] != 1 || [llength $path] > 200} {
-      set result [list "undriven $net" ungated]
+      set result [list "undriven [get_full_name $net]" ungated]
       break
     }
     set instance [[lindex $drivers 0] instance]
@@ -41,19 +42,24 @@ proc trace_net {net} {
       break
     }
     set tree_cells($name) $master
-    set next [get_nets -quiet -of_objects [get_pins $name/$through]]
-    if {[regexp {^u_clock_ctrl\.u_(\w+)_gate\.} $name -> region] && [string match sg13g2_slgcp_* $master]} {
-      set result [list [lindex [trace_net [get_full_name $next]] 0] $region]
-      break
+    set next ""
+    foreach pin [get_pins -of_objects $instance] {
+      if {[get_property $pin lib_pin_name] eq $through} {
+        set next [get_nets -quiet -of_objects $pin]
+      }
     }
     if {$next eq ""} {
       set result [list "unconnected $name/$through" ungated]
       break
     }
-    set net [get_full_name $next]
+    if {[regexp {^u_clock_ctrl\.u_(\w+)_gate\.} $name -> region] && [string match sg13g2_slgcp_* $master]} {
+      set result [list [lindex [trace_net $next] 0] $region]
+      break
+    }
+    set net $next
   }
   if {![info exists result]} {
-    set result $traced($net)
+    set result $traced([get_full_name $net])
   }
   foreach step $path {
     set traced($step) $result
@@ -80,6 +86,7 @@ if {$macro_pins != $macro_count} {
 # arrival of the rising edge at every sink
 array set traced {}
 array set tree_cells {}
+array set clock_nets {}
 set arrivals [dict create]
 set unclocked {}
 dict for {name pin} $sinks {
@@ -88,7 +95,7 @@ dict for {name pin} $sinks {
     lappend unclocked $name
     continue
   }
-  lassign [trace_net [get_full_name $net]] root region
+  lassign [trace_net $net] root region
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
     lappend unclocked $name
@@ -159,8 +166,8 @@ if {[regexp -line {^\s*set_max_transition\s+(?:.*\s)?-clock_path\s.*} $sdc_text 
   puts "constraints set no set_max_transition -clock_path"
 }
 set slews {}
-foreach net [array names traced] {
-  foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+foreach {name net} [array get clock_nets] {
+  foreach pin [get_pins -quiet -of_objects $net] {
     set slew 0.0
     foreach side {slew_max_rise slew_max_fall} {
       set value [get_property $pin $side]
@@ -198,5 +205,9 @@ foreach fault $faults {
 if {[llength $faults]} {
   exit 1
 }
-puts "clock tree ($corner): PASS"
+if {$corner eq "fast"} {
+  puts "clock tree ($corner): PASS, slew reported only, since 150 ps binds at the typical corner"
+} else {
+  puts "clock tree ($corner): PASS"
+}
 exit 0
