@@ -46,3 +46,19 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clock_taps.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_capture.tcl
+
+# clock tree
+# CTS_ARGS replaces the separate CTS variables, so the cluster size and buffer distance are repeated
+# there. Eight sinks a cluster keeps every leaf driver within the Liberty fanout limit.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 500
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 500 -max_skew 0.3 -no_gate_clones -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
