@@ -54,13 +54,20 @@ if {[info exists env(LAYOUT_SPEF)] && $env(LAYOUT_SPEF) ne ""} {
   set parasitics "read from $env(LAYOUT_SPEF)"
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -lef_res
-  set parasitics "extracted from the routed wires at nominal RC (estimate)"
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  close [file tempfile extracted /tmp/layout.spef]
+  write_spef $extracted
+  read_spef $extracted
+  file delete $extracted [[ord::get_db_block] getName].totCap
+  set parasitics "extracted from the routed wires at nominal RC, for every corner (estimate)"
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement, no wires (estimate)"
 }
+
+# timing graph, built before any pin is queried
+with_output_to_variable worst { report_worst_slack -max }
 
 puts "layout $layout_def"
 puts "constraints $layout_sdc"
