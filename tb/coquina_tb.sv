@@ -423,73 +423,73 @@ module coquina_tb;
     if (show) unblank();
   endtask
 
-  // on-time of one led over whole refreshes at brightness 64, from the slot schedule
-  function automatic int scheduled_periods(int v, int first_refresh, int refreshes);
-    int total = 0;
+  // periods that each plane is lit over whole refreshes at brightness 64, from the slot schedule
+  function automatic void plane_periods(int first_refresh, int refreshes, ref int periods[14]);
+    for (int k = 0; k < 14; k++) periods[k] = 0;
     for (int r = 0; r < refreshes; r++) begin
-      int f = (first_refresh + r) % 32;
-      for (int j = 0; j < 14; j++) total += slot_weight(j, f) * int'(v[slot_plane(j, f)]);
+      for (int j = 0; j < 14; j++) begin
+        int f = (first_refresh + r) % 32;
+        periods[slot_plane(j, f)] += slot_weight(j, f);
+      end
     end
+  endfunction
+
+  function automatic int scheduled_periods(int v, ref int periods[14]);
+    int total = 0;
+    for (int k = 0; k < 14; k++) if (v[k]) total += periods[k];
     return total;
   endfunction
+
+  int levels[8 * 48 * 64];
 
   // on-time sums of the panel model against the schedule, for every led; over 32 refreshes
   // each must equal v exactly, over fewer the refresh count is taken from what the checker saw
   task automatic check_ontime(int refreshes);
     frame_image image_shown = model.shown[0];
     correction  table_used  = model.corrections[0];
-    int         levels[8][48][64];
     bit [31:0]  ends;
+    int         periods[14];
     int         best_wrong = 1 << 30;
     int         best_first = 0;
+    int         shown_wrong = 0;
     u_scan.sum_target  = refreshes;
     u_scan.sum_done    = 0;
     u_scan.sum_request = 1;
     wait (u_scan.sum_done);
     ends = u_scan.refresh_mask;
-    for (int r = 0; r < 8; r++)
-      for (int line = 0; line < 48; line++)
-        for (int x = 0; x < 64; x++)
-          levels[r][line][x] = table_used.level(line % 3, 8 * (line / 3) + r, x,
-                                                image_shown.pixel(line % 3, 8 * (line / 3) + r, x));
 
-    // every refresh count the checker still allows at the end of the window
+    // one flat index over row, line and column keeps the loops rolled
+    for (int i = 0; i < 8 * 48 * 64; i++) begin
+      int r = i / 3072;
+      int line = (i / 64) % 48;
+      int x = i % 64;
+      levels[i] = table_used.level(line % 3, 8 * (line / 3) + r, x, image_shown.pixel(line % 3, 8 * (line / 3) + r, x));
+    end
+
+    // every refresh count that the checker still allows at the end of the window
     for (int f_end = 0; f_end < 32; f_end++) begin
       int first = (f_end + 32 - refreshes % 32) % 32;
       int wrong = 0;
       if (!ends[f_end]) continue;
-      for (int r = 0; r < 8; r++)
-        for (int line = 0; line < 48; line++)
-          for (int x = 0; x < 64; x++)
-            if (int'(u_scan.u_panel.ontime[r][line][x]) != 4 * scheduled_periods(levels[r][line][x], first, refreshes)) wrong++;
+      plane_periods(first, refreshes, periods);
+      for (int i = 0; i < 8 * 48 * 64; i++)
+        if (int'(u_scan.u_panel.ontime[i / 3072][(i / 64) % 48][i % 64]) != 4 * scheduled_periods(levels[i], periods)) wrong++;
       if (wrong < best_wrong) begin
         best_wrong = wrong;
         best_first = first;
       end
     end
-    if (best_wrong != 0) begin
-      int shown_wrong = 0;
-      for (int r = 0; r < 8; r++) begin
-        for (int line = 0; line < 48; line++) begin
-          for (int x = 0; x < 64; x++) begin
-            int expected = 4 * scheduled_periods(levels[r][line][x], best_first, refreshes);
-            int seen = int'(u_scan.u_panel.ontime[r][line][x]);
-            if (seen != expected && shown_wrong < 8) begin
-              shown_wrong++;
-              fail($sformatf("led row %0d port %0d color %0d column %0d lit %0d cycles over %0d refreshes from refresh count %0d, expected %0d",
-                             r, line / 3, line % 3, x, seen, refreshes, best_first, expected));
-            end
-          end
-        end
+
+    plane_periods(best_first, refreshes, periods);
+    for (int i = 0; i < 8 * 48 * 64; i++) begin
+      int expected = 4 * scheduled_periods(levels[i], periods);
+      int seen = int'(u_scan.u_panel.ontime[i / 3072][(i / 64) % 48][i % 64]);
+      if (refreshes == 32 && expected != 4 * levels[i]) expected = -1;
+      if (seen != expected && shown_wrong < 8) begin
+        shown_wrong++;
+        fail($sformatf("led row %0d port %0d color %0d column %0d lit %0d cycles over %0d refreshes from refresh count %0d, expected %0d",
+                       i / 3072, (i / 64) % 48 / 3, (i / 64) % 3, i % 64, seen, refreshes, best_first, expected));
       end
-    end
-    if (refreshes == 32) begin
-      for (int r = 0; r < 8; r++)
-        for (int line = 0; line < 48; line++)
-          for (int x = 0; x < 64; x++)
-            if (int'(u_scan.u_panel.ontime[r][line][x]) != 4 * levels[r][line][x])
-              fail($sformatf("led row %0d port %0d color %0d column %0d lit %0d cycles over 32 refreshes, not %0d periods",
-                             r, line / 3, line % 3, x, u_scan.u_panel.ontime[r][line][x], levels[r][line][x]));
     end
     note($sformatf("on-time over %0d refreshes from refresh count %0d checked for 3072 leds, %0d wrong",
                    refreshes, best_first, best_wrong));
@@ -497,9 +497,10 @@ module coquina_tb;
 
   // the schedule lights plane k for exactly 2^k periods over 32 refreshes
   function automatic void check_schedule();
+    int periods[14];
+    plane_periods(0, 32, periods);
     for (int k = 0; k < 14; k++)
-      if (scheduled_periods(1 << k, 0, 32) != (1 << k))
-        fail($sformatf("slot schedule lights plane %0d for %0d periods over 32 refreshes", k, scheduled_periods(1 << k, 0, 32)));
+      if (periods[k] != (1 << k)) fail($sformatf("slot schedule lights plane %0d for %0d periods over 32 refreshes", k, periods[k]));
   endfunction
 
   // tests
