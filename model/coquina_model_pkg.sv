@@ -265,7 +265,6 @@ package coquina_model_pkg;
     frame_image shown[$];
     correction  corrections[$];
     int         brightnesses[$];
-    int         commits_staged = 0;
 
     // parser
     int         state = 0;
@@ -282,7 +281,6 @@ package coquina_model_pkg;
     int         swaps = 0;
     int         damage_clears = 0;
     int         last_kind = 0;
-    bit         last_good = 0;
 
     function new();
       frame[0] = new();
@@ -312,7 +310,6 @@ package coquina_model_pkg;
       corrections.push_back(lookup.copy());
       brightnesses.delete();
       brightnesses.push_back(brightness);
-      commits_staged = 0;
       reset_parser();
     endfunction
 
@@ -450,12 +447,10 @@ package coquina_model_pkg;
       if (good) packets_good++;
       else packets_bad++;
       last_kind = kind;
-      last_good = good;
     endfunction
 
     function void stage_correction();
       corrections.push_back(lookup.copy());
-      commits_staged++;
     endfunction
 
     function void frame_end();

@@ -91,7 +91,6 @@ module coquina_tb;
   int     gap_percent = 5;
   longint accepted = 0;
   longint accepted_lasts = 0;
-  longint last_accept_cycle = 0;
   int     core_reset_edges = 0;
   int     released_edges = 0;
   int     stall_edges = 0;
@@ -126,7 +125,6 @@ module coquina_tb;
       if (!taken_in_reset) model.beat(current.data, current.keep, current.last, current.user);
       accepted++;
       if (current.last) accepted_lasts++;
-      last_accept_cycle = core_cycle;
       presenting = 0;
       taken      = 0;
     end
@@ -296,10 +294,6 @@ module coquina_tb;
     @(posedge scan_out[0]);
     cycles(offset);
   endtask
-
-  function automatic bit [7:0] flags();
-    return scan_out;
-  endfunction
 
   // resets
 
@@ -533,8 +527,8 @@ module coquina_tb;
   end
 
   task automatic finish_run();
-    note($sformatf("%0d beats and %0d packets taken, %0d good and %0d bad in the model, %0d swaps, %0d refreshes, %0d rows and %0d slots checked",
-                   accepted, accepted_lasts, model.packets_good, model.packets_bad, model.swaps,
+    note($sformatf("%0d beats and %0d packets taken, %0d good and %0d bad in the model, %0d runs written, %0d swaps and %0d damage marks cleared, %0d refreshes, %0d rows and %0d slots checked",
+                   accepted, accepted_lasts, model.packets_good, model.packets_bad, model.runs_written, model.swaps, model.damage_clears,
                    u_scan.refreshes, u_scan.rows, u_scan.slots));
     if (damaged_after_core_reset + damaged_without_pixel > 0)
       note($sformatf("back frame marked damaged by %0d core resets and by %0d packet path resets with no pixel packet open",

@@ -19,7 +19,6 @@ module pin_monitor (
   logic        reset_q = '0;
   int          high_count = 0;
   int          low_count = 0;
-  int          changes = 0;
 
   assign ports = {port_r, port_g, port_b, port_lat, port_oe_n, port_row};
 
@@ -31,11 +30,8 @@ module pin_monitor (
     end else if (armed && rst_core_n && !reset_q) begin
       if (port_oe_n !== 1'b1 && $isunknown({ports, sh_clk}))
         fail($sformatf("port output unknown while oe asserted: %b", ports));
-      if (ports !== ports_q) begin
-        changes++;
-        if (!(sh_q === 1'b1 && sh_clk === 1'b0))
-          fail($sformatf("port output changed away from a sh_clk fall: %h -> %h", ports_q, ports));
-      end
+      if (ports !== ports_q && !(sh_q === 1'b1 && sh_clk === 1'b0))
+        fail($sformatf("port output changed away from a sh_clk fall: %h -> %h", ports_q, ports));
       if (sh_clk === 1'b1 && sh_q === 1'b0 && low_count < 2)
         fail($sformatf("sh_clk low for %0d cycles", low_count));
       if (sh_clk === 1'b0 && sh_q === 1'b1 && high_count != 2)
