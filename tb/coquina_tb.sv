@@ -276,8 +276,9 @@ module coquina_tb;
 
   // waiting
 
+  // a plain delay, so the wait costs the simulator no wake-up per clock
   task automatic cycles(int count);
-    repeat (count) @(posedge clk_core);
+    #(count * 2.0 * core_half);
   endtask
 
   task automatic drain(int extra = 200);
@@ -394,8 +395,8 @@ module coquina_tb;
     int count_before = start ? u_scan.starts : u_scan.stops;
     int waited = 0;
     while ((start ? u_scan.starts : u_scan.stops) == count_before && waited < 2 * REFRESH_CYCLES + 1000) begin
-      @(posedge clk_core);
-      waited++;
+      cycles(100);
+      waited += 100;
     end
     if ((start ? u_scan.starts : u_scan.stops) == count_before)
       fail($sformatf("display did not %s within two refreshes", start ? "start" : "stop"));
