@@ -154,6 +154,8 @@
     send(words, 0, 0);
     words = '{make_header(PKT_FRAME_END, 0)};
     send(words, 0, 0);
+    words = '{make_header(PKT_GAIN, 8), 32'h0000_0200, 32'h0000_0200};
+    send(words, 0, 0);
 
     // truncated or overlong payloads, entries past the end of a lookup
     words = '{make_header(PKT_MAP, 3)};
@@ -234,6 +236,11 @@
     send_frame_end();
     drain(100);
     check_frame_flags("frame end after a tkeep fault");
+    pixel_packet(words, 900, 2);
+    send(words, 0, words.size() - 1);
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after a tkeep fault on the last beat");
     wait_refreshes(1);
 
     // a good frame after all that, with the map the model kept
