@@ -157,7 +157,7 @@
     words = '{make_header(PKT_GAIN, 8), 32'h0000_0200, 32'h0000_0200};
     send(words, 0, 0);
 
-    // truncated or overlong payloads, entries past the end of a lookup
+    // truncated or overlong payloads, entries past the end of a table
     words = '{make_header(PKT_MAP, 3)};
     send(words);
     words = '{make_header(PKT_GAMMA, 0)};
