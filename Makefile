@@ -228,3 +228,82 @@ power-ratio-bad: $(OWN)/cases/sh_clk_window_bad.def
 	python3 tests/cases/power_cases.py $(OWN)/cases/power_full.vcd $(OWN)/cases/power_standby.vcd
 	@! ( $(call power_run,$<,tests/cases/timing_small.sdc,$(OWN)/cases/power_full.vcd,$(OWN)/cases/power_standby.vcd,$(OWN)/cases/power.log) )
 	grep -q "FAIL, standby is" $(OWN)/cases/power.log
+
+# layout stages
+# A stage runs again only when the content of its inputs changes: each stamp holds their hashes and is
+# rewritten only when these differ, and a stage's own stamp is a copy of its inputs' stamp.
+STAMPS = $(BUILD)/stamps
+
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk constraints/func.sdc flow/pins.tcl flow/pin_order.txt \
+                   flow/tracks.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/check_grid.tcl flow/fastroute.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/scan_stitch.tcl flow/sram_capture.tcl flow/check_place.tcl
+CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl
+ROUTE_INPUTS = $(STAMPS)/cts
+FINAL_INPUTS = $(STAMPS)/route
+
+.PHONY: FORCE cts route final signoff views power-sources
+FORCE:
+
+$(STAMPS)/floorplan.in: $(FLOORPLAN_INPUTS) FORCE ; $(hash_inputs)
+$(STAMPS)/place.in: $(PLACE_INPUTS) FORCE ; $(hash_inputs)
+$(STAMPS)/cts.in: $(CTS_INPUTS) FORCE ; $(hash_inputs)
+$(STAMPS)/route.in: $(ROUTE_INPUTS) FORCE ; $(hash_inputs)
+$(STAMPS)/final.in: $(FINAL_INPUTS) FORCE ; $(hash_inputs)
+
+$(STAMPS)/floorplan: $(STAMPS)/floorplan.in
+	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/objects $(BUILD)/flow/reports
+	$(FLOW) floorplan
+	cp $< $@
+
+$(STAMPS)/place: $(STAMPS)/place.in
+	$(FLOW) do-place
+	cp $< $@
+
+$(STAMPS)/cts: $(STAMPS)/cts.in
+	$(FLOW) do-cts
+	cp $< $@
+
+$(STAMPS)/route: $(STAMPS)/route.in
+	$(FLOW) do-route
+	cp $< $@
+
+$(STAMPS)/final: $(STAMPS)/final.in
+	$(FLOW) do-finish do-gds
+	cp $< $@
+
+cts: $(STAMPS)/cts
+route: $(STAMPS)/route
+final: $(STAMPS)/final
+
+# sign-off from the routed layout
+ROUTED_DEF = $(RESULTS)/6_final.def
+SIGNOFF_JOBS ?= 8
+
+signoff: final
+	python3 flow/power_sources.py --check $(ROUTED_DEF) signoff/coquina_sfmt.toml
+	signoff run signoff/coquina_sfmt.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+
+power-sources: final
+	python3 flow/power_sources.py $(ROUTED_DEF) signoff/coquina_sfmt.toml
+
+# hand-off views
+# Each corner's model is written in a session of its own, and from an SDC without its driving
+# cells, which write_timing_model would otherwise count into every arc.
+VIEWS = $(BUILD)/views
+VIEW_RUN = RESULTS_DIR=$(abspath $(RESULTS)) VIEW_DIR=$(abspath $(VIEWS)) PROJECT_DIR=$(CURDIR) $(LAYOUT_SHELL) -exit
+
+views: final
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS)/func_undriven.sdc
+	for corner in slow fast typ; do \
+	  VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(VIEWS))/func_undriven.sdc $(VIEW_RUN) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	for mode in func shift; do VIEW_MODE=$$mode $(VIEW_RUN) flow/views_sdc.tcl > $(VIEWS)/$$mode.log 2>&1 || exit 1; done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/coquina_sfmt.gds
+	ls -l $(VIEWS)

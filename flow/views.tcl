@@ -1,0 +1,29 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner $::env(VIEW_CORNER)
+set out $::env(VIEW_DIR)
+
+# one corner a session, so that no other corner's clock-to-output leaks into the model
+set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
+set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_suffix.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_suffix.lib
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# functional constraints behind the built tree
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/coquina_sfmt_$corner.spef
+read_spef $out/coquina_sfmt_$corner.spef
+write_timing_model -library_name coquina_sfmt_$corner $out/coquina_sfmt_$corner.lib
+
+# corner-free views once, from the slow session
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/coquina_sfmt.lef
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $out/coquina_sfmt.v
+}
