@@ -207,11 +207,13 @@ $(OWN)/power/files.f: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v design.json
 	printf '%s\n' $(abspath $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v) $(SRAM_MODELS) > $@
 	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $@
 
-$(OWN)/power/workload.vcd: $(OWN)/power/files.f
+BENCH_SOURCES = $(wildcard tb/*.sv tb/*.svh model/*.sv)
+
+$(OWN)/power/workload.vcd: $(OWN)/power/files.f $(BENCH_SOURCES)
 	$(call four_state_sim,$<,coquina_tb,$(OWN)/power/workload.log,+incdir+tb -vcd $@ +test=workload +seed=1)
 	grep -q "^BENCH PASS" $(OWN)/power/workload.log
 
-$(OWN)/power/standby.vcd: $(OWN)/power/files.f
+$(OWN)/power/standby.vcd: $(OWN)/power/files.f $(BENCH_SOURCES)
 	$(call four_state_sim,$<,coquina_tb,$(OWN)/power/standby.log,+incdir+tb -vcd $@ +test=standby +seed=2)
 	grep -q "^BENCH PASS" $(OWN)/power/standby.log
 
