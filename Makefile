@@ -249,7 +249,7 @@ CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts
 FINAL_INPUTS = $(STAMPS)/route
 
-.PHONY: FORCE cts route final signoff views power-sources
+.PHONY: FORCE cts route final signoff views power-sources layout-picture
 FORCE:
 
 $(STAMPS)/floorplan.in: $(FLOORPLAN_INPUTS) FORCE ; $(hash_inputs)
@@ -309,3 +309,12 @@ views: final
 	for mode in func shift; do VIEW_MODE=$$mode $(VIEW_RUN) flow/views_sdc.tcl > $(VIEWS)/$$mode.log 2>&1 || exit 1; done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/coquina_sfmt.gds
 	ls -l $(VIEWS)
+
+# picture of the routed block
+layout-picture: doc/layout.png
+
+# The routes give more than 256 colors, so the picture stays RGB at 5 um a pixel to keep it under 300 KB.
+doc/layout.png: $(STAMPS)/final flow/picture.tcl
+	ROUTED_DEF=$(ROUTED_DEF) PICTURE=$(abspath $(BUILD))/layout_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
+	test $$(stat -c %s $(BUILD)/layout_routed.png) -lt 300000
+	cp $(BUILD)/layout_routed.png $@
