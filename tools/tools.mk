@@ -13,6 +13,12 @@ EQCHECK ?= eqcheck
 export OPENROAD_EXE = $(LAYPNR)
 LAYOUT_SHELL = $(LAYPNR)
 
+# clock tree limits of the layout tool, added to CTS_ARGS
+# A slew aim of 60 ps at the slow corner gives strong, shallow levels (clk_core insertion 2.3 ns
+# against 2.8 at the default aim). The skew bound keeps the builder from spending skew on timing,
+# and the root muxes keep one copy each.
+export CTS_TOOL_ARGS = -max_slew 0.06 -max_skew 0.3 -no_gate_clones
+
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/coquina_sfmt.v
 
