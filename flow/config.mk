@@ -51,11 +51,11 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_capture.tcl
 
 # clock tree
 # CTS_ARGS replaces the separate CTS variables, so the cluster size and buffer distance are repeated
-# there. Eight sinks a cluster keeps every leaf driver within the Liberty fanout limit. The slew aim of
-# 60 ps at the slow corner gives strong, shallow levels, which cut the clk_core insertion by 0.5 ns.
+# there. Eight sinks a cluster keeps every leaf driver within the Liberty fanout limit. CTS_TOOL_ARGS
+# holds the tree builder's own limits on slew and skew.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 800
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -max_slew 0.06 -max_skew 0.3 -no_gate_clones -repair_clock_nets
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
