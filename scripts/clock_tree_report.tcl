@@ -10,7 +10,7 @@ set faults {}
 proc clock_input {master} {
   switch -regexp -- $master {
     {^sg13g2_(buf|inv|dlygate)} { return A }
-    {^sg13g2_slgcp_} { return CLK }
+    {^sg13g2_s?lgcp_} { return CLK }
     {^sg13g2_mux2_} { return A0 }
   }
   return ""
@@ -70,7 +70,7 @@ proc trace_net {net} {
 # sinks: register clock pins and macro clock pins
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
-  if {![string match sg13g2_slgcp_* [get_property [$pin instance] ref_name]]} {
+  if {![string match sg13g2_*lgcp_* [get_property [$pin instance] ref_name]]} {
     dict set sinks [get_full_name $pin] $pin
   }
 }

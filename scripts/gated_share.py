@@ -15,7 +15,7 @@ SINKS = [(re.compile(r"sg13g2_s?df"), "CLK", "flop"),
          (re.compile(r"sg13g2_dl"), "GATE_N", "latch"),
          (re.compile(r"RM_IHPSG13_"), "A_CLK", "macro")]
 PASSES = [(re.compile(r"sg13g2_(buf|inv|dlygate)\w*"), "A"),
-          (re.compile(r"sg13g2_slgcp_\d"), "CLK"),
+          (re.compile(r"sg13g2_s?lgcp_\d"), "CLK"),
           (re.compile(r"sg13g2_mux2_\d"), "A0")]
 
 
