@@ -95,7 +95,7 @@ Ports
      - see below
      - Scan chain outputs in shift mode, status flags in functional mode.
 
-Every ``port_*`` output and ``sh_clk`` changes only on the ``clk_core`` edge at which ``sh_clk`` falls. The status flags on ``scan_out`` are the last flip-flops of the eight scan chains, so in functional mode they show the following.
+Every ``port_*`` output changes only on the ``clk_core`` edge at which ``sh_clk`` falls. ``sh_clk`` itself rises two ``clk_core`` cycles after each fall. The status flags on ``scan_out`` are the last flip-flops of the eight scan chains, so in functional mode they show the following.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ A packet is bad when any of the following holds. A bad packet changes no configu
 - A map, gamma or gain packet has no payload, more payload words than its limit, or entries that run past the end of its table (32 map entries, 24 gamma segments, 192 gain addresses).
 - A scan settings packet has other than one payload word, or a display control or frame end packet has any payload.
 
-A header that fails its check is not a packet start. From it the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header. After a reset of the packet path the first beat is taken as a header only if it passes the check, and otherwise the unit discards in the same way, because the MAC may be in the middle of a packet. The unused upper bits of payload words are ignored.
+A header that fails its check is not a packet start. From it the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header. After a reset of the packet path the first beat is taken as a header only if it passes the check, and otherwise the unit discards in the same way, because the MAC may be in the middle of a packet. The unused upper bits of payload words, and header argument bits outside the field of the packet's type, are ignored. A pixel packet with no payload is good and writes nothing.
 
 Pixel packets and the frame store
 ---------------------------------
@@ -205,7 +205,7 @@ The region is 64 columns by 128 rows. Panel row *R* (0 to 127) is row ``R mod 8`
 
 The sender numbers runs logically. Run *n* (0 to 1,023) belongs to module ``m = n[9:5]``, at local row ``n[4:1]`` and local group ``n[0]``, and is written at word address ``(map[m] + 8*n[4:1] + n[0]) mod 1024`` of the back frame. Its 24 bytes (stream byte ``4w+b`` is byte *b* of payload word *w*) are pixels 0 to 7 in turn, each as R, G, B. Pixel *j* of the run goes to byte *j* of each of the three words, and all 64 bits of each word are written.
 
-A run that is incomplete at ``tlast`` is not written. If a pixel packet is bad or ends with an incomplete run, the back frame is marked damaged. Runs written before the fault stay written.
+A run that is incomplete at ``tlast`` is not written. If a pixel packet is bad or ends with an incomplete run, the back frame is marked damaged. Which runs of a bad packet are written is not specified, since the damaged frame is never displayed.
 
 A core reset leaves the damaged mark clear. A frame end packet that finds the back frame damaged clears the mark and does nothing else, so the display keeps the last good frame. Otherwise it requests a swap of front and back. The swap is made at the next correction refresh boundary (see below), or at once while the display is blanked. While a swap is pending the block holds the next pixel run and every packet behind it, and ``tready`` falls once the crossing FIFO is full. ``tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles).
 
@@ -231,7 +231,7 @@ All packets are taken in stream order. A configuration packet is staged and take
      - ``[9:0]`` R, ``[19:10]`` G, ``[29:20]`` B, each unsigned with 512 for 1.0
      - At the first gap between correction windows. The stream is held until then.
    * - Scan settings
-     - Brightness, 0 to 64
+     - Brightness, 0 to 64 (a larger value acts as 64)
      - At the next display refresh boundary.
    * - Display control
      - Blank (1) or on (0)
@@ -264,7 +264,7 @@ A row time is 900 periods (3,600 ``clk_core`` cycles). A refresh is eight row ti
 - ``port_oe_n`` is low exactly while a plane is lit, so it is high while ``port_lat`` is high.
 - ``port_row`` changes to *t* at period 63 of slot 0 of row time *t*. Periods 63 to 67 of slot 0 are dark, and the plane of row ``t-1`` lit in periods 0 to 62 of that slot is still shown at row ``t-1``.
 
-Slot schedule. Each slot shows one plane, chosen by the slot *j* and a refresh counter *f* (0 to 31) that steps at every display refresh boundary. Over 32 refreshes plane *k* is lit for exactly ``2^k`` periods at brightness 64, so each LED is lit for *v* periods in all.
+Slot schedule. Each slot shows one plane, chosen by the slot *j* and a refresh counter *f* (0 to 31). A core reset clears *f*, and it steps at every display refresh boundary, blanked or not. Over 32 refreshes plane *k* is lit for exactly ``2^k`` periods at brightness 64, so each LED is lit for *v* periods in all.
 
 .. list-table::
    :header-rows: 1
@@ -322,9 +322,9 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Resets all ``clk_core`` logic at once: configuration to its reset values, display blanked, ports at idle (``port_oe_n`` high, ``port_lat``, ``sh_clk``, ``port_row`` and data low). It reaches the ``clk_rx`` side through a synchronizer, so ``tready`` falls on the second or third ``clk_rx`` edge after the assertion and the packet unit is reset on that edge. Beats taken before then are lost with the packet that they belong to.
+     - Resets all ``clk_core`` logic at once: configuration to its reset values, display blanked, frame 0 in front, damaged mark and pending swap clear, ports at idle (``port_oe_n`` high, ``port_lat``, ``sh_clk``, ``port_row`` and data low). It reaches the ``clk_rx`` side through a synchronizer, so ``tready`` falls on the second or third ``clk_rx`` edge after the assertion and the packet unit is reset on that edge. Beats taken before then are lost with the packet that they belong to.
    * - ``rst_rx_n``
-     - Resets the ``clk_rx`` side at once (``tready`` falls asynchronously). It reaches the ``clk_core`` side through a synchronizer, which then clears the FIFO read side and dispatch on a clock edge and aborts the packet in progress: a partial pixel run is dropped, the back frame is marked damaged, and staged configuration entries are discarded. The rest of the core keeps running, and the display is not disturbed.
+     - Resets the ``clk_rx`` side at once (``tready`` falls asynchronously). It reaches the ``clk_core`` side through a synchronizer, which then clears the FIFO read side and dispatch on a clock edge and aborts the packet in progress: a partial pixel run is dropped, the back frame is marked damaged (also when no pixel packet was open, since words may have been lost in the FIFO), and staged configuration entries are discarded. The rest of the core keeps running, and the display is not disturbed.
 
 The packet path leaves reset only when both sides have seen both resets released, so the FIFO's two pointers start together. ``tready`` rises no earlier than the fourth ``clk_rx`` edge after both resets are released. The first beat after that is taken as a header if it passes the check, and otherwise the packet unit discards through the next ``tlast``.
 
@@ -353,3 +353,7 @@ Requests that meet
      - The later packet decides.
    * - Both resets at once, or one during the other
      - The packet path stays in reset until both are released, then restarts as after either reset alone.
+   * - A packet whose ``tlast`` was taken just before a ``clk_rx`` reset
+     - The order is free: the packet is either applied in full or lost.
+   * - A gamma or gain commit while the display is blanked
+     - It is made at once. Status flag 5 may stay low throughout.
