@@ -121,7 +121,7 @@ clock-tree-bad: $(OWN)/cases/clock_tree_bad.def
 
 sh-clk-window-bad: $(OWN)/cases/sh_clk_window_bad.def
 	@! ( $(call corner_runs,scripts/sh_clk_window.tcl,$<,tests/cases/timing_small.sdc,$(OWN)/cases/sh_clk_window,slow) )
-	grep -q "FAIL, port_g\[5\] changes" $(OWN)/cases/sh_clk_window/slow.log
+	grep -q "FAIL, 1 outputs change more than 1.2 ns after sh_clk falls, worst port_g\[5\]" $(OWN)/cases/sh_clk_window/slow.log
 
 # layout scripts
 gated-share:

@@ -55,12 +55,6 @@ foreach port $outputs {
   set before [expr {$fall_early - [tcl::mathfunc::min {*}$early]}]
   set after [expr {[tcl::mathfunc::max {*}$late] - $fall_late}]
   lappend rows [list $port [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] $before $after]
-  if {$before > 0} {
-    lappend faults [format "%s changes %.3f ns before sh_clk falls" $port $before]
-  }
-  if {$after > $window} {
-    lappend faults [format "%s changes %.3f ns after sh_clk falls, over %.1f ns" $port $after $window]
-  }
 }
 
 puts [format "%-14s %8s %8s %8s %8s" output early late lead lag]
@@ -72,6 +66,20 @@ if {[llength $rows]} {
   set leads [lmap row $rows { lindex $row 3 }]
   puts [format "window ($corner): outputs change from %.3f to %.3f ns after sh_clk's fall, allowed 0 to %.1f" \
     [expr {-[tcl::mathfunc::max {*}$leads]}] [tcl::mathfunc::max {*}$lags] $window]
+
+  # outputs outside the window, counted with the worst of each side
+  set early_rows [lmap row $rows { expr {[lindex $row 3] > 0 ? $row : [continue]} }]
+  set late_rows [lmap row $rows { expr {[lindex $row 4] > $window ? $row : [continue]} }]
+  if {[llength $early_rows]} {
+    set worst [lindex [lsort -real -decreasing -index 3 $early_rows] 0]
+    lappend faults [format "%d outputs change before sh_clk falls, worst %s by %.3f ns" \
+      [llength $early_rows] [lindex $worst 0] [lindex $worst 3]]
+  }
+  if {[llength $late_rows]} {
+    set worst [lindex [lsort -real -decreasing -index 4 $late_rows] 0]
+    lappend faults [format "%d outputs change more than %.1f ns after sh_clk falls, worst %s at %.3f ns" \
+      [llength $late_rows] $window [lindex $worst 0] [lindex $worst 4]]
+  }
 }
 
 foreach fault $faults {
