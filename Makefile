@@ -66,6 +66,7 @@ FINAL_DEF = $(RESULTS)/6_final.def
 FINAL_GDS = $(RESULTS)/6_final.gds
 OWN_DEF = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
 OWN_CORNERS = slow typ fast
+export PYTHONDONTWRITEBYTECODE = 1
 STDCELL_TYP = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_1024x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
