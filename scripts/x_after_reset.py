@@ -3,8 +3,8 @@ import os
 import re
 import sys
 
-# every clk_core and clk_rx cycle of the run is sampled, about 6,600 in all
-MINIMUM_SAMPLES = 5000
+# every clk_core and clk_rx cycle of the run is sampled, about 201,000 in all
+MINIMUM_SAMPLES = 150000
 
 
 def main():

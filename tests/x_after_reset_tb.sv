@@ -73,6 +73,10 @@ module x_after_reset_tb;
     if (armed) sample({11'd0, s_axis_tready, scan_out[7]});
   end
 
+  // shifting seen, so the outputs are checked while the display runs too
+  int shifts = 0;
+  always @(posedge sh_clk) shifts++;
+
   // one beat packet: display control, on
   task automatic send_unblank();
     @(posedge clk_rx);
@@ -99,15 +103,17 @@ module x_after_reset_tb;
     rst_core_n = 1'b1;
     #2000;
     send_unblank();
-    #20000;
 
-    // core reset alone, in mid-run
+    // the unblank takes effect at the next correction refresh boundary, within one refresh
+    #600000;
+
+    // core reset alone, while the display runs
     rst_core_n = 1'b0;
     #300;
     rst_core_n = 1'b1;
     #2000;
     send_unblank();
-    #10000;
+    #600000;
 
     // stream reset alone
     rst_rx_n = 1'b0;
@@ -117,8 +123,10 @@ module x_after_reset_tb;
 
     if (unknown) begin
       $error("X_AFTER_RESET FAIL: %0d of %0d samples with an unknown control output", unknown, samples);
+    end else if (shifts == 0) begin
+      $error("X_AFTER_RESET FAIL: the display never shifted, %0d samples", samples);
     end else begin
-      $display("X_AFTER_RESET PASS: %0d samples, no unknown control output", samples);
+      $display("X_AFTER_RESET PASS: %0d samples, %0d sh_clk periods, no unknown control output", samples, shifts);
     end
     $finish;
   end
