@@ -426,7 +426,7 @@ package coquina_model_pkg;
         PKT_SETTINGS: begin
           good &= count == 1;
           if (good) begin
-            brightness = int'(payload[0][6:0]);
+            brightness = int'(payload[0][6:0]) > 64 ? 64 : int'(payload[0][6:0]);
             brightnesses.push_back(brightness);
           end
         end
