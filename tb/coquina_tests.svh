@@ -241,12 +241,51 @@
     send_frame_end();
     drain(100);
     check_frame_flags("frame end after a tkeep fault on the last beat");
+
+    // pixel packets of a header alone: bad ones mark the back frame, a good one writes nothing
+    words = '{make_header(PKT_PIXEL, $urandom_range(1023))};
+    send(words, 1);
+    drain(100);
+    if (scan_out[3] !== 1'b1) fail("header-only pixel packet with tuser did not mark the back frame damaged");
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after a header-only pixel packet with tuser");
+    send(words, 0, 0);
+    drain(100);
+    if (scan_out[3] !== 1'b1) fail("header-only pixel packet with a tkeep fault did not mark the back frame damaged");
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after a header-only pixel packet with a tkeep fault");
+    send(words);
+    drain(100);
+    if (scan_out[3] !== 1'b0) fail("pixel packet with no payload marked the back frame damaged");
+    wait_refreshes(1);
+
+    // header argument bits outside the field of each type are ignored
+    entries = '{model.map[13], model.map[12], model.map[15], model.map[14]};
+    send_map(12 + (7'($urandom | 1) << 5), entries);
+    random_gains(420, 600);
+    words = '{make_header(PKT_GAIN, 100 + (4'($urandom | 1) << 8))};
+    for (int a = 100; a < 116; a++) words.push_back({2'($urandom), gain_value[a]});
+    send(words);
+    random_gamma();
+    words = '{make_header(PKT_GAMMA, 8 + (7'($urandom | 1) << 5))};
+    for (int e = 8; e < 16; e++) words.push_back({7'($urandom), gamma_value[e][24:16], 2'($urandom), gamma_value[e][13:0]});
+    send(words);
+    words = '{make_header(PKT_SETTINGS, 12'($urandom | 1)), {25'($urandom), 7'd40}};
+    send(words);
+    words = '{make_header(PKT_DISPLAY, 12'($urandom) & 12'hffe | 12'h002)};
+    send(words);
+    drain(100);
     wait_refreshes(1);
 
     // a good frame after all that, with the map the model kept
     random_image();
-    send_frame();
-    send_frame_end();
+    send_pixels(1024 * (1 + $urandom_range(2)), 1024);
+    words = '{make_header(PKT_PIXEL, $urandom_range(1023))};
+    send(words);
+    words = '{make_header(PKT_FRAME_END, 12'($urandom | 1))};
+    send(words);
     drain(100);
     wait_refreshes(2);
     check_frame_flags("good frame");
