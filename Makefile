@@ -248,15 +248,17 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk constraints/func.sdc flow/pin
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/scan_stitch.tcl flow/sram_capture.tcl flow/check_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl tools/tools.mk
 ROUTE_INPUTS = $(STAMPS)/cts
-FINAL_INPUTS = $(STAMPS)/route
+ECO_INPUTS = $(STAMPS)/route flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+FINAL_INPUTS = $(STAMPS)/eco
 
-.PHONY: FORCE cts route final signoff views power-sources layout-picture
+.PHONY: FORCE cts route eco final signoff views power-sources layout-picture
 FORCE:
 
 $(STAMPS)/floorplan.in: $(FLOORPLAN_INPUTS) FORCE ; $(hash_inputs)
 $(STAMPS)/place.in: $(PLACE_INPUTS) FORCE ; $(hash_inputs)
 $(STAMPS)/cts.in: $(CTS_INPUTS) FORCE ; $(hash_inputs)
 $(STAMPS)/route.in: $(ROUTE_INPUTS) FORCE ; $(hash_inputs)
+$(STAMPS)/eco.in: $(ECO_INPUTS) FORCE ; $(hash_inputs)
 $(STAMPS)/final.in: $(FINAL_INPUTS) FORCE ; $(hash_inputs)
 
 $(STAMPS)/floorplan: $(STAMPS)/floorplan.in
@@ -274,6 +276,17 @@ $(STAMPS)/cts: $(STAMPS)/cts.in
 
 $(STAMPS)/route: $(STAMPS)/route.in
 	$(FLOW) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_base.odb
+	cp $< $@
+
+# ECO on the routed database: input buffers, then timing repair in shift mode and again in
+# functional mode, each mode in a session of its own at both corners
+ECO_RUN = RESULTS_DIR=$(abspath $(RESULTS)) PROJECT_DIR=$(CURDIR) $(LAYOUT_SHELL) -threads 8 -exit flow/eco.tcl
+
+$(STAMPS)/eco: $(STAMPS)/eco.in
+	ECO_MODE=shift ECO_IN=5_route_base ECO_OUT=5_eco_shift $(ECO_RUN) > $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/base/5_4_eco_shift.log 2>&1
+	ECO_MODE=func ECO_IN=5_eco_shift ECO_OUT=5_route $(ECO_RUN) > $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/base/5_5_eco_func.log 2>&1
+	grep -h "^eco\|^worst slack" $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/base/5_4_eco_shift.log $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/base/5_5_eco_func.log
 	cp $< $@
 
 $(STAMPS)/final: $(STAMPS)/final.in
@@ -282,6 +295,7 @@ $(STAMPS)/final: $(STAMPS)/final.in
 
 cts: $(STAMPS)/cts
 route: $(STAMPS)/route
+eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
 # sign-off from the routed layout

@@ -1,0 +1,46 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set results $::env(RESULTS_DIR)
+set mode $::env(ECO_MODE)
+
+# both corners, one mode a session
+define_corners slow fast
+foreach {corner suffix sram_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$suffix.lib
+  read_liberty -corner $corner $sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_suffix.lib
+  read_liberty -corner $corner $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_suffix.lib
+}
+read_db $results/$::env(ECO_IN).odb
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+follow_edits
+
+# every input that reaches logic keeps a buffer
+# Timing repair removed the buffers of some scan inputs, whose chain link then started at the port.
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {[llength [lsearch -all -not $masters sg13g2_buf_*]] == 0} continue
+  if {[lsearch [lmap iterm [$net getITerms] { [$iterm getInst] getName }] u_clock_ctrl.u_*_mux.u_cell] >= 0} continue
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+  incr added
+}
+puts "eco ($mode): $added input buffers"
+
+# setup and hold of this mode on the extracted layout
+# The flow repairs in functional mode only. In shift mode both trees hang from scan_clk, so paths
+# between clk_rx and clk_core registers, whose hold is false in functional mode, need hold too.
+repair_routed_timing -hold_margin 0.03 -skip_layers
+extract_parasitics
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_db $results/$::env(ECO_OUT).odb
+write_sdc -no_timestamp $results/$::env(ECO_OUT).sdc
