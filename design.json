@@ -55,7 +55,8 @@
       "+test=rx_reset +seed=7",
       "+test=core_reset +seed=8",
       "+test=reset_min +seed=9",
-      "+test=config_window +seed=10"
+      "+test=config_window +seed=10",
+      "+test=scan_mode +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -75,6 +75,14 @@ module coquina_tb;
     forever #(rx_half) clk_rx = ~clk_rx;
   end
 
+  // scan_clk runs only in the runs that use shift mode
+  bit scan_clock_on = '0;
+
+  initial begin
+    wait (scan_clock_on);
+    forever #(20.0) scan_clk = ~scan_clk;
+  end
+
   // stream master, never reset: it stalls on tready and carries on
   typedef struct {
     bit [31:0] data;
@@ -97,6 +105,7 @@ module coquina_tb;
   int     max_stall_edges = 0;
   bit     discard_seen = '0;
   bit     trace_ready = $test$plusargs("trace_ready");
+  bit     stream_held = '0;
 
   always @(posedge clk_rx) begin
     if (armed && s_axis_tready === 1'b1) begin
@@ -132,11 +141,13 @@ module coquina_tb;
       current    = beats.pop_front();
       presenting = 1;
     end
-    s_axis_tvalid = presenting;
-    s_axis_tdata  = presenting ? current.data : $urandom;
-    s_axis_tkeep  = presenting ? current.keep : 4'($urandom);
-    s_axis_tlast  = presenting ? current.last : 1'($urandom);
-    s_axis_tuser  = presenting ? current.user : 1'($urandom);
+    if (!stream_held) begin
+      s_axis_tvalid = presenting;
+      s_axis_tdata  = presenting ? current.data : $urandom;
+      s_axis_tkeep  = presenting ? current.keep : 4'($urandom);
+      s_axis_tlast  = presenting ? current.last : 1'($urandom);
+      s_axis_tuser  = presenting ? current.user : 1'($urandom);
+    end
   end
 
   // packets
@@ -497,6 +508,73 @@ module coquina_tb;
     for (int k = 0; k < 14; k++)
       if (periods[k] != (1 << k)) fail($sformatf("slot schedule lights plane %0d for %0d periods over 32 refreshes", k, periods[k]));
   endfunction
+
+  // shift mode
+
+  // In shift mode both clock roots take scan_clk, so sh_clk runs at a quarter of its rate and
+  // every output moves only at its rising edge. The pin checkers sample on clk_core and are
+  // disarmed meanwhile.
+  bit      shift_watch = '0;
+  realtime scan_rise_at = 0;
+  longint  scan_cycle = 0;
+  logic    shift_level = 1'bx;
+  int      shift_count = 0;
+  int      shift_runs = 0;
+  int      shift_periods = 0;
+  bit      shift_window_q = '0;
+  longint  shift_window_at = 0;
+  int      shift_windows = 0;
+  int      shift_inactive = 0;
+
+  always @(posedge scan_clk) begin
+    scan_rise_at = $realtime;
+    scan_cycle++;
+  end
+
+  always @(sh_clk or port_lat or port_oe_n or port_row or port_r or port_g or port_b or scan_out or s_axis_tready) begin
+    if (shift_watch && $realtime != scan_rise_at)
+      fail($sformatf("output moved %0.3f ns after a scan_clk edge in shift mode", $realtime - scan_rise_at));
+  end
+
+  always @(negedge scan_clk) begin
+    if (!shift_watch) begin
+      shift_level     = 1'bx;
+      shift_runs      = 0;
+      shift_window_q  = scan_out[0] === 1'b1;
+      shift_window_at = 0;
+    end else begin
+      if (sh_clk !== shift_level) begin
+        if (shift_runs > 0 && shift_count != 2)
+          fail($sformatf("sh_clk %b for %0d scan_clk cycles in shift mode", shift_level, shift_count));
+        shift_level = sh_clk;
+        shift_count = 1;
+        shift_runs++;
+        if (sh_clk === 1'b1) shift_periods++;
+      end else begin
+        shift_count++;
+        if (shift_count == 3) fail($sformatf("sh_clk %b for three scan_clk cycles in shift mode", sh_clk));
+      end
+      if (scan_out[1] !== 1'b1) shift_inactive++;
+      if (scan_out[0] === 1'b1 && !shift_window_q) begin
+        if (shift_window_at != 0 && scan_cycle - shift_window_at != ROW_CYCLES)
+          fail($sformatf("correction windows %0d scan_clk cycles apart in shift mode", scan_cycle - shift_window_at));
+        shift_window_at = scan_cycle;
+        shift_windows++;
+      end
+      shift_window_q = scan_out[0] === 1'b1;
+    end
+  end
+
+  // change scan_mode only while all three clocks are low, so no root clock pulse is cut short
+  task automatic set_scan_mode(bit mode);
+    forever begin
+      @(negedge clk_rx);
+      if (clk_core) @(negedge clk_core);
+      #(0.1);
+      if (!clk_rx && !clk_core && !scan_clk) break;
+    end
+    scan_mode = mode;
+  endtask
 
   // tests
 

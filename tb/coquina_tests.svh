@@ -609,6 +609,83 @@
     if (scan_out[1:0] !== 2'b00) fail($sformatf("status flags %b while in standby", scan_out));
   endtask
 
+  // Shift mode moves both clock roots to scan_clk, forces every clock gate on and holds both
+  // resets inactive inside the block. scan_en stays low, so the chain tails keep the flags.
+  task automatic test_scan_mode();
+    beat_t  b;
+    logic   front_seen;
+    longint periods_before;
+    unity_gains();
+    default_gamma();
+    random_image();
+    bring_up(64, 1);
+
+    // a header that fails its check leaves the packet unit discarding, which flag 7 shows
+    b.data = noise();
+    b.keep = 4'hf;
+    b.last = 0;
+    b.user = 0;
+    beats.push_back(b);
+    drain(20);
+    if (scan_out[7] !== 1'b1) fail("discard flag low after a header that failed its check");
+
+    // the display keeps running from scan_clk
+    stream_held   = 1;
+    s_axis_tvalid = 0;
+    scan_clock_on = 1;
+    armed = 0;
+    front_seen = scan_out[2];
+    set_scan_mode(1);
+    #(8 * 40.0);
+    shift_watch = 1;
+    #((2 * ROW_CYCLES + 200) * 40.0);
+    if (shift_windows < 2) fail($sformatf("%0d correction windows in two row times of shift mode", shift_windows));
+    if (shift_periods < (2 * ROW_CYCLES) / 4) fail($sformatf("%0d sh_clk periods in two row times of shift mode", shift_periods));
+
+    // neither reset acts in shift mode
+    periods_before = shift_periods;
+    rst_core_n = 0;
+    #(1000.0);
+    rst_core_n = 1;
+    #(400.0);
+    if (shift_periods - periods_before < 8) fail("sh_clk stopped under rst_core_n in shift mode");
+    rst_rx_n = 0;
+    #(1000.0);
+    if (s_axis_tready !== 1'b1) fail("tready low under rst_rx_n in shift mode");
+    if (scan_out[7] !== 1'b1) fail("discard flag cleared by rst_rx_n in shift mode");
+    rst_rx_n = 1;
+    #(400.0);
+    if (shift_inactive != 0) fail($sformatf("display active flag low for %0d scan_clk cycles in shift mode", shift_inactive));
+    if (scan_out[2] !== front_seen) fail("front frame flag changed in shift mode");
+
+    // the packet unit takes a beat on scan_clk, and its tlast ends the discard
+    @(negedge scan_clk);
+    if (s_axis_tready !== 1'b1) fail("tready low in shift mode with no traffic");
+    b.data = noise();
+    b.last = 1;
+    {s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tuser, s_axis_tvalid} = {b.data, b.keep, b.last, b.user, 1'b1};
+    @(negedge scan_clk);
+    s_axis_tvalid = 0;
+    model.beat(b.data, b.keep, b.last, b.user);
+    #(10 * 40.0);
+    if (scan_out[7] !== 1'b0) fail("discard flag still high after a tlast beat in shift mode");
+    shift_watch = 0;
+
+    // forced gates load the configuration from staging in shift mode, so the block is reset
+    // and loaded again once it is back in functional mode
+    set_scan_mode(0);
+    stream_held = 0;
+    cycles(20);
+    armed = 1;
+    assert_core();
+    #(300.0);
+    rst_core_n = 1;
+    after_core_release();
+    reload_and_show();
+    cycles(2 * ROW_CYCLES);
+    check_frame_flags("after shift mode");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "panel":         test_panel();
@@ -621,6 +698,7 @@
       "reset_min":     test_reset_min();
       "config_window": test_config_window();
       "standby":       test_standby();
+      "scan_mode":     test_scan_mode();
       default:         fail($sformatf("no test named %s", name));
     endcase
   endtask
