@@ -22,14 +22,17 @@ follow_edits
 
 # every input that reaches logic keeps a buffer
 # Timing repair removed the buffers of some scan inputs, whose chain link then started at the port.
+# Such a link ends at a flop late in the tree, and sign-off found a plain buffer 0.1 ns short of
+# hold there, so scan inputs get a delay cell.
 set added 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
   set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
-  if {[llength [lsearch -all -not $masters sg13g2_buf_*]] == 0} continue
+  if {[llength [lsearch -all -not -regexp $masters {^sg13g2_(buf|dlygate)}]] == 0} continue
   if {[lsearch [lmap iterm [$net getITerms] { [$iterm getInst] getName }] u_clock_ctrl.u_*_mux.u_cell] >= 0} continue
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+  set cell [expr {[string match scan_in* [$bterm getName]] ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
   incr added
 }
 puts "eco ($mode): $added input buffers"
