@@ -89,7 +89,7 @@
   endtask
 
   task automatic test_settings();
-    int values[$] = '{1, 63, 127, 0, 65, 29};
+    int values[$] = '{1, 63, 13, 0, 45, 29, 127, 65};
     unity_gains();
     random_gamma();
     random_image();
