@@ -45,7 +45,7 @@ module reset_ctrl (
 
   // one stage shorter than the FIFO's write pointer path
   assign pkt_core_rst_n = rx_seen_core_n | scan_mode;
-  assign pkt_core_held  = !rx_seen_core_n;
+  assign pkt_core_held  = !rx_seen_core_n && !scan_mode;
 
   // the rx side follows the core side of the packet path, so it is released last
   sync_2ff u_core_to_rx (
