@@ -25,7 +25,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 9.615, "target_ns": 9.615},
     {"port": "clk_rx", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
