@@ -41,6 +41,32 @@ puts "eco ($mode): $added input buffers"
 # The flow repairs in functional mode only. In shift mode both trees hang from scan_clk, so paths
 # between clk_rx and clk_core registers, whose hold is false in functional mode, need hold too.
 repair_routed_timing -hold_margin 0.03 -skip_layers
+
+# nets that the router's checker marks over the whole block, routed again
+# The router's own passes work in tiles and have left a spacing fault on a TopMetal1 wire that only
+# a check of the whole block finds.
+set block [ord::get_db_block]
+for {set round 0} {1} {incr round} {
+  set report $results/$::env(ECO_OUT)_drc.rpt
+  drt::check_drc -output_file $report
+  set marked {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {srcs:.*net:(\S+)} $line -> name]} { dict set marked [string map {\\ {}} $name] 1 }
+  }
+  close $file
+  puts "eco ($mode): [dict size $marked] nets marked by the whole-block check"
+  if {![dict size $marked]} break
+  if {$round == 3} { error "[dict size $marked] nets are still marked by the whole-block check" }
+  global_route -start_incremental
+  foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route
+}
 extract_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
