@@ -30,7 +30,16 @@ module cdc_fifo #(
   // write side
   assign write_next = write_binary + 5'd1;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  logic write_clk;
+
+  clk_gate u_write_gate (
+    .clk         (wr_clk),
+    .enable      (wr_en),
+    .test_enable (scan_mode),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       write_binary <= 5'd0;
       write_gray   <= 5'd0;
@@ -99,7 +108,16 @@ module cdc_fifo #(
   assign rd_data   = words[read_binary[3:0]];
   assign read_next = read_binary + 5'd1;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  logic read_clk;
+
+  clk_gate u_read_gate (
+    .clk         (rd_clk),
+    .enable      (rd_en),
+    .test_enable (scan_mode),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       read_binary <= 5'd0;
       read_gray   <= 5'd0;

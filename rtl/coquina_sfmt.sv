@@ -140,6 +140,7 @@ module coquina_sfmt #(
   pkt_rx u_pkt_rx (
     .clk           (clk_rx_root),
     .rst_n         (pkt_rx_rst_n),
+    .scan_mode     (scan_mode),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tvalid (s_axis_tvalid),
@@ -171,6 +172,7 @@ module coquina_sfmt #(
   pkt_dispatch u_pkt_dispatch (
     .clk          (clk_core_root),
     .rst_n        (pkt_core_rst_n),
+    .scan_mode    (scan_mode),
     .fifo_empty   (fifo_empty),
     .fifo_rd_data (fifo_rd_data),
     .fifo_rd_en   (fifo_rd_en),

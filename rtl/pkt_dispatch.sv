@@ -1,6 +1,7 @@
 module pkt_dispatch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        fifo_empty,
   input  logic [33:0] fifo_rd_data,
@@ -45,19 +46,35 @@ module pkt_dispatch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= 1'b1;
+    end else if (out_taken) begin
+      out_valid <= 1'b0;
+    end
+  end
+
+  // output word, clocked only on a load
+  logic load_clk;
+
+  clk_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_mode),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_packet     <= 1'b0;
       to_mapper     <= 1'b0;
-      out_valid     <= 1'b0;
       out_to_mapper <= 1'b0;
       out_word      <= 35'd0;
     end else if (load) begin
       in_packet     <= !fifo_last;
       to_mapper     <= fifo_to_mapper;
-      out_valid     <= 1'b1;
       out_to_mapper <= fifo_to_mapper;
       out_word      <= {!in_packet, fifo_rd_data};
-    end else if (out_taken) begin
-      out_valid <= 1'b0;
     end
   end
 

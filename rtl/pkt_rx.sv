@@ -1,6 +1,7 @@
 module pkt_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic [31:0] s_axis_tdata,
   input  logic [3:0]  s_axis_tkeep,
@@ -33,18 +34,35 @@ module pkt_rx (
   logic        unlimited;
 
   // stream registers at the pins
+  // The beat registers load only on a taken beat, because the stream may toggle its data while
+  // tvalid is low and every FIFO word input follows these registers.
+  logic beat_clk;
+
+  clk_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (s_axis_tvalid & s_axis_tready),
+    .test_enable (scan_mode),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_data <= 32'd0;
+      beat_keep <= 4'd0;
+      beat_last <= 1'b0;
+      beat_user <= 1'b0;
+    end else begin
+      beat_data <= s_axis_tdata;
+      beat_keep <= s_axis_tkeep;
+      beat_last <= s_axis_tlast;
+      beat_user <= s_axis_tuser;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_data  <= 32'd0;
-      beat_keep  <= 4'd0;
-      beat_last  <= 1'b0;
-      beat_user  <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      beat_data  <= s_axis_tdata;
-      beat_keep  <= s_axis_tkeep;
-      beat_last  <= s_axis_tlast;
-      beat_user  <= s_axis_tuser;
       beat_valid <= s_axis_tvalid & s_axis_tready;
     end
   end
