@@ -158,7 +158,26 @@ module scan_seq #(
   assign display_boundary = row_end && (row_time == 3'd7);
   assign correction_boundary = row_end && (row_time == 3'd6);
 
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  // Synthesis takes no enable behind the root multiplexer, so the row timer and the window
+  // registers have gates of their own. They then stay still while the display is blanked.
+  logic timer_clk;
+  logic window_clk;
+
+  clk_gate u_timer_gate (
+    .clk         (clk_root),
+    .enable      (period_last),
+    .test_enable (scan_mode),
+    .gclk        (timer_clk)
+  );
+
+  clk_gate u_window_gate (
+    .clk         (clk_root),
+    .enable      (row_end | window_busy),
+    .test_enable (scan_mode),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
       period <= '0;
@@ -197,14 +216,18 @@ module scan_seq #(
       correct_on <= 1'b0;
       shift_on <= 1'b0;
       swap_ok <= 1'b1;
-      bright <= 7'd64;
     end else begin
       correct_on <= correct_on_next;
       shift_on <= shift_on_next;
       swap_ok <= ~correct_on_next | correction_boundary;
-      if (display_boundary) begin
-        bright <= (brightness > 7'd64) ? 7'd64 : brightness;
-      end
+    end
+  end
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bright <= 7'd64;
+    end else if (display_boundary) begin
+      bright <= (brightness > 7'd64) ? 7'd64 : brightness;
     end
   end
 
@@ -216,12 +239,16 @@ module scan_seq #(
   always_ff @(posedge clk_root or negedge rst_n) begin
     if (!rst_n) begin
       pending_width <= '0;
-      lit_width <= '0;
     end else begin
       pending_width <= shift_on ? width : 6'd0;
-      if (slot_end) begin
-        lit_width <= pending_width;
-      end
+    end
+  end
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lit_width <= '0;
+    end else if (slot_end) begin
+      lit_width <= pending_width;
     end
   end
 
@@ -236,7 +263,7 @@ module scan_seq #(
   assign display_row = row_time;
 
   // correction window of row_time + 1
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_busy <= 1'b0;
       window_cycle <= '0;
@@ -269,7 +296,7 @@ module scan_seq #(
   end
 
   // columns every 14 cycles, the rate of the plane buffer write port
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       column_active <= 1'b0;
       column <= '0;
@@ -300,7 +327,7 @@ module scan_seq #(
   assign first_read = window_busy && window_cycle == 10'(FIRST_READ - 1);
   assign refill_read = column_active && column[2:0] == 3'd6 && column[5:3] != 3'd7 && column_phase == 4'd9;
 
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_rd_en <= 1'b0;
       read_port <= '0;
@@ -319,7 +346,8 @@ module scan_seq #(
 
   assign bank_rd_addr = {read_port, correct_row, read_group};
 
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  // Reads end well inside the window, so this pipeline has drained when its clock stops.
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= '0;
       read_port_1 <= '0;
@@ -334,7 +362,7 @@ module scan_seq #(
   end
 
   // regional clocks
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_issued <= 1'b0;
     end else if (period_last) begin
