@@ -1,8 +1,34 @@
-source [file join [file dirname [info script]] load_layout.tcl]
+set script_dir [file dirname [info script]]
+source [file join $script_dir load_layout.tcl]
 
 set ratio_limit 15.0
 set scope $env(POWER_SCOPE)
 set faults {}
+
+# Full load is the display running with sustained pixel traffic, which the workload run bounds with
+# two figures in its log. Bring-up and the idle tail would otherwise lower the average.
+proc full_load_window {vcd} {
+  global faults script_dir
+  set log [file rootname $vcd].log
+  if {![file exists $log]} {
+    lappend faults "no run log $log for the full-load window, whole run taken"
+    return $vcd
+  }
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^FIGURE full_load_from_ns (\d+)$} $text -> from] || ![regexp -line {^FIGURE full_load_to_ns (\d+)$} $text -> to]} {
+    lappend faults "no full_load_from_ns and full_load_to_ns figures in $log, whole run taken"
+    return $vcd
+  }
+  set window [file rootname $vcd]_full_load.vcd
+  if {[catch {exec python3 [file join $script_dir vcd_window.py] $vcd $window $from $to} message]} {
+    lappend faults "no full-load window cut from $vcd: $message"
+    return $vcd
+  }
+  puts "full load from $from to $to ns of the workload run"
+  return $window
+}
 
 # standard-cell power of one workload: every group of the report but the macros and pads
 proc cell_power {vcd} {
@@ -32,7 +58,11 @@ proc cell_power {vcd} {
 }
 
 set results {}
-foreach {name vcd} [list workload $env(POWER_WORKLOAD) standby $env(POWER_STANDBY)] {
+set workload $env(POWER_WORKLOAD)
+if {[file exists $workload]} {
+  set workload [full_load_window $workload]
+}
+foreach {name vcd} [list workload $workload standby $env(POWER_STANDBY)] {
   lassign [cell_power $vcd] cells groups annotation
   if {$cells eq ""} {
     continue
