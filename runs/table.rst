@@ -1,0 +1,119 @@
+Run table
+=========
+
+Each row is a run that reached the stage shown. Slack is at the slow corner with 5% OCV and the specification's uncertainty. Placement figures use ideal clocks, later ones propagated clocks. Records of the runs that decided something are in this folder under the run's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 9 9 9 9 7 9 14
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - GR overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - r01
+     - six lanes, no leaf gates
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.916 cells
+     - r01_first_synthesis
+   * - r02
+     - six lanes
+     - placement
+     - -11.05
+     - -105,686
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r02_scan_enable
+   * - r03
+     - six lanes
+     - placement
+     - +0.18
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3.091
+     - r02_scan_enable
+   * - r04
+     - four lanes, no leaf gates
+     - placement
+     - met
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 0.857 cells
+     - r01_first_synthesis
+   * - r05
+     - four lanes, leaf gates
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,834 cells
+     - r01_first_synthesis
+   * - r06
+     - six lanes
+     - detailed route
+     - -0.355
+     - n/a
+     - met
+     - 62
+     - 0
+     - n/a
+     - r06_clock_tree_depth
+   * - r07
+     - four lanes, leaf gates
+     - detailed route
+     - +0.84
+     - 0
+     - met
+     - 2
+     - 0
+     - 3.137
+     - r06_clock_tree_depth
+   * - r08
+     - four lanes, leaf gates
+     - GDS, whole sign-off
+     - +1.35
+     - 0
+     - -0.237 (shift)
+     - 2
+     - 0 (main rules)
+     - 3.137
+     - r08_first_signoff
+   * - r09
+     - r08 with the ECO stage
+     - GDS, partial sign-off
+     - +1.191
+     - 0
+     - +0.064
+     - 2
+     - 0
+     - 3.137
+     - r08_first_signoff
+   * - r10
+     - r08 layout
+     - own checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3.137
+     - r10_own_checks
