@@ -117,3 +117,13 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - n/a
      - 3.137
      - r10_own_checks
+   * - r11
+     - leaf gates for standby
+     - GDS, own checks
+     - met
+     - 0
+     - met
+     - n/a
+     - n/a
+     - n/a
+     - r11_standby_power
