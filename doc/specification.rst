@@ -1,7 +1,7 @@
 Specification
 =============
 
-Coquina-SFMT is the pixel mapper and scan formatter of an LED receiving-card controller. It takes pixel and configuration packets from the Ethernet MAC on a 32-bit AXI4-Stream, keeps two frames in six frame banks, corrects every pixel for gamma and seam gain, and drives a cabinet region of 64 columns by 128 rows through 16 shift-register ports at 1/8 scan with 14-bit grayscale. The block is one flat level, ``coquina_sfmt``, in IHP SG13G2 at 104 MHz, with nine SRAM macros and about 31,000 placed cells.
+Coquina-SFMT is the pixel mapper and scan formatter of an LED receiving-card controller. It takes pixel and configuration packets from the Ethernet MAC on a 32-bit AXI4-Stream, keeps two frames in six frame banks, corrects every pixel for gamma and seam gain, and drives a cabinet region of 64 columns by 128 rows through 16 shift-register ports at 1/8 scan with 14-bit grayscale. The block is one flat level, ``coquina_sfmt``, in IHP SG13G2 at 104 MHz, with nine SRAM macros and 30,834 cells after synthesis (r05).
 
 The ports, the packet formats, the configuration entries, the correction formula, the display timing and the effect of each reset are specified in the document *Interface*. This document describes how the block meets them, and derives the sizes and margins of the implementation.
 
@@ -25,7 +25,7 @@ Data enters at the packet pins on the south edge, moves north into the frame ban
    * - Crossing FIFO
      - ``cdc_fifo``
      - clk_rx and clk_core
-     - Asynchronous FIFO of 16 words of 36 bits, stored in clk_rx flops, with Gray pointers.
+     - Asynchronous FIFO of 16 words of 36 bits, stored in clk_rx flops, with Gray pointers. Each word and each pointer loads on a leaf gate.
    * - Dispatch
      - ``pkt_dispatch``
      - clk_core, ungated
@@ -44,7 +44,7 @@ Data enters at the packet pins on the south edge, moves north into the frame ban
      - Six frame banks, front and back select, and the read capture of the front frame.
    * - Scan sequencer
      - ``scan_seq``
-     - clk_core, ungated (window buffer in cor)
+     - clk_core, ungated (window buffer, column bytes and lane feed in cor)
      - Row timer, refresh counter, slot schedule, frame-swap point, read schedule of the correction window, the window buffer of 48 words of 64 bits, lane feed and display sequencing.
    * - Correction lanes
      - ``corr_lane`` x N_LANES
@@ -71,7 +71,7 @@ Data enters at the packet pins on the south edge, moves north into the frame ban
      - both
      - Reset synchronizers of both domains and the reset of the two sides of the packet path.
 
-N_LANES is the sizing parameter of the design. It must divide 48, and the legal values are 4, 6 and 8, with 6 as the default. It is fixed after the first synthesis at the value that brings the placed cell count nearest to 31,000. Synchronizers are two-flop cells behind the ``sync_2ff`` wrapper, clock gates are ``sg13g2_slgcp_1`` cells behind ``clk_gate``, and the macros are instantiated through ``sram_1024x64`` and ``sram_256x32``.
+N_LANES is the sizing parameter of the design. It must divide 48, and the legal values are 4, 6 and 8. It is set to 4 at the top level, because that value brings the synthesized cell count nearest to the estimate of 31,000. With the leaf clock gates in the RTL, four lanes give 30,834 cells and six lanes 37,128 (r05). Synchronizers are two-flop cells behind the ``sync_2ff`` wrapper, clock gates are ``sg13g2_slgcp_1`` cells behind ``clk_gate``, and the macros are instantiated through ``sram_1024x64`` and ``sram_256x32``.
 
 A frame-bank word holds eight horizontally adjacent pixels of one row in one color, as given in *Interface*, section Pixel packets and the frame store. The mapper writes three words for each run, one into each back-frame bank, with all 64 bits written.
 
@@ -99,16 +99,16 @@ Each wrapper ties the byte mask to all ones, the BIST inputs low and ``A_DLY`` h
      - Frame 1, R, G, B (FB_R1, FB_G1, FB_B1)
      - fw
      - Row F1, R0 (pins south)
-   * - ``u_plane_out.u_pb0``, ``u_plane_out.u_pb1``
+   * - ``u_plane_out.u_buffer_0``, ``u_buffer_1``
      - RM_IHPSG13_1P_1024x64_c2_bm_bist
      - Plane buffers PB0 and PB1, bits 47 to 0
      - pb
      - Row P, R0 (pins south)
-   * - ``u_gain_table``
+   * - ``u_gain_table.u_memory``
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - Gain table, addresses 0 to 191 used
      - cor
-     - North band, pins toward the lanes
+     - North band, west part, R0 (pins south toward the lanes)
 
 A frame bank uses all 1,024 words (128 rows by 8 column groups). A plane buffer uses 896 words, plane word *k* of column *x* at address ``k*64 + x``. The gain table uses 192 of its 256 entries.
 
@@ -121,10 +121,10 @@ A multiplex row is displayed for one row time of 3,600 ``clk_core`` cycles. Whil
 
 1. The 16 row gains of the next row (panel rows ``8p + t+1`` for port *p*) are read from the gain table into the row-gain cache.
 2. For each column group *g*, 16 words are read from each of the three front-frame banks (rows ``8p + t+1``, group *g*) into the window buffer, which then holds 48 words of 64 bits.
-3. The lanes take the 48 values of column *x* (16 ports by 3 colors) in 48 / N_LANES cycles, which is 8 cycles with six lanes. One column-gain entry is read for each column.
+3. The lanes take the 48 values of column *x* (16 ports by 3 colors) in 48 / N_LANES cycles, which is 12 cycles with four lanes. One column-gain entry is read for each column.
 4. The corner turn stages the 48 corrected values of the column and writes them as 14 plane words, bit *k* of all 48 values in plane word *k*. The lanes fill one column stage while the other is written.
 
-The plane-buffer write port is the bottleneck. It takes one word a cycle, which makes 14 cycles a column and 896 write cycles a row. The lanes need 8 of the 14 cycles of a column, which leaves 6 cycles a column to hide the refill of the window buffer. The refill for the next group is made in two halves (ports 0 to 7, then ports 8 to 15), each as soon as the lanes have passed its last use in column 7 of the current group. Bank data reaches the window buffer through the capture register in channel C and a second register in the north band.
+The plane-buffer write port is the bottleneck. It takes one word a cycle, which makes 14 cycles a column and 896 write cycles a row. The lanes need 12 of the 14 cycles of a column, which leaves 2 cycles a column to hide the refill of the window buffer. The refill for the next group is made in two halves (ports 0 to 7, then ports 8 to 15), each as soon as the lanes have passed its last use in column 7 of the current group. Bank data reaches the window buffer through the capture register in channel C and a second register in the north band.
 
 .. list-table::
    :header-rows: 1
@@ -138,12 +138,12 @@ The plane-buffer write port is the bottleneck. It takes one word a cycle, which 
      - about 12
    * - Plane writes, 64 columns of 14 words
      - 896
-   * - Refill stalls, at most 5 in each of 8 groups
-     - 40 at most
-   * - Total, against the limit of 1,000
-     - about 970
+   * - Refill stalls, the rest of the measured total
+     - about 14
+   * - Total measured by the workload run (r08), against the limit of 1,000
+     - 940
 
-With four lanes a column takes 12 cycles and leaves only 2 cycles a column for the refill. The stall allowance must be checked again if N_LANES is set to 4. The window's length is measured at the ports by status flag 0 (*Interface*, section Ports).
+The window's length is measured at the ports by status flag 0 (*Interface*, section Ports). Every bench run fails on a window longer than 1,000 cycles, and the workload run reports the longest as ``FIGURE row_write_cycles``.
 
 Display timing at the pins
 --------------------------
@@ -184,7 +184,7 @@ Clocks and modes
 
 The only paths between ``clk_rx`` and ``clk_core`` are the FIFO's Gray pointers, its data words (which are qualified by the pointers) and the reset synchronizers of the packet path. They are bounded in the constraints by a maximum delay that ignores clock latency, and have no hold check.
 
-The block has two modes, ``func`` and ``shift``. In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock muxes at the ``clk_core`` and ``clk_rx`` roots (``u_clock_ctrl.u_core_mux`` and ``u_rx_mux``) select ``scan_clk``, every clock gate is forced on through its test enable, and the reset synchronizers are bypassed so that reset stays inactive. Every flop is a scan flop, stitched into eight chains.
+The block has two modes, ``func`` and ``shift``. In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock muxes at the ``clk_core`` and ``clk_rx`` roots (``u_clock_ctrl.u_core_mux`` and ``u_rx_mux``) select ``scan_clk``, every clock gate (regional and leaf) is forced on through its test enable, which is ``scan_mode``, and the reset synchronizers are bypassed so that reset stays inactive. Every flop is a scan flop, stitched into eight chains.
 
 .. list-table::
    :header-rows: 1
@@ -234,61 +234,115 @@ The minimum length of 256 ns is set by the longest crossing. A reset that starts
 Clock plan
 ----------
 
-``clk_core`` enters on the west edge at the height of channel C. A trunk of placed buffers runs east along channel C, with one riser north through the west corridor and channel V1 and one riser south through channel V2. The four regional gates sit at planned taps on the trunk, and the tree builder builds each gated subtree from its tap.
+``clk_core`` enters on the west edge at the height of channel C. A trunk of placed buffers runs east along channel C, with one riser north through the west corridor and channel V1 and one riser south through channel V2. The four regional gates are fixed at taps on the trunk before placement, and the tree builder builds each gated subtree from its tap. The tree is built with buffers up to 800 um apart, a slew aim of 60 ps and a skew bound of 0.3 ns, which brought insertion from 3.57 to 3.81 ns in r06 down to the figures below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 22 24 11 11
+   :widths: 10 20 18 26 13 13
 
    * - Region
      - Gate
-     - Tap
+     - Tap (x, y in um)
      - Contents
      - Planned insertion (ns)
      - Measured insertion (ns)
    * - fw
      - ``u_clock_ctrl.u_fw_gate``
-     - Middle of channel C
+     - 1747.2, 888.3 (middle of channel C)
      - Mapper, frame store, six frame banks
      - 2.2
-     - not measured yet
+     - 1.992 to 2.317
    * - cor
      - ``u_clock_ctrl.u_cor_gate``
-     - Foot of the north band above V1
+     - 1324.8, 1341.9 (foot of the north band above V1)
      - Window buffer, lanes, gain table, corner turn
      - 2.2
-     - not measured yet
+     - 2.065 to 2.385
    * - pb
      - ``u_clock_ctrl.u_pb_gate``
-     - South end of V2
+     - 2169.6, 34.0 (south end of V2)
      - Plane buffers, read capture and select
      - 2.2
-     - not measured yet
+     - 2.017 to 2.338
    * - cfg
      - ``u_clock_ctrl.u_cfg_gate``
-     - West part of the north band
+     - 310.1, 1341.9 (west part of the north band)
      - Configuration unit
      - 2.2
-     - not measured yet
+     - 2.232 to 2.350
    * - ungated
      - none
      - Trunk
      - Dispatch, sequencer control and row timer, output registers, ``sh_clk`` divider, gate-enable flops, synchronizers
      - 2.2
-     - not measured yet
+     - 2.149 to 2.285
 
-Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column is filled from the clock report of the first routed run. The planned insertion leaves 0.5 ns of margin to the limit of 2.7 ns, and the planned skew of 0.4 ns leaves 0.2 ns to the limit of 0.6 ns. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r08 with nominal-RC extraction (r10), so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.385 ns and skew 0.393 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 123 ps, against 150 ps. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
 
-Each regional enable is registered by a flop placed beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 8 ns (9.615 ns less 0.9 ns of early arrival, the uncertainty and the flop and gate overheads). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
+The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns on the routed layout of r11, which leaves 0.168 ns to the limit. Every further gate on the tree must be weighed against that margin. A gate on the port output registers gave 2.656 ns in r11 and was not taken.
 
-The ungated ``clk_core`` sinks are about 5% of the ``clk_core`` flops. About 95% sit behind the regional gates, against the required 85%. All eight 1024-word macros are behind the fw and pb gates. Synthesis adds leaf clock gates below the regional ones.
+Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 8 ns (9.615 ns less 0.9 ns of early arrival, the uncertainty and the flop and gate overheads). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
 
-``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. The FIFO storage has leaf gates on write.
+Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r10), against the required 85%. All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
+
+``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.106 ns of insertion and 0.050 ns of skew (r10).
+
+Leaf gates
+~~~~~~~~~~
+
+Synthesis infers no clock gate for registers whose clock passes through the scan clock mux at a root, so the leaf gates are instantiated in the RTL through the ``clk_gate`` wrapper. Each wide register loads on a gated edge instead of through a multiplexer. This took the four-lane design from 49,731 to 30,834 cells (r04 and r05). Every leaf gate has ``scan_mode`` as its test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 30 10
+
+   * - Unit
+     - Registers, each on a gate of its own
+     - Clocked when
+     - Gates
+   * - Packet unit
+     - Beat registers
+     - A beat is taken
+     - 1
+   * - Crossing FIFO
+     - Each of the 16 words, the write pointer, the read pointer
+     - The word is written, a write, a read
+     - 18
+   * - Dispatch
+     - Output word
+     - The FIFO is read
+     - 1
+   * - Configuration
+     - Each of the 32 staging entries, the gain-write register, each of the 32 map entries and of the 24 gamma entries
+     - The entry is received, a gain step, the entry is committed
+     - 89
+   * - Mapper
+     - Each of the six run words
+     - Its stream word is taken
+     - 6
+   * - Scan sequencer
+     - Row timer, window registers, north-band register, each of the 16 port words of the window buffer, each half of the column bytes, lane feed
+     - Last cycle of an ``sh_clk`` period, a correction window is open or a row ends, a bank word arrives, the word's port is loaded, the half is loaded, a feed cycle
+     - 22
+   * - Gain table
+     - Write data, column gain, each of the 16 row-gain cache entries
+     - A gain write, a column-gain read, a row-gain read of the entry's port
+     - 18
+   * - Corner turn
+     - Each lane slot of the two column stages (N_LANES values), write bus register
+     - The lanes deliver that slot, a plane word is drained
+     - 25
+   * - Plane output
+     - Plane write registers, select registers
+     - A plane write, once in each ``sh_clk`` period
+     - 2
+
+With four lanes the RTL holds 182 leaf gates and 4 regional gates. The row timer and the window registers of the sequencer, the dispatch word and the FIFO pointers are on the ungated trunk and have leaf gates of their own.
 
 Floorplan
 ---------
 
-The outline is about 1.6 to 1, with the long edge south against the chip's I/O strip. The macros are placed in three rows below the north band, with their pins facing channel C or the south strip, and the logic that does not serve the bank interface or the port pins sits in the north band. The boxes below are in millimeters from the lower left corner of the core, and move with the outline when it is fixed at RTL freeze from the measured area.
+The core is 3,000 by 1,935.36 um (6,250 sites by 512 rows), inside a die of 3,020.16 by 1,958.04 um, with the long edge south against the chip's I/O strip. The macros are placed in three rows below the north band, with their pins facing channel C or the south strip, and the logic that does not serve the bank interface or the port pins sits in the north band. The boxes below are in millimeters from the lower left corner of the core.
 
 .. list-table::
    :header-rows: 1
@@ -316,8 +370,8 @@ The outline is about 1.6 to 1, with the long edge south against the chip's I/O s
      - 0.50 to 2.97 by 0.97 to 1.31
      - FB_R1, FB_G1, FB_B1, aligned over row F0
    * - North band
-     - 0 to 2.99 by 1.33 to 1.87
-     - Configuration and gain table (west), window buffer and lanes (center), corner turn (east, above V2)
+     - 0 to 3.00 by 1.33 to 1.94
+     - Configuration and gain table (west, macro at 0.12 to 0.54 by 1.80 to 1.92), window buffer and lanes (center), corner turn (east, above V2)
    * - West corridor
      - 0 to 0.50 by 0 to 1.33
      - ``clk_core`` trunk entry, the mapper's write bus to channel C
@@ -326,7 +380,7 @@ The 60 um gaps between the macro columns line up into two vertical channels. V1 
 
 The frame banks block Metal1 to Metal4, and the corner turn's 48-bit plane words must reach the plane buffers' pins on their south edge. V2 is the only route that does not cross a macro, and it ends between the two plane buffers. The corner turn is therefore placed at the north end of V2, and its write bus (48 data bits, 10 address bits and the enables) is registered there and again in the south strip.
 
-Channel C holds only the bank interface, because all bank signal pins of rows F0 and F1 sit on its edges. Its cell density must stay at or under 55%. The window buffer (3,072 flops) and its select would have filled the channel to about 69%, so they are placed in the north band beside the lanes. The three captured 64-bit bank words cross row F1 on TopMetal1, with a register at each end, which adds 2 cycles to every refill and is counted in the row schedule.
+Channel C holds only the bank interface, because all bank signal pins of rows F0 and F1 sit on its edges. Its cell density must stay at or under 55%. The window buffer (3,072 flops) and its select would have filled the channel to about 69%, so they are placed in the north band beside the lanes. The placed density was 49.1% with six lanes (r03). Four lanes without the leaf gates packed it to 57.5% (r04), and with the leaf gates the floorplan check gives 47.8% on the placed layout of the r08 design. The three captured 64-bit bank words cross row F1 on TopMetal1, with a register at each end, which adds 2 cycles to every refill and is counted in the row schedule.
 
 The pins of the packet stream and of the port bus are on the south edge in the order of the chip's I/O strip. The pin order is given in the integration notes (section South-edge pin order). ``clk_core``, ``rst_core_n`` and the scan ports are on the west edge, with ``clk_core`` at the height of channel C.
 
@@ -335,7 +389,9 @@ Power plan
 
 VDD and VSS are carried by Metal1 rails in the standard-cell rows, Metal5 stripes across the SRAMs' Metal4 supply pins, and TopMetal1 straps. The block's supply pins are its TopMetal1 straps, and nothing is drawn on TopMetal2, which belongs to the chip grid. Static IR drop is analysed with the chip grid's TopMetal2 straps taken to cross the block every 150 um, and their crossings with the block's TopMetal1 straps are the power sources. The limit of 3% per rail is the block's share of the chip's drop.
 
-Standby is the blanked display with no packets. All four regional gates are then off, because no correction window opens, no plane buffer is read and no packet reaches the mapper or the configuration unit. Only the ungated ``clk_core`` sinks and the ``clk_rx`` tree keep switching. Standby standard-cell power must be at most 15% of full load, which is measured by the power runs.
+Standby is the blanked display with no packets. The cor and pb gates then stay off, because no correction window opens and no plane buffer is read, and fw and cfg open only while the block leaves reset. Only the trunk, the ungated ``clk_core`` sinks and the ``clk_rx`` tree keep switching. Standby standard-cell power must be at most 15% of full load at the typical corner, with full load taken over the steady window of the workload run (from display start to the last beat).
+
+The regional gates alone left standby at 31.4% of full load (r10). The rest went into registers on ungated clocks. The packet unit loaded idle stream data on every ``clk_rx`` edge and toggled the data pins of all 544 FIFO word flops, and the dispatch word, the FIFO pointers and the sequencer's row timer and window registers ran on the root clock. These registers now load on leaf gates (see Leaf gates), which brings standby to 1.878 mW against 13.028 mW, or 14.4% (r11). The figure is an estimate from a routed layout with nominal-RC extraction, and its margin to 15% is about 0.08 mW.
 
 Sizes and margins
 -----------------
@@ -344,9 +400,9 @@ The main sizes and margins of the implementation are derived below from the macr
 
 **Macro area.** The 1024x64 macro is 784.48 by 336.46 um (0.264 mm\ :sup:`2`) and the 256x32 macro is 416.64 by 118.78 um (0.049 mm\ :sup:`2`). Eight of the first and one of the second take 2.16 mm\ :sup:`2`.
 
-**Core.** With about 0.80 mm\ :sup:`2` of standard cells and 53% starting utilization (macros and cells over the core), the core needs 2.96 / 0.53 = 5.59 mm\ :sup:`2`, which is 2.99 by 1.87 mm at 1.6 to 1. A row of three macros with two 60 um channels is 2,473 um long. From the 0.50 mm west corridor and with the 20 um halo at the east end, the row needs 2.994 mm, so the core width must not be rounded below that.
+**Core.** A row of three macros with two 60 um channels is 2,473 um long. From the 0.50 mm west corridor and with the 20 um halo at the east end, the row needs 2.994 mm, so the core is 3,000 um wide. Its height of 512 rows (1,935.36 um) gives 5.806 mm\ :sup:`2`, which holds the macros and about 0.92 mm\ :sup:`2` of cells at the target utilization of 53%. The routed layout of r08 has 0.975 mm\ :sup:`2` of cells and 2.161 mm\ :sup:`2` of macros, which is 54.0% (r10).
 
-**Heights.** Each macro row is 336 um high. Row P (0.050 to 0.386 mm), row F0 (0.450 to 0.786 mm) and row F1 (0.970 to 1.306 mm) leave 184 um for channel C and 24 um to the north band, which keeps all halos inside the core and clear of the next row.
+**Heights.** Each macro row is 336 um high. Row P (0.050 to 0.386 mm), row F0 (0.450 to 0.786 mm) and row F1 (0.970 to 1.306 mm) leave 184 um for channel C and 24 um to the north band, which keeps all halos inside the core and clear of the next row. The north band is then 605 um high.
 
 **SRAM read path.** The 1024x64 macro's clock-to-output is 7.27 to 7.44 ns at the slow corner over its load and slew range, and 7.8 ns with the 5% derate. The cycle offers 9.615 ns less 0.29 ns of uncertainty, which is 9.325 ns. About 1.5 ns remains for the wire to the capture flop and its setup, which is why each ``A_DOUT`` bit is captured next to the pin with no logic in front. Hold into ``A_DIN`` and ``A_ADDR`` is up to 0.41 ns at the fast corner and 1.05 ns at the slow one, and is repaired at both.
 
@@ -386,70 +442,110 @@ The main sizes and margins of the implementation are derived below from the macr
 
 The 53 ``port_*`` outputs and ``sh_clk`` are launched by flops in the south strip on the same ``clk_core`` edge. Their spread (local skew plus the difference in clock-to-pin delay) must stay within the 1.2 ns window after the fall of ``sh_clk``.
 
-**Throughput.** With six lanes, 3,072 values of a row are corrected in 512 cycles, and the 896 plane writes with the refill take about 970 of the 1,000 cycles allowed (see Row schedule).
+**Throughput.** With four lanes, 3,072 values of a row are corrected in 768 cycles, inside the 896 plane writes. The workload run measures 940 of the 1,000 cycles allowed (``FIGURE row_write_cycles``, r08), which leaves 60 cycles (see Row schedule).
 
 Targets
 -------
 
-Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner.
+Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. The own checks run on the routed layout with nominal-RC extraction, so their timing and power figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 18 24
+   :widths: 30 14 34 22
 
    * - Target
      - Limit
-     - Planned
+     - Result
      - Checked by
    * - Setup and hold slack in both modes, both corners
      - 0 ns or more
-     - met
-     - Sign-off timing
+     - Setup +1.191 ns, hold +0.064 ns (r09). Hold was -0.237 ns in shift mode before the ECO stage (r08).
+     - ``make signoff``
    * - Clock insertion delay per domain, SRAM clock pins included
      - 2.7 ns at most
-     - 2.2 ns
-     - Project clock script
+     - ``clk_core`` 2.385 ns and ``clk_rx`` 1.106 ns (r10), ``clk_core`` 2.532 ns with the standby gates (r11)
+     - ``make clock-tree``
    * - Clock skew per domain, SRAM clock pins included
      - 0.6 ns at most
-     - 0.4 ns
-     - Project clock script
+     - ``clk_core`` 0.393 ns and ``clk_rx`` 0.050 ns (r10)
+     - ``make clock-tree``
+   * - Clock-pin slew at the typical corner
+     - 150 ps at most
+     - 123 ps (r10)
+     - ``make clock-tree``
    * - Change of the ``port_*`` outputs after the fall of ``sh_clk`` at the pins
      - 1.2 ns at most
-     - launched on one edge
-     - Project window script
+     - Not met. Outputs change from 0.639 ns before to 0.451 ns after the fall at the slow corner (r10), and 0.719 ns before it (r11).
+     - ``make sh-clk-window``
    * - Plane-buffer read to port pin
      - 5 cycles at most
-     - 4 cycles
-     - Testbench
+     - 4 cycles, by construction
+     - No check measures it
    * - Correction window of a row (``bench_row_write_cycles``)
      - 1,000 cycles at most
-     - about 970
-     - Testbench workload run
+     - 940 (r08)
+     - Every bench run, figure from ``+test=workload``
    * - ``clk_core`` flops behind regional gates
      - 85% at least
-     - about 95%
-     - Project gating script
+     - 97.5%, 9,358 of 9,594 (r10)
+     - ``make gated-share``
    * - 1024-word macros behind regional gates
      - 8 of 8
-     - 8 of 8
-     - Project gating script
-   * - Standby standard-cell power against full load
+     - 8 of 8 (r10)
+     - ``make gated-share``
+   * - Standby standard-cell power against full load, typical corner
      - 15% at most
-     - not estimated
-     - Project power script
+     - 31.4% (r10), 14.4% after the leaf gates of r11
+     - ``make power-ratio``
    * - Static IR drop per rail
      - 3% at most
-     - not estimated
-     - Sign-off power grid
-   * - Starting utilization
-     - 53%
-     - 53%
-     - Floorplan check
+     - Met (r08)
+     - ``make signoff``
+   * - Utilization, cells and macros over the core
+     - 53%, within 52% to 57%
+     - 54.0% (r10)
+     - ``make utilization``
    * - Cell density in channel C
      - 55% at most
-     - bank interface only
-     - Floorplan check
+     - 49.1% with six lanes (r03), 47.8% with four lanes (placed layout of the r08 design)
+     - ``make check-floorplan``
+   * - Nothing drawn on TopMetal2
+     - none
+     - None (r10)
+     - ``make tm2-spacing``
+   * - Unknown control outputs after reset
+     - none
+     - None in 201,464 samples (r10)
+     - ``make x-after-reset``
+   * - Scan shift through every chain
+     - 8 chains
+     - Six chains of 1,371 flops, one of 1,368 and one of 618 (r10)
+     - ``make scan-shift``
    * - Placed cells
      - 62,000 at most
-     - about 31,000
-     - Sign-off
+     - 30,834 after synthesis (r05), met (r08)
+     - ``make signoff``
+
+``make own-checks`` runs the eight own checks in the table, and ``make own-bad`` shows each of them failing on a bad input (r10). ``make ci`` runs the bench through the sign-off command, placement, equivalence, the early sign-off and the floorplan check with its bad case.
+
+Verification limits
+-------------------
+
+Two targets are not met yet. The ``sh_clk`` window fails on its early side, because the fall of ``sh_clk`` reaches its pin later than nearly all the data outputs, and the fix belongs to the flow. The power ratio failed in r10 and is met in r11 only by an estimate with about 0.08 mW of margin, which must be confirmed on the layout that is signed off.
+
+No run has passed the whole sign-off yet. The first one (r08) failed on hold in shift mode and on three scan inputs without an input buffer, and the ECO stage that fixes both was judged by partial sign-off runs only (r09). The DRC check runs the kit's main rules, and the extra-rule decks are left out of sign-off. The read-to-pin latency of 4 cycles follows from the register stages and is not measured, because the bench checks the pins against the reference model and not the latency itself.
+
+Three mutants of the RTL survive the bench, because none of them changes what is seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason it survives
+   * - The first stage of a FIFO write-pointer synchronizer loses its reset.
+     - The stage keeps sampling the write pointer while the read side is held in reset, so on the last edge before release it takes the pointer's reset value anyway.
+   * - The sequencer loads the upper half of the column bytes when ``column_phase`` is 3 instead of 2.
+     - The same data is loaded in both phases, and the lanes reach the upper half later.
+   * - The gain table's memory enable loses its reset.
+     - The macro makes one extra read of address 0, and its data is overwritten before it is used.
