@@ -8,6 +8,8 @@ LED drivers
 
 The ``port_*`` outputs and ``sh_clk`` change only at the falling edge of ``sh_clk``, and the 53 ``port_*`` outputs change within 1.2 ns after it at the pins. The LED drivers must therefore shift on the rising edge of ``sh_clk`` and latch on the falling edge of ``port_lat``, with a latch that is transparent while ``port_lat`` is high. ``sh_clk`` is high for two ``clk_core`` cycles and low for two (19.2 ns each), so a driver sees at least 18.0 ns of setup before the rising edge and 19.2 ns of hold after it, less the skew of the board traces. The latch closes on the complete plane without a pause in ``sh_clk``.
 
+The layout does not meet the 1.2 ns window yet. At the slow corner the outputs change from 0.639 ns before the fall of ``sh_clk`` to 0.451 ns after it (r10), because ``sh_clk`` reaches its pin later than the data. The setup and hold figures above hold only once the window is met.
+
 ``port_oe_n`` is active low and is high while ``port_lat`` is high. The block drives no output-enable pulse shorter than one ``sh_clk`` period.
 
 Grayscale
@@ -71,7 +73,9 @@ The west edge holds 21 pins between y 0.88 and 1.30 mm, listed from south to nor
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps for VDD and VSS, and nothing is drawn on TopMetal2. The chip grid must run TopMetal2 straps across the block at a pitch of 150 um or less, with vias at every crossing with the block's TopMetal1 straps. Static IR drop of the block is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share. The drop of the chip grid up to the crossings adds to it.
+The block's supply pins are its TopMetal1 straps for VDD and VSS, and nothing is drawn on TopMetal2 (r10). The chip grid must run TopMetal2 straps across the block at a pitch of 150 um or less, with vias at every crossing with the block's TopMetal1 straps. Static IR drop of the block is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share (met in r08). The drop of the chip grid up to the crossings adds to it.
+
+At the typical corner the standard cells draw about 13.0 mW at full load and 1.9 mW in standby, with the display blanked and no packets (r11). These are estimates from a routed layout with nominal-RC extraction, and the SRAM macros are not included.
 
 Resets
 ------
@@ -91,7 +95,7 @@ In functional mode ``scan_out[7:0]`` carries the status flags of *Interface*, se
 Hand-off views
 --------------
 
-The Makefile builds these views from the checkout.
+``make views`` builds these views from the routed layout, and ``make final`` builds the GDS alone. ``make signoff`` runs the sign-off on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -102,12 +106,14 @@ The Makefile builds these views from the checkout.
    * - GDS
      - The block with the SRAM macros merged.
    * - LEF
-     - Abstract with the pins, the supply straps on TopMetal1 and the obstructions of Metal1 to TopMetal1.
+     - Abstract with the pins, the supply straps on TopMetal1 and the obstructions of the layers in use.
    * - Liberty
-     - Timing model of the block, one file for each corner (slow at 1.08 V and 125 C, and fast at 1.32 V).
+     - Timing model of the block in functional mode, one file for each corner (slow at 1.08 V and 125 C, typical at 1.20 V and 25 C, fast at 1.32 V and -40 C).
    * - Netlist
-     - Sign-off netlist in Verilog, with scan flops, chains and clock tree.
+     - Verilog netlist of the routed block, with scan flops, chains and clock tree, and without fill cells.
    * - SPEF
-     - Extracted parasitics, one file for each corner (maximum RC at slow, minimum RC at fast).
+     - Extracted parasitics, one file for each Liberty corner. The kit has a single extraction model, so all three files hold nominal RC.
    * - SDC
-     - Constraints of each mode, ``func`` and ``shift``.
+     - Constraints of each mode, ``func`` and ``shift``, with propagated clocks.
+
+Because the parasitics are nominal at every corner, the block's timing in the slow and fast models is an estimate.
