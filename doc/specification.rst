@@ -391,7 +391,7 @@ VDD and VSS are carried by Metal1 rails in the standard-cell rows, Metal5 stripe
 
 Standby is the blanked display with no packets. The cor and pb gates then stay off, because no correction window opens and no plane buffer is read, and fw and cfg open only while the block leaves reset. Only the trunk, the ungated ``clk_core`` sinks and the ``clk_rx`` tree keep switching. Standby standard-cell power must be at most 15% of full load at the typical corner, with full load taken over the steady window of the workload run (from display start to the last beat).
 
-The regional gates alone left standby at 31.4% of full load (r10). The rest went into registers on ungated clocks. The packet unit loaded idle stream data on every ``clk_rx`` edge and toggled the data pins of all 544 FIFO word flops, and the dispatch word, the FIFO pointers and the sequencer's row timer and window registers ran on the root clock. These registers now load on leaf gates (see Leaf gates), which brings standby to 1.878 mW against 13.028 mW, or 14.4% (r11). The figure is an estimate from a routed layout with nominal-RC extraction, and its margin to 15% is about 0.08 mW.
+With the regional gates alone, standby was 31.4% of full load (r10), with full load averaged over the whole workload run. Most of the standby power went into registers on ungated clocks. The packet unit loaded idle stream data on every ``clk_rx`` edge and toggled the data pins of all 544 FIFO word flops, and the dispatch word, the FIFO pointers and the sequencer's row timer and window registers ran on the root clock. These registers now load on leaf gates (see Leaf gates), which brings standby to 1.878 mW against 13.028 mW, or 14.4% (r11). The figure is an estimate from a routed layout with nominal-RC extraction, and its margin to 15% is about 0.08 mW.
 
 Sizes and margins
 -----------------
