@@ -44,7 +44,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clock_taps.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_capture.tcl
