@@ -73,6 +73,7 @@
     default_gamma();
     random_image();
     bring_up(64, 1);
+    $display("FIGURE full_load_from_ns %0d", longint'($realtime));
     for (int f = 0; f < frames; f++) begin
       random_image();
       send_frame();
@@ -83,6 +84,11 @@
         send_gains(128, 32);
       end
     end
+
+    // full load ends once the last beat is taken and the last frame has been swapped in
+    wait (beats.size() == 0 && !presenting);
+    for (int waited = 0; scan_out[2] !== model.front[0] && waited < 2 * REFRESH_CYCLES; waited += 10) cycles(10);
+    $display("FIGURE full_load_to_ns %0d", longint'($realtime));
     drain(100);
     wait_refreshes(2);
     check_frame_flags("workload");
