@@ -525,6 +525,9 @@ module coquina_tb;
   longint  shift_window_at = 0;
   int      shift_windows = 0;
   int      shift_inactive = 0;
+  int      shift_path_held = 0;
+  logic    shift_damage = 1'bx;
+  int      shift_damage_moved = 0;
 
   always @(posedge scan_clk) begin
     scan_rise_at = $realtime;
@@ -555,6 +558,8 @@ module coquina_tb;
         if (shift_count == 3) fail($sformatf("sh_clk %b for three scan_clk cycles in shift mode", sh_clk));
       end
       if (scan_out[1] !== 1'b1) shift_inactive++;
+      if (scan_out[6] !== 1'b0) shift_path_held++;
+      if (shift_damage !== 1'bx && scan_out[3] !== shift_damage) shift_damage_moved++;
       if (scan_out[0] === 1'b1 && !shift_window_q) begin
         if (shift_window_at != 0 && scan_cycle - shift_window_at != ROW_CYCLES)
           fail($sformatf("correction windows %0d scan_clk cycles apart in shift mode", scan_cycle - shift_window_at));

@@ -643,12 +643,13 @@
     front_seen = scan_out[2];
     set_scan_mode(1);
     #(8 * 40.0);
+    shift_damage = 1'b0;
     shift_watch = 1;
     #((2 * ROW_CYCLES + 200) * 40.0);
     if (shift_windows < 2) fail($sformatf("%0d correction windows in two row times of shift mode", shift_windows));
     if (shift_periods < (2 * ROW_CYCLES) / 4) fail($sformatf("%0d sh_clk periods in two row times of shift mode", shift_periods));
 
-    // neither reset acts in shift mode
+    // neither reset acts in shift mode, so the packet path is never held and no abort marks the back frame
     periods_before = shift_periods;
     rst_core_n = 0;
     #(1000.0);
@@ -661,7 +662,10 @@
     if (scan_out[7] !== 1'b1) fail("discard flag cleared by rst_rx_n in shift mode");
     rst_rx_n = 1;
     #(400.0);
+
     if (shift_inactive != 0) fail($sformatf("display active flag low for %0d scan_clk cycles in shift mode", shift_inactive));
+    if (shift_path_held != 0) fail($sformatf("packet path reset flag high for %0d scan_clk cycles in shift mode", shift_path_held));
+    if (shift_damage_moved != 0) fail($sformatf("damage flag high for %0d scan_clk cycles in shift mode", shift_damage_moved));
     if (scan_out[2] !== front_seen) fail("front frame flag changed in shift mode");
 
     // the packet unit takes a beat on scan_clk, and its tlast ends the discard
@@ -676,6 +680,7 @@
     #(10 * 40.0);
     if (scan_out[7] !== 1'b0) fail("discard flag still high after a tlast beat in shift mode");
     shift_watch = 0;
+    shift_damage = 1'bx;
 
     // forced gates load the configuration from staging in shift mode, so the block is reset
     // and loaded again once it is back in functional mode
