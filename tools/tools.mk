@@ -26,26 +26,46 @@ $(SYNTH_NETLIST): $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
 	TMPDIR=/tmp $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(N_LANES) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
-# equivalence of the synthesis netlist with the RTL
+# equivalence with the RTL, of the synthesis netlist and of the placed netlist
 # The checker refuses paths through links, so it runs in the real build folder with its inputs one level down.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
 STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_BUDGET_S ?= 900
 
-.PHONY: equiv
+# $(call equiv_prepare,FOLDER): the folder afresh, with the reference and synthesis's hints in it
+equiv_prepare = rm -rf $(1) && mkdir -p $(1)/in && \
+  $(GATESYN) ref --top coquina_sfmt $(addprefix --lib ,$(STDCELL_SLOW) $(SRAM_SLOW)) -G N_LANES=$(N_LANES) \
+    --findings $(1)/in/ref.found -o $(1)/in/ref.v $(wildcard rtl/*.sv) 2> $(1)/ref.log && \
+  cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+
+# $(call equiv_run,FOLDER,KEYS): the check of FOLDER/in/net.v, with more job keys as lines
+equiv_run = printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: 'coquina_sfmt'" "verilog_design2_top: 'coquina_sfmt'" \
+    "liberty_files: [$(subst $(eval) ,$(comma) ,$(STDCELL_SLOW) $(SRAM_SLOW))]" \
+    "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: ['clk_core', 'clk_rx', 'scan_clk']" \
+    "control_rule: off" "hints: ['in/hints']" "threads: 4" "budget_wall_s: $(EQUIV_BUDGET_S)" "report_json: report.json" \
+    $(2) > $(1)/job.yaml; \
+  cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; exit $$status
+
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_PLACE_DIR = $(realpath $(BUILD))/equiv_place
+
+.PHONY: equiv equiv-place
 equiv: $(SYNTH_NETLIST)
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top coquina_sfmt $(addprefix --lib ,$(STDCELL_SLOW) $(SRAM_SLOW)) -G N_LANES=$(N_LANES) \
-	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(wildcard rtl/*.sv) 2> $(EQUIV_DIR)/ref.log
+	$(call equiv_prepare,$(EQUIV_DIR))
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
-	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: 'coquina_sfmt'" "verilog_design2_top: 'coquina_sfmt'" \
-	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(STDCELL_SLOW) $(SRAM_SLOW))]" \
-	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: ['clk_core', 'clk_rx', 'scan_clk']" \
-	  "control_rule: off" "hints: ['in/hints']" "threads: 4" "budget_wall_s: 1800" "report_json: report.json" > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; exit $$status
+	$(call equiv_run,$(EQUIV_DIR))
+
+# The placed netlist holds the scan chains. scan_en is held low, so every flop takes its functional
+# input. The scan_in ports, which the RTL leaves unread, then reach nothing, and scan_out carries the
+# status flags in both designs.
+equiv-place: $(SYNTH_NETLIST)
+	test -f $(PLACED_DEF)
+	$(call equiv_prepare,$(EQUIV_PLACE_DIR))
+	LAYOUT_DEF=$(PLACED_DEF) NETLIST=$(EQUIV_PLACE_DIR)/in/net.v $(OPENROAD) -exit -no_init scripts/write_netlist.tcl \
+	  > $(EQUIV_PLACE_DIR)/netlist.log 2>&1
+	$(call equiv_run,$(EQUIV_PLACE_DIR),"constants: {scan_en: 0}")
 
 # four-state simulation of a file list, for the project's own checks
 # $(call four_state_sim,FILE_LIST,TOP,LOG,OPTIONS): the log, and the simulator's exit status in LOG.status
