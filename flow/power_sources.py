@@ -65,7 +65,7 @@ def main():
     def_path, toml_path = arguments
     found, span = straps(def_path)
     counts = []
-    lines = [BEGIN, "[power]"]
+    lines = [BEGIN]
     for net, offset in (("VDD", PITCH), ("VSS", PITCH / 2)):
         points = [point for point in crossings(found[net], span, offset) if point[2] >= span[0]]
         counts.append(f"{net} {len(points)}")
