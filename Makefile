@@ -44,8 +44,9 @@ doc/layout_placed.png: $(PLACED_DEF) scripts/picture.tcl scripts/png_palette.py
 clean-flow:
 	rm -rf $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/objects $(BUILD)/flow/reports
 
-# continuous integration: function, flow through placement, equivalence, early sign-off, floorplan targets
-CI_STEPS = ci-signoff place equiv early check-floorplan check-floorplan-bad
+# continuous integration: function, flow through placement, equivalence of the placed netlist, early
+# sign-off, floorplan targets
+CI_STEPS = ci-signoff place equiv-place early check-floorplan check-floorplan-bad
 
 .PHONY: ci ci-signoff
 ci:
@@ -299,12 +300,17 @@ eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
 # sign-off from the routed layout
+# Every stage is brought up to date first, to the GDS. The sign-off command and the project's own
+# checks then both run, and the target fails if either does.
 ROUTED_DEF = $(RESULTS)/6_final.def
 SIGNOFF_JOBS ?= 8
 
 signoff: final
 	python3 flow/power_sources.py --check $(ROUTED_DEF) signoff/coquina_sfmt.toml
-	signoff run signoff/coquina_sfmt.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+	@status=0; \
+	signoff run signoff/coquina_sfmt.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/coquina_sfmt || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_DEF=$(FINAL_DEF) || status=1; \
+	test $$status -eq 0
 
 power-sources: final
 	python3 flow/power_sources.py $(ROUTED_DEF) signoff/coquina_sfmt.toml
