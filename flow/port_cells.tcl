@@ -113,7 +113,7 @@ foreach name $ports {
     if {$index == [llength $stage] / 2 - 1} {
       set net $port_net
     } else {
-      set net [odb::dbNet_create $block "port_stage_${label}_$index"]
+      set net [odb::dbNet_create $block "port_stage_${label}_${index}_out"]
     }
     [$cell findITerm $output] connect $net
     lappend placed $cell

@@ -17,7 +17,7 @@ foreach stage $port_stages {
     if {![llength $others]} continue
 
     set side [odb::dbInst_create $block $side_master "port_side_$sides"]
-    set far [odb::dbNet_create $block "port_side_$sides"]
+    set far [odb::dbNet_create $block "port_side_${sides}_out"]
     foreach iterm $others {
       $iterm disconnect
       $iterm connect $far
