@@ -59,7 +59,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/coquina_sfmt.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci
+	signoff run signoff/coquina_sfmt.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 # project sign-off scripts, for the targets that the sign-off command does not measure
 OWN = $(BUILD)/own
@@ -304,11 +304,13 @@ final: $(STAMPS)/final
 # checks then both run, and the target fails if either does.
 ROUTED_DEF = $(RESULTS)/6_final.def
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	python3 flow/power_sources.py --check $(ROUTED_DEF) signoff/coquina_sfmt.toml
 	@status=0; \
-	signoff run signoff/coquina_sfmt.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/coquina_sfmt || status=1; \
+	signoff run signoff/coquina_sfmt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coquina_sfmt || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DEF=$(FINAL_DEF) || status=1; \
 	test $$status -eq 0
 
