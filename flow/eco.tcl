@@ -32,7 +32,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[llength [lsearch -all -not -regexp $masters {^sg13g2_(buf|dlygate)}]] == 0} continue
   if {[lsearch [lmap iterm [$net getITerms] { [$iterm getInst] getName }] u_clock_ctrl.u_*_mux.u_cell] >= 0} continue
   set cell [expr {[string match scan_in* [$bterm getName]] ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-  insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]
+
+  # Brackets are kept out of the names, because the DEF writes them unescaped in an instance name.
+  # The timer then finds none of the cell's pins in the SPEF, and both of its nets go unannotated.
+  set label [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name input_$label -net_name input_$label
   incr added
 }
 puts "eco ($mode): $added input buffers"
