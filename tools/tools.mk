@@ -12,6 +12,7 @@ EQCHECK ?= eqcheck
 
 export OPENROAD_EXE = $(LAYPNR)
 LAYOUT_SHELL = $(LAYPNR)
+ECO_STEPS = tools/eco_steps.tcl
 
 # clock tree limits of the layout tool, added to CTS_ARGS
 # A slew aim of 60 ps at the slow corner gives strong, shallow levels (clk_core insertion 2.3 ns
