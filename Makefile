@@ -249,7 +249,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk constraints/func.sdc flow/pin
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl tools/tools.mk
 ROUTE_INPUTS = $(STAMPS)/cts
-ECO_INPUTS = $(STAMPS)/route flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = $(STAMPS)/route flow/eco.tcl $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco
 
 .PHONY: FORCE cts route eco final signoff views power-sources layout-picture
@@ -282,7 +282,7 @@ $(STAMPS)/route: $(STAMPS)/route.in
 
 # ECO on the routed database: input buffers, then timing repair in shift mode and again in
 # functional mode, each mode in a session of its own at both corners
-ECO_RUN = RESULTS_DIR=$(abspath $(RESULTS)) PROJECT_DIR=$(CURDIR) $(LAYOUT_SHELL) -threads 8 -exit flow/eco.tcl
+ECO_RUN = RESULTS_DIR=$(abspath $(RESULTS)) PROJECT_DIR=$(CURDIR) ECO_STEPS=$(ECO_STEPS) $(LAYOUT_SHELL) -threads 8 -exit flow/eco.tcl
 
 $(STAMPS)/eco: $(STAMPS)/eco.in
 	ECO_MODE=shift ECO_IN=5_route_base ECO_OUT=5_eco_shift $(ECO_RUN) > $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/base/5_4_eco_shift.log 2>&1

@@ -18,7 +18,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-follow_edits
+source $::env(PROJECT_DIR)/$::env(ECO_STEPS)
+eco_update_timing
 
 # every input that reaches logic keeps a buffer
 # Timing repair removed the buffers of some scan inputs, whose chain link then started at the port.
@@ -44,7 +45,7 @@ puts "eco ($mode): $added input buffers"
 # setup and hold of this mode on the extracted layout
 # The flow repairs in functional mode only. In shift mode both trees hang from scan_clk, so paths
 # between clk_rx and clk_core registers, whose hold is false in functional mode, need hold too.
-repair_routed_timing -hold_margin 0.03 -skip_layers
+eco_repair_routed
 
 # nets that the router's checker marks over the whole block, routed again
 # The router's own passes work in tiles and have left a spacing fault on a TopMetal1 wire that only
