@@ -127,3 +127,13 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - n/a
      - n/a
      - r11_standby_power
+   * - r12
+     - RTL freeze 812d0a0, flow 65a730b
+     - GDS, whole sign-off, own checks
+     - +0.670
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 3.143
+     - r12_release_signoff
