@@ -133,7 +133,7 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - +0.670
      - 0
      - +0.060
-     - 0
+     - 2
      - 0
      - 3.143
      - r12_release_signoff
