@@ -26,7 +26,7 @@ Findings
      - Output-enable widths counted in ``clk_core`` cycles broke the 1.2 ns window. A width of 5 or 6 cycles moved an OE edge 9.6 to 28.8 ns away from any ``sh_clk`` fall, and a LAT of one ``sh_clk`` period spanned a rising edge.
      - serious
      - The ``port_*`` outputs are loaded only on the edge at which ``sh_clk`` falls, and widths are counted in ``sh_clk`` periods. LAT is high for the last period of a slot, and the drivers latch on its falling edge. OE is off while LAT is high.
-     - ``+test=workload`` and ``+test=settings``: pin monitor with odd brightness values. ``make sh-clk-window`` on the routed layout at each corner, not met yet (outputs up to 0.639 ns before the fall, r10).
+     - ``+test=workload`` and ``+test=settings``: pin monitor with odd brightness values. ``make sh-clk-window`` on the routed layout at each corner: outputs change 0.231 to 0.691 ns after the fall over the three corners (r12).
    * - R3
      - Binary-weighted 14-bit grayscale did not fit the stated rates. With one slot of 64 periods a plane, OE reaches at most 63 periods and binary weights fitted only planes 0 to 5, while 14 bits need 16,383 LSB units in a row of 3,584 shift cycles.
      - serious
@@ -140,4 +140,4 @@ The same readings recomputed the following figures and found them within their l
      - about 95% against 85%
      - ``make gated-share``: 97.5% (r10)
 
-Standby power against full load was not settled by reading. ``make power-ratio`` measures it with the activity of ``+test=standby`` and ``+test=workload``. It failed at 31.4% in r10, because registers on ungated clocks kept toggling in standby, and leaf gates on those registers bring it to 14.4% in r11, an estimate with about 0.08 mW of margin to 15%.
+Standby power against full load was not settled by reading. ``make power-ratio`` measures it with the activity of ``+test=standby`` and ``+test=workload``. It failed at 31.4% in r10, because registers on ungated clocks kept toggling in standby, and leaf gates on those registers brought it to 14.4% in r11. The port output stages of the window fix raised it to 15.4% in r12, which is not met and is listed as open.

@@ -8,7 +8,7 @@ LED drivers
 
 The ``port_*`` outputs and ``sh_clk`` change only at the falling edge of ``sh_clk``, and the 53 ``port_*`` outputs change within 1.2 ns after it at the pins. The LED drivers must therefore shift on the rising edge of ``sh_clk`` and latch on the falling edge of ``port_lat``, with a latch that is transparent while ``port_lat`` is high. ``sh_clk`` is high for two ``clk_core`` cycles and low for two (19.2 ns each), so a driver sees at least 18.0 ns of setup before the rising edge and 19.2 ns of hold after it, less the skew of the board traces. The latch closes on the complete plane without a pause in ``sh_clk``.
 
-The layout does not meet the 1.2 ns window yet. At the slow corner the outputs change from 0.639 ns before the fall of ``sh_clk`` to 0.451 ns after it (r10), because ``sh_clk`` reaches its pin later than the data. The setup and hold figures above hold only once the window is met.
+The layout meets the window: the outputs change 0.523 to 0.691 ns after the fall of ``sh_clk`` at the slow corner, 0.339 to 0.436 ns at typical and 0.231 to 0.328 ns at fast (r12). Each port output is launched by a register at its pin through the same stage (a delay cell and a buf_4 for data, a buf_4 for ``sh_clk``).
 
 ``port_oe_n`` is active low and is high while ``port_lat`` is high. The block drives no output-enable pulse shorter than one ``sh_clk`` period.
 
@@ -75,7 +75,7 @@ Power
 
 The block's supply pins are its TopMetal1 straps for VDD and VSS, and nothing is drawn on TopMetal2 (r10). The chip grid must run TopMetal2 straps across the block at a pitch of 150 um or less, with vias at every crossing with the block's TopMetal1 straps. Static IR drop of the block is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share (met in r08). The drop of the chip grid up to the crossings adds to it.
 
-At the typical corner the standard cells draw about 13.0 mW at full load and 1.9 mW in standby, with the display blanked and no packets (r11). These are estimates from a routed layout with nominal-RC extraction, and the SRAM macros are not included.
+At the typical corner the standard cells draw about 13.0 mW at full load and 2.0 mW in standby, with the display blanked and no packets (r12). The sign-off command puts the whole block, macros included, at 20.2 mW over the workload's full-load window (r12). These are estimates from a routed layout with nominal-RC extraction, and the SRAM macros are not included.
 
 Resets
 ------

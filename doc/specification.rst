@@ -475,7 +475,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make clock-tree``
    * - Change of the ``port_*`` outputs after the fall of ``sh_clk`` at the pins
      - 1.2 ns at most
-     - Not met. Outputs change from 0.639 ns before to 0.451 ns after the fall at the slow corner (r10), and 0.719 ns before it (r11).
+     - 0.523 to 0.691 ns at slow, 0.339 to 0.436 at typical, 0.231 to 0.328 at fast (r12). It was not met before the port output stages were placed at their pins (0.639 ns before the fall, r10).
      - ``make sh-clk-window``
    * - Plane-buffer read to port pin
      - 5 cycles at most
@@ -495,7 +495,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make gated-share``
    * - Standby standard-cell power against full load, typical corner
      - 15% at most
-     - 31.4% (r10), 14.4% after the leaf gates of r11
+     - Not met: 15.4% (r12). 31.4% in r10, 14.4% after the leaf gates of r11, and 15.4% once the port output stages were added
      - ``make power-ratio``
    * - Static IR drop per rail
      - 3% at most
@@ -531,7 +531,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
 Verification limits
 -------------------
 
-Two targets are not met yet. The ``sh_clk`` window fails on its early side, because the fall of ``sh_clk`` reaches its pin later than nearly all the data outputs, and the fix belongs to the flow. The power ratio failed in r10 and is met in r11 only by an estimate with about 0.08 mW of margin, which must be confirmed on the layout that is signed off.
+One target is not met. Standby standard-cell power is 15.4% of full load in r12, against 15%. The port output stages that fixed the ``sh_clk`` window (a delay cell and a buffer at each pin, on the ungated root clock) added 0.12 mW to standby over r11. The next change gates the port output registers on the ``sh_clk`` period, which gave 12.6% on an earlier layout.
 
 No run has passed the whole sign-off yet. The first one (r08) failed on hold in shift mode and on three scan inputs without an input buffer, and the ECO stage that fixes both was judged by partial sign-off runs only (r09). The DRC check runs the kit's main rules, and the extra-rule decks are left out of sign-off. The read-to-pin latency of 4 cycles follows from the register stages and is not measured, because the bench checks the pins against the reference model and not the latency itself.
 
