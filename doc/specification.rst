@@ -251,33 +251,33 @@ Clock plan
      - 1747.2, 888.3 (middle of channel C)
      - Mapper, frame store, six frame banks
      - 2.2
-     - 1.992 to 2.317
+     - 2.178 to 2.418
    * - cor
      - ``u_clock_ctrl.u_cor_gate``
      - 1324.8, 1341.9 (foot of the north band above V1)
      - Window buffer, lanes, gain table, corner turn
      - 2.2
-     - 2.065 to 2.385
+     - 2.100 to 2.504
    * - pb
      - ``u_clock_ctrl.u_pb_gate``
      - 2169.6, 34.0 (south end of V2)
      - Plane buffers, read capture and select
      - 2.2
-     - 2.017 to 2.338
+     - 2.192 to 2.505
    * - cfg
      - ``u_clock_ctrl.u_cfg_gate``
      - 310.1, 1341.9 (west part of the north band)
      - Configuration unit
      - 2.2
-     - 2.232 to 2.350
+     - 2.327 to 2.449
    * - ungated
      - none
      - Trunk
      - Dispatch, sequencer control and row timer, output registers, ``sh_clk`` divider, gate-enable flops, synchronizers
      - 2.2
-     - 2.149 to 2.285
+     - 2.254 to 2.411
 
-Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r08 with nominal-RC extraction (r10), so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.385 ns and skew 0.393 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 123 ps, against 150 ps. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r12 with nominal-RC extraction, so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.505 ns and skew 0.406 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 140 ps, against 150 ps. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
 
 The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns on the routed layout of r11, which leaves 0.168 ns to the limit. Every further gate on the tree must be weighed against that margin. A gate on the port output registers gave 2.656 ns in r11 and was not taken.
 
@@ -285,7 +285,7 @@ Each regional enable is registered by a flop placed one site beside its gate and
 
 Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r10), against the required 85%. All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
 
-``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.106 ns of insertion and 0.050 ns of skew (r10).
+``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.214 ns of insertion and 0.066 ns of skew (r12).
 
 Leaf gates
 ~~~~~~~~~~
@@ -391,7 +391,7 @@ VDD and VSS are carried by Metal1 rails in the standard-cell rows, Metal5 stripe
 
 Standby is the blanked display with no packets. The cor and pb gates then stay off, because no correction window opens and no plane buffer is read, and fw and cfg open only while the block leaves reset. Only the trunk, the ungated ``clk_core`` sinks and the ``clk_rx`` tree keep switching. Standby standard-cell power must be at most 15% of full load at the typical corner, with full load taken over the steady window of the workload run (from display start to the last beat).
 
-With the regional gates alone, standby was 31.4% of full load (r10), with full load averaged over the whole workload run. Most of the standby power went into registers on ungated clocks. The packet unit loaded idle stream data on every ``clk_rx`` edge and toggled the data pins of all 544 FIFO word flops, and the dispatch word, the FIFO pointers and the sequencer's row timer and window registers ran on the root clock. These registers now load on leaf gates (see Leaf gates), which brings standby to 1.878 mW against 13.028 mW, or 14.4% (r11). The figure is an estimate from a routed layout with nominal-RC extraction, and its margin to 15% is about 0.08 mW.
+With the regional gates alone, standby was 31.4% of full load (r10), with full load averaged over the whole workload run. Most of the standby power went into registers on ungated clocks. The packet unit loaded idle stream data on every ``clk_rx`` edge and toggled the data pins of all 544 FIFO word flops, and the dispatch word, the FIFO pointers and the sequencer's row timer and window registers ran on the root clock. These registers now load on leaf gates (see Leaf gates), which brought standby to 1.878 mW against 13.028 mW, or 14.4% (r11). The port output stages added in r12 raised it to 1.999 mW against 13.016 mW, or 15.4%, which misses the target. These figures are estimates from routed layouts with nominal-RC extraction.
 
 Sizes and margins
 -----------------
@@ -463,15 +463,15 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make signoff``
    * - Clock insertion delay per domain, SRAM clock pins included
      - 2.7 ns at most
-     - ``clk_core`` 2.385 ns and ``clk_rx`` 1.106 ns (r10), ``clk_core`` 2.532 ns with the standby gates (r11)
+     - ``clk_core`` 2.505 ns and ``clk_rx`` 1.214 ns (r12)
      - ``make clock-tree``
    * - Clock skew per domain, SRAM clock pins included
      - 0.6 ns at most
-     - ``clk_core`` 0.393 ns and ``clk_rx`` 0.050 ns (r10)
+     - ``clk_core`` 0.406 ns and ``clk_rx`` 0.066 ns (r12)
      - ``make clock-tree``
    * - Clock-pin slew at the typical corner
      - 150 ps at most
-     - 123 ps (r10)
+     - 140 ps (r12)
      - ``make clock-tree``
    * - Change of the ``port_*`` outputs after the fall of ``sh_clk`` at the pins
      - 1.2 ns at most
@@ -487,11 +487,11 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - Every bench run, figure from ``+test=workload``
    * - ``clk_core`` flops behind regional gates
      - 85% at least
-     - 97.5%, 9,358 of 9,594 (r10)
+     - 97.5%, 9,358 of 9,594 (r12)
      - ``make gated-share``
    * - 1024-word macros behind regional gates
      - 8 of 8
-     - 8 of 8 (r10)
+     - 8 of 8 (r12)
      - ``make gated-share``
    * - Standby standard-cell power against full load, typical corner
      - 15% at most
@@ -503,7 +503,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make signoff``
    * - Utilization, cells and macros over the core
      - 53%, within 52% to 57%
-     - 54.0% (r10)
+     - 54.1% (r12)
      - ``make utilization``
    * - Cell density in channel C
      - 55% at most
@@ -511,15 +511,15 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make check-floorplan``
    * - Nothing drawn on TopMetal2
      - none
-     - None (r10)
+     - None (r12)
      - ``make tm2-spacing``
    * - Unknown control outputs after reset
      - none
-     - None in 201,464 samples (r10)
+     - None in 201,464 samples (r12)
      - ``make x-after-reset``
    * - Scan shift through every chain
      - 8 chains
-     - Six chains of 1,371 flops, one of 1,368 and one of 618 (r10)
+     - Six chains of 1,371 flops, one of 1,368 and one of 618 (r12)
      - ``make scan-shift``
    * - Placed cells
      - 62,000 at most
