@@ -79,3 +79,8 @@ load_ff = 30
 [[goal]]
 figure = "bench_row_write_cycles"
 max = 1000
+
+# outline fixed at RTL freeze: die 3020.16 x 1958.04 um, sized for 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5913600
