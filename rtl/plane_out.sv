@@ -185,8 +185,21 @@ module plane_out (
     end
   end
 
+  // port output clock, one edge in two
+  // The port registers and sh_clk load only at the sh_clk edges, so a gate opened on those phases
+  // halves their clock power. One gate serves them all, which keeps sh_clk and the data on one
+  // branch of the tree for the output window.
+  logic port_clk;
+
+  clk_gate u_port_gate (
+    .clk         (clk_root),
+    .enable      (phase[0]),
+    .test_enable (scan_mode),
+    .gclk        (port_clk)
+  );
+
   // port registers, loaded on the edge at which sh_clk falls
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_r <= '0;
       port_g <= '0;
@@ -208,7 +221,7 @@ module plane_out (
     end
   end
 
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       sh_clk <= 1'b0;
     end else if (phase == 2'd3) begin
