@@ -1,5 +1,6 @@
 set script_dir [file dirname [info script]]
 source [file join $script_dir load_layout.tcl]
+source [file join $script_dir power_classes.tcl]
 
 set ratio_limit 15.0
 set scope $env(POWER_SCOPE)
@@ -80,6 +81,11 @@ foreach {name vcd} [list workload $workload standby $env(POWER_STANDBY)] {
     puts [format "  %-14s %10.3f mW" $group [expr {$power * 1e3}]]
   }
   puts [format "  %-14s %10.3f mW" "standard cells" [expr {$cells * 1e3}]]
+  if {[catch {power_classes} sum]} {
+    lappend faults "no power by class for $name: $sum"
+  } elseif {abs($sum - $cells) > 0.01 * $cells} {
+    lappend faults [format "classes of $name add up to %.3f mW, not %.3f mW" [expr {$sum * 1e3}] [expr {$cells * 1e3}]]
+  }
   dict set results $name $cells
 }
 
