@@ -2,6 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
+set raw $out/raw
 
 # one corner a session, so that no other corner's clock-to-output leaks into the model
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
@@ -16,14 +17,15 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# parasitics and model
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/coquina_sfmt_$corner.spef
 read_spef $out/coquina_sfmt_$corner.spef
-write_timing_model -library_name coquina_sfmt_$corner $out/coquina_sfmt_$corner.lib
+write_timing_model -library_name coquina_sfmt_$corner $raw/coquina_sfmt_$corner.lib
 
 # corner-free views once, from the slow session
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/coquina_sfmt.lef
+  write_abstract_lef -bloat_occupied_layers $raw/coquina_sfmt.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $out/coquina_sfmt.v
 }
