@@ -26,6 +26,9 @@ write_timing_model -library_name coquina_sfmt_$corner $raw/coquina_sfmt_$corner.
 
 # corner-free views once, from the slow session
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $raw/coquina_sfmt.lef
+  write_abstract_lef -bloat_occupied_layers $raw/coquina_sfmt_abstract.lef
+  set abstract_in $raw/coquina_sfmt_abstract.lef
+  set abstract_out $raw/coquina_sfmt.lef
+  source $::env(PROJECT_DIR)/scripts/lef_antenna.tcl
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $out/coquina_sfmt.v
 }
