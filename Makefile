@@ -329,6 +329,8 @@ VIEW_RUN = RESULTS_DIR=$(abspath $(RESULTS)) VIEW_DIR=$(abspath $(VIEWS)) PROJEC
 TEXT_VIEWS = coquina_sfmt.lef $(VIEW_CORNERS:%=coquina_sfmt_%.lib) $(VIEW_MODES:%=coquina_sfmt_%.sdc)
 LARGE_VIEWS = coquina_sfmt.gds coquina_sfmt.v $(VIEW_CORNERS:%=coquina_sfmt_%.spef)
 
+.PHONY: views-list views-update
+
 views: $(VIEWS)/views.done
 
 $(VIEWS)/views.done: $(VIEW_INPUTS)
@@ -351,6 +353,17 @@ $(VIEWS)/views.done: $(VIEW_INPUTS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/coquina_sfmt.gds
 	cd $(VIEWS) && ls -l $(TEXT_VIEWS) $(LARGE_VIEWS)
 	touch $@
+
+# the large views, for the README
+views-list: $(VIEWS)/views.done
+	@cd $(VIEWS) && for view in $(LARGE_VIEWS); do \
+	  printf '%-26s %12s bytes  sha256 %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1); \
+	done
+
+# the small text views, committed under views/
+views-update: $(VIEWS)/views.done
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) views/
 
 # picture of the routed block
 layout-picture: doc/layout.png
