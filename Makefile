@@ -328,8 +328,9 @@ VIEW_INPUTS = $(STAMPS)/final flow/views.tcl flow/views_sdc.tcl scripts/lef_ante
 VIEW_RUN = RESULTS_DIR=$(abspath $(RESULTS)) VIEW_DIR=$(abspath $(VIEWS)) PROJECT_DIR=$(CURDIR) $(LAYOUT_SHELL) -threads 4 -exit
 TEXT_VIEWS = coquina_sfmt.lef $(VIEW_CORNERS:%=coquina_sfmt_%.lib) $(VIEW_MODES:%=coquina_sfmt_%.sdc)
 LARGE_VIEWS = coquina_sfmt.gds coquina_sfmt.v $(VIEW_CORNERS:%=coquina_sfmt_%.spef)
+STA ?= sta
 
-.PHONY: views-list views-update
+.PHONY: views-list views-update views-sdc-read views-sdc-read-bad
 
 views: $(VIEWS)/views.done
 
@@ -364,6 +365,27 @@ views-list: $(VIEWS)/views.done
 views-update: $(VIEWS)/views.done
 	mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(TEXT_VIEWS)) views/
+
+# each mode's SDC against the hand-off netlist in the timer, failing on any warning
+SDC_READ = $(BUILD)/sdc_read
+
+# $(call sdc_read,SDC,LOG)
+sdc_read = VIEW_NETLIST=$(VIEWS)/coquina_sfmt.v VIEW_SDC=$(1) $(STA) -no_init -no_splash -exit scripts/sdc_read.tcl > $(2) 2>&1; \
+  status=$$?; grep -i "warning\|error" $(2); grep "^sdc read: " $(2); \
+  test $$status -eq 0 && ! grep -qi "warning\|error" $(2) && grep -q "^sdc read: .* clocks" $(2)
+
+views-sdc-read: $(VIEWS)/views.done
+	@mkdir -p $(SDC_READ); status=0; \
+	for mode in $(VIEW_MODES); do \
+	  ( $(call sdc_read,$(VIEWS)/coquina_sfmt_$$mode.sdc,$(SDC_READ)/$$mode.log) ) || status=1; \
+	done; exit $$status
+
+views-sdc-read-bad: $(VIEWS)/views.done
+	mkdir -p $(SDC_READ)
+	sed -f tests/cases/sdc_unmatched.sed $(VIEWS)/coquina_sfmt_func.sdc > $(SDC_READ)/unmatched.sdc
+	! cmp -s $(VIEWS)/coquina_sfmt_func.sdc $(SDC_READ)/unmatched.sdc
+	! ( $(call sdc_read,$(SDC_READ)/unmatched.sdc,$(SDC_READ)/unmatched.log) )
+	grep -q "stage9.* not found" $(SDC_READ)/unmatched.log
 
 # picture of the routed block
 layout-picture: doc/layout.png

@@ -1,0 +1,1 @@
+s/u_core_sync\.stage1\$/u_core_sync.stage9$/
