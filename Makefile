@@ -330,7 +330,7 @@ TEXT_VIEWS = coquina_sfmt.lef $(VIEW_CORNERS:%=coquina_sfmt_%.lib) $(VIEW_MODES:
 LARGE_VIEWS = coquina_sfmt.gds coquina_sfmt.v $(VIEW_CORNERS:%=coquina_sfmt_%.spef)
 STA ?= sta
 
-.PHONY: views-list views-update views-sdc-read views-sdc-read-bad
+.PHONY: views-list views-update views-sdc-read views-sdc-read-bad model-check model-check-bad
 
 views: $(VIEWS)/views.done
 
@@ -386,6 +386,30 @@ views-sdc-read-bad: $(VIEWS)/views.done
 	! cmp -s $(VIEWS)/coquina_sfmt_func.sdc $(SDC_READ)/unmatched.sdc
 	! ( $(call sdc_read,$(SDC_READ)/unmatched.sdc,$(SDC_READ)/unmatched.log) )
 	grep -q "stage9.* not found" $(SDC_READ)/unmatched.log
+
+# each corner's model against flat timing of the routed block, one session a corner
+MODEL_CHECK = $(BUILD)/model_check
+
+# $(call model_run,CORNER,LIBERTY,LOG)
+model_run = MODEL_CORNER=$(1) MODEL_LIB=$(2) MODEL_WRAPPER=$(MODEL_CHECK)/model_top_$(1).v \
+  VIEW_NETLIST=$(VIEWS)/coquina_sfmt.v VIEW_SPEF=$(VIEWS)/coquina_sfmt_$(1).spef VIEW_SDC=$(MODEL_CHECK)/func_undriven.sdc \
+  $(STA) -no_init -no_splash -threads 4 -exit scripts/model_check.tcl > $(3) 2>&1; status=$$?; \
+  grep "^worst\|^model check" $(3); test $$status -eq 0 && grep -q "^model check ($(1)): PASS" $(3)
+
+$(MODEL_CHECK)/func_undriven.sdc: $(VIEWS)/views.done
+	mkdir -p $(MODEL_CHECK)
+	grep -v set_driving_cell $(VIEWS)/coquina_sfmt_func.sdc > $@
+
+model-check: $(MODEL_CHECK)/func_undriven.sdc
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  ( $(call model_run,$$corner,$(VIEWS)/coquina_sfmt_$$corner.lib,$(MODEL_CHECK)/$$corner.log) ) || status=1; \
+	done; exit $$status
+
+model-check-bad: $(MODEL_CHECK)/func_undriven.sdc
+	python3 tests/cases/model_arc.py $(VIEWS)/coquina_sfmt_slow.lib $(MODEL_CHECK)/altered_slow.lib
+	! ( $(call model_run,slow,$(MODEL_CHECK)/altered_slow.lib,$(MODEL_CHECK)/altered_slow.log) )
+	grep -q "^model check (slow): FAIL, s_axis_tvalid setup differs by +0\.0[45]" $(MODEL_CHECK)/altered_slow.log
 
 # picture of the routed block
 layout-picture: doc/layout.png
