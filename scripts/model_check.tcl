@@ -103,9 +103,9 @@ proc measure {} {
   dict for {port entry} $port_clock {
     set direction [lindex $entry 1]
     if {$direction eq "input"} {
-      set ends [find_timing_paths -from [get_ports $port] -path_delay min_max -group_path_count 1000 -endpoint_path_count 1]
+      set ends [find_timing_paths -from [get_ports $port] -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
     } else {
-      set ends [find_timing_paths -to [get_ports $port] -path_delay min_max -group_path_count 1000 -endpoint_path_count 1]
+      set ends [find_timing_paths -to [get_ports $port] -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
     }
     set figures {}
     foreach end $ends {
