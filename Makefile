@@ -300,14 +300,15 @@ eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
 # sign-off from the routed layout
-# Every stage is brought up to date first, to the GDS. The sign-off command and the project's own
-# checks then both run, and the target fails if either does.
+# Every stage is brought up to date first, to the GDS and the hand-off views, which the sign-off
+# command compares with the committed ones. The sign-off command and the project's own checks then
+# both run, and the target fails if either does.
 ROUTED_DEF = $(RESULTS)/6_final.def
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: final views
 	python3 flow/power_sources.py --check $(ROUTED_DEF) signoff/coquina_sfmt.toml
 	@status=0; \
 	signoff run signoff/coquina_sfmt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coquina_sfmt || status=1; \
