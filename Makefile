@@ -74,7 +74,8 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, 
 # extracted parasitics, read as SPEF_DIR/CORNER.spef where given
 SPEF_DIR ?=
 
-OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing x-after-reset scan-shift
+OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing x-after-reset scan-shift \
+             model-check views-sdc-read
 OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
