@@ -299,6 +299,22 @@ route: $(STAMPS)/route
 eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
+# added cells by class at every stage database, a report
+CELL_STAGES = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt \
+              5_route_base 5_eco_shift 5_route 6_final
+CELL_LISTS = $(BUILD)/cell_classes
+
+.PHONY: cell-classes
+cell-classes:
+	mkdir -p $(CELL_LISTS)
+	for stage in $(CELL_STAGES); do \
+	  test -f $(RESULTS)/$$stage.odb || { echo "cell classes: no $(RESULTS)/$$stage.odb"; exit 1; }; \
+	  CELL_DB=$(RESULTS)/$$stage.odb CELL_LIST=$(CELL_LISTS)/$$stage.txt $(LAYOUT_SHELL) -exit scripts/cell_classes.tcl \
+	    > $(CELL_LISTS)/$$stage.log 2>&1 || { cat $(CELL_LISTS)/$$stage.log; exit 1; }; \
+	done
+	python3 scripts/cell_classes.py $(foreach stage,$(CELL_STAGES),$(CELL_LISTS)/$(stage).txt) | tee $(CELL_LISTS)/classes.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # sign-off from the routed layout
 # Every stage is brought up to date first, to the GDS. The sign-off command and the project's own
 # checks then both run, and the target fails if either does.
