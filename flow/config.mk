@@ -58,7 +58,11 @@ export CTS_BUF_DISTANCE = 800
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# The hold repairs after the tree and at global route work on estimated wires in functional mode,
+# and at a margin of zero or more they also pad ends that meet it, mostly chain links with 0.1 to
+# 0.2 ns in hand. Just under zero they mend only the ends that miss. The ECO stage then repairs
+# hold on extracted wires in both modes with its own margin.
+export HOLD_SLACK_MARGIN = -0.01
 
 # routing
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
