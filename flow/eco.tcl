@@ -42,6 +42,64 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "eco ($mode): $added input buffers"
 
+# scan_clk as late at the clk_rx registers as at the clk_core registers
+# In shift mode scan_clk drives both trees through their root muxes, and the clk_rx tree is about
+# half a nanosecond shorter than the clk_core tree at the slow corner. Every path from a clk_rx
+# register to a clk_core register and every clk_rx port then needed hold cells. Buffers on scan_clk's
+# arm into the clk_rx mux close the gap, and functional mode never passes through them.
+if {$mode eq "shift"} {
+  proc tree_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal]} { lappend nets [$pin getNet] }
+          }
+        } else {
+          lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    return $sinks
+  }
+
+  proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    return [expr {$total / [llength $pins]}]
+  }
+
+  set block [ord::get_db_block]
+  set core_sinks [tree_sinks [[[$block findInst u_clock_ctrl.u_core_mux.u_cell] findITerm X] getNet]]
+  set rx_mux [$block findInst u_clock_ctrl.u_rx_mux.u_cell]
+  set rx_sinks [tree_sinks [[$rx_mux findITerm X] getNet]]
+  set arm u_clock_ctrl.u_rx_mux.u_cell/A1
+  if {[lsearch [lmap clock [get_property [get_pins $arm] clocks] { get_name $clock }] scan_clk] < 0} {
+    error "$arm is not on scan_clk"
+  }
+
+  # buffers one at a time, until less than half a buffer's delay is left
+  set gap [expr {[mean_arrival $core_sinks] - [mean_arrival $rx_sinks]}]
+  set before $gap
+  set delays 0
+  while {$gap > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $arm -buffer_name scan_clk_rx_delay -net_name scan_clk_rx_delay
+    incr delays
+    eco_update_timing
+    set step [expr {$gap - ([mean_arrival $core_sinks] - [mean_arrival $rx_sinks])}]
+    set gap [expr {$gap - $step}]
+    if {$step <= 0 || $delays >= 12} { error "scan_clk's clk_rx arm does not close the gap: [format %.3f $gap] ns after $delays buffers" }
+    if {$gap < $step / 2} break
+  }
+  puts [format "eco (shift): %d buffers on the clk_rx arm of scan_clk, mean arrival %.3f ns behind the clk_core tree, now %.3f" \
+    $delays $before $gap]
+}
+
 # setup and hold of this mode on the extracted layout
 # The flow repairs in functional mode only. In shift mode both trees hang from scan_clk, so paths
 # between clk_rx and clk_core registers, whose hold is false in functional mode, need hold too.

@@ -15,6 +15,7 @@ CLASSES = [
     ("clock tree buffers", r"^(clkbuf|clkload|cts)", r"_buf_"),
     ("clock tree inverters", r"^(clkbuf|clkload|cts)", r"_inv_"),
     ("hold cells", r"^hold\d+$", None),
+    ("scan clock delay", r"^scan_clk_rx_delay", None),
     ("port output stages", r"^port_(stage|side)_", None),
     ("input buffers", r"^input(\d+|_)", None),
     ("output buffers", r"^output\d+$", None),
