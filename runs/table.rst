@@ -137,3 +137,23 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.143
      - r12_release_signoff
+   * - r13
+     - RTL freeze 812d0a0, flow 2406822
+     - GDS, slack and electrical
+     - +0.670
+     - 0
+     - +0.060
+     - n/a
+     - n/a
+     - 3.143
+     - r13_added_cells
+   * - r14
+     - r13 with the hold margin and scan_clk balance
+     - GDS, slack, electrical and clocks
+     - +1.079
+     - 0
+     - +0.057
+     - n/a
+     - n/a
+     - 3.138
+     - r13_added_cells
