@@ -246,7 +246,7 @@ define hash_inputs
 endef
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk constraints/func.sdc flow/pins.tcl flow/pin_order.txt \
-                   flow/tracks.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/check_grid.tcl flow/fastroute.tcl
+                   flow/tracks.tcl flow/scan_replace.tcl flow/tie_share.tcl flow/macros.tcl flow/pdn.tcl flow/check_grid.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl tools/tools.mk
 ROUTE_INPUTS = $(STAMPS)/cts

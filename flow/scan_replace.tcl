@@ -60,3 +60,5 @@ foreach inst [$block getInsts] {
 }
 if {$plain} { error "$plain flops have no scan twin" }
 puts "scan: $swapped flops swapped, $gates clock gate test enables tied to scan_mode"
+
+source $::env(FLOW_DIR)/tie_share.tcl
