@@ -4,6 +4,8 @@ proc eco_update_timing {} {
   follow_edits
 }
 
+# hold cells only at ends under the margin, where the padding of ends that already met it had taken
+# 311 cells for one end at 0.019 ns
 proc eco_repair_routed {} {
-  repair_routed_timing -hold_margin 0.03 -skip_layers
+  repair_routed_timing -hold_margin 0.06 -hold_args {-hold_missed_only} -skip_layers
 }

@@ -17,8 +17,10 @@ ECO_STEPS = tools/eco_steps.tcl
 # clock tree limits of the layout tool, added to CTS_ARGS
 # A slew aim of 60 ps at the slow corner gives strong, shallow levels (clk_core insertion 2.3 ns
 # against 2.8 at the default aim). The skew bound keeps the builder from spending skew on timing,
-# and the root muxes keep one copy each.
-export CTS_TOOL_ARGS = -max_slew 0.06 -max_skew 0.3 -no_gate_clones
+# and the root muxes keep one copy each. Without buf_1 and inv_1 the delay chains that balance the
+# gated subtrees stay close to the builder's estimate once routed (insertion 2.64 ns with them, 2.41
+# without).
+export CTS_TOOL_ARGS = -max_slew 0.06 -max_skew 0.3 -no_gate_clones -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/coquina_sfmt.v
