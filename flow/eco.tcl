@@ -30,6 +30,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
   set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  set masters [lsearch -all -inline -not -exact $masters sg13g2_antennanp]
   if {[llength [lsearch -all -not -regexp $masters {^sg13g2_(buf|dlygate)}]] == 0} continue
   if {[lsearch [lmap iterm [$net getITerms] { [$iterm getInst] getName }] u_clock_ctrl.u_*_mux.u_cell] >= 0} continue
   set cell [expr {[string match scan_in* [$bterm getName]] ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
@@ -39,6 +40,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   set label [string map {[ _ ] {}} [$bterm getName]]
   insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name input_$label -net_name input_$label
   incr added
+
+  # The new buffer takes every load, the port's antenna diode too, so the diode goes back onto the
+  # port net.
+  foreach load [$net getITerms] {
+    foreach iterm [[[[$load getInst] findITerm X] getNet] getITerms] {
+      set diode [$iterm getInst]
+      if {[[$diode getMaster] getName] ne "sg13g2_antennanp"} continue
+      $diode setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $diode setDoNotTouch 1
+    }
+  }
 }
 puts "eco ($mode): $added input buffers"
 
