@@ -248,7 +248,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk constraints/func.sdc flow/pin
                    flow/tracks.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/check_grid.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl tools/tools.mk
-ROUTE_INPUTS = $(STAMPS)/cts
+ROUTE_INPUTS = $(STAMPS)/cts flow/input_diodes.tcl
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco
 

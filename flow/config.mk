@@ -61,5 +61,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
