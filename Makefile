@@ -151,6 +151,54 @@ tm2-spacing-bad:
 	! $(PYTHON_EXE) scripts/tm2_spacing.py $(OWN)/cases/tm2_spacing_bad.gds coquina_sfmt > $(OWN)/cases/tm2_spacing.log
 	grep -q "FAIL, 1 places" $(OWN)/cases/tm2_spacing.log
 
+# strict antenna deck
+# The kit's deck takes any diffusion on a net as its diode, also a driver that only a higher metal
+# joins. The strict copy counts each metal layer only while no diffusion is reached below it. It is
+# made from the kit's deck at run time, and the sed must change exactly its four lines.
+# The deck runs with the metal and via ratio limits at a tenth of the kit's, so that its report
+# also gives the worst ratios under the limits. The check holds them to the kit's own limits.
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_LIMITS = $(ANTENNA_DECKS)/sg13g2_tech_default.json
+STRICT_DECK = $(OWN)/antenna/strict.drc
+STRICT_FLOOR = $(OWN)/antenna/floor.json
+ANTENNA_TIMEOUT_S ?= 7200
+
+$(STRICT_DECK): $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.new
+	test $$(diff $< $@.new | grep -c '^>') -eq 4
+	mv $@.new $@
+
+$(STRICT_FLOOR): $(ANTENNA_LIMITS)
+	mkdir -p $(dir $@)
+	python3 -c "import json, sys; data = json.load(open(sys.argv[1])); rules = data['drc_rules']; \
+	  rules.update(Ant_b=rules['Ant_b'] / 10, Ant_d=rules['Ant_d'] / 10); json.dump(data, open(sys.argv[2], 'w'), indent=1)" $< $@
+
+.PHONY: antenna-strict antenna-strict-bad
+
+# $(call antenna_run,GDS,TOP,FOLDER): the strict deck on GDS, its report in FOLDER/antenna.lyrdb
+antenna_run = mkdir -p $(3) && rm -f $(3)/antenna.lyrdb && \
+  timeout $(ANTENNA_TIMEOUT_S) klayout -b -r $(STRICT_DECK) -rd input=$(abspath $(1)) -rd topcell=$(2) \
+    -rd drc_json_default=$(abspath $(STRICT_FLOOR)) -rd report=$(abspath $(3))/antenna.lyrdb -rd threads=4 \
+    > $(3)/klayout.log 2>&1 || \
+  { echo "strict antenna: FAIL, the deck stopped with status $$?, see $(3)/klayout.log"; exit 1; }
+
+antenna-strict: $(STRICT_DECK) $(STRICT_FLOOR)
+	@$(call antenna_run,$(FINAL_GDS),coquina_sfmt,$(OWN)/antenna)
+	$(PYTHON_EXE) scripts/antenna_strict.py $(OWN)/antenna/antenna.lyrdb $(FINAL_GDS) $(FINAL_DEF) $(ANTENNA_LIMITS)
+
+antenna-strict-bad: $(STRICT_DECK) $(STRICT_FLOOR)
+	mkdir -p $(OWN)/cases/antenna
+	$(PYTHON_EXE) tests/cases/antenna_bad.py $(OWN)/cases/antenna/bad.gds $(OWN)/cases/antenna/bad.def
+	@$(call antenna_run,$(OWN)/cases/antenna/bad.gds,antenna_bad,$(OWN)/cases/antenna)
+	! $(PYTHON_EXE) scripts/antenna_strict.py $(OWN)/cases/antenna/antenna.lyrdb $(OWN)/cases/antenna/bad.gds \
+	  $(OWN)/cases/antenna/bad.def $(ANTENNA_LIMITS) > $(OWN)/cases/antenna/check.log
+	cat $(OWN)/cases/antenna/check.log
+	grep -q "^input port  *2  *1 " $(OWN)/cases/antenna/check.log
+	grep -q "^other signal  *1  *1 " $(OWN)/cases/antenna/check.log
+	grep -q "FAIL, 2 nets break the strict deck" $(OWN)/cases/antenna/check.log
+
 # cell models from Liberty, for the simulations
 $(OWN)/cells.v: scripts/cell_models.py
 	mkdir -p $(OWN)
