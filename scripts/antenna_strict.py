@@ -29,8 +29,8 @@ VIA_RATIO = {
     "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2",
 }
 ORIENTS = {
-    "N": db.Trans.R0, "S": db.Trans.R180, "E": db.Trans.R90, "W": db.Trans.R270,
-    "FN": db.Trans.M90, "FS": db.Trans.M0, "FE": db.Trans.M45, "FW": db.Trans.M135,
+    "N": db.Trans.R0, "S": db.Trans.R180, "W": db.Trans.R90, "E": db.Trans.R270,
+    "FN": db.Trans.M90, "FS": db.Trans.M0, "FW": db.Trans.M45, "FE": db.Trans.M135,
 }
 CLASSES = ["input port", "output port", "clock", "other signal"]
 
@@ -77,9 +77,9 @@ for item in root.find("items"):
             polygon = db.DPolygon(db.DBox(*points) if shape.group(1) == "box" else points)
         else:
             fail(f"{rule} item with a value that is not read: {text[:80]}")
-    if cell != top_name or polygon is None:
-        fail(f"{rule} item in cell {cell} without a polygon of the top cell")
-    items.append((rule, polygon, ratios))
+    if polygon is None:
+        fail(f"{rule} item in cell {cell} without a polygon")
+    items.append((rule, cell, polygon, ratios))
 
 # layout DEF: placement, ports and nets
 text = open(def_path).read()
@@ -152,13 +152,24 @@ for master in {master for _, master, *_ in components}:
         continue
     contacts = cell_region(cell, CONT)
     metal1 = cell_region(cell, METAL1).merged()
+    diffusion = (activ - poly).merged()
     labels = [(shape.text.string, shape.text.trans.disp.to_p())
               for shape in cell.shapes(layers[METAL1_LABEL]).each() if shape.is_text()]
     gates = []
     for shape in poly.each():
-        reached = metal1.interacting(contacts.interacting(db.Region(shape)))
-        pins = {name for name, point in labels for piece in reached.each() if piece.inside(point)} - SUPPLIES
-        gates.append((shape, pins))
+        # the node of this poly, through contacts, Metal1 and diffusion, as the deck connects them
+        node_poly, node_metal, node_diffusion = db.Region(shape), db.Region(), db.Region()
+        count = 1
+        while True:
+            touched = contacts.interacting(node_poly + node_metal + node_diffusion)
+            node_poly = poly.interacting(touched) + db.Region(shape)
+            node_metal = metal1.interacting(touched)
+            node_diffusion = diffusion.interacting(touched)
+            if node_poly.count() + node_metal.count() + node_diffusion.count() == count:
+                break
+            count = node_poly.count() + node_metal.count() + node_diffusion.count()
+        pins = {name for name, point in labels for piece in node_metal.each() if piece.inside(point)}
+        gates.append((shape, pins - SUPPLIES))
     cell_gates[master] = gates
 
 # placed cells with gates, in buckets of 50 um
@@ -212,21 +223,30 @@ print(f"strict antenna: gates reported from a metal ratio of {metal_floor:g} and
 
 # worst ratio of each reported net
 worst = {}
-for rule, polygon, ratios in items:
-    net, problem = net_of_gate(polygon.bbox().center())
+for rule, cell, polygon, ratios in items:
+    if cell != top_name:
+        # a net that lies wholly inside a macro is reported in the macro's own cell
+        if cell_gates.get(cell, []) is not None:
+            fail(f"{rule} item in cell {cell}, which is no macro of the layout")
+        net = f"{cell} (inside)"
+        net_class[net] = "inside a macro"
+    else:
+        net, problem = net_of_gate(polygon.bbox().center())
     if net is None:
         fail(f"{rule} item at {polygon.bbox().center()} cannot be put on a net: {problem}")
     entry = worst.setdefault(net, {"metal": 0.0, "via": 0.0, "rules": set()})
     layer = rule.split("_", 1)[-1]
-    if rule.startswith("Ant.b_") and layer in METAL_RATIO:
-        entry["metal"] = max(entry["metal"], ratios[METAL_RATIO[layer]])
-        if ratios[METAL_RATIO[layer]] >= metal_limit:
-            entry["rules"].add(rule)
-    elif rule.startswith("Ant.d_") and layer in VIA_RATIO:
-        entry["via"] = max(entry["via"], ratios[VIA_RATIO[layer]])
-        if ratios[VIA_RATIO[layer]] >= via_limit:
-            entry["rules"].add(rule)
+    if rule.startswith("Ant.b_"):
+        kind, key, limit = "metal", METAL_RATIO.get(layer), metal_limit
+    elif rule.startswith("Ant.d_"):
+        kind, key, limit = "via", VIA_RATIO.get(layer), via_limit
     else:
+        entry["rules"].add(rule)
+        continue
+    if key not in ratios:
+        fail(f"{rule} item without its ratio {key}")
+    entry[kind] = max(entry[kind], ratios[key])
+    if ratios[key] >= limit:
         entry["rules"].add(rule)
 
 inputs = [port for port, direction in directions.items() if direction == "INPUT"]
