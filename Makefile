@@ -74,7 +74,7 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, 
 # extracted parasitics, read as SPEF_DIR/CORNER.spef where given
 SPEF_DIR ?=
 
-OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing x-after-reset scan-shift
+OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset scan-shift
 OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
@@ -174,8 +174,6 @@ $(STRICT_FLOOR): $(ANTENNA_LIMITS)
 	mkdir -p $(dir $@)
 	python3 -c "import json, sys; data = json.load(open(sys.argv[1])); rules = data['drc_rules']; \
 	  rules.update(Ant_b=rules['Ant_b'] / 10, Ant_d=rules['Ant_d'] / 10); json.dump(data, open(sys.argv[2], 'w'), indent=1)" $< $@
-
-.PHONY: antenna-strict antenna-strict-bad
 
 # $(call antenna_run,GDS,TOP,FOLDER): the strict deck on GDS, its report in FOLDER/antenna.lyrdb
 antenna_run = mkdir -p $(3) && rm -f $(3)/antenna.lyrdb && \
