@@ -120,39 +120,43 @@ proc summary {entries} {
   return [list [llength $times] $low $mean $high]
 }
 
-# insertion and skew by domain, at the slow corner
-if {$corner eq "slow"} {
-  puts "\nlate arrival of the rising edge at the sinks, with the constraints' derates (ns)"
-  puts [format "%-10s %-9s %7s %7s %7s %7s" domain region sinks min mean max]
-  foreach domain {clk_core clk_rx} {
-    if {![dict exists $arrivals $domain]} {
-      lappend faults "no sinks traced to $domain"
-      continue
-    }
-    set entries [dict get $arrivals $domain]
-    foreach region {fw cor pb cfg ungated} {
-      set part [lsearch -all -inline -index 1 -exact $entries $region]
-      if {[llength $part]} {
-        puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f" $domain $region {*}[summary $part]]
-      }
-    }
-    lassign [summary $entries] count low mean high
-    set skew [expr {$high - $low}]
-    set sorted [lsort -real -index 0 $entries]
-    puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f   insertion %.3f (limit %.1f), skew %.3f (limit %.1f)" \
-      $domain all $count $low $mean $high $high $insertion_limit $skew $skew_limit]
-    puts "  earliest [lindex $sorted 0 2], latest [lindex $sorted end 2]"
-    if {$high > $insertion_limit} {
-      lappend faults [format "%s insertion %.3f ns over %.1f ns" $domain $high $insertion_limit]
-    }
-    if {$skew > $skew_limit} {
-      lappend faults [format "%s skew %.3f ns over %.1f ns" $domain $skew $skew_limit]
+# insertion and skew by domain, judged at the slow corner and printed at every corner for the
+# latency that a chip's tree must balance
+puts "\nlate arrival of the rising edge at the sinks, with the constraints' derates (ns)"
+puts [format "%-10s %-9s %7s %7s %7s %7s" domain region sinks min mean max]
+foreach domain {clk_core clk_rx} {
+  if {![dict exists $arrivals $domain]} {
+    lappend faults "no sinks traced to $domain"
+    continue
+  }
+  set entries [dict get $arrivals $domain]
+  foreach region {fw cor pb cfg ungated} {
+    set part [lsearch -all -inline -index 1 -exact $entries $region]
+    if {[llength $part]} {
+      puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f" $domain $region {*}[summary $part]]
     }
   }
-  foreach root [dict keys $arrivals] {
-    if {$root ni {clk_core clk_rx}} {
-      lappend faults "[llength [dict get $arrivals $root]] sinks traced to $root"
-    }
+  lassign [summary $entries] count low mean high
+  set skew [expr {$high - $low}]
+  set sorted [lsort -real -index 0 $entries]
+  if {$corner ne "slow"} {
+    puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f   insertion %.3f, skew %.3f (limits apply at the slow corner)" \
+      $domain all $count $low $mean $high $high $skew]
+    continue
+  }
+  puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f   insertion %.3f (limit %.1f), skew %.3f (limit %.1f)" \
+    $domain all $count $low $mean $high $high $insertion_limit $skew $skew_limit]
+  puts "  earliest [lindex $sorted 0 2], latest [lindex $sorted end 2]"
+  if {$high > $insertion_limit} {
+    lappend faults [format "%s insertion %.3f ns over %.1f ns" $domain $high $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend faults [format "%s skew %.3f ns over %.1f ns" $domain $skew $skew_limit]
+  }
+}
+foreach root [dict keys $arrivals] {
+  if {$root ni {clk_core clk_rx}} {
+    lappend faults "[llength [dict get $arrivals $root]] sinks traced to $root"
   }
 }
 
