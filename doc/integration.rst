@@ -1,16 +1,146 @@
 Integration notes
 =================
 
-Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*.
+Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. Figures marked r15 come from the closing run, whose record is kept with the runs.
+
+Pin order
+---------
+
+The pins of the south edge follow the ballout of the previous receiving card. The flow places every pin from the list below, in order along each edge (west to east on the south edge, south to north on the west edge), spread evenly over the span given in um from the core's origin. The list is included here from the file that the flow reads, so it cannot differ from the layout.
+
+.. literalinclude:: ../flow/pin_order.txt
+   :language: none
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Edge
+     - Span (mm)
+     - Pins
+   * - South
+     - x 0.50 to 1.30
+     - ``clk_rx``, ``rst_rx_n``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tkeep[3:0]``, ``s_axis_tdata[31:0]``
+   * - South
+     - x 1.36 to 2.97
+     - For *p* from 0 to 7 ``port_r[p]``, ``port_g[p]``, ``port_b[p]``, then ``sh_clk``, ``port_lat``, ``port_oe_n``, ``port_row[2:0]``, then for *p* from 8 to 15 ``port_r[p]``, ``port_g[p]``, ``port_b[p]``
+   * - West
+     - y 0.88 to 1.30
+     - ``clk_core`` at the height of channel C, ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The pins of the south edge are on Metal2 and those of the west edge on Metal3. The TopMetal1 straps of VDD and VSS run north to south at a pitch of 37.8 um (see Power).
+
+Clocks
+------
+
+``clk_core`` (104 MHz, 9.615 ns) enters on the west edge and ``clk_rx`` (62.5 MHz, 16 ns) on the south edge. Each passes a scan multiplexer at its root and then its own tree. ``clk_core`` feeds a trunk with four regional clock gates fixed at taps and 183 leaf gates. ``sh_clk`` is made in the block and leaves it as a data output. ``scan_clk`` (25 MHz, 40 ns) drives both trees in shift mode only.
+
+The latency below is the late arrival of the rising edge at the sinks from each clock pin, with the 5% derates of the constraints, over all clock pins of flops and SRAM macros, on the routed layout of r15 with nominal-RC extraction. The chip's clock tree must balance its own sinks against it, at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock pin
+     - Slow min
+     - Slow max
+     - Typical min
+     - Typical max
+     - Fast min
+     - Fast max
+   * - ``clk_core``
+     - 2.073
+     - 2.431
+     - 1.365
+     - 1.580
+     - 0.957
+     - 1.101
+   * - ``clk_rx``
+     - 1.166
+     - 1.258
+     - 0.758
+     - 0.821
+     - 0.531
+     - 0.568
+
+The specification sets the clock plan of each region with a planned insertion of 2.2 ns at the slow corner and a limit of 2.7 ns for the whole tree. The regions measured in r15 at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Region
+     - Contents
+     - Planned (ns)
+     - Measured (ns)
+   * - fw
+     - Mapper, frame store, six frame banks
+     - 2.2
+     - 2.100 to 2.411
+   * - cor
+     - Window buffer, lanes, gain table, corner turn
+     - 2.2
+     - 2.131 to 2.431
+   * - pb
+     - Plane buffers, read capture and select
+     - 2.2
+     - 2.073 to 2.379
+   * - cfg
+     - Configuration unit
+     - 2.2
+     - 2.248 to 2.397
+   * - ungated
+     - Dispatch, sequencer control, port registers and ``sh_clk`` (behind their leaf gate), synchronizers
+     - 2.2
+     - 2.173 to 2.366
+
+Ports
+-----
+
+Every port budget of the block counts from the mean arrival of its clock at the block's own registers, so the chip's clock at the pin plus the latency above is the reference. The hand-off SDC writes each budget out as a number against that arrival. The timing models give the same figures as arcs at the pins, and agree with flat timing of the routed block within 20 ps at every corner (``make model-check``, r15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``s_axis_tdata``, ``tkeep``, ``tvalid``, ``tlast``, ``tuser``
+     - ``clk_rx``
+     - Inputs arrive at most 6.4 ns and at least 0 ns after the clock.
+   * - ``s_axis_tready``
+     - ``clk_rx``
+     - The receiver needs at most 7.2 ns of the period, and no hold.
+   * - ``port_*``, ``sh_clk``
+     - ``clk_core``
+     - Outputs leave within the period less 4.3 ns. See LED drivers for the window to ``sh_clk``.
+   * - ``scan_in[6:0]``, ``scan_en``, ``scan_mode``, ``scan_clk``
+     - ``clk_core``
+     - In functional mode, half a period (4.81 ns) each way.
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_rx``
+     - In functional mode, half a period (8.0 ns) each way.
+   * - ``scan_out[6:0]``
+     - ``clk_core``
+     - Status flags, half a period (4.81 ns).
+   * - All ports
+     - ``scan_clk``
+     - In shift mode 10 ns each way.
+   * - ``rst_core_n``, ``rst_rx_n``
+     - none
+     - Asserted asynchronously. The assertion reaches every register within 4.8 ns of the pin.
+
+Every input is taken as driven by a ``sg13g2_buf_4`` and every output as loaded with 30 fF. The timing models were written without a driving cell, so the chip's own drivers count once.
 
 LED drivers
 -----------
 
 The ``port_*`` outputs and ``sh_clk`` change only at the falling edge of ``sh_clk``, and the 53 ``port_*`` outputs change within 1.2 ns after it at the pins. The LED drivers must therefore shift on the rising edge of ``sh_clk`` and latch on the falling edge of ``port_lat``, with a latch that is transparent while ``port_lat`` is high. ``sh_clk`` is high for two ``clk_core`` cycles and low for two (19.2 ns each), so a driver sees at least 18.0 ns of setup before the rising edge and 19.2 ns of hold after it, less the skew of the board traces. The latch closes on the complete plane without a pause in ``sh_clk``.
 
-The layout meets the window: the outputs change 0.523 to 0.691 ns after the fall of ``sh_clk`` at the slow corner, 0.339 to 0.436 ns at typical and 0.231 to 0.328 ns at fast (r12). Each port output is launched by a register at its pin through the same stage (a delay cell and a buf_4 for data, a buf_4 for ``sh_clk``).
+The layout meets the window. The outputs change 0.508 to 0.663 ns after the fall of ``sh_clk`` at the slow corner, 0.338 to 0.415 ns at typical and 0.229 to 0.290 ns at fast (r15). Each port output is launched by a register at its pin through the same stage (a delay cell and a ``buf_4`` for data, a ``buf_4`` for ``sh_clk``), and all 54 registers share one leaf gate that opens on the edges of ``sh_clk``.
 
-``port_oe_n`` is active low and is high while ``port_lat`` is high. The block drives no output-enable pulse shorter than one ``sh_clk`` period.
+``port_oe_n`` is active low and is high while ``port_lat`` is high. The block drives no output-enable pulse shorter than one ``sh_clk`` period. While the display is blanked, ``sh_clk``, ``port_lat`` and the data are low and ``port_oe_n`` is high.
 
 Grayscale
 ---------
@@ -43,39 +173,48 @@ While a frame swap is pending the block holds the stream, and ``s_axis_tready`` 
 
 The MAC need not be reset with the block. After a reset of the packet path the block takes the first beat as a header only if it passes the header check, and otherwise discards beats through the next ``tlast``. Only the interrupted packet is lost.
 
-South-edge pin order
---------------------
-
-The pins of the south edge follow the ballout of the previous receiving card. They are listed below from west to east, and the pin placement script of the flow is the source of this order.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 24 66
-
-   * - Positions
-     - Span (x, mm)
-     - Pins, west to east
-   * - 1 to 42
-     - 0.50 to 1.30
-     - ``clk_rx``, ``rst_rx_n``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tkeep[0]`` to ``s_axis_tkeep[3]``, ``s_axis_tdata[0]`` to ``s_axis_tdata[31]``
-   * - 43 to 66
-     - 1.36 to 2.97
-     - For *p* from 0 to 7: ``port_r[p]``, ``port_g[p]``, ``port_b[p]``
-   * - 67 to 72
-     - 1.36 to 2.97
-     - ``sh_clk``, ``port_lat``, ``port_oe_n``, ``port_row[0]``, ``port_row[1]``, ``port_row[2]``
-   * - 73 to 96
-     - 1.36 to 2.97
-     - For *p* from 8 to 15: ``port_r[p]``, ``port_g[p]``, ``port_b[p]``
-
-The west edge holds 21 pins between y 0.88 and 1.30 mm, listed from south to north. ``clk_core`` comes first, at the height of channel C, followed by ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``.
-
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps for VDD and VSS, and nothing is drawn on TopMetal2 (r10). The chip grid must run TopMetal2 straps across the block at a pitch of 150 um or less, with vias at every crossing with the block's TopMetal1 straps. Static IR drop of the block is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share (met in r08). The drop of the chip grid up to the crossings adds to it.
+The block's supply pins are its TopMetal1 straps for VDD and VSS, which run north to south across the core, and nothing is drawn on TopMetal2. The chip grid must run TopMetal2 straps across the block, at right angles to them, at a pitch of 150 um or less, with TopVia2 arrays at every crossing with the block's TopMetal1 straps. The block's static IR drop is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share of the chip's drop. The sign-off command measured IRDROP% in r15. The drop of the chip grid up to the crossings adds to it.
 
-At the typical corner the standard cells draw about 13.0 mW at full load and 2.0 mW in standby, with the display blanked and no packets (r12). The sign-off command puts the whole block, macros included, at 20.2 mW over the workload's full-load window (r12). These are estimates from a routed layout with nominal-RC extraction, and the SRAM macros are not included.
+At the typical corner the standard cells draw 12.987 mW at full load, over the steady window of the workload, and 1.742 mW in standby, with the display blanked and no packets (13.4% of full load, r15). The sign-off command puts the whole block, the nine SRAM macros included, at BLOCKMW mW over the same window (r15). These are estimates from a routed layout with nominal-RC extraction.
+
+Antennas
+--------
+
+Every input pin has an antenna diode (``sg13g2_antennanp``) beside it, within 12 um of the pin, on the port's net. The LEF gives each signal pin its antenna data on the pin's layer, summed from the cells in the layout: the gate area that the pin reaches inside the block (``ANTENNAGATEAREA``) and the diffusion area of its drivers and diode (``ANTENNADIFFAREA``). The chip's router must use these to protect the gates behind the pins from its own wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pins
+     - Gate area (um2)
+     - Diffusion area (um2)
+     - Diode
+   * - ``s_axis_*`` inputs
+     - 0.109 to 0.181
+     - 2.015
+     - yes
+   * - ``clk_core``, ``clk_rx``, ``scan_clk``
+     - 0.181 to 0.226
+     - 2.015
+     - yes
+   * - ``rst_core_n``, ``rst_rx_n``, ``scan_in``, ``scan_en``, ``scan_mode``
+     - 0.109 to 0.725
+     - 2.015
+     - yes
+   * - ``port_*``, ``sh_clk``
+     - none
+     - 1.414
+     - driver
+   * - ``s_axis_tready``, ``scan_out``
+     - none
+     - 0.707 to 0.709
+     - driver
+
+The block's GDS passes the kit's antenna rules in the sign-off run and a stricter copy of the kit's antenna deck that counts no driver joined only through a higher metal (``make antenna-strict``). The worst ratio in r15 was 143.0 on input-port nets, 176.8 on clock nets and 199.4 on other nets, against the limit of 200.
 
 Resets
 ------
@@ -85,7 +224,30 @@ Resets
 Scan and modes
 --------------
 
-The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0. Shift mode is selected by ``scan_mode`` at 1, which switches both clock roots to ``scan_clk`` (25 MHz), forces every clock gate on and holds both resets inactive inside the block. ``scan_en`` at 1 then shifts the eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain 7 holds the ``clk_rx`` flops and chains 0 to 6 the ``clk_core`` flops. In shift mode every scan port is timed with 10 ns of external delay on ``scan_clk``.
+The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0. Shift mode is selected by ``scan_mode`` at 1, which switches both clock roots to ``scan_clk``, forces every clock gate on through its test enable, and holds both resets inactive inside the block by bypassing the reset synchronizers and the cross-domain reset holds. ``scan_en`` at 1 then shifts the eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. Every flop of the block is a scan flop, and the SRAM macros are not on a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - In
+     - Out
+     - Flops (r15)
+   * - 0 to 5
+     - ``scan_in[0]`` to ``[5]``
+     - ``scan_out[0]`` to ``[5]``
+     - 1,371 each
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1,368
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 618, all on ``clk_rx``
+
+Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (scan_clk skew SKEWSCAN ns, r15). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
 
 Status flags
 ------------
@@ -95,7 +257,7 @@ In functional mode ``scan_out[7:0]`` carries the status flags of *Interface*, se
 Hand-off views
 --------------
 
-``make views`` builds these views from the routed layout, and ``make final`` builds the GDS alone. ``make signoff`` runs the sign-off on the same layout.
+``make views`` builds the views from the routed layout, each Liberty corner in a session of its own. The LEF, the three Liberty models and the two SDC files are committed under ``views/``, and the sign-off command compares them with the rebuilt ones. The README lists the large views with their sizes and checksums.
 
 .. list-table::
    :header-rows: 1
@@ -106,14 +268,14 @@ Hand-off views
    * - GDS
      - The block with the SRAM macros merged.
    * - LEF
-     - Abstract with the pins, the supply straps on TopMetal1 and the obstructions of the layers in use.
+     - Abstract with the pins and their antenna data, the supply straps on TopMetal1 and the obstructions of the layers in use.
    * - Liberty
-     - Timing model of the block in functional mode, one file for each corner (slow at 1.08 V and 125 C, typical at 1.20 V and 25 C, fast at 1.32 V and -40 C).
+     - Timing model of the block in functional mode, one file for each corner (slow at 1.08 V and 125 C, typical at 1.20 V and 25 C, fast at 1.32 V and -40 C), written from the constraints without driving cells.
    * - Netlist
      - Verilog netlist of the routed block, with scan flops, chains and clock tree, and without fill cells.
    * - SPEF
-     - Extracted parasitics, one file for each Liberty corner. The kit has a single extraction model, so all three files hold nominal RC.
+     - Extracted parasitics, one file for each Liberty corner. The extraction rules have a single corner, so all three files hold nominal RC.
    * - SDC
-     - Constraints of each mode, ``func`` and ``shift``, with propagated clocks.
+     - Constraints of each mode, ``func`` and ``shift``, with every clock, budget and exception written out as numbers. Each reads into OpenSTA against the netlist without a warning (``make views-sdc-read``).
 
-Because the parasitics are nominal at every corner, the block's timing in the slow and fast models is an estimate.
+The setup and hold arcs of the models already hold the 5% derates of the functional constraints, and the delay arcs do not. A top therefore derates the block's delays as it derates any cell, and applies no derate to its checks. Because the parasitics are nominal at every corner, the block's timing in the slow and fast models is an estimate.

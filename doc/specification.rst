@@ -234,7 +234,7 @@ The minimum length of 256 ns is set by the longest crossing. A reset that starts
 Clock plan
 ----------
 
-``clk_core`` enters on the west edge at the height of channel C. A trunk of placed buffers runs east along channel C, with one riser north through the west corridor and channel V1 and one riser south through channel V2. The four regional gates are fixed at taps on the trunk before placement, and the tree builder builds each gated subtree from its tap. The tree is built with buffers up to 800 um apart, a slew aim of 60 ps and a skew bound of 0.3 ns, which brought insertion from 3.57 to 3.81 ns in r06 down to the figures below.
+``clk_core`` enters on the west edge at the height of channel C. A trunk of placed buffers runs east along channel C, with one riser north through the west corridor and channel V1 and one riser south through channel V2. The four regional gates are fixed at taps on the trunk before placement, and the tree builder builds each gated subtree from its tap. The tree is built with buffers up to 800 um apart, a slew aim of 60 ps, a skew bound of 0.3 ns and no cell weaker than ``buf_2`` or ``inv_2``, which brought insertion from 3.57 to 3.81 ns in r06 down to the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -251,41 +251,41 @@ Clock plan
      - 1747.2, 888.3 (middle of channel C)
      - Mapper, frame store, six frame banks
      - 2.2
-     - 2.178 to 2.418
+     - 2.100 to 2.411
    * - cor
      - ``u_clock_ctrl.u_cor_gate``
      - 1324.8, 1341.9 (foot of the north band above V1)
      - Window buffer, lanes, gain table, corner turn
      - 2.2
-     - 2.100 to 2.504
+     - 2.131 to 2.431
    * - pb
      - ``u_clock_ctrl.u_pb_gate``
      - 2169.6, 34.0 (south end of V2)
      - Plane buffers, read capture and select
      - 2.2
-     - 2.192 to 2.505
+     - 2.073 to 2.379
    * - cfg
      - ``u_clock_ctrl.u_cfg_gate``
      - 310.1, 1341.9 (west part of the north band)
      - Configuration unit
      - 2.2
-     - 2.327 to 2.449
+     - 2.248 to 2.397
    * - ungated
      - none
      - Trunk
-     - Dispatch, sequencer control and row timer, output registers, ``sh_clk`` divider, gate-enable flops, synchronizers
+     - Dispatch, sequencer control and row timer, port registers and ``sh_clk`` (behind their leaf gate), ``sh_clk`` divider, gate-enable flops, synchronizers
      - 2.2
-     - 2.254 to 2.411
+     - 2.173 to 2.366
 
-Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r12 with nominal-RC extraction, so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.505 ns and skew 0.406 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 140 ps, against 150 ps. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r15 with nominal-RC extraction, so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.431 ns and skew 0.358 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 120 ps, against 150 ps. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
 
-The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns on the routed layout of r11, which leaves 0.168 ns to the limit. Every further gate on the tree must be weighed against that margin. A gate on the port output registers gave 2.656 ns in r11 and was not taken.
+Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it is 2.431 ns (r15), which leaves 0.269 ns.
 
 Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 8 ns (9.615 ns less 0.9 ns of early arrival, the uncertainty and the flop and gate overheads). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
 
-Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r10), against the required 85%. All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
+Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r15), against the required 85%. All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
 
-``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.214 ns of insertion and 0.066 ns of skew (r12).
+``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.258 ns of insertion and 0.092 ns of skew (r15). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
 
 Leaf gates
 ~~~~~~~~~~
@@ -333,11 +333,11 @@ Synthesis infers no clock gate for registers whose clock passes through the scan
      - The lanes deliver that slot, a plane word is drained
      - 25
    * - Plane output
-     - Plane write registers, select registers
-     - A plane write, once in each ``sh_clk`` period
-     - 2
+     - Plane write registers, select registers, port registers and ``sh_clk``
+     - A plane write, once in each ``sh_clk`` period, each edge of ``sh_clk``
+     - 3
 
-With four lanes the RTL holds 182 leaf gates and 4 regional gates. The row timer and the window registers of the sequencer, the dispatch word and the FIFO pointers are on the ungated trunk and have leaf gates of their own.
+With four lanes the RTL holds 183 leaf gates and 4 regional gates. The row timer and the window registers of the sequencer, the dispatch word, the FIFO pointers, and the port registers with ``sh_clk`` are on the ungated trunk and have leaf gates of their own. The port registers and ``sh_clk`` share one gate, which opens at the two edges of each ``sh_clk`` period, so that all 54 port outputs stay on one branch of the tree for the output window.
 
 Floorplan
 ---------
@@ -391,7 +391,60 @@ VDD and VSS are carried by Metal1 rails in the standard-cell rows, Metal5 stripe
 
 Standby is the blanked display with no packets. The cor and pb gates then stay off, because no correction window opens and no plane buffer is read, and fw and cfg open only while the block leaves reset. Only the trunk, the ungated ``clk_core`` sinks and the ``clk_rx`` tree keep switching. Standby standard-cell power must be at most 15% of full load at the typical corner, with full load taken over the steady window of the workload run (from display start to the last beat).
 
-With the regional gates alone, standby was 31.4% of full load (r10), with full load averaged over the whole workload run. Most of the standby power went into registers on ungated clocks. The packet unit loaded idle stream data on every ``clk_rx`` edge and toggled the data pins of all 544 FIFO word flops, and the dispatch word, the FIFO pointers and the sequencer's row timer and window registers ran on the root clock. These registers now load on leaf gates (see Leaf gates), which brought standby to 1.878 mW against 13.028 mW, or 14.4% (r11). The port output stages added in r12 raised it to 1.999 mW against 13.016 mW, or 15.4%, which misses the target. These figures are estimates from routed layouts with nominal-RC extraction.
+With the regional gates alone, standby was 31.4% of full load (r10), with full load averaged over the whole workload run. Most of the standby power went into registers on ungated clocks. The packet unit loaded idle stream data on every ``clk_rx`` edge and toggled the data pins of all 544 FIFO word flops, and the dispatch word, the FIFO pointers and the sequencer's row timer and window registers ran on the root clock. These registers now load on leaf gates (see Leaf gates), which brought standby to 1.878 mW against 13.028 mW, or 14.4% (r11). The port output stages added in r12 raised it to 1.999 mW against 13.016 mW, or 15.4%, which missed the target.
+
+The power script breaks both figures down by class. In r12, 0.526 mW of the standby power went into the 54 port registers, ``sh_clk`` and their branch of the tree, which ran on every ``clk_core`` edge although they change only at the edges of ``sh_clk``. They now load through one leaf gate that opens at those two edges, which halves their clock activity and brings standby to 1.742 mW against 12.987 mW, or 13.4% (r15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Standby class (typical corner)
+     - r12 (mW)
+     - r15 (mW)
+     - r15 full load (mW)
+   * - Clock root and trunk
+     - 0.988
+     - 0.926
+     - 0.926
+   * - Regional and leaf gates
+     - 0.035
+     - 0.040
+     - 0.105
+   * - Clock cells behind the gates
+     - 0.024
+     - 0.136
+     - 3.443
+   * - Clock cells feeding only the port stages
+     - 0.224
+     - 0.031
+     - 0.031
+   * - Port stages and ``sh_clk`` divider
+     - 0.302
+     - 0.177
+     - 0.241
+   * - Packet-path registers
+     - 0.177
+     - 0.177
+     - 0.564
+   * - Other registers
+     - 0.168
+     - 0.170
+     - 5.910
+   * - Combinational and repair cells
+     - 0.068
+     - 0.071
+     - 1.754
+   * - Leakage
+     - 0.012
+     - 0.012
+     - 0.013
+   * - Standard cells
+     - 1.999
+     - 1.742
+     - 12.987
+
+The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r15. These figures are estimates from routed layouts with nominal-RC extraction.
 
 Sizes and margins
 -----------------
