@@ -15,234 +15,234 @@ create_generated_clock -name sh_clk -source [get_ports {clk_core}] -divide_by 4 
 set_clock_uncertainty -setup 0.2900 sh_clk
 set_clock_uncertainty -hold 0.0500 sh_clk
 set_propagated_clock [get_clocks {sh_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[21]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[114]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[3].data[14]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[11].entry[26]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
     -to [list [get_pins {u_cdc_fifo.g_read_sync[0].u_sync.stage1$_DFF_PP0_/D}]\
@@ -278,96 +278,105 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_cdc_fifo.storage[0].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P__1257}]\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P__1261}]\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P__1265}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P__1266}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P__1268}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P__1271}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P__1273}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P__1278}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P__1279}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P__1289}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P__1292}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P__1298}]\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P__1300}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P__1302}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P__1307}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P__1309}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P__1315}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P__1317}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P__1322}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P__1323}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P__1324}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P__1325}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P__1330}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P__1334}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P__1335}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
@@ -375,10 +384,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P__1342}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P__1344}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P__1345}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
@@ -386,15 +396,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P__1352}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P__1353}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P__1356}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P__1358}]\
            [get_cells {u_cdc_fifo.storage[12].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[12]$_DFF_P_}]\
@@ -414,6 +424,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P__1377}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[2]$_DFF_P_}]\
@@ -423,8 +434,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P__1386}]\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P__1387}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
@@ -438,25 +449,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P__1399}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P__1400}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[21]$_DFF_P__1405}]\
            [get_cells {u_cdc_fifo.storage[13].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[23]$_DFF_P__1407}]\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P__1408}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P__1412}]\
            [get_cells {u_cdc_fifo.storage[13].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[29]$_DFF_P__1413}]\
            [get_cells {u_cdc_fifo.storage[13].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[31]$_DFF_P_}]\
@@ -466,31 +474,32 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P__1422}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P__1425}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P__1429}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P__1431}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P__1435}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P__1438}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
@@ -498,9 +507,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P__1453}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
@@ -532,16 +543,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P__1483}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P__1486}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P__1491}]\
            [get_cells {u_cdc_fifo.storage[15].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].u_gate.u_cell}]\
@@ -549,9 +559,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P__1496}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P__1498}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
@@ -573,22 +583,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P__1517}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P__1518}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P__1519}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P__1521}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P__1524}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
@@ -596,21 +600,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P__1533}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P__1534}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P__1537}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P__1539}]\
            [get_cells {u_cdc_fifo.storage[2].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P__1542}]\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P__1544}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[27]$_DFF_P_}]\
@@ -625,8 +628,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P__1557}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P__1558}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
@@ -635,7 +638,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[12]$_DFF_P__1565}]\
            [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
@@ -645,7 +647,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P__1574}]\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
@@ -653,27 +654,26 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P__1581}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P__1584}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P__1586}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P__1591}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P__1592}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P__1593}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P__1597}]\
            [get_cells {u_cdc_fifo.storage[4].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
@@ -691,9 +691,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P__1614}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P__1616}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[30]$_DFF_P_}]\
@@ -711,6 +711,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P__1632}]\
            [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
@@ -735,6 +736,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P__1655}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
@@ -748,6 +750,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1667}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
@@ -756,19 +759,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P__1685}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
@@ -776,7 +777,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P__1692}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
@@ -789,10 +789,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P__1702}]\
            [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P__1704}]\
            [get_cells {u_cdc_fifo.storage[7].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P__1706}]\
@@ -806,21 +804,21 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P__1716}]\
            [get_cells {u_cdc_fifo.storage[7].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P__1722}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P__1726}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P__1729}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
@@ -828,17 +826,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[8].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P__1735}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P__1736}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P__1737}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P__1740}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P__1741}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P__1743}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
@@ -851,29 +849,29 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P__1754}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P__1759}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P__1762}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P__1763}]\
            [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P__1767}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P__1770}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P__1772}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
@@ -881,26 +879,31 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1779}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P__1780}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P__1788}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P__1794}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P__1797}]\
            [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].u_gate.u_cell}]]\
@@ -928,96 +931,105 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_cells {u_cdc_fifo.storage[0].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P__1257}]\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P__1261}]\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P__1265}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P__1266}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P__1268}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P__1271}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P__1273}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P__1278}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P__1279}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P__1289}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P__1292}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P__1298}]\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P__1300}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P__1302}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P__1307}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P__1309}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P__1315}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P__1317}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P__1322}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P__1323}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P__1324}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P__1325}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P__1330}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P__1334}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P__1335}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
@@ -1025,10 +1037,11 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P__1342}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P__1344}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P__1345}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
@@ -1036,15 +1049,15 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P__1352}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P__1353}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P__1356}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P__1358}]\
            [get_cells {u_cdc_fifo.storage[12].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[12]$_DFF_P_}]\
@@ -1064,6 +1077,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P__1377}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[2]$_DFF_P_}]\
@@ -1073,8 +1087,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P__1386}]\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P__1387}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
@@ -1088,25 +1102,22 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P__1399}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P__1400}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[21]$_DFF_P__1405}]\
            [get_cells {u_cdc_fifo.storage[13].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[23]$_DFF_P__1407}]\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P__1408}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P__1412}]\
            [get_cells {u_cdc_fifo.storage[13].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[29]$_DFF_P__1413}]\
            [get_cells {u_cdc_fifo.storage[13].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[31]$_DFF_P_}]\
@@ -1116,31 +1127,32 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P__1422}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P__1425}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P__1429}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P__1431}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P__1435}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P__1438}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
@@ -1148,9 +1160,11 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P__1453}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
@@ -1182,16 +1196,15 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P__1483}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P__1486}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P__1491}]\
            [get_cells {u_cdc_fifo.storage[15].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].u_gate.u_cell}]\
@@ -1199,9 +1212,9 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P__1496}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P__1498}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
@@ -1223,22 +1236,16 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P__1517}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P__1518}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P__1519}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P__1521}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P__1524}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
@@ -1246,21 +1253,20 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P__1533}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P__1534}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P__1537}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P__1539}]\
            [get_cells {u_cdc_fifo.storage[2].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P__1542}]\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P__1544}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[27]$_DFF_P_}]\
@@ -1275,8 +1281,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P__1557}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P__1558}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
@@ -1285,7 +1291,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[12]$_DFF_P__1565}]\
            [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
@@ -1295,7 +1300,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P__1574}]\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
@@ -1303,27 +1307,26 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P__1581}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P__1584}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P__1586}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P__1591}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P__1592}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P__1593}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P__1597}]\
            [get_cells {u_cdc_fifo.storage[4].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
@@ -1341,9 +1344,9 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P__1614}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P__1616}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[30]$_DFF_P_}]\
@@ -1361,6 +1364,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P__1632}]\
            [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
@@ -1385,6 +1389,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P__1655}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
@@ -1398,6 +1403,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1667}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
@@ -1406,19 +1412,17 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P__1685}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
@@ -1426,7 +1430,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P__1692}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
@@ -1439,10 +1442,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P__1702}]\
            [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P__1704}]\
            [get_cells {u_cdc_fifo.storage[7].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P__1706}]\
@@ -1456,21 +1457,21 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P__1716}]\
            [get_cells {u_cdc_fifo.storage[7].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P__1722}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P__1726}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P__1729}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
@@ -1478,17 +1479,17 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[8].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P__1735}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P__1736}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P__1737}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P__1740}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P__1741}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P__1743}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
@@ -1501,29 +1502,29 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P__1754}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P__1759}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P__1762}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P__1763}]\
            [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P__1767}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P__1770}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P__1772}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
@@ -1531,26 +1532,31 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1779}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P__1780}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P__1788}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P__1794}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P__1797}]\
            [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].u_gate.u_cell}]]\
