@@ -157,3 +157,33 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - n/a
      - 3.138
      - r13_added_cells
+   * - r15
+     - port gate in plane_out, flow 2406822
+     - GDS, clock, window and power scripts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r15_port_gate
+   * - r16
+     - r15 with r14's flow and shared tie cells
+     - GDS, slack, electrical, clocks, own scripts
+     - +1.387
+     - 0
+     - +0.055
+     - n/a
+     - n/a
+     - 3.138
+     - r16_tree_margin
+   * - r17
+     - r16 with the clock buffer list and the ECO's hold option
+     - GDS, slack, electrical, clocks, own scripts
+     - +1.310
+     - 0
+     - +0.037
+     - n/a
+     - n/a
+     - 3.125
+     - r16_tree_margin
