@@ -175,7 +175,7 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - +0.055
      - n/a
      - n/a
-     - 3.138
+     - n/a
      - r16_tree_margin
    * - r17
      - r16 with the clock buffer list and the ECO's hold option
