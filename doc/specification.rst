@@ -277,15 +277,15 @@ Clock plan
      - 2.2
      - 2.173 to 2.366
 
-Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r15 with nominal-RC extraction, so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.431 ns and skew 0.358 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 120 ps, against 150 ps. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r18 with nominal-RC extraction, so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.431 ns and skew 0.358 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 120 ps, against 150 ps. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
 
-Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it is 2.431 ns (r15), which leaves 0.269 ns.
+Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it is 2.431 ns (r18), which leaves 0.269 ns.
 
 Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 8 ns (9.615 ns less 0.9 ns of early arrival, the uncertainty and the flop and gate overheads). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
 
-Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r15), against the required 85%. All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
+Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r18), against the required 85%. All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
 
-``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.258 ns of insertion and 0.092 ns of skew (r15). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
+``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.258 ns of insertion and 0.092 ns of skew (r18). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
 
 Leaf gates
 ~~~~~~~~~~
@@ -393,7 +393,7 @@ Standby is the blanked display with no packets. The cor and pb gates then stay o
 
 With the regional gates alone, standby was 31.4% of full load (r10), with full load averaged over the whole workload run. Most of the standby power went into registers on ungated clocks. The packet unit loaded idle stream data on every ``clk_rx`` edge and toggled the data pins of all 544 FIFO word flops, and the dispatch word, the FIFO pointers and the sequencer's row timer and window registers ran on the root clock. These registers now load on leaf gates (see Leaf gates), which brought standby to 1.878 mW against 13.028 mW, or 14.4% (r11). The port output stages added in r12 raised it to 1.999 mW against 13.016 mW, or 15.4%, which missed the target.
 
-The power script breaks both figures down by class. In r12, 0.526 mW of the standby power went into the 54 port registers, ``sh_clk`` and their branch of the tree, which ran on every ``clk_core`` edge although they change only at the edges of ``sh_clk``. They now load through one leaf gate that opens at those two edges, which halves their clock activity and brings standby to 1.742 mW against 12.987 mW, or 13.4% (r15).
+The power script breaks both figures down by class. In r12, 0.526 mW of the standby power went into the 54 port registers, ``sh_clk`` and their branch of the tree, which ran on every ``clk_core`` edge although they change only at the edges of ``sh_clk``. They now load through one leaf gate that opens at those two edges, which halves their clock activity and brings standby to 1.742 mW against 12.987 mW, or 13.4% (r18).
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +401,8 @@ The power script breaks both figures down by class. In r12, 0.526 mW of the stan
 
    * - Standby class (typical corner)
      - r12 (mW)
-     - r15 (mW)
-     - r15 full load (mW)
+     - r18 (mW)
+     - r18 full load (mW)
    * - Clock root and trunk
      - 0.988
      - 0.926
@@ -444,7 +444,7 @@ The power script breaks both figures down by class. In r12, 0.526 mW of the stan
      - 1.742
      - 12.987
 
-The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r15. These figures are estimates from routed layouts with nominal-RC extraction.
+The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r18. These figures are estimates from routed layouts with nominal-RC extraction.
 
 Sizes and margins
 -----------------
