@@ -144,6 +144,13 @@ for {set round 0} {1} {incr round} {
   global_route -end_incremental
   detailed_route
 }
+# fill cells again
+# The routed repair takes the fill cells out where it places new cells and leaves their return to
+# the caller. Without them the n-wells of cells one or two sites apart broke NW.b (r18).
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement
+
 extract_parasitics
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
