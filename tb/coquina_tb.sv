@@ -297,9 +297,15 @@ module coquina_tb;
     cycles(extra);
   endtask
 
+  // The simulator gives every distinct wait condition a trigger of its own, tested on every
+  // evaluation, so the waits on a count use the same event at every call site.
   task automatic wait_refreshes(int count);
     int target = u_scan.refreshes + count;
-    wait (u_scan.refreshes >= target);
+    while (u_scan.refreshes < target) @(u_scan.refreshes);
+  endtask
+
+  task automatic wait_accepted(longint target);
+    while (accepted < target) @(accepted);
   endtask
 
   task automatic wait_window(int offset);
@@ -534,7 +540,9 @@ module coquina_tb;
     scan_cycle++;
   end
 
-  always @(sh_clk or port_lat or port_oe_n or port_row or port_r or port_g or port_b or scan_out or s_axis_tready) begin
+  wire [62:0] shift_outputs = {sh_clk, port_lat, port_oe_n, port_row, port_r, port_g, port_b, scan_out, s_axis_tready};
+
+  always @(shift_outputs) begin
     if (shift_watch && $realtime != scan_rise_at)
       fail($sformatf("output moved %0.3f ns after a scan_clk edge in shift mode", $realtime - scan_rise_at));
   end
@@ -570,6 +578,12 @@ module coquina_tb;
     end
   end
 
+  // A static process writes scan_mode. Written from the test itself, it made the simulator
+  // evaluate every clock gate again after each resumed wait, which cost a tenth of every run.
+  bit scan_mode_request = '0;
+
+  always @(scan_mode_request) scan_mode <= scan_mode_request;
+
   // change scan_mode only while all three clocks are low, so no root clock pulse is cut short
   task automatic set_scan_mode(bit mode);
     forever begin
@@ -578,7 +592,7 @@ module coquina_tb;
       #(0.1);
       if (!clk_rx && !clk_core && !scan_clk) break;
     end
-    scan_mode = mode;
+    scan_mode_request = mode;
   endtask
 
   // tests

@@ -310,7 +310,7 @@
     bit     pixel_open;
     bit     frame_end_open;
     longint remaining_start;
-    wait (accepted >= beat_target);
+    wait_accepted(beat_target);
     #(0.001 * $urandom_range(7000));
     assert_rx(pixel_open);
     frame_end_open = packet_kind == PKT_FRAME_END || (packet_kind == PKT_PIXEL && !pixel_open);
@@ -436,7 +436,7 @@
       longint target = accepted + 500 + $urandom_range(3000);
       random_image();
       send_frame();
-      wait (accepted >= target);
+      wait_accepted(target);
       #(0.001 * $urandom_range(9000));
       assert_core();
       #(256.0 + 0.001 * $urandom_range(100000));
@@ -453,7 +453,7 @@
       longint target = accepted + 1 + $urandom_range(25);
       for (int e = 0; e < 32; e++) entries.push_back(map_reset_value((e + 3) % 32));
       send_map(0, entries);
-      wait (accepted >= target);
+      wait_accepted(target);
       #(0.001 * $urandom_range(9000));
       assert_core();
       #(256.0);
@@ -468,7 +468,7 @@
       bit pixel_open;
       random_image();
       send_frame();
-      wait (accepted >= target);
+      wait_accepted(target);
       assert_core();
       if (i == 0) assert_rx(pixel_open);
       #(100.0 + 0.001 * $urandom_range(50000));
@@ -497,7 +497,7 @@
         longint start = accepted;
         drain(60);
         send_frame_end();
-        wait (accepted > start);
+        wait_accepted(start + 1);
         @(posedge clk_rx);
         #(core_half * step + 0.001 * $urandom_range(2000));
         case (mode)
