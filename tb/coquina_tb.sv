@@ -308,6 +308,11 @@ module coquina_tb;
     while (accepted < target) @(accepted);
   endtask
 
+  // until the front frame flag shows the model's front frame, polled so it adds no trigger
+  task automatic wait_front();
+    for (int waited = 0; scan_out[2] !== model.front[0] && waited < 2 * REFRESH_CYCLES; waited += 10) cycles(10);
+  endtask
+
   task automatic wait_window(int offset);
     @(posedge scan_out[0]);
     cycles(offset);

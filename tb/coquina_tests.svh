@@ -41,13 +41,13 @@
     step_gamma();
     single_pixels();
     bring_up(64, 1);
-    wait_refreshes(2);
+    wait_refreshes(1);
     send_brightness(37);
     wait_refreshes(2);
   endtask
 
   task automatic test_grayscale();
-    int refreshes = 12;
+    int refreshes = 11;
     void'($value$plusargs("refreshes=%d", refreshes));
     unity_gains();
     step_gamma();
@@ -87,7 +87,7 @@
 
     // full load ends once the last beat is taken and the last frame has been swapped in
     wait (beats.size() == 0 && !presenting);
-    for (int waited = 0; scan_out[2] !== model.front[0] && waited < 2 * REFRESH_CYCLES; waited += 10) cycles(10);
+    wait_front();
     $display("FIGURE full_load_to_ns %0d", longint'($realtime));
     drain(100);
     wait_refreshes(2);
@@ -107,14 +107,12 @@
       send_brightness(values[i]);
       if (i % 2 == 1) wait_refreshes(1);
     end
-    wait_refreshes(1);
 
     // blank and unblank at random offsets
     wait_window($urandom_range(ROW_CYCLES - 100));
     blank();
     cycles($urandom_range(REFRESH_CYCLES));
     unblank();
-    wait_refreshes(1);
 
     // a blank and an unblank in the same refresh: the later decides
     begin
@@ -382,7 +380,6 @@
     check_frame_flags("reload after the reset sweep");
     settle_model();
     unblank();
-    wait_refreshes(1);
 
     // in the middle of a map write
     begin
@@ -429,7 +426,6 @@
     default_gamma();
     random_image();
     bring_up(64, 1);
-    wait_refreshes(1);
 
     // core reset in the middle of a frame write, the stream keeps coming
     begin
@@ -569,7 +565,6 @@
       send_pixels($urandom_range(1023), 1);
       cycles(ROW_CYCLES * (1 + i % 2));
     end
-    wait_refreshes(1);
 
     // frame swap under back-pressure: the next frame waits behind the swap
     random_image();
@@ -583,8 +578,11 @@
     if (max_stall_edges < 16) fail("tready never held the stream while a swap was pending");
     if (max_stall_edges > REFRESH_CYCLES * 10 / 16 + 200)
       fail($sformatf("tready held the stream for %0d clk_rx cycles", max_stall_edges));
-    wait_refreshes(2);
+    wait_front();
     check_frame_flags("two frames under back-pressure");
+
+    // The next frame end swaps no sooner than the next correction refresh boundary, so every
+    // row of this frame is still displayed once while the next frame is written.
 
     // map and runs on the same entry, two runs on one word
     random_image();
