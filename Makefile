@@ -46,9 +46,9 @@ clean-flow:
 
 # continuous integration: function, flow through placement, equivalence of the placed netlist, early
 # sign-off, floorplan targets
-CI_STEPS = ci-signoff place equiv-place early check-floorplan check-floorplan-bad
+CI_STEPS = ci-signoff bench-blanked-bad place equiv-place early check-floorplan check-floorplan-bad
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff bench-blanked-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -175,6 +175,20 @@ x-after-reset-bad: $(OWN)/x_after_reset/files.f
 	$(call four_state_sim,$(OWN)/x_bad/files.f,x_after_reset_tb,$(OWN)/x_bad/sim.log)
 	! python3 scripts/x_after_reset.py $(OWN)/x_bad/sim.log
 	grep -q "X_AFTER_RESET FAIL" $(OWN)/x_bad/sim.log
+
+# the bench's check of the blanked display, on RTL that keeps the last data bits once the display stops
+BLANKED_BAD = $(OWN)/blanked_bad
+
+bench-blanked-bad: $(OWN)/cells.v
+	rm -rf $(BLANKED_BAD) && mkdir -p $(BLANKED_BAD) && cp -r rtl $(BLANKED_BAD)/rtl
+	sed -f tests/cases/blanked_data_held.sed rtl/plane_out.sv > $(BLANKED_BAD)/rtl/plane_out.sv
+	! cmp -s rtl/plane_out.sv $(BLANKED_BAD)/rtl/plane_out.sv
+	printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) > $(BLANKED_BAD)/files.f
+	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
+	  | sed 's|^rtl/|$(BLANKED_BAD)/rtl/|' >> $(BLANKED_BAD)/files.f
+	$(call four_state_sim,$(BLANKED_BAD)/files.f,coquina_tb,$(BLANKED_BAD)/sim.log,+incdir+tb +test=settings +seed=5)
+	! grep -q "^BENCH PASS" $(BLANKED_BAD)/sim.log
+	grep -q "ERROR blanked display" $(BLANKED_BAD)/sim.log
 
 # netlist of the layout
 $(OWN)/netlist/coquina_sfmt.v: $(OWN_DEF) scripts/write_netlist.tcl

@@ -606,11 +606,19 @@
     check_frame_flags("map and run order");
   endtask
 
+  // the checker holds the ports to the blanked state in every cycle of it
   task automatic test_standby();
+    longint cycle_from;
+    int     blanked_from;
     power_on();
+    cycle_from   = core_cycle;
+    blanked_from = u_scan.blanked_cycles;
     cycles(REFRESH_CYCLES + REFRESH_CYCLES / 2);
     if (u_scan.starts != 0 || u_scan.windows != 0) fail("display activity while blanked with no packets");
     if (scan_out[1:0] !== 2'b00) fail($sformatf("status flags %b while in standby", scan_out));
+    if (!model.blank) fail("model left the blanked state with no packets");
+    if (u_scan.blanked_cycles - blanked_from != core_cycle - cycle_from)
+      fail($sformatf("blanked ports checked in %0d of %0d cycles of standby", u_scan.blanked_cycles - blanked_from, core_cycle - cycle_from));
   endtask
 
   // Shift mode moves both clock roots to scan_clk, forces every clock gate on and holds both

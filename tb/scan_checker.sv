@@ -86,6 +86,8 @@ module scan_checker (
   int windows = 0;
   int max_window = 0;
   int planes_compared = 0;
+  int blanked_cycles = 0;
+  int blanked_faults = 0;
 
   // on-time sum over whole refreshes
   bit sum_request = '0;
@@ -371,6 +373,16 @@ module scan_checker (
       end
       low_count = sh_clk === 1'b1 ? 0 : low_count + 1;
       if (running && low_count >= 3) stop_display();
+
+      // blanked display, from three cycles after the last sh_clk fall, which left the ports as they stay
+      if (!running) begin
+        blanked_cycles++;
+        if ({sh_clk, port_lat, port_oe_n, port_r, port_g, port_b} !== {3'b001, 48'd0}) begin
+          blanked_faults++;
+          if (blanked_faults <= 4)
+            fail($sformatf("blanked display: sh_clk %b lat %b oe_n %b data %h", sh_clk, port_lat, port_oe_n, {port_r, port_g, port_b}));
+        end
+      end
 
       // row address
       if (running && fall && slot == 0 && rises == 63) begin
