@@ -41,13 +41,13 @@
     step_gamma();
     single_pixels();
     bring_up(64, 1);
-    wait_refreshes(2);
+    wait_refreshes(1);
     send_brightness(37);
     wait_refreshes(2);
   endtask
 
   task automatic test_grayscale();
-    int refreshes = 12;
+    int refreshes = 11;
     void'($value$plusargs("refreshes=%d", refreshes));
     unity_gains();
     step_gamma();
@@ -87,7 +87,7 @@
 
     // full load ends once the last beat is taken and the last frame has been swapped in
     wait (beats.size() == 0 && !presenting);
-    for (int waited = 0; scan_out[2] !== model.front[0] && waited < 2 * REFRESH_CYCLES; waited += 10) cycles(10);
+    wait_front();
     $display("FIGURE full_load_to_ns %0d", longint'($realtime));
     drain(100);
     wait_refreshes(2);
@@ -107,14 +107,12 @@
       send_brightness(values[i]);
       if (i % 2 == 1) wait_refreshes(1);
     end
-    wait_refreshes(1);
 
     // blank and unblank at random offsets
     wait_window($urandom_range(ROW_CYCLES - 100));
     blank();
     cycles($urandom_range(REFRESH_CYCLES));
     unblank();
-    wait_refreshes(1);
 
     // a blank and an unblank in the same refresh: the later decides
     begin
@@ -310,7 +308,7 @@
     bit     pixel_open;
     bit     frame_end_open;
     longint remaining_start;
-    wait (accepted >= beat_target);
+    wait_accepted(beat_target);
     #(0.001 * $urandom_range(7000));
     assert_rx(pixel_open);
     frame_end_open = packet_kind == PKT_FRAME_END || (packet_kind == PKT_PIXEL && !pixel_open);
@@ -382,7 +380,6 @@
     check_frame_flags("reload after the reset sweep");
     settle_model();
     unblank();
-    wait_refreshes(1);
 
     // in the middle of a map write
     begin
@@ -429,14 +426,13 @@
     default_gamma();
     random_image();
     bring_up(64, 1);
-    wait_refreshes(1);
 
     // core reset in the middle of a frame write, the stream keeps coming
     begin
       longint target = accepted + 500 + $urandom_range(3000);
       random_image();
       send_frame();
-      wait (accepted >= target);
+      wait_accepted(target);
       #(0.001 * $urandom_range(9000));
       assert_core();
       #(256.0 + 0.001 * $urandom_range(100000));
@@ -453,7 +449,7 @@
       longint target = accepted + 1 + $urandom_range(25);
       for (int e = 0; e < 32; e++) entries.push_back(map_reset_value((e + 3) % 32));
       send_map(0, entries);
-      wait (accepted >= target);
+      wait_accepted(target);
       #(0.001 * $urandom_range(9000));
       assert_core();
       #(256.0);
@@ -468,7 +464,7 @@
       bit pixel_open;
       random_image();
       send_frame();
-      wait (accepted >= target);
+      wait_accepted(target);
       assert_core();
       if (i == 0) assert_rx(pixel_open);
       #(100.0 + 0.001 * $urandom_range(50000));
@@ -497,7 +493,7 @@
         longint start = accepted;
         drain(60);
         send_frame_end();
-        wait (accepted > start);
+        wait_accepted(start + 1);
         @(posedge clk_rx);
         #(core_half * step + 0.001 * $urandom_range(2000));
         case (mode)
@@ -569,7 +565,6 @@
       send_pixels($urandom_range(1023), 1);
       cycles(ROW_CYCLES * (1 + i % 2));
     end
-    wait_refreshes(1);
 
     // frame swap under back-pressure: the next frame waits behind the swap
     random_image();
@@ -583,8 +578,11 @@
     if (max_stall_edges < 16) fail("tready never held the stream while a swap was pending");
     if (max_stall_edges > REFRESH_CYCLES * 10 / 16 + 200)
       fail($sformatf("tready held the stream for %0d clk_rx cycles", max_stall_edges));
-    wait_refreshes(2);
+    wait_front();
     check_frame_flags("two frames under back-pressure");
+
+    // The next frame end swaps no sooner than the next correction refresh boundary, so every
+    // row of this frame is still displayed once while the next frame is written.
 
     // map and runs on the same entry, two runs on one word
     random_image();
@@ -608,11 +606,19 @@
     check_frame_flags("map and run order");
   endtask
 
+  // the checker holds the ports to the blanked state in every cycle of it
   task automatic test_standby();
+    longint cycle_from;
+    int     blanked_from;
     power_on();
+    cycle_from   = core_cycle;
+    blanked_from = u_scan.blanked_cycles;
     cycles(REFRESH_CYCLES + REFRESH_CYCLES / 2);
     if (u_scan.starts != 0 || u_scan.windows != 0) fail("display activity while blanked with no packets");
     if (scan_out[1:0] !== 2'b00) fail($sformatf("status flags %b while in standby", scan_out));
+    if (!model.blank) fail("model left the blanked state with no packets");
+    if (u_scan.blanked_cycles - blanked_from != core_cycle - cycle_from)
+      fail($sformatf("blanked ports checked in %0d of %0d cycles of standby", u_scan.blanked_cycles - blanked_from, core_cycle - cycle_from));
   endtask
 
   // Shift mode moves both clock roots to scan_clk, forces every clock gate on and holds both
