@@ -176,9 +176,9 @@ The MAC need not be reset with the block. After a reset of the packet path the b
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps for VDD and VSS, which run north to south across the core, and nothing is drawn on TopMetal2. The chip grid must run TopMetal2 straps across the block, at right angles to them, at a pitch of 150 um or less, with TopVia2 arrays at every crossing with the block's TopMetal1 straps. The block's static IR drop is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share of the chip's drop. The sign-off command measured IRDROP% in r18. The drop of the chip grid up to the crossings adds to it.
+The block's supply pins are its TopMetal1 straps for VDD and VSS, which run north to south across the core, and nothing is drawn on TopMetal2. The chip grid must run TopMetal2 straps across the block, at right angles to them, at a pitch of 150 um or less, with TopVia2 arrays at every crossing with the block's TopMetal1 straps. The block's static IR drop is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share of the chip's drop. The sign-off command measured 0.036% on VDD and 0.029% on VSS in r18. The drop of the chip grid up to the crossings adds to it.
 
-At the typical corner the standard cells draw 12.987 mW at full load, over the steady window of the workload, and 1.742 mW in standby, with the display blanked and no packets (13.4% of full load, r18). The sign-off command puts the whole block, the nine SRAM macros included, at BLOCKMW mW over the same window (r18). These are estimates from a routed layout with nominal-RC extraction.
+At the typical corner the standard cells draw 12.987 mW at full load, over the steady window of the workload, and 1.742 mW in standby, with the display blanked and no packets (13.4% of full load, r18). The sign-off command puts the whole block, the nine SRAM macros included, at 20.21 mW over the same window (r18). These are estimates from a routed layout with nominal-RC extraction.
 
 Antennas
 --------
@@ -247,7 +247,7 @@ The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` must b
      - ``scan_out[7]``
      - 618, all on ``clk_rx``
 
-Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (scan_clk skew SKEWSCAN ns, r18). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
+Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.257 ns over all scan_clk sinks, r18). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
 
 Status flags
 ------------

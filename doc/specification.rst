@@ -512,23 +512,23 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - Checked by
    * - Setup and hold slack in both modes, both corners
      - 0 ns or more
-     - Setup +1.191 ns, hold +0.064 ns (r09). Hold was -0.237 ns in shift mode before the ECO stage (r08).
+     - Setup +1.276 ns, hold +0.037 ns (r18). Hold was -0.237 ns in shift mode before the ECO stage (r08).
      - ``make signoff``
    * - Clock insertion delay per domain, SRAM clock pins included
      - 2.7 ns at most
-     - ``clk_core`` 2.505 ns and ``clk_rx`` 1.214 ns (r12)
+     - ``clk_core`` 2.431 ns and ``clk_rx`` 1.258 ns (r18)
      - ``make clock-tree``
    * - Clock skew per domain, SRAM clock pins included
      - 0.6 ns at most
-     - ``clk_core`` 0.406 ns and ``clk_rx`` 0.066 ns (r12)
+     - ``clk_core`` 0.358 ns and ``clk_rx`` 0.092 ns (r18)
      - ``make clock-tree``
    * - Clock-pin slew at the typical corner
      - 150 ps at most
-     - 140 ps (r12)
+     - 120 ps (r18)
      - ``make clock-tree``
    * - Change of the ``port_*`` outputs after the fall of ``sh_clk`` at the pins
      - 1.2 ns at most
-     - 0.523 to 0.691 ns at slow, 0.339 to 0.436 at typical, 0.231 to 0.328 at fast (r12). It was not met before the port output stages were placed at their pins (0.639 ns before the fall, r10).
+     - 0.508 to 0.663 ns at slow, 0.338 to 0.415 at typical, 0.229 to 0.290 at fast (r18). It was not met before the port output stages were placed at their pins (0.639 ns before the fall, r10).
      - ``make sh-clk-window``
    * - Plane-buffer read to port pin
      - 5 cycles at most
@@ -540,23 +540,23 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - Every bench run, figure from ``+test=workload``
    * - ``clk_core`` flops behind regional gates
      - 85% at least
-     - 97.5%, 9,358 of 9,594 (r12)
+     - 97.5%, 9,358 of 9,594 (r18)
      - ``make gated-share``
    * - 1024-word macros behind regional gates
      - 8 of 8
-     - 8 of 8 (r12)
+     - 8 of 8 (r18)
      - ``make gated-share``
    * - Standby standard-cell power against full load, typical corner
      - 15% at most
-     - Not met: 15.4% (r12). 31.4% in r10, 14.4% after the leaf gates of r11, and 15.4% once the port output stages were added
+     - 13.4% (r18). 31.4% in r10, 14.4% after the leaf gates of r11, 15.4% once the port output stages were added (r12), 13.4% with the port gate
      - ``make power-ratio``
    * - Static IR drop per rail
      - 3% at most
-     - Met (r08)
+     - 0.036% on VDD, 0.029% on VSS (r18)
      - ``make signoff``
    * - Utilization, cells and macros over the core
      - 53%, within 52% to 57%
-     - 54.1% (r12)
+     - 53.8% (r18)
      - ``make utilization``
    * - Cell density in channel C
      - 55% at most
@@ -564,29 +564,42 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make check-floorplan``
    * - Nothing drawn on TopMetal2
      - none
-     - None (r12)
+     - None (r18)
      - ``make tm2-spacing``
    * - Unknown control outputs after reset
      - none
-     - None in 201,464 samples (r12)
+     - None in 201,464 samples (r18)
      - ``make x-after-reset``
    * - Scan shift through every chain
      - 8 chains
-     - Six chains of 1,371 flops, one of 1,368 and one of 618 (r12)
+     - Six chains of 1,371 flops, one of 1,368 and one of 618 (r18)
      - ``make scan-shift``
    * - Placed cells
      - 62,000 at most
-     - 30,834 after synthesis (r05), met (r08)
+     - 30,074 after synthesis, 40,784 placed (r18)
      - ``make signoff``
 
-``make own-checks`` runs the eight own checks in the table, and ``make own-bad`` shows each of them failing on a bad input (r10). ``make ci`` runs the bench through the sign-off command, placement, equivalence, the early sign-off and the floorplan check with its bad case.
+   * - Antenna ratio on the block's GDS, strict deck
+     - 200 at most
+     - 199.4 worst, 143.0 on input-port nets, 176.8 on clock nets (r18)
+     - ``make antenna-strict``
+   * - Timing models against flat timing of the routed block
+     - 20 ps at most
+     - 4 ps at most, every corner and port group (r18)
+     - ``make model-check``
+   * - Hand-off SDC against the netlist
+     - no warning
+     - none (r18)
+     - ``make views-sdc-read``
+
+``make own-checks`` runs the eleven own checks in the table, and ``make own-bad`` shows each of them failing on a bad input. ``make ci`` runs the bench through the sign-off command, placement, equivalence, the early sign-off and the floorplan check with its bad case.
 
 Verification limits
 -------------------
 
-One target is not met. Standby standard-cell power is 15.4% of full load in r12, against 15%. The port output stages that fixed the ``sh_clk`` window (a delay cell and a buffer at each pin, on the ungated root clock) added 0.12 mW to standby over r11. The next change gates the port output registers on the ``sh_clk`` period, which gave 12.6% on an earlier layout.
+Every target is met on the closed layout (r18), and a clean clone rebuilds the same layout (r19). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules run once on the closed layout from a configuration of their own, and the record of r18 gives their result.
 
-No run has passed the whole sign-off yet. The first one (r08) failed on hold in shift mode and on three scan inputs without an input buffer, and the ECO stage that fixes both was judged by partial sign-off runs only (r09). The DRC check runs the kit's main rules, and the extra-rule decks are left out of sign-off. The read-to-pin latency of 4 cycles follows from the register stages and is not measured, because the bench checks the pins against the reference model and not the latency itself.
+The read-to-pin latency of 4 cycles follows from the register stages and is not measured, because the bench checks the pins against the reference model and not the latency itself.
 
 Three mutants of the RTL survive the bench, because none of them changes what is seen at the ports.
 
