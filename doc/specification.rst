@@ -601,7 +601,7 @@ Every target is met on the closed layout (r18), and a clean clone rebuilds the s
 
 The read-to-pin latency of 4 cycles follows from the register stages and is not measured, because the bench checks the pins against the reference model and not the latency itself.
 
-Three mutants of the RTL survive the bench, because none of them changes what is seen at the ports.
+Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports. Three are those of earlier runs, and the fourth came with the port gate.
 
 .. list-table::
    :header-rows: 1
@@ -615,3 +615,5 @@ Three mutants of the RTL survive the bench, because none of them changes what is
      - The same data is loaded in both phases, and the lanes reach the upper half later.
    * - The gain table's memory enable loses its reset.
      - The macro makes one extra read of address 0, and its data is overwritten before it is used.
+   * - ``port_shift`` loads at every edge of the port gate instead of only at the end of a period.
+     - It then takes the next period's value at the edge on which ``sh_clk`` rises, and ``sh_clk`` samples it only on that same edge, before the change. The value seen at the end of the period is the same, so the ports are equal in every cycle.
