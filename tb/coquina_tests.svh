@@ -427,12 +427,14 @@
     random_image();
     bring_up(64, 1);
 
-    // core reset in the middle of a frame write, the stream keeps coming
+    // Core reset in the middle of a frame write, the stream keeps coming. It falls on the row-gain
+    // reads at the start of a correction window, while the gain table's memory is enabled.
     begin
       longint target = accepted + 500 + $urandom_range(3000);
       random_image();
       send_frame();
       wait_accepted(target);
+      wait_window(1 + $urandom_range(12));
       #(0.001 * $urandom_range(9000));
       assert_core();
       #(256.0 + 0.001 * $urandom_range(100000));
@@ -581,10 +583,9 @@
     wait_front();
     check_frame_flags("two frames under back-pressure");
 
-    // The next frame end swaps no sooner than the next correction refresh boundary, so every
-    // row of this frame is still displayed once while the next frame is written.
-
-    // map and runs on the same entry, two runs on one word
+    // Map and runs on the same entry, two runs on one word. The frame end below swaps no sooner
+    // than the next correction refresh boundary, so every row of the frame above is still
+    // displayed once while this one is written.
     random_image();
     send_frame();
     entries = '{10'd520};
