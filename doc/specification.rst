@@ -535,17 +535,21 @@ One target is not met. Standby standard-cell power is 15.4% of full load in r12,
 
 No run has passed the whole sign-off yet. The first one (r08) failed on hold in shift mode and on three scan inputs without an input buffer, and the ECO stage that fixes both was judged by partial sign-off runs only (r09). The DRC check runs the kit's main rules, and the extra-rule decks are left out of sign-off. The read-to-pin latency of 4 cycles follows from the register stages and is not measured, because the bench checks the pins against the reference model and not the latency itself.
 
-Three mutants of the RTL survive the bench, because none of them changes what is seen at the ports.
+Three mutants of the RTL survive the bench, because none of them changes what is seen at the ports within the rules of *Interface*. Each was tried on a copy of the RTL with the bench runs and the test below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 26 30 44
 
    * - Mutant
+     - Test tried
      - Reason it survives
    * - The first stage of a FIFO write-pointer synchronizer loses its reset.
-     - The stage keeps sampling the write pointer while the read side is held in reset, so on the last edge before release it takes the pointer's reset value anyway.
+     - The reset_min run, which applies both resets at the minimum length at each ``clk_core`` cycle of a beat's transfer, and, on a copy of the bench, core reset pulses of 0.5 to 4 ns during traffic.
+     - The stage keeps sampling the write pointer while the read side is held in reset. With a reset of 256 ns or more the write side is cleared within three ``clk_rx`` edges, long before the read side is released, so the stage holds the cleared pointer at release. A pulse of a few nanoseconds can release the read side first, and the mutant then reads a word that was never written. *Interface* gives no outcome for a pulse shorter than its minimum, so no run may fail on it.
    * - The sequencer loads the upper half of the column bytes when ``column_phase`` is 3 instead of 2.
-     - The same data is loaded in both phases, and the lanes reach the upper half later.
+     - Every run that displays compares all 64 columns of every row against the model, with random images in the workload, grayscale and settings runs.
+     - The window buffer's ports 8 to 15 are written at phases 8 to 13 of column 7 of a group and phases 0 and 1 of the next column. The schedule is fixed by the window counters and does not depend on the data, so the upper half holds the same words at phases 2 and 3 of every column.
    * - The gain table's memory enable loses its reset.
-     - The macro makes one extra read of address 0, and its data is overwritten before it is used.
+     - The core_reset run puts its first core reset on the row-gain reads at the start of a correction window, while the enable is set.
+     - The enable stays set through the reset, because the cor gate is closed, and the macro makes one extra read of address 0 on the first edge after it. Its data goes to row-gain cache entry 0, which every window reads again before the lanes use it.
