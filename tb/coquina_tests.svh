@@ -41,7 +41,8 @@
     step_gamma();
     single_pixels();
     bring_up(64, 1);
-    wait_refreshes(1);
+
+    // one whole refresh at each brightness: 37 takes effect at the end of the first one
     send_brightness(37);
     wait_refreshes(2);
   endtask
@@ -216,7 +217,6 @@
     drain(300);
     if (!discard_seen) fail("discard flag never rose for a header that failed its check");
     check_frame_flags("after bad configuration packets");
-    wait_refreshes(1);
 
     // pixel packets: tuser, incomplete run, tkeep fault; each frame end only clears the mark
     random_image();
@@ -263,6 +263,9 @@
     send(words);
     drain(100);
     if (scan_out[3] !== 1'b0) fail("pixel packet with no payload marked the back frame damaged");
+
+    // a display refresh boundary between the bad configuration packets and the good ones below,
+    // so a bad brightness or blank that was taken would show
     wait_refreshes(1);
 
     // header argument bits outside the field of each type are ignored
@@ -281,7 +284,6 @@
     words = '{make_header(PKT_DISPLAY, 12'($urandom) & 12'hffe | 12'h002)};
     send(words);
     drain(100);
-    wait_refreshes(1);
 
     // a good frame after all that, with the map the model kept
     random_image();
@@ -401,7 +403,6 @@
       drain(100);
       check_frame_flags("frame end after a cut pixel packet");
     end
-    wait_refreshes(1);
 
     // later runs land where the new map puts them
     entries.delete();
