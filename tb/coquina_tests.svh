@@ -41,7 +41,8 @@
     step_gamma();
     single_pixels();
     bring_up(64, 1);
-    wait_refreshes(1);
+
+    // one whole refresh at each brightness: 37 takes effect at the end of the first one
     send_brightness(37);
     wait_refreshes(2);
   endtask
@@ -216,7 +217,6 @@
     drain(300);
     if (!discard_seen) fail("discard flag never rose for a header that failed its check");
     check_frame_flags("after bad configuration packets");
-    wait_refreshes(1);
 
     // pixel packets: tuser, incomplete run, tkeep fault; each frame end only clears the mark
     random_image();
@@ -263,6 +263,9 @@
     send(words);
     drain(100);
     if (scan_out[3] !== 1'b0) fail("pixel packet with no payload marked the back frame damaged");
+
+    // a display refresh boundary between the bad configuration packets and the good ones below,
+    // so a bad brightness or blank that was taken would show
     wait_refreshes(1);
 
     // header argument bits outside the field of each type are ignored
@@ -281,7 +284,6 @@
     words = '{make_header(PKT_DISPLAY, 12'($urandom) & 12'hffe | 12'h002)};
     send(words);
     drain(100);
-    wait_refreshes(1);
 
     // a good frame after all that, with the map the model kept
     random_image();
@@ -401,7 +403,6 @@
       drain(100);
       check_frame_flags("frame end after a cut pixel packet");
     end
-    wait_refreshes(1);
 
     // later runs land where the new map puts them
     entries.delete();
@@ -427,12 +428,14 @@
     random_image();
     bring_up(64, 1);
 
-    // core reset in the middle of a frame write, the stream keeps coming
+    // Core reset in the middle of a frame write, the stream keeps coming. It falls on the row-gain
+    // reads at the start of a correction window, while the gain table's memory is enabled.
     begin
       longint target = accepted + 500 + $urandom_range(3000);
       random_image();
       send_frame();
       wait_accepted(target);
+      wait_window(1 + $urandom_range(12));
       #(0.001 * $urandom_range(9000));
       assert_core();
       #(256.0 + 0.001 * $urandom_range(100000));
@@ -581,10 +584,9 @@
     wait_front();
     check_frame_flags("two frames under back-pressure");
 
-    // The next frame end swaps no sooner than the next correction refresh boundary, so every
-    // row of this frame is still displayed once while the next frame is written.
-
-    // map and runs on the same entry, two runs on one word
+    // Map and runs on the same entry, two runs on one word. The frame end below swaps no sooner
+    // than the next correction refresh boundary, so every row of the frame above is still
+    // displayed once while this one is written.
     random_image();
     send_frame();
     entries = '{10'd520};
