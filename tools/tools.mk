@@ -73,3 +73,10 @@ equiv-place: $(SYNTH_NETLIST)
 # four-state simulation of a file list, for the project's own checks
 # $(call four_state_sim,FILE_LIST,TOP,LOG,OPTIONS): the log, and the simulator's exit status in LOG.status
 four_state_sim = $(POPPY) sim -nospecify -DFUNCTIONAL --threads 4 $(4) -f $(1) --top $(2) --seed 1 > $(3) 2>&1; echo $$? > $(3).status
+
+# the tools that this file names, each on the path
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
