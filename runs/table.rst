@@ -187,3 +187,23 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - n/a
      - 3.125
      - r16_tree_margin
+   * - r18
+     - r17 with input diodes and fill after the ECO, a66e872
+     - GDS, whole sign-off with record, own checks, extra DRC rules
+     - +1.276
+     - 0
+     - +0.037
+     - 2
+     - 0
+     - 3.125
+     - r18_closing
+   * - r19
+     - release commit 597f291, clean clone
+     - GDS, whole sign-off at the release bars, own checks
+     - +1.276
+     - 0
+     - +0.037
+     - 2
+     - 0
+     - 3.125
+     - r18_closing
