@@ -139,6 +139,16 @@ r19
 
 Lock had nothing to judge in the clone, which holds no locked limits beside it; it passed in r18. The record check compared every figure with those that r18 wrote, and the bench took 21.8 s of simulation against 40 s. The own checks gave ``own checks: 11 passed, 0 failed``, with the same figures as in r18 (insertion 2.431 ns, window 0.508 to 0.663 ns at slow, standby 13.4% of full load).
 
+r20
+---
+
+After the release, the bench gained the tests tried on the surviving mutants and the CI its tool check. ``signoff run --release`` ran in the work tree at commit 2c44ed6 on the r18 layout::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS coquina_sfmt: 31 passed; not applicable: frozen, levels, faults
+
+Lock passed there. The bench took 21.1 s, and the mutants were 27 of 30 and 19 of 20 as before. ``make ci`` passed in a clean clone of 5038333 with an empty ``HOME`` (``ci: 7 passed, 0 failed``).
+
 Extra DRC rules
 ---------------
 

@@ -207,3 +207,13 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.125
      - r18_closing
+   * - r20
+     - 2c44ed6 (bench and documents after the release), r18 layout
+     - whole sign-off at the release bars in the work tree
+     - +1.276
+     - 0
+     - +0.037
+     - 2
+     - 0
+     - 3.125
+     - r18_closing
