@@ -597,7 +597,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
 Verification limits
 -------------------
 
-Every target is met on the closed layout (r18), and a clean clone rebuilds the same layout (r19). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules run once on the closed layout from a configuration of their own, and the record of r18 gives their result.
+Every target is met on the closed layout (r18), and a clean clone rebuilds the same layout (r19). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the closed layout from a configuration of their own and had not finished after three hours. On the layout before the fill fix they found only 98 pSD.b markers, each in a gap without fill that the fill now covers (record of r18).
 
 The read-to-pin latency of 4 cycles follows from the register stages and is not measured, because the bench checks the pins against the reference model and not the latency itself.
 

@@ -157,4 +157,4 @@ The kit's extra rules ran on their own, from ``signoff/coquina_sfmt_full_drc.tom
    fail rule/NW.b: 1626 of '5.1.NW.b : Min. NWell space or notch (same net) ... is 0.62 um'
    fail rule/pSD.b: 98 of 'Min. pSD space or notch ... = 0.31' at (2120.45, 878.06) ...
 
-NW.b comes from the main rules. Both lay in gaps of one or two sites that the ECO had left without fill, for example between ``clkbuf_leaf_5__00713_`` ending at x 2120.16 um and ``rebuffer3463`` starting at 2120.64 um. The same run on the closed layout, whose DEF is that of r18 and r19 with 627,424 fill cells, started at 21:29. It had not finished when this record was written, two hours later, so the extra rules are not judged on the closed layout. The main rules pass on it in r18 and r19.
+NW.b comes from the main rules. Both lay in gaps of one or two sites that the ECO had left without fill, for example between ``clkbuf_leaf_5__00713_`` ending at x 2120.16 um and ``rebuffer3463`` starting at 2120.64 um. The same run on the closed layout, whose DEF is that of r18 and r19 with 627,424 fill cells, started at 21:29. It had not finished three hours later, when this record was written, so the extra rules are not judged on the closed layout. Its run folder is kept outside the work tree, and the run dies with the session. The main rules pass on it in r18 and r19.
