@@ -9,3 +9,8 @@ proc eco_update_timing {} {
 proc eco_repair_routed {} {
   repair_routed_timing -hold_margin 0.06 -hold_args {-hold_missed_only} -skip_layers
 }
+
+# timing after small edits on routed wires, for the measurements that steer an edit
+proc eco_update_routed {} {
+  follow_edits -detailed
+}
