@@ -3,6 +3,7 @@ BUILD = build
 N_LANES ?= 4
 
 include tools/tools.mk
+include flow/fill.mk
 OPENROAD ?= openroad
 
 FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
@@ -110,6 +111,7 @@ corner_runs = mkdir -p $(4); status=0; \
 
 clock-tree:
 	@$(call corner_runs,scripts/clock_tree_report.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/clock_tree,$(OWN_CORNERS))
+	@$(call corner_runs,scripts/clock_tree_report.tcl,$(OWN_DEF),constraints/shift.sdc,$(OWN)/clock_tree_shift,$(OWN_CORNERS))
 
 sh-clk-window:
 	@$(call corner_runs,scripts/sh_clk_window.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/sh_clk_window,$(OWN_CORNERS))
@@ -305,12 +307,12 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk constraints/func.sdc flow/pins.tcl flow/pin_order.txt \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/fill.mk constraints/func.sdc flow/pins.tcl flow/pin_order.txt \
                    flow/tracks.tcl flow/scan_replace.tcl flow/tie_share.tcl flow/macros.tcl flow/pdn.tcl flow/check_grid.tcl flow/fastroute.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/spare_cells.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl tools/tools.mk
 ROUTE_INPUTS = $(STAMPS)/cts flow/input_diodes.tcl
-ECO_INPUTS = $(STAMPS)/route flow/eco.tcl $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/fill.mk $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco
 
 .PHONY: FORCE cts route eco final signoff views power-sources layout-picture

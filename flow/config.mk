@@ -67,4 +67,4 @@ export HOLD_SLACK_MARGIN = -0.01
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+include $(FLOW_DIR)/fill.mk

@@ -89,6 +89,32 @@ if {$mode eq "shift"} {
   }
 
   set block [ord::get_db_block]
+
+  # scan_clk straight from the port into the clk_core mux, as clk_core enters it, and its input
+  # buffer, made strong, on the clk_rx arm alone
+  # The port's buf_1 drove the clk_core mux and the 1.4 mm wire to the clk_rx mux, and its 0.3 ns
+  # edge put scan_clk 0.42 ns behind clk_core at the clk_core registers (r18, 2.90 ns insertion in
+  # shift mode against 2.43 ns for clk_core).
+  set core_mux [$block findInst u_clock_ctrl.u_core_mux.u_cell]
+  set core_arm [$core_mux findITerm A1]
+  set scan_net [$core_arm getNet]
+  set port_buffer ""
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm isOutputSignal]} { set port_buffer [$iterm getInst] }
+  }
+  if {$port_buffer eq "" || [[[$port_buffer findITerm A] getNet] getName] ne "scan_clk" || [llength [$scan_net getITerms]] < 3} {
+    error "scan_clk does not reach both root muxes through one input buffer"
+  }
+  $core_arm disconnect
+  $core_arm connect [$block findNet scan_clk]
+  $port_buffer setDoNotTouch 0
+  replace_cell [$port_buffer getName] sg13g2_buf_8
+  $port_buffer setDoNotTouch 1
+
+  # The gap is measured on routed and extracted wires. On the router's estimate the 1.4 mm arm
+  # read 0.14 ns faster, and one buffer left the clk_rx registers 0.17 ns early.
+  eco_update_routed
+
   set core_sinks [tree_sinks [[[$block findInst u_clock_ctrl.u_core_mux.u_cell] findITerm X] getNet]]
   set rx_mux [$block findInst u_clock_ctrl.u_rx_mux.u_cell]
   set rx_sinks [tree_sinks [[$rx_mux findITerm X] getNet]]
@@ -104,7 +130,7 @@ if {$mode eq "shift"} {
   while {$gap > 0} {
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $arm -buffer_name scan_clk_rx_delay -net_name scan_clk_rx_delay
     incr delays
-    eco_update_timing
+    eco_update_routed
     set step [expr {$gap - ([mean_arrival $core_sinks] - [mean_arrival $rx_sinks])}]
     set gap [expr {$gap - $step}]
     if {$step <= 0 || $delays >= 12} { error "scan_clk's clk_rx arm does not close the gap: [format %.3f $gap] ns after $delays buffers" }
@@ -147,7 +173,7 @@ for {set round 0} {1} {incr round} {
 # fill cells again
 # The routed repair takes the fill cells out where it places new cells and leaves their return to
 # the caller. Without them the n-wells of cells one or two sites apart broke NW.b (r18).
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 

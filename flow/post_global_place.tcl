@@ -2,3 +2,4 @@
 source $::env(FLOW_DIR)/port_cells.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/port_loads.tcl
+source $::env(FLOW_DIR)/spare_cells.tcl

@@ -8,6 +8,8 @@ LEFT_OUT = ("BLOCK", "CORE_SPACER")
 
 # (class, pattern on the instance name, pattern on the master), the first match wins
 CLASSES = [
+    ("spare cells", r"^spare_g\d+_", r"^(?!.*_tielo$)"),
+    ("spare tie cells", r"^spare_g\d+_tie_", None),
     ("tie cells", None, r"_tie(hi|lo)$"),
     ("tap cells", None, r"tap"),
     ("antenna diodes", None, r"antenna"),
@@ -15,7 +17,7 @@ CLASSES = [
     ("clock tree buffers", r"^(clkbuf|clkload|cts)", r"_buf_"),
     ("clock tree inverters", r"^(clkbuf|clkload|cts)", r"_inv_"),
     ("hold cells", r"^hold\d+$", None),
-    ("scan clock delay", r"^scan_clk_rx_delay", None),
+    ("scan clock delay", r"^scan_clk_rx_(delay|arm)", None),
     ("port output stages", r"^port_(stage|side)_", None),
     ("input buffers", r"^input(\d+|_)", None),
     ("output buffers", r"^output\d+$", None),

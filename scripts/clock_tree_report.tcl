@@ -68,12 +68,17 @@ proc trace_net {net} {
 }
 
 # sinks: register clock pins and macro clock pins
+# spare flip-flops, whose clocks are tied off, are counted apart
 set sinks [dict create]
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-  if {![string match sg13g2_*lgcp_* [get_property [$pin instance] ref_name]]} {
+  if {[string match spare_g* [get_full_name $pin]]} {
+    incr spare_flops
+  } elseif {![string match sg13g2_*lgcp_* [get_property [$pin instance] ref_name]]} {
     dict set sinks [get_full_name $pin] $pin
   }
 }
+puts "spare flip-flops left out: $spare_flops"
 set macro_pins 0
 foreach pin [get_pins -quiet -hierarchical */A_CLK] {
   dict set sinks [get_full_name $pin] $pin
@@ -124,6 +129,7 @@ proc summary {entries} {
 # latency that a chip's tree must balance
 puts "\nlate arrival of the rising edge at the sinks, with the constraints' derates (ns)"
 puts [format "%-10s %-9s %7s %7s %7s %7s" domain region sinks min mean max]
+set shift [llength [get_clocks -quiet scan_clk]]
 foreach domain {clk_core clk_rx} {
   if {![dict exists $arrivals $domain]} {
     lappend faults "no sinks traced to $domain"
@@ -139,6 +145,10 @@ foreach domain {clk_core clk_rx} {
   lassign [summary $entries] count low mean high
   set skew [expr {$high - $low}]
   set sorted [lsort -real -index 0 $entries]
+  if {$shift} {
+    puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f   tree on scan_clk, judged as one domain below" $domain all $count $low $mean $high]
+    continue
+  }
   if {$corner ne "slow"} {
     puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f   insertion %.3f, skew %.3f (limits apply at the slow corner)" \
       $domain all $count $low $mean $high $high $skew]
@@ -152,6 +162,30 @@ foreach domain {clk_core clk_rx} {
   }
   if {$skew > $skew_limit} {
     lappend faults [format "%s skew %.3f ns over %.1f ns" $domain $skew $skew_limit]
+  }
+}
+# scan_clk in shift mode, whose domain covers both trees
+if {$shift} {
+  set entries {}
+  foreach domain {clk_core clk_rx} {
+    if {[dict exists $arrivals $domain]} { lappend entries {*}[dict get $arrivals $domain] }
+  }
+  lassign [summary $entries] count low mean high
+  set skew [expr {$high - $low}]
+  set sorted [lsort -real -index 0 $entries]
+  if {$corner ne "slow"} {
+    puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f   insertion %.3f, skew %.3f (limits apply at the slow corner)" \
+      scan_clk both $count $low $mean $high $high $skew]
+  } else {
+    puts [format "%-10s %-9s %7d %7.3f %7.3f %7.3f   insertion %.3f (limit %.1f), skew %.3f (limit %.1f)" \
+      scan_clk both $count $low $mean $high $high $insertion_limit $skew $skew_limit]
+    puts "  earliest [lindex $sorted 0 2], latest [lindex $sorted end 2]"
+    if {$high > $insertion_limit} {
+      lappend faults [format "scan_clk insertion %.3f ns over %.1f ns" $high $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      lappend faults [format "scan_clk skew %.3f ns over %.1f ns" $skew $skew_limit]
+    }
   }
 }
 foreach root [dict keys $arrivals] {

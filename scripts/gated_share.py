@@ -8,6 +8,8 @@ GATED_SHARE = 85.0
 LARGE_MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 LARGE_MACROS = 8
 REGIONAL_GATE = re.compile(r"u_clock_ctrl\.u_(\w+)_gate\.")
+SPARE = re.compile(r"spare_g\d+_")
+TIE = re.compile(r"sg13g2_tie(lo|hi)")
 
 # clock pins of sinks, and the input that a clock takes through each cell of the tree
 SINKS = [(re.compile(r"sg13g2_s?df"), "CLK", "flop"),
@@ -85,6 +87,7 @@ def main():
     counts = {}
     unclocked = []
     large = []
+    spares = 0
     for instance, (master, *_) in sorted(layout.components.items()):
         for pattern, pin, kind in SINKS:
             if pattern.match(master) and pin in masters.get(master, (0, 0, "", {}))[3]:
@@ -94,6 +97,12 @@ def main():
         net = pin_net.get((instance, pin))
         if net is None:
             unclocked.append(f"{instance}/{pin}")
+            continue
+
+        # spare flops count only while their clock is tied off
+        driver = drivers.get(net, ("", ""))[0]
+        if SPARE.match(instance) and TIE.fullmatch(layout.components.get(driver, ("",))[0]):
+            spares += 1
             continue
         root, region = trace(net)
         key = (root, kind, region or "ungated")
@@ -105,6 +114,7 @@ def main():
     for (root, kind, region), count in sorted(counts.items()):
         print(f"{root:12s} {kind:6s} {region:8s} {count:6d}")
 
+    print(f"spare flops with their clock tied off, not counted: {spares}")
     faults = []
     if unclocked:
         faults.append(f"{len(unclocked)} clock pins on no net, first {unclocked[0]}")

@@ -122,6 +122,7 @@ set power_class_names {
   port        "port stages and sh_clk divider"
   packet      "packet-path registers"
   register    "other registers"
+  spare       "spare cells and their ties"
   logic       "combinational and repair cells"
 }
 
@@ -149,7 +150,9 @@ proc power_classes {} {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] getType] eq "BLOCK" || [string match sg13g2_fill* $master]} continue
     incr lines
-    if {[dict exists $clocks $name]} {
+    if {[string match spare_g* $name]} {
+      set key spare
+    } elseif {[dict exists $clocks $name]} {
       set key [dict get $clocks $name]
     } elseif {[dict exists $stages $name] || ([is_register $master] && [port_register $name])} {
       set key port

@@ -99,7 +99,10 @@ def main():
         inverted.append(inversions % 2)
 
     all_flops = sum(1 for name, (kind, *_) in layout.components.items() if FLOP.fullmatch(kind))
-    print(f"flops on chains: {sum(lengths)} of {all_flops} scan flops in the layout")
+    spares = sum(1 for name, (kind, *_) in layout.components.items() if FLOP.fullmatch(kind) and name.startswith("spare_g"))
+    print(f"flops on chains: {sum(lengths)} of {all_flops} scan flops in the layout, {spares} of them spare cells off the chains")
+    if any(name.startswith("spare_g") for name in chained):
+        faults.append("a spare flop is on a chain")
     with open(sys.argv[2], "w") as out:
         out.write(f"localparam int CHAIN_LENGTH [{CHAINS}] = '{{{', '.join(str(length) for length in lengths)}}};\n")
         out.write(f"localparam bit CHAIN_INVERTED [{CHAINS}] = '{{{', '.join(str(bit) for bit in inverted)}}};\n")

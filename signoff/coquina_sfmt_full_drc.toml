@@ -1,6 +1,8 @@
 # the kit's extra DRC rules on the closed layout, run once outside the release bar
 include = "signoff/coquina_sfmt.limits.toml"
 design = "design.json"
+# no time-out may end the extra rules, which run on one core
+patience = 20
 
 [files]
 synth = "build/synth/coquina_sfmt.v"
