@@ -10,8 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 # and resets are tied off, so the cells hold still. They join no scan chain and are kept from the
 # repairs. Names start with spare_g, so that a change finds them by query.
 set spare_mix {
-  sg13g2_sdfrbpq_1 4  sg13g2_nand2_1 4  sg13g2_nor2_1 4  sg13g2_inv_1 3
-  sg13g2_mux2_1 2  sg13g2_xor2_1 2  sg13g2_a21oi_1 2  sg13g2_buf_2 1
+  sg13g2_sdfrbpq_1 4  sg13g2_nand2_1 4  sg13g2_nor2_1 5  sg13g2_inv_1 3
+  sg13g2_mux2_1 3  sg13g2_xor2_1 1  sg13g2_a21oi_1 3  sg13g2_buf_2 1
 }
 set grid_pitch {750 560}
 set unit_groups {u_scan_seq 6 u_cfg_regs 4}
