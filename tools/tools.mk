@@ -80,3 +80,9 @@ tools-present:
 	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# $(call spare_map,SOURCE,TOP,NETLIST,CELLS): SOURCE mapped for area onto CELLS and tie cells alone
+spare_map = $(GATESYN) --top $(2) --lib $(STDCELL_SLOW) --threads 4 --same-polarity \
+  $$(grep -o 'cell *( *"*sg13g2_[a-z0-9_]*' $(STDCELL_SLOW) | sed 's/.*( *"*//' | sort -u | \
+     grep -v -x $(addprefix -e ,$(4) sg13g2_tielo sg13g2_tiehi) | sed 's/^/--dont-use /') \
+  -o $(3) $(1)
