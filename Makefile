@@ -76,7 +76,7 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, 
 SPEF_DIR ?=
 
 OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
-             scan-shift model-check views-sdc-read
+             scan-shift model-check views-sdc-read spare-fit
 OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
@@ -153,6 +153,25 @@ tm2-spacing-bad:
 	$(PYTHON_EXE) tests/cases/tm2_spacing_bad.py $(OWN)/cases/tm2_spacing_bad.gds
 	! $(PYTHON_EXE) scripts/tm2_spacing.py $(OWN)/cases/tm2_spacing_bad.gds coquina_sfmt > $(OWN)/cases/tm2_spacing.log
 	grep -q "FAIL, 1 places" $(OWN)/cases/tm2_spacing.log
+
+# a sketch of the next change request, mapped onto the spare cell types alone, against the spare
+# cells beside the scan sequencer
+SPARE_FIT = $(BUILD)/spare_fit
+SPARE_TYPES = $(shell sed -n '/^set spare_mix {/,/^}/p' flow/spare_cells.tcl | grep -o 'sg13g2_[a-z0-9_]*' | sed 's/sdfrbpq/dfrbpq/')
+
+spare-fit:
+	mkdir -p $(SPARE_FIT)
+	$(call spare_map,tests/cases/stream_loss_sketch.sv,stream_loss_sketch,$(SPARE_FIT)/sketch.v,$(SPARE_TYPES)) > $(SPARE_FIT)/sketch.log 2>&1
+	cd scripts && python3 spare_fit.py $(abspath $(SPARE_FIT))/sketch.v $(abspath $(OWN_DEF))
+
+spare-fit-bad:
+	mkdir -p $(SPARE_FIT)
+	sed -f tests/cases/stream_loss_wide.sed tests/cases/stream_loss_sketch.sv > $(SPARE_FIT)/wide.sv
+	! cmp -s tests/cases/stream_loss_sketch.sv $(SPARE_FIT)/wide.sv
+	$(call spare_map,$(SPARE_FIT)/wide.sv,stream_loss_sketch,$(SPARE_FIT)/wide.v,$(SPARE_TYPES)) > $(SPARE_FIT)/wide.log 2>&1
+	! (cd scripts && python3 spare_fit.py $(abspath $(SPARE_FIT))/wide.v $(abspath $(OWN_DEF))) > $(SPARE_FIT)/wide_check.log
+	cat $(SPARE_FIT)/wide_check.log
+	grep -q "FAIL, the change needs more than the spares near the scan sequencer: .*sg13g2_sdfrbpq_1" $(SPARE_FIT)/wide_check.log
 
 # strict antenna deck
 # The kit's deck takes any diffusion on a net as its diode, also a driver that only a higher metal
