@@ -13,11 +13,19 @@ set spare_mix {
   sg13g2_sdfrbpq_1 4  sg13g2_nand2_1 4  sg13g2_nor2_1 5  sg13g2_inv_1 3
   sg13g2_mux2_1 3  sg13g2_xor2_1 1  sg13g2_a21oi_1 3  sg13g2_buf_2 1
 }
-set grid_pitch {750 560}
+set grid_pitch {1000 560}
+set grid_start {500 8}
 set unit_groups {u_scan_seq 6 u_cfg_regs 4}
 set unit_ring 60
-set macro_keepout 45
-set group_width 30
+set macro_keepout 22
+set group_width 45
+
+set row_height 3.78
+set mix_width 0.0
+foreach {master_name count} $spare_mix {
+  set mix_width [expr {$mix_width + $count * [[$db findMaster $master_name] getWidth] / double($dbu)}]
+}
+set group_height [expr {(ceil($mix_width / $group_width) + 1) * $row_height}]
 
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
@@ -32,21 +40,21 @@ foreach inst [$block getInsts] {
 }
 
 proc spare_free {x y} {
-  upvar 1 macro_boxes macro_boxes core_box core_box group_width group_width
+  upvar 1 macro_boxes macro_boxes core_box core_box group_width group_width group_height group_height
   lassign $core_box x0 y0 x1 y1
-  if {$x < $x0 + 5 || $y < $y0 + 5 || $x + $group_width > $x1 - 5 || $y + 16 > $y1 - 5} { return 0 }
+  if {$x < $x0 + 2 || $y < $y0 + 2 || $x + $group_width > $x1 - 2 || $y + $group_height > $y1 - 2} { return 0 }
   foreach box $macro_boxes {
     lassign $box bx0 by0 bx1 by1
-    if {$x + $group_width > $bx0 && $x < $bx1 && $y + 16 > $by0 && $y < $by1} { return 0 }
+    if {$x + $group_width > $bx0 && $x < $bx1 && $y + $group_height > $by0 && $y < $by1} { return 0 }
   }
   return 1
 }
 
-# nearest free place, searched outwards in 10 um steps
+# nearest free place, searched outwards in 5 um steps
 proc spare_place {x y} {
-  upvar 1 macro_boxes macro_boxes core_box core_box group_width group_width
-  for {set radius 0} {$radius <= 600} {incr radius 10} {
-    for {set dx -$radius} {$dx <= $radius} {incr dx 10} {
+  upvar 1 macro_boxes macro_boxes core_box core_box group_width group_width group_height group_height
+  for {set radius 0} {$radius <= 600} {incr radius 5} {
+    for {set dx -$radius} {$dx <= $radius} {incr dx 5} {
       foreach dy [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]] {
         if {[spare_free [expr {$x + $dx}] [expr {$y + $dy}]]} { return [list [expr {$x + $dx}] [expr {$y + $dy}]] }
       }
@@ -77,9 +85,11 @@ foreach {unit count} $unit_groups {
 }
 
 # group places at a regular pitch, where no unit group lies close
+# The first row lies in the south strip, under the port registers.
 lassign $grid_pitch pitch_x pitch_y
-for {set y [expr {$core_y0 + $pitch_y / 2.0}]} {$y < $core_y1} {set y [expr {$y + $pitch_y}]} {
-  for {set x [expr {$core_x0 + $pitch_x / 2.0}]} {$x < $core_x1} {set x [expr {$x + $pitch_x}]} {
+lassign $grid_start start_x start_y
+for {set y [expr {$core_y0 + $start_y}]} {$y < $core_y1} {set y [expr {$y + $pitch_y}]} {
+  for {set x [expr {$core_x0 + $start_x}]} {$x < $core_x1} {set x [expr {$x + $pitch_x}]} {
     lassign [spare_place $x $y] px py
     set near 0
     foreach place $places {
@@ -91,7 +101,6 @@ for {set y [expr {$core_y0 + $pitch_y / 2.0}]} {$y < $core_y1} {set y [expr {$y 
 
 # the groups
 set tielo [$db findMaster sg13g2_tielo]
-set row_height 3.78
 set spares {}
 set added 0
 set ties 0
