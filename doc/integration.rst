@@ -224,7 +224,9 @@ Resets
 Scan and modes
 --------------
 
-The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0. Shift mode is selected by ``scan_mode`` at 1, which switches both clock roots to ``scan_clk``, forces every clock gate on through its test enable, and holds both resets inactive inside the block by bypassing the reset synchronizers and the cross-domain reset holds. ``scan_en`` at 1 then shifts the eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. Every flop of the block is a scan flop, and the SRAM macros are not on a chain.
+The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0. Shift mode is selected by ``scan_mode`` at 1, which switches both clock roots to ``scan_clk``, forces every clock gate on through its test enable, and holds both resets inactive inside the block by bypassing the reset synchronizers and the cross-domain reset holds. ``scan_en`` at 1 then shifts the eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. Every flop of the block is a scan flop and on a chain, but for the spare flip-flops (see Spare cells), and the SRAM macros are not on a chain.
+
+The root multiplexers are plain cells, and ``scan_mode`` also releases the resets of the registers clocked straight from them. ``scan_mode`` must therefore change only while ``clk_core``, ``clk_rx`` and ``scan_clk`` are stopped, and ``rst_core_n`` and ``rst_rx_n`` must be asserted after shift mode before the block is used in functional mode. A change of ``scan_mode`` with the clocks running can give a runt clock pulse in the same instant as a reset release.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +255,11 @@ Status flags
 ------------
 
 In functional mode ``scan_out[7:0]`` carries the status flags of *Interface*, section Ports. Bits 0 to 6 come from ``clk_core`` flops and bit 7 from a ``clk_rx`` flop. The chip must synchronize each flag into the clock of the logic that reads it.
+
+Spare cells
+-----------
+
+The block carries 432 spare cells for changes in metal, in 18 groups of 24 (four ``sg13g2_sdfrbpq_1``, four ``sg13g2_nand2_1``, five ``sg13g2_nor2_1``, three ``sg13g2_inv_1``, three ``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, three ``sg13g2_a21oi_1`` and one ``sg13g2_buf_2``), with 144 tie cells that hold their inputs low. Six groups stand beside the scan sequencer and four beside the configuration registers in the north band, and eight cover the south strip, the west corridor, channel C and the north band at a pitch of about 1,000 by 560 um. Their names start with ``spare_g`` and the group number. They hold still (clocks, resets and inputs low, outputs open), draw leakage only, and are on no scan chain. The specification gives the placement rule (section Spare cells).
 
 Hand-off views
 --------------

@@ -446,6 +446,48 @@ The power script breaks both figures down by class. In r12, 0.526 mW of the stan
 
 The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r18. These figures are estimates from routed layouts with nominal-RC extraction.
 
+Spare cells
+-----------
+
+Spare cells let a later fix be made in metal alone. They are added after global placement in 18 groups, and each group holds 24 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbpq_1``
+     - 4
+     - scan flip-flop with reset
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4, 5
+     - 2-input NAND and NOR
+   * - ``sg13g2_inv_1``
+     - 3
+     - inverter
+   * - ``sg13g2_mux2_1``
+     - 3
+     - 2-input multiplexer
+   * - ``sg13g2_xor2_1``
+     - 1
+     - exclusive OR
+   * - ``sg13g2_a21oi_1``
+     - 3
+     - AND-OR-invert
+   * - ``sg13g2_buf_2``
+     - 1
+     - buffer
+
+Six groups stand around the centre of the scan sequencer's cells and four around that of the configuration registers, 60 um from it. The other eight lie at a pitch of 1,000 by 560 um from the south strip up, each moved to the nearest place that is 22 um clear of every macro, and are left out where a unit's group is within 150 um. The groups thus cover the south strip, the west corridor, channel C and the north band. All 432 cells and their 144 tie cells are 1.06% of the placed cells.
+
+Every input is tied low through a tie cell shared by up to eight pins of its group, so each flip-flop has its clock and reset held low and its output at 0. Outputs are left open. The cells and their tie nets are marked dont-touch, so the repairs leave them alone, and they are added after the scan chains are stitched, so they join no chain. Names start with ``spare_g`` and the group number (``spare_g05_mux2_1_2``, ``spare_g05_tie_3``), so a change script finds them by query.
+
+The mix was chosen for the next expected change, which blanks the display on stream loss with about 20 flip-flops and 80 gates beside the scan sequencer. A sketch of that logic (an 8-bit timeout, an 8-bit count and two flags) maps onto these cell types alone as 18 flip-flops and 94 gates, and fits on the 144 spare cells within 150 um of the scan sequencer's centre (``make spare-fit``, which fails with a 16-bit count).
+
+Equivalence, LVS and the project's checks treat the spares as follows. The equivalence checks compare outputs and the registers that reach them, so the spare flip-flops, whose outputs reach nothing, do not take part. LVS compares the layout with the netlist written from the same database, and both hold the spares. The gated-share count and the clock-tree script leave out flip-flops whose clock is driven by a spare tie cell, and print how many. The power script gives the spares a class of their own, which has leakage only.
+
 Sizes and margins
 -----------------
 
