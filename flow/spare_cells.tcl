@@ -15,7 +15,13 @@ set spare_mix {
 }
 set grid_pitch {1000 560}
 set grid_start {500 8}
-set unit_groups {u_scan_seq 6 u_cfg_regs 4}
+# Each unit's groups stand around the median place of its cells, for the scan sequencer of its
+# refresh and blanking control alone. Its window buffer, 3,088 of its 3,847 cells, lies 1.3 mm
+# north of that control, which is where a change of the blanking would connect.
+set unit_groups {
+  u_scan_seq {^u_scan_seq\.(?!g_window|column_|north_|feed_|window_|read_)} 6
+  u_cfg_regs {^u_cfg_regs\.} 4
+}
 set unit_ring 60
 set macro_keepout 22
 set group_width 45
@@ -64,20 +70,24 @@ proc spare_place {x y} {
 }
 
 # group places beside the units
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
 set places {}
-foreach {unit count} $unit_groups {
+foreach {unit pattern count} $unit_groups {
   set xs {}
   set ys {}
   foreach inst [$block getInsts] {
-    if {![string match $unit.* [$inst getName]]} continue
+    if {![regexp $pattern [$inst getName]]} continue
     lassign [$inst getLocation] x y
     lappend xs [expr {$x / double($dbu)}]
     lappend ys [expr {$y / double($dbu)}]
   }
   if {![llength $xs]} { error "no cells of $unit found" }
-  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  puts [format "spare cells: %s centre at %.0f %.0f (%d cells)" $unit $cx $cy [llength $xs]]
+  set cx [median $xs]
+  set cy [median $ys]
+  puts [format "spare cells: %s anchor at %.0f %.0f (median of %d cells)" $unit $cx $cy [llength $xs]]
   for {set k 0} {$k < $count} {incr k} {
     set angle [expr {2 * acos(-1) * $k / $count}]
     lappend places [concat [spare_place [expr {$cx + $unit_ring * cos($angle)}] [expr {$cy + $unit_ring * sin($angle)}]] $unit]

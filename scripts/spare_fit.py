@@ -6,7 +6,8 @@ from collections import Counter
 
 import layout_db
 
-UNIT = "u_scan_seq."
+# the scan sequencer's refresh and blanking control, without its window buffer
+UNIT = re.compile(r"u_scan_seq\.(?!g_window|column_|north_|feed_|window_|read_)")
 REACH_UM = 150.0
 SPARE = re.compile(r"spare_g\d+_")
 # a spare scan flip-flop serves as a plain one with its scan enable tied low
@@ -34,12 +35,12 @@ def main():
         return 1
 
     # spare cells within reach of the scan sequencer
-    unit = [(x, y) for name, (_, status, x, y, _) in layout.components.items() if name.startswith(UNIT)]
+    unit = [(x, y) for name, (_, status, x, y, _) in layout.components.items() if UNIT.match(name)]
     if not unit:
-        print(f"spare fit: FAIL, no cells of {UNIT[:-1]} in the layout")
+        print("spare fit: FAIL, no cells of the scan sequencer's control in the layout")
         return 1
-    cx = sum(x for x, _ in unit) / len(unit)
-    cy = sum(y for _, y in unit) / len(unit)
+    cx = sorted(x for x, _ in unit)[len(unit) // 2]
+    cy = sorted(y for _, y in unit)[len(unit) // 2]
     near = Counter()
     spares = 0
     for name, (master, _, x, y, _) in layout.components.items():
@@ -48,7 +49,7 @@ def main():
         spares += 1
         if math.hypot(x - cx, y - cy) <= REACH_UM:
             near[master] += 1
-    print(f"{spares} spare cells in the layout, {sum(near.values())} within {REACH_UM:.0f} um of the scan sequencer's centre ({cx:.0f}, {cy:.0f})")
+    print(f"{spares} spare cells in the layout, {sum(near.values())} within {REACH_UM:.0f} um of the median place of the scan sequencer's control ({cx:.0f}, {cy:.0f})")
 
     print(f"{'cell':20s} {'needed':>6s} {'near':>6s}")
     short = []
