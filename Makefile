@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.DELETE_ON_ERROR:
 BUILD = build
 N_LANES ?= 4
 
@@ -329,7 +330,7 @@ endef
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/fill.mk constraints/func.sdc flow/pins.tcl flow/pin_order.txt \
                    flow/tracks.tcl flow/scan_replace.tcl flow/tie_share.tcl flow/macros.tcl flow/pdn.tcl flow/check_grid.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/spare_cells.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
-CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl tools/tools.mk
+CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl $(STAMPS)/cts_args
 ROUTE_INPUTS = $(STAMPS)/cts flow/input_diodes.tcl
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/fill.mk $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco
@@ -340,6 +341,13 @@ FORCE:
 $(STAMPS)/floorplan.in: $(FLOORPLAN_INPUTS) FORCE ; $(hash_inputs)
 $(STAMPS)/place.in: $(PLACE_INPUTS) FORCE ; $(hash_inputs)
 $(STAMPS)/cts.in: $(CTS_INPUTS) FORCE ; $(hash_inputs)
+
+# the tree builder's own limits, kept apart so that other changes to the tools' make include leave
+# the tree alone
+$(STAMPS)/cts_args: FORCE
+	@mkdir -p $(STAMPS)
+	@echo '$(CTS_TOOL_ARGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/route.in: $(ROUTE_INPUTS) FORCE ; $(hash_inputs)
 $(STAMPS)/eco.in: $(ECO_INPUTS) FORCE ; $(hash_inputs)
 $(STAMPS)/final.in: $(FINAL_INPUTS) FORCE ; $(hash_inputs)
@@ -380,6 +388,58 @@ cts: $(STAMPS)/cts
 route: $(STAMPS)/route
 eco: $(STAMPS)/eco
 final: $(STAMPS)/final
+
+# stream-loss change in metal on the layout of release 1.0.1
+# The frozen RTL, bench and flow build the 1.0.1 database. The change's RTL and bench are patches,
+# applied to a copy of the sources, and the change itself is a script on the routed database.
+ECO = $(BUILD)/eco
+ECO_SRC = $(ECO)/src
+ECO_SYNTH = $(ECO)/synth
+ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/coquina_sfmt/eco
+ECO_PATCHES = $(wildcard eco/*.patch)
+ECO_PORTS = eco/stream_loss_ports.sv
+
+.PHONY: eco-src eco-synth eco-layout eco-final eco-signoff
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/*) constraints/func.sdc constraints/shift.sdc
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model constraints design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i -E 's,"(rtl|tb|model)/,"$(ECO_SRC)/\1/,' $(ECO_SRC)/design.json
+	python3 -c "import json, os, sys; d = json.load(open(sys.argv[1])); \
+	  missing = [f for f in d['files'] + d['bench']['files'] if not os.path.isfile(f)]; print(*missing); sys.exit(1 if missing else 0)" $(ECO_SRC)/design.json
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SYNTH)/coquina_sfmt.v: $(ECO_SRC)/design.json tools/synth.tcl
+	rm -rf $(ECO_SYNTH)
+	$(call synth_in,$(ECO_SRC),$(ECO_SYNTH))
+
+eco-synth: $(ECO_SYNTH)/coquina_sfmt.v
+
+# the change's logic on the spare cell types alone, as a list of cells for the layout script
+$(ECO)/cells.tcl: $(ECO_SRC)/design.json $(ECO_PORTS) scripts/netlist_cells.py
+	$(call spare_map,$(ECO_PORTS) $(ECO_SRC)/rtl/stream_loss.sv,stream_loss_ports,$(ECO)/mapped.v,$(SPARE_TYPES)) > $(ECO)/mapped.log 2>&1
+	python3 scripts/netlist_cells.py $(ECO)/mapped.v $@
+
+CHANGE_RUN = ECO_BASE=$(abspath $(RESULTS)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_CELLS=$(abspath $(ECO)/cells.tcl) \
+  $(LAYOUT_SHELL) -threads 8 -exit flow/eco_stream_loss.tcl
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/final $(ECO)/cells.tcl flow/eco_stream_loss.tcl
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco
+	cp $(RESULTS)/6_final.def $(ECO)/start.def
+	$(CHANGE_RUN) > $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco/6_0_stream_loss.log 2>&1 || \
+	  { tail -20 $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco/6_0_stream_loss.log; exit 1; }
+	grep "^eco" $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco/6_0_stream_loss.log
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+eco-final: $(ECO_RESULTS)/6_final.gds eco-synth
+
 
 # added cells by class at every stage database, a report
 CELL_STAGES = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt \
