@@ -1,0 +1,319 @@
+set base $::env(ECO_BASE)
+set out $::env(ECO_RESULTS)
+read_db $base/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc place_of {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
+}
+
+# an instance by its name without escapes, with or without the register suffix
+proc find_inst {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {$plain eq $name || [string first "$name\$" $plain] == 0} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "[llength $found] instances match $name" }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "[$inst getName]/$pin is not connected" }
+  return [$iterm getNet]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
+# the register or gate that drives a net through buffers
+proc source_of {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set inst [driver_of $net]
+    if {$inst eq ""} { return "" }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return $inst }
+    set net [pin_net $inst A]
+  }
+  return ""
+}
+
+# taps in the released layout
+# The sequencer's boundary decode and blank cone keep their synthesis names in the layout. Each tap
+# is checked against the function that the change plan gives it.
+set correct_on [find_inst u_scan_seq.correct_on]
+set shift_cone [find_inst _40043_]
+set correct_cone [find_inst _40038_]
+set boundary_net [pin_net $shift_cone A]
+if {[[[driver_of $boundary_net] getMaster] getName] ne "sg13g2_nor2_1" || [pin_net $correct_cone A1] ne [pin_net $correct_on Q]} {
+  error "the sequencer's boundary decode is not as the change plan gives it"
+}
+set blank_net [pin_net $correct_cone B1]
+if {[pin_net $shift_cone B] ne $blank_net || ![string match u_cfg_regs.blank_request* [[source_of $blank_net] getName]]} {
+  error "the blank request does not reach the sequencer's cone as the change plan gives it"
+}
+set load_net [$block findNet _20200_]
+if {$load_net eq "NULL" || [[driver_of $load_net] getName] ne "_39873_"} {
+  error "the settings load enable _20200_ is not in the layout"
+}
+
+set taps [dict create \
+  display_boundary $boundary_net \
+  swap_pending [pin_net [find_inst u_pix_map.swap_pending] Q] \
+  settings_load $load_net \
+  blank_request_n $blank_net]
+for {set bit 0} {$bit < 8} {incr bit} {
+  dict set taps "settings_high\[$bit\]" [pin_net [find_inst "u_cfg_regs.g_staging\[0\].entry_data\[[expr {$bit + 8}]\]"] Q]
+}
+
+# spare cells beside the sequencer's control
+set anchor [place_of $correct_on]
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g\d+_} [$inst getName]] || [string match *_tie_* [$inst getName]]} continue
+  if {[distance [place_of $inst] $anchor] > 250} continue
+  dict lappend free [[$inst getMaster] getName] $inst
+}
+
+# the mapped change, as cells on spare masters
+set cells {}
+set file [open $::env(ECO_CELLS)]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] ne ""} { lappend cells $line }
+}
+close $file
+set spare_master {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
+
+# flip-flops first, nearest the anchor; then each gate on the free spare nearest the cells it
+# connects to that are already placed
+set placed [dict create]
+set net_places [dict create]
+proc take_spare {master near} {
+  upvar 1 free free
+  if {![dict exists $free $master] || ![llength [dict get $free $master]]} { error "no spare $master left" }
+  set best ""
+  set best_distance 1e9
+  foreach inst [dict get $free $master] {
+    set d [distance [place_of $inst] $near]
+    if {$d < $best_distance} { set best $inst; set best_distance $d }
+  }
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  return $best
+}
+
+set order [concat [lsearch -all -inline -index 0 $cells sg13g2_dfrbpq_1] [lsearch -all -inline -not -index 0 $cells sg13g2_dfrbpq_1]]
+foreach cell $order {
+  lassign $cell master name pins
+  set master [string map $spare_master $master]
+  set near {}
+  foreach {pin net} $pins {
+    if {[dict exists $net_places $net]} { lappend near {*}[dict get $net_places $net] }
+  }
+  if {[llength $near]} {
+    set x 0.0
+    set y 0.0
+    foreach place $near { set x [expr {$x + [lindex $place 0]}]; set y [expr {$y + [lindex $place 1]}] }
+    set target [list [expr {$x / [llength $near]}] [expr {$y / [llength $near]}]]
+  } else {
+    set target $anchor
+  }
+  set spare [take_spare $master $target]
+  dict set placed $name $spare
+  foreach {pin net} $pins { dict lappend net_places $net [place_of $spare] }
+}
+puts "eco: [dict size $placed] cells of the change on spare cells"
+
+# nets that can take more loads: ungated clk_core leaves, core reset and scan enable, nearest first
+set fanout_limit 8
+set reset_root [source_of [pin_net $correct_on RESET_B]]
+proc nets_near {kind place} {
+  global block fanout_limit reset_root
+  set found {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    switch $kind {
+      clock { if {![string match clknet_leaf_*__00691_ $name]} continue }
+      reset {
+        set pins [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }]
+        if {[lsearch $pins RESET_B] < 0 || [source_of $net] ne $reset_root} continue
+      }
+      scan {
+        set pins [lmap iterm [$net getITerms] { [$iterm getMTerm] getName }]
+        if {[lsearch $pins SCE] < 0} continue
+      }
+    }
+    set room [expr {$fanout_limit - [load_count $net]}]
+    if {$room > 0} { lappend found [list [distance [place_of $driver] $place] $room $net] }
+  }
+  return [lsort -real -index 0 $found]
+}
+
+# scan_en itself, through buffers and pairs of inverters
+proc scan_enable_net {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "scan_en" && $inversions % 2 == 0}]
+    }
+    set inst [driver_of $net]
+    if {$inst eq ""} { return 0 }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
+    set net [pin_net $inst A]
+  }
+  return 0
+}
+
+# the change's own nets
+set new_nets [dict create]
+proc change_net {name} {
+  global block new_nets taps
+  if {[dict exists $taps $name]} { return [dict get $taps $name] }
+  if {![dict exists $new_nets $name]} {
+    set net [odb::dbNet_create $block "eco_[string map {. _ \[ _ \] {} \$ _} $name]"]
+    dict set new_nets $name $net
+  }
+  return [dict get $new_nets $name]
+}
+
+# rewiring
+set touched [dict create]
+proc rewire {iterm net} {
+  global touched
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched [$old getName] $old
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+  }
+  $iterm connect $net
+  dict set touched [$net getName] $net
+}
+
+set flops {}
+dict for {name spare} $placed {
+  $spare setDoNotTouch 0
+  set cell [lsearch -inline -exact -index 1 $cells $name]
+  foreach {pin net} [lindex $cell 2] {
+    if {$pin in {CLK RESET_B}} continue
+    rewire [$spare findITerm $pin] [change_net $net]
+  }
+  if {[[$spare getMaster] getName] eq "sg13g2_sdfrbpq_1"} { lappend flops [list $name $spare] }
+}
+
+# the blank cone reads the new result
+set blank_any [change_net blank_any_n]
+rewire [$correct_cone findITerm B1] $blank_any
+rewire [$shift_cone findITerm B] $blank_any
+
+# clocks: the flip-flops that the boundary steers on leaf nets straight, the timeout behind one
+# spare buffer, since its inputs come 1.3 mm from the configuration unit and have hold to spare
+set direct [lsearch -all -inline -not -glob -index 0 $flops *timeout*]
+set buffered [lsearch -all -inline -glob -index 0 $flops *timeout*]
+set leaves [nets_near clock $anchor]
+foreach flop $direct {
+  lassign $flop name spare
+  set leaves [lsort -real -index 0 $leaves]
+  set index [lsearch -index 1 -not -exact $leaves 0]
+  if {$index < 0} { error "no ungated clk_core leaf with room for $name" }
+  lassign [lindex $leaves $index] d room net
+  rewire [$spare findITerm CLK] $net
+  lset leaves $index 1 [expr {$room - 1}]
+  puts [format "eco: %s on %s, %.0f um" $name [$net getName] $d]
+}
+if {[llength $buffered]} {
+  set index [lsearch -index 1 -not -exact $leaves 0]
+  lassign [lindex $leaves $index] d room leaf
+  set buffer [take_spare sg13g2_buf_2 [place_of [lindex $buffered 0 1]]]
+  $buffer setDoNotTouch 0
+  rewire [$buffer findITerm A] $leaf
+  set branch [odb::dbNet_create $block eco_timeout_clock]
+  $branch setSigType CLOCK
+  rewire [$buffer findITerm X] $branch
+  foreach flop $buffered { rewire [[lindex $flop 1] findITerm CLK] $branch }
+  puts [format "eco: %d timeout flip-flops on %s behind %s, %.0f um" [llength $buffered] [$leaf getName] [$buffer getName] $d]
+}
+
+# resets and scan enables on the nearest nets with room
+foreach {kind pin} {reset RESET_B scan SCE} {
+  set pool [nets_near $kind $anchor]
+  if {$kind eq "scan"} { set pool [lmap entry $pool { expr {[scan_enable_net [lindex $entry 2]] ? $entry : [continue]} }] }
+  foreach flop $flops {
+    lassign $flop name spare
+    set index [lsearch -index 1 -not -exact $pool 0]
+    if {$index < 0} { error "no $kind net with room for $name" }
+    lassign [lindex $pool $index] d room net
+    rewire [$spare findITerm $pin] $net
+    lset pool $index 1 [expr {$room - 1}]
+  }
+}
+
+# scan: the new flip-flops in one run between the sequencer's correct_on and the flip-flop it feeds
+set link [pin_net $correct_on Q]
+set next ""
+foreach iterm [$link getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SCD"} { set next $iterm }
+}
+if {$next eq ""} { error "correct_on feeds no chain link" }
+set previous $link
+set here $anchor
+set remaining $flops
+while {[llength $remaining]} {
+  set best 0
+  set best_distance 1e9
+  for {set index 0} {$index < [llength $remaining]} {incr index} {
+    set d [distance [place_of [lindex $remaining $index 1]] $here]
+    if {$d < $best_distance} { set best $index; set best_distance $d }
+  }
+  set spare [lindex $remaining $best 1]
+  set remaining [lreplace $remaining $best $best]
+  rewire [$spare findITerm SCD] $previous
+  set previous [pin_net $spare Q]
+  set here [place_of $spare]
+}
+rewire $next $previous
+puts "eco: [llength $flops] flip-flops stitched after [$correct_on getName]"
+
+foreach spare [dict values $placed] { $spare setDoNotTouch 1 }
+
+# routing of the touched nets only
+set rerouted 0
+global_route -start_incremental
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $out/6_eco_drc.rpt -verbose 0
+puts "eco: [dict size $touched] nets touched, $rerouted of them rerouted, [dict size $new_nets] new"
+
+write_db $out/6_1_fill.odb
