@@ -3,16 +3,16 @@ coquina_sfmt,bench_cycles,172849
 coquina_sfmt,bench_full_load_from_ns,278301
 coquina_sfmt,bench_full_load_to_ns,1.35056e+06
 coquina_sfmt,bench_row_write_cycles,940
-coquina_sfmt,cell_area_um2,964127
+coquina_sfmt,cell_area_um2,973104
 coquina_sfmt,core_area_um2,5.80608e+06
 coquina_sfmt,die_area_um2,5.91359e+06
 coquina_sfmt,excepted_endpoints,110
 coquina_sfmt,exceptions,12
-coquina_sfmt,hold_slack_ns,0.037314
+coquina_sfmt,hold_slack_ns,0.036237
 coquina_sfmt,max_delays_ns,12.8
 coquina_sfmt,period_ns,9.615
-coquina_sfmt,power_mw,20.2118
-coquina_sfmt,setup_slack_ns,1.27604
+coquina_sfmt,power_mw,20.3416
+coquina_sfmt,setup_slack_ns,1.36865
 coquina_sfmt,synth_cells,30074
 coquina_sfmt,timed_endpoints,52265
-coquina_sfmt,wire_length_um,3.26466e+06
+coquina_sfmt,wire_length_um,3.27088e+06
