@@ -39,6 +39,7 @@
       "tb/panel_model.sv",
       "tb/pin_monitor.sv",
       "tb/scan_checker.sv",
+      "tb/latency_monitor.sv",
       "tb/coquina_tb.sv"
     ],
     "inc": ["tb"],

@@ -60,6 +60,17 @@ module coquina_tb;
     .scan_out   (scan_out)
   );
 
+  latency_monitor u_latency (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .armed      (armed),
+    .scan_mode  (scan_mode),
+    .sh_clk     (sh_clk),
+    .port_r     (port_r),
+    .port_g     (port_g),
+    .port_b     (port_b)
+  );
+
   // clocks
   real core_half = 4.8075;
   real rx_half   = 8.0;
@@ -636,6 +647,7 @@ module coquina_tb;
     if (damaged_after_core_reset + damaged_without_pixel > 0)
       note($sformatf("back frame marked damaged by %0d core resets and by %0d packet path resets with no pixel packet open",
                      damaged_after_core_reset, damaged_without_pixel));
+    u_latency.report();
     if (u_scan.windows > 0) $display("FIGURE row_write_cycles %0d", u_scan.max_window);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors == 0) $display("BENCH PASS");

@@ -9,6 +9,16 @@ package coquina_tb_pkg;
   int errors = 0;
   longint core_cycle = 0;
 
+  // plane-buffer reads, from the probe in the macro model to the latency monitor
+  typedef struct {
+    longint      cycle;
+    logic [47:0] word;
+  } plane_read;
+
+  plane_read plane_reads[$];
+  longint    latency_cycle = 0;
+  int        plane_buffers_probed = 0;
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 40) $display("%t ERROR %s", $realtime, text);
