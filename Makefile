@@ -46,7 +46,8 @@ clean-flow:
 
 # continuous integration: function, flow through placement, equivalence of the placed netlist, early
 # sign-off, floorplan targets
-CI_STEPS = ci-signoff bench-blanked-bad place equiv-place early check-floorplan check-floorplan-bad
+CI_STEPS = ci-signoff bench-blanked-bad bench-latency-rtl bench-latency-bad place equiv-place early check-floorplan \
+           check-floorplan-bad
 
 .PHONY: ci ci-signoff bench-blanked-bad
 ci:
@@ -75,7 +76,7 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, 
 SPEF_DIR ?=
 
 OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
-             scan-shift model-check views-sdc-read
+             scan-shift model-check views-sdc-read bench-latency
 OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
@@ -236,6 +237,73 @@ bench-blanked-bad: $(OWN)/cells.v
 	$(call four_state_sim,$(BLANKED_BAD)/files.f,coquina_tb,$(BLANKED_BAD)/sim.log,+incdir+tb +test=settings +seed=5)
 	! grep -q "^BENCH PASS" $(BLANKED_BAD)/sim.log
 	grep -q "ERROR blanked display" $(BLANKED_BAD)/sim.log
+
+# read-to-pin latency of the plane data, in every bench run on the RTL, the synthesis netlist and the
+# layout's netlist
+# The bench takes the plane-buffer reads from a probe bound into the macro model. The sign-off
+# command's bench may not reach inside the design, so these runs are made here, with +read_latency,
+# which makes a run fail on a word later than the limit or on a display that shifts with none measured.
+LATENCY = $(OWN)/latency
+LATENCY_BAD = $(OWN)/latency_bad
+LATENCY_PROBE = tests/plane_read_probe.sv
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# $(call latency_list,DESIGN_FILES,FOLDER): FOLDER/files.f with the cell and macro models, the design,
+# the bench and the probe
+latency_list = mkdir -p $(2) && printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) $(1) > $(2)/files.f && \
+  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $(2)/files.f && \
+  echo $(LATENCY_PROBE) >> $(2)/files.f
+
+# Two runs are left out on the netlists, where the cell models update a flop 0.1 ns after its clock
+# edge. reset_min asserts resets that close to a clk_rx edge, and the late update then overrides the
+# clear of s_axis_tready. scan_mode requires every output to move exactly at the scan_clk edge. Neither
+# fails on the RTL or in the sign-off command's gate-level runs. Only scan_mode shifts, and its
+# functional part repeats the display of the other runs.
+LATENCY_NETLIST_SKIP = reset_min scan_mode
+
+# $(call latency_runs,FOLDER,SKIP): the runs of design.json on FOLDER/files.f, a log each, but those in SKIP
+latency_runs = status=0; \
+  while read -r plusargs; do \
+    run=$$(echo "$$plusargs" | sed 's/^+test=\([a-z_]*\).*/\1/'); \
+    if echo " $(2) " | grep -q " $$run "; then echo "$(notdir $(1)) $$run: not run"; continue; fi; \
+    $(call four_state_sim,$(1)/files.f,coquina_tb,$(1)/$$run.log,+incdir+tb +read_latency $$plusargs); \
+    if test "$$(cat $(1)/$$run.log.status)" = 0 && grep -q "^BENCH PASS" $(1)/$$run.log; then \
+      echo "$(notdir $(1)) $$run: $$(grep -o 'read-to-pin latency: .*' $(1)/$$run.log)"; \
+    else \
+      echo "$(notdir $(1)) $$run: FAIL, $$(grep -m 1 -o 'ERROR .*\|BENCH FAIL.*' $(1)/$$run.log)"; status=1; \
+    fi; \
+  done < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"); \
+  exit $$status
+
+.PHONY: bench-latency bench-latency-rtl bench-latency-synth bench-latency-layout bench-latency-bad
+
+bench-latency:
+	@status=0; \
+	for design in rtl synth layout; do $(MAKE) --no-print-directory bench-latency-$$design || status=1; done; \
+	exit $$status
+
+bench-latency-rtl: $(OWN)/cells.v
+	@$(call latency_list,$(RTL_FILES),$(LATENCY)/rtl)
+	@$(call latency_runs,$(LATENCY)/rtl)
+
+bench-latency-synth: $(OWN)/cells.v $(SYNTH_NETLIST)
+	@$(call latency_list,$(abspath $(SYNTH_NETLIST)),$(LATENCY)/synth)
+	@$(call latency_runs,$(LATENCY)/synth,$(LATENCY_NETLIST_SKIP))
+
+bench-latency-layout: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v
+	@$(call latency_list,$(abspath $(OWN)/netlist/coquina_sfmt.v),$(LATENCY)/layout)
+	@$(call latency_runs,$(LATENCY)/layout,$(LATENCY_NETLIST_SKIP))
+
+# on RTL with one more register stage between the plane buffers and the ports
+bench-latency-bad: $(OWN)/cells.v
+	rm -rf $(LATENCY_BAD) && mkdir -p $(LATENCY_BAD) && cp -r rtl $(LATENCY_BAD)/rtl
+	sed -f tests/cases/plane_read_stage.sed rtl/plane_out.sv > $(LATENCY_BAD)/rtl/plane_out.sv
+	! cmp -s rtl/plane_out.sv $(LATENCY_BAD)/rtl/plane_out.sv
+	$(call latency_list,$(addprefix $(LATENCY_BAD)/,$(RTL_FILES)),$(LATENCY_BAD))
+	$(call four_state_sim,$(LATENCY_BAD)/files.f,coquina_tb,$(LATENCY_BAD)/sim.log,+incdir+tb +read_latency +test=workload +seed=1)
+	! grep -q "^BENCH PASS" $(LATENCY_BAD)/sim.log
+	grep "read-to-pin latency" $(LATENCY_BAD)/sim.log | head -5
+	grep -q "ERROR read-to-pin latency [0-9]* cycles, limit 5" $(LATENCY_BAD)/sim.log
 
 # netlist of the layout
 $(OWN)/netlist/coquina_sfmt.v: $(OWN_DEF) scripts/write_netlist.tcl
