@@ -14,7 +14,6 @@ module latency_monitor (
   localparam int LIMIT = 5;
   localparam int LOST_AFTER = 12;
 
-  logic [47:0] pins;
   logic [47:0] pins_q = '0;
   logic        sh_q = '0;
   int          words = 0;
@@ -26,18 +25,16 @@ module latency_monitor (
   // the plane-buffer reads come from a probe in the macro model, which only the latency check compiles in
   bit measured = $test$plusargs("read_latency");
 
-  assign pins = {port_b, port_g, port_r};
-
   // The port registers load on the edge at which sh_clk falls. A read word is matched at the first
   // such load after its read that carries it, and the cycle of the read counts as the first.
-  always @(negedge clk_core) begin
-    bit load;
-    int latency;
+  function automatic void sample();
+    logic [47:0] pins = {port_b, port_g, port_r};
+    bit          load = (sh_q === 1'b1 && sh_clk === 1'b0) || pins !== pins_q;
+    int          latency;
 
-    if (measured && (!armed || rst_core_n !== 1'b1 || scan_mode !== 1'b0)) begin
+    if (!armed || rst_core_n !== 1'b1 || scan_mode !== 1'b0) begin
       plane_reads.delete();
-    end else if (measured) begin
-      load = (sh_q === 1'b1 && sh_clk === 1'b0) || pins !== pins_q;
+    end else begin
       if (sh_q === 1'b0 && sh_clk === 1'b1) shifts++;
 
       if (load && plane_reads.size() != 0 && plane_reads[0].cycle < latency_cycle && pins === plane_reads[0].word) begin
@@ -61,6 +58,11 @@ module latency_monitor (
     pins_q = pins;
     sh_q   = sh_clk;
     latency_cycle++;
+  endfunction
+
+  // sampled mid-cycle, and not at all without the probe, so the other runs pay nothing for it
+  initial begin
+    if (measured) forever @(negedge clk_core) sample();
   end
 
   function automatic void report();
