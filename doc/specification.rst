@@ -459,7 +459,7 @@ The main sizes and margins of the implementation are derived below from the macr
 
 **SRAM read path.** The 1024x64 macro's clock-to-output is 7.27 to 7.44 ns at the slow corner over its load and slew range, and 7.8 ns with the 5% derate. The cycle offers 9.615 ns less 0.29 ns of uncertainty, which is 9.325 ns. About 1.5 ns remains for the wire to the capture flop and its setup, which is why each ``A_DOUT`` bit is captured next to the pin with no logic in front. Hold into ``A_DIN`` and ``A_ADDR`` is up to 0.41 ns at the fast corner and 1.05 ns at the slow one, and is repaired at both.
 
-**Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5.
+**Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5. The count starts with the cycle of the read edge at the plane buffer's clock pin, which is the first, and ends with the cycle in which the port register loads the word. The bench measures it on every shifted word when a probe in the macro model reports the plane-buffer reads (``make bench-latency``, see Verification limits). A run then fails on a word that takes more than 5 cycles, on a word that has not reached the pins 12 cycles after its read, and on a run that shifts with no word measured. In the bench check of bench-latency on the r18 layout, the worst figure is 4 cycles in every run that shifts, on the RTL, the synthesis netlist and the layout's netlist. It covers 262,458 words in nine runs on the RTL and 260,633 words in eight runs on each netlist.
 
 **Port budgets.** The budgets are counted from the mean clock arrival at the port registers, and insertion delay does not consume them. Each port has a register at its pin.
 
@@ -532,8 +532,8 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make sh-clk-window``
    * - Plane-buffer read to port pin
      - 5 cycles at most
-     - 4 cycles, by construction
-     - No check measures it
+     - 4 cycles worst, every shifted word on the RTL and both netlists (bench check of bench-latency, r18 layout)
+     - ``make bench-latency``
    * - Correction window of a row (``bench_row_write_cycles``)
      - 1,000 cycles at most
      - 940 (r08)
@@ -592,14 +592,14 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - none (r18)
      - ``make views-sdc-read``
 
-``make own-checks`` runs the eleven own checks in the table, and ``make own-bad`` shows each of them failing on a bad input. ``make ci`` runs the bench through the sign-off command, placement, equivalence, the early sign-off and the floorplan check with its bad case.
+``make own-checks`` runs the twelve own checks in the table, and ``make own-bad`` shows each of them failing on a bad input. ``make ci`` runs the bench through the sign-off command, the blanked-display check with its bad case, the latency check on the RTL with its bad case, placement, equivalence, the early sign-off and the floorplan check with its bad case.
 
 Verification limits
 -------------------
 
 Every target is met on the closed layout (r18), and a clean clone rebuilds the same layout (r19). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the closed layout from a configuration of their own and had not finished after three hours. On the layout before the fill fix they found only 98 pSD.b markers, each in a gap without fill that the fill now covers (record of r18).
 
-The read-to-pin latency of 4 cycles follows from the register stages and is not measured, because the bench checks the pins against the reference model and not the latency itself.
+The read-to-pin latency is measured with a probe bound into the plane buffers' macro model. The sign-off command's bench may not reach inside the design, so neither its bench check nor its gate-level runs measure the latency. ``make bench-latency`` runs the same bench with the probe in the simulator instead, on the RTL and on both netlists, and ``make bench-latency-bad`` shows it failing on RTL with one more register stage behind the plane buffers. The netlists run without reset_min and scan_mode, because the cell models update a flop 0.1 ns after its clock edge, which fails their reset and shift-mode checks there. The functional display of the scan_mode run is therefore measured on the RTL alone.
 
 Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports within the rules of *Interface*. Three are those of earlier runs, and the fourth came with the port gate. Each of the three older ones was tried on a copy of the RTL with the bench runs and the test below.
 
