@@ -301,6 +301,121 @@ while {[llength $remaining]} {
 rewire $next $previous
 puts "eco: [llength $flops] flip-flops stitched after [$correct_on getName]"
 
+# taps that reach far or gain too many loads drive the change through spare repeaters
+# Each long tap passes two inverting spares (an inverter, or a NAND or NOR with its inputs joined)
+# in the two groups on its way that make the longest stage shortest. A near tap with too many loads gets one spare buffer beside its new loads.
+proc spare_groups {} {
+  global block
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g\d+)_} [$inst getName]] && [string match *_tie_* [$inst getName]] == 0} {
+      regexp {^(spare_g\d+)_} [$inst getName] -> group
+      dict lappend groups $group $inst
+    }
+  }
+  return $groups
+}
+
+proc group_place {members} {
+  set x 0.0
+  set y 0.0
+  foreach inst $members { lassign [place_of $inst] px py; set x [expr {$x + $px}]; set y [expr {$y + $py}] }
+  return [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+}
+
+proc take_inverting {group_name} {
+  upvar 1 free free
+  foreach master {sg13g2_inv_1 sg13g2_nor2_1 sg13g2_nand2_1} {
+    if {![dict exists $free $master]} continue
+    foreach inst [dict get $free $master] {
+      if {[string match ${group_name}_* [$inst getName]]} {
+        dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+        return $inst
+      }
+    }
+  }
+  error "no inverting spare left in $group_name"
+}
+
+proc inverting_left {group_name} {
+  upvar 1 free free
+  foreach master {sg13g2_inv_1 sg13g2_nor2_1 sg13g2_nand2_1} {
+    if {[dict exists $free $master] && [llength [lsearch -all -glob [lmap inst [dict get $free $master] { $inst getName }] ${group_name}_*]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drive_stage {cell input} {
+  global block
+  $cell setDoNotTouch 0
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} { rewire $iterm $input }
+  }
+  set output [odb::dbNet_create $block "eco_[$cell getName]"]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isOutputSignal]} { rewire $iterm $output }
+  }
+  $cell setDoNotTouch 1
+  return $output
+}
+
+# every spare not used by the change is free for repeaters
+set free [dict create]
+dict for {group members} [spare_groups] {
+  foreach inst $members {
+    if {[lsearch -exact [dict values $placed] $inst] < 0} { dict lappend free [[$inst getMaster] getName] $inst }
+  }
+}
+set groups [spare_groups]
+set repeaters 0
+foreach tap [dict keys $taps] {
+  if {$tap eq "blank_request_n"} continue
+  set net [dict get $taps $tap]
+  set loads [lmap iterm [$net getITerms] { expr {[string match spare_g* [[$iterm getInst] getName]] && ![$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {![llength $loads]} continue
+  set source [place_of [driver_of $net]]
+  set sink [group_place [lmap iterm $loads { $iterm getInst }]]
+  set reach [expr {abs([lindex $source 0] - [lindex $sink 0]) + abs([lindex $source 1] - [lindex $sink 1])}]
+  if {$reach > 500} {
+    set stations {}
+    set best_segment 1e9
+    set candidates {}
+    dict for {group members} $groups {
+      set place [group_place $members]
+      set to_source [expr {abs([lindex $place 0] - [lindex $source 0]) + abs([lindex $place 1] - [lindex $source 1])}]
+      set to_sink [expr {abs([lindex $place 0] - [lindex $sink 0]) + abs([lindex $place 1] - [lindex $sink 1])}]
+      if {$to_source + $to_sink <= 1.35 * $reach && [inverting_left $group]} { lappend candidates [list $group $place $to_source $to_sink] }
+    }
+    foreach first $candidates {
+      foreach second $candidates {
+        lassign $first group_a place_a source_a
+        lassign $second group_b place_b source_b sink_b
+        if {$group_a eq $group_b || $source_a >= $source_b} continue
+        set middle [expr {abs([lindex $place_a 0] - [lindex $place_b 0]) + abs([lindex $place_a 1] - [lindex $place_b 1])}]
+        set segment [tcl::mathfunc::max $source_a $middle $sink_b]
+        if {$segment < $best_segment} { set best_segment $segment; set stations [list $group_a $group_b] }
+      }
+    }
+    if {![llength $stations]} { error "no spare groups on the way of $tap" }
+    set input $net
+    foreach station $stations {
+      set input [drive_stage [take_inverting $station] $input]
+      incr repeaters
+    }
+    foreach iterm $loads { rewire $iterm $input }
+    puts [format "eco: %s reaches %.0f um, repeated in %s, longest stage %.0f um" $tap $reach [join $stations ", "] $best_segment]
+  } elseif {[load_count $net] > $fanout_limit} {
+    set buffer [take_spare sg13g2_buf_2 $sink]
+    set input [drive_stage $buffer $net]
+    foreach iterm $loads { rewire $iterm $input }
+    incr repeaters
+    puts [format "eco: %s with %d loads, buffered by %s" $tap [expr {[llength $loads] + [load_count $net] - [llength $loads]}] [$buffer getName]]
+  }
+}
+puts "eco: $repeaters repeaters"
+
 foreach spare [dict values $placed] { $spare setDoNotTouch 1 }
 
 # routing of the touched nets only
