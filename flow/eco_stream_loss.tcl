@@ -189,6 +189,9 @@ proc scan_enable_net {net} {
   return 0
 }
 
+# the router follows the edits from here
+global_route -start_incremental
+
 # the change's own nets
 set new_nets [dict create]
 proc change_net {name} {
@@ -203,11 +206,13 @@ proc change_net {name} {
 
 # rewiring
 set touched [dict create]
+set lost [dict create]
 proc rewire {iterm net} {
-  global touched
+  global touched lost
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] $old
+    dict set lost [$old getName] $old
     set held [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -418,17 +423,21 @@ puts "eco: $repeaters repeaters"
 
 foreach spare [dict values $placed] { $spare setDoNotTouch 1 }
 
-# routing of the touched nets only
+# routing of the touched nets only, on Metal2 and Metal3
+# A net that lost a pin loses its wires, which still reach that pin. A net that only gained pins
+# keeps them, and the router adds the new branches. The global route of the session keeps to
+# Metal2 and Metal3, so that the new wires leave the masks from Metal4 up as they are.
 set rerouted 0
-global_route -start_incremental
-dict for {name net} $touched {
+dict for {name net} $lost {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
+set_routing_layers -signal Metal2-Metal3
 global_route -end_incremental
+set_routing_layers -signal Metal2-TopMetal1
 detailed_route -output_drc $out/6_eco_drc.rpt -verbose 0
-puts "eco: [dict size $touched] nets touched, $rerouted of them rerouted, [dict size $new_nets] new"
+puts "eco: [dict size $touched] nets touched, $rerouted of them rerouted for a lost pin, [dict size $new_nets] new"
 
 write_db $out/6_1_fill.odb
