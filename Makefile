@@ -77,6 +77,9 @@ SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, 
 # extracted parasitics, read as SPEF_DIR/CORNER.spef where given
 SPEF_DIR ?=
 
+# the design description that the own checks read, the patched copy's for the stream-loss change
+DESIGN_JSON ?= design.json
+
 OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
              scan-shift model-check views-sdc-read spare-fit bench-latency
 OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS))
@@ -227,10 +230,10 @@ $(OWN)/cells.v: scripts/cell_models.py
 	python3 scripts/cell_models.py $(STDCELL_TYP) 0.1 $@
 
 # no unknown control output after reset, on the RTL
-$(OWN)/x_after_reset/files.f: design.json $(OWN)/cells.v
+$(OWN)/x_after_reset/files.f: $(DESIGN_JSON) $(OWN)/cells.v
 	mkdir -p $(OWN)/x_after_reset
 	printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) > $@
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" >> $@
+	python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['files']))" >> $@
 	echo tests/x_after_reset_tb.sv >> $@
 
 x-after-reset: $(OWN)/x_after_reset/files.f
@@ -254,7 +257,7 @@ bench-blanked-bad: $(OWN)/cells.v
 	sed -f tests/cases/blanked_data_held.sed rtl/plane_out.sv > $(BLANKED_BAD)/rtl/plane_out.sv
 	! cmp -s rtl/plane_out.sv $(BLANKED_BAD)/rtl/plane_out.sv
 	printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) > $(BLANKED_BAD)/files.f
-	python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))" \
+	python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files'] + d['bench']['files']))" \
 	  | sed 's|^rtl/|$(BLANKED_BAD)/rtl/|' >> $(BLANKED_BAD)/files.f
 	$(call four_state_sim,$(BLANKED_BAD)/files.f,coquina_tb,$(BLANKED_BAD)/sim.log,+incdir+tb +test=settings +seed=5)
 	! grep -q "^BENCH PASS" $(BLANKED_BAD)/sim.log
@@ -268,12 +271,12 @@ bench-blanked-bad: $(OWN)/cells.v
 LATENCY = $(OWN)/latency
 LATENCY_BAD = $(OWN)/latency_bad
 LATENCY_PROBE = tests/plane_read_probe.sv
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 
 # $(call latency_list,DESIGN_FILES,FOLDER): FOLDER/files.f with the cell and macro models, the design,
 # the bench and the probe
 latency_list = mkdir -p $(2) && printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) $(1) > $(2)/files.f && \
-  python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $(2)/files.f && \
+  python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))" >> $(2)/files.f && \
   echo $(LATENCY_PROBE) >> $(2)/files.f
 
 # Two runs are left out on the netlists, where the cell models update a flop 0.1 ns after its clock
@@ -294,7 +297,7 @@ latency_runs = status=0; \
     else \
       echo "$(notdir $(1)) $$run: FAIL, $$(grep -m 1 -o 'ERROR .*\|BENCH FAIL.*' $(1)/$$run.log)"; status=1; \
     fi; \
-  done < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"); \
+  done < <(python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))"); \
   exit $$status
 
 .PHONY: bench-latency bench-latency-rtl bench-latency-synth bench-latency-layout bench-latency-bad
@@ -355,10 +358,10 @@ scan-shift-bad: $(OWN)/scan/files.f $(OWN)/scan/chain_lengths.svh
 	grep -q "wrong [1-9]" $(OWN)/scan/cut.log
 
 # standby against full-load standard-cell power, with the bench's activity on the layout's netlist
-$(OWN)/power/files.f: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v design.json
+$(OWN)/power/files.f: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v $(DESIGN_JSON)
 	mkdir -p $(OWN)/power
 	printf '%s\n' $(abspath $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v) $(SRAM_MODELS) > $@
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['files']))" >> $@
+	python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))" >> $@
 
 BENCH_SOURCES = $(wildcard tb/*.sv tb/*.svh model/*.sv)
 
@@ -467,7 +470,7 @@ ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/coquina_sfmt/eco
 ECO_PATCHES = $(wildcard eco/*.patch)
 ECO_PORTS = eco/stream_loss_ports.sv
 
-.PHONY: eco-src eco-synth eco-layout eco-final eco-signoff
+.PHONY: eco-src eco-synth eco-layout eco-final eco-signoff eco-own-checks
 
 $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/*) constraints/func.sdc constraints/shift.sdc
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -507,6 +510,15 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 eco-final: $(ECO_RESULTS)/6_final.gds eco-synth
+
+# own checks on the change's layout, with the patched sources
+ECO_OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
+                 scan-shift
+
+eco-own-checks: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory own-checks OWN=$(BUILD)/own_eco DESIGN_JSON=$(ECO_SRC)/design.json \
+	  OWN_DEF=$(ECO_RESULTS)/6_final.def FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_GDS=$(ECO_RESULTS)/6_final.gds \
+	  OWN_CHECKS="$(ECO_OWN_CHECKS)"
 
 
 # added cells by class at every stage database, a report

@@ -238,32 +238,31 @@ set blank_any [change_net blank_any_n]
 rewire [$correct_cone findITerm B1] $blank_any
 rewire [$shift_cone findITerm B] $blank_any
 
-# clocks: the flip-flops that the boundary steers on leaf nets straight, the timeout behind one
-# spare buffer, since its inputs come 1.3 mm from the configuration unit and have hold to spare
-set direct [lsearch -all -inline -not -glob -index 0 $flops *timeout*]
-set buffered [lsearch -all -inline -glob -index 0 $flops *timeout*]
-set leaves [nets_near clock $anchor]
-foreach flop $direct {
-  lassign $flop name spare
-  set leaves [lsort -real -index 0 $leaves]
-  set index [lsearch -index 1 -not -exact $leaves 0]
-  if {$index < 0} { error "no ungated clk_core leaf with room for $name" }
-  lassign [lindex $leaves $index] d room net
-  rewire [$spare findITerm CLK] $net
-  lset leaves $index 1 [expr {$room - 1}]
-  puts [format "eco: %s on %s, %.0f um" $name [$net getName] $d]
-}
-if {[llength $buffered]} {
-  set index [lsearch -index 1 -not -exact $leaves 0]
-  lassign [lindex $leaves $index] d room leaf
-  set buffer [take_spare sg13g2_buf_2 [place_of [lindex $buffered 0 1]]]
+# clocks
+# The loss and the frame flag take the ungated leaf of correct_on, which their result steers. The
+# count and the timeout each get a leaf of their own, a spare buffer on the net that feeds that leaf's
+# buffer, so that they arrive with the leaves of the tree. A spare buffer hung on a leaf had put
+# the timeout 0.16 ns after the latest sink, and a far buf_2 leaf gave a 0.19 ns edge.
+set leaf [pin_net $correct_on CLK]
+set leaf_driver [driver_of $leaf]
+set parent [pin_net $leaf_driver A]
+set direct [lsearch -all -inline -regexp -index 0 $flops {stream_lost|frame_seen}]
+if {[load_count $leaf] + [llength $direct] > $fanout_limit} { error "[$leaf getName] has no room for [llength $direct] flip-flops" }
+foreach flop $direct { rewire [[lindex $flop 1] findITerm CLK] $leaf }
+puts "eco: [llength $direct] flip-flops on [$leaf getName]"
+foreach {register label} {missed count timeout timeout} {
+  set group [lmap flop $flops { expr {[string first ".$register\[" [lindex $flop 0]] >= 0 ? $flop : [continue]} }]
+  if {![llength $group]} { error "no flip-flops of $register" }
+  if {[load_count $parent] >= $fanout_limit} { error "[$parent getName] has no room for another leaf" }
+  set buffer [take_spare sg13g2_buf_2 [place_of [lindex $group 0 1]]]
   $buffer setDoNotTouch 0
-  rewire [$buffer findITerm A] $leaf
-  set branch [odb::dbNet_create $block eco_timeout_clock]
+  rewire [$buffer findITerm A] $parent
+  set branch [odb::dbNet_create $block eco_${label}_clock]
   $branch setSigType CLOCK
   rewire [$buffer findITerm X] $branch
-  foreach flop $buffered { rewire [[lindex $flop 1] findITerm CLK] $branch }
-  puts [format "eco: %d timeout flip-flops on %s behind %s, %.0f um" [llength $buffered] [$leaf getName] [$buffer getName] $d]
+  $buffer setDoNotTouch 1
+  foreach flop $group { rewire [[lindex $flop 1] findITerm CLK] $branch }
+  puts "eco: [llength $group] $label flip-flops on a leaf of [$parent getName] through [$buffer getName]"
 }
 
 # resets and scan enables on the nearest nets with room

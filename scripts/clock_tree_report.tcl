@@ -68,11 +68,19 @@ proc trace_net {net} {
 }
 
 # sinks: register clock pins and macro clock pins
-# spare flip-flops, whose clocks are tied off, are counted apart
+# spare flip-flops whose clocks are tied off are counted apart
+proc tied_off {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [$driver instance] ref_name]]} { return 1 }
+  }
+  return 0
+}
 set sinks [dict create]
 set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-  if {[string match spare_g* [get_full_name $pin]]} {
+  if {[string match spare_g* [get_full_name $pin]] && [tied_off $pin]} {
     incr spare_flops
   } elseif {![string match sg13g2_*lgcp_* [get_property [$pin instance] ref_name]]} {
     dict set sinks [get_full_name $pin] $pin
