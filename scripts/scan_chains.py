@@ -99,10 +99,16 @@ def main():
         inverted.append(inversions % 2)
 
     all_flops = sum(1 for name, (kind, *_) in layout.components.items() if FLOP.fullmatch(kind))
-    spares = sum(1 for name, (kind, *_) in layout.components.items() if FLOP.fullmatch(kind) and name.startswith("spare_g"))
-    print(f"flops on chains: {sum(lengths)} of {all_flops} scan flops in the layout, {spares} of them spare cells off the chains")
-    if any(name.startswith("spare_g") for name in chained):
-        faults.append("a spare flop is on a chain")
+    # a spare flop in use has a clock; one that is still spare has it tied off and must stay off the chains
+    def tied_off(instance):
+        net = pin_net.get((instance, "CLK"))
+        return any(master(other).startswith("sg13g2_tie") for other, _ in layout.nets.get(net, []) if other != "PIN")
+
+    idle = {name for name, (kind, *_) in layout.components.items()
+            if FLOP.fullmatch(kind) and name.startswith("spare_g") and tied_off(name)}
+    print(f"flops on chains: {sum(lengths)} of {all_flops} scan flops in the layout, {len(idle)} of them idle spare cells")
+    if idle & chained:
+        faults.append(f"idle spare flop {sorted(idle & chained)[0]} is on a chain")
     with open(sys.argv[2], "w") as out:
         out.write(f"localparam int CHAIN_LENGTH [{CHAINS}] = '{{{', '.join(str(length) for length in lengths)}}};\n")
         out.write(f"localparam bit CHAIN_INVERTED [{CHAINS}] = '{{{', '.join(str(bit) for bit in inverted)}}};\n")
