@@ -1,0 +1,44 @@
+r23: the stream-loss change in metal on release 1.0.1
+======================================================
+
+r23 is the stream-loss change of release 1.1, made by ``flow/eco_stream_loss.tcl`` on the routed database of release 1.0.1 (the r21 layout). ``make eco-src`` applies ``eco/*.patch`` to a copy of the sources, ``make eco-synth`` synthesizes the patched copy, and the change's new module, ``stream_loss``, is mapped onto the spare cell types alone (``build/eco/mapped.v``, 18 flip-flops and 88 gates). The layout script puts each of these 106 cells on a spare of its type beside the sequencer's control, wires it, and routes what changed.
+
+Connections
+-----------
+
+The script finds every tap by its function in the released layout and stops if one is not as the change plan gives it::
+
+   eco: 106 cells of the change on spare cells
+   eco: 2 flip-flops on clknet_leaf_25__00691_
+   eco: 8 count flip-flops on a leaf of clknet_12_4__f__00691_ through spare_g00_buf_2_0
+   eco: 8 timeout flip-flops on a leaf of clknet_12_4__f__00691_ through spare_g02_buf_2_0
+   eco: 18 flip-flops stitched after u_scan_seq.correct_on$_DFF_PP0_
+   eco: swap_pending reaches 1788 um, repeated in spare_g13, spare_g02, longest stage 1007 um
+   eco: settings_load reaches 1740 um, repeated in spare_g13, spare_g03, longest stage 1027 um
+   eco: 21 repeaters
+   eco: 214 nets touched, 68 of them rerouted for a lost pin, 106 new
+
+- Clocks. ``stream_lost`` and ``frame_seen`` take the ungated leaf of ``correct_on``, which their result steers. The count and the timeout each take a new leaf, a spare ``buf_2`` on the net that feeds that leaf's buffer. A first cut hung the timeout's buffer on a leaf and put the other flip-flops on a weak ``buf_2`` leaf 280 um away: the clock-tree script then failed on 0.635 ns of skew and 2.695 ns of insertion, with a 0.19 ns edge at the slow corner. With the leaves of their own, insertion is 2.585 ns and skew 0.401 ns.
+- Resets, scan enables. Each flip-flop takes the nearest core-reset net and ``scan_en`` net with a free pin under the fanout limit of 8. The reset nets are those whose buffers lead back to the reset of ``correct_on``.
+- Scan. The 18 flip-flops form one run between ``correct_on`` and the flip-flop that it fed, so chain 0 grows from 1,371 to 1,389 flops and still ends on its status flag.
+- Long taps. The nine taps from the configuration unit and the mapper (``timeout`` data, its load enable and ``swap_pending``) run 1.6 to 2.2 mm. Each passes two inverting spares (an inverter, or a NAND or NOR with its inputs joined) in the two groups on its way that make the longest stage shortest. Without them the sign-off command's electrical check failed on 354.5 fF at ``swap_pending`` and 335.4 fF at the load enable against 300 fF. ``display_boundary`` would have had 12 loads, so it drives the change through a spare buffer.
+
+Masks from Metal4 up
+--------------------
+
+The change must leave every mask from Metal4 up as released. ``signoff/coquina_sfmt_eco_masks.toml`` holds the layers in its frozen table and is run with ``--only frozen``. Three attempts missed it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Attempt
+     - Result (changes on Metal4, Via4, Metal5, TopVia1, TopMetal1)
+   * - 1. Every touched net loses its wires and is routed again
+     - 99, 49, 50, 2, 2
+   * - 2. Only nets that lost a pin lose their wires; the session's global route keeps to Metal2 and Metal3
+     - 101, 46, 46, 0, 0 (100, 51, 51, 0, 0 with the clock leaves above)
+   * - 3. In a session from the edited DEF, every untouched net held as special wires, the touched nets routed with Metal3 as the top layer, the result to be spliced back
+     - The router stopped: ``[ERROR DRT-0073] No access point for u_scan_seq.pending_width\[0\]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1). 99 pins have none ... Fixed metal, fill, blockages, neighbours or the die's edge shut them in.``
+
+In attempts 1 and 2 the detailed router takes new wires up to Metal5 whatever layers the global route gives them, and moves neighbouring wires to make way. A top routing layer of Metal3 on the routed database routes anew every net with wire above it (``[WARNING DRT-9675] 10425 nets have wire above the top routing layer and are routed anew``, 10,440 Metal4 changes), so it cannot hold the masks. In attempt 3 nothing may move, and 99 pins of the change, among them the spares' outputs and pins of nets that gained a load, have no way in past the held wires of their neighbours. The best figure is attempt 2: TopVia1 and TopMetal1 (and TopMetal2, on which nothing is drawn) are unchanged, and Metal4, Via4 and Metal5 change at 100, 51 and 51 places. The first places that the check lists are on the change's new nets, the tapped nets (``display_boundary``, the load enable) and the clock nets that it loads. The full list was not analysed. The target stays open.
