@@ -503,6 +503,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/final $(ECO)/cells.tcl flow/eco_stream_lo
 	  { tail -20 $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco/6_0_stream_loss.log; exit 1; }
 	grep "^eco" $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco/6_0_stream_loss.log
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
@@ -510,6 +511,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 eco-final: $(ECO_RESULTS)/6_final.gds eco-synth
+
+# sign-off of the change's layout, its own checks, and the masks that it must keep
+eco-signoff: eco-final
+	@status=0; \
+	signoff run signoff/coquina_sfmt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coquina_sfmt_eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	signoff run signoff/coquina_sfmt_eco_masks.toml --only frozen -j 2 --out $(BUILD)/signoff/coquina_sfmt_eco_masks || status=1; \
+	test $$status -eq 0
 
 # own checks on the change's layout, with the patched sources
 ECO_OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
