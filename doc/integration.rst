@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. Figures marked r18 come from the closing run, whose record is kept with the runs.
+Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. Figures marked r21 come from the run that closed release 1.0.1, whose record is kept with the runs.
 
 Pin order
 ---------
@@ -35,7 +35,7 @@ Clocks
 
 ``clk_core`` (104 MHz, 9.615 ns) enters on the west edge and ``clk_rx`` (62.5 MHz, 16 ns) on the south edge. Each passes a scan multiplexer at its root and then its own tree. ``clk_core`` feeds a trunk with four regional clock gates fixed at taps and 183 leaf gates. ``sh_clk`` is made in the block and leaves it as a data output. ``scan_clk`` (25 MHz, 40 ns) drives both trees in shift mode only.
 
-The latency below is the late arrival of the rising edge at the sinks from each clock pin, with the 5% derates of the constraints, over all clock pins of flops and SRAM macros, on the routed layout of r18 with nominal-RC extraction. The chip's clock tree must balance its own sinks against it, at each corner.
+The latency below is the late arrival of the rising edge at the sinks from each clock pin, with the 5% derates of the constraints, over all clock pins of flops and SRAM macros, on the routed layout of release 1.0.1 (r21) with nominal-RC extraction. The chip's clock tree must balance its own sinks against it, at each corner. ``scan_clk`` in shift mode reaches the same sinks through both trees.
 
 .. list-table::
    :header-rows: 1
@@ -49,21 +49,28 @@ The latency below is the late arrival of the rising edge at the sinks from each 
      - Fast min
      - Fast max
    * - ``clk_core``
-     - 2.073
-     - 2.431
-     - 1.365
-     - 1.580
+     - 2.133
+     - 2.531
+     - 1.385
+     - 1.665
      - 0.957
-     - 1.101
+     - 1.164
    * - ``clk_rx``
-     - 1.166
-     - 1.258
-     - 0.758
-     - 0.821
-     - 0.531
-     - 0.568
+     - 1.230
+     - 1.306
+     - 0.785
+     - 0.843
+     - 0.536
+     - 0.576
+   * - ``scan_clk`` (shift mode)
+     - 2.157
+     - 2.555
+     - 1.399
+     - 1.678
+     - 0.968
+     - 1.175
 
-The specification sets the clock plan of each region with a planned insertion of 2.2 ns at the slow corner and a limit of 2.7 ns for the whole tree. The regions measured in r18 at the slow corner:
+The specification sets the clock plan of each region with a planned insertion of 2.2 ns at the slow corner and a limit of 2.7 ns for the whole tree. The regions measured in r21 at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -76,28 +83,28 @@ The specification sets the clock plan of each region with a planned insertion of
    * - fw
      - Mapper, frame store, six frame banks
      - 2.2
-     - 2.100 to 2.411
+     - 2.133 to 2.494
    * - cor
      - Window buffer, lanes, gain table, corner turn
      - 2.2
-     - 2.131 to 2.431
+     - 2.141 to 2.531
    * - pb
      - Plane buffers, read capture and select
      - 2.2
-     - 2.073 to 2.379
+     - 2.243 to 2.501
    * - cfg
      - Configuration unit
      - 2.2
-     - 2.248 to 2.397
+     - 2.383 to 2.481
    * - ungated
      - Dispatch, sequencer control, port registers and ``sh_clk`` (behind their leaf gate), synchronizers
      - 2.2
-     - 2.173 to 2.366
+     - 2.315 to 2.462
 
 Ports
 -----
 
-Every port budget of the block counts from the mean arrival of its clock at the block's own registers, so the chip's clock at the pin plus the latency above is the reference. The hand-off SDC writes each budget out as a number against that arrival. The timing models give the same figures as arcs at the pins, and agree with flat timing of the routed block within 20 ps at every corner (``make model-check``, r18).
+Every port budget of the block counts from the mean arrival of its clock at the block's own registers, so the chip's clock at the pin plus the latency above is the reference. The hand-off SDC writes each budget out as a number against that arrival. The timing models give the same figures as arcs at the pins, and agree with flat timing of the routed block within 20 ps at every corner (``make model-check``, 3 ps at most in r21).
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +145,7 @@ LED drivers
 
 The ``port_*`` outputs and ``sh_clk`` change only at the falling edge of ``sh_clk``, and the 53 ``port_*`` outputs change within 1.2 ns after it at the pins. The LED drivers must therefore shift on the rising edge of ``sh_clk`` and latch on the falling edge of ``port_lat``, with a latch that is transparent while ``port_lat`` is high. ``sh_clk`` is high for two ``clk_core`` cycles and low for two (19.2 ns each), so a driver sees at least 18.0 ns of setup before the rising edge and 19.2 ns of hold after it, less the skew of the board traces. The latch closes on the complete plane without a pause in ``sh_clk``.
 
-The layout meets the window. The outputs change 0.508 to 0.663 ns after the fall of ``sh_clk`` at the slow corner, 0.338 to 0.415 ns at typical and 0.229 to 0.290 ns at fast (r18). Each port output is launched by a register at its pin through the same stage (a delay cell and a ``buf_4`` for data, a ``buf_4`` for ``sh_clk``), and all 54 registers share one leaf gate that opens on the edges of ``sh_clk``.
+The layout meets the window. The outputs change 0.526 to 0.645 ns after the fall of ``sh_clk`` at the slow corner, 0.331 to 0.405 ns at typical and 0.225 to 0.279 ns at fast (r21). Each port output is launched by a register at its pin through the same stage (a delay cell and a ``buf_4`` for data, a ``buf_4`` for ``sh_clk``), and all 54 registers share one leaf gate that opens on the edges of ``sh_clk``.
 
 ``port_oe_n`` is active low and is high while ``port_lat`` is high. The block drives no output-enable pulse shorter than one ``sh_clk`` period. While the display is blanked, ``sh_clk``, ``port_lat`` and the data are low and ``port_oe_n`` is high.
 
@@ -176,9 +183,9 @@ The MAC need not be reset with the block. After a reset of the packet path the b
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps for VDD and VSS, which run north to south across the core, and nothing is drawn on TopMetal2. The chip grid must run TopMetal2 straps across the block, at right angles to them, at a pitch of 150 um or less, with TopVia2 arrays at every crossing with the block's TopMetal1 straps. The block's static IR drop is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share of the chip's drop. The sign-off command measured 0.036% on VDD and 0.029% on VSS in r18. The drop of the chip grid up to the crossings adds to it.
+The block's supply pins are its TopMetal1 straps for VDD and VSS, which run north to south across the core, and nothing is drawn on TopMetal2. The chip grid must run TopMetal2 straps across the block, at right angles to them, at a pitch of 150 um or less, with TopVia2 arrays at every crossing with the block's TopMetal1 straps. The block's static IR drop is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share of the chip's drop. The sign-off command measured 0.033% on VDD and 0.027% on VSS in r21. The drop of the chip grid up to the crossings adds to it.
 
-At the typical corner the standard cells draw 12.987 mW at full load, over the steady window of the workload, and 1.742 mW in standby, with the display blanked and no packets (13.4% of full load, r18). The sign-off command puts the whole block, the nine SRAM macros included, at 20.21 mW over the same window (r18). These are estimates from a routed layout with nominal-RC extraction.
+At the typical corner the standard cells draw 13.117 mW at full load, over the steady window of the workload, and 1.858 mW in standby, with the display blanked and no packets (14.2% of full load, r21). The spare cells draw leakage only. The sign-off command puts the whole block, the nine SRAM macros included, at 20.34 mW over the same window (r21). These are estimates from a routed layout with nominal-RC extraction.
 
 Antennas
 --------
@@ -214,7 +221,7 @@ Every input pin has an antenna diode (``sg13g2_antennanp``) beside it, within 12
      - 0.707 to 0.709
      - driver
 
-The block's GDS passes the kit's antenna rules in the sign-off run and a stricter copy of the kit's antenna deck that counts no driver joined only through a higher metal (``make antenna-strict``). The worst ratio in r18 was 143.0 on input-port nets, 176.8 on clock nets and 199.4 on other nets, against the limit of 200.
+The block's GDS passes the kit's antenna rules in the sign-off run and a stricter copy of the kit's antenna deck that counts no driver joined only through a higher metal (``make antenna-strict``). The worst ratio in r21 was 154.8 on input-port nets, 164.1 on clock nets and 199.5 on other nets, against the limit of 200.
 
 Resets
 ------
@@ -235,7 +242,7 @@ The root multiplexers are plain cells, and ``scan_mode`` also releases the reset
    * - Chain
      - In
      - Out
-     - Flops (r18)
+     - Flops (r21)
    * - 0 to 5
      - ``scan_in[0]`` to ``[5]``
      - ``scan_out[0]`` to ``[5]``
@@ -249,7 +256,7 @@ The root multiplexers are plain cells, and ``scan_mode`` also releases the reset
      - ``scan_out[7]``
      - 618, all on ``clk_rx``
 
-Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.257 ns over all scan_clk sinks, r18). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
+Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.398 ns over all ``scan_clk`` sinks and an insertion of 2.555 ns at the slow corner, r21). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
 
 Status flags
 ------------
@@ -259,7 +266,7 @@ In functional mode ``scan_out[7:0]`` carries the status flags of *Interface*, se
 Spare cells
 -----------
 
-The block carries 432 spare cells for changes in metal, in 18 groups of 24 (four ``sg13g2_sdfrbpq_1``, four ``sg13g2_nand2_1``, five ``sg13g2_nor2_1``, three ``sg13g2_inv_1``, three ``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, three ``sg13g2_a21oi_1`` and one ``sg13g2_buf_2``), with 144 tie cells that hold their inputs low. Six groups stand beside the scan sequencer and four beside the configuration registers in the north band, and eight cover the south strip, the west corridor, channel C and the north band at a pitch of about 1,000 by 560 um. Their names start with ``spare_g`` and the group number. They hold still (clocks, resets and inputs low, outputs open), draw leakage only, and are on no scan chain. The specification gives the placement rule (section Spare cells).
+The block carries 456 spare cells for changes in metal, in 19 groups of 24 (four ``sg13g2_sdfrbpq_1``, four ``sg13g2_nand2_1``, five ``sg13g2_nor2_1``, three ``sg13g2_inv_1``, three ``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, three ``sg13g2_a21oi_1`` and one ``sg13g2_buf_2``), with 152 tie cells that hold their inputs low. Six groups stand beside the scan sequencer's refresh and blanking control at the east end of the packet area, four beside the configuration registers in the north band, and nine cover the south strip, the west corridor, channel C and the north band at a pitch of about 1,000 by 560 um. Their names start with ``spare_g`` and the group number. They hold still (clocks, resets and inputs low, outputs open), draw leakage only, and are on no scan chain. The specification gives the placement rule (section Spare cells).
 
 Hand-off views
 --------------

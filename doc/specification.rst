@@ -251,41 +251,41 @@ Clock plan
      - 1747.2, 888.3 (middle of channel C)
      - Mapper, frame store, six frame banks
      - 2.2
-     - 2.100 to 2.411
+     - 2.133 to 2.494
    * - cor
      - ``u_clock_ctrl.u_cor_gate``
      - 1324.8, 1341.9 (foot of the north band above V1)
      - Window buffer, lanes, gain table, corner turn
      - 2.2
-     - 2.131 to 2.431
+     - 2.141 to 2.531
    * - pb
      - ``u_clock_ctrl.u_pb_gate``
      - 2169.6, 34.0 (south end of V2)
      - Plane buffers, read capture and select
      - 2.2
-     - 2.073 to 2.379
+     - 2.243 to 2.501
    * - cfg
      - ``u_clock_ctrl.u_cfg_gate``
      - 310.1, 1341.9 (west part of the north band)
      - Configuration unit
      - 2.2
-     - 2.248 to 2.397
+     - 2.383 to 2.481
    * - ungated
      - none
      - Trunk
      - Dispatch, sequencer control and row timer, port registers and ``sh_clk`` (behind their leaf gate), ``sh_clk`` divider, gate-enable flops, synchronizers
      - 2.2
-     - 2.173 to 2.366
+     - 2.315 to 2.462
 
-Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r18 with nominal-RC extraction, so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.431 ns and skew 0.358 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 120 ps, against 150 ps. SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r21 with nominal-RC extraction, so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.531 ns and skew 0.398 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 116 ps, against 150 ps. ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits: 2.555 ns of insertion and 0.398 ns of skew (r21). It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout). SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
 
-Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it is 2.431 ns (r18), which leaves 0.269 ns.
+Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns.
 
 Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 8 ns (9.615 ns less 0.9 ns of early arrival, the uncertainty and the flop and gate overheads). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
 
-Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r18), against the required 85%. All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
+Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r21), against the required 85%. The 76 spare flip-flops, whose clocks are tied off, are left out of the count (r21). All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
 
-``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.258 ns of insertion and 0.092 ns of skew (r18). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
+``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.306 ns of insertion and 0.076 ns of skew (r21). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
 
 Leaf gates
 ~~~~~~~~~~
@@ -449,7 +449,7 @@ The trunk is now the largest share of standby. It runs to the 187 gates and must
 Spare cells
 -----------
 
-Spare cells let a later fix be made in metal alone. They are added after global placement in 18 groups, and each group holds 24 cells:
+Spare cells let a later fix be made in metal alone. They are added after global placement in 19 groups, and each group holds 24 cells:
 
 .. list-table::
    :header-rows: 1
@@ -480,11 +480,11 @@ Spare cells let a later fix be made in metal alone. They are added after global 
      - 1
      - buffer
 
-Six groups stand around the centre of the scan sequencer's cells and four around that of the configuration registers, 60 um from it. The other eight lie at a pitch of 1,000 by 560 um from the south strip up, each moved to the nearest place that is 22 um clear of every macro, and are left out where a unit's group is within 150 um. The groups thus cover the south strip, the west corridor, channel C and the north band. All 432 cells and their 144 tie cells are 1.06% of the placed cells.
+Six groups stand 60 um around the median place of the scan sequencer's refresh and blanking control (its registers outside the window buffer, at the east end of the packet area), and four around that of the configuration registers. The window buffer holds 3,088 of the sequencer's 3,847 cells and lies 1.3 mm north of that control, so the sequencer's groups are placed by its control, where a change of the blanking connects. The other nine lie at a pitch of 1,000 by 560 um from the south strip up, each moved to the nearest place that is 22 um clear of every macro, and are left out where a unit's group is within 150 um. The groups thus cover the south strip, the west corridor, channel C and the north band. The 456 cells are 1.1% of the 41,250 placed cells, and their 152 tie cells add 0.4%.
 
 Every input is tied low through a tie cell shared by up to eight pins of its group, so each flip-flop has its clock and reset held low and its output at 0. Outputs are left open. The cells and their tie nets are marked dont-touch, so the repairs leave them alone, and they are added after the scan chains are stitched, so they join no chain. Names start with ``spare_g`` and the group number (``spare_g05_mux2_1_2``, ``spare_g05_tie_3``), so a change script finds them by query.
 
-The mix was chosen for the next expected change, which blanks the display on stream loss with about 20 flip-flops and 80 gates beside the scan sequencer. A sketch of that logic (an 8-bit timeout, an 8-bit count and two flags) maps onto these cell types alone as 18 flip-flops and 94 gates, and fits on the 144 spare cells within 150 um of the scan sequencer's centre (``make spare-fit``, which fails with a 16-bit count).
+The mix was chosen for the next expected change, which blanks the display on stream loss with about 20 flip-flops and 80 gates beside the scan sequencer. A sketch of that logic (an 8-bit timeout, an 8-bit count and two flags) maps onto these cell types alone as 18 flip-flops and 94 gates, and fits on the 144 spare cells within 150 um of the median place of the scan sequencer's control (``make spare-fit``, which fails with a 16-bit count).
 
 Equivalence, LVS and the project's checks treat the spares as follows. The equivalence checks compare outputs and the registers that reach them, so the spare flip-flops, whose outputs reach nothing, do not take part. LVS compares the layout with the netlist written from the same database, and both hold the spares. The gated-share count and the clock-tree script leave out flip-flops whose clock is driven by a spare tie cell, and print how many. The power script gives the spares a class of their own, which has leakage only.
 
@@ -554,23 +554,23 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - Checked by
    * - Setup and hold slack in both modes, both corners
      - 0 ns or more
-     - Setup +1.276 ns, hold +0.037 ns (r18). Hold was -0.237 ns in shift mode before the ECO stage (r08).
+     - Setup +1.369 ns, hold +0.036 ns (r21). Hold was -0.237 ns in shift mode before the ECO stage (r08).
      - ``make signoff``
    * - Clock insertion delay per domain, SRAM clock pins included
      - 2.7 ns at most
-     - ``clk_core`` 2.431 ns and ``clk_rx`` 1.258 ns (r18)
+     - ``clk_core`` 2.531 ns, ``clk_rx`` 1.306 ns, and ``scan_clk`` 2.555 ns over both trees in shift mode (r21; 2.896 ns on the r18 layout)
      - ``make clock-tree``
    * - Clock skew per domain, SRAM clock pins included
      - 0.6 ns at most
-     - ``clk_core`` 0.358 ns and ``clk_rx`` 0.092 ns (r18)
+     - ``clk_core`` 0.398 ns, ``clk_rx`` 0.076 ns, ``scan_clk`` 0.398 ns in shift mode (r21)
      - ``make clock-tree``
    * - Clock-pin slew at the typical corner
      - 150 ps at most
-     - 120 ps (r18)
+     - 116 ps (r21)
      - ``make clock-tree``
    * - Change of the ``port_*`` outputs after the fall of ``sh_clk`` at the pins
      - 1.2 ns at most
-     - 0.508 to 0.663 ns at slow, 0.338 to 0.415 at typical, 0.229 to 0.290 at fast (r18). It was not met before the port output stages were placed at their pins (0.639 ns before the fall, r10).
+     - 0.526 to 0.645 ns at slow, 0.331 to 0.405 at typical, 0.225 to 0.279 at fast (r21). It was not met before the port output stages were placed at their pins (0.639 ns before the fall, r10).
      - ``make sh-clk-window``
    * - Plane-buffer read to port pin
      - 5 cycles at most
@@ -582,23 +582,23 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - Every bench run, figure from ``+test=workload``
    * - ``clk_core`` flops behind regional gates
      - 85% at least
-     - 97.5%, 9,358 of 9,594 (r18)
+     - 97.5%, 9,358 of 9,594, the 76 spare flip-flops left out (r21)
      - ``make gated-share``
    * - 1024-word macros behind regional gates
      - 8 of 8
-     - 8 of 8 (r18)
+     - 8 of 8 (r21)
      - ``make gated-share``
    * - Standby standard-cell power against full load, typical corner
      - 15% at most
-     - 13.4% (r18). 31.4% in r10, 14.4% after the leaf gates of r11, 15.4% once the port output stages were added (r12), 13.4% with the port gate
+     - 14.2% (r21). 31.4% in r10, 14.4% after the leaf gates of r11, 15.4% once the port output stages were added (r12), 13.4% with the port gate (r18)
      - ``make power-ratio``
    * - Static IR drop per rail
      - 3% at most
-     - 0.036% on VDD, 0.029% on VSS (r18)
+     - 0.033% on VDD, 0.027% on VSS (r21)
      - ``make signoff``
    * - Utilization, cells and macros over the core
      - 53%, within 52% to 57%
-     - 53.8% (r18)
+     - 54.0% (r21)
      - ``make utilization``
    * - Cell density in channel C
      - 55% at most
@@ -606,32 +606,32 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make check-floorplan``
    * - Nothing drawn on TopMetal2
      - none
-     - None (r18)
+     - None (r21)
      - ``make tm2-spacing``
    * - Unknown control outputs after reset
      - none
-     - None in 201,464 samples (r18)
+     - None in 201,464 samples (r21)
      - ``make x-after-reset``
    * - Scan shift through every chain
      - 8 chains
-     - Six chains of 1,371 flops, one of 1,368 and one of 618 (r18)
+     - Six chains of 1,371 flops, one of 1,368 and one of 618, no spare flip-flop on a chain (r21)
      - ``make scan-shift``
    * - Placed cells
      - 62,000 at most
-     - 30,074 after synthesis, 40,784 placed (r18)
+     - 30,074 after synthesis, 41,250 placed, 456 of them spare cells (r21)
      - ``make signoff``
 
    * - Antenna ratio on the block's GDS, strict deck
      - 200 at most
-     - 199.4 worst, 143.0 on input-port nets, 176.8 on clock nets (r18)
+     - 199.5 worst, 154.8 on input-port nets, 164.1 on clock nets (r21)
      - ``make antenna-strict``
    * - Timing models against flat timing of the routed block
      - 20 ps at most
-     - 4 ps at most, every corner and port group (r18)
+     - 3 ps at most, every corner and port group (r21)
      - ``make model-check``
    * - Hand-off SDC against the netlist
      - no warning
-     - none (r18)
+     - none (r21)
      - ``make views-sdc-read``
 
 ``make own-checks`` runs the twelve own checks in the table, and ``make own-bad`` shows each of them failing on a bad input. ``make ci`` runs the bench through the sign-off command, the blanked-display check with its bad case, the latency check on the RTL with its bad case, placement, equivalence, the early sign-off and the floorplan check with its bad case.
