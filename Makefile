@@ -470,7 +470,7 @@ ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/coquina_sfmt/eco
 ECO_PATCHES = $(wildcard eco/*.patch)
 ECO_PORTS = eco/stream_loss_ports.sv
 
-.PHONY: eco-src eco-synth eco-layout eco-final eco-signoff eco-own-checks
+.PHONY: eco-src eco-synth eco-layout eco-final eco-signoff eco-own-checks eco-views eco-views-update
 
 $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/*) constraints/func.sdc constraints/shift.sdc
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -519,6 +519,16 @@ eco-signoff: eco-final
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	signoff run signoff/coquina_sfmt_eco_masks.toml --only frozen -j 2 --out $(BUILD)/signoff/coquina_sfmt_eco_masks || status=1; \
 	test $$status -eq 0
+
+# hand-off views of the change's layout, the text views committed under views/eco
+ECO_VIEWS = $(BUILD)/views_eco
+
+eco-views: eco-final
+	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) RESULTS=$(ECO_RESULTS)
+
+eco-views-update: eco-views
+	mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEWS)/,$(TEXT_VIEWS)) views/eco/
 
 # own checks on the change's layout, with the patched sources
 ECO_OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \

@@ -3,6 +3,8 @@ r21, r22: spare cells, larger fill and release 1.0.1
 
 r21 is the layout of ``make final`` at eight threads on commit 984f982. Against r18 it adds 19 groups of spare cells after global placement, fills with the kit's 8-, 4-, 2- and 1-site fill cells from one setting (``flow/fill.mk``, read by the flow's fill step and by the ECO stage), and takes ``scan_clk`` straight from its pin into the ``clk_core`` root multiplexer, with the input buffer, now a ``buf_8``, on the ``clk_rx`` arm alone. The RTL is that of release 1.0. The whole sign-off ran on it in the work tree with ``--record`` and ``make own-checks`` beside it. r22 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 232f910, which rebuilt that layout from synthesis.
 
+During r21's own checks the views target rebuilt the layout from the tree stage on, because the tree stage's list of inputs had just changed (the builder's limits now have a stamp of their own). The rebuilt DEF is byte for byte that of r21 (SHA-256 070ff884...), as is r22's.
+
 The sign-off command ended r21 with::
 
    PASS  drc          ran 590 KLayout rules
