@@ -178,7 +178,7 @@ A packet is a run of beats that ends with ``tlast``. Its first beat is the heade
    * - 5
      - Scan settings
      - 0
-     - Exactly one word: brightness in ``[6:0]``.
+     - Exactly one word: brightness in ``[6:0]``, and the stream-loss timeout in ``[15:8]`` (added in release 1.1).
    * - 6
      - Display control
      - ``[0]`` blank
@@ -233,13 +233,16 @@ All packets are taken in stream order. A configuration packet is staged and take
    * - Scan settings
      - Brightness, 0 to 64 (a larger value acts as 64)
      - At the next display refresh boundary.
+   * - Scan settings (release 1.1)
+     - Stream-loss timeout *T*, 0 to 255 display refreshes, 0 for no check
+     - At the next display refresh boundary, the same boundary as the brightness of the same packet.
    * - Display control
      - Blank (1) or on (0)
      - Blank at the next display refresh boundary, on at the next correction refresh boundary.
 
 Gain addresses 0 to 127 hold the row gain of panel row *R*, and addresses 128 to 191 the column gain of column ``x = address - 128``. A gap between windows is a time when no correction window is open and the next one opens no sooner than 64 cycles later, so a commit never overlaps a window and a row is never corrected with two settings.
 
-Reset values: map entry *m* is ``128*m[4:2] + 2*m[1:0]`` (modules of 16 rows by 16 columns, in reading order), gamma segment ``8c+s`` has base ``2048*s`` and slope 64 (the value is the pixel times 64), brightness is 64 and the display is blanked. The gain table and the frames are memories and hold no defined value after power-up. They must be written before the first unblank.
+Reset values: map entry *m* is ``128*m[4:2] + 2*m[1:0]`` (modules of 16 rows by 16 columns, in reading order), gamma segment ``8c+s`` has base ``2048*s`` and slope 64 (the value is the pixel times 64), brightness is 64, the stream-loss timeout is 0 and the display is blanked. The gain table and the frames are memories and hold no defined value after power-up. They must be written before the first unblank.
 
 Correction
 ----------
@@ -308,7 +311,24 @@ Slot 13 by refresh counter *f* (plane, weight): 0 (13, 63), 1 (12, 63), 2 (11, 3
 
 Refresh boundaries. The display refresh boundary is the start of row time 0. Brightness is sampled there for all slots shifted in that refresh, *f* steps there, and a blank takes effect there. The correction refresh boundary is the start of row time 7, whose window corrects row 0. A pending frame swap and an unblank take effect there.
 
+At the ports a boundary is the rising ``clk_core`` edge at which ``sh_clk`` falls to begin period 0 of the row time, or would fall while the display is blanked. The row timer starts when the core reset is released and never stops, so the boundaries keep their spacing of 28,800 cycles through blanked time. The first display refresh boundary after a core reset is the 28,810th rising ``clk_core`` edge after ``rst_core_n`` rises, or the 28,811th when the reset synchronizer takes one more edge.
+
 Blanked display. ``port_oe_n`` is high, ``sh_clk``, ``port_lat`` and the data are low, no window opens and no plane buffer is read. ``port_row`` keeps its value. The row timer keeps running. After an unblank, row time 7 corrects row 0 with the display still dark, and shifting starts at row time 0. Slot 0 of that first row time is dark, because no slot 13 was shifted before it. After a core reset the display is blanked.
+
+Stream loss
+-----------
+
+Added in release 1.1. The block blanks the display when frames stop arriving and turns it on again when they return. The check is set by the stream-loss timeout *T* in bits ``[15:8]`` of the scan settings word, counted in display refreshes, and *T* = 0 turns it off. Release 1.0 ignored these bits, so a sender must write them as zero to keep the behaviour of release 1.0.
+
+**Missed-refresh count.** The block keeps a count *M* from 0 to 255. At each display refresh boundary *M* becomes 0 if a frame swap was pending at any time since the previous boundary, and otherwise *M* steps by one and holds at 255. A good frame end packet that finds the back frame undamaged requests a swap, and the request stays pending for at least one cycle, so every such packet clears *M*. A frame end packet that finds the back frame damaged does not, nor does a bad one.
+
+"At any time" is defined at the ports by status flag 4 (frame swap pending), whose register samples the pending swap at every ``clk_core`` edge. *M* becomes 0 at a boundary if flag 4 is high in any cycle from the one that begins 7 cycles before the previous boundary through the one that begins 8 cycles before this boundary. Each cycle thus counts for exactly one boundary.
+
+**Counting window.** For a frame end packet that the block does not hold, the boundary it counts for follows from its ``tlast`` beat within a few cycles of uncertainty, which come from the clock crossing and from the frame-write clock gate. The packet is not held when no swap is pending and no gamma or gain commit is waiting while it and the packet before it arrive. Count the rising ``clk_core`` edges at the ports that follow the rising ``clk_rx`` edge on which its ``tlast`` beat is taken. The packet counts for a boundary that is the 18th of these edges or a later one, and for the next boundary when the boundary is the 14th edge or an earlier one. When the boundary is the 15th, 16th or 17th edge it may count for either. The same window places the boundary at which *T* takes effect, counted from the ``tlast`` beat of the scan settings packet.
+
+**Loss.** The stream is lost at a display refresh boundary where *T* is not 0 and *M* >= *T*, both as they stand after that boundary. The display blanks there, as for a display control blank (see Blanked display), and the ports hold the blanked state while the stream is lost. No window opens and no plane buffer is read, so the block draws standby power. When frames stop, the display therefore goes dark at the *T*-th boundary after the last one at which *M* became 0.
+
+**Recovery.** The loss ends at the first display refresh boundary at which *M* is 0 or *T* is 0. The display then turns on as after an unblank: the correction window of row time 7 of the same refresh corrects row 0, and shifting starts at the next display refresh boundary unless the stream is lost again there. A display control blank in force at the correction refresh boundary keeps the display dark. Raising *T* during a loss does not end it.
 
 Resets
 ------
@@ -322,9 +342,9 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Resets all ``clk_core`` logic at once: configuration to its reset values, display blanked, frame 0 in front, damaged mark and pending swap clear, ports at idle (``port_oe_n`` high, ``port_lat``, ``sh_clk``, ``port_row`` and data low). It reaches the ``clk_rx`` side through a synchronizer, so ``tready`` falls on the second or third ``clk_rx`` edge after the assertion and the packet unit is reset on that edge. Beats taken before then are lost with the packet that they belong to.
+     - Resets all ``clk_core`` logic at once: configuration to its reset values, display blanked, frame 0 in front, damaged mark and pending swap clear, stream-loss timeout and count 0 and no stream loss, ports at idle (``port_oe_n`` high, ``port_lat``, ``sh_clk``, ``port_row`` and data low). It reaches the ``clk_rx`` side through a synchronizer, so ``tready`` falls on the second or third ``clk_rx`` edge after the assertion and the packet unit is reset on that edge. Beats taken before then are lost with the packet that they belong to.
    * - ``rst_rx_n``
-     - Resets the ``clk_rx`` side at once (``tready`` falls asynchronously). It reaches the ``clk_core`` side through a synchronizer, which then clears the FIFO read side and dispatch on a clock edge and aborts the packet in progress: a partial pixel run is dropped, the back frame is marked damaged (also when no pixel packet was open, since words may have been lost in the FIFO), and staged configuration entries are discarded. The rest of the core keeps running, and the display is not disturbed.
+     - Resets the ``clk_rx`` side at once (``tready`` falls asynchronously). It reaches the ``clk_core`` side through a synchronizer, which then clears the FIFO read side and dispatch on a clock edge and aborts the packet in progress: a partial pixel run is dropped, the back frame is marked damaged (also when no pixel packet was open, since words may have been lost in the FIFO), and staged configuration entries are discarded. The rest of the core keeps running, and the display is not disturbed. The stream-loss timeout, the count and a stream loss are kept.
 
 The packet path leaves reset only when both sides have seen both resets released, so the FIFO's two pointers start together. ``tready`` rises no earlier than the fourth ``clk_rx`` edge after both resets are released. The first beat after that is taken as a header if it passes the check, and otherwise the packet unit discards through the next ``tlast``.
 
@@ -357,3 +377,19 @@ Requests that meet
      - The order is free: the packet is either applied in full or lost.
    * - A gamma or gain commit while the display is blanked
      - It is made at once. Status flag 5 may stay low throughout.
+   * - A frame end or a scan settings packet near a display refresh boundary (release 1.1)
+     - The counting window of Stream loss decides the boundary. *T* and the brightness of one packet always take effect at the same boundary.
+   * - A frame swap during a stream loss (release 1.1)
+     - It is made at once, as while blanked, so the display returns with the newest good frame.
+   * - A frame end that finds the back frame damaged during a stream loss (release 1.1)
+     - It clears the mark and leaves *M* as it is. The display stays dark and never returns on the frame in front, unless *T* is set to 0.
+   * - A display control unblank during a stream loss (release 1.1)
+     - The display stays dark until the loss ends, then turns on as given under Recovery.
+   * - A display control blank during a stream loss (release 1.1)
+     - The display stays dark after the loss ends, until an unblank.
+   * - *T* lowered below *M* (release 1.1)
+     - The stream is lost at the boundary at which the new *T* takes effect, unless *M* becomes 0 there. *M* >= *T* is enough, so a count that has passed *T* is never missed.
+   * - A core reset during a stream loss (release 1.1)
+     - *T* and *M* become 0, the loss ends and the display is blanked, as after any core reset.
+   * - A ``clk_rx`` reset during a stream loss (release 1.1)
+     - *T*, *M* and the loss are kept. The reset marks the back frame damaged, so the first frame end after it does not count, and the display returns with the second good frame.
