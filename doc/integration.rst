@@ -173,6 +173,13 @@ While a frame swap is pending the block holds the stream, and ``s_axis_tready`` 
 
 The MAC need not be reset with the block. After a reset of the packet path the block takes the first beat as a header only if it passes the header check, and otherwise discards beats through the next ``tlast``. Only the interrupted packet is lost.
 
+Stream loss
+-----------
+
+Release 1.1 blanks the display when frames stop arriving and turns it on again when they return, as specified in *Interface*, section Stream loss. The scan settings word carries the timeout *T* in bits ``[15:8]``, counted in display refreshes of 277 us, and *T* = 0 turns the check off. Release 1.0 ignored these bits. A sender must therefore write them as zero to keep the behaviour of release 1.0, because random bits there would blank a live display.
+
+*T* must exceed the longest gap between good frame ends, counted in refreshes and rounded up, by at least one. A 60 Hz source sends a frame every 60.2 refreshes and needs *T* of 62 or more, and the largest value, 255, serves sources down to about 14 Hz. When frames stop, the display goes dark between *T* and *T* + 1 refreshes after the last frame swap, and it lights again one to two refreshes after the first good frame end. A ``rst_rx_n`` reset marks the back frame damaged, so after it the display returns only with the second good frame.
+
 Power
 -----
 
