@@ -1,0 +1,276 @@
+Stream-loss change
+==================
+
+Release 1.1 adds the stream-loss function of *Interface*, section Stream loss, to the layout of release 1.0.1 as a change in metal on that layout's spare cells. The RTL and the flow scripts of 1.0.1 stay frozen, so that make still rebuilds the 1.0.1 database. This folder holds the RTL patch and the bench patch, which make applies to a copy of the sources, and the ECO script that edits the routed database. The change adds four registers of 18 flip-flops in all and about 90 gates, and it alters one existing cone, the blank condition of the scan sequencer.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 7 7 30 28
+
+   * - Register
+     - Module
+     - Bits
+     - Reset
+     - Clock
+     - Loads
+   * - ``timeout``
+     - ``cfg_regs``
+     - 8
+     - 0
+     - ``clk`` (cfg region), as ``brightness``
+     - With ``brightness``, when a scan settings packet commits
+   * - ``missed``
+     - ``scan_seq``
+     - 8
+     - 0
+     - ``clk_root``, ungated
+     - At each display refresh boundary
+   * - ``frame_seen``
+     - ``scan_seq``
+     - 1
+     - 0
+     - ``clk_root``, ungated
+     - Every cycle
+   * - ``stream_lost``
+     - ``scan_seq``
+     - 1
+     - 0
+     - ``clk_root``, ungated
+     - Every cycle
+
+``timeout`` is *T* of *Interface* and ``missed`` is *M*. ``frame_seen`` records a pending swap since the last display refresh boundary, and ``stream_lost`` is the loss. All four are reset by ``rst_n`` of their module, which is the core reset ``core_rst_n``, and by nothing else, so a packet-path reset leaves them as they are.
+
+``clk_root`` of the sequencer is ``clk_core_root``, the output of ``u_clock_ctrl.u_core_mux`` with no gate behind it. It already clocks ``correct_on``, ``shift_on``, ``swap_ok``, ``commit_ok`` and ``pending_width``. In the netlist it is the net ``_00691_``, and the clock tree names its leaves ``clknet_leaf_N__00691_``. The flag must sample the pending swap in every cycle, because a swap made while the display is blanked is pending for one cycle only, and the frame-write gate opens for frame traffic but not for boundaries. The timer gate is open at every boundary, since a boundary falls on the last cycle of an ``sh_clk`` period, so ``missed`` and ``stream_lost`` could use it. They stay on the ungated branch with the flag, which keeps one kind of clock connection for the sequencer's new flip-flops.
+
+Logic
+-----
+
+In the sequencer::
+
+   clear       = frame_seen | swap_pending
+   missed_next = clear ? 0 : (missed == 255 ? 255 : missed + 1)
+   would_set   = timeout != 0 && missed_next >= timeout
+   would_keep  = timeout != 0 && !clear
+   lost_next   = display_boundary ? (would_set | (would_keep & stream_lost)) : stream_lost
+   blank_any   = blank_request | lost_next
+
+   frame_seen  <= !display_boundary && clear
+   missed      <= display_boundary ? missed_next : missed
+   stream_lost <= lost_next
+
+In the configuration unit, beside ``brightness``::
+
+   if (!packet_abort && commit_type == SCAN) timeout <= staging[0][15:8]
+
+``would_set`` is the loss rule with *T* and *M* as they stand after the boundary. ``would_keep`` holds a loss until *M* or *T* is 0, since ``missed_next`` is 0 exactly when ``clear`` is set. The pending swap of each cycle counts for one boundary only: ``frame_seen`` gathers the cycles after a boundary, and ``clear`` adds the cycle that ends at the next one. Because ``timeout`` loads on the same edge as ``brightness``, a settings packet whose commit meets the boundary's edge gives the old *T* and the old brightness to that boundary and both new values to the next.
+
+The blank condition of the sequencer (the ``always_comb`` block that forms ``correct_on_next`` and ``shift_on_next``) reads ``blank_any`` instead of ``blank_request`` in both branches. The display therefore blanks at the boundary where the loss is found, as it does for a display control blank set before that boundary. At a correction refresh boundary ``lost_next`` equals ``stream_lost``, so an unblank waits for the loss to end. ``swap_ok`` and ``window_busy`` take ``correct_on_next`` as before, so a swap during a loss is made at once and no window opens. Nothing else changes.
+
+``cfg_regs`` gains the output ``timeout[7:0]``, and ``scan_seq`` gains the inputs ``timeout[7:0]`` and ``swap_pending``, all wired in ``coquina_sfmt``. The register names and clocks above bind the patch, because equivalence compares the ECO netlist with the patched RTL register by register.
+
+Signals tapped
+--------------
+
+Net names below come from synthesis of the frozen RTL (``make synth``), which the 1.0.1 layout starts from. Placement repair rebuffers and restructures some of these nets, so the ECO script finds each one by its function and checks it before use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Signal
+     - RTL
+     - Netlist
+   * - Display boundary
+     - ``u_scan_seq.display_boundary``, which includes ``period_last``
+     - ``_18312_``, output of the NOR2 ``_37985_``, read by the cones of ``correct_on``, ``shift_on`` and ``swap_ok``
+   * - Pending swap
+     - ``u_pix_map.swap_pending``
+     - Q of that register (fw region), which also drives status flag 4 and a scan link
+   * - Blank request
+     - ``u_cfg_regs.blank_request``
+     - Q net ``_00143_`` of that register, mapped with inverted polarity, so it carries ``!blank_request``
+   * - Settings word ``[15:8]``
+     - ``u_cfg_regs.g_staging[0].entry_data[15:8]``
+     - Q of those eight registers
+   * - Load enable of ``timeout``
+     - ``!packet_abort && commit_type == SCAN``, the enable of ``brightness``
+     - ``_20200_``, output of the AND2 ``_39873_``
+   * - Core reset
+     - ``core_rst_n``
+     - RESET_B net of ``u_scan_seq.correct_on`` or of ``u_cfg_regs.brightness``, never that of the dispatch registers, which is the packet-path reset
+   * - Scan enable
+     - ``scan_en``
+     - SCE net of the chain neighbours
+
+Release 1.0 ignored settings bits ``[15:8]``, but synthesis keeps their eight staging registers, because entry 0 also stages gain packets and the gain write data reads every bit of every entry. The register record lists all 30 bits of entry 0 as kept. Should a later database lack them, the same bits stand in the dispatch word ``u_pkt_dispatch.out_word[15:8]`` only while the payload waits there, one cycle before the commit. ``timeout`` would then load on the configuration unit's take of that word, one edge ahead of ``brightness``, for about four more gates, and the two values of one packet could then take effect at different boundaries.
+
+The inverted blank request reaches the sequencer at two pins: B1 of the A21O ``_40038_``, which feeds ``correct_on_next`` and through it ``swap_ok`` and ``window_busy``, and B of the NAND3 ``_40043_``, which feeds ``shift_on``. These two loads move to a new net that carries ``!blank_any``, formed as ``_00143_ & !lost_next``. The inverter ``_40036_``, which feeds the register's own hold logic in the configuration unit, and the scan link stay on the old net. After placement the old net passes a repair buffer on its way of about 1.3 mm to the sequencer, so the two loads are found below that buffer.
+
+Placement and clocks
+--------------------
+
+The figures in this section come from a placement and clock tree of the 1.0.1 sources built at four threads (``make cts NUM_CORES=4``). The release layout is built at eight threads, so positions differ in detail, and the ECO script must measure them again on the 1.0.1 routed database.
+
+The flow places six spare groups around the sequencer's cell centroid (1705, 1638 um). The window buffer sets that centroid, with 3,088 of the sequencer's 3,847 cells. The sequencer's control, which the change taps, sits in the south beside the plane output, and every other tapped register sits beside the configuration unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells (distance in um)
+     - From the six groups
+     - From the four groups beside the configuration unit
+     - From grid group ``spare_g11``
+   * - Boundary decode and blank cone, at ``correct_on`` (1212, 416)
+     - 1,345
+     - 1,360
+     - 140
+   * - ``u_pix_map.swap_pending`` (433, 1232)
+     - 1,351
+     - 320
+     - 1,174
+   * - Staging entry 0, bits ``[15:8]``
+     - 1,223
+     - 58
+     - 1,362
+   * - ``brightness`` and ``blank_request``
+     - 1,321
+     - 296
+     - 1,178
+   * - Nearest ungated ``clk_core`` leaf
+     - 495 (``cor_clock_on``)
+     - 260 (``cfg_clock_on``)
+     - 140 (``correct_on``)
+
+No ungated leaf has a sink within 150 um of either cluster of groups. The six groups therefore do not serve the change as the spare-cell fit assumed: they hold enough cells, but every signal that the change taps is more than 1.2 mm away. The mapping below splits the change so that the boundary's path to the blank cone stays local.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 18 22
+
+   * - Groups
+     - Cells of the change
+     - Mapped size
+     - Clock
+   * - Four beside the configuration unit
+     - ``timeout`` and its load multiplexers
+     - 8 flip-flops, 8 MUX2
+     - Leaf of ``brightness`` (cfg region)
+   * - Six beside the window buffer
+     - ``missed``, ``frame_seen``, ``clear``, ``missed_next``, ``would_set``, ``would_keep``
+     - 9 flip-flops, 79 gates
+     - Nearest ungated leaf, about 0.5 mm
+   * - ``spare_g11``
+     - ``stream_lost``, ``lost_next`` and the gate that forms ``!blank_any``
+     - 1 flip-flop, 4 gates
+     - Leaf of ``correct_on``, 140 um
+
+The 79 gates are 19 NAND2, 18 NOR2, 14 inverters, 17 AOI21, 6 MUX2 and 5 XOR2, against 24, 30, 18, 18, 18 and 6 in the six groups. Twelve nets run more than 1 mm: ``timeout[7:0]`` and ``swap_pending`` along the north band, ``display_boundary`` north and ``would_set`` and ``would_keep`` south. The frame banks block Metal1 to Metal4 and the change may use Metal1 to Metal3 only, so the three north-south nets pass through channel V1. Each long net needs a driver. The groups hold one ``buf_2`` each, and pairs of inverters can serve as repeaters.
+
+Size
+----
+
+Mapped onto the spare types alone, as the spare-cell fit maps the sketch of the change, the three parts take 18 flip-flops and 91 gates. The sketch takes 18 and 94. The registers are the same. The sketch also takes a frame-end strobe beside the pending swap, which adds nothing because every frame end that requests a swap sets the pending swap. It also ORs its registered loss into the blank, which would blank one refresh late. Written as one module, the change maps to 89 to 101 gates depending on how the compare is written.
+
+The new flip-flops change the figures of the own checks slightly. Ten of them are on the ungated branch, so the share of ``clk_core`` flops behind regional gates falls from 97.5% to 97.4% (9,366 of 9,612) and standby power rises by their clock load.
+
+Scan
+----
+
+Each new flip-flop is a spare ``sg13g2_sdfrbpq_1`` whose SCE, SCD, CLK and RESET_B are tied off. The ECO connects SCE to ``scan_en`` and links SCD and Q into the chain that passes its group, between two flip-flops of that chain. A new flip-flop never becomes a chain's last flip-flop, because each chain ends on the status flag that drives ``scan_out``. All new flip-flops are ``clk_core`` flops, so they join chains 0 to 6 and need no lockup latch. The chains grow by 18 flip-flops in all: eight in the chain through the configuration unit's groups, nine in the chain through the six groups and one in the chain through the sequencer's control. The scan-shift check and the integration notes take the new lengths from the ECO layout. Each new link joins two leaves of different arrival, so its hold in shift mode is checked, and a link that misses is reordered or given a spare buffer, since the ECO adds no base cell.
+
+Counting window
+---------------
+
+The window of *Interface*, section Stream loss, follows from the path of a frame end packet that is not held. Edges are rising ``clk_core`` edges at the ports, counted after the rising ``clk_rx`` edge that takes the ``tlast`` beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Edge
+   * - The next ``clk_rx`` edge, 16 ns later, writes the FIFO word and its Gray write pointer.
+     - Between edges 1 and 3
+   * - The first stage of the pointer synchronizer takes the new pointer (edge *c*).
+     - 2 to 4
+   * - The second stage takes it, then the read side's own register, and the FIFO is no longer empty.
+     - *c* + 1, *c* + 2
+   * - Dispatch loads the header.
+     - *c* + 3
+   * - The mapper takes it and sets ``swap_pending``, one edge later when the dispatch must first open the frame-write gate.
+     - *c* + 4 or *c* + 5, that is 6 to 9
+   * - ``frame_seen`` and ``clear`` see the pending swap.
+     - From the next edge on
+
+The sequencer's boundary edge leads the boundary at the ports by 8 edges, the two ``sh_clk`` periods of the output pipeline. A pending swap set on edge *e* therefore counts for a boundary at the ports that is edge *e* + 9 or later. With *e* from 6 to 9, a boundary on edge 18 or later always takes the frame end, one on edge 14 or earlier never does, and edges 15 to 17 may go either way.
+
+The spread of *c* covers the clock crossing. The first edge after the write at the ports is the 2nd or the 3rd. Insertion delay is 2.07 to 2.43 ns for ``clk_core`` and 1.17 to 1.26 ns for ``clk_rx`` at the slow corner, so the stage can take the pointer on the edge before the write when that edge falls within about 1 ns of it. A pointer that arrives late within its bound of 8.0 ns, or a metastable first stage that resolves to the old value, moves the take one edge later. A simulation of the frozen RTL with no clock delay, with 200 frame ends alone and 900 after pixel packets at random phases, set ``swap_pending`` on edge 7 or 8, and on edge 7 after pixel packets.
+
+A scan settings packet takes the same path to the configuration unit, which commits on edge *c* + 4 and loads ``brightness`` and ``timeout`` on edge *c* + 5, that is 7 to 9. *T* then takes effect at a boundary on edge 18 or later and never at one on edge 15 or earlier, which lies within the same window. The simulation loaded ``brightness`` on edge 8 in 300 packets.
+
+Status flag 4 is launched by a register that samples ``swap_pending`` at every edge, so the flag in the cycle that begins at edge *y* shows the value that ``clear`` and ``frame_seen`` see at edge *y*. A cycle from the one that begins 7 edges before the previous boundary at the ports through the one that begins 8 edges before this boundary counts for this boundary, as *Interface* states.
+
+After a core reset the synchronizer releases ``core_rst_n`` on the 2nd or 3rd edge after ``rst_core_n`` rises, the first ``sh_clk`` period ends 4 edges later, and the sequencer's first display refresh boundary follows after 28,800 cycles. At the ports it is the 28,810th or 28,811th edge, which the simulation showed for the 2nd-edge case.
+
+Bench
+-----
+
+The new cases share two runs, so that the bench check stays within its 40 s. The bench of 1.0.1 writes random bits into settings ``[15:8]``. The patch sets them to zero and changes nothing else in the existing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Run
+     - Case
+     - Checks
+   * - ``+test=stream_loss``
+     - ``loss_t1``, ``loss_t2``
+     - Frames stop at *T* = 1 and 2, and the display blanks at exactly the *T*-th boundary after the last one that cleared *M*.
+   * -
+     - ``recovery``
+     - Frames return. The loss ends at the first boundary after the first good frame end, correction starts at row time 7 and shifting at the next boundary, with the new frame.
+   * -
+     - ``t_zero``
+     - No blanking at *T* = 0 over more refreshes than the other cases use.
+   * -
+     - ``t_lowered``
+     - *T* lowered below *M* blanks at the boundary at which it takes effect.
+   * -
+     - ``t_changed``
+     - *T* raised during a loss keeps it, and *T* = 0 ends it.
+   * -
+     - ``back_to_back``
+     - Frames sent back to back at *T* = 1, each frame end held behind a pending swap, never blank.
+   * -
+     - ``window_edges``
+     - Single frame ends at *T* = 1 with the boundary on the 14th and on the 18th edge after ``tlast``, with the frame-write gate closed before each, and either outcome for the 15th to 17th edge.
+   * -
+     - ``damaged``
+     - A damaged frame and its frame end during a loss leave the display dark. The next good frame brings it back.
+   * -
+     - ``control``
+     - A display control unblank during a loss leaves the display dark until the loss ends. A blank during a loss keeps it dark afterwards.
+   * -
+     - ``blanked_pins``
+     - The blanked-display pin check runs through every loss.
+   * - ``+test=stream_loss_reset``
+     - ``core_reset``
+     - A core reset during a loss clears *T*, *M* and the loss and leaves the display blanked.
+   * -
+     - ``rx_reset``
+     - A ``clk_rx`` reset during a loss keeps it. The first frame end after the reset does not count, and the second good frame ends the loss.
+
+The hold of *M* at 255 takes 255 refreshes, about 7.3 million cycles, which the bench cannot reach in time. An assertion on ``missed`` or a proof on the patched RTL covers it.
+
+Open points
+-----------
+
+- The placement figures above come from a four-thread build and must be confirmed on the 1.0.1 routed database before the mapping is fixed.
+- No ungated leaf lies within 150 um of the groups that take ``missed`` and ``frame_seen``. Their clock needs a route of about 0.5 mm or a spare buffer, and insertion and skew must be measured after the ECO.
+- Twelve nets of more than 1 mm on Metal1 to Metal3 put the target of unchanged masks from Metal4 up at risk. The path from ``timeout`` or ``swap_pending`` through ``would_set`` to the blank cone crosses the north band and channel V1 in one cycle, and its timing must be measured.
+- The spare-cell fit measures reach from the sequencer's centroid, not from the signals that a change taps, so it passed on groups that lie beside the window buffer.
