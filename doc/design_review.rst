@@ -3,7 +3,9 @@ Design review
 
 The architecture of the block was reviewed before design work by reviewers who had only the requirements and the architecture. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans and the design's own hazards), recomputed its budgets and reported only faults that they could show with a failing case. Findings R1 to R10 come from that review. Findings S1 to S4 come from a second review of the same kind, made after the display timing and the resets had been specified. The fixes are now part of the specification or of *Interface*.
 
-Tests are named by their testbench run (``+test=NAME``) and checks by their make target. Figures name the run that measured them. The targets that are not met yet and the mutants that survive the bench are listed in the *Specification*, section Verification limits.
+Findings E1 to E5 come from a review of the stream-loss change request of release 1.1, and their fixes are part of *Interface*, section Stream loss, and of the change plan, *Stream-loss change*. Before the patches are written, a reviewer with no part in the change works cases through the requirements, the specification and the change plan, and its findings follow E5. The bench cases that cover them run on the patched RTL and on the ECO netlist.
+
+Tests are named by their testbench run (``+test=NAME``), with the case where a run holds several, and checks by their make target. Figures name the run that measured them. The targets that are not met yet and the mutants that survive the bench are listed in the *Specification*, section Verification limits.
 
 Findings
 --------
@@ -87,6 +89,31 @@ Findings
      - serious
      - The four spare periods come first in slot 0 and shift zeros out of the drivers. The row address changes at period 63 of slot 0 with OE off, before plane 0 is latched.
      - ``+test=panel``.
+   * - E1
+     - The bench of release 1.0 writes random bits into bits ``[15:8]`` of the scan settings word, which 1.0 ignored. Read as the stream-loss timeout, they would give a random *T* and blank a live display.
+     - serious
+     - A sender writes the bits as zero to keep the behaviour of 1.0, as *Interface* and the integration notes state. The bench patch zeroes them and changes nothing else in the existing runs.
+     - The eleven existing runs with the bits zeroed, on the patched RTL and the ECO netlist. ``+test=stream_loss``, case ``t_zero``.
+   * - E2
+     - No gated leaf sees every frame end and every boundary. A frame end can come in a cycle where the frame-write gate is closed, and a boundary in one where the timer gate is closed.
+     - serious
+     - The count, the frame-end flag and the loss flag are clocked from the ungated ``clk_core`` root branch, and the flag samples the pending swap in every cycle, since a swap made while the display is blanked is pending for one cycle only. The timer gate is open at every boundary, which ends an ``sh_clk`` period, but only in one cycle of four.
+     - ``+test=stream_loss``, case ``window_edges`` (frame ends with the frame-write gate closed before each), case ``recovery`` (a swap made at once during the loss), and cases ``loss_t1`` and ``loss_t2`` at every boundary.
+   * - E3
+     - A frame end that found the back frame damaged cleared *M* and brought the display back on a stale frame.
+     - serious
+     - Only a pending swap clears *M*, and a frame end that finds the back frame damaged requests none.
+     - ``+test=stream_loss``, case ``damaged``.
+   * - E4
+     - At *T* = 1 a frame end held behind a pending swap blanked a live stream, and the refresh for which a frame end near a boundary counts was not stated.
+     - serious
+     - A swap pending at any time since the previous boundary clears *M*, defined cycle by cycle through status flag 4. *Interface* states the window: a boundary on the 18th ``clk_core`` edge after the ``tlast`` beat or later takes the frame end, one on the 14th or earlier does not.
+     - ``+test=stream_loss``, cases ``back_to_back`` and ``window_edges``.
+   * - E5
+     - "Reaches" could be read as equality, which never fires once *T* is lowered below *M*.
+     - serious
+     - The stream is lost when *M* >= *T*, both as they stand after the boundary.
+     - ``+test=stream_loss``, case ``t_lowered``.
 
 Checks found to hold
 --------------------
