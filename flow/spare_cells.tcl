@@ -13,11 +13,25 @@ set spare_mix {
   sg13g2_sdfrbpq_1 4  sg13g2_nand2_1 4  sg13g2_nor2_1 5  sg13g2_inv_1 3
   sg13g2_mux2_1 3  sg13g2_xor2_1 1  sg13g2_a21oi_1 3  sg13g2_buf_2 1
 }
-set grid_pitch {750 560}
-set unit_groups {u_scan_seq 6 u_cfg_regs 4}
+set grid_pitch {1000 560}
+set grid_start {500 8}
+# Each unit's groups stand around the median place of its cells, for the scan sequencer of its
+# refresh and blanking control alone. Its window buffer, 3,088 of its 3,847 cells, lies 1.3 mm
+# north of that control, which is where a change of the blanking would connect.
+set unit_groups {
+  u_scan_seq {^u_scan_seq\.(?!g_window|column_|north_|feed_|window_|read_)} 6
+  u_cfg_regs {^u_cfg_regs\.} 4
+}
 set unit_ring 60
-set macro_keepout 45
-set group_width 30
+set macro_keepout 22
+set group_width 45
+
+set row_height 3.78
+set mix_width 0.0
+foreach {master_name count} $spare_mix {
+  set mix_width [expr {$mix_width + $count * [[$db findMaster $master_name] getWidth] / double($dbu)}]
+}
+set group_height [expr {(ceil($mix_width / $group_width) + 1) * $row_height}]
 
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {$value / double($dbu)} }]
@@ -32,21 +46,21 @@ foreach inst [$block getInsts] {
 }
 
 proc spare_free {x y} {
-  upvar 1 macro_boxes macro_boxes core_box core_box group_width group_width
+  upvar 1 macro_boxes macro_boxes core_box core_box group_width group_width group_height group_height
   lassign $core_box x0 y0 x1 y1
-  if {$x < $x0 + 5 || $y < $y0 + 5 || $x + $group_width > $x1 - 5 || $y + 16 > $y1 - 5} { return 0 }
+  if {$x < $x0 + 2 || $y < $y0 + 2 || $x + $group_width > $x1 - 2 || $y + $group_height > $y1 - 2} { return 0 }
   foreach box $macro_boxes {
     lassign $box bx0 by0 bx1 by1
-    if {$x + $group_width > $bx0 && $x < $bx1 && $y + 16 > $by0 && $y < $by1} { return 0 }
+    if {$x + $group_width > $bx0 && $x < $bx1 && $y + $group_height > $by0 && $y < $by1} { return 0 }
   }
   return 1
 }
 
-# nearest free place, searched outwards in 10 um steps
+# nearest free place, searched outwards in 5 um steps
 proc spare_place {x y} {
-  upvar 1 macro_boxes macro_boxes core_box core_box group_width group_width
-  for {set radius 0} {$radius <= 600} {incr radius 10} {
-    for {set dx -$radius} {$dx <= $radius} {incr dx 10} {
+  upvar 1 macro_boxes macro_boxes core_box core_box group_width group_width group_height group_height
+  for {set radius 0} {$radius <= 600} {incr radius 5} {
+    for {set dx -$radius} {$dx <= $radius} {incr dx 5} {
       foreach dy [list [expr {$radius - abs($dx)}] [expr {abs($dx) - $radius}]] {
         if {[spare_free [expr {$x + $dx}] [expr {$y + $dy}]]} { return [list [expr {$x + $dx}] [expr {$y + $dy}]] }
       }
@@ -56,20 +70,24 @@ proc spare_place {x y} {
 }
 
 # group places beside the units
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
 set places {}
-foreach {unit count} $unit_groups {
+foreach {unit pattern count} $unit_groups {
   set xs {}
   set ys {}
   foreach inst [$block getInsts] {
-    if {![string match $unit.* [$inst getName]]} continue
+    if {![regexp $pattern [$inst getName]]} continue
     lassign [$inst getLocation] x y
     lappend xs [expr {$x / double($dbu)}]
     lappend ys [expr {$y / double($dbu)}]
   }
   if {![llength $xs]} { error "no cells of $unit found" }
-  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  puts [format "spare cells: %s centre at %.0f %.0f (%d cells)" $unit $cx $cy [llength $xs]]
+  set cx [median $xs]
+  set cy [median $ys]
+  puts [format "spare cells: %s anchor at %.0f %.0f (median of %d cells)" $unit $cx $cy [llength $xs]]
   for {set k 0} {$k < $count} {incr k} {
     set angle [expr {2 * acos(-1) * $k / $count}]
     lappend places [concat [spare_place [expr {$cx + $unit_ring * cos($angle)}] [expr {$cy + $unit_ring * sin($angle)}]] $unit]
@@ -77,9 +95,11 @@ foreach {unit count} $unit_groups {
 }
 
 # group places at a regular pitch, where no unit group lies close
+# The first row lies in the south strip, under the port registers.
 lassign $grid_pitch pitch_x pitch_y
-for {set y [expr {$core_y0 + $pitch_y / 2.0}]} {$y < $core_y1} {set y [expr {$y + $pitch_y}]} {
-  for {set x [expr {$core_x0 + $pitch_x / 2.0}]} {$x < $core_x1} {set x [expr {$x + $pitch_x}]} {
+lassign $grid_start start_x start_y
+for {set y [expr {$core_y0 + $start_y}]} {$y < $core_y1} {set y [expr {$y + $pitch_y}]} {
+  for {set x [expr {$core_x0 + $start_x}]} {$x < $core_x1} {set x [expr {$x + $pitch_x}]} {
     lassign [spare_place $x $y] px py
     set near 0
     foreach place $places {
@@ -91,7 +111,6 @@ for {set y [expr {$core_y0 + $pitch_y / 2.0}]} {$y < $core_y1} {set y [expr {$y 
 
 # the groups
 set tielo [$db findMaster sg13g2_tielo]
-set row_height 3.78
 set spares {}
 set added 0
 set ties 0
