@@ -324,7 +324,7 @@ Added in release 1.1. The block blanks the display when frames stop arriving and
 
 "At any time" is defined at the ports by status flag 4 (frame swap pending), whose register samples the pending swap at every ``clk_core`` edge. *M* becomes 0 at a boundary if flag 4 is high in any cycle from the one that begins 7 cycles before the previous boundary through the one that begins 8 cycles before this boundary. Each cycle thus counts for exactly one boundary.
 
-**Counting window.** For a frame end packet that the block does not hold, the boundary it counts for follows from its ``tlast`` beat within a few cycles of uncertainty, which come from the clock crossing and from the frame-write clock gate. The packet is not held when no swap is pending and no gamma or gain commit is waiting while it and the packet before it arrive. Count the rising ``clk_core`` edges at the ports that follow the rising ``clk_rx`` edge on which its ``tlast`` beat is taken. The packet counts for a boundary that is the 18th of these edges or a later one, and for the next boundary when the boundary is the 14th edge or an earlier one. When the boundary is the 15th, 16th or 17th edge it may count for either. The same window places the boundary at which *T* takes effect, counted from the ``tlast`` beat of the scan settings packet.
+**Counting window.** For a frame end packet that the block does not hold, the boundary it counts for follows from its ``tlast`` beat within a few cycles of uncertainty, which come from the clock crossing and from the frame-write clock gate. The packet is not held when no swap is pending and no gamma or gain commit is waiting while it and the packet before it arrive, and no display control packet has been taken in the 32 ``clk_rx`` cycles before its ``tlast`` beat. The block needs two ``clk_core`` cycles for each display control packet, which the stream can deliver once a ``clk_rx`` cycle, so a burst of them delays the packets behind it. Count the rising ``clk_core`` edges at the ports that follow the rising ``clk_rx`` edge on which its ``tlast`` beat is taken. The packet counts for a boundary that is the 18th of these edges or a later one, and for the next boundary when the boundary is the 14th edge or an earlier one. When the boundary is the 15th, 16th or 17th edge it may count for either. The same window places the boundary at which *T* takes effect, counted from the ``tlast`` beat of the scan settings packet.
 
 **Loss.** The stream is lost at a display refresh boundary where *T* is not 0 and *M* >= *T*, both as they stand after that boundary. The display blanks there, as for a display control blank (see Blanked display), and the ports hold the blanked state while the stream is lost. No window opens and no plane buffer is read, so the block draws standby power. When frames stop, the display therefore goes dark at the *T*-th boundary after the last one at which *M* became 0.
 
