@@ -20,7 +20,7 @@ Registers
      - ``cfg_regs``
      - 8
      - 0
-     - ``clk`` (cfg region), as ``brightness``
+     - ``clk`` (cfg region), a leaf of its own
      - With ``brightness``, when a scan settings packet commits
    * - ``missed``
      - ``scan_seq``
@@ -74,7 +74,7 @@ The blank condition of the sequencer (the ``always_comb`` block that forms ``cor
 Signals tapped
 --------------
 
-Net names below come from synthesis of the frozen RTL (``make synth``), which the 1.0.1 layout starts from. Placement repair rebuffers and restructures some of these nets, so the ECO script finds each one by its function and checks it before use.
+Net names below come from synthesis of the frozen RTL (``make synth``), which the 1.0.1 layout starts from. Placement repair rebuffers and restructures some of these nets, so the ECO script finds each one by its function and checks it before use. Each net below is present under its name in the 1.0.1 routed database.
 
 .. list-table::
    :header-rows: 1
@@ -100,10 +100,10 @@ Net names below come from synthesis of the frozen RTL (``make synth``), which th
      - ``_20200_``, output of the AND2 ``_39873_``
    * - Core reset
      - ``core_rst_n``
-     - RESET_B net of ``u_scan_seq.correct_on`` or of ``u_cfg_regs.brightness``, never that of the dispatch registers, which is the packet-path reset
+     - RESET_B net of a core reset buffer with free pins beside the groups (see Placement and clocks), never a net of the dispatch registers, which is the packet-path reset
    * - Scan enable
      - ``scan_en``
-     - SCE net of the chain neighbours
+     - An SCE net with free pins beside the groups
 
 Release 1.0 ignored settings bits ``[15:8]``, but synthesis keeps their eight staging registers, because entry 0 also stages gain packets and the gain write data reads every bit of every entry. The register record lists all 30 bits of entry 0 as kept. Should a later database lack them, the same bits stand in the dispatch word ``u_pkt_dispatch.out_word[15:8]`` only while the payload waits there, one cycle before the commit. ``timeout`` would then load on the configuration unit's take of that word, one edge ahead of ``brightness``, for about four more gates, and the two values of one packet could then take effect at different boundaries.
 
@@ -112,40 +112,37 @@ The inverted blank request reaches the sequencer at two pins: B1 of the A21O ``_
 Placement and clocks
 --------------------
 
-The figures in this section come from a placement and clock tree of the 1.0.1 sources built at four threads (``make cts NUM_CORES=4``). The release layout is built at eight threads, so positions differ in detail, and the ECO script must measure them again on the 1.0.1 routed database.
+The figures in this section are measured on the 1.0.1 routed database. Distances are taken from the centre of the nearest group of a cluster.
 
-The flow places six spare groups around the sequencer's cell centroid (1705, 1638 um). The window buffer sets that centroid, with 3,088 of the sequencer's 3,847 cells. The sequencer's control, which the change taps, sits in the south beside the plane output, and every other tapped register sits beside the configuration unit.
+The flow places six spare groups around the median place of the sequencer's refresh and blanking control (1283, 336 um), at the south mouth of channel V1, and four around that of the configuration registers (470, 1542 um). The window buffer is left out of the sequencer's median, so the six groups stand beside the cells that the change taps in the south.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 52 24 24
 
-   * - Cells (distance in um)
+   * - Tap (place in um)
      - From the six groups
-     - From the four groups beside the configuration unit
-     - From grid group ``spare_g11``
-   * - Boundary decode and blank cone, at ``correct_on`` (1212, 416)
-     - 1,345
-     - 1,360
-     - 140
-   * - ``u_pix_map.swap_pending`` (433, 1232)
-     - 1,351
-     - 320
-     - 1,174
+     - From the four groups
+   * - ``display_boundary``, NOR2 ``_37985_`` (1229, 393)
+     - 42
+     - 1,326
+   * - Blank cone, ``_40038_`` and ``_40043_`` (1227, 420), ``correct_on`` (1210, 420)
+     - 49 to 66
+     - 1,294 to 1,305
+   * - ``u_pix_map.swap_pending`` (430, 1232)
+     - 1,189
+     - 253
    * - Staging entry 0, bits ``[15:8]``
-     - 1,223
-     - 58
-     - 1,362
-   * - ``brightness`` and ``blank_request``
-     - 1,321
-     - 296
-     - 1,178
-   * - Nearest ungated ``clk_core`` leaf
-     - 495 (``cor_clock_on``)
-     - 260 (``cfg_clock_on``)
-     - 140 (``correct_on``)
+     - 1,172 to 1,528
+     - 38 to 234
+   * - Load enable ``_20200_``, AND2 ``_39873_`` (418, 1251)
+     - 1,210
+     - 237
+   * - Ungated leaf ``clknet_leaf_25__00691_``, driver (1238, 389)
+     - 32
+     - 1,335
 
-No ungated leaf has a sink within 150 um of either cluster of groups. The six groups therefore do not serve the change as the spare-cell fit assumed: they hold enough cells, but every signal that the change taps is more than 1.2 mm away. The mapping below splits the change so that the boundary's path to the blank cone stays local.
+The inverted blank request is tapped below its repair buffer ``rebuffer6314``, on the net ``net6314`` whose only loads are the two pins of the blank cone, so the gate that forms ``!blank_any`` stands beside the cone. ``swap_pending`` lies 91 um from grid group ``spare_g16`` (461, 1146) in the west corridor. Grid group ``spare_g11`` is now the group in the south strip at (1516, 26), 490 um from the blank cone, and the change does not use it.
 
 .. list-table::
    :header-rows: 1
@@ -157,18 +154,62 @@ No ungated leaf has a sink within 150 um of either cluster of groups. The six gr
      - Clock
    * - Four beside the configuration unit
      - ``timeout`` and its load multiplexers
-     - 8 flip-flops, 8 MUX2
-     - Leaf of ``brightness`` (cfg region)
-   * - Six beside the window buffer
-     - ``missed``, ``frame_seen``, ``clear``, ``missed_next``, ``would_set``, ``would_keep``
-     - 9 flip-flops, 79 gates
-     - Nearest ungated leaf, about 0.5 mm
-   * - ``spare_g11``
-     - ``stream_lost``, ``lost_next`` and the gate that forms ``!blank_any``
-     - 1 flip-flop, 4 gates
-     - Leaf of ``correct_on``, 140 um
+     - 8 flip-flops, 8 MUX2, 2 ``buf_2``
+     - New cfg leaf
+   * - Six beside the sequencer's control
+     - ``missed``, ``frame_seen``, ``stream_lost``, ``clear``, ``missed_next``, ``would_set``, ``would_keep``, ``lost_next`` and the gate that forms ``!blank_any``
+     - 10 flip-flops, about 83 gates, 2 ``buf_2``
+     - Leaf 25 and a new ungated leaf
+   * - ``spare_g16`` and ``spare_g13``
+     - Repeaters of the long nets
+     - 18 cells
+     - None
 
-The 79 gates are 19 NAND2, 18 NOR2, 14 inverters, 17 AOI21, 6 MUX2 and 5 XOR2, against 24, 30, 18, 18, 18 and 6 in the six groups. Twelve nets run more than 1 mm: ``timeout[7:0]`` and ``swap_pending`` along the north band, ``display_boundary`` north and ``would_set`` and ``would_keep`` south. The frame banks block Metal1 to Metal4 and the change may use Metal1 to Metal3 only, so the three north-south nets pass through channel V1. Each long net needs a driver. The groups hold one ``buf_2`` each, and pairs of inverters can serve as repeaters.
+The sequencer's part is the 79 gates of the sketch's mapping (19 NAND2, 18 NOR2, 14 inverters, 17 AOI21, 6 MUX2 and 5 XOR2) and about four for the loss flag, against 24, 30, 18, 18, 18 and 6 in the six groups. At most one AOI21 is left over, so a mapping that needs more must be rewritten onto the other types.
+
+Nine nets run more than 1 mm: ``timeout[7:0]``, about 2.0 mm each from the four groups to the six, and ``swap_pending``, about 1.7 mm. Every other net of the change stays within 250 um. The frame banks block Metal1 to Metal4 and the change may use Metal1 to Metal3 only. The nine nets run down the west corridor on Metal2 and east through the packet area on Metal3, clear of every macro. Across the corridor the layout uses at most 100 of its 1,000 Metal2 tracks, and across the packet area at most 15 of its 1,023 Metal3 tracks. Channel V1 has room as well (at most 52 of its 125 Metal2 tracks are used) but no spare group on the way. At 0.17 to 0.18 fF/um a net of 2 mm carries about 0.35 pF, above the 0.3 pF limit of every spare output, so each long net takes a repeater in ``spare_g16`` and another in ``spare_g13`` (458, 588), both on the corridor. The two ``buf_2`` cells carry ``swap_pending``, which is tapped beside its register through the first of them. The six inverters and ten NOR2 cells, each NOR2 with one input left on its tie, carry the eight bits of ``timeout``, one inverting stage in each group.
+
+Every clock, reset and signal net that the change loads must stay within the Liberty fanout limit of 8. In the 1.0.1 layout the following nets decide the connections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Net
+     - Loads
+     - Use
+   * - ``clknet_leaf_25__00691_``, ungated leaf of ``correct_on`` and ``shift_on``
+     - 5
+     - ``frame_seen`` and ``stream_lost``
+   * - ``clknet_leaf_29__00691_`` and ``clknet_leaf_30__00691_``, the other ungated leaves in reach
+     - 6 and 8
+     - None
+   * - ``clknet_12_6__f__00691_``, above leaves 29 and 30
+     - 2
+     - A spare ``buf_2`` of the six groups, as the leaf of ``missed[7:0]``
+   * - ``clknet_leaf_28__00794_``, leaf of ``brightness``
+     - 8
+     - None
+   * - ``clknet_7_1__f__00794_``, above cfg leaves 33 to 36
+     - 4
+     - A spare ``buf_2`` of the four groups, as the leaf of ``timeout[7:0]``
+   * - ``net13896`` and ``net10865``, core reset of ``correct_on`` and of ``brightness``
+     - 8 each
+     - None
+   * - ``net10220``, ``net10835``, ``net9526`` and ``net10558``, core reset within 120 um of the six groups
+     - 4, 5, 6 and 6
+     - Reset of the ten flip-flops of the sequencer's part (11 free pins)
+   * - ``net10329``, ``net9562``, ``net9477`` and ``net9379``, core reset within 20 um of the four groups
+     - 4, 4, 6 and 6
+     - Reset of ``timeout`` (12 free pins)
+   * - ``_18312_``, ``display_boundary``
+     - 5
+     - Its new loads, through a spare ``buf_2``
+   * - ``_20200_``, load enable of ``timeout``
+     - 1
+     - The eight multiplexers, through a spare ``buf_2``
+
+The configuration leaves within 130 um of the four groups drive only leaf gates, whose clock pins are balanced early by the gated branch behind them, so a flip-flop hung on one of them would arrive early. The two new leaves add one ``buf_2`` stage to their branch, and insertion and skew are measured on the ECO layout. Should the sequencer's new leaf miss skew, ``missed`` and ``stream_lost`` can move to the leaves of the timer gate beside the six groups (``clknet_leaf_0__00697_`` to ``clknet_leaf_5__00697_``, 15 free pins), because they change only at a display refresh boundary and the timer gate is open at every one. Their clock in the RTL patch then changes with them. The scan enable nets beside both clusters have free pins, for example ``net4411`` and ``net4172`` beside the six groups and ``net12324`` and ``net13995`` beside the four.
 
 Size
 ----
@@ -180,7 +221,7 @@ The new flip-flops change the figures of the own checks slightly. Ten of them ar
 Scan
 ----
 
-Each new flip-flop is a spare ``sg13g2_sdfrbpq_1`` whose SCE, SCD, CLK and RESET_B are tied off. The ECO connects SCE to ``scan_en`` and links SCD and Q into the chain that passes its group, between two flip-flops of that chain. A new flip-flop never becomes a chain's last flip-flop, because each chain ends on the status flag that drives ``scan_out``. All new flip-flops are ``clk_core`` flops, so they join chains 0 to 6 and need no lockup latch. The chains grow by 18 flip-flops in all: eight in the chain through the configuration unit's groups, nine in the chain through the six groups and one in the chain through the sequencer's control. The scan-shift check and the integration notes take the new lengths from the ECO layout. Each new link joins two leaves of different arrival, so its hold in shift mode is checked, and a link that misses is reordered or given a spare buffer, since the ECO adds no base cell.
+Each new flip-flop is a spare ``sg13g2_sdfrbpq_1`` whose SCE, SCD, CLK and RESET_B are tied off. The ECO connects SCE to ``scan_en`` and links SCD and Q into the chain that passes its group, between two flip-flops of that chain. A new flip-flop never becomes a chain's last flip-flop, because each chain ends on the status flag that drives ``scan_out``. All new flip-flops are ``clk_core`` flops, so they join chains 0 to 6 and need no lockup latch. The chains grow by 18 flip-flops in all. Chain 0 passes both the six groups and the sequencer's control (its flip-flops 265 to 388, among them ``correct_on`` and ``swap_ok``, lie within 120 um of the groups), so the ten flip-flops of the sequencer's part join it and it grows from 1,371 to 1,381, which sets the shift length. The eight of ``timeout`` join one of chains 2 to 5, which pass the four groups. No chain ends beside either cluster. The scan-shift check and the integration notes take the new lengths from the ECO layout. Each new link joins two leaves of different arrival, so its hold in shift mode is checked, and a link that misses is reordered or given a spare buffer, since the ECO adds no base cell.
 
 Counting window
 ---------------
@@ -201,8 +242,8 @@ The window of *Interface*, section Stream loss, follows from the path of a frame
      - *c* + 1, *c* + 2
    * - Dispatch loads the header.
      - *c* + 3
-   * - The mapper takes it and sets ``swap_pending``, one edge later when the dispatch must first open the frame-write gate.
-     - *c* + 4 or *c* + 5, that is 6 to 9
+   * - The mapper takes it and sets ``swap_pending``, one edge later when the dispatch must first open the frame-write gate or when the header waits for the commit of a configuration packet just before it.
+     - *c* + 4 to *c* + 6, that is 6 to 9
    * - ``frame_seen`` and ``clear`` see the pending swap.
      - From the next edge on
 
@@ -210,7 +251,9 @@ The sequencer's boundary edge leads the boundary at the ports by 8 edges, the tw
 
 The spread of *c* covers the clock crossing. The first edge after the write at the ports is the 2nd or the 3rd. Insertion delay is 2.07 to 2.43 ns for ``clk_core`` and 1.17 to 1.26 ns for ``clk_rx`` at the slow corner, so the stage can take the pointer on the edge before the write when that edge falls within about 1 ns of it. A pointer that arrives late within its bound of 8.0 ns, or a metastable first stage that resolves to the old value, moves the take one edge later. A simulation of the frozen RTL with no clock delay, with 200 frame ends alone and 900 after pixel packets at random phases, set ``swap_pending`` on edge 7 or 8, and on edge 7 after pixel packets.
 
-A scan settings packet takes the same path to the configuration unit, which commits on edge *c* + 4 and loads ``brightness`` and ``timeout`` on edge *c* + 5, that is 7 to 9. *T* then takes effect at a boundary on edge 18 or later and never at one on edge 15 or earlier, which lies within the same window. The simulation loaded ``brightness`` on edge 8 in 300 packets.
+A scan settings packet takes the same path to the configuration unit, which commits on edge *c* + 4 and loads ``brightness`` and ``timeout`` on edge *c* + 5, or one edge later when its header still waits in the dispatch for the configuration gate, that is 7 to 9. *T* then takes effect at a boundary on edge 18 or later and never at one on edge 15 or earlier, which lies within the same window. The simulation loaded ``brightness`` on edge 8 in 300 packets alone, and on edge 8 or 9 behind one display control packet.
+
+The edge after *c* counts only from the moment the dispatch is free. The configuration unit needs two cycles for each display control packet, its take and the cycle in which the next header waits for the commit, while the stream can deliver one every ``clk_rx`` cycle. A burst of them therefore leaves the packets behind it waiting in the FIFO. In the same simulation, with 500 packets a case, a frame end directly behind 4, 8, 16 and 40 display control packets set ``swap_pending`` on edge 9 or 10, 10 or 11, 13 or 14, and 21 or 22. Behind 40 of them and 25 pixel beats it was edge 8 or 9, and behind 40 of them and 31 pixel beats, or a gap of 40 ``clk_rx`` cycles, edge 7 or 8 as alone. *Interface* therefore counts a packet as held when a display control packet was taken in the 32 ``clk_rx`` cycles before its ``tlast`` beat. A single display control packet directly before the frame end gave edge 8.
 
 Status flag 4 is launched by a register that samples ``swap_pending`` at every edge, so the flag in the cycle that begins at edge *y* shows the value that ``clear`` and ``frame_seen`` see at edge *y*. A cycle from the one that begins 7 edges before the previous boundary at the ports through the one that begins 8 edges before this boundary counts for this boundary, as *Interface* states.
 
@@ -248,7 +291,7 @@ The new cases share two runs, so that the bench check stays within its 40 s. The
      - Frames sent back to back at *T* = 1, each frame end held behind a pending swap, never blank.
    * -
      - ``window_edges``
-     - Single frame ends at *T* = 1 with the boundary on the 14th and on the 18th edge after ``tlast``, with the frame-write gate closed before each, and either outcome for the 15th to 17th edge.
+     - Single frame ends at *T* = 1 with the boundary on the 14th and on the 18th edge after ``tlast``, with the frame-write gate closed before each and no display control packet in the 32 ``clk_rx`` cycles before each, and either outcome for the 15th to 17th edge.
    * -
      - ``damaged``
      - A damaged frame and its frame end during a loss leave the display dark. The next good frame brings it back.
@@ -259,18 +302,20 @@ The new cases share two runs, so that the bench check stays within its 40 s. The
      - ``blanked_pins``
      - The blanked-display pin check runs through every loss.
    * - ``+test=stream_loss_reset``
+     - ``hold_255``
+     - The display is blanked by display control at *T* = 0 and no frame arrives for 257 refreshes. *T* = 255 and an unblank then leave the display dark, because *M* holds at 255, until the next good frame.
+   * -
      - ``core_reset``
      - A core reset during a loss clears *T*, *M* and the loss and leaves the display blanked.
    * -
      - ``rx_reset``
      - A ``clk_rx`` reset during a loss keeps it. The first frame end after the reset does not count, and the second good frame ends the loss.
 
-The hold of *M* at 255 takes 255 refreshes, about 7.3 million cycles, which the bench cannot reach in time. An assertion on ``missed`` or a proof on the patched RTL covers it.
+The hold of *M* at 255 shows at the ports only after more than 255 refreshes without a swap, and only where *T* is raised or set after them, because ``would_keep`` holds a loss whatever *M* is. A count that wraps passes every other case. The ``hold_255`` case reaches it with the display blanked, which the bench simulates quickly: the standby run of 1.0.1 stretched to 256 refreshes (7.37 million cycles) took 4.9 s on the RTL, and the eleven runs of 1.0.1 take 7 s together.
 
 Open points
 -----------
 
-- The placement figures above come from a four-thread build and must be confirmed on the 1.0.1 routed database before the mapping is fixed.
-- No ungated leaf lies within 150 um of the groups that take ``missed`` and ``frame_seen``. Their clock needs a route of about 0.5 mm or a spare buffer, and insertion and skew must be measured after the ECO.
-- Twelve nets of more than 1 mm on Metal1 to Metal3 put the target of unchanged masks from Metal4 up at risk. The path from ``timeout`` or ``swap_pending`` through ``would_set`` to the blank cone crosses the north band and channel V1 in one cycle, and its timing must be measured.
-- The spare-cell fit measures reach from the sequencer's centroid, not from the signals that a change taps, so it passed on groups that lie beside the window buffer.
+- The two new clock leaves add a ``buf_2`` stage each, and insertion, skew and the hold of their scan links must be measured after the ECO.
+- The path from ``timeout`` or ``swap_pending`` through ``would_set`` to the blank cone runs about 2 mm down the west corridor with two repeaters in one cycle, and its timing must be measured.
+- The six groups leave at most one AOI21 spare after the sequencer's part.
