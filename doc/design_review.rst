@@ -114,6 +114,31 @@ Findings
      - serious
      - The stream is lost when *M* >= *T*, both as they stand after the boundary.
      - ``+test=stream_loss``, case ``t_lowered``.
+   * - E6
+     - A frame end behind a burst of display control packets counts later than the counting window allows. In a simulation of the frozen RTL with no clock delay, 500 packets a case, a frame end directly behind 4, 8, 16 and 40 display control packets set the pending swap on edge 9 or 10, 10 or 11, 13 or 14, and 21 or 22 after its ``tlast`` beat, against 7 or 8 alone. Behind 8 of them a boundary on the 18th or 19th edge does not take the frame end, which *Interface* promised for every packet with no swap pending and no gamma or gain commit waiting. A scan settings packet behind 4 of them loaded brightness on edge 9 or 10, so its *T* can miss a boundary on the 18th edge.
+     - minor
+     - The configuration unit needs two ``clk_core`` cycles for each display control packet, its take and the cycle in which the next header waits for the commit, while the stream can deliver one every ``clk_rx`` cycle, so the packets behind a burst wait in the FIFO. The RTL stays as it is. *Interface*, section Stream loss, now also counts a packet as held when a display control packet was taken in the 32 ``clk_rx`` cycles before its ``tlast`` beat. Behind 40 of them, 31 pixel beats or a gap of 40 cycles brought the frame end back to edge 7 or 8. The change plan gives the derivation and the figures.
+     - ``+test=stream_loss``, case ``window_edges``, with no display control packet in the 32 ``clk_rx`` cycles before each of its frame ends.
+   * - E7
+     - The nets that the change plan names for the new flip-flops are already at the Liberty fanout limit of 8 in the 1.0.1 layout. The leaf of ``brightness`` (``clknet_leaf_28__00794_``) has 8 sinks, and the core reset nets of ``correct_on`` (``net13896``) and ``brightness`` (``net10865``) have 8 loads each. The ungated ``clk_core`` leaves in reach of the sequencer's groups have 5 free pins (leaves 25, 29 and 30 with 5, 6 and 8 sinks) for the 10 flip-flops planned there. The configuration leaves within 130 um of its groups drive only leaf gates, whose clock pins are balanced early. ``display_boundary`` (5 loads) would gain at least 10 loads and the load enable ``_20200_`` 8.
+     - serious
+     - The change plan, section Placement and clocks, now gives each connection a net with free pins. ``frame_seen`` and ``stream_lost`` take leaf 25. ``missed`` takes a new leaf, a spare ``buf_2`` fed from ``clknet_12_6__f__00691_`` (2 loads), and ``timeout`` a new leaf, a spare ``buf_2`` fed from ``clknet_7_1__f__00794_`` (4 loads). The resets come from core reset nets with 11 and 12 free pins beside the two clusters, and ``display_boundary`` and the load enable reach their new loads through a spare ``buf_2``. Should the sequencer's new leaf miss skew, ``missed`` and ``stream_lost`` move to the timer gate's leaves beside the groups (15 free pins), which is open at every display refresh boundary.
+     - The ECO script's count of the loads on every net that it connects, which must stay within 8. ``make clock-tree`` on the ECO layout, with the two new leaves.
+   * - E8
+     - The change plan's section Placement and clocks describes the groups of an earlier placement, beside the window buffer and 1.2 to 1.4 mm from every tap, with twelve nets over 1 mm through channel V1 and part of the change on ``spare_g11``. In the 1.0.1 routed database the six groups stand 42 um from ``display_boundary``, 49 to 66 um from the blank cone and ``correct_on`` and 32 um from an ungated leaf, and ``spare_g11`` is a group in the south strip, 490 um from the blank cone. A script built from that section would map the boundary logic onto the wrong groups.
+     - serious
+     - The section is rewritten from the 1.0.1 routed database. The sequencer's part, 10 flip-flops and about 83 gates, goes on the six groups, with at most one AOI21 to spare, and ``timeout`` on the four groups 38 to 237 um from its taps. Nine nets run over 1 mm, ``timeout[7:0]`` (about 2.0 mm) and ``swap_pending`` (about 1.7 mm). They run down the west corridor on Metal2, where at most 100 of 1,000 tracks are used, and through the packet area on Metal3, where at most 15 of 1,023 are used, so the change stays on Metal1 to Metal3. Each exceeds the 0.3 pF output limit of the spare cells and takes a repeater in ``spare_g16`` and in ``spare_g13`` on its way. The ten sequencer flip-flops join chain 0, which passes both the groups and the sequencer's control, so the longest chain grows from 1,371 to 1,381.
+     - ``make spare-fit``: PASS, 144 spares within 150 um of the median place of the sequencer's control (1283, 336). The ECO script's report of the distance and length of every net it adds, the sign-off timing, capacitance and routing checks on the ECO layout, and ``make scan-shift`` with the new chain lengths.
+   * - E9
+     - The change plan covered the hold of *M* at 255 with an assertion or a proof, on the grounds that the bench cannot reach 255 refreshes. An assertion that never sees 255 checks nothing, and a count that wraps changes no planned case at the ports, because a loss holds whatever *M* is. The bench can reach it with the display blanked: the standby run of 1.0.1 stretched to 256 refreshes (7.37 million cycles) took 4.9 s on the RTL, and the eleven runs of 1.0.1 take 7 s together.
+     - minor
+     - A case ``hold_255`` in the run ``+test=stream_loss_reset``. The display is blanked by display control at *T* = 0, and no frame arrives for 257 refreshes. *T* = 255 and an unblank then leave the display dark until the next good frame, where a wrapping count would light it. The change plan's bench table holds the case.
+     - ``+test=stream_loss_reset``, case ``hold_255``, and the mutant whose count wraps at 255.
+   * - E10
+     - The Spare cells sections of the specification and of the integration notes give 18 groups, 432 cells and 144 tie cells, with six groups around the centre of all the sequencer's cells. The 1.0.1 layout holds 19 groups, 456 cells and 152 tie cells, and its six groups stand around the median place of the sequencer's refresh and blanking control (1283, 336), which is also where ``make spare-fit`` now measures from.
+     - minor
+     - Both sections must give the placement of the layout: 19 groups, 456 cells and 152 tie cells, six around the median place of the sequencer's refresh and blanking control and four around that of the configuration registers. Neither *Interface* nor the change plan depends on the old figures.
+     - Review of the two sections against ``make spare-fit`` and the layout's spare cell count.
 
 Checks found to hold
 --------------------
