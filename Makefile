@@ -473,7 +473,7 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* mode
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model constraints design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i -E 's,"(rtl|tb|model)(/|"),"$(ECO_SRC)/\1\2,' $(ECO_SRC)/design.json
+	sed -i -E -e 's,"(rtl|tb|model)/,"$(ECO_SRC)/\1/,' -e 's#^( *\[?)"(rtl|tb|model)"(\]?,?)$$#\1"$(ECO_SRC)/\2"\3#' $(ECO_SRC)/design.json
 	python3 -c "import json, os, sys; d = json.load(open(sys.argv[1])); \
 	  missing = [f for f in d['files'] + d['bench']['files'] if not os.path.isfile(f)]; \
 	  outside = [i for i in d['inc'] + d['bench']['inc'] if not i.startswith(sys.argv[2])]; \
