@@ -487,6 +487,27 @@ $(ECO_SYNTH)/coquina_sfmt.v: $(ECO_SRC)/design.json tools/synth.tcl
 
 eco-synth: $(ECO_SYNTH)/coquina_sfmt.v
 
+# The hold of the missed-refresh count at 255, on the change's module alone. At the block's ports it
+# takes 256 refreshes (7.4 million cycles), more than the bench's time allows.
+ECO_HOLD = $(ECO)/hold_255
+
+.PHONY: eco-hold-255 eco-hold-255-bad
+eco-hold-255: $(ECO_SRC)/design.json
+	rm -rf $(ECO_HOLD) && mkdir -p $(ECO_HOLD)
+	printf '%s\n' $(ECO_SRC)/rtl/stream_loss.sv tests/stream_loss_hold_tb.sv > $(ECO_HOLD)/files.f
+	$(call four_state_sim,$(ECO_HOLD)/files.f,stream_loss_hold_tb,$(ECO_HOLD)/sim.log)
+	tail -1 $(ECO_HOLD)/sim.log
+	test "$$(cat $(ECO_HOLD)/sim.log.status)" = 0
+	grep -q "^HOLD_255 PASS" $(ECO_HOLD)/sim.log
+
+# the same check on a stand-in whose count wraps
+eco-hold-255-bad:
+	rm -rf $(ECO_HOLD)_bad && mkdir -p $(ECO_HOLD)_bad
+	printf '%s\n' tests/cases/stream_loss_wrap.sv tests/stream_loss_hold_tb.sv > $(ECO_HOLD)_bad/files.f
+	$(call four_state_sim,$(ECO_HOLD)_bad/files.f,stream_loss_hold_tb,$(ECO_HOLD)_bad/sim.log)
+	tail -1 $(ECO_HOLD)_bad/sim.log
+	grep -q "^HOLD_255 FAIL" $(ECO_HOLD)_bad/sim.log
+
 # the change's logic on the spare cell types alone, as a list of cells for the layout script
 $(ECO)/cells.tcl: $(ECO_SRC)/design.json $(ECO_PORTS) scripts/netlist_cells.py
 	$(call spare_map,$(ECO_PORTS) $(ECO_SRC)/rtl/stream_loss.sv,stream_loss_ports,$(ECO)/mapped.v,$(SPARE_TYPES)) > $(ECO)/mapped.log 2>&1
