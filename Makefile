@@ -476,9 +476,11 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* mode
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model constraints design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i -E 's,"(rtl|tb|model)/,"$(ECO_SRC)/\1/,' $(ECO_SRC)/design.json
+	sed -i -E -e 's,"(rtl|tb|model)/,"$(ECO_SRC)/\1/,' -e 's#^( *\[?)"(rtl|tb|model)"(\]?,?)$$#\1"$(ECO_SRC)/\2"\3#' $(ECO_SRC)/design.json
 	python3 -c "import json, os, sys; d = json.load(open(sys.argv[1])); \
-	  missing = [f for f in d['files'] + d['bench']['files'] if not os.path.isfile(f)]; print(*missing); sys.exit(1 if missing else 0)" $(ECO_SRC)/design.json
+	  missing = [f for f in d['files'] + d['bench']['files'] if not os.path.isfile(f)]; \
+	  outside = [i for i in d['inc'] + d['bench']['inc'] if not i.startswith(sys.argv[2])]; \
+	  print(*missing, *outside); sys.exit(1 if missing or outside else 0)" $(ECO_SRC)/design.json $(ECO_SRC)/
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -487,6 +489,27 @@ $(ECO_SYNTH)/coquina_sfmt.v: $(ECO_SRC)/design.json tools/synth.tcl
 	$(call synth_in,$(ECO_SRC),$(ECO_SYNTH))
 
 eco-synth: $(ECO_SYNTH)/coquina_sfmt.v
+
+# The hold of the missed-refresh count at 255, on the change's module alone. At the block's ports it
+# takes 256 refreshes (7.4 million cycles), more than the bench's time allows.
+ECO_HOLD = $(ECO)/hold_255
+
+.PHONY: eco-hold-255 eco-hold-255-bad
+eco-hold-255: $(ECO_SRC)/design.json
+	rm -rf $(ECO_HOLD) && mkdir -p $(ECO_HOLD)
+	printf '%s\n' $(ECO_SRC)/rtl/stream_loss.sv tests/stream_loss_hold_tb.sv > $(ECO_HOLD)/files.f
+	$(call four_state_sim,$(ECO_HOLD)/files.f,stream_loss_hold_tb,$(ECO_HOLD)/sim.log)
+	tail -1 $(ECO_HOLD)/sim.log
+	test "$$(cat $(ECO_HOLD)/sim.log.status)" = 0
+	grep -q "^HOLD_255 PASS" $(ECO_HOLD)/sim.log
+
+# the same check on a stand-in whose count wraps
+eco-hold-255-bad:
+	rm -rf $(ECO_HOLD)_bad && mkdir -p $(ECO_HOLD)_bad
+	printf '%s\n' tests/cases/stream_loss_wrap.sv tests/stream_loss_hold_tb.sv > $(ECO_HOLD)_bad/files.f
+	$(call four_state_sim,$(ECO_HOLD)_bad/files.f,stream_loss_hold_tb,$(ECO_HOLD)_bad/sim.log)
+	tail -1 $(ECO_HOLD)_bad/sim.log
+	grep -q "^HOLD_255 FAIL" $(ECO_HOLD)_bad/sim.log
 
 # the change's logic on the spare cell types alone, as a list of cells for the layout script
 $(ECO)/cells.tcl: $(ECO_SRC)/design.json $(ECO_PORTS) scripts/netlist_cells.py
