@@ -104,3 +104,26 @@ The clock trees themselves came out about 0.1 ns later than in r18 on the placem
    * - Main DRC / LVS time in the whole run (s)
      - 1,450 / 1,185
      - 1,382 / 1,394
+
+Extra DRC rules
+---------------
+
+``signoff run signoff/coquina_sfmt_full_drc.toml --only drc -j 2`` ran on a copy of the r21 DEF and GDS (SHA-256 of the DEF 070ff884..., the same as r22's), with ``patience = 20`` so that no time-out could end it. It took 136 minutes: the front, back and well decks about 7 minutes each, and the extra deck, flat and on one core, 7,524 s::
+
+   Number of DRC errors for maximum rule set: 0
+   PASS  drc          3 of 3 items passed, 8168 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   pass deck ran 862 KLayout rules
+
+No rule gave a marker, so nothing had to be fixed. The extra deck's time is set by the flat run on one core over the whole die. A first run, on an earlier placement of the spare groups beside the window buffer, was stopped after about 80 minutes when that layout was replaced, and the run on the 1.0 layout with about 627,000 fill cells had not ended after three hours.
+
+r22
+---
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean clone of commit 232f910 in 64 minutes, from synthesis to GDS and the views, then the sign-off command and the own checks. It rebuilt the r21 layout exactly: the DEF, the netlist and the SPEF files are byte for byte equal. The sign-off command ended::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS coquina_sfmt: 30 passed; not applicable: lock, frozen, levels, faults
+
+and the own checks with ``own checks: 13 passed, 0 failed``, among them ``bench-latency`` (worst 4 cycles over 260,633 plane words on the layout's netlist) and ``spare-fit``.

@@ -217,3 +217,23 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.125
      - r18_closing
+   * - r21
+     - 984f982 (spare cells, fill from 8 sites down, scan_clk into its root multiplexer), 1.0 RTL
+     - GDS, whole sign-off with record, own checks, extra DRC rules
+     - +1.369
+     - 0
+     - +0.036
+     - 21
+     - 0
+     - 3.134
+     - r21_release_1_0_1
+   * - r22
+     - release 1.0.1 commit 232f910, clean clone
+     - GDS, whole sign-off at the release bars, own checks
+     - +1.369
+     - 0
+     - +0.036
+     - 21
+     - 0
+     - 3.134
+     - r21_release_1_0_1
