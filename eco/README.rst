@@ -17,10 +17,10 @@ Registers
      - Clock
      - Loads
    * - ``timeout``
-     - ``cfg_regs``
+     - ``scan_seq`` (``stream_loss``)
      - 8
      - 0
-     - ``clk`` (cfg region), a leaf of its own
+     - ``clk_root``, ungated, a leaf of its own
      - With ``brightness``, when a scan settings packet commits
    * - ``missed``
      - ``scan_seq``
@@ -41,7 +41,7 @@ Registers
      - ``clk_root``, ungated
      - Every cycle
 
-``timeout`` is *T* of *Interface* and ``missed`` is *M*. ``frame_seen`` records a pending swap since the last display refresh boundary, and ``stream_lost`` is the loss. All four are reset by ``rst_n`` of their module, which is the core reset ``core_rst_n``, and by nothing else, so a packet-path reset leaves them as they are.
+The four registers stand in a new module ``stream_loss`` inside the sequencer (``eco/rtl.patch``). ``cfg_regs`` only passes out the load enable of ``brightness`` (``settings_load``) and settings bits ``[15:8]`` of staging entry 0 (``settings_high``), so the timeout loads on the same ``clk_core`` edge as ``brightness``. While the configuration unit's clock is stopped, the enable and the staging bits hold, so a repeated load gives the same value. All new flip-flops are thus on one clock kind, and the brightness leaf, which has 8 sinks, takes none of them. ``timeout`` is *T* of *Interface* and ``missed`` is *M*. ``frame_seen`` records a pending swap since the last display refresh boundary, and ``stream_lost`` is the loss. All four are reset by ``rst_n`` of their module, which is the core reset ``core_rst_n``, and by nothing else, so a packet-path reset leaves them as they are.
 
 ``clk_root`` of the sequencer is ``clk_core_root``, the output of ``u_clock_ctrl.u_core_mux`` with no gate behind it. It already clocks ``correct_on``, ``shift_on``, ``swap_ok``, ``commit_ok`` and ``pending_width``. In the netlist it is the net ``_00691_``, and the clock tree names its leaves ``clknet_leaf_N__00691_``. The flag must sample the pending swap in every cycle, because a swap made while the display is blanked is pending for one cycle only, and the frame-write gate opens for frame traffic but not for boundaries. The timer gate is open at every boundary, since a boundary falls on the last cycle of an ``sh_clk`` period, so ``missed`` and ``stream_lost`` could use it. They stay on the ungated branch with the flag, which keeps one kind of clock connection for the sequencer's new flip-flops.
 
@@ -61,15 +61,16 @@ In the sequencer::
    missed      <= display_boundary ? missed_next : missed
    stream_lost <= lost_next
 
-In the configuration unit, beside ``brightness``::
+with the timeout loaded from the configuration unit's ``brightness`` enable::
 
-   if (!packet_abort && commit_type == SCAN) timeout <= staging[0][15:8]
+   settings_load = !packet_abort && commit_type == SCAN
+   timeout     <= settings_load ? staging[0][15:8] : timeout
 
 ``would_set`` is the loss rule with *T* and *M* as they stand after the boundary. ``would_keep`` holds a loss until *M* or *T* is 0, since ``missed_next`` is 0 exactly when ``clear`` is set. The pending swap of each cycle counts for one boundary only: ``frame_seen`` gathers the cycles after a boundary, and ``clear`` adds the cycle that ends at the next one. Because ``timeout`` loads on the same edge as ``brightness``, a settings packet whose commit meets the boundary's edge gives the old *T* and the old brightness to that boundary and both new values to the next.
 
 The blank condition of the sequencer (the ``always_comb`` block that forms ``correct_on_next`` and ``shift_on_next``) reads ``blank_any`` instead of ``blank_request`` in both branches. The display therefore blanks at the boundary where the loss is found, as it does for a display control blank set before that boundary. At a correction refresh boundary ``lost_next`` equals ``stream_lost``, so an unblank waits for the loss to end. ``swap_ok`` and ``window_busy`` take ``correct_on_next`` as before, so a swap during a loss is made at once and no window opens. Nothing else changes.
 
-``cfg_regs`` gains the output ``timeout[7:0]``, and ``scan_seq`` gains the inputs ``timeout[7:0]`` and ``swap_pending``, all wired in ``coquina_sfmt``. The register names and clocks above bind the patch, because equivalence compares the ECO netlist with the patched RTL register by register.
+``cfg_regs`` gains the outputs ``settings_load`` and ``settings_high[7:0]``, and ``scan_seq`` gains these and ``swap_pending`` as inputs, all wired in ``coquina_sfmt``. The register names and clocks above bind the patch, because equivalence compares the ECO netlist with the patched RTL register by register.
 
 Signals tapped
 --------------
@@ -313,9 +314,13 @@ The new cases share two runs, so that the bench check stays within its 40 s. The
 
 The hold of *M* at 255 shows at the ports only after more than 255 refreshes without a swap, and only where *T* is raised or set after them, because ``would_keep`` holds a loss whatever *M* is. A count that wraps passes every other case. The ``hold_255`` case reaches it with the display blanked, which the bench simulates quickly: the standby run of 1.0.1 stretched to 256 refreshes (7.37 million cycles) took 4.9 s on the RTL, and the eleven runs of 1.0.1 take 7 s together.
 
-Open points
------------
+Implementation
+--------------
 
-- The two new clock leaves add a ``buf_2`` stage each, and insertion, skew and the hold of their scan links must be measured after the ECO.
-- The path from ``timeout`` or ``swap_pending`` through ``would_set`` to the blank cone runs about 2 mm down the west corridor with two repeaters in one cycle, and its timing must be measured.
-- The six groups leave at most one AOI21 spare after the sequencer's part.
+``flow/eco_stream_loss.tcl`` makes the change on the routed database of release 1.0.1 (record of r23):
+
+- The module is mapped onto the spare types with its blank request and result in the polarity of the layout's nets (``eco/stream_loss_ports.sv``): 18 flip-flops and 88 gates. Each cell goes on the nearest free spare of its type beside the sequencer's control, flip-flops first, then each gate beside the cells it connects to.
+- ``stream_lost`` and ``frame_seen`` take the ungated leaf of ``correct_on``. ``missed`` and ``timeout`` each take a new leaf, a spare ``buf_2`` on the net that feeds ``correct_on``'s leaf buffer, so that they arrive with the other leaves (``clk_core`` insertion 2.585 ns and skew 0.401 ns on the change's layout).
+- The nine taps from the configuration unit and the mapper each pass two inverting spares in the grid groups on their way, and ``display_boundary`` drives the change through a spare buffer, which keeps every net within 300 fF and 8 loads.
+- Resets and scan enables come from the nearest core-reset and ``scan_en`` nets with free pins. The 18 flip-flops form one run in chain 0 after ``correct_on`` (1,389 flops).
+- Only nets that lost a pin lose their wires, and the router's session keeps its global route to Metal2 and Metal3. The masks from Metal4 up still change at about 100 places (record of r23).
