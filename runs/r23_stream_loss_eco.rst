@@ -3,6 +3,69 @@ r23: the stream-loss change in metal on release 1.0.1
 
 r23 is the stream-loss change of release 1.1, made by ``flow/eco_stream_loss.tcl`` on the routed database of release 1.0.1 (the r21 layout). ``make eco-src`` applies ``eco/*.patch`` to a copy of the sources, ``make eco-synth`` synthesizes the patched copy, and the change's new module, ``stream_loss``, is mapped onto the spare cell types alone (``build/eco/mapped.v``, 18 flip-flops and 88 gates). The layout script puts each of these 106 cells on a spare of its type beside the sequencer's control, wires it, and routes what changed.
 
+Sign-off
+--------
+
+``signoff run signoff/coquina_sfmt_eco.toml -j 8`` on the change's layout passed every check but the record, which has no row for the change until a run with ``--record`` writes one::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for coquina_sfmt_eco: run once with --record, and commit it
+   SIGNOFF FAIL coquina_sfmt_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The frozen check holds the pins, their order, the outline and the base layers of release 1.0.1: no cell was added, removed or moved, fill included. Equivalence compares the change's netlist with the synthesis of the patched RTL, and rtl with the patched RTL itself, so the spares as wired do what ``eco/rtl.patch`` says. The bench, with ``eco/bench.patch``, ran its twelve runs on the patched RTL, its synthesis and the change's netlist. The views of ``views/eco`` were committed after this run started, so rebuilt had nothing to compare.
+
+``make eco-own-checks`` passed its nine checks on the change's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r21 (release 1.0.1)
+     - r23 (change)
+   * - Setup / hold slack (ns)
+     - +1.369 / +0.036
+     - +0.985 / +0.036
+   * - Insertion / skew, ``clk_core`` (ns)
+     - 2.531 / 0.398
+     - 2.531 / 0.398
+   * - Insertion / skew, ``clk_rx`` (ns)
+     - 1.306 / 0.076
+     - 1.307 / 0.073
+   * - Insertion / skew, ``scan_clk`` in shift mode (ns)
+     - 2.555 / 0.398
+     - 2.555 / 0.398
+   * - ``sh_clk`` window at slow (ns)
+     - 0.526 to 0.645
+     - 0.526 to 0.645
+   * - Gated share of ``clk_core`` flops
+     - 97.5% (9,358 of 9,594)
+     - 97.4% (9,358 of 9,612)
+   * - Standby against full load
+     - 14.2%
+     - 14.8% (1.956 against 13.214 mW)
+   * - Strict antenna, worst ratio
+     - 199.5
+     - 199.5
+   * - Scan chains
+     - 6 x 1,371, 1,368, 618
+     - 1,389, 5 x 1,371, 1,368, 618
+   * - Power, whole block (mW)
+     - 20.34
+     - 20.44
+   * - Cells used / added, removed, moved
+     - n/a
+     - 129 spare cells used (106 of the change, 21 repeaters and buffers on the taps, 2 clock leaf buffers); 0 / 0 / 0
+
+The worst setup path moved to the change: the timeout and the pending swap run 1.7 to 2.2 mm through two repeaters each into the loss logic and the blank cone in one cycle. The spare cells now in use draw 0.094 mW in standby, because the new flip-flops sit on ungated leaves, which leaves 0.2 points of the 15% limit.
+
 Connections
 -----------
 
