@@ -262,56 +262,75 @@ After a core reset the synchronizer releases ``core_rst_n`` on the 2nd or 3rd ed
 Bench
 -----
 
-The new cases share two runs, so that the bench check stays within its 40 s. The bench of 1.0.1 writes random bits into settings ``[15:8]``. The patch sets them to zero and changes nothing else in the existing runs.
+The bench of release 1.0.1 stays as it is in ``tb/`` and ``model/``. Its changes for release 1.1 are ``bench.patch``, which ``make eco-src`` applies before ``rtl.patch`` to the copy in ``build/eco/src``. The existing runs wrote random bits into settings ``[15:8]``, which release 1.1 reads as *T*. The patch sets these bits to zero and leaves the rest of the stimulus of the existing runs as it was.
+
+The reference model takes *T* from each good scan settings packet and notes every frame end that requests a swap, each with the ``clk_core`` edge of its ``tlast`` beat. Display refresh boundaries lie on a grid of 28,800 edges that starts 28,810 or 28,811 edges after the core reset release, and the first boundary that the display shows fixes the phase. *M* follows status flag 4 cycle by cycle, as *Interface* defines it. The counting window decides the boundary at which a new *T* takes effect. It is also checked against flag 4 for every frame end that is not held, while *T* is not 0: a boundary 18 or more edges after ``tlast`` must take the frame end, and one 14 or fewer edges after must not. A packet counts as held as *Interface* states, and also within 64 edges of a frame end or a gamma or gain packet before it and within 2,000 edges of either reset, because the derivation of the window does not cover those cases. Where the window or the phase leaves more than one outcome, the model keeps every state that fits and drops those that the display contradicts (shifting after a boundary, a stop, a correction window at row time 7), so either outcome is accepted inside the window and only the stated one outside it.
+
+The sign-off bench check allows 12 runs and release 1.0.1 has 11, so the new cases share one run, ``+test=stream_loss +seed=12``, of 17 refreshes. Each case prints a line ``case NAME:`` with what it checked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 18 82
 
-   * - Run
-     - Case
+   * - Case
      - Checks
-   * - ``+test=stream_loss``
-     - ``loss_t1``, ``loss_t2``
-     - Frames stop at *T* = 1 and 2, and the display blanks at exactly the *T*-th boundary after the last one that cleared *M*.
-   * -
-     - ``recovery``
-     - Frames return. The loss ends at the first boundary after the first good frame end, correction starts at row time 7 and shifting at the next boundary, with the new frame.
-   * -
-     - ``t_zero``
-     - No blanking at *T* = 0 over more refreshes than the other cases use.
-   * -
-     - ``t_lowered``
-     - *T* lowered below *M* blanks at the boundary at which it takes effect.
-   * -
-     - ``t_changed``
-     - *T* raised during a loss keeps it, and *T* = 0 ends it.
-   * -
-     - ``back_to_back``
-     - Frames sent back to back at *T* = 1, each frame end held behind a pending swap, never blank.
-   * -
-     - ``window_edges``
-     - Single frame ends at *T* = 1 with the boundary on the 14th and on the 18th edge after ``tlast``, with the frame-write gate closed before each and no display control packet in the 32 ``clk_rx`` cycles before each, and either outcome for the 15th to 17th edge.
-   * -
-     - ``damaged``
-     - A damaged frame and its frame end during a loss leave the display dark. The next good frame brings it back.
-   * -
-     - ``control``
-     - A display control unblank during a loss leaves the display dark until the loss ends. A blank during a loss keeps it dark afterwards.
-   * -
-     - ``blanked_pins``
-     - The blanked-display pin check runs through every loss.
-   * - ``+test=stream_loss_reset``
-     - ``hold_255``
-     - The display is blanked by display control at *T* = 0 and no frame arrives for 257 refreshes. *T* = 255 and an unblank then leave the display dark, because *M* holds at 255, until the next good frame.
-   * -
-     - ``core_reset``
-     - A core reset during a loss clears *T*, *M* and the loss and leaves the display blanked.
-   * -
-     - ``rx_reset``
-     - A ``clk_rx`` reset during a loss keeps it. The first frame end after the reset does not count, and the second good frame ends the loss.
+   * - ``t_lowered``
+     - With *T* = 8 the display stays on. *T* lowered to 1 with *M* = 2 blanks the display at the boundary where it takes effect.
+   * - ``t_changed``
+     - *T* raised to 255 during the loss keeps it. *T* = 0 ends it.
+   * - ``damaged``
+     - A pixel packet with ``tuser`` and its frame end during the loss leave *M* and the loss.
+   * - ``rx_reset``
+     - A ``clk_rx`` reset during the loss keeps *T*, *M* and the loss. The frame end behind it only clears the damage mark.
+   * - ``control``
+     - An unblank during the loss leaves the display dark, with no correction window. A blank during the loss keeps the display dark after *T* = 0 ends the loss, until an unblank.
+   * - ``t_zero``
+     - At *T* = 0 the display returns and shifts with *M* = 6 and 7.
+   * - ``back_to_back``
+     - At *T* = 1 a frame follows a frame end at once, and its frame end waits behind the pending swap. The display does not blank at the two boundaries that follow.
+   * - ``window_edges``
+     - Lone frame ends at *T* = 1, with no pixel traffic and no display control packet before them. One taken 18 edges before a boundary keeps the display on, and one taken 14 edges before does not. One taken 15 to 17 edges before a boundary at *T* = 0 is reported with the boundary it counted for.
+   * - ``loss_t1``
+     - *T* = 1 blanks the display at the first boundary after the last one that cleared *M*.
+   * - ``recovery``
+     - A frame end during the loss ends it at the next boundary. The correction window of row 0 opens at row time 7 and shifting starts at the next boundary, with the frame of that frame end.
+   * - ``loss_t2``
+     - *T* = 2 blanks the display at the second boundary after the last one that cleared *M*.
+   * - ``blanked_pins``
+     - The blanked-display check runs in every cycle of each loss.
+   * - ``core_reset``
+     - *T* = 1 is loaded during the loss, then the core is reset. After an unblank the display shifts from the first boundary, so *T*, *M* and the loss were cleared.
 
-The hold of *M* at 255 shows at the ports only after more than 255 refreshes without a swap, and only where *T* is raised or set after them, because ``would_keep`` holds a loss whatever *M* is. A count that wraps passes every other case. The ``hold_255`` case reaches it with the display blanked, which the bench simulates quickly: the standby run of 1.0.1 stretched to 256 refreshes (7.37 million cycles) took 4.9 s on the RTL, and the eleven runs of 1.0.1 take 7 s together.
+The bench picks the ``clk_rx`` edge that takes a lone frame end from the clock phases of the run. Where no ``clk_rx`` edge falls in the ``clk_core`` period that gives 14 or 18 edges, it takes 13 or 19 and the case line says so. All runs so far, on the RTL and on both netlists, got 14, 16 and 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Result
+     - Time
+   * - Bench, 12 runs, patched RTL
+     - pass
+     - 36.3 s, of which the new run 8.2 s
+   * - Coverage
+     - lines 100%, branches 326 of 327
+     -
+   * - Gate-level simulation, synthesis and layout netlists, four starts each
+     - 24 of 24 pass
+     -
+   * - Mutants, sign-off draw
+     - 26 of 30 and 19 of 20 caught, both mutants in the change's logic among them
+     -
+   * - ``+test=stream_loss`` on the RTL of release 1.0.1
+     - fails in every case that expects a loss
+     -
+
+The bench time depends on the load of the machine, and three sign-off runs of the same bench gave 35.4 to 38.4 s, with 6.1 to 8.9 s for the new run. The margin to the 40 s of the bench check is small, so a further case needs time taken from another.
+
+The hold of *M* at 255 is not reached at the ports. It shows only after 256 refreshes without a swap, 7.4 million cycles, and the bench runs at about 15 us a cycle in the sign-off simulator, so it would take over 100 s. ``make eco-hold-255`` checks it on the change's module alone, with a boundary every fourth cycle: 300 boundaries without a swap and then *T* = 255 must find the stream lost, and from a swap the loss must come after exactly 255 boundaries. ``make eco-hold-255-bad`` runs the same check on a stand-in whose count wraps, which it fails. The branch of the hold is the one branch of the RTL that the bench does not cover, so a mutant of it, if the sign-off command draws one, survives the bench.
+
+Held packets have no boundary that the bench can predict. A held *T* may take effect at any boundary up to two refreshes after its ``tlast``, and a held frame end counts only through flag 4. No case sends a burst of display control packets.
 
 Open points
 -----------

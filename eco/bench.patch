@@ -503,7 +503,7 @@ diff -ruN a/tb/coquina_tb_pkg.sv b/tb/coquina_tb_pkg.sv
      longint      cycle;
 diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
 --- a/tb/coquina_tests.svh	2026-12-26 03:41:36.433446379 +0000
-+++ b/tb/coquina_tests.svh	2026-12-26 04:45:58.360967722 +0000
++++ b/tb/coquina_tests.svh	2026-12-26 05:17:59.395043192 +0000
 @@ -279,7 +279,7 @@
      words = '{make_header(PKT_GAMMA, 8 + (7'($urandom | 1) << 5))};
      for (int e = 8; e < 16; e++) words.push_back({7'($urandom), gamma_value[e][24:16], 2'($urandom), gamma_value[e][13:0]});
@@ -513,7 +513,7 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
      send(words);
      words = '{make_header(PKT_DISPLAY, 12'($urandom) & 12'hffe | 12'h002)};
      send(words);
-@@ -705,6 +705,254 @@
+@@ -705,6 +705,255 @@
      check_frame_flags("after shift mode");
    endtask
  
@@ -566,8 +566,9 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
 +    int cycles_dark = int'(core_cycle - loss_cycle_from);
 +    if (u_scan.blanked_cycles - loss_blanked_from != cycles_dark)
 +      fail($sformatf("%s: blanked ports checked in %0d of %0d cycles of the loss", name, u_scan.blanked_cycles - loss_blanked_from, cycles_dark));
-+    note($sformatf("case blanked_pins: blanked ports checked in %0d of %0d cycles of the %s loss",
-+                   u_scan.blanked_cycles - loss_blanked_from, cycles_dark, name));
++    note($sformatf("case blanked_pins: blanked ports checked in %0d of %0d cycles of the %s loss%s",
++                   u_scan.blanked_cycles - loss_blanked_from, cycles_dark, name,
++                   outcome(u_scan.blanked_cycles - loss_blanked_from != cycles_dark)));
 +  endtask
 +
 +  // A frame end alone, taken on a clk_rx edge that lies the first of the wanted counts of clk_core
@@ -768,7 +769,7 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
    task automatic run_test(string name);
      case (name)
        "panel":         test_panel();
-@@ -718,6 +966,7 @@
+@@ -718,6 +967,7 @@
        "config_window": test_config_window();
        "standby":       test_standby();
        "scan_mode":     test_scan_mode();
