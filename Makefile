@@ -49,7 +49,7 @@ clean-flow:
 # continuous integration: function, flow through placement, equivalence of the placed netlist, early
 # sign-off, floorplan targets
 CI_STEPS = ci-signoff bench-blanked-bad bench-latency-rtl bench-latency-bad place equiv-place early check-floorplan \
-           check-floorplan-bad
+           check-floorplan-bad eco-hold-255 eco-hold-255-bad
 
 .PHONY: ci ci-signoff bench-blanked-bad
 ci:

@@ -132,8 +132,8 @@ Findings
    * - E9
      - The change plan covered the hold of *M* at 255 with an assertion or a proof, on the grounds that the bench cannot reach 255 refreshes. An assertion that never sees 255 checks nothing, and a count that wraps changes no planned case at the ports, because a loss holds whatever *M* is. The bench can reach it with the display blanked: the standby run of 1.0.1 stretched to 256 refreshes (7.37 million cycles) took 4.9 s on the RTL, and the eleven runs of 1.0.1 take 7 s together.
      - minor
-     - A case ``hold_255`` in the run ``+test=stream_loss_reset``. The display is blanked by display control at *T* = 0, and no frame arrives for 257 refreshes. *T* = 255 and an unblank then leave the display dark until the next good frame, where a wrapping count would light it. The change plan's bench table holds the case.
-     - ``+test=stream_loss_reset``, case ``hold_255``, and the mutant whose count wraps at 255.
+     - The hold is checked on the change's module alone, with a display refresh boundary every fourth cycle, since the sign-off command's bench allows twelve runs and 256 refreshes at the block's ports (7.4 million cycles) take over 100 s in its simulator. The check runs the count to 255 and on, then sets *T* to 255 and requires the loss to hold until a frame clears *M*, where a wrapping count would end it.
+     - ``make eco-hold-255``, and ``make eco-hold-255-bad`` on a copy of the module whose count wraps.
    * - E10
      - The Spare cells sections of the specification and of the integration notes give 18 groups, 432 cells and 144 tie cells, with six groups around the centre of all the sequencer's cells. The 1.0.1 layout holds 19 groups, 456 cells and 152 tie cells, and its six groups stand around the median place of the sequencer's refresh and blanking control (1283, 336), which is also where ``make spare-fit`` now measures from.
      - minor

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-26 03:41:36.433157507 +0000
-+++ b/design.json	2026-12-26 04:20:26.023772976 +0000
+--- a/design.json
++++ b/design.json
 @@ -57,7 +57,8 @@
        "+test=core_reset +seed=8",
        "+test=reset_min +seed=9",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/interface.rst",
 diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
---- a/model/coquina_model_pkg.sv	2026-12-26 03:41:36.433839837 +0000
-+++ b/model/coquina_model_pkg.sv	2026-12-26 04:52:19.759040647 +0000
+--- a/model/coquina_model_pkg.sv
++++ b/model/coquina_model_pkg.sv
 @@ -246,6 +246,304 @@
      endfunction
    endclass
@@ -440,8 +440,8 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
  
      // a frame end whose fate a reset left open, settled from the status flags
 diff -ruN a/tb/coquina_tb.sv b/tb/coquina_tb.sv
---- a/tb/coquina_tb.sv	2026-12-26 03:41:36.433312538 +0000
-+++ b/tb/coquina_tb.sv	2026-12-26 04:52:50.856679453 +0000
+--- a/tb/coquina_tb.sv
++++ b/tb/coquina_tb.sv
 @@ -81,6 +81,12 @@
      forever #(core_half) clk_core = ~clk_core;
    end
@@ -487,8 +487,8 @@ diff -ruN a/tb/coquina_tb.sv b/tb/coquina_tb.sv
      fork
        begin
 diff -ruN a/tb/coquina_tb_pkg.sv b/tb/coquina_tb_pkg.sv
---- a/tb/coquina_tb_pkg.sv	2026-12-26 03:41:36.433401735 +0000
-+++ b/tb/coquina_tb_pkg.sv	2026-12-26 03:52:59.131897427 +0000
+--- a/tb/coquina_tb_pkg.sv
++++ b/tb/coquina_tb_pkg.sv
 @@ -9,6 +9,11 @@
    int errors = 0;
    longint core_cycle = 0;
@@ -502,8 +502,8 @@ diff -ruN a/tb/coquina_tb_pkg.sv b/tb/coquina_tb_pkg.sv
    typedef struct {
      longint      cycle;
 diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
---- a/tb/coquina_tests.svh	2026-12-26 03:41:36.433446379 +0000
-+++ b/tb/coquina_tests.svh	2026-12-26 05:17:59.395043192 +0000
+--- a/tb/coquina_tests.svh
++++ b/tb/coquina_tests.svh
 @@ -279,7 +279,7 @@
      words = '{make_header(PKT_GAMMA, 8 + (7'($urandom | 1) << 5))};
      for (int e = 8; e < 16; e++) words.push_back({7'($urandom), gamma_value[e][24:16], 2'($urandom), gamma_value[e][13:0]});
@@ -778,8 +778,8 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
      endcase
    endtask
 diff -ruN a/tb/scan_checker.sv b/tb/scan_checker.sv
---- a/tb/scan_checker.sv	2026-12-26 03:41:36.433648969 +0000
-+++ b/tb/scan_checker.sv	2026-12-26 04:06:04.965485377 +0000
+--- a/tb/scan_checker.sv
++++ b/tb/scan_checker.sv
 @@ -89,6 +89,15 @@
    int blanked_cycles = 0;
    int blanked_faults = 0;

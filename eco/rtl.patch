@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-26 03:01:59.074005157 +0000
-+++ b/design.json	2026-12-26 03:02:11.413748544 +0000
+--- a/design.json
++++ b/design.json
 @@ -14,6 +14,7 @@
      "rtl/cfg_regs.sv",
      "rtl/pix_map.sv",
@@ -48,8 +48,8 @@ diff -ruN a/design.json b/design.json
    ],
    "bench": {
      "top": "coquina_tb",
-@@ -41,7 +62,9 @@
-       "tb/scan_checker.sv",
+@@ -42,7 +63,9 @@
+       "tb/latency_monitor.sv",
        "tb/coquina_tb.sv"
      ],
 -    "inc": ["tb"],
@@ -59,7 +59,7 @@ diff -ruN a/design.json b/design.json
      "data": [],
      "seconds": 40,
      "timescale": "1ns/1ps",
-@@ -61,9 +84,23 @@
+@@ -62,9 +85,23 @@
    },
    "spec": "doc/interface.rst",
    "model": "model/coquina_model_pkg.sv",
@@ -88,8 +88,8 @@ diff -ruN a/design.json b/design.json
 +  }
  }
 diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
---- a/rtl/cfg_regs.sv	2026-12-26 03:01:59.065078953 +0000
-+++ b/rtl/cfg_regs.sv	2026-12-26 03:02:11.412659511 +0000
+--- a/rtl/cfg_regs.sv
++++ b/rtl/cfg_regs.sv
 @@ -15,6 +15,8 @@
    output logic [24*23-1:0] gamma_table,
    output logic [6:0]       brightness,
@@ -111,8 +111,8 @@ diff -ruN a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
      if (!rst_n) begin
        brightness    <= 7'd64;
 diff -ruN a/rtl/coquina_sfmt.sv b/rtl/coquina_sfmt.sv
---- a/rtl/coquina_sfmt.sv	2026-12-26 03:01:59.065301100 +0000
-+++ b/rtl/coquina_sfmt.sv	2026-12-26 03:02:11.413294482 +0000
+--- a/rtl/coquina_sfmt.sv
++++ b/rtl/coquina_sfmt.sv
 @@ -97,6 +97,8 @@
    logic         front_select;
    logic         back_damaged;
@@ -142,8 +142,8 @@ diff -ruN a/rtl/coquina_sfmt.sv b/rtl/coquina_sfmt.sv
      .commit_ok        (commit_ok),
      .swap_ok          (swap_ok),
 diff -ruN a/rtl/scan_seq.sv b/rtl/scan_seq.sv
---- a/rtl/scan_seq.sv	2026-12-26 03:01:59.065822328 +0000
-+++ b/rtl/scan_seq.sv	2026-12-26 03:02:11.413055474 +0000
+--- a/rtl/scan_seq.sv
++++ b/rtl/scan_seq.sv
 @@ -7,6 +7,9 @@
    input  logic                  scan_mode,
    input  logic                  period_last,
@@ -188,8 +188,8 @@ diff -ruN a/rtl/scan_seq.sv b/rtl/scan_seq.sv
    end
  
 diff -ruN a/rtl/stream_loss.sv b/rtl/stream_loss.sv
---- a/rtl/stream_loss.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/stream_loss.sv	2026-12-26 03:02:11.218954707 +0000
+--- a/rtl/stream_loss.sv
++++ b/rtl/stream_loss.sv
 @@ -0,0 +1,58 @@
 +module stream_loss (
 +  input  logic       clk,
