@@ -64,6 +64,8 @@ The frozen check holds the pins, their order, the outline and the base layers of
      - n/a
      - 129 spare cells used (106 of the change, 21 repeaters and buffers on the taps, 2 clock leaf buffers); 0 / 0 / 0
 
+The bench took 34.7 s of simulation against 40 s with the new run, coverage was 100% of 748 lines, and the mutants check caught 26 of 30 (86.7%, at least 85%) and 19 of 20 control mutants. The two mutants drawn in the change's logic were caught. The four survivors are the known ``port_shift``, FIFO synchronizer and ``column_phase`` mutants and a new draw, the enable of ``pix_map``'s run 2 gate held at 1 (``!packet_abort && take && !header && pixel_packet && !bad`` stuck at 1), on which no test was tried.
+
 The worst setup path moved to the change: the timeout and the pending swap run 1.7 to 2.2 mm through two repeaters each into the loss logic and the blank cone in one cycle. The spare cells now in use draw 0.094 mW in standby, because the new flip-flops sit on ungated leaves, which leaves 0.2 points of the 15% limit.
 
 Connections
