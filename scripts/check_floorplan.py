@@ -191,7 +191,7 @@ def main():
     drivers = {}
     for net, ends in nets.items():
         for inst, pin in ends:
-            if inst != "PIN" and pin in ("Q", "X", "Y"):
+            if inst != "PIN" and pin in ("Q", "X", "Y", "L_LO", "L_HI"):
                 drivers[net] = (inst, pin)
         for inst, pin in ends:
             if inst == "PIN" and pin.startswith("scan_in"):
@@ -216,7 +216,15 @@ def main():
             net = net_of.get((driver, input_pin))
         return None
 
+    # idle spare flip-flops, whose clock is tied off, stay off the chains
+    def idle_spare(inst):
+        driver = drivers.get(net_of.get((inst, "CLK")), ("", ""))[0]
+        return inst.startswith("spare_g") and components.get(driver, ("",))[0].startswith("sg13g2_tie")
+
     flops = [n for n, c in components.items() if c[0].startswith("sg13g2_sdf")]
+    spares = [n for n in flops if idle_spare(n)]
+    flops = [n for n in flops if n not in spares]
+    print(f"scan flops: {len(flops)}, and {len(spares)} idle spare flip-flops left off the chains")
     following = {}
     heads = {}
     for flop in flops:
