@@ -16,3 +16,20 @@ coquina_sfmt,setup_slack_ns,1.36865
 coquina_sfmt,synth_cells,30074
 coquina_sfmt,timed_endpoints,52265
 coquina_sfmt,wire_length_um,3.27088e+06
+coquina_sfmt_eco,bench_cycles,172849
+coquina_sfmt_eco,bench_full_load_from_ns,278301
+coquina_sfmt_eco,bench_full_load_to_ns,1.35056e+06
+coquina_sfmt_eco,bench_row_write_cycles,940
+coquina_sfmt_eco,cell_area_um2,973104
+coquina_sfmt_eco,core_area_um2,5.80608e+06
+coquina_sfmt_eco,die_area_um2,5.91359e+06
+coquina_sfmt_eco,excepted_endpoints,110
+coquina_sfmt_eco,exceptions,12
+coquina_sfmt_eco,hold_slack_ns,0.036226
+coquina_sfmt_eco,max_delays_ns,12.8
+coquina_sfmt_eco,period_ns,9.615
+coquina_sfmt_eco,power_mw,20.4423
+coquina_sfmt_eco,setup_slack_ns,0.984638
+coquina_sfmt_eco,synth_cells,30089
+coquina_sfmt_eco,timed_endpoints,52355
+coquina_sfmt_eco,wire_length_um,3.30287e+06
