@@ -187,6 +187,8 @@ Release 1.1 blanks the display when frames stop arriving and turns it on again w
 
 *T* must exceed the longest gap between good frame ends, counted in refreshes and rounded up, by at least one. A 60 Hz source sends a frame every 60.2 refreshes and needs *T* of 62 or more, and the largest value, 255, serves sources down to about 14 Hz. When frames stop, the display goes dark between *T* and *T* + 1 refreshes after the last frame swap, and it lights again one to two refreshes after the first good frame end. A ``rst_rx_n`` reset marks the back frame damaged, so after it the display returns only with the second good frame.
 
+The change is made in metal on the spare cells of release 1.0.1, so the pins, the outline, the base layers and the power grid stay as they are. Its 18 flip-flops join chain 0, which grows to 1,389 flops, and its hand-off views are under ``views/eco``. It draws 0.1 mW more in standby, because its flip-flops sit on ungated leaves (r23).
+
 Power
 -----
 

@@ -1,5 +1,5 @@
-r23: the stream-loss change in metal on release 1.0.1
-======================================================
+r23, r24: the stream-loss change in metal on release 1.0.1
+===========================================================
 
 r23 is the stream-loss change of release 1.1, made by ``flow/eco_stream_loss.tcl`` on the routed database of release 1.0.1 (the r21 layout). ``make eco-src`` applies ``eco/*.patch`` to a copy of the sources, ``make eco-synth`` synthesizes the patched copy, and the change's new module, ``stream_loss``, is mapped onto the spare cell types alone (``build/eco/mapped.v``, 18 flip-flops and 88 gates). The layout script puts each of these 106 cells on a spare of its type beside the sequencer's control, wires it, and routes what changed.
 
@@ -21,6 +21,12 @@ Sign-off
    SIGNOFF FAIL coquina_sfmt_eco (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
 The frozen check holds the pins, their order, the outline and the base layers of release 1.0.1: no cell was added, removed or moved, fill included. Equivalence compares the change's netlist with the synthesis of the patched RTL, and rtl with the patched RTL itself, so the spares as wired do what ``eco/rtl.patch`` says. The bench, with ``eco/bench.patch``, ran its twelve runs on the patched RTL, its synthesis and the change's netlist. The views of ``views/eco`` were committed after this run started, so rebuilt had nothing to compare.
+
+r24 ran the same configuration with ``--record`` on the same layout (DEF SHA-256 1f30418c...), after the hand-off views of ``views/eco`` were committed, and wrote the change's rows into ``runs/signoff.csv``::
+
+   PASS  rebuilt      6 of 6 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS coquina_sfmt_eco: 31 passed; not applicable: levels, faults, record
 
 ``make eco-own-checks`` passed its nine checks on the change's layout:
 

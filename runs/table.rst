@@ -237,3 +237,23 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.134
      - r21_release_1_0_1
+   * - r23
+     - stream-loss change on the r21 layout, 41360f1
+     - change's sign-off and own checks in the work tree
+     - +0.985
+     - 0
+     - +0.036
+     - n/a
+     - 0
+     - 3.134
+     - r23_stream_loss_eco
+   * - r24
+     - stream-loss change, 1aed8da, same layout
+     - change's sign-off with record
+     - +0.985
+     - 0
+     - +0.036
+     - n/a
+     - 0
+     - 3.134
+     - r23_stream_loss_eco
