@@ -238,7 +238,7 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 3.134
      - r21_release_1_0_1
    * - r23
-     - stream-loss change on the r21 layout, 41360f1
+     - stream-loss change on the r21 layout, 211573b
      - change's sign-off and own checks in the work tree
      - +0.985
      - 0
