@@ -633,8 +633,12 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - no warning
      - none (r21)
      - ``make views-sdc-read``
+   * - Spare cells beside the scan sequencer's control for the expected stream-loss change
+     - its sketch fits
+     - 112 cells of the sketch on 144 spares within 150 um (r21)
+     - ``make spare-fit``
 
-``make own-checks`` runs the twelve own checks in the table, and ``make own-bad`` shows each of them failing on a bad input. ``make ci`` runs the bench through the sign-off command, the blanked-display check with its bad case, the latency check on the RTL with its bad case, placement, equivalence, the early sign-off and the floorplan check with its bad case.
+``make own-checks`` runs the thirteen own checks in the table, and ``make own-bad`` shows each of them failing on a bad input. ``make ci`` runs the bench through the sign-off command, the blanked-display check with its bad case, the latency check on the RTL with its bad case, placement, equivalence, the early sign-off and the floorplan check with its bad case.
 
 Verification limits
 -------------------
