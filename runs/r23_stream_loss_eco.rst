@@ -1,5 +1,5 @@
-r23, r24: the stream-loss change in metal on release 1.0.1
-===========================================================
+r23 to r25: the stream-loss change in metal on release 1.0.1
+=============================================================
 
 r23 is the stream-loss change of release 1.1, made by ``flow/eco_stream_loss.tcl`` on the routed database of release 1.0.1 (the r21 layout). ``make eco-src`` applies ``eco/*.patch`` to a copy of the sources, ``make eco-synth`` synthesizes the patched copy, and the change's new module, ``stream_loss``, is mapped onto the spare cell types alone (``build/eco/mapped.v``, 18 flip-flops and 88 gates). The layout script puts each of these 106 cells on a spare of its type beside the sequencer's control, wires it, and routes what changed.
 
@@ -27,6 +27,13 @@ r24 ran the same configuration with ``--record`` on the same layout (DEF SHA-256
    PASS  rebuilt      6 of 6 items passed
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS coquina_sfmt_eco: 31 passed; not applicable: levels, faults, record
+
+r25 ran it at the release bars in the work tree (``signoff run signoff/coquina_sfmt_eco.toml --release``, commit 1e98369, 22 minutes)::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS coquina_sfmt_eco: 32 passed; not applicable: levels, faults
+
+No clean clone has run ``make signoff`` with both configurations, which release 1.1 needs.
 
 ``make eco-own-checks`` passed its nine checks on the change's layout:
 

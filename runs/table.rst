@@ -257,3 +257,13 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.134
      - r23_stream_loss_eco
+   * - r25
+     - stream-loss change, 1e98369, same layout
+     - change's sign-off at the release bars in the work tree
+     - +0.985
+     - 0
+     - +0.036
+     - n/a
+     - 0
+     - 3.134
+     - r23_stream_loss_eco
