@@ -3,7 +3,7 @@ Design review
 
 The architecture of the block was reviewed before design work by reviewers who had only the requirements and the architecture. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans and the design's own hazards), recomputed its budgets and reported only faults that they could show with a failing case. Findings R1 to R10 come from that review. Findings S1 to S4 come from a second review of the same kind, made after the display timing and the resets had been specified. The fixes are now part of the specification or of *Interface*.
 
-Findings E1 to E5 come from a review of the stream-loss change request of release 1.1, and their fixes are part of *Interface*, section Stream loss, and of the change plan, *Stream-loss change*. Before the patches are written, a reviewer with no part in the change works cases through the requirements, the specification and the change plan, and its findings follow E5. The bench cases that cover them run on the patched RTL and on the ECO netlist.
+Findings E1 to E5 come from a review of the stream-loss change request of release 1.1, and their fixes are part of *Interface*, section Stream loss, and of the change plan, *Stream-loss change*. Before the patches were written, a review with no part in the change worked cases through the requirements, the specification and the change plan, and its findings E6 to E10 follow E5. The bench cases that cover them run on the patched RTL and on the ECO netlist.
 
 Tests are named by their testbench run (``+test=NAME``), with the case where a run holds several, and checks by their make target. Figures name the run that measured them. The targets that are not met yet and the mutants that survive the bench are listed in the *Specification*, section Verification limits.
 
