@@ -35,6 +35,8 @@ r25 ran it at the release bars in the work tree (``signoff run signoff/coquina_s
 
 No clean clone has run ``make signoff`` with both configurations, which release 1.1 needs.
 
+The kit's extra DRC rules ran on the change's GDS from ``signoff/coquina_sfmt_eco_full_drc.toml`` (``--only drc``, the same DEF, SHA-256 1f30418c...) in 125 minutes, the extra deck 6,955 s on one core, and found no marker under 862 rules (``Number of DRC errors for maximum rule set: 0``).
+
 ``make eco-own-checks`` passed its nine checks on the change's layout:
 
 .. list-table::
