@@ -516,15 +516,38 @@ $(ECO)/cells.tcl: $(ECO_SRC)/design.json $(ECO_PORTS) scripts/netlist_cells.py
 	$(call spare_map,$(ECO_PORTS) $(ECO_SRC)/rtl/stream_loss.sv,stream_loss_ports,$(ECO)/mapped.v,$(SPARE_TYPES)) > $(ECO)/mapped.log 2>&1
 	python3 scripts/netlist_cells.py $(ECO)/mapped.v $@
 
-CHANGE_RUN = ECO_BASE=$(abspath $(RESULTS)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) ECO_CELLS=$(abspath $(ECO)/cells.tcl) \
+# The edit works on the released database and writes a DEF. The change is routed on Metal2 and
+# Metal3 in a session of its own, around held wires, and its wires spliced into that DEF
+# (flow/eco_wires.py), so that the masks from Metal4 up stay as released.
+ECO_WORK = $(ECO)/wires
+ECO_LOGS = $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco
+ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+CHANGE_RUN = ECO_BASE=$(abspath $(RESULTS)) ECO_RESULTS=$(abspath $(ECO_WORK)) ECO_CELLS=$(abspath $(ECO)/cells.tcl) \
   $(LAYOUT_SHELL) -threads 8 -exit flow/eco_stream_loss.tcl
+# $(call eco_session,SCRIPT,DEF,LOG)
+eco_session = ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(abspath $(2)) ECO_WORK=$(abspath $(ECO_WORK)) \
+  ECO_RESULTS=$(abspath $(ECO_RESULTS)) $(LAYOUT_SHELL) -threads 8 -exit $(1) > $(ECO_LOGS)/$(3) 2>&1 || \
+  { tail -20 $(ECO_LOGS)/$(3); exit 1; }; grep "^eco" $(ECO_LOGS)/$(3) || true
+ECO_SCRIPTS = flow/eco_stream_loss.tcl flow/eco_session.tcl flow/eco_upper.tcl flow/eco_route.tcl flow/eco_load.tcl \
+              flow/eco_wires.py
 
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/final $(ECO)/cells.tcl flow/eco_stream_loss.tcl
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/final $(ECO)/cells.tcl $(ECO_SCRIPTS)
+	rm -rf $(ECO_RESULTS) $(ECO_WORK) && mkdir -p $(ECO_RESULTS) $(ECO_WORK) $(ECO_LOGS)
 	cp $(RESULTS)/6_final.def $(ECO)/start.def
-	$(CHANGE_RUN) > $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco/6_0_stream_loss.log 2>&1 || \
-	  { tail -20 $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco/6_0_stream_loss.log; exit 1; }
-	grep "^eco" $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco/6_0_stream_loss.log
+	$(CHANGE_RUN) > $(ECO_LOGS)/6_0_stream_loss.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_stream_loss.log; exit 1; }
+	grep "^eco" $(ECO_LOGS)/6_0_stream_loss.log
+	python3 flow/eco_wires.py prune $(ECO_WORK)/6_0_edit.def $(ECO_WORK)/eco_lost_pins.txt $(ECO_WORK)/eco_pins.txt \
+	  $(ECO_WORK)/pruned.def
+	$(call eco_session,flow/eco_upper.tcl,$(ECO_WORK)/pruned.def,6_0_upper.log)
+	python3 flow/eco_wires.py pieces $(ECO_WORK)/pruned.def $(ECO_WORK)/classes.txt $(ECO_WORK)/eco_pins.txt \
+	  $(ECO_WORK)/pieces.def $(ECO_WORK)/piece_pins.txt
+	$(call eco_session,flow/eco_route.tcl,$(ECO_WORK)/pieces.def,6_0_route.log)
+	grep -A3 "^Violations left" $(ECO_LOGS)/6_0_route.log || true
+	python3 flow/eco_wires.py splice $(ECO_WORK)/pruned.def $(ECO_WORK)/routed.def $(ECO_WORK)/classes.txt \
+	  $(ECO_WORK)/piece_pins.txt $(ECO_WORK)/spliced.def
+	$(call eco_session,flow/eco_load.tcl,$(ECO_WORK)/spliced.def,6_0_load.log)
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 
@@ -536,10 +559,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 eco-final: $(ECO_RESULTS)/6_final.gds eco-synth
 
 # sign-off of the change's layout, its own checks, and the masks that it must keep
-eco-signoff: eco-final
+eco-signoff: eco-final eco-views
+	python3 flow/power_sources.py --check $(ECO_RESULTS)/6_final.def signoff/coquina_sfmt_eco.toml
 	@status=0; \
-	signoff run signoff/coquina_sfmt_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coquina_sfmt_eco || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	( $(call signoff_beside_own,signoff/coquina_sfmt_eco.toml,$(BUILD)/signoff/coquina_sfmt_eco,eco-own-checks) ) || status=1; \
 	signoff run signoff/coquina_sfmt_eco_masks.toml --only frozen -j 2 --out $(BUILD)/signoff/coquina_sfmt_eco_masks || status=1; \
 	test $$status -eq 0
 
@@ -588,12 +611,25 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-signoff: final views
-	python3 flow/power_sources.py --check $(ROUTED_DEF) signoff/coquina_sfmt.toml
+# Release 1.1 is the layout of 1.0.1 with the stream-loss change: make signoff signs off both,
+# each with its own checks, and then the change's mask target.
+.PHONY: base-signoff
+signoff:
 	@status=0; \
-	signoff run signoff/coquina_sfmt.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/coquina_sfmt || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory base-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "signoff: release 1.0.1 and the stream-loss change $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
 	test $$status -eq 0
+
+# $(call signoff_beside_own,CONFIG,OUT,OWN_TARGET): the sign-off command and the own checks side by side
+signoff_beside_own = mkdir -p $(BUILD)/signoff; \
+  ( signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(2) > $(2).log 2>&1; echo $$? > $(2).status ) & \
+  $(MAKE) --no-print-directory $(3); own=$$?; wait; cat $(2).log; \
+  test "$$(cat $(2).status)" = 0 -a $$own -eq 0
+
+base-signoff: final views
+	python3 flow/power_sources.py --check $(ROUTED_DEF) signoff/coquina_sfmt.toml
+	@$(call signoff_beside_own,signoff/coquina_sfmt.toml,$(BUILD)/signoff/coquina_sfmt,own-checks OWN_DEF=$(FINAL_DEF))
 
 power-sources: final
 	python3 flow/power_sources.py $(ROUTED_DEF) signoff/coquina_sfmt.toml

@@ -189,9 +189,6 @@ proc scan_enable_net {net} {
   return 0
 }
 
-# the router follows the edits from here
-global_route -start_incremental
-
 # the change's own nets
 set new_nets [dict create]
 proc change_net {name} {
@@ -205,20 +202,24 @@ proc change_net {name} {
 }
 
 # rewiring
+# A pin that the released layout had and that moves to another net is a lost pin: the old net's
+# wire to it must be cut. Pins joined here have no wire yet.
 set touched [dict create]
-set lost [dict create]
+set joined [dict create]
+set lost_pins {}
 proc rewire {iterm net} {
-  global touched lost
+  global touched joined lost_pins
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] $old
-    dict set lost [$old getName] $old
+    if {![dict exists $joined $iterm]} { lappend lost_pins [list [$old getName] $iterm [$iterm getBBox]] }
     set held [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
     $old setDoNotTouch $held
   }
   $iterm connect $net
+  dict set joined $iterm 1
   dict set touched [$net getName] $net
 }
 
@@ -306,7 +307,7 @@ rewire $next $previous
 puts "eco: [llength $flops] flip-flops stitched after [$correct_on getName]"
 
 # taps that reach far or gain too many loads drive the change through spare repeaters
-# Each long tap passes two inverting spares (an inverter, or a NAND or NOR with its inputs joined)
+# Each long tap passes two inverting spares (an inverter, a NOR with one input on its tie-low, or a NAND with its inputs joined)
 # in the two groups on its way that make the longest stage shortest. A near tap with too many loads gets one spare buffer beside its new loads.
 proc spare_groups {} {
   global block
@@ -351,11 +352,14 @@ proc inverting_left {group_name} {
   return 0
 }
 
+# A NOR2 repeats with its B input left on its tie-low net, so that the tie net keeps its wire.
 proc drive_stage {cell input} {
   global block
   $cell setDoNotTouch 0
   foreach iterm [$cell getITerms] {
-    if {[$iterm isInputSignal]} { rewire $iterm $input }
+    if {![$iterm isInputSignal]} continue
+    if {[[$cell getMaster] getName] eq "sg13g2_nor2_1" && [[$iterm getMTerm] getName] eq "B"} continue
+    rewire $iterm $input
   }
   set output [odb::dbNet_create $block "eco_[$cell getName]"]
   foreach iterm [$cell getITerms] {
@@ -422,21 +426,31 @@ puts "eco: $repeaters repeaters"
 
 foreach spare [dict values $placed] { $spare setDoNotTouch 1 }
 
-# routing of the touched nets only, on Metal2 and Metal3
-# A net that lost a pin loses its wires, which still reach that pin. A net that only gained pins
-# keeps them, and the router adds the new branches. The global route of the session keeps to
-# Metal2 and Metal3, so that the new wires leave the masks from Metal4 up as they are.
-set rerouted 0
-dict for {name net} $lost {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+# the edited layout and its changed nets, for routing in a session of its own
+# Each pin is written with its box: the lost pins to cut the old wires back, and every pin of a
+# touched net to sort the wires of the nets that gained a pin.
+proc box_text {box} { return "[$box xMin] [$box yMin] [$box xMax] [$box yMax]" }
+
+set file [open $out/eco_lost_pins.txt w]
+foreach entry $lost_pins {
+  lassign $entry name iterm box
+  puts $file "$name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [box_text $box]"
+}
+close $file
+
+set gained [dict create]
+dict for {iterm one} $joined { dict set gained [[$iterm getNet] getName] 1 }
+set file [open $out/eco_gained.txt w]
+foreach name [dict keys $gained] { puts $file $name }
+close $file
+
+set file [open $out/eco_pins.txt w]
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    puts $file "$name [[$iterm getInst] getName] [[$iterm getMTerm] getName] [box_text [$iterm getBBox]]"
   }
 }
-set_routing_layers -signal Metal2-Metal3
-global_route -end_incremental
-set_routing_layers -signal Metal2-TopMetal1
-detailed_route -output_drc $out/6_eco_drc.rpt -verbose 0
-puts "eco: [dict size $touched] nets touched, $rerouted of them rerouted for a lost pin, [dict size $new_nets] new"
+close $file
 
-write_db $out/6_1_fill.odb
+puts "eco: [dict size $touched] nets touched, [dict size $gained] gained pins, [llength $lost_pins] pins lost, [dict size $new_nets] new nets"
+write_def $out/6_0_edit.def
