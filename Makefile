@@ -82,7 +82,7 @@ DESIGN_JSON ?= design.json
 
 OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
              scan-shift model-check views-sdc-read spare-fit bench-latency
-OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS))
+OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS)) scan-chains-bad
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
 
@@ -356,6 +356,21 @@ scan-shift-bad: $(OWN)/scan/files.f $(OWN)/scan/chain_lengths.svh
 	$(call four_state_sim,$(OWN)/scan/cut.f,scan_shift_tb,$(OWN)/scan/cut.log,+incdir+$(OWN)/scan)
 	! python3 scripts/scan_shift.py $(OWN)/scan/cut.log $(OWN)/scan/chain_lengths.svh
 	grep -q "wrong [1-9]" $(OWN)/scan/cut.log
+
+# the chain trace with an idle spare flop stitched in front of a chain flop, and with the same spare
+# clocked from that flop's clock net as a spare in use, which the trace must accept
+SPARE_CASES = $(OWN)/cases/spare_chain
+
+scan-chains-bad: $(OWN_DEF) tests/cases/spare_on_chain.py
+	mkdir -p $(SPARE_CASES)
+	python3 tests/cases/spare_on_chain.py $< $(SPARE_CASES)/idle.def $(SPARE_CASES)/used.def
+	cd scripts && python3 scan_chains.py $(abspath $(SPARE_CASES))/used.def $(abspath $(SPARE_CASES))/used.svh \
+	  > $(abspath $(SPARE_CASES))/used.log
+	grep "^flops on chains\|^scan chains" $(SPARE_CASES)/used.log
+	! (cd scripts && python3 scan_chains.py $(abspath $(SPARE_CASES))/idle.def $(abspath $(SPARE_CASES))/idle.svh) \
+	  > $(SPARE_CASES)/idle.log
+	grep "^flops on chains\|^scan chains" $(SPARE_CASES)/idle.log
+	grep -q "^scan chains: FAIL, idle spare flop spare_g[0-9]*_sdf[a-z0-9_]* is on a chain" $(SPARE_CASES)/idle.log
 
 # standby against full-load standard-cell power, with the bench's activity on the layout's netlist
 $(OWN)/power/files.f: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v $(DESIGN_JSON)
