@@ -224,7 +224,7 @@ def main():
     flops = [n for n, c in components.items() if c[0].startswith("sg13g2_sdf")]
     spares = [n for n in flops if idle_spare(n)]
     flops = [n for n in flops if n not in spares]
-    print(f"scan flops: {len(flops)}, and {len(spares)} idle spare flip-flops left off the chains")
+    print(f"scan flops: {len(flops)}, and {len(spares)} idle spare flip-flops counted apart")
     following = {}
     heads = {}
     for flop in flops:
@@ -237,6 +237,9 @@ def main():
             if origin[0] in following:
                 faults.append(f"{origin[0]} feeds two scan inputs")
             following[origin[0]] = flop
+    for spare in spares:
+        if spare in following or source(spare, "SCD") is not None:
+            faults.append(f"idle spare flip-flop {spare} is on a chain")
     for k in range(CHAINS):
         head = heads.get(f"scan_in[{k}]")
         out_net = net_of.get(("PIN", f"scan_out[{k}]"))
