@@ -12,7 +12,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk S
 RESULTS = $(BUILD)/flow/results/ihp-sg13g2/coquina_sfmt/base
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: synth floorplan place timing early check-floorplan check-floorplan-bad picture clean-flow
+.PHONY: synth floorplan place timing early check-floorplan check-floorplan-bad check-floorplan-spare-bad picture clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -37,6 +37,19 @@ check-floorplan: $(PLACED_DEF)
 check-floorplan-bad:
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk
 
+# an idle spare flip-flop stitched into a chain of the placed DEF, and the same spare clocked from the
+# chain's clock net as a spare in use, which the check must accept
+FLOORPLAN_CASES = $(BUILD)/floorplan_cases
+
+check-floorplan-spare-bad: $(PLACED_DEF) tests/cases/spare_on_chain.py
+	mkdir -p $(FLOORPLAN_CASES)
+	python3 tests/cases/spare_on_chain.py $< $(FLOORPLAN_CASES)/spare_idle.def $(FLOORPLAN_CASES)/spare_used.def
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_used.def flow/config.mk > $(FLOORPLAN_CASES)/spare_used.log
+	grep "^scan flops\|^PASSED\|^FAIL" $(FLOORPLAN_CASES)/spare_used.log
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_idle.def flow/config.mk > $(FLOORPLAN_CASES)/spare_idle.log
+	grep "^scan flops\|^FAIL" $(FLOORPLAN_CASES)/spare_idle.log
+	grep -q "^FAIL idle spare flip-flop spare_g[0-9]*_sdf[a-z0-9_]* is on a chain" $(FLOORPLAN_CASES)/spare_idle.log
+
 picture: doc/layout_placed.png
 
 doc/layout_placed.png: $(PLACED_DEF) scripts/picture.tcl scripts/png_palette.py
@@ -49,7 +62,7 @@ clean-flow:
 # continuous integration: function, flow through placement, equivalence of the placed netlist, early
 # sign-off, floorplan targets
 CI_STEPS = ci-signoff bench-blanked-bad bench-latency-rtl bench-latency-bad place equiv-place early check-floorplan \
-           check-floorplan-bad eco-hold-255 eco-hold-255-bad
+           check-floorplan-bad check-floorplan-spare-bad eco-hold-255 eco-hold-255-bad
 
 .PHONY: ci ci-signoff bench-blanked-bad
 ci:
