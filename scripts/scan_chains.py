@@ -109,6 +109,11 @@ def main():
     print(f"flops on chains: {sum(lengths)} of {all_flops} scan flops in the layout, {len(idle)} of them idle spare cells")
     if idle & chained:
         faults.append(f"idle spare flop {sorted(idle & chained)[0]} is on a chain")
+    off_chain = sorted(name for name, (kind, *_) in layout.components.items()
+                       if FLOP.fullmatch(kind) and name not in idle and name not in chained)
+    if off_chain:
+        noun, verb = ("scan flop", "is") if len(off_chain) == 1 else ("scan flops", "are")
+        faults.append(f"{len(off_chain)} {noun} outside the idle spares {verb} on no chain, first {off_chain[0]}")
     with open(sys.argv[2], "w") as out:
         out.write(f"localparam int CHAIN_LENGTH [{CHAINS}] = '{{{', '.join(str(length) for length in lengths)}}};\n")
         out.write(f"localparam bit CHAIN_INVERTED [{CHAINS}] = '{{{', '.join(str(bit) for bit in inverted)}}};\n")
