@@ -95,7 +95,7 @@ DESIGN_JSON ?= design.json
 
 OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
              scan-shift model-check views-sdc-read spare-fit bench-latency
-OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS)) scan-chains-bad
+OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS)) scan-chains-bad scan-chains-bypass-bad
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
 
@@ -384,6 +384,21 @@ scan-chains-bad: $(OWN_DEF) tests/cases/spare_on_chain.py
 	  > $(SPARE_CASES)/idle.log
 	grep "^flops on chains\|^scan chains" $(SPARE_CASES)/idle.log
 	grep -q "^scan chains: FAIL, idle spare flop spare_g[0-9]*_sdf[a-z0-9_]* is on a chain" $(SPARE_CASES)/idle.log
+
+# the chain trace with one chain flop bypassed, its scan source wired straight to the next flop, so the
+# chain still reaches scan_out and the off-chain flop must be the only fault
+BYPASS_CASES = $(OWN)/cases/chain_bypass
+
+scan-chains-bypass-bad: $(OWN_DEF) tests/cases/chain_bypass.py
+	mkdir -p $(BYPASS_CASES)
+	python3 tests/cases/chain_bypass.py $< $(BYPASS_CASES)/bypass.def | tee $(BYPASS_CASES)/bypass.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	! (cd scripts && python3 scan_chains.py $(abspath $(BYPASS_CASES))/bypass.def $(abspath $(BYPASS_CASES))/bypass.svh) \
+	  > $(BYPASS_CASES)/bypass.log
+	grep "^flops on chains\|^scan chains" $(BYPASS_CASES)/bypass.log
+	test $$(grep -c "^scan chains: FAIL" $(BYPASS_CASES)/bypass.log) -eq 1
+	grep -qxF "scan chains: FAIL, 1 scan flop outside the idle spares is on no chain, first $$(cut -d' ' -f3 $(BYPASS_CASES)/bypass.txt)" \
+	  $(BYPASS_CASES)/bypass.log
 
 # standby against full-load standard-cell power, with the bench's activity on the layout's netlist
 $(OWN)/power/files.f: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v $(DESIGN_JSON)
