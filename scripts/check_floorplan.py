@@ -240,6 +240,7 @@ def main():
     for spare in spares:
         if spare in following or source(spare, "SCD") is not None:
             faults.append(f"idle spare flip-flop {spare} is on a chain")
+    chained = set()
     for k in range(CHAINS):
         head = heads.get(f"scan_in[{k}]")
         out_net = net_of.get(("PIN", f"scan_out[{k}]"))
@@ -256,8 +257,10 @@ def main():
             continue
         length = 1
         inst = head
+        chained.add(inst)
         while inst != tail and inst in following and length <= len(flops):
             inst = following[inst]
+            chained.add(inst)
             length += 1
         if inst != tail:
             faults.append(f"chain {k} from scan_in[{k}] does not end at the register behind scan_out[{k}]")
@@ -266,6 +269,10 @@ def main():
         print(f"chain {k}: {length} flops, {head} to {tail}")
     if len(heads) != CHAINS:
         faults.append(f"{len(heads)} chain heads, {CHAINS} expected")
+    off_chain = sorted(set(flops) - chained)
+    if off_chain:
+        noun, verb = ("scan flip-flop", "is") if len(off_chain) == 1 else ("scan flip-flops", "are")
+        faults.append(f"{len(off_chain)} {noun} outside the idle spares {verb} on no chain, first {off_chain[0]}")
 
     # routing layers
     if settings.get("MAX_ROUTING_LAYER") != "TopMetal1":
