@@ -12,7 +12,8 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk S
 RESULTS = $(BUILD)/flow/results/ihp-sg13g2/coquina_sfmt/base
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: synth floorplan place timing early check-floorplan check-floorplan-bad check-floorplan-spare-bad picture clean-flow
+.PHONY: synth floorplan place timing early check-floorplan check-floorplan-bad check-floorplan-spare-bad \
+        check-floorplan-bypass-bad picture clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -50,6 +51,17 @@ check-floorplan-spare-bad: $(PLACED_DEF) tests/cases/spare_on_chain.py
 	grep "^scan flops\|^FAIL" $(FLOORPLAN_CASES)/spare_idle.log
 	grep -q "^FAIL idle spare flip-flop spare_g[0-9]*_sdf[a-z0-9_]* is on a chain" $(FLOORPLAN_CASES)/spare_idle.log
 
+# one chain flop of the placed DEF bypassed, its scan input on its own output, which must be the only fault
+check-floorplan-bypass-bad: $(PLACED_DEF) tests/cases/chain_bypass.py
+	mkdir -p $(FLOORPLAN_CASES)
+	python3 tests/cases/chain_bypass.py $< $(FLOORPLAN_CASES)/bypass.def | tee $(FLOORPLAN_CASES)/bypass.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/bypass.def flow/config.mk > $(FLOORPLAN_CASES)/bypass.log
+	grep "^scan flops\|^FAIL" $(FLOORPLAN_CASES)/bypass.log
+	grep -qx "FAILED: 1 faults" $(FLOORPLAN_CASES)/bypass.log
+	grep -qxF "FAIL 1 scan flip-flop outside the idle spares is on no chain, first $$(cut -d' ' -f3 $(FLOORPLAN_CASES)/bypass.txt)" \
+	  $(FLOORPLAN_CASES)/bypass.log
+
 picture: doc/layout_placed.png
 
 doc/layout_placed.png: $(PLACED_DEF) scripts/picture.tcl scripts/png_palette.py
@@ -62,7 +74,7 @@ clean-flow:
 # continuous integration: function, flow through placement, equivalence of the placed netlist, early
 # sign-off, floorplan targets
 CI_STEPS = ci-signoff bench-blanked-bad bench-latency-rtl bench-latency-bad place equiv-place early check-floorplan \
-           check-floorplan-bad check-floorplan-spare-bad eco-hold-255 eco-hold-255-bad
+           check-floorplan-bad check-floorplan-spare-bad check-floorplan-bypass-bad eco-hold-255 eco-hold-255-bad
 
 .PHONY: ci ci-signoff bench-blanked-bad
 ci:
