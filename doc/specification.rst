@@ -488,7 +488,7 @@ The mix was chosen for the next expected change, which blanks the display on str
 
 Equivalence, LVS and the project's checks treat the spares as follows. The equivalence checks compare outputs and the registers that reach them, so the spare flip-flops, whose outputs reach nothing, do not take part. LVS compares the layout with the netlist written from the same database, and both hold the spares. The gated-share count and the clock-tree script leave out flip-flops whose clock is driven by a spare tie cell, and print how many. The power script gives the spares a class of their own, which has leakage only.
 
-The scan-chain trace of ``make scan-shift`` and the floorplan check take a spare flip-flop as idle while a tie cell holds its clock, and fail when an idle one is on a chain. A spare in use, clocked from the tree, may be on a chain, as the stream-loss change's flip-flops are. ``make scan-chains-bad`` and ``make check-floorplan-spare-bad`` stitch the first idle spare flip-flop into a chain of the routed and the placed DEF, in front of the nearest chain flop. Each check must fail there with its idle-spare fault, and must pass the same stitch once the spare is clocked from that flop's clock net.
+The scan-chain trace of ``make scan-shift`` and the floorplan check take a spare flip-flop as idle while a tie cell holds its clock. An idle one must be on no chain, and every other scan flip-flop must be on a chain. A spare in use, clocked from the tree, may be on a chain, as the stream-loss change's flip-flops are. Both checks fail when either rule is broken and name the first flip-flop concerned, and for the second rule they also give the number of flip-flops off the chains. ``make scan-chains-bad`` and ``make check-floorplan-spare-bad`` stitch the first idle spare flip-flop into a chain of the routed and the placed DEF, in front of the nearest chain flop. Each check must fail there with its idle-spare fault, and must pass the same stitch once the spare is clocked from that flop's clock net. ``make scan-chains-bypass-bad`` and ``make check-floorplan-bypass-bad`` take a flop off its chain in the same two DEFs. The flop is the first by name whose output drives the scan input of the next chain flop directly. Its scan source is connected to that next flop's scan input instead, and its own scan input to its output, so the chain still reaches scan_out. Each check must fail there with the off-chain fault alone, naming that flop.
 
 Sizes and margins
 -----------------
@@ -640,7 +640,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - 112 cells of the sketch on 144 spares within 150 um (r21)
      - ``make spare-fit``
 
-``make own-checks`` runs the thirteen own checks in the table, and ``make own-bad`` shows each of them failing on a bad input, and the scan-chain trace failing on an idle spare flip-flop in a chain. ``make ci`` runs the bench through the sign-off command, the blanked-display check with its bad case, the latency check on the RTL with its bad case, placement, equivalence, the early sign-off and the floorplan check with its two bad cases, a broken floorplan and an idle spare flip-flop in a chain.
+``make own-checks`` runs the thirteen own checks in the table, and ``make own-bad`` shows each of them failing on a bad input, and the scan-chain trace failing on an idle spare flip-flop in a chain and on a flop taken off its chain. ``make ci`` runs the bench through the sign-off command, the blanked-display check with its bad case, the latency check on the RTL with its bad case, placement, equivalence, the early sign-off and the floorplan check with its three bad cases, a broken floorplan, an idle spare flip-flop in a chain and a flop taken off its chain.
 
 Verification limits
 -------------------
