@@ -227,10 +227,12 @@ def main():
     print(f"scan flops: {len(flops)}, and {len(spares)} idle spare flip-flops counted apart")
     following = {}
     heads = {}
-    for flop in flops:
+    # spares are followed too, so that an idle one stitched into a chain is its own fault and no chain breaks there
+    for flop in flops + spares:
         origin = source(flop, "SCD")
         if origin is None:
-            faults.append(f"{flop}: scan input driven by nothing")
+            if flop not in spares:
+                faults.append(f"{flop}: scan input driven by nothing")
         elif origin[0] == "PIN":
             heads[origin[1]] = flop
         else:
