@@ -107,6 +107,7 @@ set spare_master {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
 # connects to that are already placed
 set placed [dict create]
 set net_places [dict create]
+set taken {}
 proc take_spare {master near} {
   upvar 1 free free
   if {![dict exists $free $master] || ![llength [dict get $free $master]]} { error "no spare $master left" }
@@ -117,6 +118,7 @@ proc take_spare {master near} {
     if {$d < $best_distance} { set best $inst; set best_distance $d }
   }
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  lappend ::taken $best
   return $best
 }
 
@@ -140,6 +142,87 @@ foreach cell $order {
   dict set placed $name $spare
   foreach {pin net} $pins { dict lappend net_places $net [place_of $spare] }
 }
+
+# shorter wires: moves onto free spares and swaps between cells of one master while the sum of the
+# nets' half perimeters falls
+# The first pass left the logic spread over the six groups, and the loss decision, some thirty
+# spare gates deep, missed setup once routed on Metal2 and Metal3 alone. Clocks, resets and the
+# long taps, which reach the change through repeaters, do not count.
+set spot [dict create]
+foreach group [dict values $free] { foreach inst $group { dict set spot $inst [place_of $inst] } }
+dict for {name spare} $placed { dict set spot $spare [place_of $spare] }
+set fixed [dict create \
+  display_boundary [list [place_of [driver_of $boundary_net]]] \
+  blank_request_n [list [place_of [driver_of $blank_net]]] \
+  blank_any_n [list [place_of $correct_cone] [place_of $shift_cone]]]
+set cell_nets [dict create]
+set net_cells [dict create]
+set cell_master [dict create]
+foreach cell $cells {
+  lassign $cell master name pins
+  dict set cell_master $name [string map $spare_master $master]
+  foreach {pin net} $pins {
+    if {$net in {clk rst_n swap_pending settings_load} || [string match settings_high* $net]} continue
+    dict lappend cell_nets $name $net
+    dict lappend net_cells $net $name
+  }
+}
+
+proc half_perimeter {net} {
+  global placed spot fixed net_cells
+  set points [expr {[dict exists $fixed $net] ? [dict get $fixed $net] : {}}]
+  foreach name [lsort -unique [dict get $net_cells $net]] { lappend points [dict get $spot [dict get $placed $name]] }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc wire_of {names} {
+  global cell_nets
+  set nets {}
+  foreach name $names { if {[dict exists $cell_nets $name]} { lappend nets {*}[dict get $cell_nets $name] } }
+  set total 0.0
+  foreach net [lsort -unique $nets] { set total [expr {$total + [half_perimeter $net]}] }
+  return $total
+}
+
+set before [wire_of [dict keys $placed]]
+for {set pass 0} {$pass < 30} {incr pass} {
+  set gained 0.0
+  foreach name [lsort [dict keys $placed]] {
+    set master [dict get $cell_master $name]
+    set own [dict get $placed $name]
+    set best_gain 1e-6
+    set best ""
+    set others [lmap other [dict keys $placed] { expr {$other ne $name && [dict get $cell_master $other] eq $master ? $other : [continue]} }]
+    foreach candidate [concat [expr {[dict exists $free $master] ? [dict get $free $master] : {}}] $others] {
+      set other [expr {[dict exists $placed $candidate] ? $candidate : ""}]
+      set spare [expr {$other eq "" ? $candidate : [dict get $placed $other]}]
+      set touched [expr {$other eq "" ? [list $name] : [list $name $other]}]
+      set old [wire_of $touched]
+      dict set placed $name $spare
+      if {$other ne ""} { dict set placed $other $own }
+      set gain [expr {$old - [wire_of $touched]}]
+      dict set placed $name $own
+      if {$other ne ""} { dict set placed $other $spare }
+      if {$gain > $best_gain} { set best_gain $gain; set best $candidate }
+    }
+    if {$best eq ""} continue
+    if {[dict exists $placed $best]} {
+      set spare [dict get $placed $best]
+      dict set placed $best $own
+      dict set placed $name $spare
+    } else {
+      dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+      dict lappend free $master $own
+      dict set placed $name $best
+    }
+    set gained [expr {$gained + $best_gain}]
+  }
+  if {$gained < 1.0} break
+}
+puts [format "eco: wire of the change's own nets %.0f um after the first pass, %.0f um after %d passes of moves and swaps" \
+  $before [wire_of [dict keys $placed]] [expr {$pass + 1}]]
 puts "eco: [dict size $placed] cells of the change on spare cells"
 
 # nets that can take more loads: ungated clk_core leaves, core reset and scan enable, nearest first
@@ -369,11 +452,13 @@ proc drive_stage {cell input} {
   return $output
 }
 
-# every spare not used by the change is free for repeaters
+# every spare not used by the change or its clock leaves is free for repeaters
 set free [dict create]
 dict for {group members} [spare_groups] {
   foreach inst $members {
-    if {[lsearch -exact [dict values $placed] $inst] < 0} { dict lappend free [[$inst getMaster] getName] $inst }
+    if {[lsearch -exact [dict values $placed] $inst] < 0 && [lsearch -exact $taken $inst] < 0} {
+      dict lappend free [[$inst getMaster] getName] $inst
+    }
   }
 }
 set groups [spare_groups]

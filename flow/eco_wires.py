@@ -102,7 +102,11 @@ def parse_statement(text):
             close = tokens.index(")", index + 1)
             rect = tuple(int(v) for v in tokens[index + 2:close])
             index = close + 1
-        elif token in ("MASK", "VIRTUAL", "STYLE", "TAPER", "TAPERRULE"):
+        elif token == "TAPER":
+            index += 1
+        elif token == "TAPERRULE":
+            index += 2
+        elif token in ("MASK", "VIRTUAL", "STYLE"):
             raise ValueError(f"cannot read {token} in '{text}'")
         else:
             if via is not None:
