@@ -624,8 +624,14 @@ eco-signoff: eco-final eco-views
 # hand-off views of the change's layout, the text views committed under views/eco
 ECO_VIEWS = $(BUILD)/views_eco
 
-eco-views: eco-final
+# The views' own rule follows the released layout's stamp, so the change's views are redone here
+# whenever the change's GDS is newer.
+$(ECO_VIEWS)/views.done: $(ECO_RESULTS)/6_final.gds flow/views.tcl flow/views_sdc.tcl scripts/lef_antenna.tcl scripts/view_header.py \
+                          constraints/func.sdc constraints/shift.sdc tools/tools.mk
+	rm -f $@
 	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) RESULTS=$(ECO_RESULTS)
+
+eco-views: eco-final $(ECO_VIEWS)/views.done
 
 eco-views-update: eco-views
 	mkdir -p views/eco
