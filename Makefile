@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 BUILD = build
 N_LANES ?= 4
 
@@ -671,6 +672,10 @@ ROUTED_DEF = $(RESULTS)/6_final.def
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
+
+# every result: both layouts, to GDS, and their hand-off views
+.PHONY: all
+all: final views eco-final eco-views
 
 # Release 1.1 is the layout of 1.0.1 with the stream-loss change: make signoff signs off both,
 # each with its own checks, and then the change's mask target.

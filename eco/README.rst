@@ -336,10 +336,18 @@ Held packets have no boundary that the bench can predict. A held *T* may take ef
 Implementation
 --------------
 
-``flow/eco_stream_loss.tcl`` makes the change on the routed database of release 1.0.1 (record of r23):
+``flow/eco_stream_loss.tcl`` makes the change on the routed database of release 1.0.1, and ``flow/eco_wires.py`` with three short router sessions routes it (record of r26):
 
-- The module is mapped onto the spare types with its blank request and result in the polarity of the layout's nets (``eco/stream_loss_ports.sv``): 18 flip-flops and 88 gates. Each cell goes on the nearest free spare of its type beside the sequencer's control, flip-flops first, then each gate beside the cells it connects to.
-- ``stream_lost`` and ``frame_seen`` take the ungated leaf of ``correct_on``. ``missed`` and ``timeout`` each take a new leaf, a spare ``buf_2`` on the net that feeds ``correct_on``'s leaf buffer, so that they arrive with the other leaves (``clk_core`` insertion 2.585 ns and skew 0.401 ns on the change's layout).
-- The nine taps from the configuration unit and the mapper each pass two inverting spares in the grid groups on their way, and ``display_boundary`` drives the change through a spare buffer, which keeps every net within 300 fF and 8 loads.
+- The module is mapped onto the spare types with its blank request and result in the polarity of the layout's nets (``eco/stream_loss_ports.sv``): 18 flip-flops and 88 gates. Each cell first goes on the nearest free spare of its type beside the sequencer's control, flip-flops first, then each gate beside the cells it connects to. Moves onto free spares and swaps between cells of one type then shorten the change's own nets, clocks, resets and the long taps left out, from 7,275 to 4,869 um of half-perimeter wire. Without them the loss decision, about thirty spare gates deep, missed setup by 0.129 ns once it was routed on Metal2 and Metal3 alone.
+- ``stream_lost`` and ``frame_seen`` take the ungated leaf of ``correct_on``. ``missed`` and ``timeout`` each take a new leaf, a spare ``buf_2`` on the net that feeds ``correct_on``'s leaf buffer, so that they arrive with the other leaves.
+- The nine taps from the configuration unit and the mapper each pass two inverting spares in the grid groups on their way, and ``display_boundary`` drives the change through a spare buffer, which keeps every net within 300 fF and 8 loads. A NOR2 repeats with its B input left on its tie-low net, so that the tie net keeps its wire. The spare buffers of the two new leaves are not offered again as repeaters.
 - Resets and scan enables come from the nearest core-reset and ``scan_en`` nets with free pins. The 18 flip-flops form one run in chain 0 after ``correct_on`` (1,389 flops).
-- Only nets that lost a pin lose their wires, and the router's session keeps its global route to Metal2 and Metal3. The masks from Metal4 up still change at about 100 places (record of r23).
+- The edit writes a DEF and the boxes of every pin that a touched net has or lost. The routing keeps every wire from Via3 up as released:
+
+  - *Prune*: a net that lost a pin loses its wire back from that pin to the first junction. A wire on whose end a Via3 or a wire from Metal4 up stands is kept, so no upper wire loses its landing (the blank request, for one, keeps its Metal4 and Metal5 wire towards its old loads).
+  - *Hold*: in a session from the DEF, every net with wire from Via3 up that gained no pin (10,425 nets) becomes special wiring that the router cannot move. The other nets stay movable on Metal2 and Metal3.
+  - *Pieces*: each net that gained a pin and has wire from Via3 up (15 nets: eight taps, four core-reset nets, a scan enable net and two clock nets) keeps its upper wire as special wiring and is cut at its Via3 into pieces of lower wire. Each piece becomes a net with its own pins and a pin on Metal3 where a Via3 stands on it, and a new pin joins the nearest piece. The router then takes every piece as connected and only adds the new branches. Where a piece's wire were left as a loose end beside a special Via3, the router had rerouted it and left the upper wire floating.
+  - *Route*: the router routes on Metal2 and Metal3 with Metal3 as its top layer. Two Min Area markers remain on Metal4, both on held wire whose Via3 the session leaves out; the Via3 stands there in the spliced DEF.
+  - *Splice*: held nets take back their wires from the edited DEF, nets cut into pieces take back their wires from Via3 up and the routed wires of their pieces, and every other net takes the routed wires. A session reads the spliced DEF into the database of the flow's last stages.
+
+Three earlier attempts missed the mask target (record of r23): a reroute of every touched net, a reroute of the nets that lost pins with a global route on Metal2 and Metal3, and a session in which every untouched net was held, which left 99 pins without access. Holding only the nets with upper wire, keeping a NOR2's B input on its tie, and cutting the nets that gained a pin into pieces closed it.
