@@ -121,4 +121,4 @@ The change must leave every mask from Metal4 up as released. ``signoff/coquina_s
    * - 3. In a session from the edited DEF, every untouched net held as special wires, the touched nets routed with Metal3 as the top layer, the result to be spliced back
      - The router stopped: ``[ERROR DRT-0073] No access point for u_scan_seq.pending_width\[0\]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1). 99 pins have none ... Fixed metal, fill, blockages, neighbours or the die's edge shut them in.``
 
-In attempts 1 and 2 the detailed router takes new wires up to Metal5 whatever layers the global route gives them, and moves neighbouring wires to make way. A top routing layer of Metal3 on the routed database routes anew every net with wire above it (``[WARNING DRT-9675] 10425 nets have wire above the top routing layer and are routed anew``, 10,440 Metal4 changes), so it cannot hold the masks. In attempt 3 nothing may move, and 99 pins of the change, among them the spares' outputs and pins of nets that gained a load, have no way in past the held wires of their neighbours. The best figure is attempt 2: TopVia1 and TopMetal1 (and TopMetal2, on which nothing is drawn) are unchanged, and Metal4, Via4 and Metal5 change at 100, 51 and 51 places. The first places that the check lists are on the change's new nets, the tapped nets (``display_boundary``, the load enable) and the clock nets that it loads. The full list was not analysed. The target stays open.
+In attempts 1 and 2 the detailed router takes new wires up to Metal5 whatever layers the global route gives them, and moves neighbouring wires to make way. A top routing layer of Metal3 on the routed database routes anew every net with wire above it (``[WARNING DRT-9675] 10425 nets have wire above the top routing layer and are routed anew``, 10,440 Metal4 changes), so it cannot hold the masks. In attempt 3 nothing may move, and 99 pins of the change, among them the spares' outputs and pins of nets that gained a load, have no way in past the held wires of their neighbours. The best figure is attempt 2: TopVia1 and TopMetal1 (and TopMetal2, on which nothing is drawn) are unchanged, and Metal4, Via4 and Metal5 change at 100, 51 and 51 places. The first places that the check lists are on the change's new nets, the tapped nets (``display_boundary``, the load enable) and the clock nets that it loads. The full list was not analysed. The target stayed open after these three; a fourth attempt met it (record of r26 and r27).

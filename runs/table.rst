@@ -267,3 +267,23 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.134
      - r23_stream_loss_eco
+   * - r26
+     - stream-loss change routed below Metal4, 9bb9f18
+     - change's sign-off in the work tree; masks from Metal4 up unchanged
+     - -0.129
+     - -0.129
+     - +0.036
+     - n/a
+     - 0
+     - 3.134
+     - r26_masks_below_metal4
+   * - r27
+     - same, with the spares' moves and swaps, 2f67a66
+     - make eco-signoff in the work tree: SIGNOFF PASS, nine own checks, mask target met
+     - +0.944
+     - 0
+     - +0.036
+     - n/a
+     - 0
+     - 3.134
+     - r26_masks_below_metal4
