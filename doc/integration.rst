@@ -187,7 +187,49 @@ Release 1.1 blanks the display when frames stop arriving and turns it on again w
 
 *T* must exceed the longest gap between good frame ends, counted in refreshes and rounded up, by at least one. A 60 Hz source sends a frame every 60.2 refreshes and needs *T* of 62 or more, and the largest value, 255, serves sources down to about 14 Hz. When frames stop, the display goes dark between *T* and *T* + 1 refreshes after the last frame swap, and it lights again one to two refreshes after the first good frame end. A ``rst_rx_n`` reset marks the back frame damaged, so after it the display returns only with the second good frame.
 
-The change is made in metal on the spare cells of release 1.0.1, so the pins, the outline, the base layers and the power grid stay as they are. Its 18 flip-flops join chain 0, which grows to 1,389 flops, and its hand-off views are under ``views/eco``. It draws 0.1 mW more in standby, because its flip-flops sit on ungated leaves (r23).
+The change is made in metal on the spare cells of release 1.0.1, so the pins, the outline, the base layers and the power grid stay as they are. Section Release 1.1 gives what differs for the chip.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of release 1.0.1 with the stream-loss change in metal. Its pins, their order, the outline, the base layers and every mask from Metal4 up are those of 1.0.1, so the chip's grid, its TopMetal2 straps and the block's LEF pins stay as they are; only Metal1 to Metal3, Via1 and Via2 differ. Its hand-off views are committed under ``views/eco`` and built by ``make eco-views``, each Liberty corner in a session of its own as for 1.0.1. Figures marked r27 come from the change's sign-off run in the work tree, whose record is kept with the runs. The rest of these notes holds for release 1.1, with the following figures in place of those of r21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.0.1 (r21)
+     - Release 1.1 (r27)
+   * - ``clk_core`` insertion and skew, slow
+     - 2.531 / 0.398 ns
+     - 2.531 / 0.398 ns
+   * - ``clk_rx`` insertion and skew, slow
+     - 1.306 / 0.076 ns
+     - 1.306 / 0.076 ns
+   * - ``scan_clk`` in shift mode, slow
+     - 2.555 / 0.398 ns
+     - 2.555 / 0.398 ns
+   * - Port outputs after the fall of ``sh_clk``, slow / typical / fast
+     - 0.526-0.645 / 0.331-0.405 / 0.225-0.279 ns
+     - the same
+   * - Chain 0, the longest chain
+     - 1,371 flops
+     - 1,389 flops
+   * - Standby and full load of the standard cells, typical
+     - 1.858 / 13.117 mW (14.2%)
+     - 1.962 / 13.220 mW (14.8%)
+   * - Whole block over the workload window
+     - 20.34 mW
+     - 20.45 mW
+   * - Strict antenna, worst ratio
+     - 199.5
+     - 199.5
+   * - Spare cells left
+     - 456
+     - 327 (58 flip-flops)
+
+The change's 18 flip-flops join chain 0 after ``u_scan_seq.correct_on`` and are clocked from ungated ``clk_core`` leaves, since a frame end or a refresh boundary may come in any cycle. A full load or unload of the chains therefore takes 1,389 ``scan_clk`` cycles, and chains 1 to 7 keep the lengths given under Scan and modes. The change uses 129 spare cells: 106 for its logic, two buffers for its clock leaves and 21 repeaters on the long wires from the configuration unit and the mapper. The scan settings word's bits ``[15:8]`` must be written as the section Stream loss says.
 
 Power
 -----
