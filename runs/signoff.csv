@@ -25,11 +25,11 @@ coquina_sfmt_eco,core_area_um2,5.80608e+06
 coquina_sfmt_eco,die_area_um2,5.91359e+06
 coquina_sfmt_eco,excepted_endpoints,110
 coquina_sfmt_eco,exceptions,12
-coquina_sfmt_eco,hold_slack_ns,0.036226
+coquina_sfmt_eco,hold_slack_ns,0.036231
 coquina_sfmt_eco,max_delays_ns,12.8
 coquina_sfmt_eco,period_ns,9.615
-coquina_sfmt_eco,power_mw,20.4423
-coquina_sfmt_eco,setup_slack_ns,0.984638
+coquina_sfmt_eco,power_mw,20.4482
+coquina_sfmt_eco,setup_slack_ns,0.943909
 coquina_sfmt_eco,synth_cells,30089
 coquina_sfmt_eco,timed_endpoints,52355
-coquina_sfmt_eco,wire_length_um,3.30287e+06
+coquina_sfmt_eco,wire_length_um,3.30146e+06
