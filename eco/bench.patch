@@ -14,7 +14,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
 --- a/model/coquina_model_pkg.sv
 +++ b/model/coquina_model_pkg.sv
-@@ -246,6 +246,304 @@
+@@ -246,6 +246,311 @@
      endfunction
    endclass
  
@@ -306,6 +306,13 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
 +      return 1;
 +    endfunction
 +
++    // the count as every state has it after the latest boundary: 0 or more, or -1 where they differ
++    function int missed_all();
++      if (!anchored) return -1;
++      foreach (states[i]) if (states[i].missed != states[0].missed) return -1;
++      return states[0].missed;
++    endfunction
++
 +    // the next boundary at the ports, once the phase is known
 +    function longint next_boundary();
 +      return grid + states[0].phase;
@@ -319,7 +326,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
    // packet acceptance, configuration and frame store, in stream order
  
    class coquina_model;
-@@ -260,6 +558,16 @@
+@@ -260,6 +565,16 @@
      frame_image frame[2];
      int         front;
      bit         damaged = 0;
@@ -336,7 +343,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
  
      // what the display may show next, oldest first
      frame_image shown[$];
-@@ -286,6 +594,7 @@
+@@ -286,6 +601,7 @@
        frame[0] = new();
        frame[1] = new();
        lookup   = new();
@@ -344,7 +351,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
        reset_core(0);
      endfunction
  
-@@ -310,6 +619,8 @@
+@@ -310,6 +626,8 @@
        corrections.push_back(lookup.copy());
        brightnesses.delete();
        brightnesses.push_back(brightness);
@@ -353,7 +360,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
        reset_parser();
      endfunction
  
-@@ -323,6 +634,7 @@
+@@ -323,6 +641,7 @@
      // packet path reset: the packet in progress is aborted and may have written runs
      function bit reset_path();
        bit pixel_open = state == PAYLOAD && header[23:20] == PKT_PIXEL;
@@ -361,7 +368,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
        if (pixel_open) begin
          for (int r = 0; r <= payload.size() / 6; r++) forget_run((run_first() + r) % 1024);
        end
-@@ -342,6 +654,8 @@
+@@ -342,6 +661,8 @@
      function void beat(bit [31:0] data, bit [3:0] keep, bit last, bit user);
        case (state)
          IDLE: begin
@@ -370,7 +377,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
            if (!header_good(data)) begin
              packets_bad++;
              if (!last) state = DISCARD;
-@@ -394,6 +708,8 @@
+@@ -394,6 +715,8 @@
        int  count = payload.size();
        bit  good  = !user && !keep_fault;
        int  first;
@@ -379,7 +386,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
        state = IDLE;
        case (kind)
          PKT_MAP: begin
-@@ -410,6 +726,7 @@
+@@ -410,6 +733,7 @@
                lookup.slope[first + e] = payload[e][24:16];
              end
              stage_correction();
@@ -387,7 +394,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
            end
          end
          PKT_GAIN: begin
-@@ -421,6 +738,7 @@
+@@ -421,6 +745,7 @@
                lookup.gain_known[first + e] = 1;
              end
              stage_correction();
@@ -395,7 +402,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
            end
          end
          PKT_SETTINGS: begin
-@@ -428,15 +746,22 @@
+@@ -428,15 +753,22 @@
            if (good) begin
              brightness = int'(payload[0][6:0]) > 64 ? 64 : int'(payload[0][6:0]);
              brightnesses.push_back(brightness);
@@ -420,7 +427,7 @@ diff -ruN a/model/coquina_model_pkg.sv b/model/coquina_model_pkg.sv
          end
          default: begin
            good &= run_words.size() == 0;
-@@ -453,15 +778,16 @@
+@@ -453,15 +785,16 @@
        corrections.push_back(lookup.copy());
      endfunction
  
@@ -513,7 +520,7 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
      send(words);
      words = '{make_header(PKT_DISPLAY, 12'($urandom) & 12'hffe | 12'h002)};
      send(words);
-@@ -705,6 +705,255 @@
+@@ -705,6 +705,287 @@
      check_frame_flags("after shift mode");
    endtask
  
@@ -548,6 +555,15 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
 +    note($sformatf("case %s: %s (count %0d)%s", name, what, model.loss.missed_now(), outcome(errors != errors_before)));
 +  endtask
 +
++  // a held frame end cleared the count at this boundary, with the display on
++  task automatic expect_cleared(string name, string what);
++    int errors_before = errors;
++    if (!u_scan.running) fail($sformatf("%s: display dark after the boundary", name));
++    if (model.loss.may_be_lost() || model.loss.missed_all() != 0)
++      fail($sformatf("%s: count %0d after the boundary, expected 0", name, model.loss.missed_now()));
++    note($sformatf("case %s: %s (count %0d)%s", name, what, model.loss.missed_now(), outcome(errors != errors_before)));
++  endtask
++
 +  // no correction window opened while dark since the given boundary
 +  task automatic expect_no_window(string name, longint since, string what);
 +    if (u_scan.dark_window > since) fail($sformatf("%s: correction window opened while the display stays dark", name));
@@ -571,9 +587,10 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
 +                   outcome(u_scan.blanked_cycles - loss_blanked_from != cycles_dark)));
 +  endtask
 +
-+  // A frame end alone, taken on a clk_rx edge that lies the first of the wanted counts of clk_core
-+  // edges before the next boundary that the clock phases allow. Returns the count it got.
-+  task automatic frame_end_before_boundary(int wanted[$], output int edges);
++  // A frame end, alone or directly behind a burst of display control packets (unblank) one a
++  // clk_rx cycle, taken on a clk_rx edge that lies the first of the wanted counts of clk_core edges
++  // before the next boundary that the clock phases allow. Returns the count it got.
++  task automatic frame_end_before_boundary(int wanted[$], output int edges, input int controls = 0);
 +    longint  boundary = model.loss.next_boundary();
 +    longint  accepted_before;
 +    realtime period = core_rise_at - core_rise_before;
@@ -603,10 +620,11 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
 +      gap_percent = 5;
 +      return;
 +    end
-+    #(chosen - 12.0 - $realtime);
++    #(chosen - 12.0 - 2.0 * rx_half * controls - $realtime);
 +    accepted_before = accepted;
++    repeat (controls) send_display(0);
 +    send_frame_end();
-+    wait_accepted(accepted_before + 1);
++    wait_accepted(accepted_before + controls + 1);
 +    gap_percent = 5;
 +    edges = int'(boundary - model.packet_edge);
 +    if (edges != wanted[rank]) fail($sformatf("frame end taken %0d edges before the boundary, aimed at %0d", edges, wanted[rank]));
@@ -615,6 +633,8 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
 +  task automatic test_stream_loss();
 +    longint boundary_at;
 +    int     edges;
++    int     burst = 8;
++    void'($value$plusargs("control_burst=%d", burst));
 +    unity_gains();
 +    default_gamma();
 +    random_image();
@@ -712,7 +732,7 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
 +    expect_loss("back_to_back", 1, 0, "timeout 1, count cleared by the frame end held behind the swap");
 +    check_frame_flags("frames back to back");
 +
-+    // the boundary 18 edges after a frame end takes it, one 14 edges after does not
++    // the boundary 18 edges after a lone frame end takes it
 +    cycles(1000);
 +    send_settings(64, 1);
 +    begin
@@ -723,6 +743,25 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
 +    expect_loss("window_edges", 1, 0, $sformatf("frame end %0d edges before the boundary counted for it", edges));
 +    wait_boundary();
 +    expect_loss("loss_t1", 1, 0, "timeout 1, the count cleared once more by that swap, pending until row time 7");
++
++    // A frame end behind a burst of display control packets is held, so the window does not place
++    // it. Aimed at 18 edges, where a lone one must count, it may count for either boundary, which
++    // timeout 2 keeps on the display. It must count by the next boundary, checked at timeout 1.
++    cycles(1000);
++    send_settings(64, 2);
++    begin
++      int wanted[$] = '{18, 19, 20};
++      frame_end_before_boundary(wanted, edges, burst);
++    end
++    wait_boundary();
++    expect_loss("control_burst", 1, 0, $sformatf("timeout 2, frame end %0d edges before the boundary behind %0d display control packets counted for %s",
++                                                 edges, burst, model.loss.missed_all() == 0 ? "it" : model.loss.missed_all() > 0 ? "the next one" : "either"));
++    cycles(1000);
++    send_settings(64, 1);
++    wait_boundary();
++    expect_cleared("control_burst", "timeout 1, that frame end counted by the next boundary at the latest");
++
++    // one 14 edges before the boundary does not count for it
 +    cycles(1000);
 +    send_settings(64, 1);
 +    begin
@@ -769,7 +808,7 @@ diff -ruN a/tb/coquina_tests.svh b/tb/coquina_tests.svh
    task automatic run_test(string name);
      case (name)
        "panel":         test_panel();
-@@ -718,6 +967,7 @@
+@@ -718,6 +999,7 @@
        "config_window": test_config_window();
        "standby":       test_standby();
        "scan_mode":     test_scan_mode();
