@@ -647,7 +647,7 @@ Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebu
 
 The read-to-pin latency is measured with a probe bound into the plane buffers' macro model. The sign-off command's bench may not reach inside the design, so neither its bench check nor its gate-level runs measure the latency. ``make bench-latency`` runs the same bench with the probe in the simulator instead, on the RTL and on both netlists, and ``make bench-latency-bad`` shows it failing on RTL with one more register stage behind the plane buffers. The netlists run without reset_min and scan_mode, because the cell models update a flop 0.1 ns after its clock edge, which fails their reset and shift-mode checks there. The functional display of the scan_mode run is therefore measured on the RTL alone.
 
-Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports within the rules of *Interface*. Three are those of earlier runs, and the fourth came with the port gate. Each of the three older ones was tried on a copy of the RTL with the bench runs and the test below.
+Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports within the rules of *Interface*. Three are those of earlier runs, and the fourth came with the port gate. Each of the three older ones was tried on a copy of the RTL with the bench runs and the test below. The sign-off of the stream-loss change (release 1.1) draws a fifth, in the mapper of the frozen RTL, which no test at the ports shows either.
 
 .. list-table::
    :header-rows: 1
@@ -668,3 +668,6 @@ Four mutants of the RTL survive the bench in r18, because none of them changes w
    * - ``port_shift`` loads at every edge of the port gate instead of only at the end of a period.
      - Every run compares ``sh_clk`` and the port bus with the model in every ``clk_core`` cycle. No other test was tried.
      - The register then takes the next period's value at the edge on which ``sh_clk`` rises, and ``sh_clk`` samples it only on that same edge, before the change. The value at the end of the period is the same, so the ports are equal in every cycle.
+   * - The gate of the mapper's run slot 2 is enabled by ``word_index == 2`` alone, without ``!packet_abort && take && !header && pixel_packet && !bad``.
+     - On a copy of the RTL with the mutant, a directed run in three passes, the second and third with the stream idle at random in about 70% of its ``clk_rx`` cycles. Each pass sends a run cut by ``tlast`` on its third word, a ``tkeep`` fault on word 2 of a run and a ``clk_rx`` reset as the third word of a run is taken, each followed by the same runs again, and then a whole frame of packets that each stop at word index 2 before a packet of good runs. That frame is shown and compared. The run passed on the mutant and on the RTL. A proof by induction on a copy of the mapper alone, given that a bad word ends its packet, found the other outputs equal in every cycle and the bank data equal at every write edge. Without that condition it fails after 9 cycles.
+     - The slot then also loads while word index 2 waits, and on a word that is cut, aborted or bad. The index leaves 2 only on the take of a good payload word, which loads the slot in both designs, or on ``tlast``, an abort or a header, which restart the run at word 0. The packet unit sets ``tlast`` on every bad word. The slot therefore holds the same word when its run is written, and the frame banks ignore their data pins in every other cycle.
