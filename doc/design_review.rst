@@ -118,7 +118,7 @@ Findings
      - A frame end behind a burst of display control packets counts later than the counting window allows. In a simulation of the frozen RTL with no clock delay, 500 packets a case, a frame end directly behind 4, 8, 16 and 40 display control packets set the pending swap on edge 9 or 10, 10 or 11, 13 or 14, and 21 or 22 after its ``tlast`` beat, against 7 or 8 alone. Behind 8 of them a boundary on the 18th or 19th edge does not take the frame end, which *Interface* promised for every packet with no swap pending and no gamma or gain commit waiting. A scan settings packet behind 4 of them loaded brightness on edge 9 or 10, so its *T* can miss a boundary on the 18th edge.
      - minor
      - The configuration unit needs two ``clk_core`` cycles for each display control packet, its take and the cycle in which the next header waits for the commit, while the stream can deliver one every ``clk_rx`` cycle, so the packets behind a burst wait in the FIFO. The RTL stays as it is. *Interface*, section Stream loss, now also counts a packet as held when a display control packet was taken in the 32 ``clk_rx`` cycles before its ``tlast`` beat. Behind 40 of them, 31 pixel beats or a gap of 40 cycles brought the frame end back to edge 7 or 8. The change plan gives the derivation and the figures.
-     - ``+test=stream_loss``, case ``window_edges``, with no display control packet in the 32 ``clk_rx`` cycles before each of its frame ends.
+     - ``+test=stream_loss``, case ``window_edges``, with no display control packet in the 32 ``clk_rx`` cycles before each of its frame ends. Case ``control_burst``: a frame end taken 18 edges before a boundary directly behind 8 display control packets, which the bench accepts at that boundary or the next with *T* = 2, and which must clear *M* by the next one, where *T* = 1 keeps the display on. This case has run on the patched RTL only.
    * - E7
      - The nets that the change plan names for the new flip-flops are already at the Liberty fanout limit of 8 in the 1.0.1 layout. The leaf of ``brightness`` (``clknet_leaf_28__00794_``) has 8 sinks, and the core reset nets of ``correct_on`` (``net13896``) and ``brightness`` (``net10865``) have 8 loads each. The ungated ``clk_core`` leaves in reach of the sequencer's groups have 5 free pins (leaves 25, 29 and 30 with 5, 6 and 8 sinks) for the 10 flip-flops planned there. The configuration leaves within 130 um of its groups drive only leaf gates, whose clock pins are balanced early. ``display_boundary`` (5 loads) would gain at least 10 loads and the load enable ``_20200_`` 8.
      - serious

@@ -267,7 +267,7 @@ The bench of release 1.0.1 stays as it is in ``tb/`` and ``model/``. Its changes
 
 The reference model takes *T* from each good scan settings packet and notes every frame end that requests a swap, each with the ``clk_core`` edge of its ``tlast`` beat. Display refresh boundaries lie on a grid of 28,800 edges that starts 28,810 or 28,811 edges after the core reset release, and the first boundary that the display shows fixes the phase. *M* follows status flag 4 cycle by cycle, as *Interface* defines it. The counting window decides the boundary at which a new *T* takes effect. It is also checked against flag 4 for every frame end that is not held, while *T* is not 0: a boundary 18 or more edges after ``tlast`` must take the frame end, and one 14 or fewer edges after must not. A packet counts as held as *Interface* states, and also within 64 edges of a frame end or a gamma or gain packet before it and within 2,000 edges of either reset, because the derivation of the window does not cover those cases. Where the window or the phase leaves more than one outcome, the model keeps every state that fits and drops those that the display contradicts (shifting after a boundary, a stop, a correction window at row time 7), so either outcome is accepted inside the window and only the stated one outside it.
 
-The sign-off bench check allows 12 runs and release 1.0.1 has 11, so the new cases share one run, ``+test=stream_loss +seed=12``, of 17 refreshes. Each case prints a line ``case NAME:`` with what it checked.
+The sign-off bench check allows 12 runs and release 1.0.1 has 11, so the new cases share one run, ``+test=stream_loss +seed=12``, of 19 refreshes. Each case prints a line ``case NAME:`` with what it checked.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,8 @@ The sign-off bench check allows 12 runs and release 1.0.1 has 11, so the new cas
      - Lone frame ends at *T* = 1, with no pixel traffic and no display control packet before them. One taken 18 edges before a boundary keeps the display on, and one taken 14 edges before does not. One taken 15 to 17 edges before a boundary at *T* = 0 is reported with the boundary it counted for.
    * - ``loss_t1``
      - *T* = 1 blanks the display at the first boundary after the last one that cleared *M*.
+   * - ``control_burst``
+     - A frame end taken 18 edges before a boundary directly behind 8 display control packets, one a ``clk_rx`` cycle, with *T* = 2. It is held, so the bench accepts it at that boundary or the next, and the display stays on. The next boundary must clear *M*, and *T* = 1 keeps the display on there. ``+control_burst=N`` sets the number of display control packets.
    * - ``recovery``
      - A frame end during the loss ends it at the next boundary. The correction window of row 0 opens at row time 7 and shifting starts at the next boundary, with the frame of that frame end.
    * - ``loss_t2``
@@ -302,7 +304,7 @@ The sign-off bench check allows 12 runs and release 1.0.1 has 11, so the new cas
    * - ``core_reset``
      - *T* = 1 is loaded during the loss, then the core is reset. After an unblank the display shifts from the first boundary, so *T*, *M* and the loss were cleared.
 
-The bench picks the ``clk_rx`` edge that takes a lone frame end from the clock phases of the run. Where no ``clk_rx`` edge falls in the ``clk_core`` period that gives 14 or 18 edges, it takes 13 or 19 and the case line says so. All runs so far, on the RTL and on both netlists, got 14, 16 and 18.
+The bench picks the ``clk_rx`` edge that takes a lone frame end from the clock phases of the run, and the frame end of ``control_burst`` in the same way. Where no ``clk_rx`` edge falls in the ``clk_core`` period that gives 14 or 18 edges, it takes 13 or 19 and the case line says so. All runs so far, on the RTL and on both netlists, got 14, 16 and 18. The phase moves by a third of a ``clk_core`` period each refresh, so a case added before the lone frame end at 14 edges must leave it on a refresh that still gives 14. The two refreshes of ``control_burst`` do, and three would give 13.
 
 .. list-table::
    :header-rows: 1
@@ -313,12 +315,12 @@ The bench picks the ``clk_rx`` edge that takes a lone frame end from the clock p
      - Time
    * - Bench, 12 runs, patched RTL
      - pass
-     - 36.3 s, of which the new run 8.2 s
+     - 27.2 s with ``control_burst``, of which the new run 5.9 s
    * - Coverage
      - lines 100%, branches 326 of 327
      -
    * - Gate-level simulation, synthesis and layout netlists, four starts each
-     - 24 of 24 pass
+     - 24 of 24 pass, before ``control_burst`` was added
      -
    * - Mutants, sign-off draw
      - 26 of 30 and 19 of 20 caught, both mutants in the change's logic among them
@@ -327,11 +329,11 @@ The bench picks the ``clk_rx`` edge that takes a lone frame end from the clock p
      - fails in every case that expects a loss
      -
 
-The bench time depends on the load of the machine, and three sign-off runs of the same bench gave 35.4 to 38.4 s, with 6.1 to 8.9 s for the new run. The margin to the 40 s of the bench check is small, so a further case needs time taken from another.
+The bench time depends on the load of the machine, and three sign-off runs of the same bench gave 35.4 to 38.4 s, with 6.1 to 8.9 s for the new run. The margin to the 40 s of the bench check is small, so a further case needs time taken from another. ``control_burst`` adds two refreshes, 554 us of simulated time. With it, the sign-off's bench, coverage and mutants checks at commit 3e08a62 passed with the bench at 27.2 s, of which the new run 5.9 s, lines 100%, branches 326 of 327, and mutants 26 of 30 and 19 of 20 caught. The same checks without the case took 36.3 s for the bench on a busier machine. Run back to back on one core, the twelve runs took 24.7 to 25.8 s without the case and 24.7 to 27.4 s with it, and the new run 5.3 to 5.5 s and 5.9 to 6.0 s.
 
 The hold of *M* at 255 is not reached at the ports. It shows only after 256 refreshes without a swap, 7.4 million cycles, and the bench runs at about 15 us a cycle in the sign-off simulator, so it would take over 100 s. ``make eco-hold-255`` checks it on the change's module alone, with a boundary every fourth cycle: 300 boundaries without a swap and then *T* = 255 must find the stream lost, and from a swap the loss must come after exactly 255 boundaries. ``make eco-hold-255-bad`` runs the same check on a stand-in whose count wraps, which it fails. The branch of the hold is the one branch of the RTL that the bench does not cover, so a mutant of it, if the sign-off command draws one, survives the bench.
 
-Held packets have no boundary that the bench can predict. A held *T* may take effect at any boundary up to two refreshes after its ``tlast``, and a held frame end counts only through flag 4. No case sends a burst of display control packets.
+Held packets have no boundary that the bench can predict. A held *T* may take effect at any boundary up to two refreshes after its ``tlast``, and a held frame end counts through flag 4. One bound still holds for a frame end behind a burst of display control packets while the display shifts. Its swap request comes at most two cycles later for each of them than that of a lone frame end, and stays pending until the next correction refresh boundary, so it clears *M* at the second boundary after its ``tlast`` beat at the latest. Case ``control_burst`` checks that bound. On the RTL the frame end behind 8 display control packets counted for the next boundary, as did one behind 40 (``+control_burst=40``). With the model's rule for display control packets taken out, the window check fails on it at the boundary 18 edges after its ``tlast``, and with the frame end replaced by a ninth display control packet, the check of the next boundary fails. No case sends a burst before a scan settings packet.
 
 Implementation
 --------------
