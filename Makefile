@@ -795,10 +795,17 @@ model-check-bad: $(MODEL_CHECK)/func_undriven.sdc
 	grep -q "^model check (slow): FAIL, s_axis_tvalid setup differs by +0\.0[45]" $(MODEL_CHECK)/altered_slow.log
 
 # picture of the routed block
-layout-picture: doc/layout.png
+layout-picture: doc/layout.png doc/layout_1_1.png
 
 # The routes give more than 256 colors, so the picture stays RGB at 5 um a pixel to keep it under 300 KB.
 doc/layout.png: $(STAMPS)/final flow/picture.tcl
 	ROUTED_DEF=$(ROUTED_DEF) PICTURE=$(abspath $(BUILD))/layout_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 	test $$(stat -c %s $(BUILD)/layout_routed.png) -lt 300000
 	cp $(BUILD)/layout_routed.png $@
+
+# the layout of release 1.1, with the stream-loss change
+doc/layout_1_1.png: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
+	ROUTED_DEF=$(abspath $(ECO_RESULTS))/6_final.def PICTURE=$(abspath $(BUILD))/layout_1_1.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl
+	test $$(stat -c %s $(BUILD)/layout_1_1.png) -lt 300000
+	cp $(BUILD)/layout_1_1.png $@
