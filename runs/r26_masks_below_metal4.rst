@@ -1,5 +1,5 @@
-r26 and r27: the stream-loss change routed below Metal4
-=======================================================
+r26 to r29: the stream-loss change routed below Metal4, and release 1.1
+=======================================================================
 
 The stream-loss change's own target keeps every mask from Metal4 up as released. Three attempts had missed it (record of r23). A note on the sign-off command's ECO traps describes routing a change in a session read from the DEF, with the held nets made special wiring and the routed wires spliced back. Attempt 3 had done that with every untouched net held, and 99 pins had no access. Attempt 4 holds less and cuts the nets that gained a pin into pieces. The change plan, section Implementation, describes the steps.
 
@@ -104,4 +104,31 @@ The second run is the mask target: ``--only frozen`` of the masks configuration,
 
 Two Min Area markers stay in the router's own report, both on held Metal4 whose Via3 the routing session leaves out; the spliced layout has the Via3, and the kit's DRC in sign-off finds nothing there.
 
-Not run here: the clean-clone release (its record holds it), and the kit's extra DRC rules on this GDS, which started on a copy of it after r27's layout was built.
+The kit's extra DRC rules ran on a copy of r27's GDS and DEF (``signoff/coquina_sfmt_eco_full_drc.toml`` with those paths, ``--only drc``): no marker under 862 KLayout rules, 6,124 s in all, 5,635 s of them for the extra deck on one core (``Number of DRC errors for maximum rule set: 0``).
+
+r28
+---
+
+r28 ran ``signoff run signoff/coquina_sfmt_eco.toml --record`` on the same layout at commit 6fd5cc9 (18 minutes) and wrote the change's rows of ``runs/signoff.csv``::
+
+   SIGNOFF PASS coquina_sfmt_eco: 31 passed; not applicable: levels, faults, record
+
+The bench patch then gained case ``control_burst`` (commit 3e08a62), which lengthens the stream-loss run and changes no figure that the record keeps.
+
+r29
+---
+
+r29 is the release of 1.1: ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit f695a1e, beside the locked limits, with ``build`` empty (55 minutes, 263 CPU minutes). It built both layouts from synthesis (the 1.0.1 DEF SHA-256 070ff884..., as r21 and r22; the change's DEF 0b71316f76..., as r27 and r28), their views, and ran each configuration's sign-off beside its own checks, then the mask target::
+
+   SIGNOFF PASS coquina_sfmt: 31 passed; not applicable: frozen, levels, faults
+   check clock-tree: pass ... check bench-latency: pass          (13 own checks)
+   PASS  bench        12 runs, 25.2 s of simulation, control_burst among them
+   PASS  gatesim      24 of 24 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS coquina_sfmt_eco: 32 passed; not applicable: levels, faults
+   check clock-tree: pass ... check scan-shift: pass             (9 own checks)
+   PASS  frozen       11 of 11 items passed                      (masks from Metal4 up)
+   signoff: release 1.0.1 and the stream-loss change passed
+
+The gate-level runs of the change's sign-off ran the bench's new case ``control_burst`` on the change's synthesis and layout netlists. ``.ci/run`` passed in another clean clone of f695a1e with an empty ``HOME`` (``ci: 13 passed, 0 failed``, 6.5 minutes).

@@ -287,3 +287,23 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.134
      - r26_masks_below_metal4
+   * - r28
+     - same layout, 6fd5cc9
+     - change's sign-off with --record in the work tree: SIGNOFF PASS
+     - +0.944
+     - 0
+     - +0.036
+     - n/a
+     - 0
+     - 3.134
+     - r26_masks_below_metal4
+   * - r29
+     - release 1.1, f695a1e
+     - clean clone, make signoff --release: both configurations SIGNOFF PASS, 22 own checks, mask target
+     - +0.944
+     - 0
+     - +0.036
+     - n/a
+     - 0
+     - 3.134
+     - r26_masks_below_metal4
