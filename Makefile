@@ -600,7 +600,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/final $(ECO)/cells.tcl $(ECO_SCRIPTS)
 	python3 flow/eco_wires.py pieces $(ECO_WORK)/pruned.def $(ECO_WORK)/classes.txt $(ECO_WORK)/eco_pins.txt \
 	  $(ECO_WORK)/pieces.def $(ECO_WORK)/piece_pins.txt
 	$(call eco_session,flow/eco_route.tcl,$(ECO_WORK)/pieces.def,6_0_route.log)
-	grep -A3 "^Violations left" $(ECO_LOGS)/6_0_route.log || true
+	$(call route_left,$(ECO_LOGS)/6_0_route.log)
 	python3 flow/eco_wires.py splice $(ECO_WORK)/pruned.def $(ECO_WORK)/routed.def $(ECO_WORK)/classes.txt \
 	  $(ECO_WORK)/piece_pins.txt $(ECO_WORK)/spliced.def
 	$(call eco_session,flow/eco_load.tcl,$(ECO_WORK)/spliced.def,6_0_load.log)
