@@ -356,6 +356,44 @@ bench-latency-bad: $(OWN)/cells.v
 	grep "read-to-pin latency" $(LATENCY_BAD)/sim.log | head -5
 	grep -q "ERROR read-to-pin latency [0-9]* cycles, limit 5" $(LATENCY_BAD)/sim.log
 
+# Surviving mutant: the mapper's run slot 2 gate enabled by the word index alone. The proof compares
+# the mapper with a copy that carries it, given that a bad word ends its packet. Without that condition
+# the proof's lemmas no longer hold, so the bad run leaves them out and must find a difference at the
+# ports in the base case.
+SLOT2 = $(OWN)/slot2
+SLOT2_LIMIT_S ?= 300
+
+.PHONY: mutant-slot2-proof mutant-slot2-proof-bad
+
+$(SLOT2)/pix_map.sv: rtl/pix_map.sv tests/cases/slot2_gate_stuck.sed
+	mkdir -p $(SLOT2)
+	sed -f tests/cases/slot2_gate_stuck.sed rtl/pix_map.sv > $@
+	test "$$(diff rtl/pix_map.sv $@ | grep -c '^>')" = 1
+
+# $(call slot2_sby,TASK): the task in SLOT2/TASK, its exit status in SLOT2/TASK/sby.status
+slot2_sby = rm -rf $(SLOT2)/$(1) && mkdir -p $(SLOT2)/$(1) && \
+  python3 tests/slot2_formal.py rtl/pix_map.sv pix_map_golden $(SLOT2)/$(1)/pix_map_golden.sv && \
+  python3 tests/slot2_formal.py $(SLOT2)/pix_map.sv pix_map_mutant $(SLOT2)/$(1)/pix_map_mutant.sv && \
+  cp tests/slot2_miter.sv $(SLOT2)/$(1)/ && \
+  sed 's/^timeout .*/timeout $(SLOT2_LIMIT_S)/' tests/slot2_proof.sby > $(SLOT2)/$(1)/slot2_proof.sby && \
+  (cd $(SLOT2)/$(1) && timeout --kill-after=10 $$(($(SLOT2_LIMIT_S) + 60)) sby -f -d run slot2_proof.sby $(1) > sby.log 2>&1; \
+   echo $$? > sby.status); \
+  tail -1 $(SLOT2)/$(1)/sby.log
+
+# passes on the prover's explicit PASS alone, so a time-out, an error or an unknown result fails
+mutant-slot2-proof: $(SLOT2)/pix_map.sv
+	$(call slot2_sby,proof)
+	test "$$(cat $(SLOT2)/proof/sby.status)" = 0
+	test "$$(cut -d ' ' -f 1 $(SLOT2)/proof/run/status)" = PASS
+	tail -1 $(SLOT2)/proof/sby.log | grep -q "DONE (PASS, rc=0)$$"
+
+mutant-slot2-proof-bad: $(SLOT2)/pix_map.sv
+	$(call slot2_sby,proof_bad)
+	test "$$(cat $(SLOT2)/proof_bad/sby.status)" = 2
+	test "$$(cut -d ' ' -f 1 $(SLOT2)/proof_bad/run/status)" = FAIL
+	grep -A1 "counterexample trace \[basecase\]" $(SLOT2)/proof_bad/sby.log | \
+	  grep "failed assertion slot2_miter\.\(ports_equal\|bank_data_equal\) "
+
 # netlist of the layout
 $(OWN)/netlist/coquina_sfmt.v: $(OWN_DEF) scripts/write_netlist.tcl
 	mkdir -p $(OWN)/netlist
