@@ -394,6 +394,42 @@ mutant-slot2-proof-bad: $(SLOT2)/pix_map.sv
 	grep -A1 "counterexample trace \[basecase\]" $(SLOT2)/proof_bad/sby.log | \
 	  grep "failed assertion slot2_miter\.\(ports_equal\|bank_data_equal\) "
 
+# The directed run of case slot_gate, on a copy of the bench that holds it, with the RTL and with the
+# mutant. The bad run has slot 2 loading at every word index of a pixel packet.
+SLOT2_BENCH = $(SLOT2)/bench
+
+.PHONY: mutant-slot2-run mutant-slot2-run-bad
+
+$(SLOT2_BENCH)/tb/coquina_tests.svh: $(wildcard tb/*) tests/slot2_bench.sed tests/slot2_gate_test.svh
+	rm -rf $(SLOT2_BENCH) && mkdir -p $(SLOT2_BENCH) && cp -r tb $(SLOT2_BENCH)/tb
+	cp tests/slot2_gate_test.svh $(SLOT2_BENCH)/tb/
+	sed -f tests/slot2_bench.sed tb/coquina_tests.svh > $@
+	test "$$(grep -c 'slot_gate\|slot2_gate_test' $@)" = 2
+
+# $(call slot2_run,NAME,PIX_MAP): case slot_gate with PIX_MAP as the mapper, logged in SLOT2_BENCH/NAME.log
+slot2_run = printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) > $(SLOT2_BENCH)/$(1).f && \
+  python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files'] + d['bench']['files']))" \
+    | sed -e 's|^tb/|$(SLOT2_BENCH)/tb/|' -e 's|^rtl/pix_map\.sv$$|$(2)|' >> $(SLOT2_BENCH)/$(1).f && \
+  grep -qx '$(2)' $(SLOT2_BENCH)/$(1).f && \
+  $(call four_state_sim,$(SLOT2_BENCH)/$(1).f,coquina_tb,$(SLOT2_BENCH)/$(1).log,+incdir+$(SLOT2_BENCH)/tb +test=slot_gate +seed=13); \
+  if test "$$(cat $(SLOT2_BENCH)/$(1).log.status)" = 0 && grep -q "^BENCH PASS" $(SLOT2_BENCH)/$(1).log; then \
+    echo "case slot_gate on $(1): pass"; \
+  else \
+    echo "case slot_gate on $(1): FAIL, $$(grep -m 1 -o 'ERROR .*\|BENCH FAIL.*' $(SLOT2_BENCH)/$(1).log)"; false; \
+  fi
+
+mutant-slot2-run: $(OWN)/cells.v $(SLOT2)/pix_map.sv $(SLOT2_BENCH)/tb/coquina_tests.svh
+	@status=0; \
+	$(call slot2_run,rtl,rtl/pix_map.sv) || status=1; \
+	$(call slot2_run,mutant,$(SLOT2)/pix_map.sv) || status=1; \
+	exit $$status
+
+mutant-slot2-run-bad: $(OWN)/cells.v $(SLOT2_BENCH)/tb/coquina_tests.svh
+	sed -f tests/cases/slot2_gate_any_index.sed rtl/pix_map.sv > $(SLOT2)/pix_map_any_index.sv
+	test "$$(diff rtl/pix_map.sv $(SLOT2)/pix_map_any_index.sv | grep -c '^>')" = 1
+	! ( $(call slot2_run,any_index,$(SLOT2)/pix_map_any_index.sv) )
+	grep -q "^BENCH FAIL" $(SLOT2_BENCH)/any_index.log
+
 # netlist of the layout
 $(OWN)/netlist/coquina_sfmt.v: $(OWN_DEF) scripts/write_netlist.tcl
 	mkdir -p $(OWN)/netlist

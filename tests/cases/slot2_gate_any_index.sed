@@ -1,0 +1,1 @@
+s/^\( *\.enable *(\)\(!packet_abort && take && !header && pixel_packet && !bad && word_index == 3'(slot)\)),$/\1slot == 2 ? !packet_abort \&\& take \&\& !header \&\& pixel_packet \&\& !bad : (\2)),/
