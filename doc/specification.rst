@@ -671,5 +671,5 @@ Four mutants of the RTL survive the bench in r18, because none of them changes w
      - Every run compares ``sh_clk`` and the port bus with the model in every ``clk_core`` cycle. No other test was tried.
      - The register then takes the next period's value at the edge on which ``sh_clk`` rises, and ``sh_clk`` samples it only on that same edge, before the change. The value at the end of the period is the same, so the ports are equal in every cycle.
    * - The gate of the mapper's run slot 2 is enabled by ``word_index == 2`` alone, without ``!packet_abort && take && !header && pixel_packet && !bad``.
-     - On a copy of the RTL with the mutant, a directed run in three passes, the second and third with the stream idle at random in about 70% of its ``clk_rx`` cycles. Each pass sends a run cut by ``tlast`` on its third word, a ``tkeep`` fault on word 2 of a run and a ``clk_rx`` reset as the third word of a run is taken, each followed by the same runs again, and then a whole frame of packets that each stop at word index 2 before a packet of good runs. That frame is shown and compared. The run passed on the mutant and on the RTL. A proof by induction on a copy of the mapper alone, given that a bad word ends its packet, found the other outputs equal in every cycle and the bank data equal at every write edge. Without that condition it fails after 9 cycles.
+     - A directed run, case ``slot_gate`` on a copy of the bench, in three passes, the second and third with the stream idle at random in about 70% of its ``clk_rx`` cycles. Each pass sends a run cut by ``tlast`` on its third word, a ``tkeep`` fault on word 2 of a run and a ``clk_rx`` reset as the third word of a run is taken, each followed by the same runs again, and then a whole frame of packets that each stop at word index 2 before a packet of good runs. That frame is shown and compared. The run passes on the mutant and on the RTL (``make mutant-slot2-run``) and fails when slot 2 loads at every word index (``make mutant-slot2-run-bad``). A proof by induction of the mapper against a copy with the mutant, with each slot's clock gate read as a load enable, finds the other outputs equal in every cycle and the bank data equal at every write edge, given that a bad word ends its packet (``make mutant-slot2-proof``). Without that condition it fails on the bank data after 9 cycles (``make mutant-slot2-proof-bad``). The copies with the mutant are made from the RTL at run time.
      - The slot then also loads while word index 2 waits, and on a word that is cut, aborted or bad. The index leaves 2 only on the take of a good payload word, which loads the slot in both designs, or on ``tlast``, an abort or a header, which restart the run at word 0. The packet unit sets ``tlast`` on every bad word. The slot therefore holds the same word when its run is written, and the frame banks ignore their data pins in every other cycle.
