@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 BUILD = build
+CONFIG = signoff/coquina_sfmt_120.toml
 N_LANES ?= 4
 
 include tools/tools.mk
@@ -13,7 +14,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk S
 RESULTS = $(BUILD)/flow/results/ihp-sg13g2/coquina_sfmt/base
 PLACED_DEF = $(RESULTS)/3_place.def
 
-.PHONY: synth floorplan place timing early check-floorplan check-floorplan-bad check-floorplan-spare-bad \
+.PHONY: synth floorplan place timing timing-classes early check-floorplan check-floorplan-bad check-floorplan-spare-bad \
         check-floorplan-bypass-bad picture clean-flow
 
 synth: $(SYNTH_NETLIST)
@@ -30,8 +31,12 @@ timing: $(PLACED_DEF)
 	RESULTS_DIR=$(abspath $(RESULTS)) PROJECT_SDC=$(CURDIR)/constraints/func.sdc $(LAYOUT_SHELL) -exit flow/report_timing.tcl > $(BUILD)/timing/placed_slow.txt
 	grep -E "^(wns|tns)" $(BUILD)/timing/placed_slow.txt
 
+# worst setup slack by path class of the timing plan, on the routed layout at the slow corner
+timing-classes:
+	@$(call corner_runs,scripts/timing_classes.tcl,$(OWN_DEF),constraints/func.sdc,$(BUILD)/timing/classes,slow)
+
 early: $(PLACED_DEF)
-	signoff run signoff/coquina_sfmt.toml --early $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
@@ -75,7 +80,7 @@ clean-flow:
 # continuous integration: function, flow through placement, equivalence of the placed netlist, early
 # sign-off, floorplan targets
 CI_STEPS = ci-signoff bench-blanked-bad bench-latency-rtl bench-latency-bad place equiv-place early check-floorplan \
-           check-floorplan-bad check-floorplan-spare-bad check-floorplan-bypass-bad eco-hold-255 eco-hold-255-bad
+           check-floorplan-bad check-floorplan-spare-bad check-floorplan-bypass-bad stream-loss-hold stream-loss-hold-bad
 
 .PHONY: ci ci-signoff bench-blanked-bad
 ci:
@@ -88,7 +93,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff:
-	signoff run signoff/coquina_sfmt.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 
 # project sign-off scripts, for the targets that the sign-off command does not measure
 OWN = $(BUILD)/own
@@ -108,7 +113,7 @@ DESIGN_JSON ?= design.json
 
 OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
              scan-shift model-check views-sdc-read spare-fit bench-latency
-OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS)) scan-chains-bad scan-chains-bypass-bad
+OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS)) scan-chains-bad scan-chains-bypass-bad power-period-bad clock-tree-offset-bad
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
 
@@ -143,6 +148,15 @@ corner_runs = mkdir -p $(4); status=0; \
 clock-tree:
 	@$(call corner_runs,scripts/clock_tree_report.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/clock_tree,$(OWN_CORNERS))
 	@$(call corner_runs,scripts/clock_tree_report.tcl,$(OWN_DEF),constraints/shift.sdc,$(OWN)/clock_tree_shift,$(OWN_CORNERS))
+
+# the routed layout with each 1024x64 clock pin on the clock net of its capture flops
+clock-tree-offset-bad: $(OWN_DEF) tests/cases/macro_clock_late.py
+	mkdir -p $(OWN)/cases
+	python3 tests/cases/macro_clock_late.py $(OWN_DEF) $(OWN)/cases/macro_clock_late.def
+	! ( $(call corner_runs,scripts/clock_tree_report.tcl,$(OWN)/cases/macro_clock_late.def,constraints/func.sdc,$(OWN)/clock_tree_offset_bad,slow) ) \
+	  > $(OWN)/clock_tree_offset_bad.txt
+	grep "clock offset" $(OWN)/clock_tree_offset_bad.txt | head -3
+	test $$(grep -c "FAIL, u_.*u_macro clock offset -*[0-9.]* ns under 0.25 ns" $(OWN)/clock_tree_offset_bad.txt) -eq 8
 
 sh-clk-window:
 	@$(call corner_runs,scripts/sh_clk_window.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/sh_clk_window,$(OWN_CORNERS))
@@ -285,7 +299,7 @@ bench-blanked-bad: $(OWN)/cells.v
 	printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) > $(BLANKED_BAD)/files.f
 	python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files'] + d['bench']['files']))" \
 	  | sed 's|^rtl/|$(BLANKED_BAD)/rtl/|' >> $(BLANKED_BAD)/files.f
-	$(call four_state_sim,$(BLANKED_BAD)/files.f,coquina_tb,$(BLANKED_BAD)/sim.log,+incdir+tb +test=settings +seed=5)
+	$(call four_state_sim,$(BLANKED_BAD)/files.f,coquina_tb,$(BLANKED_BAD)/sim.log,+incdir+tb $(call bench_args,settings))
 	! grep -q "^BENCH PASS" $(BLANKED_BAD)/sim.log
 	grep -q "ERROR blanked display" $(BLANKED_BAD)/sim.log
 
@@ -351,7 +365,7 @@ bench-latency-bad: $(OWN)/cells.v
 	sed -f tests/cases/plane_read_stage.sed rtl/plane_out.sv > $(LATENCY_BAD)/rtl/plane_out.sv
 	! cmp -s rtl/plane_out.sv $(LATENCY_BAD)/rtl/plane_out.sv
 	$(call latency_list,$(addprefix $(LATENCY_BAD)/,$(RTL_FILES)),$(LATENCY_BAD))
-	$(call four_state_sim,$(LATENCY_BAD)/files.f,coquina_tb,$(LATENCY_BAD)/sim.log,+incdir+tb +read_latency +test=workload +seed=1)
+	$(call four_state_sim,$(LATENCY_BAD)/files.f,coquina_tb,$(LATENCY_BAD)/sim.log,+incdir+tb +read_latency $(call bench_args,workload))
 	! grep -q "^BENCH PASS" $(LATENCY_BAD)/sim.log
 	grep "read-to-pin latency" $(LATENCY_BAD)/sim.log | head -5
 	grep -q "ERROR read-to-pin latency [0-9]* cycles, limit 5" $(LATENCY_BAD)/sim.log
@@ -411,7 +425,7 @@ slot2_run = printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) > $(SLOT2_BEN
   python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files'] + d['bench']['files']))" \
     | sed -e 's|^tb/|$(SLOT2_BENCH)/tb/|' -e 's|^rtl/pix_map\.sv$$|$(2)|' >> $(SLOT2_BENCH)/$(1).f && \
   grep -qx '$(2)' $(SLOT2_BENCH)/$(1).f && \
-  $(call four_state_sim,$(SLOT2_BENCH)/$(1).f,coquina_tb,$(SLOT2_BENCH)/$(1).log,+incdir+$(SLOT2_BENCH)/tb +test=slot_gate +seed=13); \
+  $(call four_state_sim,$(SLOT2_BENCH)/$(1).f,coquina_tb,$(SLOT2_BENCH)/$(1).log,+incdir+$(SLOT2_BENCH)/tb +test=slot_gate +seed=13 +period_ns=8.333); \
   if test "$$(cat $(SLOT2_BENCH)/$(1).log.status)" = 0 && grep -q "^BENCH PASS" $(SLOT2_BENCH)/$(1).log; then \
     echo "case slot_gate on $(1): pass"; \
   else \
@@ -495,12 +509,16 @@ $(OWN)/power/files.f: $(OWN)/cells.v $(OWN)/netlist/coquina_sfmt.v $(DESIGN_JSON
 
 BENCH_SOURCES = $(wildcard tb/*.sv tb/*.svh model/*.sv)
 
+# $(call bench_args,RUN): the arguments of a run of design.json, its clock period included
+bench_args = $(shell python3 -c "import json, sys; runs = json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']; \
+  found = [run for run in runs if run.split()[0] == '+test=$(1)']; print(found[0] if len(found) == 1 else '+test=$(1)_not_in_design_json')")
+
 $(OWN)/power/workload.vcd: $(OWN)/power/files.f $(BENCH_SOURCES)
-	$(call four_state_sim,$<,coquina_tb,$(OWN)/power/workload.log,+incdir+tb -vcd $@ +test=workload +seed=1)
+	$(call four_state_sim,$<,coquina_tb,$(OWN)/power/workload.log,+incdir+tb -vcd $@ $(call bench_args,workload))
 	grep -q "^BENCH PASS" $(OWN)/power/workload.log
 
 $(OWN)/power/standby.vcd: $(OWN)/power/files.f $(BENCH_SOURCES)
-	$(call four_state_sim,$<,coquina_tb,$(OWN)/power/standby.log,+incdir+tb -vcd $@ +test=standby +seed=2)
+	$(call four_state_sim,$<,coquina_tb,$(OWN)/power/standby.log,+incdir+tb -vcd $@ $(call bench_args,standby))
 	grep -q "^BENCH PASS" $(OWN)/power/standby.log
 
 # $(call power_run,DEF,SDC,WORKLOAD_VCD,STANDBY_VCD,LOG)
@@ -511,6 +529,14 @@ power_run = POWER_SCOPE=coquina_tb/dut POWER_WORKLOAD=$(3) POWER_STANDBY=$(4) LA
 
 power-ratio: $(OWN)/power/workload.vcd $(OWN)/power/standby.vcd
 	@$(call power_run,$(OWN_DEF),constraints/func.sdc,$(OWN)/power/workload.vcd,$(OWN)/power/standby.vcd,$(OWN)/power/ratio.log)
+
+# activity from runs at the 1.x period, which the power script must refuse
+power-period-bad:
+	mkdir -p $(OWN)/cases
+	python3 tests/cases/power_cases.py $(OWN)/cases/period_full.vcd $(OWN)/cases/period_standby.vcd 9615
+	! python3 scripts/vcd_period.py $(OWN)/cases/period_full.vcd tb/dut/clk_core 8.333 > $(OWN)/cases/period.log
+	cat $(OWN)/cases/period.log
+	grep -q "FAIL, tb/dut/clk_core runs at 9.615 ns" $(OWN)/cases/period.log
 
 power-ratio-bad: $(OWN)/cases/sh_clk_window_bad.def
 	python3 tests/cases/power_cases.py $(OWN)/cases/power_full.vcd $(OWN)/cases/power_standby.vcd
@@ -531,7 +557,7 @@ endef
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/fill.mk constraints/func.sdc flow/pins.tcl flow/pin_order.txt \
                    flow/tracks.tcl flow/scan_replace.tcl flow/tie_share.tcl flow/macros.tcl flow/pdn.tcl flow/check_grid.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/spare_cells.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
-CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl $(STAMPS)/cts_args
+CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl flow/macro_clock_offset.tcl $(STAMPS)/cts_args
 ROUTE_INPUTS = $(STAMPS)/cts flow/input_diodes.tcl
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/fill.mk $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco
@@ -590,137 +616,46 @@ route: $(STAMPS)/route
 eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
-# stream-loss change in metal on the layout of release 1.0.1
-# The frozen RTL, bench and flow build the 1.0.1 database. The change's RTL and bench are patches,
-# applied to a copy of the sources, and the change itself is a script on the routed database.
-ECO = $(BUILD)/eco
-ECO_SRC = $(ECO)/src
-ECO_SYNTH = $(ECO)/synth
-ECO_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/coquina_sfmt/eco
-ECO_PATCHES = $(wildcard eco/*.patch)
-ECO_PORTS = eco/stream_loss_ports.sv
+# stream-loss count held at 255, on its module alone
+# At the block's ports it takes 256 refreshes (7.4 million cycles), more than the bench's time allows.
+HOLD_255 = $(BUILD)/stream_loss_hold
 
-.PHONY: eco-src eco-synth eco-layout eco-final eco-signoff eco-own-checks eco-views eco-views-update
-
-$(ECO_SRC)/design.json: $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/* model/*) constraints/func.sdc constraints/shift.sdc
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model constraints design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i -E -e 's,"(rtl|tb|model)/,"$(ECO_SRC)/\1/,' -e 's#^( *\[?)"(rtl|tb|model)"(\]?,?)$$#\1"$(ECO_SRC)/\2"\3#' $(ECO_SRC)/design.json
-	python3 -c "import json, os, sys; d = json.load(open(sys.argv[1])); \
-	  missing = [f for f in d['files'] + d['bench']['files'] if not os.path.isfile(f)]; \
-	  outside = [i for i in d['inc'] + d['bench']['inc'] if not i.startswith(sys.argv[2])]; \
-	  print(*missing, *outside); sys.exit(1 if missing or outside else 0)" $(ECO_SRC)/design.json $(ECO_SRC)/
-
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SYNTH)/coquina_sfmt.v: $(ECO_SRC)/design.json tools/synth.tcl
-	rm -rf $(ECO_SYNTH)
-	$(call synth_in,$(ECO_SRC),$(ECO_SYNTH))
-
-eco-synth: $(ECO_SYNTH)/coquina_sfmt.v
-
-# The hold of the missed-refresh count at 255, on the change's module alone. At the block's ports it
-# takes 256 refreshes (7.4 million cycles), more than the bench's time allows.
-ECO_HOLD = $(ECO)/hold_255
-
-.PHONY: eco-hold-255 eco-hold-255-bad
-eco-hold-255: $(ECO_SRC)/design.json
-	rm -rf $(ECO_HOLD) && mkdir -p $(ECO_HOLD)
-	printf '%s\n' $(ECO_SRC)/rtl/stream_loss.sv tests/stream_loss_hold_tb.sv > $(ECO_HOLD)/files.f
-	$(call four_state_sim,$(ECO_HOLD)/files.f,stream_loss_hold_tb,$(ECO_HOLD)/sim.log)
-	tail -1 $(ECO_HOLD)/sim.log
-	test "$$(cat $(ECO_HOLD)/sim.log.status)" = 0
-	grep -q "^HOLD_255 PASS" $(ECO_HOLD)/sim.log
+.PHONY: stream-loss-hold stream-loss-hold-bad
+stream-loss-hold:
+	rm -rf $(HOLD_255) && mkdir -p $(HOLD_255)
+	printf '%s\n' rtl/stream_loss.sv tests/stream_loss_hold_tb.sv > $(HOLD_255)/files.f
+	$(call four_state_sim,$(HOLD_255)/files.f,stream_loss_hold_tb,$(HOLD_255)/sim.log)
+	tail -1 $(HOLD_255)/sim.log
+	test "$$(cat $(HOLD_255)/sim.log.status)" = 0
+	grep -q "^HOLD_255 PASS" $(HOLD_255)/sim.log
 
 # the same check on a stand-in whose count wraps
-eco-hold-255-bad:
-	rm -rf $(ECO_HOLD)_bad && mkdir -p $(ECO_HOLD)_bad
-	printf '%s\n' tests/cases/stream_loss_wrap.sv tests/stream_loss_hold_tb.sv > $(ECO_HOLD)_bad/files.f
-	$(call four_state_sim,$(ECO_HOLD)_bad/files.f,stream_loss_hold_tb,$(ECO_HOLD)_bad/sim.log)
-	tail -1 $(ECO_HOLD)_bad/sim.log
-	grep -q "^HOLD_255 FAIL" $(ECO_HOLD)_bad/sim.log
+stream-loss-hold-bad:
+	rm -rf $(HOLD_255)_bad && mkdir -p $(HOLD_255)_bad
+	printf '%s\n' tests/cases/stream_loss_wrap.sv tests/stream_loss_hold_tb.sv > $(HOLD_255)_bad/files.f
+	$(call four_state_sim,$(HOLD_255)_bad/files.f,stream_loss_hold_tb,$(HOLD_255)_bad/sim.log)
+	tail -1 $(HOLD_255)_bad/sim.log
+	grep -q "^HOLD_255 FAIL" $(HOLD_255)_bad/sim.log
 
-# the change's logic on the spare cell types alone, as a list of cells for the layout script
-$(ECO)/cells.tcl: $(ECO_SRC)/design.json $(ECO_PORTS) scripts/netlist_cells.py
-	$(call spare_map,$(ECO_PORTS) $(ECO_SRC)/rtl/stream_loss.sv,stream_loss_ports,$(ECO)/mapped.v,$(SPARE_TYPES)) > $(ECO)/mapped.log 2>&1
-	python3 scripts/netlist_cells.py $(ECO)/mapped.v $@
+# release 1.1, rebuilt from its own commit in a clone of its own, and signed off there
+# Its floorplan is the start of the frozen pins, pin order and outline.
+RELEASE_1_1_COMMIT = f695a1e251de7f801473a7ce8deb8c9c9a400a53
+RELEASE_1_1 = $(BUILD)/release_1_1
+RELEASE_1_1_FLOORPLAN = $(RELEASE_1_1)/build/flow/results/ihp-sg13g2/coquina_sfmt/base/2_floorplan.odb
 
-# The edit works on the released database and writes a DEF. The change is routed on Metal2 and
-# Metal3 in a session of its own, around held wires, and its wires spliced into that DEF
-# (flow/eco_wires.py), so that the masks from Metal4 up stay as released.
-ECO_WORK = $(ECO)/wires
-ECO_LOGS = $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/eco
-ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
-           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-CHANGE_RUN = ECO_BASE=$(abspath $(RESULTS)) ECO_RESULTS=$(abspath $(ECO_WORK)) ECO_CELLS=$(abspath $(ECO)/cells.tcl) \
-  $(LAYOUT_SHELL) -threads 8 -exit flow/eco_stream_loss.tcl
-# $(call eco_session,SCRIPT,DEF,LOG)
-eco_session = ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(abspath $(2)) ECO_WORK=$(abspath $(ECO_WORK)) \
-  ECO_RESULTS=$(abspath $(ECO_RESULTS)) $(LAYOUT_SHELL) -threads 8 -exit $(1) > $(ECO_LOGS)/$(3) 2>&1 || \
-  { tail -20 $(ECO_LOGS)/$(3); exit 1; }; grep "^eco" $(ECO_LOGS)/$(3) || true
-ECO_SCRIPTS = flow/eco_stream_loss.tcl flow/eco_session.tcl flow/eco_upper.tcl flow/eco_route.tcl flow/eco_load.tcl \
-              flow/eco_wires.py
+.PHONY: release-1.1 release-1.1-floorplan
+$(RELEASE_1_1)/Makefile:
+	rm -rf $(RELEASE_1_1)
+	git clone -q --no-checkout $(CURDIR) $(RELEASE_1_1)
+	git -C $(RELEASE_1_1) checkout -q $(RELEASE_1_1_COMMIT)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/final $(ECO)/cells.tcl $(ECO_SCRIPTS)
-	rm -rf $(ECO_RESULTS) $(ECO_WORK) && mkdir -p $(ECO_RESULTS) $(ECO_WORK) $(ECO_LOGS)
-	cp $(RESULTS)/6_final.def $(ECO)/start.def
-	$(CHANGE_RUN) > $(ECO_LOGS)/6_0_stream_loss.log 2>&1 || { tail -20 $(ECO_LOGS)/6_0_stream_loss.log; exit 1; }
-	grep "^eco" $(ECO_LOGS)/6_0_stream_loss.log
-	python3 flow/eco_wires.py prune $(ECO_WORK)/6_0_edit.def $(ECO_WORK)/eco_lost_pins.txt $(ECO_WORK)/eco_pins.txt \
-	  $(ECO_WORK)/pruned.def
-	$(call eco_session,flow/eco_upper.tcl,$(ECO_WORK)/pruned.def,6_0_upper.log)
-	python3 flow/eco_wires.py pieces $(ECO_WORK)/pruned.def $(ECO_WORK)/classes.txt $(ECO_WORK)/eco_pins.txt \
-	  $(ECO_WORK)/pieces.def $(ECO_WORK)/piece_pins.txt
-	$(call eco_session,flow/eco_route.tcl,$(ECO_WORK)/pieces.def,6_0_route.log)
-	$(call route_left,$(ECO_LOGS)/6_0_route.log)
-	python3 flow/eco_wires.py splice $(ECO_WORK)/pruned.def $(ECO_WORK)/routed.def $(ECO_WORK)/classes.txt \
-	  $(ECO_WORK)/piece_pins.txt $(ECO_WORK)/spliced.def
-	$(call eco_session,flow/eco_load.tcl,$(ECO_WORK)/spliced.def,6_0_load.log)
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+$(RELEASE_1_1_FLOORPLAN): $(RELEASE_1_1)/Makefile
+	$(MAKE) -C $(RELEASE_1_1) floorplan > $(BUILD)/release_1_1_floorplan.log 2>&1 || { tail -20 $(BUILD)/release_1_1_floorplan.log; exit 1; }
 
-eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+release-1.1-floorplan: $(RELEASE_1_1_FLOORPLAN)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
-	$(FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-
-eco-final: $(ECO_RESULTS)/6_final.gds eco-synth
-
-# sign-off of the change's layout, its own checks, and the masks that it must keep
-eco-signoff: eco-final eco-views
-	python3 flow/power_sources.py --check $(ECO_RESULTS)/6_final.def signoff/coquina_sfmt_eco.toml
-	@status=0; \
-	( $(call signoff_beside_own,signoff/coquina_sfmt_eco.toml,$(BUILD)/signoff/coquina_sfmt_eco,eco-own-checks) ) || status=1; \
-	signoff run signoff/coquina_sfmt_eco_masks.toml --only frozen -j 2 --out $(BUILD)/signoff/coquina_sfmt_eco_masks || status=1; \
-	test $$status -eq 0
-
-# hand-off views of the change's layout, the text views committed under views/eco
-ECO_VIEWS = $(BUILD)/views_eco
-
-# The views' own rule follows the released layout's stamp, so the change's views are redone here
-# whenever the change's GDS is newer.
-$(ECO_VIEWS)/views.done: $(ECO_RESULTS)/6_final.gds flow/views.tcl flow/views_sdc.tcl scripts/lef_antenna.tcl scripts/view_header.py \
-                          constraints/func.sdc constraints/shift.sdc tools/tools.mk
-	rm -f $@
-	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) RESULTS=$(ECO_RESULTS)
-
-eco-views: eco-final $(ECO_VIEWS)/views.done
-
-eco-views-update: eco-views
-	mkdir -p views/eco
-	cp $(addprefix $(ECO_VIEWS)/,$(TEXT_VIEWS)) views/eco/
-
-# own checks on the change's layout, with the patched sources
-ECO_OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
-                 scan-shift
-
-eco-own-checks: $(ECO_SRC)/design.json
-	$(MAKE) --no-print-directory own-checks OWN=$(BUILD)/own_eco DESIGN_JSON=$(ECO_SRC)/design.json \
-	  OWN_DEF=$(ECO_RESULTS)/6_final.def FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_GDS=$(ECO_RESULTS)/6_final.gds \
-	  OWN_CHECKS="$(ECO_OWN_CHECKS)"
-
+release-1.1: $(RELEASE_1_1)/Makefile
+	$(MAKE) -C $(RELEASE_1_1) signoff
 
 # added cells by class at every stage database, a report
 CELL_STAGES = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt \
@@ -747,32 +682,23 @@ SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-# every result: both layouts, to GDS, and their hand-off views
+# every result: the layout to GDS and its hand-off views
 .PHONY: all
-all: final views eco-final eco-views
+all: final views
 
-# Release 1.1 is the layout of 1.0.1 with the stream-loss change: make signoff signs off both,
-# each with its own checks, and then the change's mask target.
-.PHONY: base-signoff
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory base-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo "signoff: release 1.0.1 and the stream-loss change $$(test $$status -eq 0 && echo passed || echo FAILED)"; \
-	test $$status -eq 0
-
+# the sign-off command and the own checks, side by side
 # $(call signoff_beside_own,CONFIG,OUT,OWN_TARGET): the sign-off command and the own checks side by side
 signoff_beside_own = mkdir -p $(BUILD)/signoff; \
   ( signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(2) > $(2).log 2>&1; echo $$? > $(2).status ) & \
   $(MAKE) --no-print-directory $(3); own=$$?; wait; cat $(2).log; \
   test "$$(cat $(2).status)" = 0 -a $$own -eq 0
 
-base-signoff: final views
-	python3 flow/power_sources.py --check $(ROUTED_DEF) signoff/coquina_sfmt.toml
-	@$(call signoff_beside_own,signoff/coquina_sfmt.toml,$(BUILD)/signoff/coquina_sfmt,own-checks OWN_DEF=$(FINAL_DEF))
+signoff: final views $(RELEASE_1_1_FLOORPLAN)
+	python3 flow/power_sources.py --check $(ROUTED_DEF) $(CONFIG)
+	@$(call signoff_beside_own,$(CONFIG),$(BUILD)/signoff/coquina_sfmt_120,own-checks OWN_DEF=$(FINAL_DEF))
 
 power-sources: final
-	python3 flow/power_sources.py $(ROUTED_DEF) signoff/coquina_sfmt.toml
+	python3 flow/power_sources.py $(ROUTED_DEF) $(CONFIG)
 
 # hand-off views
 # Each corner's model is written in a session of its own, and from an SDC without its driving
@@ -869,17 +795,10 @@ model-check-bad: $(MODEL_CHECK)/func_undriven.sdc
 	grep -q "^model check (slow): FAIL, s_axis_tvalid setup differs by +0\.0[45]" $(MODEL_CHECK)/altered_slow.log
 
 # picture of the routed block
-layout-picture: doc/layout.png doc/layout_1_1.png
+layout-picture: doc/layout.png
 
 # The routes give more than 256 colors, so the picture stays RGB at 5 um a pixel to keep it under 300 KB.
 doc/layout.png: $(STAMPS)/final flow/picture.tcl
 	ROUTED_DEF=$(ROUTED_DEF) PICTURE=$(abspath $(BUILD))/layout_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 	test $$(stat -c %s $(BUILD)/layout_routed.png) -lt 300000
 	cp $(BUILD)/layout_routed.png $@
-
-# the layout of release 1.1, with the stream-loss change
-doc/layout_1_1.png: $(ECO_RESULTS)/6_final.gds flow/picture.tcl
-	ROUTED_DEF=$(abspath $(ECO_RESULTS))/6_final.def PICTURE=$(abspath $(BUILD))/layout_1_1.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl
-	test $$(stat -c %s $(BUILD)/layout_1_1.png) -lt 300000
-	cp $(BUILD)/layout_1_1.png $@

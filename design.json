@@ -14,6 +14,7 @@
     "rtl/cfg_regs.sv",
     "rtl/pix_map.sv",
     "rtl/frame_store.sv",
+    "rtl/stream_loss.sv",
     "rtl/scan_seq.sv",
     "rtl/corr_lane.sv",
     "rtl/gain_table.sv",
@@ -23,7 +24,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 9.615, "target_ns": 9.615},
+    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
     {"port": "clk_rx", "period_ns": 16.0, "target_ns": 16.0},
     {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
@@ -47,17 +48,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=standby +seed=2",
-      "+test=panel +seed=3",
-      "+test=grayscale +seed=4",
-      "+test=settings +seed=5",
-      "+test=bad_packets +seed=6",
-      "+test=rx_reset +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=reset_min +seed=9",
-      "+test=config_window +seed=10",
-      "+test=scan_mode +seed=11"
+      "+test=workload +seed=1 +period_ns=8.333",
+      "+test=standby +seed=2 +period_ns=8.333",
+      "+test=panel +seed=3 +period_ns=8.333",
+      "+test=grayscale +seed=4 +period_ns=8.333",
+      "+test=settings +seed=5 +period_ns=8.333",
+      "+test=bad_packets +seed=6 +period_ns=8.333",
+      "+test=rx_reset +seed=7 +period_ns=8.333",
+      "+test=core_reset +seed=8 +period_ns=8.333",
+      "+test=reset_min +seed=9 +period_ns=8.333",
+      "+test=config_window +seed=10 +period_ns=8.333",
+      "+test=scan_mode +seed=11 +period_ns=8.333",
+      "+test=stream_loss +seed=12 +period_ns=8.333"
     ]
   },
   "spec": "doc/interface.rst",

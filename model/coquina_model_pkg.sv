@@ -246,6 +246,311 @@ package coquina_model_pkg;
     endfunction
   endclass
 
+  // stream loss (release 1.1)
+
+  localparam int BOUNDARY_FIRST = 28810;
+  localparam int WINDOW_NEVER   = 14;
+  localparam int WINDOW_ALWAYS  = 18;
+  localparam int FLAG_LEAD      = 8;
+
+  // A packet counts as held, and outside the window, behind a display control packet within 32
+  // clk_rx cycles (54 clk_core edges), behind a frame end or commit of its own packet path that may
+  // still be on its way (64 edges), and for a while after either reset.
+  localparam int CONTROL_GAP    = 54;
+  localparam int HELD_GAP       = 64;
+  localparam int RESET_GAP      = 2000;
+
+  // one state that the ports still allow
+  class loss_state;
+    int phase;
+    int timeout;
+    int taken;
+    int missed;
+    bit lost;
+
+    function loss_state copy();
+      loss_state other = new();
+      other.phase   = phase;
+      other.timeout = timeout;
+      other.taken   = taken;
+      other.missed  = missed;
+      other.lost    = lost;
+      return other;
+    endfunction
+
+    function bit same(loss_state other);
+      return phase == other.phase && timeout == other.timeout && taken == other.taken &&
+             missed == other.missed && lost == other.lost;
+    endfunction
+  endclass
+
+  // a scan settings packet or a frame end that requests a swap
+  class loss_event;
+    longint tlast_edge;
+    bit     fuzzy;
+    bit     held;
+    int     value;
+    bit     counted[3];
+    bit     done[3];
+  endclass
+
+  // Boundaries are counted in clk_core edges on a grid anchored at the core reset release, with
+  // the phase (0 or 1, and -1 when the release met an edge) taken from the first boundary seen at
+  // the ports. The count follows status flag 4 as the interface defines it; the counting window
+  // decides the boundary of a new timeout and is checked against flag 4 for each frame end.
+  class stream_loss;
+    bit        anchored = 0;
+    longint    grid = 0;
+    longint    grid_last = 0;
+    loss_state states[$];
+    loss_event settings[$];
+    int        settings_first = 0;
+    int        settings_total = 0;
+    loss_event swaps[$];
+    bit        flag_now[3];
+    bit        flag_next[3];
+    longint    flag_last_now[3];
+    longint    flag_last_next[3];
+    longint    busy_cycle = -1000000;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      loss_state first = new();
+      anchored = 0;
+      settings.delete();
+      swaps.delete();
+      settings_first = settings_total;
+      first.phase   = 0;
+      first.timeout = 0;
+      first.taken   = settings_total;
+      first.missed  = 0;
+      first.lost    = 0;
+      states.delete();
+      states.push_back(first);
+    endfunction
+
+    // first boundary after the core reset release, in clk_core edges
+    function void anchor(longint release_edges, bit fuzzy);
+      loss_state base = states[0];
+      states.delete();
+      for (int p = fuzzy ? -1 : 0; p <= 1; p++) begin
+        loss_state s = base.copy();
+        s.phase = p;
+        states.push_back(s);
+      end
+      for (int p = 0; p < 3; p++) begin
+        flag_now[p]       = 0;
+        flag_next[p]      = 0;
+        flag_last_now[p]  = -1;
+        flag_last_next[p] = -1;
+      end
+      grid      = release_edges + BOUNDARY_FIRST;
+      grid_last = grid - REFRESH_CYCLES;
+      anchored  = 1;
+    endfunction
+
+    function void settings_packet(int value, longint tlast_at, bit fuzzy, bit held);
+      loss_event e = new();
+      e.value = value;
+      e.tlast_edge = tlast_at;
+      e.fuzzy = fuzzy;
+      e.held  = held;
+      settings.push_back(e);
+      settings_total++;
+    endfunction
+
+    function void swap_request(longint tlast_at, bit fuzzy, bit held);
+      loss_event e = new();
+      e.tlast_edge = tlast_at;
+      e.fuzzy = fuzzy;
+      e.held  = held;
+      for (int p = 0; p < 3; p++) begin
+        e.counted[p] = 0;
+        e.done[p]    = held;
+      end
+      swaps.push_back(e);
+    endfunction
+
+    // a held packet is not bound to the window, only to the stream being freed within two refreshes
+    function bit must_take(loss_event e, longint boundary);
+      longint k = boundary - e.tlast_edge;
+      if (e.held) return k >= WINDOW_ALWAYS + 2 * REFRESH_CYCLES;
+      return k >= WINDOW_ALWAYS + e.fuzzy;
+    endfunction
+
+    function bit may_take(loss_event e, longint boundary);
+      return boundary - e.tlast_edge > WINDOW_NEVER - e.fuzzy;
+    endfunction
+
+    // status flags of the cycle that begins at edge cycle, then the boundary when its cycles are all in
+    function void sample(longint cycle, bit swap_flag, bit commit_flag);
+      if (!anchored) return;
+      if (swap_flag || commit_flag) busy_cycle = cycle;
+      if (swap_flag) begin
+        for (int p = -1; p <= 1; p++) begin
+          if (cycle <= grid + p - FLAG_LEAD) begin
+            flag_now[p + 1]      = 1;
+            flag_last_now[p + 1] = cycle;
+          end else begin
+            flag_next[p + 1]      = 1;
+            flag_last_next[p + 1] = cycle;
+          end
+        end
+      end
+    endfunction
+
+    function bit tick_due(longint cycle);
+      return anchored && cycle == grid + 1;
+    endfunction
+
+    // frame ends near this boundary against the window, for one phase and the timeout after it
+    function bit window_holds(int p, int timeout_after, ref string why);
+      longint boundary = grid + p;
+      bit     cleared  = flag_now[p + 1];
+      if (timeout_after == 0) return 1;
+      foreach (swaps[i]) begin
+        longint k = boundary - swaps[i].tlast_edge;
+        if (swaps[i].done[p + 1]) continue;
+        if (k <= WINDOW_NEVER - swaps[i].fuzzy && cleared && flag_last_now[p + 1] > swaps[i].tlast_edge) begin
+          why = $sformatf("a frame end whose tlast came %0d edges before the display refresh boundary counted for it", k);
+          return 0;
+        end
+        if (k >= WINDOW_ALWAYS + swaps[i].fuzzy && !swaps[i].counted[p + 1] && !cleared) begin
+          why = $sformatf("a frame end whose tlast came %0d edges before the display refresh boundary did not count for it", k);
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    function void add_state(ref loss_state next[$], input loss_state s);
+      foreach (next[i]) if (next[i].same(s)) return;
+      next.push_back(s);
+    endfunction
+
+    function void step(loss_state s, bit checked, ref loss_state next[$], ref string why);
+      int     p        = s.phase;
+      longint boundary = grid + p;
+      bit     cleared  = flag_now[p + 1];
+      int     missed   = cleared ? 0 : (s.missed == 255 ? 255 : s.missed + 1);
+      int     taken    = s.taken;
+      int     timeout  = s.timeout;
+      bit     more     = 1;
+      while (taken < settings_total && must_take(settings[taken - settings_first], boundary)) begin
+        timeout = settings[taken - settings_first].value;
+        taken++;
+      end
+      while (more) begin
+        loss_state n = new();
+        n.phase   = p;
+        n.timeout = timeout;
+        n.taken   = taken;
+        n.missed  = missed;
+        n.lost    = timeout != 0 && missed != 0 && (s.lost || missed >= timeout);
+        if (!checked || window_holds(p, timeout, why)) add_state(next, n);
+        more = taken < settings_total && may_take(settings[taken - settings_first], boundary);
+        if (more) begin
+          timeout = settings[taken - settings_first].value;
+          taken++;
+        end
+      end
+    endfunction
+
+    // the display refresh boundary of the grid; an empty answer when the ports still fit a state
+    function string tick();
+      loss_state next[$];
+      int        oldest = settings_total;
+      string     why = "";
+      string     unused = "";
+      foreach (states[i]) step(states[i], 1, next, why);
+      if (next.size() == 0) foreach (states[i]) step(states[i], 0, next, unused);
+      else why = "";
+      states = next;
+
+      foreach (swaps[i]) begin
+        for (int p = -1; p <= 1; p++) begin
+          longint k = grid + p - swaps[i].tlast_edge;
+          if (swaps[i].done[p + 1]) continue;
+          if (k > WINDOW_NEVER - swaps[i].fuzzy && flag_now[p + 1]) swaps[i].counted[p + 1] = 1;
+          if (k >= WINDOW_ALWAYS + swaps[i].fuzzy) swaps[i].done[p + 1] = 1;
+        end
+      end
+      while (swaps.size() != 0 && swaps[0].done[0] && swaps[0].done[1] && swaps[0].done[2]) void'(swaps.pop_front());
+      foreach (states[i]) if (states[i].taken < oldest) oldest = states[i].taken;
+      while (settings_first < oldest) begin
+        void'(settings.pop_front());
+        settings_first++;
+      end
+
+      for (int p = 0; p < 3; p++) begin
+        flag_now[p]       = flag_next[p];
+        flag_last_now[p]  = flag_last_next[p];
+        flag_next[p]      = 0;
+        flag_last_next[p] = -1;
+      end
+      grid_last = grid;
+      grid += REFRESH_CYCLES;
+      return why;
+    endfunction
+
+    // what the ports showed: a boundary at this edge, the loss after the latest boundary
+    function bit boundary_seen(longint seen_at);
+      longint p = seen_at >= grid - 100 ? seen_at - grid : seen_at - grid_last;
+      loss_state kept[$];
+      if (!anchored) return 1;
+      foreach (states[i]) if (states[i].phase == p) kept.push_back(states[i]);
+      if (kept.size() != 0) begin
+        states = kept;
+        return 1;
+      end
+      foreach (states[i]) states[i].phase = int'(p);
+      return 0;
+    endfunction
+
+    function bit lost_seen(bit lost);
+      loss_state kept[$];
+      if (!anchored) return 1;
+      foreach (states[i]) if (states[i].lost == lost) kept.push_back(states[i]);
+      if (kept.size() != 0) begin
+        states = kept;
+        return 1;
+      end
+      foreach (states[i]) states[i].lost = lost;
+      return 0;
+    endfunction
+
+    function bit may_be_lost();
+      if (!anchored) return 0;
+      foreach (states[i]) if (states[i].lost) return 1;
+      return 0;
+    endfunction
+
+    function bit must_be_lost();
+      if (!anchored) return 0;
+      foreach (states[i]) if (!states[i].lost) return 0;
+      return 1;
+    endfunction
+
+    // the count as every state has it after the latest boundary: 0 or more, or -1 where they differ
+    function int missed_all();
+      if (!anchored) return -1;
+      foreach (states[i]) if (states[i].missed != states[0].missed) return -1;
+      return states[0].missed;
+    endfunction
+
+    // the next boundary at the ports, once the phase is known
+    function longint next_boundary();
+      return grid + states[0].phase;
+    endfunction
+
+    function int missed_now();
+      return states[0].missed;
+    endfunction
+  endclass
+
   // packet acceptance, configuration and frame store, in stream order
 
   class coquina_model;
@@ -260,6 +565,16 @@ package coquina_model_pkg;
     frame_image frame[2];
     int         front;
     bit         damaged = 0;
+    stream_loss loss;
+
+    // clk_rx edge of the current beat, as the last clk_core edge at or before it
+    longint     beat_edge = 0;
+    bit         beat_fuzzy = 0;
+    longint     packet_edge = -1000000;
+    longint     previous_packet_edge = -1000000;
+    longint     control_edge = -1000000;
+    longint     commit_edge = -1000000;
+    longint     reset_edge = -1000000;
 
     // what the display may show next, oldest first
     frame_image shown[$];
@@ -286,6 +601,7 @@ package coquina_model_pkg;
       frame[0] = new();
       frame[1] = new();
       lookup   = new();
+      loss     = new();
       reset_core(0);
     endfunction
 
@@ -310,6 +626,8 @@ package coquina_model_pkg;
       corrections.push_back(lookup.copy());
       brightnesses.delete();
       brightnesses.push_back(brightness);
+      loss.reset();
+      reset_edge = beat_edge;
       reset_parser();
     endfunction
 
@@ -323,6 +641,7 @@ package coquina_model_pkg;
     // packet path reset: the packet in progress is aborted and may have written runs
     function bit reset_path();
       bit pixel_open = state == PAYLOAD && header[23:20] == PKT_PIXEL;
+      reset_edge = beat_edge;
       if (pixel_open) begin
         for (int r = 0; r <= payload.size() / 6; r++) forget_run((run_first() + r) % 1024);
       end
@@ -342,6 +661,8 @@ package coquina_model_pkg;
     function void beat(bit [31:0] data, bit [3:0] keep, bit last, bit user);
       case (state)
         IDLE: begin
+          previous_packet_edge = packet_edge;
+          packet_edge = beat_edge;
           if (!header_good(data)) begin
             packets_bad++;
             if (!last) state = DISCARD;
@@ -394,6 +715,8 @@ package coquina_model_pkg;
       int  count = payload.size();
       bit  good  = !user && !keep_fault;
       int  first;
+      bit  held = loss.busy_cycle + 2 >= previous_packet_edge || beat_edge - control_edge <= CONTROL_GAP ||
+                  beat_edge - commit_edge <= HELD_GAP || beat_edge - reset_edge <= RESET_GAP;
       state = IDLE;
       case (kind)
         PKT_MAP: begin
@@ -410,6 +733,7 @@ package coquina_model_pkg;
               lookup.slope[first + e] = payload[e][24:16];
             end
             stage_correction();
+            commit_edge = beat_edge;
           end
         end
         PKT_GAIN: begin
@@ -421,6 +745,7 @@ package coquina_model_pkg;
               lookup.gain_known[first + e] = 1;
             end
             stage_correction();
+            commit_edge = beat_edge;
           end
         end
         PKT_SETTINGS: begin
@@ -428,15 +753,22 @@ package coquina_model_pkg;
           if (good) begin
             brightness = int'(payload[0][6:0]) > 64 ? 64 : int'(payload[0][6:0]);
             brightnesses.push_back(brightness);
+            loss.settings_packet(int'(payload[0][15:8]), beat_edge, beat_fuzzy, held);
           end
         end
         PKT_DISPLAY: begin
           good &= count == 0;
-          if (good) blank = header[8];
+          if (good) begin
+            blank = header[8];
+            control_edge = beat_edge;
+          end
         end
         PKT_FRAME_END: begin
           good &= count == 0;
-          if (good) frame_end();
+          if (good && frame_end()) begin
+            loss.swap_request(beat_edge, beat_fuzzy, held);
+            commit_edge = beat_edge;
+          end
         end
         default: begin
           good &= run_words.size() == 0;
@@ -453,15 +785,16 @@ package coquina_model_pkg;
       corrections.push_back(lookup.copy());
     endfunction
 
-    function void frame_end();
+    function bit frame_end();
       if (damaged) begin
         damaged = 0;
         damage_clears++;
-        return;
+        return 0;
       end
       front = back();
       shown.push_back(frame[front].copy());
       swaps++;
+      return 1;
     endfunction
 
     // a frame end whose fate a reset left open, settled from the status flags

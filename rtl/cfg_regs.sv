@@ -15,6 +15,8 @@ module cfg_regs (
   output logic [24*23-1:0] gamma_table,
   output logic [6:0]       brightness,
   output logic             blank_request,
+  output logic             settings_load,
+  output logic [7:0]       settings_high,
 
   output logic             gain_request,
   output logic             gain_wr_en,
@@ -210,6 +212,10 @@ module cfg_regs (
 
     assign gamma_table[entry*23 +: 23] = entry_data;
   end
+
+  // the stream-loss timeout, loaded by the sequencer with the brightness
+  assign settings_load = !packet_abort && (commit_type == SCAN);
+  assign settings_high = staging[0][15:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

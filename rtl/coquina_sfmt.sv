@@ -97,6 +97,8 @@ module coquina_sfmt #(
   logic         front_select;
   logic         back_damaged;
   logic         swap_pending;
+  logic         settings_load;
+  logic [7:0]   settings_high;
 
   // status flags
   logic                   window_busy;
@@ -210,6 +212,8 @@ module coquina_sfmt #(
     .gamma_table    (gamma_table),
     .brightness     (brightness),
     .blank_request  (blank_request),
+    .settings_load  (settings_load),
+    .settings_high  (settings_high),
     .gain_request   (cor_request_cfg),
     .gain_wr_en     (gain_wr_en),
     .gain_wr_addr   (gain_wr_addr),
@@ -283,6 +287,9 @@ module coquina_sfmt #(
     .scan_mode        (scan_mode),
     .period_last      (period_last),
     .blank_request    (blank_request),
+    .swap_pending     (swap_pending),
+    .settings_load    (settings_load),
+    .settings_high    (settings_high),
     .brightness       (brightness),
     .commit_ok        (commit_ok),
     .swap_ok          (swap_ok),

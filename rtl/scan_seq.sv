@@ -7,6 +7,9 @@ module scan_seq #(
   input  logic                  scan_mode,
   input  logic                  period_last,
   input  logic                  blank_request,
+  input  logic                  swap_pending,
+  input  logic                  settings_load,
+  input  logic [7:0]            settings_high,
   input  logic [6:0]            brightness,
 
   output logic                  commit_ok,
@@ -199,15 +202,29 @@ module scan_seq #(
     end
   end
 
+  // stream loss, which blanks as a display control blank does
+  logic blank_any;
+
+  stream_loss u_stream_loss (
+    .clk              (clk_root),
+    .rst_n            (rst_n),
+    .display_boundary (display_boundary),
+    .swap_pending     (swap_pending),
+    .settings_load    (settings_load),
+    .settings_high    (settings_high),
+    .blank_request    (blank_request),
+    .blank_any        (blank_any)
+  );
+
   // blank at the display refresh boundary, unblank at the correction refresh boundary
   always_comb begin
     correct_on_next = correct_on;
     shift_on_next = shift_on;
     if (display_boundary) begin
-      correct_on_next = correct_on & ~blank_request;
-      shift_on_next = correct_on & ~blank_request;
+      correct_on_next = correct_on & ~blank_any;
+      shift_on_next = correct_on & ~blank_any;
     end else if (correction_boundary) begin
-      correct_on_next = correct_on | ~blank_request;
+      correct_on_next = correct_on | ~blank_any;
     end
   end
 

@@ -202,6 +202,39 @@ foreach root [dict keys $arrivals] {
   }
 }
 
+# planned offset of each 1024x64 clock pin against its own capture flops, judged at the slow corner
+set offset_floor 0.25
+puts "\n1024x64 clock offset against the capture flops (ns)"
+puts [format "%-36s %7s %7s %8s %8s %7s" macro A_CLK flops earliest mean offset]
+set offset_macros [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
+if {[llength $offset_macros] != 8} {
+  lappend faults "[llength $offset_macros] 1024x64 macros found for the clock offset, expected 8"
+}
+foreach macro $offset_macros {
+  set macro_arrival [get_property [get_pins -of_objects $macro -filter "lib_pin_name == A_CLK"] arrival_max_rise]
+  set flop_arrivals {}
+  foreach out [get_pins -of_objects $macro -filter "lib_pin_name =~ A_DOUT*"] {
+    set net [get_nets -quiet -of_objects $out]
+    if {$net eq ""} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set flop_clock [get_pins -quiet -of_objects [$load instance] -filter "lib_pin_name == CLK"]
+      if {$flop_clock ne ""} { lappend flop_arrivals [get_property $flop_clock arrival_max_rise] }
+    }
+  }
+  if {![llength $flop_arrivals]} {
+    lappend faults "[get_full_name $macro] has no capture flop on its read port"
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}$flop_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+  set offset [expr {$mean - $macro_arrival}]
+  puts [format "%-36s %7.3f %7d %8.3f %8.3f %7.3f" [get_full_name $macro] $macro_arrival [llength $flop_arrivals] \
+    $earliest $mean $offset]
+  if {$corner eq "slow" && $offset < $offset_floor} {
+    lappend faults [format "%s clock offset %.3f ns under %.2f ns" [get_full_name $macro] $offset $offset_floor]
+  }
+}
+
 # slew at every pin of the clock nets
 set sdc_text [read [open $layout_sdc]]
 set sdc_limit ""

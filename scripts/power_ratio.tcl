@@ -58,6 +58,16 @@ proc cell_power {vcd} {
   return [list $cells $groups $annotation]
 }
 
+# the activity must come from runs at the constraints' clk_core period
+set core_period [get_property [get_clocks clk_core] period]
+foreach vcd [list $env(POWER_WORKLOAD) $env(POWER_STANDBY)] {
+  if {[catch {exec python3 [file join $script_dir vcd_period.py] $vcd $scope/clk_core $core_period} message]} {
+    lappend faults "activity at another clock period: $message"
+  } else {
+    puts $message
+  }
+}
+
 set results {}
 set workload $env(POWER_WORKLOAD)
 if {[file exists $workload]} {

@@ -81,6 +81,12 @@ module coquina_tb;
     forever #(core_half) clk_core = ~clk_core;
   end
 
+  always @(posedge clk_core) begin
+    core_rises++;
+    core_rise_before = core_rise_at;
+    core_rise_at     = $realtime;
+  end
+
   initial begin
     #(1.0 + 0.001 * $urandom_range(7000));
     forever #(rx_half) clk_rx = ~clk_rx;
@@ -140,7 +146,12 @@ module coquina_tb;
     if (scan_out[7] === 1'b1) discard_seen = 1;
   end
 
+  // the clk_rx edge half a period back, in clk_core edges for the stream-loss window
   always @(negedge clk_rx) begin
+    realtime rx_edge;
+    rx_edge          = $realtime - rx_half;
+    model.beat_edge  = core_rises - (core_rise_at > rx_edge ? 1 : 0);
+    model.beat_fuzzy = core_rise_at == rx_edge || core_rise_before == rx_edge;
     if (taken) begin
       if (!taken_in_reset) model.beat(current.data, current.keep, current.last, current.user);
       accepted++;
@@ -240,7 +251,7 @@ module coquina_tb;
   function automatic void send_brightness(int value, bit user = 0);
     bit [31:0] words[$];
     words.push_back(make_header(PKT_SETTINGS, 0));
-    words.push_back({25'($urandom), 7'(value)});
+    words.push_back({25'($urandom), 7'(value)} & 32'hffff_00ff);
     send(words, user);
   endfunction
 
@@ -626,7 +637,7 @@ module coquina_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    limit_us = test_name == "grayscale" ? 14000 : 6000;
+    limit_us = test_name == "grayscale" ? 14000 : test_name == "stream_loss" ? 9000 : 6000;
     void'($value$plusargs("limit_us=%d", limit_us));
     fork
       begin

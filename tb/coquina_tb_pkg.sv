@@ -9,6 +9,11 @@ package coquina_tb_pkg;
   int errors = 0;
   longint core_cycle = 0;
 
+  // rising clk_core edges and the times of the last two
+  longint  core_rises = 0;
+  realtime core_rise_at = 0;
+  realtime core_rise_before = 0;
+
   // plane-buffer reads, from the probe in the macro model to the latency monitor
   typedef struct {
     longint      cycle;

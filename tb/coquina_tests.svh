@@ -279,7 +279,7 @@
     words = '{make_header(PKT_GAMMA, 8 + (7'($urandom | 1) << 5))};
     for (int e = 8; e < 16; e++) words.push_back({7'($urandom), gamma_value[e][24:16], 2'($urandom), gamma_value[e][13:0]});
     send(words);
-    words = '{make_header(PKT_SETTINGS, 12'($urandom | 1)), {25'($urandom), 7'd40}};
+    words = '{make_header(PKT_SETTINGS, 12'($urandom | 1)), {25'($urandom), 7'd40} & 32'hffff_00ff};
     send(words);
     words = '{make_header(PKT_DISPLAY, 12'($urandom) & 12'hffe | 12'h002)};
     send(words);
@@ -705,6 +705,287 @@
     check_frame_flags("after shift mode");
   endtask
 
+  // stream loss (release 1.1)
+
+  function automatic void send_settings(int value, int timeout_value);
+    bit [31:0] words[$];
+    words.push_back(make_header(PKT_SETTINGS, 0));
+    words.push_back({16'($urandom), 8'(timeout_value), 1'($urandom), 7'(value)});
+    send(words);
+  endfunction
+
+  function automatic string outcome(bit failed);
+    if (failed) return ", FAILED";
+    return "";
+  endfunction
+
+  // returns a few cycles after the boundary, once a stop or start there has been seen
+  task automatic wait_boundary();
+    int target = u_scan.boundary_ticks + 1;
+    while (u_scan.boundary_ticks < target) @(u_scan.boundary_ticks);
+    cycles(8);
+  endtask
+
+  task automatic expect_loss(string name, bit shifting, bit lost, string what);
+    int errors_before = errors;
+    if (u_scan.running != shifting)
+      fail($sformatf("%s: display %s after the boundary", name, u_scan.running ? "shifting" : "dark"));
+    if (lost ? !model.loss.must_be_lost() : model.loss.may_be_lost())
+      fail($sformatf("%s: stream %s after the boundary, expected %s", name,
+                     model.loss.must_be_lost() ? "lost" : model.loss.may_be_lost() ? "maybe lost" : "live", lost ? "lost" : "live"));
+    note($sformatf("case %s: %s (count %0d)%s", name, what, model.loss.missed_now(), outcome(errors != errors_before)));
+  endtask
+
+  // a held frame end cleared the count at this boundary, with the display on
+  task automatic expect_cleared(string name, string what);
+    int errors_before = errors;
+    if (!u_scan.running) fail($sformatf("%s: display dark after the boundary", name));
+    if (model.loss.may_be_lost() || model.loss.missed_all() != 0)
+      fail($sformatf("%s: count %0d after the boundary, expected 0", name, model.loss.missed_now()));
+    note($sformatf("case %s: %s (count %0d)%s", name, what, model.loss.missed_now(), outcome(errors != errors_before)));
+  endtask
+
+  // no correction window opened while dark since the given boundary
+  task automatic expect_no_window(string name, longint since, string what);
+    if (u_scan.dark_window > since) fail($sformatf("%s: correction window opened while the display stays dark", name));
+    if (what != "") note($sformatf("case %s: %s%s", name, what, outcome(u_scan.dark_window > since)));
+  endtask
+
+  longint loss_cycle_from;
+  int     loss_blanked_from;
+
+  task automatic blanked_span_begin();
+    loss_cycle_from   = core_cycle;
+    loss_blanked_from = u_scan.blanked_cycles;
+  endtask
+
+  task automatic blanked_span_end(string name);
+    int cycles_dark = int'(core_cycle - loss_cycle_from);
+    if (u_scan.blanked_cycles - loss_blanked_from != cycles_dark)
+      fail($sformatf("%s: blanked ports checked in %0d of %0d cycles of the loss", name, u_scan.blanked_cycles - loss_blanked_from, cycles_dark));
+    note($sformatf("case blanked_pins: blanked ports checked in %0d of %0d cycles of the %s loss%s",
+                   u_scan.blanked_cycles - loss_blanked_from, cycles_dark, name,
+                   outcome(u_scan.blanked_cycles - loss_blanked_from != cycles_dark)));
+  endtask
+
+  // A frame end, alone or directly behind a burst of display control packets (unblank) one a
+  // clk_rx cycle, taken on a clk_rx edge that lies the first of the wanted counts of clk_core edges
+  // before the next boundary that the clock phases allow. Returns the count it got.
+  task automatic frame_end_before_boundary(int wanted[$], output int edges, input int controls = 0);
+    longint  boundary = model.loss.next_boundary();
+    longint  accepted_before;
+    realtime period = core_rise_at - core_rise_before;
+    realtime rx_now;
+    realtime start;
+    realtime chosen = 0;
+    int      rank = wanted.size();
+    drain(20);
+    gap_percent = 0;
+    @(posedge clk_rx);
+    rx_now = $realtime;
+    start  = core_rise_at + (boundary - 24 - core_rises) * period;
+    for (int j = int'($ceil((start - rx_now) / (2.0 * rx_half))); j < int'($ceil((start - rx_now) / (2.0 * rx_half))) + 16; j++) begin
+      realtime at    = rx_now + j * 2.0 * rx_half;
+      real     after = (at - core_rise_at) / period;
+      real     part  = after - $floor(after);
+      longint  k     = boundary - (core_rises + longint'($floor(after)));
+      if (part < 0.001 || part > 0.999) continue;
+      foreach (wanted[w]) if (k == wanted[w] && w < rank) begin
+        rank   = w;
+        chosen = at;
+      end
+    end
+    if (chosen == 0) begin
+      fail("no clk_rx edge for a frame end near the boundary");
+      edges = -1;
+      gap_percent = 5;
+      return;
+    end
+    #(chosen - 12.0 - 2.0 * rx_half * controls - $realtime);
+    accepted_before = accepted;
+    repeat (controls) send_display(0);
+    send_frame_end();
+    wait_accepted(accepted_before + controls + 1);
+    gap_percent = 5;
+    edges = int'(boundary - model.packet_edge);
+    if (edges != wanted[rank]) fail($sformatf("frame end taken %0d edges before the boundary, aimed at %0d", edges, wanted[rank]));
+  endtask
+
+  task automatic test_stream_loss();
+    longint boundary_at;
+    int     edges;
+    int     burst = 8;
+    void'($value$plusargs("control_burst=%d", burst));
+    unity_gains();
+    default_gamma();
+    random_image();
+
+    // bring-up with a timeout of 8
+    power_on();
+    send_all_gains();
+    send_all_gamma();
+    send_frame();
+    send_frame_end();
+    send_settings(64, 8);
+    drain(400);
+    if (!model.frame_complete(model.front) || !model.gains_complete()) fail("bring-up left memory unwritten");
+    settle_model();
+    unblank();
+
+    // T lowered from 8 to 1 with a count of 2
+    wait_boundary();
+    expect_loss("t_lowered", 1, 0, "timeout 8, one refresh without a frame, display on");
+    cycles(1000);
+    send_settings(64, 1);
+    wait_boundary();
+    expect_loss("t_lowered", 0, 1, "timeout lowered to 1 below a count of 2 blanks at the boundary where it takes effect");
+    blanked_span_begin();
+
+    // During the loss: T raised, a blank, a damaged frame and its frame end, and a clk_rx reset,
+    // which marks the back frame damaged, so the frame end after it does not count either. A whole
+    // frame then rewrites the back frame, which a later frame end brings to the front.
+    cycles(1000);
+    send_settings(64, 255);
+    send_display(1);
+    random_image();
+    send_pixels(0, 8, 1);
+    send_frame_end();
+    drain(200);
+    check_frame_flags("damaged frame during the loss");
+    begin
+      bit pixel_open;
+      assert_rx(pixel_open);
+      #(300.0);
+      rst_rx_n = 1;
+      settle_path(pixel_open, 0);
+      if (scan_out[3] !== 1'b1) fail("rx_reset: back frame not marked damaged after the clk_rx reset");
+      send_frame_end();
+      drain(200);
+      check_frame_flags("frame end after the clk_rx reset");
+    end
+    send_frame();
+    wait_boundary();
+    expect_loss("t_changed", 0, 1, "timeout raised to 255 during the loss keeps it");
+    expect_loss("damaged", 0, 1, "a damaged frame and its frame end leave the count and the loss");
+    expect_loss("rx_reset", 0, 1, "a clk_rx reset keeps the timeout, the count and the loss");
+    boundary_at = model.loss.grid_last;
+
+    // an unblank during the loss
+    cycles(1000);
+    send_display(0);
+    wait_boundary();
+    expect_no_window("control", boundary_at, "");
+    expect_loss("control", 0, 1, "an unblank during the loss leaves the display dark");
+    boundary_at = model.loss.grid_last;
+
+    // a blank during the loss, then T = 0 ends it; the display stays dark until an unblank
+    cycles(1000);
+    send_settings(64, 0);
+    send_display(1);
+    wait_boundary();
+    expect_no_window("control", boundary_at, "");
+    expect_loss("t_changed", 0, 0, "timeout 0 ends the loss");
+    blanked_span_end("first");
+    boundary_at = model.loss.grid_last;
+    cycles(7 * ROW_CYCLES + 200);
+    expect_no_window("control", boundary_at, "a blank during the loss keeps the display dark after the loss ends");
+    send_display(0);
+    wait_boundary();
+    expect_loss("t_zero", 0, 0, $sformatf("timeout 0 with a count of %0d keeps the stream live", model.loss.missed_now()));
+
+    // A frame end inside the window as the display starts, and a frame sent back to back behind
+    // it, held behind the pending swap. The timeout of 1 takes effect once it flows.
+    begin
+      int wanted[$] = '{16, 15, 17};
+      frame_end_before_boundary(wanted, edges);
+    end
+    send_settings(64, 1);
+    random_image();
+    send_frame();
+    send_frame_end();
+    wait_boundary();
+    expect_loss("t_zero", 1, 0, "timeout 0, display on");
+    note($sformatf("case window_edges: frame end %0d edges before the boundary counted for %s", edges,
+                   model.loss.missed_now() == 0 ? "it" : "the next one"));
+    wait_boundary();
+    expect_loss("back_to_back", 1, 0, "timeout 1, count cleared by the swap pending at the last correction boundary");
+    wait_boundary();
+    expect_loss("back_to_back", 1, 0, "timeout 1, count cleared by the frame end held behind the swap");
+    check_frame_flags("frames back to back");
+
+    // the boundary 18 edges after a lone frame end takes it
+    cycles(1000);
+    send_settings(64, 1);
+    begin
+      int wanted[$] = '{18, 19, 20};
+      frame_end_before_boundary(wanted, edges);
+    end
+    wait_boundary();
+    expect_loss("window_edges", 1, 0, $sformatf("frame end %0d edges before the boundary counted for it", edges));
+    wait_boundary();
+    expect_loss("loss_t1", 1, 0, "timeout 1, the count cleared once more by that swap, pending until row time 7");
+
+    // A frame end behind a burst of display control packets is held, so the window does not place
+    // it. Aimed at 18 edges, where a lone one must count, it may count for either boundary, which
+    // timeout 2 keeps on the display. It must count by the next boundary, checked at timeout 1.
+    cycles(1000);
+    send_settings(64, 2);
+    begin
+      int wanted[$] = '{18, 19, 20};
+      frame_end_before_boundary(wanted, edges, burst);
+    end
+    wait_boundary();
+    expect_loss("control_burst", 1, 0, $sformatf("timeout 2, frame end %0d edges before the boundary behind %0d display control packets counted for %s",
+                                                 edges, burst, model.loss.missed_all() == 0 ? "it" : model.loss.missed_all() > 0 ? "the next one" : "either"));
+    cycles(1000);
+    send_settings(64, 1);
+    wait_boundary();
+    expect_cleared("control_burst", "timeout 1, that frame end counted by the next boundary at the latest");
+
+    // one 14 edges before the boundary does not count for it
+    cycles(1000);
+    send_settings(64, 1);
+    begin
+      int wanted[$] = '{14, 13, 12};
+      frame_end_before_boundary(wanted, edges);
+    end
+    wait_boundary();
+    expect_loss("window_edges", 0, 1, $sformatf("frame end %0d edges before the boundary did not count for it", edges));
+    expect_loss("loss_t1", 0, 1, "timeout 1 blanks at the first boundary after the last one that cleared the count");
+    blanked_span_begin();
+
+    // recovery with the frame of that frame end, then timeout 2
+    cycles(1000);
+    send_settings(64, 2);
+    wait_boundary();
+    expect_loss("recovery", 0, 0, "the loss ends at the first boundary after the frame end");
+    boundary_at = model.loss.grid_last;
+    cycles(7 * ROW_CYCLES + 200);
+    if (u_scan.dark_window <= boundary_at) fail("recovery: no correction window at row time 7");
+    note($sformatf("case recovery: correction window of row 0 at row time 7%s", outcome(u_scan.dark_window <= boundary_at)));
+    blanked_span_end("second");
+    wait_boundary();
+    expect_loss("recovery", 1, 0, "shifting starts at the next boundary with the new frame");
+    check_frame_flags("recovery");
+    wait_boundary();
+    expect_loss("loss_t2", 0, 1, "timeout 2 blanks at the second boundary after the last one that cleared the count");
+    blanked_span_begin();
+
+    // core reset during the loss, with timeout 1 loaded just before
+    cycles(1000);
+    send_settings(64, 1);
+    drain(200);
+    blanked_span_end("third");
+    assert_core();
+    #(300.0);
+    rst_core_n = 1;
+    after_core_release();
+    send_display(0);
+    wait_display(1);
+    expect_loss("core_reset", 1, 0, "timeout, count and loss cleared, display on after an unblank");
+    cycles(200);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "panel":         test_panel();
@@ -718,6 +999,7 @@
       "config_window": test_config_window();
       "standby":       test_standby();
       "scan_mode":     test_scan_mode();
+      "stream_loss":   test_stream_loss();
       default:         fail($sformatf("no test named %s", name));
     endcase
   endtask

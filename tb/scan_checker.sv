@@ -89,6 +89,15 @@ module scan_checker (
   int blanked_cycles = 0;
   int blanked_faults = 0;
 
+  // stream loss
+  realtime release_at = 0;
+  bit      loss_release = '0;
+  int      boundary_ticks = 0;
+  longint  shifting_check = 0;
+  longint  return_check = 0;
+
+  always @(posedge rst_core_n) release_at = $realtime;
+
   // on-time sum over whole refreshes
   bit sum_request = '0;
   bit sum_active = '0;
@@ -129,6 +138,9 @@ module scan_checker (
   function automatic void start_display();
     if (model.blank && core_cycle - unblank_seen > 300)
       fail("display started while the stream leaves it blanked");
+    if (!model.loss.boundary_seen(core_cycle - 2))
+      fail($sformatf("display started on edge %0d, off the grid of display refresh boundaries", core_cycle - 2));
+    if (!model.loss.lost_seen(0)) fail("display started while the stream is lost");
     if (!dark_pending || core_cycle - dark_window_first < 3560 || core_cycle - dark_window_first > 3660)
       fail($sformatf("display started %0d cycles after the correction window of row 0, not one row time",
                      core_cycle - dark_window_first));
@@ -151,7 +163,7 @@ module scan_checker (
   function automatic void stop_display();
     if (!(slot == 0 && rises == 0 && row_time == 0))
       fail($sformatf("display stopped in slot %0d of row time %0d", slot, row_time));
-    if (!model.blank && core_cycle - blank_seen > 300)
+    if (!model.blank && core_cycle - blank_seen > 300 && !model.loss.lost_seen(1))
       fail("display stopped while the stream keeps it on");
     if (oe_cycles != 0) fail("plane lit after the display stopped");
     running   = 0;
@@ -165,6 +177,8 @@ module scan_checker (
     repeat (chosen) void'(model.brightnesses.pop_front());
     brightness_mask = low_ones(model.brightnesses.size());
     refresh_mask    = rotate(refresh_mask);
+    if (!model.loss.boundary_seen(core_cycle))
+      fail($sformatf("display refresh boundary on edge %0d, off the grid that the core reset release set", core_cycle));
     frame_low  = 0;
     frame_high = model.shown.size() > 6 ? 5 : model.shown.size() - 1;
     refreshes++;
@@ -349,6 +363,10 @@ module scan_checker (
     end
 
     if (!armed || rst_core_n !== 1'b1) begin
+      if (!armed && model != null) model.loss.anchored = 0;
+      loss_release   = armed;
+      shifting_check = 0;
+      return_check   = 0;
       restart();
       active_mismatch = 0;
       swap_cycles  = 0;
@@ -363,6 +381,27 @@ module scan_checker (
       lat_fall = lat_q === 1'b1 && port_lat === 1'b0;
       window   = scan_out[0] === 1'b1;
       commit   = scan_out[5] === 1'b1;
+
+      // stream loss: grid from the release, the count from flag 4, then each boundary
+      if (loss_release) begin
+        model.loss.anchor(core_rises - (core_rise_at > release_at ? 1 : 0),
+                          core_rise_at == release_at || core_rise_before == release_at);
+        loss_release = 0;
+      end
+      model.loss.sample(core_cycle, scan_out[4] === 1'b1, commit);
+      if (model.loss.tick_due(core_cycle)) begin
+        string why;
+        why = model.loss.tick();
+        if (why != "") fail(why);
+        boundary_ticks++;
+        shifting_check = core_cycle + 6;
+        return_check   = model.loss.grid_last + 7 * ROW_CYCLES + 60;
+      end
+      if (core_cycle == shifting_check && running && !model.loss.lost_seen(0))
+        fail("display kept shifting at a display refresh boundary where the stream is lost");
+      if (core_cycle == return_check && !running && dark_window < model.loss.grid_last - 10 &&
+          core_cycle - blank_seen > 400 && !model.loss.lost_seen(1))
+        fail("no correction window at row time 7 of a refresh with neither a blank nor a stream loss");
 
       // shifting
       if (rise) begin
@@ -424,6 +463,7 @@ module scan_checker (
         if (core_cycle - commit_fall < 60)
           fail($sformatf("correction window opened %0d cycles after a commit", core_cycle - commit_fall));
         if (!running) begin
+          if (!model.loss.lost_seen(0)) fail("correction window opened during a stream loss");
           if (!dark_pending) dark_window_first = core_cycle;
           dark_window  = core_cycle;
           dark_pending = 1;
@@ -443,7 +483,7 @@ module scan_checker (
         if (window && window_cycles > 4) fail("configuration committed inside a correction window");
       end
       if (!running && dark_pending && core_cycle - dark_window > 3700) begin
-        if (!model.blank || core_cycle - unblank_seen > 4000)
+        if ((!model.blank || core_cycle - unblank_seen > 4000) && !model.loss.lost_seen(1))
           fail("correction window opened while blanked and the display did not start");
         dark_pending = 0;
       end

@@ -21,7 +21,7 @@ module x_after_reset_tb;
   logic        sh_clk;
   logic [7:0]  scan_out;
 
-  always #4.8075 clk_core = ~clk_core;
+  always #4.1665 clk_core = ~clk_core;
   always #8.0 clk_rx = ~clk_rx;
 
   coquina_sfmt dut (

@@ -1,4 +1,4 @@
-create_clock -name clk_core -period 9.615 [get_ports clk_core]
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
 create_clock -name clk_rx -period 16.0 [get_ports clk_rx]
 set_case_analysis 0 [get_ports scan_mode]
 set_load 0.030 [all_outputs]

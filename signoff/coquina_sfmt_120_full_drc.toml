@@ -1,5 +1,6 @@
 # the kit's extra DRC rules on the closed layout, run once outside the release bar
-include = "signoff/coquina_sfmt.limits.toml"
+include = "signoff/coquina_sfmt_120.limits.toml"
+name = "coquina_sfmt_120_full_drc"
 design = "design.json"
 # no time-out may end the extra rules, which run on one core
 patience = 20
