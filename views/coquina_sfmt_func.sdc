@@ -3,7 +3,7 @@ current_design coquina_sfmt
 ###############################################################################
 # Timing Constraints
 ###############################################################################
-create_clock -name clk_core -period 9.6150 [get_ports {clk_core}]
+create_clock -name clk_core -period 8.3330 [get_ports {clk_core}]
 set_clock_uncertainty -setup 0.2900 clk_core
 set_clock_uncertainty -hold 0.0500 clk_core
 set_propagated_clock [get_clocks {clk_core}]
@@ -15,234 +15,234 @@ create_generated_clock -name sh_clk -source [get_ports {clk_core}] -divide_by 4 
 set_clock_uncertainty -setup 0.2900 sh_clk
 set_clock_uncertainty -hold 0.0500 sh_clk
 set_propagated_clock [get_clocks {sh_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.8075 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[3]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_frame_store.captured[1][83]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
     -to [list [get_pins {u_cdc_fifo.g_read_sync[0].u_sync.stage1$_DFF_PP0_/D}]\
@@ -258,7 +258,7 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_reset_ctrl.u_core_sync.stage1$_DFF_PN0_/D}]\
            [get_pins {u_reset_ctrl.u_core_to_rx.stage1$_DFF_PP0_/D}]\
            [get_pins {u_reset_ctrl.u_rx_sync.stage1$_DFF_PN0_/D}]\
-           [get_pins {u_reset_ctrl.u_rx_to_core.stage1$_DFF_PP0_/D}]] 8.0000
+           [get_pins {u_reset_ctrl.u_rx_to_core.stage1$_DFF_PP0_/D}]] 7.5000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_rx}]\
     -to [list [get_pins {u_cdc_fifo.g_read_sync[0].u_sync.stage1$_DFF_PP0_/D}]\
@@ -274,79 +274,76 @@ set_max_delay -ignore_clock_latency\
            [get_pins {u_reset_ctrl.u_core_sync.stage1$_DFF_PN0_/D}]\
            [get_pins {u_reset_ctrl.u_core_to_rx.stage1$_DFF_PP0_/D}]\
            [get_pins {u_reset_ctrl.u_rx_sync.stage1$_DFF_PN0_/D}]\
-           [get_pins {u_reset_ctrl.u_rx_to_core.stage1$_DFF_PP0_/D}]] 8.0000
+           [get_pins {u_reset_ctrl.u_rx_to_core.stage1$_DFF_PP0_/D}]] 7.5000
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_cdc_fifo.storage[0].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P__1257}]\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P__1260}]\
            [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P__1261}]\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P__1264}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P__1265}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P__1268}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P__1271}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P__1273}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P__1278}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P__1279}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P__1280}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P__1286}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P__1287}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P__1289}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P__1292}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P__1294}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P__1295}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P__1298}]\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P__1302}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P__1306}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P__1307}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P__1309}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P__1310}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
@@ -355,40 +352,39 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P__1318}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P__1319}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P__1322}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P__1330}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P__1334}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P__1335}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P__1339}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P__1344}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P__1345}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
@@ -397,26 +393,26 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P__1353}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P__1358}]\
            [get_cells {u_cdc_fifo.storage[12].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[15]$_DFF_P__1364}]\
            [get_cells {u_cdc_fifo.storage[12].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P__1370}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
@@ -424,17 +420,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P__1377}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[30]$_DFF_P__1381}]\
            [get_cells {u_cdc_fifo.storage[12].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P__1383}]\
            [get_cells {u_cdc_fifo.storage[12].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P__1386}]\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
@@ -450,7 +446,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P__1400}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
@@ -459,7 +454,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P__1408}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
@@ -481,20 +475,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P__1427}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P__1431}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P__1435}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P__1436}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P__1438}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
@@ -511,10 +504,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P__1453}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P__1456}]\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
@@ -533,6 +526,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P__1473}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[24]$_DFF_P_}]\
@@ -541,51 +535,54 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P__1481}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P__1486}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P__1491}]\
            [get_cells {u_cdc_fifo.storage[15].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P__1498}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P__1500}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P__1501}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P__1502}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P__1504}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P__1507}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P__1513}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
@@ -593,25 +590,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P__1528}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P__1534}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P__1539}]\
            [get_cells {u_cdc_fifo.storage[2].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P__1542}]\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
@@ -620,15 +616,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P__1550}]\
            [get_cells {u_cdc_fifo.storage[2].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P__1553}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P__1554}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P__1557}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
@@ -650,25 +646,27 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P__1577}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P__1581}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P__1582}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P__1583}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P__1589}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P__1590}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P__1592}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P__1593}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
@@ -678,6 +676,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P__1601}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
@@ -691,8 +690,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P__1614}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P__1615}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
@@ -704,6 +703,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P__1626}]\
            [get_cells {u_cdc_fifo.storage[4].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[9]$_DFF_P_}]\
@@ -711,18 +711,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P__1632}]\
            [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P__1637}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P__1642}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
@@ -736,7 +735,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P__1655}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
@@ -750,7 +748,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1667}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
@@ -759,19 +756,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P__1685}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P__1687}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
@@ -781,58 +781,60 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P__1696}]\
            [get_cells {u_cdc_fifo.storage[6].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[7].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[10]$_DFF_P__1699}]\
            [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P__1700}]\
            [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P__1701}]\
            [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P__1706}]\
            [get_cells {u_cdc_fifo.storage[7].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P__1711}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P__1712}]\
            [get_cells {u_cdc_fifo.storage[7].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P__1718}]\
            [get_cells {u_cdc_fifo.storage[7].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P__1722}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P__1726}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P__1730}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[8].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P__1735}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P__1736}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P__1740}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
@@ -840,66 +842,64 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P__1746}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P__1748}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P__1754}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P__1759}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P__1762}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P__1764}]\
            [get_cells {u_cdc_fifo.storage[8].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P__1766}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P__1767}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P__1775}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1779}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P__1780}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P__1783}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P__1788}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P__1794}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
@@ -907,10 +907,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].u_gate.u_cell}]]\
-    -to [get_clocks {clk_core}] 8.0000
+    -to [get_clocks {clk_core}] 7.5000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {rst_core_n}]\
-           [get_ports {rst_rx_n}]] 4.8000
+           [get_ports {rst_rx_n}]] 4.1000
 set_false_path -hold\
     -from [list [get_clocks {clk_core}]\
            [get_clocks {clk_rx}]]\
@@ -931,75 +931,72 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_cells {u_cdc_fifo.storage[0].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P__1257}]\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P__1260}]\
            [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P__1261}]\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P__1264}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P__1265}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P__1268}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P__1271}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P__1273}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P__1278}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P__1279}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P__1280}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P__1286}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P__1287}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P__1289}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P__1292}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P__1294}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P__1295}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P__1298}]\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P__1302}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P__1306}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P__1307}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P__1309}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P__1310}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
@@ -1008,40 +1005,39 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P__1318}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P__1319}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P__1322}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P__1330}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P__1334}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P__1335}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P__1339}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P__1344}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P__1345}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
@@ -1050,26 +1046,26 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P__1353}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P__1358}]\
            [get_cells {u_cdc_fifo.storage[12].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[15]$_DFF_P__1364}]\
            [get_cells {u_cdc_fifo.storage[12].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P__1370}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
@@ -1077,17 +1073,17 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P__1377}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[30]$_DFF_P__1381}]\
            [get_cells {u_cdc_fifo.storage[12].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P__1383}]\
            [get_cells {u_cdc_fifo.storage[12].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P__1386}]\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
@@ -1103,7 +1099,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P__1400}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
@@ -1112,7 +1107,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P__1408}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
@@ -1134,20 +1128,19 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P__1427}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P__1431}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P__1435}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P__1436}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P__1438}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
@@ -1164,10 +1157,10 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P__1453}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P__1456}]\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
@@ -1186,6 +1179,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P__1473}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[24]$_DFF_P_}]\
@@ -1194,51 +1188,54 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P__1481}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P__1486}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P__1491}]\
            [get_cells {u_cdc_fifo.storage[15].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P__1498}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P__1500}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P__1501}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P__1502}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P__1504}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P__1507}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P__1513}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
@@ -1246,25 +1243,24 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P__1528}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P__1534}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P__1539}]\
            [get_cells {u_cdc_fifo.storage[2].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P__1542}]\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
@@ -1273,15 +1269,15 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P__1550}]\
            [get_cells {u_cdc_fifo.storage[2].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P__1553}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P__1554}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P__1557}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
@@ -1303,25 +1299,27 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P__1577}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P__1581}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P__1582}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P__1583}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P__1589}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P__1590}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P__1592}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P__1593}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
@@ -1331,6 +1329,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P__1601}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
@@ -1344,8 +1343,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P__1614}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P__1615}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
@@ -1357,6 +1356,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P__1626}]\
            [get_cells {u_cdc_fifo.storage[4].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[9]$_DFF_P_}]\
@@ -1364,18 +1364,17 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P__1632}]\
            [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P__1637}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P__1642}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
@@ -1389,7 +1388,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P__1655}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
@@ -1403,7 +1401,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1667}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
@@ -1412,19 +1409,22 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P__1685}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P__1687}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
@@ -1434,58 +1434,60 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P__1696}]\
            [get_cells {u_cdc_fifo.storage[6].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[7].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[10]$_DFF_P__1699}]\
            [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P__1700}]\
            [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P__1701}]\
            [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P__1706}]\
            [get_cells {u_cdc_fifo.storage[7].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P__1711}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P__1712}]\
            [get_cells {u_cdc_fifo.storage[7].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P__1718}]\
            [get_cells {u_cdc_fifo.storage[7].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P__1722}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P__1726}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P__1730}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[8].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P__1735}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P__1736}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P__1740}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
@@ -1493,66 +1495,64 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P__1746}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P__1748}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P__1754}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P__1759}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P__1762}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P__1764}]\
            [get_cells {u_cdc_fifo.storage[8].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P__1766}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P__1767}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P__1775}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1779}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P__1780}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P__1783}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P__1788}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P__1794}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
