@@ -193,3 +193,70 @@ The same readings recomputed the following figures and found them within their l
      - ``make gated-share``: 97.5% (r10)
 
 Standby power against full load was not settled by reading. ``make power-ratio`` measures it with the activity of ``+test=standby`` and ``+test=workload``. It failed at 31.4% in r10, because registers on ungated clocks kept toggling in standby, and leaf gates on those registers brought it to 14.4% in r11. The port output stages of the window fix raised it to 15.4% in r12, which is not met and is listed as open.
+
+Speed grade of release 2.0
+--------------------------
+
+Findings G1 to G5 come from the review of the speed-grade plan, which was drafted at 125 MHz and set at 120 MHz as a result. Before the RTL and the scripts of release 2.0 changed, a review with no part in the changes worked cases through the requirements, the plan with its speed-grade section and the specification of release 1.1: the macro clock offset at the slow and fast corners and in shift mode, the proposed lane stage against the row schedule and the column-stage ping-pong, the regional gate enables, the stream-loss flip-flops' clock, and the row-write and read-to-pin budgets. Its findings are G6 to G10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 33 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 125 MHz the 1024x64 read needs about 8.02 ns at the slow corner (7.69 ns derated clock-to-output and 0.33 ns of scan-flop setup) against 7.71 ns. A planned offset of 0.3 ns nets only 0.23 to 0.26 ns under OCV, and the frame banks read 16 cycles in a row, so no two-cycle read can help.
+     - serious
+     - The grade is 120 MHz (8.333 ns), where the read has about +0.02 ns at zero offset. Each 1024x64 clock pin is early against its own capture flops by about 0.3 ns, taken from its own branch of the tree. The offset counts in the 0.6 ns skew limit with the SRAM clock pins, in ``clk_core`` and in ``scan_clk`` over both trees.
+     - Sign-off setup at the slow corner. ``make clock-tree``: offset per macro, insertion and skew per domain. ``make timing-classes``: read +0.208 ns (r31).
+   * - G2
+     - The stream-loss timeout counts refreshes, which shrink with the clock. A sender set up for release 1.1 blanks a live stream. At 125 MHz a 60 Hz source with a timeout of 62 went dark for about 11 of every 72 refreshes.
+     - serious
+     - The RTL and the bench stay. *Interface* and the integration notes give the timeout in refreshes of 240 us and the setting for each frame rate, and the drop-in claim names this setting as its exception.
+     - ``+test=stream_loss`` at ``+period_ns=8.333``. The table in *Interface*, section Stream loss.
+   * - G3
+     - The plan said that the macro inputs have negative setup. The enables need +0.32 to +0.97 ns (``A_MEN``, ``A_WEN``) and up to +0.65 ns (``A_REN``) at the slow corner, and the offset comes out of these paths.
+     - minor
+     - Setup is quoted per pin in the specification, and the enable paths are timed at the offset.
+     - Sign-off setup at the macro pins. ``make timing-classes``: ``A_MEN`` +4.766, ``A_WEN`` +4.736, ``A_REN`` +5.022 ns (r31).
+   * - G4
+     - A proof of a two-cycle read that only asks the enables to hold hides a second access at the middle edge, which the Liberty arc and the macro model both pass.
+     - minor
+     - Such a proof must show ``A_MEN`` low at every edge between the read edge and the capture edge and the address stable at the read edge. Release 2.0 uses no two-cycle read.
+     - Not needed: every read is a one-cycle read, and ``make bench-latency`` measures read to pin at 4 of 5 cycles.
+   * - G5
+     - At 125 MHz ``clk_rx`` is exactly two ``clk_core`` periods, so each bench run sees one clock phase from start to end.
+     - minor
+     - Removed by the 120 MHz grade, where the ratio is 1.92 and the phase drifts.
+     - The twelve bench runs at ``+period_ns=8.333``.
+   * - G6
+     - A fixed advance of 0.3 ns does not fit the skew limit on the tree of release 1.1. Its earliest ``clk_core`` sink was a frame-bank clock pin at 2.133 ns and its latest a flop at 2.531 ns. Advancing that pin 0.3 ns gives 0.698 ns of skew, and 0.698 ns in shift mode.
+     - serious
+     - The offset is measured, not imposed. The tree stage moves each 1024x64 clock pin up its branch one buffer at a time, until it is at least 0.27 ns early against the mean of its capture flops (``flow/macro_clock_offset.tcl``). The clock-tree script judges skew with the SRAM pins and fails on an offset under 0.25 ns.
+     - ``make clock-tree``: offsets 0.301 to 0.415 ns, ``clk_core`` skew 0.523 ns, ``scan_clk`` 0.523 ns (r31). ``make clock-tree-offset-bad``.
+   * - G7
+     - The proposed lane stage breaks the drop-in claim. Status flag 0 would be high for 941 cycles a row instead of 940, and every commit that waits for the window would move one cycle later.
+     - minor
+     - No lane stage is added. The lane's column-gain product has +0.604 ns (r30) and +0.292 ns (r31) at 8.333 ns after repair, so the window, the flags and the commits are those of release 1.1.
+     - ``+test=workload``: 940 cycles a row at 8.333 ns. ``make timing-classes``.
+   * - G8
+     - The Makefile ran the power activity, and two bad cases, without ``+period_ns``. The bench then runs at 9.615 ns, so standby against full load would be measured at 104 MHz.
+     - serious
+     - Every bench call of the Makefile takes its arguments from the design description. The power script fails on activity whose ``clk_core`` period differs from the constraints'.
+     - ``make power-ratio``. ``make power-period-bad``.
+   * - G9
+     - Figures in nanoseconds change with the period, and three of them break the drop-in claim. ``sh_clk`` goes from 26 to 30 MHz, the functional-mode budgets of the test ports from 4.81 to 4.17 ns, and the reset bound from 4.8 to 4.1 ns.
+     - minor
+     - *Interface* and the integration notes give the release 2.0 figures and list these as exceptions to the drop-in claim, next to the stream-loss timeout.
+     - ``make model-check`` on the release 2.0 views. The integration notes, section Release 2.0.
+   * - G10
+     - The written reason of the 8.0 ns crossing bound no longer holds. Gray pointer codes from successive edges stay in order only if the bound and the skew between the pointer's flops stay under one period. With the 0.6 ns skew limit that is 8.6 ns against 8.333 ns.
+     - minor
+     - The bound is 7.5 ns, one period less the skew limit with margin, and its reason is restated in the constraints.
+     - Sign-off checks of the exceptions and of slack.
+
+The same readings found the following to hold at 8.333 ns: hold at the capture flops at the fast corner (at least +2.1 ns with the whole offset), hold at the macro inputs (the offset adds to it), insertion (an offset only lowers arrivals), the regional gate enables (about 6.7 ns, measured +5.649 ns in r31), the stream-loss flip-flops on the ungated root clock of the sequencer (finding E2 stays fixed), read to pin at 4 of 5 cycles, the ``sh_clk`` window, the counting window of the stream-loss change, the reset minimum of 256 ns (30.7 ``clk_core`` cycles, driven in nanoseconds by the bench), and standby against full load by the plan's own model (13.3%), provided that it is measured at 8.333 ns (G8).
