@@ -197,7 +197,7 @@ Standby power against full load was not settled by reading. ``make power-ratio``
 Speed grade of release 2.0
 --------------------------
 
-Findings G1 to G5 come from the review of the speed-grade plan, which was drafted at 125 MHz and set at 120 MHz as a result. Before the RTL and the scripts of release 2.0 changed, a review with no part in the changes worked cases through the requirements, the plan with its speed-grade section and the specification of release 1.1: the macro clock offset at the slow and fast corners and in shift mode, the proposed lane stage against the row schedule and the column-stage ping-pong, the regional gate enables, the stream-loss flip-flops' clock, and the row-write and read-to-pin budgets. Its findings are G6 to G10.
+Findings G1 to G5 come from the review of the speed-grade plan, which was drafted at 125 MHz and set at 120 MHz as a result. Before any change to the RTL of release 1.1 beyond its stream-loss patch, a review with no part in the changes worked cases through the requirements, the plan with its speed-grade section and the specification of release 1.1: the macro clock offset at the slow and fast corners and in shift mode, the proposed lane stage against the row schedule and the column-stage ping-pong, the regional gate enables, the stream-loss flip-flops' clock, and the row-write and read-to-pin budgets. Its findings are G6 to G10.
 
 .. list-table::
    :header-rows: 1
