@@ -1,7 +1,9 @@
 Specification
 =============
 
-Coquina-SFMT is the pixel mapper and scan formatter of an LED receiving-card controller. It takes pixel and configuration packets from the Ethernet MAC on a 32-bit AXI4-Stream, keeps two frames in six frame banks, corrects every pixel for gamma and seam gain, and drives a cabinet region of 64 columns by 128 rows through 16 shift-register ports at 1/8 scan with 14-bit grayscale. The block is one flat level, ``coquina_sfmt``, in IHP SG13G2 at 104 MHz, with nine SRAM macros and 30,834 cells after synthesis (r05).
+Coquina-SFMT is the pixel mapper and scan formatter of an LED receiving-card controller. It takes pixel and configuration packets from the Ethernet MAC on a 32-bit AXI4-Stream, keeps two frames in six frame banks, corrects every pixel for gamma and seam gain, and drives a cabinet region of 64 columns by 128 rows through 16 shift-register ports at 1/8 scan with 14-bit grayscale. The block is one flat level, ``coquina_sfmt``, in IHP SG13G2, with nine SRAM macros and 30,834 cells after synthesis (r05).
+
+This document describes release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) on a new base-layer layout. Releases 1.0 to 1.1 ran it at 104 MHz (9.615 ns). Release 2.0 is a drop-in for release 1.1: the outline (die 3,020.16 by 1,958.04 um), the ports, the pins and their order are those of 1.1, and the function at the ports is cycle for cycle that of 1.1. Its RTL is the RTL of release 1.1 with the stream-loss change, which release 1.1 made as a patch in metal, merged into the sources as the module ``stream_loss`` of the scan sequencer. No pipeline stage was added (see Row schedule). The figures in nanoseconds and microseconds change with the period, and those that the chip sees are listed in the *Integration notes*, section Release 2.0. Figures named r30 and r31 come from the first two routed layouts at 8.333 ns; figures named by earlier runs come from releases 1.0 to 1.1 at 9.615 ns and are kept where they still hold.
 
 The ports, the packet formats, the configuration entries, the correction formula, the display timing and the effect of each reset are specified in the document *Interface*. This document describes how the block meets them, and derives the sizes and margins of the implementation.
 
@@ -145,12 +147,14 @@ The plane-buffer write port is the bottleneck. It takes one word a cycle, which 
 
 The window's length is measured at the ports by status flag 0 (*Interface*, section Ports). Every bench run fails on a window longer than 1,000 cycles, and the workload run reports the longest as ``FIGURE row_write_cycles``.
 
+Release 2.0 keeps this schedule. The plan for 120 MHz proposed one more register stage in the correction lanes, for the lanes' column-gain product. That stage would have made the window one cycle longer (941 cycles on status flag 0) and moved every commit that waits for a gap between windows one cycle later, which the drop-in claim does not allow. The product has a setup slack of +0.604 ns at 8.333 ns on the r30 layout and +0.292 ns on r31 (slow corner, 5% OCV, 0.29 ns of uncertainty, see Sizes and margins), so the stage was left out. The window stays 940 cycles a row, as the workload run measures at 8.333 ns on the release 2.0 sources (``+period_ns=8.333``), and status flag 0 is unchanged.
+
 Display timing at the pins
 --------------------------
 
 Display timing is specified in *Interface*, section Display timing, and summarized here. The ``port_*`` outputs and ``sh_clk`` are loaded only on the ``clk_core`` edge at which ``sh_clk`` falls, and the display is counted in ``sh_clk`` periods of four ``clk_core`` cycles. A row time is 900 periods, made of 14 slots. Slot 0 has 68 periods, of which the first four shift zeros, and slots 1 to 13 have 64. ``port_lat`` is high in the last period of each slot, and the plane shifted in a slot is lit in the next slot for a width given by the slot's weight and the brightness. The row address changes at period 63 of slot 0 with the display dark, after the last plane of the previous row has been lit and before plane data of the new row is latched.
 
-A refresh is eight row times (28,800 cycles, 3.61 kHz). The slot schedule chooses each slot's plane from the slot number and a refresh counter that runs over 32 refreshes. At brightness 64 bit plane *k* is lit for 2\ :sup:`k` periods over the 32 refreshes, which shows the 14-bit value with exact binary weights.
+A row time is 30.0 us at 8.333 ns. A refresh is eight row times (28,800 cycles, 240.0 us, 4.17 kHz; 277 us and 3.61 kHz at the 9.615 ns of releases 1.0 to 1.1). The slot schedule chooses each slot's plane from the slot number and a refresh counter that runs over 32 refreshes. At brightness 64 bit plane *k* is lit for 2\ :sup:`k` periods over the 32 refreshes, which shows the 14-bit value with exact binary weights.
 
 The plane data take 4 ``clk_core`` cycles from the plane-buffer read to the pin (read, capture, select and re-register, output register). ``port_lat``, ``port_oe_n`` and ``port_row`` are produced through a pipeline of the same length and count against the last shifted column as seen at the pins.
 
@@ -167,7 +171,7 @@ Clocks and modes
      - Uncertainty, setup / hold (ns)
    * - ``clk_core``
      - Port ``clk_core`` on the west edge
-     - 9.615
+     - 8.333
      - 0.29 / 0.05
    * - ``clk_rx``
      - Port ``clk_rx`` on the south edge, asynchronous to ``clk_core``
@@ -175,14 +179,18 @@ Clocks and modes
      - 0.48 / 0.05
    * - ``sh_clk``
      - ``clk_core`` divided by 4 and forwarded on port ``sh_clk``
-     - 38.46
+     - 33.332
      - 0.29 / 0.05
    * - ``scan_clk``
      - Port ``scan_clk`` on the west edge, shift mode only
      - 40.0
      - 0.48 / 0.05
 
-The only paths between ``clk_rx`` and ``clk_core`` are the FIFO's Gray pointers, its data words (which are qualified by the pointers) and the reset synchronizers of the packet path. They are bounded in the constraints by a maximum delay that ignores clock latency, and have no hold check.
+``clk_core`` runs at 120 MHz and ``sh_clk`` at 30 MHz in release 2.0. Releases 1.0 to 1.1 had periods of 9.615 and 38.46 ns (104 and 26 MHz). ``clk_rx`` (62.5 MHz) and ``scan_clk`` (25 MHz) are unchanged, and so are the uncertainties.
+
+The only paths between ``clk_rx`` and ``clk_core`` are the FIFO's Gray pointers, its data words (which are qualified by the pointers) and the reset synchronizers of the packet path. They are bounded in the constraints by a maximum delay of 7.5 ns that ignores clock latency, and have no hold check. The bound is one ``clk_core`` period (8.333 ns) less the 0.6 ns that the skew limit allows between the pointer's flops, with margin. It keeps a Gray pointer to one step per capture edge, and lets a FIFO word settle before the pointer that qualifies it is synchronized. Releases 1.0 to 1.1 used 8.0 ns, which at 8.333 ns would give 8.6 ns with the skew limit, more than one period.
+
+In functional mode the test ports are timed against half a period of their clock. ``scan_in[6:0]``, ``scan_en``, ``scan_mode``, ``scan_clk`` and the status flags on ``scan_out[6:0]`` have half a ``clk_core`` period, 4.1665 ns (4.8075 ns in releases 1.0 to 1.1), and ``scan_in[7]`` and ``scan_out[7]`` half a ``clk_rx`` period, 8.0 ns. The budgets left in the block are given under Sizes and margins.
 
 The block has two modes, ``func`` and ``shift``. In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock muxes at the ``clk_core`` and ``clk_rx`` roots (``u_clock_ctrl.u_core_mux`` and ``u_rx_mux``) select ``scan_clk``, every clock gate (regional and leaf) is forced on through its test enable, which is ``scan_mode``, and the reset synchronizers are bypassed so that reset stays inactive. Every flop is a scan flop, stitched into eight chains.
 
@@ -229,7 +237,9 @@ Each reset is asserted asynchronously and released synchronously in its own doma
 
 A reset of one domain therefore reaches the other only through a synchronizer, and acts there on that domain's clock edge. The ``clk_rx`` side of the packet path is released only after the core side, which makes the two FIFO pointers restart together. The mapper and the configuration unit keep their clocks during an abort. An abort that starts while the packet path runs drops a partial run and the staged entries, and marks the back frame damaged.
 
-The minimum length of 256 ns is set by the longest crossing. A reset that starts on the ``clk_core`` side must be seen by the two-flop synchronizer of the ``clk_rx`` side, which needs the level over three ``clk_rx`` edges (48 ns) from any phase. The minimum is 16 ``clk_rx`` periods (26 ``clk_core`` cycles), more than five times that.
+The minimum length of 256 ns is set by the longest crossing. A reset that starts on the ``clk_core`` side must be seen by the two-flop synchronizer of the ``clk_rx`` side, which needs the level over three ``clk_rx`` edges (48 ns) from any phase. The minimum is 16 ``clk_rx`` periods (30.7 ``clk_core`` cycles at 8.333 ns; 26 at 9.615 ns), more than five times that. It is a time, not a count of ``clk_core`` cycles, and is unchanged in release 2.0.
+
+The assertion of either reset pin is bounded by a maximum delay of 4.1 ns to every register that it clears, which keeps it within half a ``clk_core`` period (4.17 ns). Releases 1.0 to 1.1 used 4.8 ns, within half of 9.615 ns.
 
 Clock plan
 ----------
@@ -245,7 +255,7 @@ Clock plan
      - Tap (x, y in um)
      - Contents
      - Planned insertion (ns)
-     - Measured insertion (ns)
+     - Measured insertion, r21 (ns)
    * - fw
      - ``u_clock_ctrl.u_fw_gate``
      - 1747.2, 888.3 (middle of channel C)
@@ -277,15 +287,72 @@ Clock plan
      - 2.2
      - 2.315 to 2.462
 
-Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r21 with nominal-RC extraction, so it is an estimate. Over all 9,603 ``clk_core`` sinks, the nine SRAM clock pins included, insertion is 2.531 ns and skew 0.398 ns, against limits of 2.7 ns and 0.6 ns. The worst clock-pin slew at the typical corner is 116 ps, against 150 ps. ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits: 2.555 ns of insertion and 0.398 ns of skew (r21). It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout). SRAM clock pins may be balanced up to 0.3 ns early to help the read path, and that offset counts in the skew.
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r21 (release 1.0.1) with nominal-RC extraction, so it is an estimate; the regions of release 2.0 keep the same taps and planned insertion. The totals per domain:
 
-Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
-Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 8 ns (9.615 ns less 0.9 ns of early arrival, the uncertainty and the flop and gate overheads). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
+   * - Domain, slow corner, SRAM clock pins included
+     - Limit (ns)
+     - r31, release 2.0 (ns)
+     - r21, release 1.0.1 (ns)
+   * - ``clk_core`` insertion / skew
+     - 2.7 / 0.6
+     - 2.568 / 0.523
+     - 2.531 / 0.398
+   * - ``scan_clk`` in shift mode, both trees, insertion / skew
+     - 2.7 / 0.6
+     - 2.594 / 0.523
+     - 2.555 / 0.398
+   * - ``clk_rx`` insertion / skew
+     - 2.7 / 0.6
+     - 1.332 / 0.047
+     - 1.306 / 0.076
+
+The ``clk_core`` and ``scan_clk`` skew of r31 includes the planned offset of the 1024x64 clock pins (see Macro clock offset). In r21 the worst clock-pin slew at the typical corner was 116 ps, against 150 ps. ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits. It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout).
+
+Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns. On the release 2.0 layout r31 it is 2.568 ns, which leaves 0.132 ns.
+
+Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 6.7 ns at 8.333 ns (the period less 0.9 ns of early arrival, the 0.29 ns of uncertainty and the flop and gate overheads, derived; about 8 ns at 9.615 ns), and its worst setup slack is +5.649 ns (r31). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
 
 Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r21), against the required 85%. The 76 spare flip-flops, whose clocks are tied off, are left out of the count (r21). All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
 
-``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.306 ns of insertion and 0.076 ns of skew (r21). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
+``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.332 ns of insertion and 0.047 ns of skew (r31; 1.306 and 0.076 ns in r21). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
+
+Macro clock offset
+~~~~~~~~~~~~~~~~~~
+
+At 8.333 ns the read of a 1024x64 macro into its capture flop closes only if the macro's clock pin is early against those flops (see Sizes and margins). Each of the eight 1024x64 macros therefore has a planned clock offset of 0.3 ns nominal: its ``A_CLK`` pin arrives that much before the mean arrival of its own capture flops. The offset is made by the clock-tree stage after the tree is built (``flow/macro_clock_offset.tcl``). It moves each macro clock pin up its own branch, one buffer at a time and at most three, until the pin is at least 0.27 ns early against the mean of its capture flops. The capture flops keep their place in the tree, so the offset never delays them, and insertion can only fall. The 256x32 gain table has no offset.
+
+The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_core`` and in ``scan_clk`` over both trees in shift mode. A macro clock pin 0.3 ns ahead of its capture flops stays within the limit only if those flops arrive no earlier than the latest sink of the domain less 0.3 ns (0.6 ns less the offset). The clock-tree script reports the offset of each macro at the slow corner and fails on one under 0.25 ns (``make clock-tree-offset-bad`` shows the failure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Slow corner
+     - Planned (ns)
+     - r30, no offset step (ns)
+     - r31 (ns)
+   * - Offset of the 1024x64 macros
+     - 0.3 (aim 0.27, floor 0.25)
+     - 0.147 to 0.189
+     - 0.301 to 0.415
+   * - Of which the six frame banks
+     - 0.3
+     - 
+     - 0.301 to 0.343
+   * - Of which the two plane buffers
+     - 0.3
+     - 
+     - 0.413 and 0.415
+   * - Worst setup slack of the 1024x64 read into its capture flop
+     - about +0.25 (derived under Sizes and margins)
+     - +0.114
+     - +0.208
+
+On r30 the offsets of 0.147 to 0.189 ns are those that the tree gave by itself, without the offset step. With the step, r31 holds the insertion and skew of every domain within the limits (see the table of totals above).
 
 Leaf gates
 ~~~~~~~~~~
@@ -444,7 +511,7 @@ The power script breaks both figures down by class. In r12, 0.526 mW of the stan
      - 1.742
      - 12.987
 
-The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r18. These figures are estimates from routed layouts with nominal-RC extraction.
+The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r18. These figures are estimates from routed layouts with nominal-RC extraction, measured at 9.615 ns. The power of release 2.0 at 8.333 ns, and its standby against full load, are given in the README's release 2.0 section.
 
 Spare cells
 -----------
@@ -493,7 +560,7 @@ The scan-chain trace of ``make scan-shift`` and the floorplan check take a spare
 Sizes and margins
 -----------------
 
-The main sizes and margins of the implementation are derived below from the macro data of the PDK at the slow corner.
+The main sizes and margins of the implementation are derived below from the macro data of the PDK at the slow corner. Every timing budget is given at the ``clk_core`` period of release 2.0, 8.333 ns, with the 5% OCV derate and the 0.29 ns of setup uncertainty of the constraints. Figures named r30 and r31 are measured on those routed layouts (``make timing-classes``, ``make clock-tree``); the others are derived here.
 
 **Macro area.** The 1024x64 macro is 784.48 by 336.46 um (0.264 mm\ :sup:`2`) and the 256x32 macro is 416.64 by 118.78 um (0.049 mm\ :sup:`2`). Eight of the first and one of the second take 2.16 mm\ :sup:`2`.
 
@@ -501,9 +568,130 @@ The main sizes and margins of the implementation are derived below from the macr
 
 **Heights.** Each macro row is 336 um high. Row P (0.050 to 0.386 mm), row F0 (0.450 to 0.786 mm) and row F1 (0.970 to 1.306 mm) leave 184 um for channel C and 24 um to the north band, which keeps all halos inside the core and clear of the next row. The north band is then 605 um high.
 
-**SRAM read path.** The 1024x64 macro's clock-to-output is 7.27 to 7.44 ns at the slow corner over its load and slew range, and 7.8 ns with the 5% derate. The cycle offers 9.615 ns less 0.29 ns of uncertainty, which is 9.325 ns. About 1.5 ns remains for the wire to the capture flop and its setup, which is why each ``A_DOUT`` bit is captured next to the pin with no logic in front. Hold into ``A_DIN`` and ``A_ADDR`` is up to 0.41 ns at the fast corner and 1.05 ns at the slow one, and is repaired at both.
+**Macro pins.** The setup and hold of the 1024x64 macro per pin, read from the kit's Liberty views (``RM_IHPSG13_1P_1024x64_c2_bm_bist`` at the slow corner, 1.08 V and 125 C, and at the fast corner, 1.32 V and -55 C). Each range covers the whole table, rising and falling data, over clock transitions of 0.008 to 0.595 ns and data transitions of the same range; the column for a clock transition of 0.008 ns gives the first row of the tables alone. The setup of ``A_ADDR`` holds when the macro is enabled for a read or a write, that of ``A_WEN`` and ``A_REN`` when ``A_MEN`` is high, and that of ``A_DIN`` and ``A_BM`` on a write.
 
-**Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5. The count starts with the cycle of the read edge at the plane buffer's clock pin, which is the first, and ends with the cycle in which the port register loads the word. The bench measures it on every shifted word when a probe in the macro model reports the plane-buffer reads (``make bench-latency``, see Verification limits). A run then fails on a word that takes more than 5 cycles, on a word that has not reached the pins 12 cycles after its read, and on a run that shifts with no word measured. In the bench check of bench-latency on the r18 layout, the worst figure is 4 cycles in every run that shifts, on the RTL, the synthesis netlist and the layout's netlist. It covers 262,458 words in nine runs on the RTL and 260,633 words in eight runs on each netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Pin
+     - Setup, slow, whole table (ns)
+     - Setup, slow, clock transition 0.008 ns (ns)
+     - Hold, slow, whole table (ns)
+     - Hold, fast, whole table (ns)
+   * - ``A_MEN``
+     - -0.210 to +0.974
+     - +0.322 to +0.974
+     - -0.163 to +0.907
+     - -0.136 to +0.482
+   * - ``A_WEN``
+     - -0.222 to +0.970
+     - +0.314 to +0.970
+     - -0.167 to +0.911
+     - -0.136 to +0.482
+   * - ``A_REN``
+     - -0.612 to +0.646
+     - -0.077 to +0.646
+     - -0.124 to +0.939
+     - -0.124 to +0.493
+   * - ``A_ADDR``
+     - -1.268 to -0.073
+     - -0.737 to -0.073
+     - +0.173 to +1.380
+     - -0.011 to +0.642
+   * - ``A_DIN``
+     - -1.102 to -0.308
+     - -0.935 to -0.308
+     - +0.412 to +1.218
+     - +0.075 to +0.479
+   * - ``A_BM`` (tied to ones)
+     - -1.102 to -0.308
+     - -0.935 to -0.308
+     - +0.412 to +1.218
+     - +0.075 to +0.479
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``A_CLK`` to ``A_DOUT``, whole table
+     - Slow (ns)
+     - Fast (ns)
+   * - Rising output
+     - 7.274 to 7.580
+     - 2.672 to 2.796
+   * - Falling output
+     - 7.165 to 7.442
+     - 2.638 to 2.749
+
+``A_ADDR`` and ``A_DIN`` (and ``A_BM``, whose tables are those of ``A_DIN``) have negative setup at the slow corner in every entry of their tables, so their paths gain from it. At the fast corner they reach +0.115 ns (``A_ADDR``) and +0.025 ns (``A_DIN``) at the slowest transitions. The enables do not have negative setup: ``A_MEN`` and ``A_WEN`` need up to +0.97 ns and ``A_REN`` up to +0.65 ns at the slow corner. The macro clock offset comes out of these setup paths, since the macro's clock edge arrives about 0.3 ns before those of the flops around it, which drive its pins, and they keep more than 4.7 ns of slack in r31 (see the table of path classes below). Hold at ``A_DIN`` and ``A_ADDR`` needs up to 0.479 and 0.642 ns at the fast corner and 1.218 and 1.380 ns at the slow one, and is repaired at both. The offset adds to the hold margin at these pins, because the data are launched by flops whose clock arrives after the macro's.
+
+**SRAM read path.** The 1024x64 read into its capture flop needs about 8.02 ns at the slow corner: a clock-to-output of 7.31 to 7.33 ns at the load of the capture flop, 7.69 ns with the 5% derate, and about 0.33 ns of setup of the scan flop that captures it. The cycle offers 8.333 ns less 0.29 ns of uncertainty, 8.043 ns, which leaves about +0.02 ns with no offset (derived). The macro clock offset of 0.3 ns (see Clock plan, Macro clock offset) nets about 0.23 ns under the derates and brings the margin to about +0.25 ns (derived). The measured slack is +0.114 ns on r30, whose offsets of 0.147 to 0.189 ns the tree gave by itself, and +0.208 ns on r31 with the offset step. Nothing is left for logic, so each ``A_DOUT`` bit is captured next to the pin with no logic in front. Every read is a one-cycle read; release 2.0 uses no read over two cycles.
+
+The 256x32 gain table is read in one cycle as well. Its read fits with about +2.2 ns (derived from the plan) and has +2.359 ns on r31, so it has no offset.
+
+**Path classes.** The worst setup slack of each class of paths of the timing plan, at the slow corner with OCV and uncertainty, on the routed layouts r30 and r31 (``make timing-classes``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Path class
+     - Budget or margin of the plan at 8.333 ns (derived)
+     - r30 (ns)
+     - r31 (ns)
+   * - 1024x64 read into its capture flop
+     - +0.02 ns with no offset, about +0.25 ns with it
+     - +0.114
+     - +0.208
+   * - 256x32 read
+     - about +2.2 ns
+     - 
+     - +2.359
+   * - 1024x64 ``A_MEN``
+     - setup up to +0.97 ns, less the offset
+     - 
+     - +4.766
+   * - 1024x64 ``A_WEN``
+     - setup up to +0.97 ns, less the offset
+     - 
+     - +4.736
+   * - 1024x64 ``A_REN``
+     - setup up to +0.65 ns, less the offset
+     - 
+     - +5.022
+   * - 1024x64 ``A_ADDR``
+     - negative setup, less the offset
+     - 
+     - +4.830
+   * - 1024x64 ``A_DIN``
+     - negative setup, less the offset
+     - 
+     - +5.795
+   * - Lane, column-gain product
+     - no stage added (see Row schedule)
+     - +0.604
+     - +0.292
+   * - Lane, value
+     - 
+     - 
+     - +1.260
+   * - Regional gate enables
+     - about 6.7 ns of path (see Clock plan)
+     - 
+     - +5.649
+   * - ``port_*`` register to pin
+     - 3.74 ns (see Port budgets)
+     - 
+     - +2.587
+   * - Packet stream (``clk_rx``)
+     - 9.12 ns pin to register, 8.32 ns register to pin
+     - 
+     - +7.288
+
+An empty cell of the r30 column is a class whose figure on that layout is not quoted here. The lane's column-gain product is the path for which the plan proposed one more lane stage; with +0.292 ns on r31 it closes without it.
+
+**Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5. The count starts with the cycle of the read edge at the plane buffer's clock pin, which is the first, and ends with the cycle in which the port register loads the word. The bench measures it on every shifted word when a probe in the macro model reports the plane-buffer reads (``make bench-latency``, see Verification limits). A run then fails on a word that takes more than 5 cycles, on a word that has not reached the pins 12 cycles after its read, and on a run that shifts with no word measured. In the bench check of bench-latency on the r18 layout, the worst figure is 4 cycles in every run that shifts, on the RTL, the synthesis netlist and the layout's netlist. It covers 262,458 words in nine runs on the RTL and 260,633 words in eight runs on each netlist. These measurements are those of releases 1.0 to 1.1. Release 2.0 keeps the same pipeline with one-cycle reads, so its budget is again 4 of 5 cycles; the count is in cycles and does not change with the period.
 
 **Port budgets.** The budgets are counted from the mean clock arrival at the port registers, and insertion delay does not consume them. Each port has a register at its pin.
 
@@ -527,24 +715,43 @@ The main sizes and margins of the implementation are derived below from the macr
      - 7.2
      - 8.32, register to pin
    * - ``port_*``
-     - 9.615
+     - 8.333
      - 0.29
      - 4.3
-     - 5.03, register to pin
+     - 3.74, register to pin (5.03 at 9.615 ns)
+   * - ``scan_in[6:0]``, ``scan_en``, ``scan_mode``, ``scan_clk``, functional mode
+     - 8.333
+     - 0.29
+     - 4.1665
+     - 3.88, pin to register (4.52 at 9.615 ns)
+   * - ``scan_out[6:0]``, functional mode
+     - 8.333
+     - 0.29
+     - 4.1665
+     - 3.88, register to pin (4.52 at 9.615 ns)
+   * - ``scan_in[7]``, ``scan_out[7]``, functional mode
+     - 16.0
+     - 0.48
+     - 8.0
+     - 7.52
    * - All ports in shift mode
      - 40.0
      - 0.48
      - 10.0
      - 29.52
 
-The 53 ``port_*`` outputs and ``sh_clk`` are launched by flops in the south strip on the same ``clk_core`` edge. Their spread (local skew plus the difference in clock-to-pin delay) must stay within the 1.2 ns window after the fall of ``sh_clk``.
+The figures left in the block are derived: the clock less the uncertainty and the external delay. The ``port_*`` budget of 3.74 ns has +2.587 ns of slack on r31. The external delays of the test ports are half a period of their clock, so they shrink with ``clk_core`` (see Clocks and modes).
 
-**Throughput.** With four lanes, 3,072 values of a row are corrected in 768 cycles, inside the 896 plane writes. The workload run measures 940 of the 1,000 cycles allowed (``FIGURE row_write_cycles``, r08), which leaves 60 cycles (see Row schedule).
+The 53 ``port_*`` outputs and ``sh_clk`` are launched by flops in the south strip on the same ``clk_core`` edge. Their spread (local skew plus the difference in clock-to-pin delay) must stay within the 1.2 ns window after the fall of ``sh_clk``. It was 0.526 to 0.645 ns after the fall at the slow corner in r21. The window depends on the output stages and the local tree, not on the period, so the limit and the stages are unchanged in release 2.0. At 8.333 ns the LED drivers then see 2 x 8.333 - 1.2 = 15.47 ns of setup before the rising edge of ``sh_clk`` and about 16.67 ns of hold after it (18.0 and 19.2 ns at 9.615 ns, derived).
+
+**Throughput.** With four lanes, 3,072 values of a row are corrected in 768 cycles, inside the 896 plane writes. The workload run measures 940 of the 1,000 cycles allowed (``FIGURE row_write_cycles``, r08, and again at 8.333 ns on the release 2.0 sources), which leaves 60 cycles (see Row schedule). The count is in cycles, so the window of 940 cycles takes 7.83 us at 8.333 ns (derived).
 
 Targets
 -------
 
 Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. The own checks run on the routed layout with nominal-RC extraction, so their timing and power figures are estimates.
+
+The results below are those of the layout of release 1.0.1 (r21) unless another run is named, and the targets hold for release 2.0 at 8.333 ns. The results of release 2.0 that only its sign-off run gives, among them the final setup and hold slack, the power, standby against full load, the cell counts and the chain lengths, are given in the README's release 2.0 section. The clock figures of r31 are given under Clock plan, and its slack by path class under Sizes and margins.
 
 .. list-table::
    :header-rows: 1
@@ -560,11 +767,15 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make signoff``
    * - Clock insertion delay per domain, SRAM clock pins included
      - 2.7 ns at most
-     - ``clk_core`` 2.531 ns, ``clk_rx`` 1.306 ns, and ``scan_clk`` 2.555 ns over both trees in shift mode (r21; 2.896 ns on the r18 layout)
+     - ``clk_core`` 2.568 ns, ``clk_rx`` 1.332 ns, and ``scan_clk`` 2.594 ns over both trees in shift mode (r31). ``clk_core`` 2.531 ns, ``clk_rx`` 1.306 ns, ``scan_clk`` 2.555 ns (r21; 2.896 ns on the r18 layout)
      - ``make clock-tree``
    * - Clock skew per domain, SRAM clock pins included
      - 0.6 ns at most
-     - ``clk_core`` 0.398 ns, ``clk_rx`` 0.076 ns, ``scan_clk`` 0.398 ns in shift mode (r21)
+     - ``clk_core`` 0.523 ns, ``clk_rx`` 0.047 ns, ``scan_clk`` 0.523 ns in shift mode, with the macro clock offset (r31). 0.398, 0.076 and 0.398 ns (r21)
+     - ``make clock-tree``
+   * - Clock offset of each 1024x64 macro against the mean of its capture flops, slow corner (release 2.0)
+     - 0.25 ns at least, 0.3 ns planned
+     - 0.301 to 0.343 ns on the frame banks, 0.413 and 0.415 ns on the plane buffers (r31)
      - ``make clock-tree``
    * - Clock-pin slew at the typical corner
      - 150 ps at most
@@ -580,7 +791,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
      - ``make bench-latency``
    * - Correction window of a row (``bench_row_write_cycles``)
      - 1,000 cycles at most
-     - 940 (r08)
+     - 940 (r08), and 940 at 8.333 ns on the release 2.0 sources
      - Every bench run, figure from ``+test=workload``
    * - ``clk_core`` flops behind regional gates
      - 85% at least
