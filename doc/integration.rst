@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. Figures marked r21 come from the run that closed release 1.0.1, whose record is kept with the runs.
+Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. They describe release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) and is a drop-in for release 1.1 with the exceptions listed in section Release 2.0. Figures marked r30 and r31 come from the first two routed layouts of release 2.0. Figures marked r21 come from the run that closed release 1.0.1, whose record is kept with the runs; they are history, measured at 104 MHz (9.615 ns), and are kept where release 2.0 gives no figure of its own in these notes.
 
 Pin order
 ---------
@@ -33,9 +33,32 @@ The pins of the south edge are on Metal2 and those of the west edge on Metal3. T
 Clocks
 ------
 
-``clk_core`` (104 MHz, 9.615 ns) enters on the west edge and ``clk_rx`` (62.5 MHz, 16 ns) on the south edge. Each passes a scan multiplexer at its root and then its own tree. ``clk_core`` feeds a trunk with four regional clock gates fixed at taps and 183 leaf gates. ``sh_clk`` is made in the block and leaves it as a data output. ``scan_clk`` (25 MHz, 40 ns) drives both trees in shift mode only.
+``clk_core`` (120 MHz, 8.333 ns; 104 MHz, 9.615 ns, in releases 1.0 to 1.1) enters on the west edge and ``clk_rx`` (62.5 MHz, 16 ns) on the south edge. Each passes a scan multiplexer at its root and then its own tree. ``clk_core`` feeds a trunk with four regional clock gates fixed at taps and 183 leaf gates. ``sh_clk`` (``clk_core`` / 4, 30 MHz, 33.332 ns) is made in the block and leaves it as a data output. ``scan_clk`` (25 MHz, 40 ns) drives both trees in shift mode only.
 
-The latency below is the late arrival of the rising edge at the sinks from each clock pin, with the 5% derates of the constraints, over all clock pins of flops and SRAM macros, on the routed layout of release 1.0.1 (r21) with nominal-RC extraction. The chip's clock tree must balance its own sinks against it, at each corner. ``scan_clk`` in shift mode reaches the same sinks through both trees.
+The latency is the late arrival of the rising edge at the sinks from each clock pin, with the 5% derates of the constraints, over all clock pins of flops and SRAM macros, with nominal-RC extraction. The chip's clock tree must balance its own sinks against it, at each corner. ``scan_clk`` in shift mode reaches the same sinks through both trees. On the routed layout of release 2.0 (r31) at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock pin
+     - Slow min (ns, derived: max less skew)
+     - Slow max (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - 2.045
+     - 2.568
+     - 0.523
+   * - ``clk_rx``
+     - 1.285
+     - 1.332
+     - 0.047
+   * - ``scan_clk`` (shift mode)
+     - 2.071
+     - 2.594
+     - 0.523
+
+The earliest ``clk_core`` and ``scan_clk`` sinks are the clock pins of the 1024x64 macros, which are early by the planned offset (see Release 2.0). The latency of release 2.0 at the typical and fast corners comes from its sign-off run and is given in the README's release 2.0 section. The latency of release 1.0.1 (r21), history, at the three corners:
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +93,7 @@ The latency below is the late arrival of the rising edge at the sinks from each 
      - 0.968
      - 1.175
 
-The specification sets the clock plan of each region with a planned insertion of 2.2 ns at the slow corner and a limit of 2.7 ns for the whole tree. The regions measured in r21 at the slow corner:
+The specification sets the clock plan of each region with a planned insertion of 2.2 ns at the slow corner and a limit of 2.7 ns for the whole tree. The regions measured in r21 (release 1.0.1, history) at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -121,38 +144,38 @@ Every port budget of the block counts from the mean arrival of its clock at the 
      - The receiver needs at most 7.2 ns of the period, and no hold.
    * - ``port_*``, ``sh_clk``
      - ``clk_core``
-     - Outputs leave within the period less 4.3 ns. See LED drivers for the window to ``sh_clk``.
+     - Outputs leave within the period less 4.3 ns, which leaves the block 3.74 ns after the uncertainty at 8.333 ns. See LED drivers for the window to ``sh_clk``.
    * - ``scan_in[6:0]``, ``scan_en``, ``scan_mode``, ``scan_clk``
      - ``clk_core``
-     - In functional mode, half a period (4.81 ns) each way.
+     - In functional mode, half a period (4.17 ns; 4.81 ns in releases 1.0 to 1.1) each way.
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_rx``
      - In functional mode, half a period (8.0 ns) each way.
    * - ``scan_out[6:0]``
      - ``clk_core``
-     - Status flags, half a period (4.81 ns).
+     - Status flags, half a period (4.17 ns; 4.81 ns in releases 1.0 to 1.1).
    * - All ports
      - ``scan_clk``
      - In shift mode 10 ns each way.
    * - ``rst_core_n``, ``rst_rx_n``
      - none
-     - Asserted asynchronously. The assertion reaches every register within 4.8 ns of the pin.
+     - Asserted asynchronously. The assertion reaches every register within 4.1 ns of the pin, within half a ``clk_core`` period (4.8 ns in releases 1.0 to 1.1).
 
 Every input is taken as driven by a ``sg13g2_buf_4`` and every output as loaded with 30 fF. The timing models were written without a driving cell, so the chip's own drivers count once.
 
 LED drivers
 -----------
 
-The ``port_*`` outputs and ``sh_clk`` change only at the falling edge of ``sh_clk``, and the 53 ``port_*`` outputs change within 1.2 ns after it at the pins. The LED drivers must therefore shift on the rising edge of ``sh_clk`` and latch on the falling edge of ``port_lat``, with a latch that is transparent while ``port_lat`` is high. ``sh_clk`` is high for two ``clk_core`` cycles and low for two (19.2 ns each), so a driver sees at least 18.0 ns of setup before the rising edge and 19.2 ns of hold after it, less the skew of the board traces. The latch closes on the complete plane without a pause in ``sh_clk``.
+The ``port_*`` outputs and ``sh_clk`` change only at the falling edge of ``sh_clk``, and the 53 ``port_*`` outputs change within 1.2 ns after it at the pins. The LED drivers must therefore shift on the rising edge of ``sh_clk`` and latch on the falling edge of ``port_lat``, with a latch that is transparent while ``port_lat`` is high. ``sh_clk`` runs at 30 MHz and is high for two ``clk_core`` cycles and low for two (16.67 ns each at 8.333 ns), so a driver sees at least 2 x 8.333 - 1.2 = 15.47 ns of setup before the rising edge and about 16.67 ns of hold after it, less the skew of the board traces. At the 26 MHz of releases 1.0 to 1.1 these were 18.0 and 19.2 ns; the drivers must accept the shorter figures (see Release 2.0). The latch closes on the complete plane without a pause in ``sh_clk``.
 
-The layout meets the window. The outputs change 0.526 to 0.645 ns after the fall of ``sh_clk`` at the slow corner, 0.331 to 0.405 ns at typical and 0.225 to 0.279 ns at fast (r21). Each port output is launched by a register at its pin through the same stage (a delay cell and a ``buf_4`` for data, a ``buf_4`` for ``sh_clk``), and all 54 registers share one leaf gate that opens on the edges of ``sh_clk``.
+The layout meets the window. The outputs change 0.526 to 0.645 ns after the fall of ``sh_clk`` at the slow corner, 0.331 to 0.405 ns at typical and 0.225 to 0.279 ns at fast (r21). The window is set by the output stages and their branch of the tree, not by the period, and release 2.0 keeps both. Each port output is launched by a register at its pin through the same stage (a delay cell and a ``buf_4`` for data, a ``buf_4`` for ``sh_clk``), and all 54 registers share one leaf gate that opens on the edges of ``sh_clk``.
 
 ``port_oe_n`` is active low and is high while ``port_lat`` is high. The block drives no output-enable pulse shorter than one ``sh_clk`` period. While the display is blanked, ``sh_clk``, ``port_lat`` and the data are low and ``port_oe_n`` is high.
 
 Grayscale
 ---------
 
-The block keeps the 14-bit data path, the 26 MHz shift rate and the refresh of 3.61 kHz (eight row times, 28,800 ``clk_core`` cycles). The 14 slots of a row cannot give binary weights to all 14 planes within one refresh, and the weighting is spread over 32 refreshes by the slot schedule of *Interface*, section Display timing. At brightness 64 bit plane *k* is lit for 2\ :sup:`k` periods over the 32 refreshes, and an LED with value *v* is lit for *v* periods of ``sh_clk`` in all.
+The block keeps the 14-bit data path, a shift rate of 30 MHz and a refresh of 4.17 kHz (eight row times, 28,800 ``clk_core`` cycles, 240 us). Releases 1.0 to 1.1 had 26 MHz and 3.61 kHz (277 us). The 14 slots of a row cannot give binary weights to all 14 planes within one refresh, and the weighting is spread over 32 refreshes by the slot schedule of *Interface*, section Display timing. At brightness 64 bit plane *k* is lit for 2\ :sup:`k` periods over the 32 refreshes, and an LED with value *v* is lit for *v* periods of ``sh_clk`` in all.
 
 .. list-table::
    :header-rows: 1
@@ -161,13 +184,13 @@ The block keeps the 14-bit data path, the 26 MHz shift rate and the refresh of 3
    * - Planes
      - Lit
    * - 5 to 10
-     - In each refresh, at 3.61 kHz.
+     - In each refresh, at 4.17 kHz.
    * - 11 to 13
      - In each refresh, with a remainder once in 32 refreshes.
    * - 0 to 4
-     - Once in 32 refreshes, at 113 Hz.
+     - Once in 32 refreshes, at 130 Hz.
 
-The lowest five planes therefore repeat at 113 Hz, and the panel must accept that rate at low gray levels. At full code an LED is lit for 16,383 of the 28,800 periods for which its row is selected in 32 refreshes (57%).
+The lowest five planes therefore repeat at 130 Hz (113 Hz in releases 1.0 to 1.1), and the panel must accept that rate at low gray levels. At full code an LED is lit for 16,383 of the 28,800 periods for which its row is selected in 32 refreshes (57%).
 
 Below brightness 64 each slot's width is scaled and rounded down, and small weights are lost first. A weight of 1 gives no light below brightness 64, a weight of 2 none below 32, and so on. The 14-bit weighting is exact only at brightness 64.
 
@@ -176,23 +199,172 @@ MAC and packet stream
 
 The stream runs on ``clk_rx`` (62.5 MHz) from the MAC. Each beat must have all four ``tkeep`` bits set, each packet ends with ``tlast``, and ``tuser`` is read only on the ``tlast`` beat.
 
-While a frame swap is pending the block holds the stream, and ``s_axis_tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles, 277 us). The MAC must buffer the incoming data for that time without loss. For every 1 Gb/s of line rate this is about 35 kB.
+While a frame swap is pending the block holds the stream, and ``s_axis_tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles, 240 us; 277 us in releases 1.0 to 1.1). The MAC must buffer the incoming data for that time without loss. For every 1 Gb/s of line rate this is 30 kB (about 35 kB in releases 1.0 to 1.1), so a MAC sized for release 1.1 suffices.
 
 The MAC need not be reset with the block. After a reset of the packet path the block takes the first beat as a header only if it passes the header check, and otherwise discards beats through the next ``tlast``. Only the interrupted packet is lost.
 
 Stream loss
 -----------
 
-Release 1.1 blanks the display when frames stop arriving and turns it on again when they return, as specified in *Interface*, section Stream loss. The scan settings word carries the timeout *T* in bits ``[15:8]``, counted in display refreshes of 277 us, and *T* = 0 turns the check off. Release 1.0 ignored these bits. A sender must therefore write them as zero to keep the behaviour of release 1.0, because random bits there would blank a live display.
+Since release 1.1 the block blanks the display when frames stop arriving and turns it on again when they return, as specified in *Interface*, section Stream loss. The scan settings word carries the timeout *T* in bits ``[15:8]``, counted in display refreshes, and *T* = 0 turns the check off. A refresh is 28,800 ``clk_core`` cycles: 240 us in release 2.0 (239.99 us at 8.333 ns) and 277 us in release 1.1. Release 1.0 ignored these bits. A sender must therefore write them as zero to keep the behaviour of release 1.0, because random bits there would blank a live display.
 
-*T* must exceed the longest gap between good frame ends, counted in refreshes and rounded up, by at least one. A 60 Hz source sends a frame every 60.2 refreshes and needs *T* of 62 or more, and the largest value, 255, serves sources down to about 14 Hz. When frames stop, the display goes dark between *T* and *T* + 1 refreshes after the last frame swap, and it lights again one to two refreshes after the first good frame end. A ``rst_rx_n`` reset marks the back frame damaged, so after it the display returns only with the second good frame.
+The smallest *T* that never blanks a live stream is ``ceil((G + w) / R)``, where *G* is the longest interval between the ``tlast`` beats of two successive good frame ends, *R* the refresh and *w* less than four ``clk_core`` cycles (33 ns), the spread of the counting window of *Interface*, section Stream loss. Two frame ends *G* apart count for boundaries at most that many refreshes apart, the count *M* reaches at most one less between them, and the display blanks at the *T*-th boundary after the last one at which *M* became 0. The term *w* matters only when *G* lies within 33 ns below a whole number of refreshes, so for the common rates the smallest *T* is *G* / *R* rounded up. One more than that is safe whatever *w*, and gives a refresh of margin against a late frame. *Interface*, section Stream loss, gives the derivation and the margin of each rate.
 
-The change is made in metal on the spare cells of release 1.0.1, so the pins, the outline, the base layers and the power grid stay as they are. Section Release 1.1 gives what differs for the chip.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
 
-Release 1.1
+   * - Frame rate (Hz)
+     - Frame period (ms)
+     - Smallest *T*, release 2.0 (240 us)
+     - Smallest *T*, release 1.1 (277 us)
+     - Release 1.1 value x 1.154, rounded up
+   * - 24
+     - 41.667
+     - 174
+     - 151
+     - 175
+   * - 25
+     - 40.000
+     - 167
+     - 145
+     - 168
+   * - 29.97
+     - 33.367
+     - 140
+     - 121
+     - 140
+   * - 30
+     - 33.333
+     - 139
+     - 121
+     - 140
+   * - 50
+     - 20.000
+     - 84
+     - 73
+     - 85
+   * - 59.94
+     - 16.683
+     - 70
+     - 61
+     - 71
+   * - 60
+     - 16.667
+     - 70
+     - 61
+     - 71
+   * - 120
+     - 8.333
+     - 35
+     - 31
+     - 36
+
+A sender set up for release 1.1 must raise *T* by the ratio of the refresh lengths, 277 / 240 = 1.154 (exactly 9.615 / 8.333), rounded up. The value of 62 that these notes gave for a 60 Hz source under release 1.1 becomes 72. A value left as it was blanks a live stream: with *T* = 62 a 60 Hz source goes dark for 8 or 9 of every 69 or 70 refreshes. The largest value, 255, now serves sources down to about 16.3 Hz (61.2 ms), against about 14 Hz in release 1.1, so a release 1.1 value of 221 or more has no equivalent. When frames stop, the display goes dark between *T* and *T* + 1 refreshes after the last frame swap, and it lights again one to two refreshes after the first good frame end. A ``rst_rx_n`` reset marks the back frame damaged, so after it the display returns only with the second good frame.
+
+In release 1.1 the change was made in metal on the spare cells of release 1.0.1 (section Release 1.1 (history)). In release 2.0 it is part of the RTL and of the layout, and behaves the same in ``clk_core`` cycles.
+
+Release 2.0
 -----------
 
-Release 1.1 is the layout of release 1.0.1 with the stream-loss change in metal. Its pins, their order, the outline, the base layers and every mask from Metal4 up are those of 1.0.1, so the chip's grid, its TopMetal2 straps and the block's LEF pins stay as they are; only Metal1 to Metal3, Via1 and Via2 differ. Its hand-off views are committed under ``views/eco`` and built by ``make eco-views``, each Liberty corner in a session of its own as for 1.0.1. Figures marked r27 come from the change's sign-off run in the work tree, whose record is kept with the runs. The rest of these notes holds for release 1.1, with the following figures in place of those of r21.
+Release 2.0 is a new base-layer layout of the block with ``clk_core`` at 120 MHz (8.333 ns), against 104 MHz (9.615 ns) in release 1.1. It is a drop-in for release 1.1: the outline (die 3,020.16 by 1,958.04 um), the ports, the pins and their order are those of release 1.1, and the function at the ports is cycle for cycle that of release 1.1. Its RTL is the RTL of release 1.1 with the stream-loss change, a patch in metal in release 1.1, merged into the sources. No pipeline stage was added, so the correction window (940 cycles a row on status flag 0), the other status flags and the commits keep their cycles. ``clk_rx`` (62.5 MHz) and ``scan_clk`` (25 MHz) are unchanged.
+
+The figures in nanoseconds and microseconds change with the period, and the chip must accept the changed budgets. Four of them are exceptions to the drop-in claim:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Drop-in exception
+     - Release 1.1
+     - Release 2.0
+     - What the chip or the sender does
+   * - Stream-loss timeout *T*, the one functional exception
+     - refreshes of 277 us; 61 at 60 Hz at the smallest (62 by the rule that these notes gave for release 1.1)
+     - refreshes of 240 us; 70 at 60 Hz
+     - The sender raises *T* by 277 / 240 = 1.154, rounded up (section Stream loss). *T* = 0 is unchanged.
+   * - ``sh_clk`` at the LED drivers
+     - 26 MHz; 18.0 ns setup, 19.2 ns hold
+     - 30 MHz; 15.47 ns setup, about 16.67 ns hold
+     - The drivers and the board must accept 30 MHz (section LED drivers).
+   * - Functional-mode budgets of ``scan_in[6:0]``, ``scan_en``, ``scan_mode``, ``scan_clk`` and ``scan_out[6:0]``
+     - 4.81 ns each way
+     - 4.17 ns each way (4.1665)
+     - The chip's test logic meets half a ``clk_core`` period (section Ports).
+   * - Assertion of ``rst_core_n`` and ``rst_rx_n``
+     - within 4.8 ns of the pin
+     - within 4.1 ns of the pin
+     - The chip's constraints and timing of the reset nets take the bound of 4.1 ns of the hand-off SDC, which keeps the assertion within half a ``clk_core`` period (section Ports).
+
+The README's drop-in claim names the stream-loss timeout as its one functional exception, and the same holds here: a sender set up for release 1.1 must raise *T* by the ratio of the refresh lengths, 1.154, rounded up, or a live stream is blanked. The other three are timing budgets at the pins.
+
+Other figures change with the period without adding a demand on the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - Row time and refresh
+     - 34.6 us and 277 us (3.61 kHz)
+     - 30.0 us and 240 us (4.17 kHz)
+   * - ``s_axis_tready`` low for at most
+     - 277 us
+     - 240 us
+   * - MAC buffer for every 1 Gb/s of line rate
+     - about 35 kB
+     - 30 kB
+   * - Lowest five planes repeat at
+     - 113 Hz
+     - 130 Hz
+   * - Minimum reset length
+     - 256 ns (26 ``clk_core`` cycles)
+     - 256 ns (30.7 ``clk_core`` cycles)
+   * - ``port_*`` output delay outside the block
+     - 4.3 ns
+     - 4.3 ns, leaving 3.74 ns in the block
+   * - ``port_*`` change after the fall of ``sh_clk``
+     - 1.2 ns at most
+     - 1.2 ns at most, independent of the period
+
+**Macro clock offset.** At 8.333 ns the read of each 1024x64 macro closes only with the macro's clock pin early against its own capture flops, by a planned offset of 0.3 ns nominal. The clock-tree stage makes it by moving each macro clock pin up its own branch of the tree, one buffer at a time (``flow/macro_clock_offset.tcl``), and the offset counts in the 0.6 ns skew limit of ``clk_core`` and of ``scan_clk`` over both trees (*Specification*, section Clock plan). The offset lies inside the block and asks nothing of the chip, but it lowers the earliest sink arrival in the latency table of section Clocks. Measured on the routed layout r31 at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure, slow corner
+     - Limit or plan
+     - r31
+   * - Offset of the six frame banks
+     - 0.3 ns planned
+     - 0.301 to 0.343 ns
+   * - Offset of the two plane buffers
+     - 0.3 ns planned
+     - 0.413 and 0.415 ns
+   * - ``clk_core`` insertion and skew, SRAM clock pins included
+     - 2.7 / 0.6 ns
+     - 2.568 / 0.523 ns
+   * - ``scan_clk`` in shift mode, both trees
+     - 2.7 / 0.6 ns
+     - 2.594 / 0.523 ns
+   * - ``clk_rx`` insertion and skew
+     - 2.7 / 0.6 ns
+     - 1.332 / 0.047 ns
+   * - Setup slack of the 1024x64 read into its capture flop
+     - 0 ns or more
+     - +0.208 ns (+0.114 ns on r30, without the offset step)
+
+The figures that only the sign-off run of release 2.0 gives, among them the final setup and hold slack, the power at full load and in standby and their ratio, the cell count, the chain lengths and the clock latency at the typical and fast corners, are given in the README's release 2.0 section. The rest of these notes gives release 2.0's figures where they are marked r30 or r31 or stated for 8.333 ns, and otherwise the figures of release 1.0.1 (r21) as history.
+
+Release 1.1 (history)
+---------------------
+
+This section is history. It describes release 1.1 (commit f695a1e), which ran ``clk_core`` at 104 MHz; its views under ``views/eco`` and its ``eco`` make targets belong to that commit and are not part of release 2.0.
+
+Release 1.1 is the layout of release 1.0.1 with the stream-loss change in metal. Its pins, their order, the outline, the base layers and every mask from Metal4 up are those of 1.0.1, so the chip's grid, its TopMetal2 straps and the block's LEF pins stay as they are; only Metal1 to Metal3, Via1 and Via2 differ. Its hand-off views are committed under ``views/eco`` and built by ``make eco-views``, each Liberty corner in a session of its own as for 1.0.1. Figures marked r27 come from the change's sign-off run in the work tree, whose record is kept with the runs. The rest of these notes held for release 1.1, with the following figures in place of those of r21.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +408,7 @@ Power
 
 The block's supply pins are its TopMetal1 straps for VDD and VSS, which run north to south across the core, and nothing is drawn on TopMetal2. The chip grid must run TopMetal2 straps across the block, at right angles to them, at a pitch of 150 um or less, with TopVia2 arrays at every crossing with the block's TopMetal1 straps. The block's static IR drop is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share of the chip's drop. The sign-off command measured 0.033% on VDD and 0.027% on VSS in r21. The drop of the chip grid up to the crossings adds to it.
 
-At the typical corner the standard cells draw 13.117 mW at full load, over the steady window of the workload, and 1.858 mW in standby, with the display blanked and no packets (14.2% of full load, r21). The spare cells draw leakage only. The sign-off command puts the whole block, the nine SRAM macros included, at 20.34 mW over the same window (r21). These are estimates from a routed layout with nominal-RC extraction.
+At the typical corner the standard cells draw 13.117 mW at full load, over the steady window of the workload, and 1.858 mW in standby, with the display blanked and no packets (14.2% of full load, r21). The spare cells draw leakage only. The sign-off command puts the whole block, the nine SRAM macros included, at 20.34 mW over the same window (r21). These are estimates from a routed layout with nominal-RC extraction, at 104 MHz (history). The power of release 2.0 at 120 MHz and its standby against full load are given in the README's release 2.0 section.
 
 Antennas
 --------
@@ -277,7 +449,7 @@ The block's GDS passes the kit's antenna rules in the sign-off run and a stricte
 Resets
 ------
 
-``rst_core_n`` and ``rst_rx_n`` are active low and may be asserted at any time, alone or together, without regard to either clock. Each must be held for at least 256 ns. The effect of each reset alone is given in *Interface*, section Resets. After a core reset the display is blanked and the configuration is at its reset values. The gain table and both frames hold no defined value after power-up, and they must be written before the first unblank.
+``rst_core_n`` and ``rst_rx_n`` are active low and may be asserted at any time, alone or together, without regard to either clock. Each must be held for at least 256 ns (30.7 ``clk_core`` cycles at 8.333 ns; the length is a time and is unchanged from release 1.1). The effect of each reset alone is given in *Interface*, section Resets. After a core reset the display is blanked and the configuration is at its reset values. The gain table and both frames hold no defined value after power-up, and they must be written before the first unblank.
 
 Scan and modes
 --------------
@@ -307,7 +479,7 @@ The root multiplexers are plain cells, and ``scan_mode`` also releases the reset
      - ``scan_out[7]``
      - 618, all on ``clk_rx``
 
-Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.398 ns over all ``scan_clk`` sinks and an insertion of 2.555 ns at the slow corner, r21). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
+Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. The lengths in the table are those of release 1.0.1 (history); release 1.1 made chain 0 1,389 flops long (r27), and the lengths of release 2.0 are given in the README's release 2.0 section. In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.523 ns over all ``scan_clk`` sinks, the macro clock offset included, and an insertion of 2.594 ns at the slow corner, r31; 0.398 and 2.555 ns in r21). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
 
 Status flags
 ------------

@@ -16,8 +16,8 @@ Ports
      - Function
    * - ``clk_core``
      - in
-     - (104 MHz)
-     - Core clock, period 9.615 ns.
+     - (120 MHz)
+     - Core clock, period 8.333 ns (release 2.0). Releases 1.0 to 1.1 ran it at 104 MHz, period 9.615 ns.
    * - ``rst_core_n``
      - in
      - async
@@ -73,7 +73,7 @@ Ports
    * - ``sh_clk``
      - out
      - clk_core / 4
-     - Shift clock, 26 MHz, high for two ``clk_core`` cycles and low for two.
+     - Shift clock, 30 MHz (period 33.332 ns), high for two ``clk_core`` cycles and low for two. It was 26 MHz in releases 1.0 to 1.1.
    * - ``scan_clk``
      - in
      - (25 MHz)
@@ -207,7 +207,7 @@ The sender numbers runs logically. Run *n* (0 to 1,023) belongs to module ``m = 
 
 A run that is incomplete at ``tlast`` is not written. If a pixel packet is bad or ends with an incomplete run, the back frame is marked damaged. Which runs of a bad packet are written is not specified, since the damaged frame is never displayed.
 
-A core reset leaves the damaged mark clear. A frame end packet that finds the back frame damaged clears the mark and does nothing else, so the display keeps the last good frame. Otherwise it requests a swap of front and back. The swap is made at the next correction refresh boundary (see below), or at once while the display is blanked. While a swap is pending the block holds the next pixel run and every packet behind it, and ``tready`` falls once the crossing FIFO is full. ``tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles).
+A core reset leaves the damaged mark clear. A frame end packet that finds the back frame damaged clears the mark and does nothing else, so the display keeps the last good frame. Otherwise it requests a swap of front and back. The swap is made at the next correction refresh boundary (see below), or at once while the display is blanked. While a swap is pending the block holds the next pixel run and every packet behind it, and ``tready`` falls once the crossing FIFO is full. ``tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles, 240 us at 8.333 ns; 277 us in releases 1.0 to 1.1).
 
 Configuration entries
 ---------------------
@@ -259,7 +259,7 @@ Display timing
 
 The display works in rows, refreshes and slots, all counted at the port pins in ``sh_clk`` periods. A period begins at a falling edge of ``sh_clk``. The LED drivers shift on the rising edge and latch on the falling edge of ``port_lat``.
 
-A row time is 900 periods (3,600 ``clk_core`` cycles). A refresh is eight row times, 0 to 7. Row time *t* shifts the planes of multiplex row *t* and, in parallel, corrects multiplex row ``t+1 mod 8`` into the other plane buffer. A row time has 14 slots. Slot 0 has 68 periods and slots 1 to 13 have 64.
+A row time is 900 periods (3,600 ``clk_core`` cycles, 30.0 us). A refresh is eight row times, 0 to 7 (28,800 cycles, 240.0 us, a refresh rate of 4.17 kHz). At the 104 MHz of releases 1.0 to 1.1 a row time was 34.6 us and a refresh 277 us (3.61 kHz); the counts in cycles and periods are unchanged. Row time *t* shifts the planes of multiplex row *t* and, in parallel, corrects multiplex row ``t+1 mod 8`` into the other plane buffer. A row time has 14 slots. Slot 0 has 68 periods and slots 1 to 13 have 64.
 
 - In slot 0 the first four periods shift zeros, and the next 64 shift columns 63 down to 0. In slots 1 to 13 the 64 periods shift columns 63 down to 0. After a slot, driver stage *x* holds column *x*.
 - ``port_lat`` is high for the last period of each slot.
@@ -311,7 +311,7 @@ Slot 13 by refresh counter *f* (plane, weight): 0 (13, 63), 1 (12, 63), 2 (11, 3
 
 Refresh boundaries. The display refresh boundary is the start of row time 0. Brightness is sampled there for all slots shifted in that refresh, *f* steps there, and a blank takes effect there. The correction refresh boundary is the start of row time 7, whose window corrects row 0. A pending frame swap and an unblank take effect there.
 
-At the ports a boundary is the rising ``clk_core`` edge at which ``sh_clk`` falls to begin period 0 of the row time, or would fall while the display is blanked. The row timer starts when the core reset is released and never stops, so the boundaries keep their spacing of 28,800 cycles through blanked time. The first display refresh boundary after a core reset is the 28,810th rising ``clk_core`` edge after ``rst_core_n`` rises, or the 28,811th when the reset synchronizer takes one more edge.
+At the ports a boundary is the rising ``clk_core`` edge at which ``sh_clk`` falls to begin period 0 of the row time, or would fall while the display is blanked. The row timer starts when the core reset is released and never stops, so the boundaries keep their spacing of 28,800 cycles (240 us) through blanked time. The first display refresh boundary after a core reset is the 28,810th rising ``clk_core`` edge after ``rst_core_n`` rises, or the 28,811th when the reset synchronizer takes one more edge.
 
 Blanked display. ``port_oe_n`` is high, ``sh_clk``, ``port_lat`` and the data are low, no window opens and no plane buffer is read. ``port_row`` keeps its value. The row timer keeps running. After an unblank, row time 7 corrects row 0 with the display still dark, and shifting starts at row time 0. Slot 0 of that first row time is dark, because no slot 13 was shifted before it. After a core reset the display is blanked.
 
@@ -319,6 +319,8 @@ Stream loss
 -----------
 
 Added in release 1.1. The block blanks the display when frames stop arriving and turns it on again when they return. The check is set by the stream-loss timeout *T* in bits ``[15:8]`` of the scan settings word, counted in display refreshes, and *T* = 0 turns it off. Release 1.0 ignored these bits, so a sender must write them as zero to keep the behaviour of release 1.0.
+
+A display refresh is 28,800 ``clk_core`` cycles: 240 us in release 2.0 and 277 us in release 1.1 (see Display timing). The same *T* therefore covers 1.154 times less time in release 2.0 (277 / 240, exactly 9.615 / 8.333), and the setting depends on the release (see Setting the timeout).
 
 **Missed-refresh count.** The block keeps a count *M* from 0 to 255. At each display refresh boundary *M* becomes 0 if a frame swap was pending at any time since the previous boundary, and otherwise *M* steps by one and holds at 255. A good frame end packet that finds the back frame undamaged requests a swap, and the request stays pending for at least one cycle, so every such packet clears *M*. A frame end packet that finds the back frame damaged does not, nor does a bad one.
 
@@ -329,6 +331,98 @@ Added in release 1.1. The block blanks the display when frames stop arriving and
 **Loss.** The stream is lost at a display refresh boundary where *T* is not 0 and *M* >= *T*, both as they stand after that boundary. The display blanks there, as for a display control blank (see Blanked display), and the ports hold the blanked state while the stream is lost. No window opens and no plane buffer is read, so the block draws standby power. When frames stop, the display therefore goes dark at the *T*-th boundary after the last one at which *M* became 0.
 
 **Recovery.** The loss ends at the first display refresh boundary at which *M* is 0 or *T* is 0. The display then turns on as after an unblank: the correction window of row time 7 of the same refresh corrects row 0, and shifting starts at the next display refresh boundary unless the stream is lost again there. A display control blank in force at the correction refresh boundary keeps the display dark. Raising *T* during a loss does not end it.
+
+**Setting the timeout.** The smallest *T* that never blanks a live stream follows from the definitions above. Let *G* be the longest interval between the ``tlast`` beats of two successive good frame end packets, the sender's own jitter and any time that the block holds a frame end included (see Counting window), and let *R* be the refresh.
+
+1. By the counting window, a frame end counts for the first boundary at or after a point between the 15th and the 18th rising ``clk_core`` edge after its ``tlast`` beat. Two frame ends *G* apart therefore count for boundaries that lie at most ``ceil((G + w) / R)`` refreshes apart, where *w* is less than four ``clk_core`` cycles (33 ns at 8.333 ns), the spread of the window plus one edge of phase.
+2. *M* is 0 at each of those boundaries, and between two of them it reaches at most that number less one. A frame end whose swap stays pending across a boundary (one that arrives in row time 7) clears *M* at two boundaries, which only shortens the gap that follows.
+3. By Loss, the display blanks at the *T*-th boundary after the last one at which *M* became 0.
+
+The rule is therefore ``T >= ceil((G + w) / R)``, and the smallest *T* is ``ceil((G + w) / R)``. The term *w* changes the result only when *G* lies within 33 ns below a whole number of refreshes, which none of the rates below does, so for them the smallest *T* is *G* / *R* rounded up. Any *T* of one more than *G* / *R* rounded up is safe whatever *w*. The figures below are derived with *R* = 28,800 x 8.333 ns (239.99 us) and, for release 1.1, 28,800 x 9.615 ns (276.91 us); a ``clk_core`` of exactly 120 MHz gives 240.00 us and the same values. *G* is taken as one frame period of the source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 14 16 18
+
+   * - Frame rate (Hz)
+     - *G* (ms)
+     - *G* / *R*, release 2.0
+     - Smallest *T*, release 2.0
+     - Smallest *T*, release 1.1
+     - Release 1.1 value x 1.154, rounded up
+     - Growth of *G* allowed before the smallest *T* rises (us)
+   * - 23.976
+     - 41.708
+     - 173.79
+     - 174
+     - 151
+     - 175
+     - 49.9
+   * - 24
+     - 41.667
+     - 173.62
+     - 174
+     - 151
+     - 175
+     - 91.6
+   * - 25
+     - 40.000
+     - 166.67
+     - 167
+     - 145
+     - 168
+     - 78.4
+   * - 29.97
+     - 33.367
+     - 139.03
+     - 140
+     - 121
+     - 140
+     - 231.9
+   * - 30
+     - 33.333
+     - 138.89
+     - 139
+     - 121
+     - 140
+     - 25.3
+   * - 50
+     - 20.000
+     - 83.34
+     - 84
+     - 73
+     - 85
+     - 159.2
+   * - 59.94
+     - 16.683
+     - 69.52
+     - 70
+     - 61
+     - 71
+     - 115.9
+   * - 60
+     - 16.667
+     - 69.45
+     - 70
+     - 61
+     - 71
+     - 132.6
+   * - 100
+     - 10.000
+     - 41.67
+     - 42
+     - 37
+     - 43
+     - 79.6
+   * - 120
+     - 8.333
+     - 34.72
+     - 35
+     - 31
+     - 36
+     - 66.3
+
+A sender set up for release 1.1 must raise its *T* by the ratio of the refresh lengths, 277 / 240 = 1.154, rounded up: ``T(2.0) = ceil(1.154 x T(1.1))``. A value that met the rule at 277 us then meets it at 240 us, as the sixth column shows against the fourth; a *T* of 62, for example, becomes 72. Unchanged, a value set for release 1.1 blanks a live stream in release 2.0: at 60 Hz a *T* of 62 lets *M* reach 62 between frame ends that count 69 or 70 boundaries apart, and the display goes dark for 8 or 9 refreshes of every 69 or 70. A release 1.1 value of 221 or more has no release 2.0 equivalent, because the largest *T*, 255, covers 255 refreshes of 240 us (61.2 ms) and so serves sources down to about 16.3 Hz, against about 14 Hz (70.6 ms) in release 1.1. Counted in ``clk_core`` cycles, the function at the ports of release 2.0 is cycle for cycle that of release 1.1. Counted in time, this setting is its one functional change.
 
 Resets
 ------
