@@ -337,22 +337,22 @@ The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_c
      - r31 (ns)
    * - Offset of the 1024x64 macros
      - 0.3 (aim 0.27, floor 0.25)
-     - 0.147 to 0.189
+     - 0.163 to 0.200
      - 0.301 to 0.415
    * - Of which the six frame banks
      - 0.3
-     - 
+     - 0.168 to 0.192
      - 0.301 to 0.343
    * - Of which the two plane buffers
      - 0.3
-     - 
+     - 0.163 and 0.200
      - 0.413 and 0.415
    * - Worst setup slack of the 1024x64 read into its capture flop
      - about +0.25 (derived under Sizes and margins)
      - +0.114
      - +0.208
 
-On r30 the offsets of 0.147 to 0.189 ns are those that the tree gave by itself, without the offset step. With the step, r31 holds the insertion and skew of every domain within the limits (see the table of totals above).
+On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, without the offset step. With the step, r31 holds the insertion and skew of every domain within the limits (see the table of totals above).
 
 Leaf gates
 ~~~~~~~~~~
@@ -626,7 +626,7 @@ The main sizes and margins of the implementation are derived below from the macr
 
 ``A_ADDR`` and ``A_DIN`` (and ``A_BM``, whose tables are those of ``A_DIN``) have negative setup at the slow corner in every entry of their tables, so their paths gain from it. At the fast corner they reach +0.115 ns (``A_ADDR``) and +0.025 ns (``A_DIN``) at the slowest transitions. The enables do not have negative setup: ``A_MEN`` and ``A_WEN`` need up to +0.97 ns and ``A_REN`` up to +0.65 ns at the slow corner. The macro clock offset comes out of these setup paths, since the macro's clock edge arrives about 0.3 ns before those of the flops around it, which drive its pins, and they keep more than 4.7 ns of slack in r31 (see the table of path classes below). Hold at ``A_DIN`` and ``A_ADDR`` needs up to 0.479 and 0.642 ns at the fast corner and 1.218 and 1.380 ns at the slow one, and is repaired at both. The offset adds to the hold margin at these pins, because the data are launched by flops whose clock arrives after the macro's.
 
-**SRAM read path.** The 1024x64 read into its capture flop needs about 8.02 ns at the slow corner: a clock-to-output of 7.31 to 7.33 ns at the load of the capture flop, 7.69 ns with the 5% derate, and about 0.33 ns of setup of the scan flop that captures it. The cycle offers 8.333 ns less 0.29 ns of uncertainty, 8.043 ns, which leaves about +0.02 ns with no offset (derived). The macro clock offset of 0.3 ns (see Clock plan, Macro clock offset) nets about 0.23 ns under the derates and brings the margin to about +0.25 ns (derived). The measured slack is +0.114 ns on r30, whose offsets of 0.147 to 0.189 ns the tree gave by itself, and +0.208 ns on r31 with the offset step. Nothing is left for logic, so each ``A_DOUT`` bit is captured next to the pin with no logic in front. Every read is a one-cycle read; release 2.0 uses no read over two cycles.
+**SRAM read path.** The 1024x64 read into its capture flop needs about 8.02 ns at the slow corner: a clock-to-output of 7.31 to 7.33 ns at the load of the capture flop, 7.69 ns with the 5% derate, and about 0.33 ns of setup of the scan flop that captures it. The cycle offers 8.333 ns less 0.29 ns of uncertainty, 8.043 ns, which leaves about +0.02 ns with no offset (derived). The macro clock offset of 0.3 ns (see Clock plan, Macro clock offset) nets about 0.23 ns under the derates and brings the margin to about +0.25 ns (derived). The measured slack is +0.114 ns on r30, whose offsets of 0.163 to 0.200 ns the tree gave by itself, and +0.208 ns on r31 with the offset step. Nothing is left for logic, so each ``A_DOUT`` bit is captured next to the pin with no logic in front. Every read is a one-cycle read; release 2.0 uses no read over two cycles.
 
 The 256x32 gain table is read in one cycle as well. Its read fits with about +2.2 ns (derived from the plan) and has +2.359 ns on r31, so it has no offset.
 
@@ -646,50 +646,50 @@ The 256x32 gain table is read in one cycle as well. Its read fits with about +2.
      - +0.208
    * - 256x32 read
      - about +2.2 ns
-     - 
+     - +2.351
      - +2.359
    * - 1024x64 ``A_MEN``
      - setup up to +0.97 ns, less the offset
-     - 
+     - +4.471
      - +4.766
    * - 1024x64 ``A_WEN``
      - setup up to +0.97 ns, less the offset
-     - 
+     - +4.579
      - +4.736
    * - 1024x64 ``A_REN``
      - setup up to +0.65 ns, less the offset
-     - 
+     - +4.774
      - +5.022
    * - 1024x64 ``A_ADDR``
      - negative setup, less the offset
-     - 
+     - +4.096
      - +4.830
    * - 1024x64 ``A_DIN``
      - negative setup, less the offset
-     - 
+     - +5.957
      - +5.795
    * - Lane, column-gain product
      - no stage added (see Row schedule)
      - +0.604
      - +0.292
    * - Lane, value
-     - 
-     - 
+     - not listed
+     - +1.289
      - +1.260
    * - Regional gate enables
      - about 6.7 ns of path (see Clock plan)
-     - 
+     - +5.448
      - +5.649
    * - ``port_*`` register to pin
      - 3.74 ns (see Port budgets)
-     - 
+     - +2.472
      - +2.587
    * - Packet stream (``clk_rx``)
      - 9.12 ns pin to register, 8.32 ns register to pin
-     - 
+     - +7.271
      - +7.288
 
-An empty cell of the r30 column is a class whose figure on that layout is not quoted here. The lane's column-gain product is the path for which the plan proposed one more lane stage; with +0.292 ns on r31 it closes without it.
+The lane's column-gain product is the path for which the plan proposed one more lane stage; with +0.292 ns on r31 it closes without it.
 
 **Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5. The count starts with the cycle of the read edge at the plane buffer's clock pin, which is the first, and ends with the cycle in which the port register loads the word. The bench measures it on every shifted word when a probe in the macro model reports the plane-buffer reads (``make bench-latency``, see Verification limits). A run then fails on a word that takes more than 5 cycles, on a word that has not reached the pins 12 cycles after its read, and on a run that shifts with no word measured. In the bench check of bench-latency on the r18 layout, the worst figure is 4 cycles in every run that shifts, on the RTL, the synthesis netlist and the layout's netlist. It covers 262,458 words in nine runs on the RTL and 260,633 words in eight runs on each netlist. These measurements are those of releases 1.0 to 1.1. Release 2.0 keeps the same pipeline with one-cycle reads, so its budget is again 4 of 5 cycles; the count is in cycles and does not change with the period.
 
