@@ -621,9 +621,9 @@ final: $(STAMPS)/final
 HOLD_255 = $(BUILD)/stream_loss_hold
 
 .PHONY: stream-loss-hold stream-loss-hold-bad
-stream-loss-hold:
+stream-loss-hold: $(OWN)/cells.v
 	rm -rf $(HOLD_255) && mkdir -p $(HOLD_255)
-	printf '%s\n' rtl/stream_loss.sv tests/stream_loss_hold_tb.sv > $(HOLD_255)/files.f
+	printf '%s\n' $(OWN)/cells.v rtl/clk_gate.sv rtl/stream_loss.sv tests/stream_loss_hold_tb.sv > $(HOLD_255)/files.f
 	$(call four_state_sim,$(HOLD_255)/files.f,stream_loss_hold_tb,$(HOLD_255)/sim.log)
 	tail -1 $(HOLD_255)/sim.log
 	test "$$(cat $(HOLD_255)/sim.log.status)" = 0
@@ -641,7 +641,8 @@ stream-loss-hold-bad:
 # Its floorplan is the start of the frozen pins, pin order and outline.
 RELEASE_1_1_COMMIT = f695a1e251de7f801473a7ce8deb8c9c9a400a53
 RELEASE_1_1 = $(BUILD)/release_1_1
-RELEASE_1_1_FLOORPLAN = $(RELEASE_1_1)/build/flow/results/ihp-sg13g2/coquina_sfmt/base/2_floorplan.odb
+RELEASE_1_1_RESULTS = $(RELEASE_1_1)/build/flow/results/ihp-sg13g2/coquina_sfmt/base
+RELEASE_1_1_FLOORPLAN = $(RELEASE_1_1_RESULTS)/2_floorplan.def
 
 .PHONY: release-1.1 release-1.1-floorplan
 $(RELEASE_1_1)/Makefile:
@@ -651,6 +652,8 @@ $(RELEASE_1_1)/Makefile:
 
 $(RELEASE_1_1_FLOORPLAN): $(RELEASE_1_1)/Makefile
 	$(MAKE) -C $(RELEASE_1_1) floorplan > $(BUILD)/release_1_1_floorplan.log 2>&1 || { tail -20 $(BUILD)/release_1_1_floorplan.log; exit 1; }
+	LAYOUT_ODB=$(RELEASE_1_1_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(LAYOUT_SHELL) -exit -no_init scripts/write_def.tcl \
+	  > $(BUILD)/release_1_1_def.log 2>&1 || { tail -20 $(BUILD)/release_1_1_def.log; exit 1; }
 
 release-1.1-floorplan: $(RELEASE_1_1_FLOORPLAN)
 

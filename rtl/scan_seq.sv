@@ -208,6 +208,7 @@ module scan_seq #(
   stream_loss u_stream_loss (
     .clk              (clk_root),
     .rst_n            (rst_n),
+    .scan_mode        (scan_mode),
     .display_boundary (display_boundary),
     .swap_pending     (swap_pending),
     .settings_load    (settings_load),

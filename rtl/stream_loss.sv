@@ -1,6 +1,7 @@
 module stream_loss (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_mode,
   input  logic       display_boundary,
   input  logic       swap_pending,
   input  logic       settings_load,
@@ -16,10 +17,20 @@ module stream_loss (
   logic       stream_lost;
   logic       clear;
   logic       lost_next;
+  logic       loss_clk;
+
+  // The registers change only at a display refresh boundary, on a settings packet and while a swap
+  // is pending, so their leaf clock runs in exactly those cycles and stays still in standby.
+  clk_gate u_loss_gate (
+    .clk         (clk),
+    .enable      (display_boundary | settings_load | swap_pending),
+    .test_enable (scan_mode),
+    .gclk        (loss_clk)
+  );
 
   // A settings packet loads the timeout with the brightness. Both take effect at the next display
   // refresh boundary, where the sequencer reads them.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loss_clk or negedge rst_n) begin
     if (!rst_n) begin
       timeout <= '0;
     end else if (settings_load) begin
@@ -39,7 +50,7 @@ module stream_loss (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge loss_clk or negedge rst_n) begin
     if (!rst_n) begin
       missed <= '0;
       frame_seen <= 1'b0;

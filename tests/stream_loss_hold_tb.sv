@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
-// The missed-refresh count of the stream-loss change holds at 255. At the ports of the block this
+// The missed-refresh count of the stream-loss module holds at 255. At the ports of the block this
 // needs 256 display refreshes, 7.4 million cycles, which the bench cannot spend within its time,
-// so the change's module is driven alone here with a boundary every fourth cycle.
+// so the module is driven alone here with a boundary every fourth cycle.
 module stream_loss_hold_tb;
 
   logic       clk = 1'b0;
@@ -18,6 +18,7 @@ module stream_loss_hold_tb;
   stream_loss dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_mode        (1'b0),
     .display_boundary (display_boundary),
     .swap_pending     (swap_pending),
     .settings_load    (settings_load),

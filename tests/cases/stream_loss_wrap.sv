@@ -1,8 +1,9 @@
-// A faulty stand-in for the change's stream-loss module, whose missed-refresh count wraps at 255,
+// A faulty stand-in for the stream-loss module, whose missed-refresh count wraps at 255,
 // for the failing case of the hold check.
 module stream_loss (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_mode,
   input  logic       display_boundary,
   input  logic       swap_pending,
   input  logic       settings_load,
