@@ -140,6 +140,48 @@ if {$mode eq "shift"} {
     $delays $before $gap]
 }
 
+# clock-tree nets over the slew aim on routed wires, their drivers one size larger
+# The tree stage sizes by estimated wires, and routing left some inner tree nets of clk_core at up to
+# 0.29 ns at the slow corner, over the 150 ps that the clock-tree script allows at the typical corner.
+if {$mode eq "func"} {
+  set slew_aim 0.17
+  set sizes {2 4 8 16}
+  set block [ord::get_db_block]
+  set resized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set over {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} continue
+      set out [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+      set net [$out getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set worst 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        foreach side {slew_max_rise slew_max_fall} {
+          set value [get_property $pin $side]
+          if {[string is double -strict $value] && $value > $worst} { set worst $value }
+        }
+      }
+      set index [lsearch $sizes $size]
+      if {$worst > $slew_aim && $index >= 0 && $index < [llength $sizes] - 1} {
+        lappend over [list [$inst getName] sg13g2_${kind}_[lindex $sizes [expr {$index + 1}]]]
+      }
+    }
+    if {![llength $over]} break
+    foreach entry $over {
+      set inst [$block findInst [lindex $entry 0]]
+      set keep [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell [lindex $entry 0] [lindex $entry 1]
+      $inst setDoNotTouch $keep
+    }
+    incr resized [llength $over]
+    eco_update_routed
+  }
+  puts "eco ($mode): $resized clock-tree drivers one size larger for slew"
+}
+
 # setup and hold of this mode on the extracted layout
 # The flow repairs in functional mode only. In shift mode both trees hang from scan_clk, so paths
 # between clk_rx and clk_core registers, whose hold is false in functional mode, need hold too.

@@ -1,9 +1,11 @@
 # planned clock offset of the 1024x64 macros
 # The read of a 1024x64 macro into its capture flop closes at 8.333 ns only if the macro's clock pin
-# is about 0.3 ns early against those flops. Each macro clock pin moves up its own branch, one buffer
-# at a time, until it is that early. The capture flops keep their place in the tree, so the offset
-# never delays them, and the clock-tree script judges the offset within the skew limit.
-set offset_aim 0.27
+# is about 0.3 ns early against those flops. Each macro clock pin moves up its own branch to the net,
+# at most three buffers up, whose arrival comes nearest to that offset without falling under 0.25 ns.
+# The capture flops keep their place in the tree, so the offset never delays them, and the
+# clock-tree script judges the offset within the skew limit.
+set offset_aim 0.30
+set offset_floor 0.25
 set block [ord::get_db_block]
 
 proc late_rise {pin} {
@@ -29,34 +31,58 @@ set macros [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist" ? $inst : [continue]}
 }]
 if {[llength $macros] != 8} { error "[llength $macros] 1024x64 macros found, expected 8" }
+
+# the nets up each branch, with the arrival that a clock pin would see on each
+set moves {}
 foreach inst $macros {
   set name [$inst getName]
   set clock_term [$inst findITerm A_CLK]
   set capture [capture_mean $name]
-  set arrival [late_rise [get_pins $name/A_CLK]]
-  set levels 0
-  while {$capture - $arrival < $offset_aim} {
-    set net [$clock_term getNet]
+  set net [$clock_term getNet]
+  set choices [list [list $net [late_rise [get_pins $name/A_CLK]] {}]]
+  set buffers {}
+  for {set level 1} {$level <= 3} {incr level} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || $levels == 3} {
-      puts [format "macro clock offset: %s stops at %.3f ns, %d levels up" $name [expr {$capture - $arrival}] $levels]
-      break
-    }
-    set upper [[$driver findITerm A] getNet]
-    $clock_term disconnect
-    $clock_term connect $upper
-    if {[llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-    }
-    incr levels
-    estimate_parasitics -placement
-    set capture [capture_mean $name]
-    set arrival [late_rise [get_pins $name/A_CLK]]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+    lappend choices [list $net [late_rise [get_pins [$driver getName]/A]] $buffers]
   }
-  puts [format "macro clock offset: %s on %s, %d levels up, A_CLK %.3f ns, capture flops %.3f ns, offset %.3f ns" \
-    $name [[$clock_term getNet] getName] $levels $arrival $capture [expr {$capture - $arrival}]]
+
+  # nearest to the aim at or over the floor, else the earliest net found
+  set best ""
+  foreach choice $choices {
+    set offset [expr {$capture - [lindex $choice 1]}]
+    if {$offset < $offset_floor} continue
+    if {$best eq "" || abs($offset - $offset_aim) < abs([lindex $best 3] - $offset_aim)} {
+      set best [list {*}$choice $offset]
+    }
+  }
+  if {$best eq ""} {
+    set best [list {*}[lindex $choices end] [expr {$capture - [lindex $choices end 1]}]]
+  }
+  lappend moves [list $inst $best [expr {[llength $choices] - 1}]]
 }
+
+# the moves, and the buffers that are left without a load
+foreach move $moves {
+  lassign $move inst best
+  lassign $best net arrival buffers offset
+  set clock_term [$inst findITerm A_CLK]
+  if {[$clock_term getNet] ne $net} {
+    $clock_term disconnect
+    $clock_term connect $net
+  }
+  foreach buffer $buffers {
+    set out [[$buffer findITerm X] getNet]
+    if {[llength [$out getITerms]] > 1} break
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+  }
+  puts [format "macro clock offset: %s on %s, %d levels up, A_CLK %.3f ns, offset %.3f ns (estimate before the move)" \
+    [$inst getName] [$net getName] [llength $buffers] $arrival $offset]
+}
+estimate_parasitics -placement
