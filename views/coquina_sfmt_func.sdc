@@ -15,234 +15,234 @@ create_generated_clock -name sh_clk -source [get_ports {clk_core}] -divide_by 4 
 set_clock_uncertainty -setup 0.2900 sh_clk
 set_clock_uncertainty -hold 0.0500 sh_clk
 set_propagated_clock [get_clocks {sh_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[1].data[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.g_write_sync[2].u_sync.stage2$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {rst_rx_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.state[1]$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_pix_map.g_run[0].slot_word[21]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
     -to [list [get_pins {u_cdc_fifo.g_read_sync[0].u_sync.stage1$_DFF_PP0_/D}]\
@@ -281,12 +281,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P__1260}]\
            [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P__1264}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
@@ -295,25 +293,25 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P__1272}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P__1273}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P__1275}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P__1278}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P__1279}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P__1280}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P__1286}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P__1287}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
@@ -322,9 +320,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P__1294}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P__1295}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P_}]\
@@ -332,45 +328,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P__1302}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P__1306}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P__1309}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P__1310}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P__1311}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P__1312}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P__1318}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P__1319}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P__1322}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P__1331}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P__1332}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
@@ -378,8 +372,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P__1339}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P__1340}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
@@ -387,11 +381,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P__1347}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P__1352}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
@@ -405,17 +401,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[15]$_DFF_P__1364}]\
            [get_cells {u_cdc_fifo.storage[12].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P__1368}]\
            [get_cells {u_cdc_fifo.storage[12].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P__1370}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P__1371}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P__1373}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
@@ -424,16 +422,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[30]$_DFF_P__1381}]\
            [get_cells {u_cdc_fifo.storage[12].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P__1383}]\
            [get_cells {u_cdc_fifo.storage[12].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P__1389}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].u_gate.u_cell}]\
@@ -449,6 +446,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P__1403}]\
            [get_cells {u_cdc_fifo.storage[13].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[22]$_DFF_P_}]\
@@ -456,17 +454,21 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P__1410}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P__1412}]\
            [get_cells {u_cdc_fifo.storage[13].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P__1417}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P__1421}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
@@ -475,17 +477,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P__1427}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P__1432}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P__1436}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
@@ -493,21 +494,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P__1445}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P__1448}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P__1455}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P__1456}]\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
@@ -516,8 +519,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1463}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P__1465}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
@@ -528,6 +533,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P__1473}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P__1474}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
@@ -535,14 +541,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P__1481}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P__1484}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P__1486}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P__1487}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
@@ -553,19 +560,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P__1496}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P__1497}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P__1500}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P__1501}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P__1502}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P__1504}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P__1505}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
@@ -575,20 +581,25 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P__1514}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P__1519}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P__1524}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P__1525}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P__1526}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
@@ -609,6 +620,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P__1543}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
@@ -616,11 +628,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P__1550}]\
            [get_cells {u_cdc_fifo.storage[2].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P__1553}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
@@ -629,6 +639,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P__1561}]\
            [get_cells {u_cdc_fifo.storage[2].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[3].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[10]$_DFF_P_}]\
@@ -639,6 +650,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P__1570}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
@@ -646,24 +658,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P__1577}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P__1582}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P__1583}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P__1589}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P__1590}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
@@ -672,15 +679,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P__1597}]\
            [get_cells {u_cdc_fifo.storage[4].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P__1601}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P__1605}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
@@ -690,8 +698,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P__1614}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P__1615}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
@@ -703,7 +711,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P__1626}]\
            [get_cells {u_cdc_fifo.storage[4].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[9]$_DFF_P_}]\
@@ -715,14 +722,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P__1636}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P__1640}]\
            [get_cells {u_cdc_fifo.storage[5].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P__1642}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P__1643}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
@@ -732,12 +741,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P__1652}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P__1657}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P__1658}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
@@ -745,33 +757,32 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P__1664}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P__1669}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P__1687}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
@@ -779,17 +790,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P__1694}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[7].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[10]$_DFF_P__1699}]\
            [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P__1700}]\
            [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P__1701}]\
            [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P_}]\
@@ -800,9 +809,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P__1711}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P__1712}]\
            [get_cells {u_cdc_fifo.storage[7].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P_}]\
@@ -822,7 +829,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P__1730}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[8].data[0]$_DFF_P_}]\
@@ -830,24 +836,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[8].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P__1736}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P__1740}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P__1743}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P__1746}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P__1751}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
@@ -856,31 +861,30 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P__1759}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P__1764}]\
            [get_cells {u_cdc_fifo.storage[8].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P__1766}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P__1767}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P__1775}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P__1777}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P__1778}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
@@ -893,7 +897,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P__1788}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
@@ -902,8 +905,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P__1796}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P__1797}]\
            [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].u_gate.u_cell}]]\
@@ -934,12 +937,10 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P__1260}]\
            [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P__1264}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
@@ -948,25 +949,25 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P__1272}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P__1273}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P__1275}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P__1278}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P__1279}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P__1280}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P__1286}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P__1287}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
@@ -975,9 +976,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P__1294}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P__1295}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P_}]\
@@ -985,45 +984,43 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P__1302}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P__1306}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P__1309}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P__1310}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P__1311}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P__1312}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P__1318}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P__1319}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P__1322}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P__1331}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P__1332}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
@@ -1031,8 +1028,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P__1339}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P__1340}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
@@ -1040,11 +1037,13 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P__1347}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P__1352}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
@@ -1058,17 +1057,19 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[15]$_DFF_P__1364}]\
            [get_cells {u_cdc_fifo.storage[12].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P__1368}]\
            [get_cells {u_cdc_fifo.storage[12].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P__1370}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P__1371}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P__1373}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
@@ -1077,16 +1078,15 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[30]$_DFF_P__1381}]\
            [get_cells {u_cdc_fifo.storage[12].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P__1383}]\
            [get_cells {u_cdc_fifo.storage[12].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P__1389}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].u_gate.u_cell}]\
@@ -1102,6 +1102,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P__1403}]\
            [get_cells {u_cdc_fifo.storage[13].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[22]$_DFF_P_}]\
@@ -1109,17 +1110,21 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P__1410}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P__1412}]\
            [get_cells {u_cdc_fifo.storage[13].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P__1417}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P__1421}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
@@ -1128,17 +1133,16 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P__1427}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P__1432}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P__1436}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
@@ -1146,21 +1150,23 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P__1445}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P__1448}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P__1455}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P__1456}]\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
@@ -1169,8 +1175,10 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1463}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P__1465}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
@@ -1181,6 +1189,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P__1473}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P__1474}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
@@ -1188,14 +1197,15 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P__1481}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P__1484}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P__1486}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P__1487}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
@@ -1206,19 +1216,18 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P__1496}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P__1497}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P__1500}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P__1501}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P__1502}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P__1504}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P__1505}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
@@ -1228,20 +1237,25 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P__1514}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P__1519}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P__1524}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P__1525}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P__1526}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
@@ -1262,6 +1276,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P__1543}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
@@ -1269,11 +1284,9 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P__1550}]\
            [get_cells {u_cdc_fifo.storage[2].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P__1553}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
@@ -1282,6 +1295,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P__1561}]\
            [get_cells {u_cdc_fifo.storage[2].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[3].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[10]$_DFF_P_}]\
@@ -1292,6 +1306,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P__1570}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
@@ -1299,24 +1314,19 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P__1577}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P__1582}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P__1583}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P__1589}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P__1590}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
@@ -1325,15 +1335,16 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P__1597}]\
            [get_cells {u_cdc_fifo.storage[4].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P__1601}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P__1605}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
@@ -1343,8 +1354,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P__1614}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P__1615}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
@@ -1356,7 +1367,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P__1626}]\
            [get_cells {u_cdc_fifo.storage[4].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[9]$_DFF_P_}]\
@@ -1368,14 +1378,16 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P__1636}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P__1640}]\
            [get_cells {u_cdc_fifo.storage[5].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P__1642}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P__1643}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
@@ -1385,12 +1397,15 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P__1652}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P__1657}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P__1658}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
@@ -1398,33 +1413,32 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P__1664}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P__1669}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P__1687}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
@@ -1432,17 +1446,15 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P__1694}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[7].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[10]$_DFF_P__1699}]\
            [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[11]$_DFF_P__1700}]\
            [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P__1701}]\
            [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P_}]\
@@ -1453,9 +1465,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P__1711}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P__1712}]\
            [get_cells {u_cdc_fifo.storage[7].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P_}]\
@@ -1475,7 +1485,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P__1730}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[8].data[0]$_DFF_P_}]\
@@ -1483,24 +1492,23 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[8].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P__1736}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P__1740}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P__1743}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P__1746}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P__1751}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
@@ -1509,31 +1517,30 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P__1759}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[8]$_DFF_P__1764}]\
            [get_cells {u_cdc_fifo.storage[8].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P__1766}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P__1767}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P__1775}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P__1777}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P__1778}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
@@ -1546,7 +1553,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P__1788}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
@@ -1555,8 +1561,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P__1796}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P__1797}]\
            [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].u_gate.u_cell}]]\
