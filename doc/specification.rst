@@ -3,7 +3,7 @@ Specification
 
 Coquina-SFMT is the pixel mapper and scan formatter of an LED receiving-card controller. It takes pixel and configuration packets from the Ethernet MAC on a 32-bit AXI4-Stream, keeps two frames in six frame banks, corrects every pixel for gamma and seam gain, and drives a cabinet region of 64 columns by 128 rows through 16 shift-register ports at 1/8 scan with 14-bit grayscale. The block is one flat level, ``coquina_sfmt``, in IHP SG13G2, with nine SRAM macros and 30,834 cells after synthesis (r05).
 
-This document describes release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) on a new base-layer layout. Releases 1.0 to 1.1 ran it at 104 MHz (9.615 ns). Release 2.0 is a drop-in for release 1.1: the outline (die 3,020.16 by 1,958.04 um), the ports, the pins and their order are those of 1.1, and the function at the ports is cycle for cycle that of 1.1. Its RTL is the RTL of release 1.1 with the stream-loss change, which release 1.1 made as a patch in metal, merged into the sources as the module ``stream_loss`` of the scan sequencer. No pipeline stage was added (see Row schedule). The figures in nanoseconds and microseconds change with the period, and those that the chip sees are listed in the *Integration notes*, section Release 2.0. Figures named r30 and r31 come from the first two routed layouts at 8.333 ns; figures named by earlier runs come from releases 1.0 to 1.1 at 9.615 ns and are kept where they still hold.
+This document describes release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) on a new base-layer layout. Releases 1.0 to 1.1 ran it at 104 MHz (9.615 ns). Release 2.0 is a drop-in for release 1.1: the outline (die 3,020.16 by 1,958.04 um), the ports, the pins and their order are those of 1.1, and the function at the ports is cycle for cycle that of 1.1. Its RTL is the RTL of release 1.1 with the stream-loss change, which release 1.1 made as a patch in metal, merged into the sources as the module ``stream_loss`` of the scan sequencer. No pipeline stage was added (see Row schedule). The figures in nanoseconds and microseconds change with the period, and those that the chip sees are listed in the *Integration notes*, section Release 2.0. Figures named r30 and r31 come from the first two routed layouts at 8.333 ns, and r48 is the layout of release 2.0; figures named by earlier runs come from releases 1.0 to 1.1 at 9.615 ns and are kept where they still hold.
 
 The ports, the packet formats, the configuration entries, the correction formula, the display timing and the effect of each reset are specified in the document *Interface*. This document describes how the block meets them, and derives the sizes and margins of the implementation.
 
@@ -295,35 +295,35 @@ Insertion is counted at the slow corner to all clock pins, the SRAM clock pins i
 
    * - Domain, slow corner, SRAM clock pins included
      - Limit (ns)
-     - r31, release 2.0 (ns)
+     - r48, release 2.0 (ns)
      - r21, release 1.0.1 (ns)
    * - ``clk_core`` insertion / skew
      - 2.7 / 0.6
-     - 2.568 / 0.523
+     - 2.629 / 0.530
      - 2.531 / 0.398
    * - ``scan_clk`` in shift mode, both trees, insertion / skew
      - 2.7 / 0.6
-     - 2.594 / 0.523
+     - 2.654 / 0.530
      - 2.555 / 0.398
    * - ``clk_rx`` insertion / skew
      - 2.7 / 0.6
-     - 1.332 / 0.047
+     - 1.126 / 0.041
      - 1.306 / 0.076
 
-The ``clk_core`` and ``scan_clk`` skew of r31 includes the planned offset of the 1024x64 clock pins (see Macro clock offset). In r21 the worst clock-pin slew at the typical corner was 116 ps, against 150 ps. ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits. It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout).
+The ``clk_core`` and ``scan_clk`` skew of r48 includes the planned offset of the 1024x64 clock pins (see Macro clock offset). In r21 the worst clock-pin slew at the typical corner was 116 ps, against 150 ps. In r48 five pins of the tree exceed it, by up to 55 ps (see Tree sizing below). ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits. It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout).
 
-Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns. On the release 2.0 layout r31 it is 2.568 ns, which leaves 0.132 ns.
+Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns. On the release 2.0 layout r48 it is 2.629 ns, which leaves 0.071 ns. The configuration registers, three gates deep, are the latest sinks, and small changes of the netlist moved their branch by up to 0.3 ns (runs r33 to r47).
 
-Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 6.7 ns at 8.333 ns (the period less 0.9 ns of early arrival, the 0.29 ns of uncertainty and the flop and gate overheads, derived; about 8 ns at 9.615 ns), and its worst setup slack is +5.649 ns (r31). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
+Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 6.7 ns at 8.333 ns (the period less 0.9 ns of early arrival, the 0.29 ns of uncertainty and the flop and gate overheads, derived; about 8 ns at 9.615 ns), and its worst setup slack is +5.435 ns (r48). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
 
 Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r21), against the required 85%. The 76 spare flip-flops, whose clocks are tied off, are left out of the count (r21). All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
 
-``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.332 ns of insertion and 0.047 ns of skew (r31; 1.306 and 0.076 ns in r21). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
+``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.126 ns of insertion and 0.041 ns of skew (r48; 1.306 and 0.076 ns in r21). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
 
 Macro clock offset
 ~~~~~~~~~~~~~~~~~~
 
-At 8.333 ns the read of a 1024x64 macro into its capture flop closes only if the macro's clock pin is early against those flops (see Sizes and margins). Each of the eight 1024x64 macros therefore has a planned clock offset of 0.3 ns nominal: its ``A_CLK`` pin arrives that much before the mean arrival of its own capture flops. The offset is made by the clock-tree stage after the tree is built (``flow/macro_clock_offset.tcl``). It moves each macro clock pin up its own branch, one buffer at a time and at most three, until the pin is at least 0.27 ns early against the mean of its capture flops. The capture flops keep their place in the tree, so the offset never delays them, and insertion can only fall. The 256x32 gain table has no offset.
+At 8.333 ns the read of a 1024x64 macro into its capture flop closes only if the macro's clock pin is early against those flops (see Sizes and margins). Each of the eight 1024x64 macros therefore has a planned clock offset of 0.3 ns nominal: its ``A_CLK`` pin arrives that much before the mean arrival of its own capture flops. The offset is made by the clock-tree stage after the tree is built (``flow/macro_clock_offset.tcl``). It reads the arrival on each net up the macro's own branch, at most three buffers up, and moves the clock pin once, to the net whose arrival comes nearest to 0.3 ns before the mean of its capture flops without falling under 0.25 ns. Buffers that are left without a load are removed. The capture flops keep their place in the tree, so the offset never delays them, and insertion can only fall. The 256x32 gain table has no offset.
 
 The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_core`` and in ``scan_clk`` over both trees in shift mode. A macro clock pin 0.3 ns ahead of its capture flops stays within the limit only if those flops arrive no earlier than the latest sink of the domain less 0.3 ns (0.6 ns less the offset). The clock-tree script reports the offset of each macro at the slow corner and fails on one under 0.25 ns (``make clock-tree-offset-bad`` shows the failure).
 
@@ -334,30 +334,37 @@ The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_c
    * - Slow corner
      - Planned (ns)
      - r30, no offset step (ns)
-     - r31 (ns)
+     - r48 (ns)
    * - Offset of the 1024x64 macros
-     - 0.3 (aim 0.27, floor 0.25)
+     - 0.3 (floor 0.25)
      - 0.163 to 0.200
-     - 0.301 to 0.415
+     - 0.268 to 0.374
    * - Of which the six frame banks
      - 0.3
      - 0.168 to 0.192
-     - 0.301 to 0.343
+     - 0.268 to 0.374
    * - Of which the two plane buffers
      - 0.3
      - 0.163 and 0.200
-     - 0.413 and 0.415
+     - 0.349 and 0.326
    * - Worst setup slack of the 1024x64 read into its capture flop
      - about +0.25 (derived under Sizes and margins)
      - +0.114
-     - +0.208
+     - +0.224
 
-On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, without the offset step. With the step, r31 holds the insertion and skew of every domain within the limits (see the table of totals above).
+On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, without the offset step. With the step, r48 holds the insertion and skew of every domain within the limits (see the table of totals above). A first form of the step, which walked up one buffer at a time (r31 to r33), could overshoot: one frame bank reached 0.557 ns in r33 and set the skew.
+
+Tree sizing
+~~~~~~~~~~~
+
+The builder aims its slew at the register pins only. Two steps size the inner nets of the tree. After the macro offset, every tree net whose estimated slew exceeds 0.16 ns at the slow corner gets its driver one size larger (``flow/clock_slew.tcl``). In the ECO stage the same is done on routed and extracted wires with an aim of 0.17 ns. Five tree pins of r48 stay over 150 ps at the typical corner (up to 205 ps). Their nets are driven by ``inv_16`` or ``buf_16`` cells over long wires, so no larger size exists, and splitting them onto new buffers raised the insertion over its limit (r47, r49). They stand as an open item.
 
 Leaf gates
 ~~~~~~~~~~
 
 Synthesis infers no clock gate for registers whose clock passes through the scan clock mux at a root, so the leaf gates are instantiated in the RTL through the ``clk_gate`` wrapper. Each wide register loads on a gated edge instead of through a multiplexer. This took the four-lane design from 49,731 to 30,834 cells (r04 and r05). Every leaf gate has ``scan_mode`` as its test enable.
+
+The stream-loss registers of the scan sequencer (18 flip-flops) load through a leaf gate of their own on the ungated root clock. Its enable is a display refresh boundary, a scan settings packet or a pending swap, which are the only cycles in which any of these registers can change, so every frame end and every boundary reaches them as on an ungated leaf. A regional gate would lose events (*Design review*, finding E2). On the ungated root they cost 0.092 mW in standby, and standby against full load was 15.3% (r32).
 
 .. list-table::
    :header-rows: 1
@@ -626,11 +633,11 @@ The main sizes and margins of the implementation are derived below from the macr
 
 ``A_ADDR`` and ``A_DIN`` (and ``A_BM``, whose tables are those of ``A_DIN``) have negative setup at the slow corner in every entry of their tables, so their paths gain from it. At the fast corner they reach +0.115 ns (``A_ADDR``) and +0.025 ns (``A_DIN``) at the slowest transitions. The enables do not have negative setup: ``A_MEN`` and ``A_WEN`` need up to +0.97 ns and ``A_REN`` up to +0.65 ns at the slow corner. The macro clock offset comes out of these setup paths, since the macro's clock edge arrives about 0.3 ns before those of the flops around it, which drive its pins, and they keep more than 4.7 ns of slack in r31 (see the table of path classes below). Hold at ``A_DIN`` and ``A_ADDR`` needs up to 0.479 and 0.642 ns at the fast corner and 1.218 and 1.380 ns at the slow one, and is repaired at both. The offset adds to the hold margin at these pins, because the data are launched by flops whose clock arrives after the macro's.
 
-**SRAM read path.** The 1024x64 read into its capture flop needs about 8.02 ns at the slow corner: a clock-to-output of 7.31 to 7.33 ns at the load of the capture flop, 7.69 ns with the 5% derate, and about 0.33 ns of setup of the scan flop that captures it. The cycle offers 8.333 ns less 0.29 ns of uncertainty, 8.043 ns, which leaves about +0.02 ns with no offset (derived). The macro clock offset of 0.3 ns (see Clock plan, Macro clock offset) nets about 0.23 ns under the derates and brings the margin to about +0.25 ns (derived). The measured slack is +0.114 ns on r30, whose offsets of 0.163 to 0.200 ns the tree gave by itself, and +0.208 ns on r31 with the offset step. Nothing is left for logic, so each ``A_DOUT`` bit is captured next to the pin with no logic in front. Every read is a one-cycle read; release 2.0 uses no read over two cycles.
+**SRAM read path.** The 1024x64 read into its capture flop needs about 8.02 ns at the slow corner: a clock-to-output of 7.31 to 7.33 ns at the load of the capture flop, 7.69 ns with the 5% derate, and about 0.33 ns of setup of the scan flop that captures it. The cycle offers 8.333 ns less 0.29 ns of uncertainty, 8.043 ns, which leaves about +0.02 ns with no offset (derived). The macro clock offset of 0.3 ns (see Clock plan, Macro clock offset) nets about 0.23 ns under the derates and brings the margin to about +0.25 ns (derived). The measured slack is +0.114 ns on r30, whose offsets of 0.163 to 0.200 ns the tree gave by itself, and +0.224 ns on r48 with the offset step. Nothing is left for logic, so each ``A_DOUT`` bit is captured next to the pin with no logic in front. Every read is a one-cycle read; release 2.0 uses no read over two cycles.
 
-The 256x32 gain table is read in one cycle as well. Its read fits with about +2.2 ns (derived from the plan) and has +2.359 ns on r31, so it has no offset.
+The 256x32 gain table is read in one cycle as well. Its read fits with about +2.2 ns (derived from the plan) and has +2.444 ns on r48, so it has no offset.
 
-**Path classes.** The worst setup slack of each class of paths of the timing plan, at the slow corner with OCV and uncertainty, on the routed layouts r30 and r31 (``make timing-classes``):
+**Path classes.** The worst setup slack of each class of paths of the timing plan, at the slow corner with OCV and uncertainty, on the routed layouts r30 and r48 (``make timing-classes``):
 
 .. list-table::
    :header-rows: 1
@@ -639,57 +646,57 @@ The 256x32 gain table is read in one cycle as well. Its read fits with about +2.
    * - Path class
      - Budget or margin of the plan at 8.333 ns (derived)
      - r30 (ns)
-     - r31 (ns)
+     - r48 (ns)
    * - 1024x64 read into its capture flop
      - +0.02 ns with no offset, about +0.25 ns with it
      - +0.114
-     - +0.208
+     - +0.224
    * - 256x32 read
      - about +2.2 ns
      - +2.351
-     - +2.359
+     - +2.444
    * - 1024x64 ``A_MEN``
      - setup up to +0.97 ns, less the offset
      - +4.471
-     - +4.766
+     - +5.393
    * - 1024x64 ``A_WEN``
      - setup up to +0.97 ns, less the offset
      - +4.579
-     - +4.736
+     - +4.747
    * - 1024x64 ``A_REN``
      - setup up to +0.65 ns, less the offset
      - +4.774
-     - +5.022
+     - +4.910
    * - 1024x64 ``A_ADDR``
      - negative setup, less the offset
      - +4.096
-     - +4.830
+     - +5.372
    * - 1024x64 ``A_DIN``
      - negative setup, less the offset
      - +5.957
-     - +5.795
+     - +6.008
    * - Lane, column-gain product
      - no stage added (see Row schedule)
      - +0.604
-     - +0.292
+     - +0.852
    * - Lane, value
      - not listed
      - +1.289
-     - +1.260
+     - +1.661
    * - Regional gate enables
      - about 6.7 ns of path (see Clock plan)
      - +5.448
-     - +5.649
+     - +5.435
    * - ``port_*`` register to pin
      - 3.74 ns (see Port budgets)
      - +2.472
-     - +2.587
+     - +2.557
    * - Packet stream (``clk_rx``)
      - 9.12 ns pin to register, 8.32 ns register to pin
      - +7.271
-     - +7.288
+     - +7.420
 
-The lane's column-gain product is the path for which the plan proposed one more lane stage; with +0.292 ns on r31 it closes without it.
+The lane's column-gain product is the path for which the plan proposed one more lane stage; with +0.604 ns on r30, +0.292 ns on r31 and +0.852 ns on r48 it closes without it.
 
 **Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5. The count starts with the cycle of the read edge at the plane buffer's clock pin, which is the first, and ends with the cycle in which the port register loads the word. The bench measures it on every shifted word when a probe in the macro model reports the plane-buffer reads (``make bench-latency``, see Verification limits). A run then fails on a word that takes more than 5 cycles, on a word that has not reached the pins 12 cycles after its read, and on a run that shifts with no word measured. In the bench check of bench-latency on the r18 layout, the worst figure is 4 cycles in every run that shifts, on the RTL, the synthesis netlist and the layout's netlist. It covers 262,458 words in nine runs on the RTL and 260,633 words in eight runs on each netlist. These measurements are those of releases 1.0 to 1.1. Release 2.0 keeps the same pipeline with one-cycle reads, so its budget is again 4 of 5 cycles; the count is in cycles and does not change with the period.
 
@@ -740,7 +747,7 @@ The lane's column-gain product is the path for which the plan proposed one more 
      - 10.0
      - 29.52
 
-The figures left in the block are derived: the clock less the uncertainty and the external delay. The ``port_*`` budget of 3.74 ns has +2.587 ns of slack on r31. The external delays of the test ports are half a period of their clock, so they shrink with ``clk_core`` (see Clocks and modes).
+The figures left in the block are derived: the clock less the uncertainty and the external delay. The ``port_*`` budget of 3.74 ns has +2.557 ns of slack on r48. The external delays of the test ports are half a period of their clock, so they shrink with ``clk_core`` (see Clocks and modes).
 
 The 53 ``port_*`` outputs and ``sh_clk`` are launched by flops in the south strip on the same ``clk_core`` edge. Their spread (local skew plus the difference in clock-to-pin delay) must stay within the 1.2 ns window after the fall of ``sh_clk``. It was 0.526 to 0.645 ns after the fall at the slow corner in r21. The window depends on the output stages and the local tree, not on the period, so the limit and the stages are unchanged in release 2.0. At 8.333 ns the LED drivers then see 2 x 8.333 - 1.2 = 15.47 ns of setup before the rising edge of ``sh_clk`` and about 16.67 ns of hold after it (18.0 and 19.2 ns at 9.615 ns, derived).
 
@@ -767,19 +774,19 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
      - ``make signoff``
    * - Clock insertion delay per domain, SRAM clock pins included
      - 2.7 ns at most
-     - ``clk_core`` 2.568 ns, ``clk_rx`` 1.332 ns, and ``scan_clk`` 2.594 ns over both trees in shift mode (r31). ``clk_core`` 2.531 ns, ``clk_rx`` 1.306 ns, ``scan_clk`` 2.555 ns (r21; 2.896 ns on the r18 layout)
+     - ``clk_core`` 2.629 ns, ``clk_rx`` 1.126 ns, and ``scan_clk`` 2.654 ns over both trees in shift mode (r48). ``clk_core`` 2.531 ns, ``clk_rx`` 1.306 ns, ``scan_clk`` 2.555 ns (r21; 2.896 ns on the r18 layout)
      - ``make clock-tree``
    * - Clock skew per domain, SRAM clock pins included
      - 0.6 ns at most
-     - ``clk_core`` 0.523 ns, ``clk_rx`` 0.047 ns, ``scan_clk`` 0.523 ns in shift mode, with the macro clock offset (r31). 0.398, 0.076 and 0.398 ns (r21)
+     - ``clk_core`` 0.530 ns, ``clk_rx`` 0.041 ns, ``scan_clk`` 0.530 ns in shift mode, with the macro clock offset (r48). 0.398, 0.076 and 0.398 ns (r21)
      - ``make clock-tree``
    * - Clock offset of each 1024x64 macro against the mean of its capture flops, slow corner (release 2.0)
      - 0.25 ns at least, 0.3 ns planned
-     - 0.301 to 0.343 ns on the frame banks, 0.413 and 0.415 ns on the plane buffers (r31)
+     - 0.268 to 0.374 ns on the frame banks, 0.349 and 0.326 ns on the plane buffers (r48)
      - ``make clock-tree``
    * - Clock-pin slew at the typical corner
      - 150 ps at most
-     - 116 ps (r21)
+     - not met in r48: 5 pins of the tree at 162 to 205 ps, open (see Tree sizing); 116 ps (r21)
      - ``make clock-tree``
    * - Change of the ``port_*`` outputs after the fall of ``sh_clk`` at the pins
      - 1.2 ns at most
