@@ -212,7 +212,7 @@ Findings G1 to G5 come from the review of the speed-grade plan, which was drafte
      - At 125 MHz the 1024x64 read needs about 8.02 ns at the slow corner (7.69 ns derated clock-to-output and 0.33 ns of scan-flop setup) against 7.71 ns. A planned offset of 0.3 ns nets only 0.23 to 0.26 ns under OCV, and the frame banks read 16 cycles in a row, so no two-cycle read can help.
      - serious
      - The grade is 120 MHz (8.333 ns), where the read has about +0.02 ns at zero offset. Each 1024x64 clock pin is early against its own capture flops by about 0.3 ns, taken from its own branch of the tree. The offset counts in the 0.6 ns skew limit with the SRAM clock pins, in ``clk_core`` and in ``scan_clk`` over both trees.
-     - Sign-off setup at the slow corner. ``make clock-tree``: offset per macro, insertion and skew per domain. ``make timing-classes``: read +0.208 ns (r31).
+     - Sign-off setup at the slow corner. ``make clock-tree``: offset per macro, insertion and skew per domain. ``make timing-classes``: read +0.224 ns (r48).
    * - G2
      - The stream-loss timeout counts refreshes, which shrink with the clock. A sender set up for release 1.1 blanks a live stream. At 125 MHz a 60 Hz source with a timeout of 62 went dark for about 11 of every 72 refreshes.
      - serious
@@ -222,7 +222,7 @@ Findings G1 to G5 come from the review of the speed-grade plan, which was drafte
      - The plan said that the macro inputs have negative setup. The enables need +0.32 to +0.97 ns (``A_MEN``, ``A_WEN``) and up to +0.65 ns (``A_REN``) at the slow corner, and the offset comes out of these paths.
      - minor
      - Setup is quoted per pin in the specification, and the enable paths are timed at the offset.
-     - Sign-off setup at the macro pins. ``make timing-classes``: ``A_MEN`` +4.766, ``A_WEN`` +4.736, ``A_REN`` +5.022 ns (r31).
+     - Sign-off setup at the macro pins. ``make timing-classes``: ``A_MEN`` +5.393, ``A_WEN`` +4.747, ``A_REN`` +4.910 ns (r48).
    * - G4
      - A proof of a two-cycle read that only asks the enables to hold hides a second access at the middle edge, which the Liberty arc and the macro model both pass.
      - minor
@@ -236,18 +236,18 @@ Findings G1 to G5 come from the review of the speed-grade plan, which was drafte
    * - G6
      - A fixed advance of 0.3 ns does not fit the skew limit on the tree of release 1.1. Its earliest ``clk_core`` sink was a frame-bank clock pin at 2.133 ns and its latest a flop at 2.531 ns. Advancing that pin 0.3 ns gives 0.698 ns of skew, and 0.698 ns in shift mode.
      - serious
-     - The offset is measured, not imposed. The tree stage moves each 1024x64 clock pin up its branch one buffer at a time, until it is at least 0.27 ns early against the mean of its capture flops (``flow/macro_clock_offset.tcl``). The clock-tree script judges skew with the SRAM pins and fails on an offset under 0.25 ns.
-     - ``make clock-tree``: offsets 0.301 to 0.415 ns, ``clk_core`` skew 0.523 ns, ``scan_clk`` 0.523 ns (r31). ``make clock-tree-offset-bad``.
+     - The offset is measured, not imposed. The tree stage reads the arrival on each net up each 1024x64 clock pin's own branch and moves the pin to the net nearest 0.3 ns before the mean of its capture flops, never under 0.25 ns (``flow/macro_clock_offset.tcl``). The clock-tree script judges skew with the SRAM pins and fails on an offset under 0.25 ns.
+     - ``make clock-tree``: offsets 0.268 to 0.374 ns, ``clk_core`` skew 0.530 ns, ``scan_clk`` 0.530 ns (r48). ``make clock-tree-offset-bad``.
    * - G7
      - The proposed lane stage breaks the drop-in claim. Status flag 0 would be high for 941 cycles a row instead of 940, and every commit that waits for the window would move one cycle later.
      - minor
-     - No lane stage is added. The lane's column-gain product has +0.604 ns (r30) and +0.292 ns (r31) at 8.333 ns after repair, so the window, the flags and the commits are those of release 1.1.
+     - No lane stage is added. The lane's column-gain product has +0.604 ns (r30), +0.292 ns (r31) and +0.852 ns (r48) at 8.333 ns after repair, so the window, the flags and the commits are those of release 1.1.
      - ``+test=workload``: 940 cycles a row at 8.333 ns. ``make timing-classes``.
    * - G8
      - The Makefile ran the power activity, and two bad cases, without ``+period_ns``. The bench then runs at 9.615 ns, so standby against full load would be measured at 104 MHz.
      - serious
      - Every bench call of the Makefile takes its arguments from the design description. The power script fails on activity whose ``clk_core`` period differs from the constraints'.
-     - ``make power-ratio``. ``make power-period-bad``.
+     - ``make power-ratio``: 13.2% at 8.333 ns (r48). ``make power-period-bad``.
    * - G9
      - Figures in nanoseconds change with the period, and three of them break the drop-in claim. ``sh_clk`` goes from 26 to 30 MHz, the functional-mode budgets of the test ports from 4.81 to 4.17 ns, and the reset bound from 4.8 to 4.1 ns.
      - minor
@@ -260,3 +260,20 @@ Findings G1 to G5 come from the review of the speed-grade plan, which was drafte
      - Sign-off checks of the exceptions and of slack.
 
 The same readings found the following to hold at 8.333 ns: hold at the capture flops at the fast corner (at least +2.1 ns with the whole offset), hold at the macro inputs (the offset adds to it), insertion (an offset only lowers arrivals), the regional gate enables (about 6.7 ns, measured +5.649 ns in r31), the stream-loss flip-flops on the ungated root clock of the sequencer (finding E2 stays fixed), read to pin at 4 of 5 cycles, the ``sh_clk`` window, the counting window of the stream-loss change, the reset minimum of 256 ns (30.7 ``clk_core`` cycles, driven in nanoseconds by the bench), and standby against full load by the plan's own model (13.3%), provided that it is measured at 8.333 ns (G8).
+
+The stream-loss registers then moved from the ungated root onto a leaf gate of their own, because on the root they kept standby at 15.3% of full load (r32). A review with no part in that change worked each register's next state with the gate's enable low, the timing of each enable term against the cycle that needs it (a frame end that a swap closes, each refresh boundary, a settings packet), the latch timing of the gate, reset, and scan shift, and found them to hold. It reported one fault, in the module's own check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 33 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G11
+     - The check of the count's hold at 255 drove the module's reset low from time zero, with no edge. The gated clock does not run in reset, so the registers stayed unknown and the check failed with 302 errors on the new RTL.
+     - minor
+     - The check asserts the reset with an edge. The block's reset needs none, since the reset clears the registers by level.
+     - ``make stream-loss-hold`` (passes), ``make stream-loss-hold-bad`` (3 errors on a count that wraps), ``make x-after-reset``.

@@ -6,7 +6,7 @@
 module stream_loss_hold_tb;
 
   logic       clk = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic       display_boundary = 1'b0;
   logic       swap_pending = 1'b0;
   logic       settings_load = 1'b0;
@@ -54,7 +54,9 @@ module stream_loss_hold_tb;
     @(negedge clk) swap_pending = 1'b0;
   endtask
 
+  // The reset is asserted with an edge, since the registers' gated clock does not run in reset.
   initial begin
+    #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
