@@ -411,7 +411,7 @@ The stream-loss registers of the scan sequencer (18 flip-flops) load through a l
      - A plane write, once in each ``sh_clk`` period, each edge of ``sh_clk``
      - 3
 
-With four lanes the RTL holds 183 leaf gates and 4 regional gates. The row timer and the window registers of the sequencer, the dispatch word, the FIFO pointers, and the port registers with ``sh_clk`` are on the ungated trunk and have leaf gates of their own. The port registers and ``sh_clk`` share one gate, which opens at the two edges of each ``sh_clk`` period, so that all 54 port outputs stay on one branch of the tree for the output window.
+With four lanes the RTL holds 184 leaf gates, one of them for the stream-loss registers (release 2.0), and 4 regional gates. The row timer and the window registers of the sequencer, the dispatch word, the FIFO pointers, and the port registers with ``sh_clk`` are on the ungated trunk and have leaf gates of their own. The port registers and ``sh_clk`` share one gate, which opens at the two edges of each ``sh_clk`` period, so that all 54 port outputs stay on one branch of the tree for the output window.
 
 Floorplan
 ---------
