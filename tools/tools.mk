@@ -86,10 +86,3 @@ spare_map = $(GATESYN) --top $(2) --lib $(STDCELL_SLOW) --threads 4 --same-polar
   $$(grep -o 'cell *( *"*sg13g2_[a-z0-9_]*' $(STDCELL_SLOW) | sed 's/.*( *"*//' | sort -u | \
      grep -v -x $(addprefix -e ,$(4) sg13g2_tielo sg13g2_tiehi) | sed 's/^/--dont-use /') \
   -o $(3) $(1)
-
-# $(call synth_in,SOURCE_DIR,OUT_DIR): the synthesis script on the sources in another folder
-synth_in = mkdir -p $(2) && cd $(1) && TMPDIR=/tmp $(GATESYN) --run-record $(abspath $(2))/run.json \
-  $(CURDIR)/tools/synth.tcl $(abspath $(2)) $(N_LANES) > $(abspath $(2))/synth.log 2>&1
-
-# $(call route_left,LOG): the violations that the router's detailed route left, from its log
-route_left = grep -A3 "^Violations left" $(1) || echo "route: no violations left in $(1)"
