@@ -523,7 +523,7 @@ The trunk is now the largest share of standby. It runs to the 187 gates and must
 Spare cells
 -----------
 
-Spare cells let a later fix be made in metal alone. They are added after global placement in 19 groups, and each group holds 24 cells:
+Spare cells let a later fix be made in metal alone. They are added after global placement in 19 groups on the layout of release 1.0.1 and 20 on that of release 2.0 (480 cells and 160 tie cells, r48), because a grid group is left out only where a unit's group is within 150 um, and the sequencer's groups moved with its placement (anchor at 1174, 426 um against 1281, 333 um). Each group holds 24 cells:
 
 .. list-table::
    :header-rows: 1
@@ -838,7 +838,7 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
      - ``make scan-shift``
    * - Placed cells
      - 62,000 at most
-     - 30,074 after synthesis, 41,250 placed, 456 of them spare cells (r21)
+     - 30,973 after synthesis, 42,565 placed, 480 of them spare cells (r48); 30,074, 41,250 and 456 (r21)
      - ``make signoff``
 
    * - Antenna ratio on the block's GDS, strict deck
