@@ -160,11 +160,23 @@ The new gate moved the builder's tree. Every layout with it missed the clock-tre
      - 2.629 / 0.530, 2.629 / 0.525
      - 5 and 5 pins
    * - r47, r49
-     - as r45, and the far loads of the largest drivers split onto a new buffer
+     - as r45, and the far loads of the largest drivers split onto a new buffer (ECO aim 0.17 and 0.13 ns)
      - 2.693 / 0.593, 2.872 / 0.756
      - 5 pins
+   * - r50, r51
+     - as r45, and the largest drivers cloned beside their far loads (ECO aim 0.17 and 0.14 ns)
+     - 2.638 / 0.538, 2.688 / 0.583
+     - 5 and 2 pins
+   * - r52
+     - as r51, cells behind a clock gate left at their size
+     - 2.852 / 0.747
+     - 14 pins
+   * - r53, r54
+     - as r48, with the builder's cap derate for new cells at 0.5 and 0.3
+     - the layout of r48, byte for byte
+     - 5 pins
 
-The latest sinks were configuration registers in every run, three gates deep (regional gate, leaf gate, registers). The builder balances every sink to that branch, and a small change of the netlist moved it by up to 0.3 ns. Six sinks a cluster shortened the leaves and took 0.1 ns off the latest branch (r42 against r41). The first offset step walked up one buffer at a time and could overshoot (0.557 ns on one frame bank in r33, which set the skew), so it now reads the arrival on each net up the branch and makes one move to the net nearest 0.3 ns. The repair of the latest branches sized up the cells on the way to the latest sink one at a time, but the latest sinks are many, and it also raised the slew before the sized cells (r39), so it was dropped. Splitting nets whose drivers were already the largest size put a buffer in front of late leaves and raised the insertion (r47, r49), so it was dropped as well.
+The latest sinks were configuration registers in every run, three gates deep (regional gate, leaf gate, registers). The builder balances every sink to that branch, and a small change of the netlist moved it by up to 0.3 ns. Six sinks a cluster shortened the leaves and took 0.1 ns off the latest branch (r42 against r41). The first offset step walked up one buffer at a time and could overshoot (0.557 ns on one frame bank in r33, which set the skew), so it now reads the arrival on each net up the branch and makes one move to the net nearest 0.3 ns. The repair of the latest branches sized up the cells on the way to the latest sink one at a time, but the latest sinks are many, and it also raised the slew before the sized cells (r39), so it was dropped. Splitting nets whose drivers were already the largest size put a buffer in front of late leaves and raised the insertion (r47, r49), so it was dropped as well. Cloning such a driver beside its far loads adds no stage, and r51 left two pins over 150 ps, but the clones' inputs then ran long and the sizing before them loaded the leaf gates, and insertion and skew came within 0.02 ns of their limits (r51) or over them (r52). The cap derate of the builder changed nothing.
 
 The pins over 150 ps at the typical corner are inputs of leaf and mid-level buffers on nets that an ``inv_16`` or a ``buf_16`` drives over long wires. The ECO stage's sizing removed the others.
 
@@ -178,3 +190,18 @@ r48 is the layout of r45 rebuilt from synthesis in the work tree at commit be11b
    clock tree (typ): FAIL, 5 clock-path pins over 150 ps at the typical corner
 
 The typical-corner slew stands in ``signoff/pending`` with its figure (205 ps worst).
+
+The sign-off of r48 (``make signoff SIGNOFF_FLAGS=--record`` in the work tree, 31 minutes in all) gave::
+
+   PASS  slack        42 of 42 items passed, 188 s
+   PASS  frozen       4 of 4 items passed
+   PASS  drc          3 of 3 items passed, 1139 s
+   PASS  lvs          11 of 11 items passed, 1215 s
+   PASS  mutants      2 of 2 items passed, 1240 s
+   SIGNOFF PASS coquina_sfmt_120: 31 passed; not applicable: levels, faults, record
+
+with setup +0.169 ns, hold +0.040 ns, 23.13 mW and 30,973 cells after synthesis, and its figures became ``runs/signoff.csv``. Eleven own checks passed and two failed: the clock-tree script at the typical corner, and the read-to-pin check, whose scan_mode run on the RTL with cell models failed one shift-mode check of the bench::
+
+   241817 ns ERROR sh_clk 0 for 1 scan_clk cycles in shift mode
+
+The same run fails with cell models of 0.01 ns and with the stream-loss gate replaced by a wire, and passes at 9.615 ns. The sign-off command's bench and gate-level runs pass it at 8.333 ns. Both failures stand in ``signoff/pending`` with their figures. The standby ratio passed at 13.2% (1.950 against 14.786 mW).

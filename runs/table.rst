@@ -307,3 +307,53 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.134
      - r26_masks_below_metal4
+   * - r30
+     - release 2.0 sources (1.1 RTL with the stream-loss change), 8.333 ns, no offset step
+     - GDS, path classes
+     - +0.112 (flow)
+     - n/a
+     - +0.060 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r30_speed_grade
+   * - r31
+     - as r30, macro clock offset
+     - GDS, clock tree
+     - +0.127 (flow)
+     - n/a
+     - +0.055 (flow)
+     - n/a
+     - n/a
+     - 3.133
+     - r30_speed_grade
+   * - r32
+     - as r31, e0299bc
+     - whole sign-off and own checks: 28 passed, 3 configuration errors, standby 15.3%
+     - +0.141
+     - 0
+     - +0.009
+     - n/a
+     - 0
+     - 3.133
+     - r30_speed_grade
+   * - r33 to r47, r49 to r54
+     - stream-loss registers on a leaf gate, tree settings
+     - GDS, clock tree
+     - +0.06 to +0.22 (flow)
+     - n/a
+     - +0.06 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r30_speed_grade
+   * - r48
+     - be11b36, six sinks a cluster, tree sizing
+     - whole sign-off with record, own checks (clock-tree, bench-latency fail)
+     - +0.169
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 3.139
+     - r30_speed_grade
