@@ -465,11 +465,11 @@ The root multiplexers are plain cells, and ``scan_mode`` also releases the reset
    * - Chain
      - In
      - Out
-     - Flops (r21)
+     - Flops (r48)
    * - 0 to 5
      - ``scan_in[0]`` to ``[5]``
      - ``scan_out[0]`` to ``[5]``
-     - 1,371 each
+     - 1,374 each
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
@@ -479,7 +479,7 @@ The root multiplexers are plain cells, and ``scan_mode`` also releases the reset
      - ``scan_out[7]``
      - 618, all on ``clk_rx``
 
-Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. The lengths in the table are those of release 1.0.1 (history); release 1.1 made chain 0 1,389 flops long (r27), and the lengths of release 2.0 are given in the README's release 2.0 section. In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.523 ns over all ``scan_clk`` sinks, the macro clock offset included, and an insertion of 2.594 ns at the slow corner, r31; 0.398 and 2.555 ns in r21). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
+Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. The lengths in the table are those of release 2.0 (r48), 10,230 flops in all. Release 1.0.1 had 1,371 flops on each of chains 0 to 5 (r21), and release 1.1 made chain 0 1,389 flops long (r27). In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.530 ns over all ``scan_clk`` sinks, the macro clock offset included, and an insertion of 2.654 ns at the slow corner, r48; 0.398 and 2.555 ns in r21). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
 
 Status flags
 ------------
@@ -489,7 +489,7 @@ In functional mode ``scan_out[7:0]`` carries the status flags of *Interface*, se
 Spare cells
 -----------
 
-The block carries 456 spare cells for changes in metal, in 19 groups of 24 (four ``sg13g2_sdfrbpq_1``, four ``sg13g2_nand2_1``, five ``sg13g2_nor2_1``, three ``sg13g2_inv_1``, three ``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, three ``sg13g2_a21oi_1`` and one ``sg13g2_buf_2``), with 152 tie cells that hold their inputs low. Six groups stand beside the scan sequencer's refresh and blanking control at the east end of the packet area, four beside the configuration registers in the north band, and nine cover the south strip, the west corridor, channel C and the north band at a pitch of about 1,000 by 560 um. Their names start with ``spare_g`` and the group number. They hold still (clocks, resets and inputs low, outputs open), draw leakage only, and are on no scan chain. The specification gives the placement rule (section Spare cells).
+The block carries 480 spare cells for changes in metal, in 20 groups of 24 (r48; 456 in 19 groups in releases 1.0.1 and 1.1) (four ``sg13g2_sdfrbpq_1``, four ``sg13g2_nand2_1``, five ``sg13g2_nor2_1``, three ``sg13g2_inv_1``, three ``sg13g2_mux2_1``, one ``sg13g2_xor2_1``, three ``sg13g2_a21oi_1`` and one ``sg13g2_buf_2``), with 160 tie cells that hold their inputs low. Six groups stand beside the scan sequencer's refresh and blanking control at the east end of the packet area, four beside the configuration registers in the north band, and ten cover the south strip, the west corridor, channel C and the north band at a pitch of about 1,000 by 560 um. Their names start with ``spare_g`` and the group number. They hold still (clocks, resets and inputs low, outputs open), draw leakage only, and are on no scan chain. The specification gives the placement rule (section Spare cells).
 
 Hand-off views
 --------------
