@@ -518,7 +518,9 @@ The power script breaks both figures down by class. In r12, 0.526 mW of the stan
      - 1.742
      - 12.987
 
-The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r18. These figures are estimates from routed layouts with nominal-RC extraction, measured at 9.615 ns. The power of release 2.0 at 8.333 ns, and its standby against full load, are given in the README's release 2.0 section.
+The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r18. These figures are estimates from routed layouts with nominal-RC extraction, measured at 9.615 ns.
+
+At 8.333 ns the trunk runs to 188 gates, and the stream-loss registers sit behind a leaf gate of their own (see Leaf gates). On the release 2.0 layout standby is 1.950 mW against 14.786 mW at full load, or 13.2% (r48). With the stream-loss registers on the ungated root it was 2.296 against 14.975 mW, or 15.3% (r32), which missed the limit. The power of the whole block in the workload run is 23.13 mW (r48), against 20.45 mW for release 1.1 at 9.615 ns (r29).
 
 Spare cells
 -----------
