@@ -205,3 +205,15 @@ with setup +0.169 ns, hold +0.040 ns, 23.13 mW and 30,973 cells after synthesis,
    241817 ns ERROR sh_clk 0 for 1 scan_clk cycles in shift mode
 
 The same run fails with cell models of 0.01 ns and with the stream-loss gate replaced by a wire, and passes at 9.615 ns. The sign-off command's bench and gate-level runs pass it at 8.333 ns. Both failures stand in ``signoff/pending`` with their figures. The standby ratio passed at 13.2% (1.950 against 14.786 mW).
+
+r55, r56: release runs
+----------------------
+
+r55 was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit a875d7d beside the locked limits. The sign-off command gave SIGNOFF PASS under the release bars (32 passed). Its own checks were stopped once the read-to-pin check left the scan_mode run out on the RTL (commit 8779778); its loop of own checks went on in the moved clone and wrote its last lines into the log of r56, where they stand among r56's lines (``own checks: 10 passed, 3 failed``, the stopped antenna check among the three).
+
+r56 is the same command in a clean clone of commit 8779778, with an empty build. It rebuilt the r48 layout byte for byte (DEF SHA-256 44192905...) and took 33 minutes::
+
+   SIGNOFF PASS coquina_sfmt_120: 32 passed; not applicable: levels, faults
+   own checks: 12 passed, 1 failed
+
+The failing own check is the clock-tree script at the typical corner, listed in ``signoff/pending``.

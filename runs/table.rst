@@ -357,3 +357,23 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.139
      - r30_speed_grade
+   * - r55
+     - release candidate a875d7d, clean clone
+     - make signoff --release: SIGNOFF PASS, own checks stopped
+     - +0.169
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 3.139
+     - r30_speed_grade
+   * - r56
+     - release 2.0, 8779778, clean clone
+     - make signoff --release: SIGNOFF PASS (32), own checks 12 of 13
+     - +0.169
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 3.139
+     - r30_speed_grade
