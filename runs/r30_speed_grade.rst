@@ -217,3 +217,8 @@ r56 is the same command in a clean clone of commit 8779778, with an empty build.
    own checks: 12 passed, 1 failed
 
 The failing own check is the clock-tree script at the typical corner, listed in ``signoff/pending``.
+
+The kit's extra DRC rules ran on a copy of r48's GDS and DEF (SHA-256 of the DEF 44192905..., the layout of r56) from ``signoff/coquina_sfmt_120_full_drc.toml`` with ``--only drc``: no marker under 862 rules, 7,029 s in all, 6,484 s of them for the extra deck on one core::
+
+   PASS  drc          3 of 3 items passed, 7029 s
+   Number of DRC errors for maximum rule set: 0
