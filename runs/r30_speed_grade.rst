@@ -222,3 +222,16 @@ The kit's extra DRC rules ran on a copy of r48's GDS and DEF (SHA-256 of the DEF
 
    PASS  drc          3 of 3 items passed, 7029 s
    Number of DRC errors for maximum rule set: 0
+
+r57: release 1.1 rebuilt
+------------------------
+
+``make release-1.1`` in the work tree at commit 439cf3a cloned the repository at f695a1e into ``build/release_1_1`` and ran that commit's ``make signoff`` there, in 62 minutes::
+
+   SIGNOFF PASS coquina_sfmt: 30 passed; not applicable: lock, frozen, levels, faults
+   own checks: 13 passed, 0 failed
+   SIGNOFF PASS coquina_sfmt_eco: 31 passed; not applicable: lock, levels, faults
+   own checks: 9 passed, 0 failed
+   signoff: release 1.0.1 and the stream-loss change passed
+
+The lock check is not applicable there, because no locked limits stand beside the clone.

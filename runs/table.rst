@@ -377,3 +377,13 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.139
      - r30_speed_grade
+   * - r57
+     - release 1.1 (f695a1e), rebuilt by make release-1.1
+     - both configurations SIGNOFF PASS, own checks 13 and 9, mask target
+     - +0.944
+     - 0
+     - +0.036
+     - n/a
+     - 0
+     - 3.134
+     - r30_speed_grade
