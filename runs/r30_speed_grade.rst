@@ -234,4 +234,4 @@ r57: release 1.1 rebuilt
    own checks: 9 passed, 0 failed
    signoff: release 1.0.1 and the stream-loss change passed
 
-The lock check is not applicable there, because no locked limits stand beside the clone.
+Both DEFs are those of r29 (SHA-256 070ff884... for 1.0.1 and 0b71316f... for the change). The lock check is not applicable there, because no locked limits stand beside the clone.
