@@ -565,7 +565,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/fill.mk constraints/func
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/spare_cells.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/post_cts.tcl flow/macro_clock_offset.tcl flow/clock_slew.tcl $(STAMPS)/cts_args
 ROUTE_INPUTS = $(STAMPS)/cts flow/input_diodes.tcl
-ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/fill.mk $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/cut_resistance.tcl flow/clock_nets.tcl flow/macro_offset_eco.tcl flow/fill.mk $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco
 
 .PHONY: FORCE cts route eco final signoff views power-sources layout-picture
@@ -715,7 +715,7 @@ power-sources: final
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
-VIEW_INPUTS = $(STAMPS)/final flow/views.tcl flow/views_sdc.tcl scripts/lef_antenna.tcl scripts/view_header.py \
+VIEW_INPUTS = $(STAMPS)/final flow/views.tcl flow/cut_resistance.tcl flow/views_sdc.tcl scripts/lef_antenna.tcl scripts/view_header.py \
               constraints/func.sdc constraints/shift.sdc tools/tools.mk
 VIEW_RUN = RESULTS_DIR=$(abspath $(RESULTS)) VIEW_DIR=$(abspath $(VIEWS)) PROJECT_DIR=$(CURDIR) $(LAYOUT_SHELL) -threads 4 -exit
 TEXT_VIEWS = coquina_sfmt.lef $(VIEW_CORNERS:%=coquina_sfmt_%.lib) $(VIEW_MODES:%=coquina_sfmt_%.sdc)

@@ -12,6 +12,7 @@ foreach {corner suffix sram_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast f
 }
 read_db $results/$::env(ECO_IN).odb
 source $platform/setRC.tcl
+source $::env(PROJECT_DIR)/flow/cut_resistance.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -144,6 +145,12 @@ if {$mode eq "shift"} {
 # The tree stage sizes by estimated wires, and routing left some inner tree nets of clk_core at up to
 # 0.29 ns at the slow corner, over the 150 ps that the clock-tree script allows at the typical corner.
 if {$mode eq "func"} {
+  # timing on the extracted wires first
+  # The session's first update times the router's estimate. Up to r57 this step sized by that
+  # estimate, on which a 1,000 um tree net read 125 ps at the slow corner for the 182 ps of its
+  # extracted wires, and the macro offset below needs the routed arrivals too.
+  eco_update_routed
+  source $::env(PROJECT_DIR)/flow/macro_offset_eco.tcl
   set slew_aim 0.17
   set sizes {2 4 8 16}
   set block [ord::get_db_block]
@@ -180,6 +187,45 @@ if {$mode eq "func"} {
     eco_update_routed
   }
   puts "eco ($mode): $resized clock-tree drivers one size larger for slew"
+
+  # nets still over the aim behind the largest drivers, routed again wider
+  # Sizing ends at inv_16 and buf_16. Some leaf gates of the configuration registers sit north of a
+  # frame bank with a few of their registers south of it, and the router takes their tree nets round
+  # the bank's west end: 1,260 to 1,880 um behind an inv_16 or buf_16, with 0.167 to 0.231 ns at the
+  # slow corner on extracted wires (r65). Each such net gets twice the width and spacing on Metal2 to
+  # Metal5, which about halves its wire resistance, and is routed again.
+  set wide_aim 0.15
+  set wide {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_16$} $master -> kind]} continue
+    set net [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      foreach side {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $side]
+        if {[string is double -strict $value] && $value > $worst} { set worst $value }
+      }
+    }
+    if {$worst > $wide_aim} { lappend wide [list $worst $net] }
+  }
+  if {[llength $wide]} {
+    if {[$block findNonDefaultRule clock_wide] eq "NULL"} {
+      create_ndr -name clock_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+    }
+    global_route -start_incremental
+    foreach entry $wide {
+      set net [lindex $entry 1]
+      assign_ndr -ndr clock_wide -net [$net getName]
+      odb::dbWire_destroy [$net getWire]
+      puts [format "eco (%s): %s at %.3f ns routed wide" $mode [$net getName] [lindex $entry 0]]
+    }
+    global_route -end_incremental
+    detailed_route
+    eco_update_routed
+  }
+  puts [format "eco (%s): %d clock-tree nets behind the largest drivers over %.2f ns routed wide" $mode [llength $wide] $wide_aim]
 }
 
 # setup and hold of this mode on the extracted layout

@@ -11,6 +11,7 @@ read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_$sram_suffix.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_suffix.lib
 read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PROJECT_DIR)/flow/cut_resistance.tcl
 
 # functional constraints behind the built tree
 set ::clock_tree_built 1

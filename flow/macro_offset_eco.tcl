@@ -1,0 +1,83 @@
+# the 1024x64 clock offset again on routed wires
+# The tree stage makes each macro's offset on estimated wires. Once routed, the offsets came out up
+# to 0.045 ns under and 0.031 ns over that estimate, and one frame bank fell to 0.247 ns, under the
+# 0.25 ns of the specification (r60). A macro whose routed offset is under
+# offset_low moves its clock pin once more, to the net of its own subtree (below the same gate or
+# root multiplexer, through buffers and inverters only, with the polarity of its own net) whose
+# routed arrival comes nearest to the aim without falling under offset_low. The nets are those up its
+# own branch and those that pass within offset_reach of the pin. The moved nets are routed again.
+set offset_aim 0.30
+set offset_low 0.27
+set offset_reach 150.0
+
+source $::env(PROJECT_DIR)/flow/clock_nets.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist" ? $inst : [continue]}
+}]
+if {[llength $macros] != 8} { error "[llength $macros] 1024x64 macros found, expected 8" }
+
+set moves {}
+foreach inst $macros {
+  set name [$inst getName]
+  set clock_term [$inst findITerm A_CLK]
+  set capture [clock_capture_mean $name]
+  set own [$clock_term getNet]
+  set offset [expr {$capture - [clock_pin_arrival $clock_term]}]
+  if {$offset >= $offset_low} {
+    puts [format "eco (%s): %s offset %.3f ns on routed wires, kept" $mode $name $offset]
+    continue
+  }
+  lassign [$clock_term getAvgXY] ok x y
+  set branch [clock_branch $own]
+  lassign [lindex $branch end] root root_inversions
+  set parity [expr {$root_inversions % 2}]
+
+  # candidates: the branch up, and the subtree's nets within reach, each of the pin's polarity
+  set candidates {}
+  foreach entry [lrange $branch 1 end] {
+    lassign $entry net inversions
+    if {$inversions % 2} continue
+    set driver [clock_driver [lindex [lindex $branch [expr {[lsearch -index 0 $branch $net] - 1}]] 0]]
+    lappend candidates [list $net [clock_pin_arrival [$driver findITerm A]] 0.0]
+  }
+  foreach entry [clock_subtree $root] {
+    lassign $entry net inversions
+    if {$net eq $own || ($inversions % 2) != $parity || [lsearch -index 0 $candidates $net] >= 0} continue
+    set load [clock_nearest_load $net $x $y $dbu]
+    if {$load eq "" || [lindex $load 1] > $offset_reach} continue
+    lappend candidates [list $net [clock_pin_arrival [lindex $load 0]] [lindex $load 1]]
+  }
+
+  set best ""
+  foreach candidate $candidates {
+    set candidate_offset [expr {$capture - [lindex $candidate 1]}]
+    if {$candidate_offset < $offset_low} continue
+    if {$best eq "" || abs($candidate_offset - $offset_aim) < abs([lindex $best 3] - $offset_aim)} {
+      set best [list {*}$candidate $candidate_offset]
+    }
+  }
+  if {$best eq ""} {
+    error [format "macro offset: %s at %.3f ns on routed wires, and none of %d nets of its subtree reaches %.2f ns" \
+      $name $offset [llength $candidates] $offset_low]
+  }
+  lappend moves [list $inst $best]
+  puts [format "eco (%s): %s offset %.3f ns on routed wires, moves to %s (%d nets), load %.0f um away, offset %.3f ns before the move" \
+    $mode $name $offset [[lindex $best 0] getName] [llength $candidates] [lindex $best 2] [lindex $best 3]]
+}
+
+if {[llength $moves]} {
+  global_route -start_incremental
+  set old {}
+  foreach move $moves {
+    lassign $move inst best
+    lappend old [clock_move [$inst findITerm A_CLK] [lindex $best 0]]
+  }
+  clock_prune $old
+  global_route -end_incremental
+  detailed_route
+  eco_update_routed
+}
+puts "eco ($mode): [llength $moves] macro clock pins moved for the offset"
