@@ -387,3 +387,33 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.134
      - r30_speed_grade
+   * - r58 to r64
+     - release 2.0 RTL, clock-tree trials
+     - GDS, clock tree
+     - -0.079 to +0.219 (flow)
+     - n/a
+     - +0.040 to +0.042 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r58_clock_slew
+   * - r65
+     - 422d7e9, LEF cut resistances, ECO sizing on extracted wires, five tree nets wide, offset on routed wires
+     - GDS, every clock-tree check passes
+     - +0.224 (flow)
+     - n/a
+     - +0.048 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r58_clock_slew
+   * - r66
+     - a493a91, layout r65
+     - whole sign-off with record, own checks 13 of 13
+     - +0.170
+     - 0
+     - +0.028
+     - n/a
+     - 0
+     - 3.139
+     - r58_clock_slew
