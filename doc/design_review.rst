@@ -212,7 +212,7 @@ Findings G1 to G5 come from the review of the speed-grade plan, which was drafte
      - At 125 MHz the 1024x64 read needs about 8.02 ns at the slow corner (7.69 ns derated clock-to-output and 0.33 ns of scan-flop setup) against 7.71 ns. A planned offset of 0.3 ns nets only 0.23 to 0.26 ns under OCV, and the frame banks read 16 cycles in a row, so no two-cycle read can help.
      - serious
      - The grade is 120 MHz (8.333 ns), where the read has about +0.02 ns at zero offset. Each 1024x64 clock pin is early against its own capture flops by about 0.3 ns, taken from its own branch of the tree. The offset counts in the 0.6 ns skew limit with the SRAM clock pins, in ``clk_core`` and in ``scan_clk`` over both trees.
-     - Sign-off setup at the slow corner. ``make clock-tree``: offset per macro, insertion and skew per domain. ``make timing-classes``: read +0.224 ns (r48).
+     - Sign-off setup at the slow corner. ``make clock-tree``: offset per macro, insertion and skew per domain. ``make timing-classes``: read +0.224 ns (r48), +0.225 ns (r65).
    * - G2
      - The stream-loss timeout counts refreshes, which shrink with the clock. A sender set up for release 1.1 blanks a live stream. At 125 MHz a 60 Hz source with a timeout of 62 went dark for about 11 of every 72 refreshes.
      - serious
@@ -222,7 +222,7 @@ Findings G1 to G5 come from the review of the speed-grade plan, which was drafte
      - The plan said that the macro inputs have negative setup. The enables need +0.32 to +0.97 ns (``A_MEN``, ``A_WEN``) and up to +0.65 ns (``A_REN``) at the slow corner, and the offset comes out of these paths.
      - minor
      - Setup is quoted per pin in the specification, and the enable paths are timed at the offset.
-     - Sign-off setup at the macro pins. ``make timing-classes``: ``A_MEN`` +5.393, ``A_WEN`` +4.747, ``A_REN`` +4.910 ns (r48).
+     - Sign-off setup at the macro pins. ``make timing-classes``: ``A_MEN`` +5.393, ``A_WEN`` +4.747, ``A_REN`` +4.910 ns (r48); +5.391, +4.746, +4.909 ns (r65).
    * - G4
      - A proof of a two-cycle read that only asks the enables to hold hides a second access at the middle edge, which the Liberty arc and the macro model both pass.
      - minor
@@ -237,17 +237,17 @@ Findings G1 to G5 come from the review of the speed-grade plan, which was drafte
      - A fixed advance of 0.3 ns does not fit the skew limit on the tree of release 1.1. Its earliest ``clk_core`` sink was a frame-bank clock pin at 2.133 ns and its latest a flop at 2.531 ns. Advancing that pin 0.3 ns gives 0.698 ns of skew, and 0.698 ns in shift mode.
      - serious
      - The offset is measured, not imposed. The tree stage reads the arrival on each net up each 1024x64 clock pin's own branch and moves the pin to the net nearest 0.3 ns before the mean of its capture flops, never under 0.25 ns (``flow/macro_clock_offset.tcl``). The clock-tree script judges skew with the SRAM pins and fails on an offset under 0.25 ns.
-     - ``make clock-tree``: offsets 0.268 to 0.374 ns, ``clk_core`` skew 0.530 ns, ``scan_clk`` 0.530 ns (r48). ``make clock-tree-offset-bad``.
+     - ``make clock-tree``: offsets 0.268 to 0.374 ns, ``clk_core`` skew 0.530 ns, ``scan_clk`` 0.530 ns (r48); 0.287 to 0.374 ns and 0.492 ns on the release layout (r66), after the ECO stage's second look on routed wires (``flow/macro_offset_eco.tcl``). ``make clock-tree-offset-bad``.
    * - G7
      - The proposed lane stage breaks the drop-in claim. Status flag 0 would be high for 941 cycles a row instead of 940, and every commit that waits for the window would move one cycle later.
      - minor
-     - No lane stage is added. The lane's column-gain product has +0.604 ns (r30), +0.292 ns (r31) and +0.852 ns (r48) at 8.333 ns after repair, so the window, the flags and the commits are those of release 1.1.
+     - No lane stage is added. The lane's column-gain product has +0.604 ns (r30), +0.292 ns (r31) and +0.852 ns (r48, r65) at 8.333 ns after repair, so the window, the flags and the commits are those of release 1.1.
      - ``+test=workload``: 940 cycles a row at 8.333 ns. ``make timing-classes``.
    * - G8
      - The Makefile ran the power activity, and two bad cases, without ``+period_ns``. The bench then runs at 9.615 ns, so standby against full load would be measured at 104 MHz.
      - serious
      - Every bench call of the Makefile takes its arguments from the design description. The power script fails on activity whose ``clk_core`` period differs from the constraints'.
-     - ``make power-ratio``: 13.2% at 8.333 ns (r48). ``make power-period-bad``.
+     - ``make power-ratio``: 13.2% at 8.333 ns (r48, r66). ``make power-period-bad``.
    * - G9
      - Figures in nanoseconds change with the period, and three of them break the drop-in claim. ``sh_clk`` goes from 26 to 30 MHz, the functional-mode budgets of the test ports from 4.81 to 4.17 ns, and the reset bound from 4.8 to 4.1 ns.
      - minor

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. They describe release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) and is a drop-in for release 1.1 with the exceptions listed in section Release 2.0. Figures marked r30 and r31 come from the first two routed layouts of release 2.0, and r48 is its released layout. Figures marked r21 come from the run that closed release 1.0.1, whose record is kept with the runs; they are history, measured at 104 MHz (9.615 ns), and are kept where release 2.0 gives no figure of its own in these notes.
+Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. They describe release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) and is a drop-in for release 1.1 with the exceptions listed in section Release 2.0. Figures marked r30 and r31 come from the first two routed layouts of release 2.0. Its released layout is r65, signed off in r66, which shares synthesis, placement and the built clock tree with the earlier layout r48; figures fixed before the ECO stage (chains, spare cells) are marked r48. Figures marked r21 come from the run that closed release 1.0.1, whose record is kept with the runs; they are history, measured at 104 MHz (9.615 ns), and are kept where release 2.0 gives no figure of its own in these notes.
 
 Pin order
 ---------
@@ -35,7 +35,7 @@ Clocks
 
 ``clk_core`` (120 MHz, 8.333 ns; 104 MHz, 9.615 ns, in releases 1.0 to 1.1) enters on the west edge and ``clk_rx`` (62.5 MHz, 16 ns) on the south edge. Each passes a scan multiplexer at its root and then its own tree. ``clk_core`` feeds a trunk with four regional clock gates fixed at taps and 184 leaf gates. ``sh_clk`` (``clk_core`` / 4, 30 MHz, 33.332 ns) is made in the block and leaves it as a data output. ``scan_clk`` (25 MHz, 40 ns) drives both trees in shift mode only.
 
-The latency is the late arrival of the rising edge at the sinks from each clock pin, with the 5% derates of the constraints, over all clock pins of flops and SRAM macros, with nominal-RC extraction. The chip's clock tree must balance its own sinks against it, at each corner. ``scan_clk`` in shift mode reaches the same sinks through both trees. On the routed layout of release 2.0 (r48) at the slow corner:
+The latency is the late arrival of the rising edge at the sinks from each clock pin, with the 5% derates of the constraints, over all clock pins of flops and SRAM macros, with nominal-RC extraction. The chip's clock tree must balance its own sinks against it, at each corner. ``scan_clk`` in shift mode reaches the same sinks through both trees. On the routed layout of release 2.0 (r66) at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +47,16 @@ The latency is the late arrival of the rising edge at the sinks from each clock 
      - Skew (ns)
    * - ``clk_core``
      - 2.100
-     - 2.629
-     - 0.530
+     - 2.591
+     - 0.492
    * - ``clk_rx``
      - 1.085
      - 1.126
      - 0.041
    * - ``scan_clk`` (shift mode)
      - 2.124
-     - 2.654
-     - 0.530
+     - 2.616
+     - 0.492
 
 The earliest ``clk_core`` and ``scan_clk`` sinks are the clock pins of the 1024x64 macros, which are early by the planned offset (see Release 2.0). The latency of release 2.0 at the typical and fast corners comes from its sign-off run and is given in the README's release 2.0 section. The latency of release 1.0.1 (r21), history, at the three corners:
 
@@ -329,7 +329,7 @@ Other figures change with the period without adding a demand on the chip:
      - 1.2 ns at most
      - 1.2 ns at most, independent of the period
 
-**Macro clock offset.** At 8.333 ns the read of each 1024x64 macro closes only with the macro's clock pin early against its own capture flops, by a planned offset of 0.3 ns nominal. The clock-tree stage makes it by moving each macro clock pin up its own branch of the tree to the net whose arrival is nearest 0.3 ns before its capture flops (``flow/macro_clock_offset.tcl``), and the offset counts in the 0.6 ns skew limit of ``clk_core`` and of ``scan_clk`` over both trees (*Specification*, section Clock plan). The offset lies inside the block and asks nothing of the chip, but it lowers the earliest sink arrival in the latency table of section Clocks. Measured on the routed layout of release 2.0 (r48) at the slow corner:
+**Macro clock offset.** At 8.333 ns the read of each 1024x64 macro closes only with the macro's clock pin early against its own capture flops, by a planned offset of 0.3 ns nominal. The clock-tree stage makes it by moving each macro clock pin up its own branch of the tree to the net whose arrival is nearest 0.3 ns before its capture flops (``flow/macro_clock_offset.tcl``), the ECO stage reads it again on routed wires and moves a pin under 0.27 ns once more within its own subtree (``flow/macro_offset_eco.tcl``), and the offset counts in the 0.6 ns skew limit of ``clk_core`` and of ``scan_clk`` over both trees (*Specification*, section Clock plan). The offset lies inside the block and asks nothing of the chip, but it lowers the earliest sink arrival in the latency table of section Clocks. Measured on the routed layout of release 2.0 (r66; path slack r65, ``make timing-classes``) at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -337,27 +337,27 @@ Other figures change with the period without adding a demand on the chip:
 
    * - Figure, slow corner
      - Limit or plan
-     - r48
+     - r66
    * - Offset of the six frame banks
      - 0.3 ns planned
-     - 0.268 to 0.374 ns
+     - 0.287 to 0.374 ns
    * - Offset of the two plane buffers
      - 0.3 ns planned
      - 0.349 and 0.326 ns
    * - ``clk_core`` insertion and skew, SRAM clock pins included
      - 2.7 / 0.6 ns
-     - 2.629 / 0.530 ns
+     - 2.591 / 0.492 ns
    * - ``scan_clk`` in shift mode, both trees
      - 2.7 / 0.6 ns
-     - 2.654 / 0.530 ns
+     - 2.616 / 0.492 ns
    * - ``clk_rx`` insertion and skew
      - 2.7 / 0.6 ns
      - 1.126 / 0.041 ns
    * - Setup slack of the 1024x64 read into its capture flop
      - 0 ns or more
-     - +0.224 ns (+0.114 ns on r30, without the offset step)
+     - +0.225 ns (+0.114 ns on r30, without the offset step)
 
-The figures that only the sign-off run of release 2.0 gives, among them the final setup and hold slack, the power at full load and in standby and their ratio, the cell count, the chain lengths and the clock latency at the typical and fast corners, are given in the README's release 2.0 section. The rest of these notes gives release 2.0's figures where they are marked r30, r31 or r48 or stated for 8.333 ns, and otherwise the figures of release 1.0.1 (r21) as history.
+The figures that only the sign-off run of release 2.0 gives, among them the final setup and hold slack, the power at full load and in standby and their ratio, the cell count, the chain lengths and the clock latency at the typical and fast corners, are given in the README's release 2.0 section. The rest of these notes gives release 2.0's figures where they are marked r30, r31, r48, r65 or r66 or stated for 8.333 ns, and otherwise the figures of release 1.0.1 (r21) as history.
 
 Release 1.1 (history)
 ---------------------
@@ -479,7 +479,7 @@ The root multiplexers are plain cells, and ``scan_mode`` also releases the reset
      - ``scan_out[7]``
      - 618, all on ``clk_rx``
 
-Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. The lengths in the table are those of release 2.0 (r48), 10,230 flops in all. Release 1.0.1 had 1,371 flops on each of chains 0 to 5 (r21), and release 1.1 made chain 0 1,389 flops long (r27). In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.530 ns over all ``scan_clk`` sinks, the macro clock offset included, and an insertion of 2.654 ns at the slow corner, r48; 0.398 and 2.555 ns in r21). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
+Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. The lengths in the table are those of release 2.0 (r48), 10,230 flops in all. Release 1.0.1 had 1,371 flops on each of chains 0 to 5 (r21), and release 1.1 made chain 0 1,389 flops long (r27). In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.492 ns over all ``scan_clk`` sinks, the macro clock offset included, and an insertion of 2.616 ns at the slow corner, r66; 0.398 and 2.555 ns in r21). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
 
 Status flags
 ------------

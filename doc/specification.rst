@@ -3,7 +3,7 @@ Specification
 
 Coquina-SFMT is the pixel mapper and scan formatter of an LED receiving-card controller. It takes pixel and configuration packets from the Ethernet MAC on a 32-bit AXI4-Stream, keeps two frames in six frame banks, corrects every pixel for gamma and seam gain, and drives a cabinet region of 64 columns by 128 rows through 16 shift-register ports at 1/8 scan with 14-bit grayscale. The block is one flat level, ``coquina_sfmt``, in IHP SG13G2, with nine SRAM macros and 30,834 cells after synthesis (r05).
 
-This document describes release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) on a new base-layer layout. Releases 1.0 to 1.1 ran it at 104 MHz (9.615 ns). Release 2.0 is a drop-in for release 1.1: the outline (die 3,020.16 by 1,958.04 um), the ports, the pins and their order are those of 1.1, and the function at the ports is cycle for cycle that of 1.1. Its RTL is the RTL of release 1.1 with the stream-loss change, which release 1.1 made as a patch in metal, merged into the sources as the module ``stream_loss`` of the scan sequencer. No pipeline stage was added (see Row schedule). The figures in nanoseconds and microseconds change with the period, and those that the chip sees are listed in the *Integration notes*, section Release 2.0. Figures named r30 and r31 come from the first two routed layouts at 8.333 ns, and r48 is the layout of release 2.0; figures named by earlier runs come from releases 1.0 to 1.1 at 9.615 ns and are kept where they still hold.
+This document describes release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) on a new base-layer layout. Releases 1.0 to 1.1 ran it at 104 MHz (9.615 ns). Release 2.0 is a drop-in for release 1.1: the outline (die 3,020.16 by 1,958.04 um), the ports, the pins and their order are those of 1.1, and the function at the ports is cycle for cycle that of 1.1. Its RTL is the RTL of release 1.1 with the stream-loss change, which release 1.1 made as a patch in metal, merged into the sources as the module ``stream_loss`` of the scan sequencer. No pipeline stage was added (see Row schedule). The figures in nanoseconds and microseconds change with the period, and those that the chip sees are listed in the *Integration notes*, section Release 2.0. Figures named r30 and r31 come from the first two routed layouts at 8.333 ns. r65 is the layout of release 2.0, signed off in r66; it shares synthesis, placement and the built clock tree with the earlier layout r48 and differs from it in the ECO stage (see Clock plan, Tree sizing), so figures fixed before that stage are named by r48 where they were first measured. Figures named by earlier runs come from releases 1.0 to 1.1 at 9.615 ns and are kept where they still hold.
 
 The ports, the packet formats, the configuration entries, the correction formula, the display timing and the effect of each reset are specified in the document *Interface*. This document describes how the block meets them, and derives the sizes and margins of the implementation.
 
@@ -295,35 +295,37 @@ Insertion is counted at the slow corner to all clock pins, the SRAM clock pins i
 
    * - Domain, slow corner, SRAM clock pins included
      - Limit (ns)
-     - r48, release 2.0 (ns)
+     - r66, release 2.0 (ns)
      - r21, release 1.0.1 (ns)
    * - ``clk_core`` insertion / skew
      - 2.7 / 0.6
-     - 2.629 / 0.530
+     - 2.591 / 0.492
      - 2.531 / 0.398
    * - ``scan_clk`` in shift mode, both trees, insertion / skew
      - 2.7 / 0.6
-     - 2.654 / 0.530
+     - 2.616 / 0.492
      - 2.555 / 0.398
    * - ``clk_rx`` insertion / skew
      - 2.7 / 0.6
      - 1.126 / 0.041
      - 1.306 / 0.076
 
-The ``clk_core`` and ``scan_clk`` skew of r48 includes the planned offset of the 1024x64 clock pins (see Macro clock offset). In r21 the worst clock-pin slew at the typical corner was 116 ps, against 150 ps. In r48 five pins of the tree exceed it, by up to 55 ps (see Tree sizing below). ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits. It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout).
+The ``clk_core`` and ``scan_clk`` skew of r66 includes the planned offset of the 1024x64 clock pins (see Macro clock offset). The worst clock-path slew at the typical corner, over every pin of the tree, is 127 ps against 150 ps (r66; 116 ps in r21). On the first layout of release 2.0 that was read with the sign-off parasitics, r48, five pins reached 162 to 205 ps (see Tree sizing below). ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits. It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout).
 
-Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns. On the release 2.0 layout r48 it is 2.629 ns, which leaves 0.071 ns. The configuration registers, three gates deep, are the latest sinks, and small changes of the netlist moved their branch by up to 0.3 ns (runs r33 to r47).
+Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns. On the release 2.0 layout it is 2.591 ns, which leaves 0.109 ns, and 0.084 ns for ``scan_clk`` in shift mode (r66). The latest sinks are configuration registers, three gates deep, and registers of the corner turn below its leaf gates, and small changes of the netlist moved the latest branch by up to 0.3 ns (runs r33 to r47; with the layout tool's timing, r60 to r64).
 
-Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 6.7 ns at 8.333 ns (the period less 0.9 ns of early arrival, the 0.29 ns of uncertainty and the flop and gate overheads, derived; about 8 ns at 9.615 ns), and its worst setup slack is +5.435 ns (r48). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
+Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 6.7 ns at 8.333 ns (the period less 0.9 ns of early arrival, the 0.29 ns of uncertainty and the flop and gate overheads, derived; about 8 ns at 9.615 ns), and its worst setup slack is +5.440 ns (r65, ``make timing-classes``). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
 
 Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r21), against the required 85%. The 76 spare flip-flops, whose clocks are tied off, are left out of the count (r21). All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
 
-``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.126 ns of insertion and 0.041 ns of skew (r48; 1.306 and 0.076 ns in r21). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
+``clk_rx`` enters on the south edge in the packet area and has no regional gate. Its tree is small, and it is held to the same insertion and skew limits. It measures 1.126 ns of insertion and 0.041 ns of skew (r66; 1.306 and 0.076 ns in r21). In shift mode ``scan_clk`` drives both trees, and a delay line on its arm into the ``clk_rx`` root multiplexer brings the ``clk_rx`` flops to the mean arrival of the ``clk_core`` flops. Without it the crossings from ``clk_rx`` to ``clk_core`` registers missed hold in shift mode by up to 0.15 ns.
 
 Macro clock offset
 ~~~~~~~~~~~~~~~~~~
 
 At 8.333 ns the read of a 1024x64 macro into its capture flop closes only if the macro's clock pin is early against those flops (see Sizes and margins). Each of the eight 1024x64 macros therefore has a planned clock offset of 0.3 ns nominal: its ``A_CLK`` pin arrives that much before the mean arrival of its own capture flops. The offset is made by the clock-tree stage after the tree is built (``flow/macro_clock_offset.tcl``). It reads the arrival on each net up the macro's own branch, at most three buffers up, and moves the clock pin once, to the net whose arrival comes nearest to 0.3 ns before the mean of its capture flops without falling under 0.25 ns. Buffers that are left without a load are removed. The capture flops keep their place in the tree, so the offset never delays them, and insertion can only fall. The 256x32 gain table has no offset.
+
+On routed wires the offsets came out up to 0.045 ns under and 0.031 ns over the tree stage's estimate, and one frame bank fell to 0.247 ns (r60). The ECO stage therefore reads each offset again on extracted wires (``flow/macro_offset_eco.tcl``). A macro under 0.27 ns moves its clock pin once more, to the net of its own subtree (the nets below the same gate through buffers and inverters only, with the polarity of its own net) whose routed arrival comes nearest to 0.3 ns without falling under 0.27 ns. Its candidates are the nets up its own branch and those within 150 um of the pin, so the macro stays behind the same gate and the function is unchanged. In r65 the frame bank ``u_bank_0r`` moved, from 0.269 ns on the ECO stage's reading; the clock-tree script gives it 0.328 ns in r66, against 0.268 ns in r48.
 
 The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_core`` and in ``scan_clk`` over both trees in shift mode. A macro clock pin 0.3 ns ahead of its capture flops stays within the limit only if those flops arrive no earlier than the latest sink of the domain less 0.3 ns (0.6 ns less the offset). The clock-tree script reports the offset of each macro at the slow corner and fails on one under 0.25 ns (``make clock-tree-offset-bad`` shows the failure).
 
@@ -334,15 +336,15 @@ The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_c
    * - Slow corner
      - Planned (ns)
      - r30, no offset step (ns)
-     - r48 (ns)
+     - r66 (ns)
    * - Offset of the 1024x64 macros
      - 0.3 (floor 0.25)
      - 0.163 to 0.200
-     - 0.268 to 0.374
+     - 0.287 to 0.374
    * - Of which the six frame banks
      - 0.3
      - 0.168 to 0.192
-     - 0.268 to 0.374
+     - 0.287 to 0.374
    * - Of which the two plane buffers
      - 0.3
      - 0.163 and 0.200
@@ -350,14 +352,16 @@ The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_c
    * - Worst setup slack of the 1024x64 read into its capture flop
      - about +0.25 (derived under Sizes and margins)
      - +0.114
-     - +0.224
+     - +0.225 (r65, ``make timing-classes``)
 
-On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, without the offset step. With the step, r48 holds the insertion and skew of every domain within the limits (see the table of totals above). A first form of the step, which walked up one buffer at a time (r31 to r33), could overshoot: one frame bank reached 0.557 ns in r33 and set the skew.
+On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, without the offset step. With the step, r66 holds the insertion and skew of every domain within the limits (see the table of totals above). A first form of the step, which walked up one buffer at a time (r31 to r33), could overshoot: one frame bank reached 0.557 ns in r33 and set the skew.
 
 Tree sizing
 ~~~~~~~~~~~
 
-The builder aims its slew at the register pins only. Two steps size the inner nets of the tree. After the macro offset, every tree net whose estimated slew exceeds 0.16 ns at the slow corner gets its driver one size larger (``flow/clock_slew.tcl``). In the ECO stage the same is done on routed and extracted wires with an aim of 0.17 ns. Five tree pins of r48 stay over 150 ps at the typical corner (up to 205 ps). Their nets are driven by ``inv_16`` or ``buf_16`` cells over long wires, so no larger size exists, and splitting them onto new buffers raised the insertion over its limit (r47, r49). They stand as an open item.
+The builder aims its slew at the register pins only. Three steps size the inner nets of the tree. After the macro offset, every tree net whose estimated slew exceeds 0.16 ns at the slow corner gets its driver one size larger (``flow/clock_slew.tcl``). In the ECO stage the same is done on extracted wires with an aim of 0.17 ns. A tree net that is still over 0.15 ns at the slow corner behind an ``inv_16`` or ``buf_16``, for which no larger size exists, is routed again at twice the width and spacing on Metal2 to Metal5, which about halves its wire resistance.
+
+These nets are the tree nets of some leaf gates of the configuration registers. Such a gate stands north of the frame bank ``u_bank_1r`` with a few of its registers south of it, and the router takes the net round the bank's west end, since the bank blocks Metal1 to Metal4: 1,260 to 1,880 um of wire for a half perimeter of 435 to 713 um. In r48 five pins on four such nets had 162 to 205 ps at the typical corner. Two faults of the flow had hidden them: the platform's RC settings gave the vias a tenth of the LEF's resistance, which the sign-off extraction uses (the flow read 156 ps where sign-off read 205 ps), and the ECO's sizing read slews on the router's estimate instead of the extracted wires. Both are fixed (``flow/cut_resistance.tcl``, also read by the hand-off views). Copies of the leaf gates beside their far registers removed the detours but moved the configuration region's tree across the bank, and the builder balanced the other regions to it: ``scan_clk`` then reached 2.710 ns in shift mode (r60, r61). Sizing or moving the latest leaves made the tree later still (r62, r63), and so did routing the builder's upper levels wide (r64). On r65 five nets are routed wide, and the worst pin of the tree has 127 ps at the typical corner (r66). At the slow corner, where the specification sets no limit on the tree's inner pins, 25 pins exceed 150 ps, the worst at 166 ps (r66; 28 pins and 229 ps in r48). The records are in ``runs/r58_clock_slew.rst``.
 
 Leaf gates
 ~~~~~~~~~~
@@ -520,12 +524,12 @@ The power script breaks both figures down by class. In r12, 0.526 mW of the stan
 
 The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r18. These figures are estimates from routed layouts with nominal-RC extraction, measured at 9.615 ns.
 
-At 8.333 ns the trunk runs to 188 gates, and the stream-loss registers sit behind a leaf gate of their own (see Leaf gates). On the release 2.0 layout standby is 1.950 mW against 14.786 mW at full load, or 13.2% (r48). With the stream-loss registers on the ungated root it was 2.296 against 14.975 mW, or 15.3% (r32), which missed the limit. The power of the whole block in the workload run is 23.13 mW (r48), against 20.45 mW for release 1.1 at 9.615 ns (r29).
+At 8.333 ns the trunk runs to 188 gates, and the stream-loss registers sit behind a leaf gate of their own (see Leaf gates). On the release 2.0 layout standby is 1.949 mW against 14.779 mW at full load, or 13.2% (r66; 1.950 against 14.786 mW in r48). With the stream-loss registers on the ungated root it was 2.296 against 14.975 mW, or 15.3% (r32), which missed the limit. The power of the whole block in the workload run is 23.12 mW (r66; 23.13 mW in r48), against 20.45 mW for release 1.1 at 9.615 ns (r29).
 
 Spare cells
 -----------
 
-Spare cells let a later fix be made in metal alone. They are added after global placement in 19 groups on the layout of release 1.0.1 and 20 on that of release 2.0 (480 cells and 160 tie cells, r48), because a grid group is left out only where a unit's group is within 150 um, and the sequencer's groups moved with its placement (anchor at 1174, 426 um against 1281, 333 um). Each group holds 24 cells:
+Spare cells let a later fix be made in metal alone. They are added after global placement in 19 groups on the layout of release 1.0.1 and 20 on that of release 2.0 (480 cells and 160 tie cells, r48 and r65), because a grid group is left out only where a unit's group is within 150 um, and the sequencer's groups moved with its placement (anchor at 1174, 426 um against 1281, 333 um). Each group holds 24 cells:
 
 .. list-table::
    :header-rows: 1
@@ -635,11 +639,11 @@ The main sizes and margins of the implementation are derived below from the macr
 
 ``A_ADDR`` and ``A_DIN`` (and ``A_BM``, whose tables are those of ``A_DIN``) have negative setup at the slow corner in every entry of their tables, so their paths gain from it. At the fast corner they reach +0.115 ns (``A_ADDR``) and +0.025 ns (``A_DIN``) at the slowest transitions. The enables do not have negative setup: ``A_MEN`` and ``A_WEN`` need up to +0.97 ns and ``A_REN`` up to +0.65 ns at the slow corner. The macro clock offset comes out of these setup paths, since the macro's clock edge arrives about 0.3 ns before those of the flops around it, which drive its pins, and they keep more than 4.7 ns of slack in r31 (see the table of path classes below). Hold at ``A_DIN`` and ``A_ADDR`` needs up to 0.479 and 0.642 ns at the fast corner and 1.218 and 1.380 ns at the slow one, and is repaired at both. The offset adds to the hold margin at these pins, because the data are launched by flops whose clock arrives after the macro's.
 
-**SRAM read path.** The 1024x64 read into its capture flop needs about 8.02 ns at the slow corner: a clock-to-output of 7.31 to 7.33 ns at the load of the capture flop, 7.69 ns with the 5% derate, and about 0.33 ns of setup of the scan flop that captures it. The cycle offers 8.333 ns less 0.29 ns of uncertainty, 8.043 ns, which leaves about +0.02 ns with no offset (derived). The macro clock offset of 0.3 ns (see Clock plan, Macro clock offset) nets about 0.23 ns under the derates and brings the margin to about +0.25 ns (derived). The measured slack is +0.114 ns on r30, whose offsets of 0.163 to 0.200 ns the tree gave by itself, and +0.224 ns on r48 with the offset step. Nothing is left for logic, so each ``A_DOUT`` bit is captured next to the pin with no logic in front. Every read is a one-cycle read; release 2.0 uses no read over two cycles.
+**SRAM read path.** The 1024x64 read into its capture flop needs about 8.02 ns at the slow corner: a clock-to-output of 7.31 to 7.33 ns at the load of the capture flop, 7.69 ns with the 5% derate, and about 0.33 ns of setup of the scan flop that captures it. The cycle offers 8.333 ns less 0.29 ns of uncertainty, 8.043 ns, which leaves about +0.02 ns with no offset (derived). The macro clock offset of 0.3 ns (see Clock plan, Macro clock offset) nets about 0.23 ns under the derates and brings the margin to about +0.25 ns (derived). The measured slack is +0.114 ns on r30, whose offsets of 0.163 to 0.200 ns the tree gave by itself, and +0.225 ns on r65 with the offset step (+0.224 ns on r48). Nothing is left for logic, so each ``A_DOUT`` bit is captured next to the pin with no logic in front. Every read is a one-cycle read; release 2.0 uses no read over two cycles.
 
-The 256x32 gain table is read in one cycle as well. Its read fits with about +2.2 ns (derived from the plan) and has +2.444 ns on r48, so it has no offset.
+The 256x32 gain table is read in one cycle as well. Its read fits with about +2.2 ns (derived from the plan) and has +2.444 ns on r48 and r65, so it has no offset.
 
-**Path classes.** The worst setup slack of each class of paths of the timing plan, at the slow corner with OCV and uncertainty, on the routed layouts r30 and r48 (``make timing-classes``):
+**Path classes.** The worst setup slack of each class of paths of the timing plan, at the slow corner with OCV and uncertainty, on the routed layouts r30 and r65 (``make timing-classes``):
 
 .. list-table::
    :header-rows: 1
@@ -648,11 +652,11 @@ The 256x32 gain table is read in one cycle as well. Its read fits with about +2.
    * - Path class
      - Budget or margin of the plan at 8.333 ns (derived)
      - r30 (ns)
-     - r48 (ns)
+     - r65 (ns)
    * - 1024x64 read into its capture flop
      - +0.02 ns with no offset, about +0.25 ns with it
      - +0.114
-     - +0.224
+     - +0.225
    * - 256x32 read
      - about +2.2 ns
      - +2.351
@@ -660,19 +664,19 @@ The 256x32 gain table is read in one cycle as well. Its read fits with about +2.
    * - 1024x64 ``A_MEN``
      - setup up to +0.97 ns, less the offset
      - +4.471
-     - +5.393
+     - +5.391
    * - 1024x64 ``A_WEN``
      - setup up to +0.97 ns, less the offset
      - +4.579
-     - +4.747
+     - +4.746
    * - 1024x64 ``A_REN``
      - setup up to +0.65 ns, less the offset
      - +4.774
-     - +4.910
+     - +4.909
    * - 1024x64 ``A_ADDR``
      - negative setup, less the offset
      - +4.096
-     - +5.372
+     - +5.282
    * - 1024x64 ``A_DIN``
      - negative setup, less the offset
      - +5.957
@@ -688,17 +692,17 @@ The 256x32 gain table is read in one cycle as well. Its read fits with about +2.
    * - Regional gate enables
      - about 6.7 ns of path (see Clock plan)
      - +5.448
-     - +5.435
+     - +5.440
    * - ``port_*`` register to pin
      - 3.74 ns (see Port budgets)
      - +2.472
-     - +2.557
+     - +2.547
    * - Packet stream (``clk_rx``)
      - 9.12 ns pin to register, 8.32 ns register to pin
      - +7.271
-     - +7.420
+     - +7.325
 
-The lane's column-gain product is the path for which the plan proposed one more lane stage; with +0.604 ns on r30, +0.292 ns on r31 and +0.852 ns on r48 it closes without it.
+The lane's column-gain product is the path for which the plan proposed one more lane stage; with +0.604 ns on r30, +0.292 ns on r31 and +0.852 ns on r48 and r65 it closes without it.
 
 **Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5. The count starts with the cycle of the read edge at the plane buffer's clock pin, which is the first, and ends with the cycle in which the port register loads the word. The bench measures it on every shifted word when a probe in the macro model reports the plane-buffer reads (``make bench-latency``, see Verification limits). A run then fails on a word that takes more than 5 cycles, on a word that has not reached the pins 12 cycles after its read, and on a run that shifts with no word measured. In the bench check of bench-latency on the r18 layout, the worst figure is 4 cycles in every run that shifts, on the RTL, the synthesis netlist and the layout's netlist. It covers 262,458 words in nine runs on the RTL and 260,633 words in eight runs on each netlist. These measurements are those of releases 1.0 to 1.1. Release 2.0 keeps the same pipeline with one-cycle reads, so its budget is again 4 of 5 cycles; the count is in cycles and does not change with the period.
 
@@ -749,7 +753,7 @@ The lane's column-gain product is the path for which the plan proposed one more 
      - 10.0
      - 29.52
 
-The figures left in the block are derived: the clock less the uncertainty and the external delay. The ``port_*`` budget of 3.74 ns has +2.557 ns of slack on r48. The external delays of the test ports are half a period of their clock, so they shrink with ``clk_core`` (see Clocks and modes).
+The figures left in the block are derived: the clock less the uncertainty and the external delay. The ``port_*`` budget of 3.74 ns has +2.547 ns of slack on r65. The external delays of the test ports are half a period of their clock, so they shrink with ``clk_core`` (see Clocks and modes).
 
 The 53 ``port_*`` outputs and ``sh_clk`` are launched by flops in the south strip on the same ``clk_core`` edge. Their spread (local skew plus the difference in clock-to-pin delay) must stay within the 1.2 ns window after the fall of ``sh_clk``. It was 0.526 to 0.645 ns after the fall at the slow corner in r21. The window depends on the output stages and the local tree, not on the period, so the limit and the stages are unchanged in release 2.0. At 8.333 ns the LED drivers then see 2 x 8.333 - 1.2 = 15.47 ns of setup before the rising edge of ``sh_clk`` and about 16.67 ns of hold after it (18.0 and 19.2 ns at 9.615 ns, derived).
 
@@ -776,19 +780,19 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
      - ``make signoff``
    * - Clock insertion delay per domain, SRAM clock pins included
      - 2.7 ns at most
-     - ``clk_core`` 2.629 ns, ``clk_rx`` 1.126 ns, and ``scan_clk`` 2.654 ns over both trees in shift mode (r48). ``clk_core`` 2.531 ns, ``clk_rx`` 1.306 ns, ``scan_clk`` 2.555 ns (r21; 2.896 ns on the r18 layout)
+     - ``clk_core`` 2.591 ns, ``clk_rx`` 1.126 ns, and ``scan_clk`` 2.616 ns over both trees in shift mode (r66). ``clk_core`` 2.531 ns, ``clk_rx`` 1.306 ns, ``scan_clk`` 2.555 ns (r21; 2.896 ns on the r18 layout)
      - ``make clock-tree``
    * - Clock skew per domain, SRAM clock pins included
      - 0.6 ns at most
-     - ``clk_core`` 0.530 ns, ``clk_rx`` 0.041 ns, ``scan_clk`` 0.530 ns in shift mode, with the macro clock offset (r48). 0.398, 0.076 and 0.398 ns (r21)
+     - ``clk_core`` 0.492 ns, ``clk_rx`` 0.041 ns, ``scan_clk`` 0.492 ns in shift mode, with the macro clock offset (r66). 0.398, 0.076 and 0.398 ns (r21)
      - ``make clock-tree``
    * - Clock offset of each 1024x64 macro against the mean of its capture flops, slow corner (release 2.0)
      - 0.25 ns at least, 0.3 ns planned
-     - 0.268 to 0.374 ns on the frame banks, 0.349 and 0.326 ns on the plane buffers (r48)
+     - 0.287 to 0.374 ns on the frame banks, 0.349 and 0.326 ns on the plane buffers (r66)
      - ``make clock-tree``
    * - Clock-pin slew at the typical corner
      - 150 ps at most
-     - not met in r48: 5 pins of the tree at 162 to 205 ps, open (see Tree sizing); 116 ps (r21)
+     - 127 ps at worst over every pin of the tree (r66); 5 pins at 162 to 205 ps on r48 (see Tree sizing); 116 ps (r21)
      - ``make clock-tree``
    * - Change of the ``port_*`` outputs after the fall of ``sh_clk`` at the pins
      - 1.2 ns at most
@@ -840,7 +844,7 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
      - ``make scan-shift``
    * - Placed cells
      - 62,000 at most
-     - 30,973 after synthesis, 42,565 placed, 480 of them spare cells (r48); 30,074, 41,250 and 456 (r21)
+     - 30,973 after synthesis, 42,590 placed, 480 of them spare cells (r66); 30,074, 41,250 and 456 (r21)
      - ``make signoff``
 
    * - Antenna ratio on the block's GDS, strict deck
@@ -865,11 +869,11 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
 Verification limits
 -------------------
 
-Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebuilds the same layout (r22). Release 1.1 adds the stream-loss change in metal on that layout; its own targets, masks from Metal4 up unchanged among them, and every own check that applies to it are met on its layout (r27), which a clean clone rebuilds (r29). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the same layout from a configuration of their own and found no marker under 862 rules, in 136 minutes, most of it in the extra deck, which runs flat on one core. On the 1.0 layout, with about 627,000 one- and two-site fill cells, they had not finished after three hours. On the layout of release 2.0 (r48, rebuilt by a clean clone in r56) every target is met but the clock-path slew at the typical corner (see Clock plan, Tree sizing), and the extra rules found no marker under 862 rules, in 117 minutes.
+Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebuilds the same layout (r22). Release 1.1 adds the stream-loss change in metal on that layout; its own targets, masks from Metal4 up unchanged among them, and every own check that applies to it are met on its layout (r27), which a clean clone rebuilds (r29). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the same layout from a configuration of their own and found no marker under 862 rules, in 136 minutes, most of it in the extra deck, which runs flat on one core. On the 1.0 layout, with about 627,000 one- and two-site fill cells, they had not finished after three hours. On the first layout of release 2.0 (r48, rebuilt by a clean clone in r56) every target was met but the clock-path slew at the typical corner, and the extra rules found no marker under 862 rules, in 117 minutes. On its release layout r65 every target is met (r66; see Clock plan, Tree sizing).
 
 The read-to-pin latency is measured with a probe bound into the plane buffers' macro model. The sign-off command's bench may not reach inside the design, so neither its bench check nor its gate-level runs measure the latency. ``make bench-latency`` runs the same bench with the probe in the simulator instead, on the RTL and on both netlists, and ``make bench-latency-bad`` shows it failing on RTL with one more register stage behind the plane buffers. The netlists run without reset_min and scan_mode, because the cell models update a flop 0.1 ns after its clock edge, which fails their reset and shift-mode checks there. At 8.333 ns the RTL runs without scan_mode as well. The bench reads the first ``sh_clk`` level of shift mode from its first watched ``scan_clk`` edge, and with the project's cell models that level showed for one watched cycle (r48), which the bench counts as a fault, while every later level lasted two cycles. The sign-off command's bench passes the run. The functional display of the scan_mode run is therefore not measured for read-to-pin latency.
 
-Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports within the rules of *Interface*. Three are those of earlier runs, and the fourth came with the port gate. Each of the three older ones was tried on a copy of the RTL with the bench runs and the test below. The sign-off of the stream-loss change (release 1.1) draws a fifth, in the mapper of the frozen RTL, which no test at the ports shows either. The sign-off of release 2.0 (r48) draws 30 mutants and the same five survive it (86.7% of all and 95% of control mutants caught, against the limits of 85% and 70%).
+Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports within the rules of *Interface*. Three are those of earlier runs, and the fourth came with the port gate. Each of the three older ones was tried on a copy of the RTL with the bench runs and the test below. The sign-off of the stream-loss change (release 1.1) draws a fifth, in the mapper of the frozen RTL, which no test at the ports shows either. The sign-offs of release 2.0 (r48, r66) draw 30 mutants and the same five survive them (86.7% of all and 95% of control mutants caught, against the limits of 85% and 70%).
 
 .. list-table::
    :header-rows: 1
