@@ -70,3 +70,12 @@ with setup +0.170 ns, hold +0.028 ns (r48: +0.169 and +0.040 ns), 23.12 mW and 3
    clock tree (typ): PASS
 
 The 1024x64 offsets are 0.287 to 0.374 ns; the frame bank whose pin the ECO stage moved reads 0.328 ns (0.268 ns in r48). At the slow corner, where the specification sets no limit on inner pins, 25 pins exceed 150 ps, the worst at 166 ps (28 pins and 229 ps in r48). Standby is 13.2% of full load (1.949 against 14.779 mW), the ``port_*`` outputs change 0.529 to 0.639 ns after the fall of ``sh_clk`` at the slow corner, utilization is 54.06%, the strict antenna ratio 198.7 at worst, and 97.4% of the ``clk_core`` flops sit behind the regional gates. The hold slack fell by 0.012 ns against r48; the ECO stage, which now extracts with the LEF's cut resistances, read +0.048 ns.
+
+r67: release run
+----------------
+
+r67 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 22092ed beside the locked limits, with an empty build, 41 minutes with an extra DRC run beside it. It rebuilt the r65 layout byte for byte (DEF SHA-256 b9cdffed...)::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS coquina_sfmt_120: 32 passed; not applicable: levels, faults
+   own checks: 13 passed, 0 failed

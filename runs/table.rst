@@ -417,3 +417,13 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.139
      - r58_clock_slew
+   * - r67
+     - 22092ed, clean clone, release bars
+     - SIGNOFF PASS (32), own checks 13 of 13, same DEF as r65
+     - +0.170
+     - 0
+     - +0.028
+     - n/a
+     - 0
+     - 3.139
+     - r58_clock_slew
