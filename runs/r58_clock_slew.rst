@@ -79,3 +79,13 @@ r67 is ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 22092
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS coquina_sfmt_120: 32 passed; not applicable: levels, faults
    own checks: 13 passed, 0 failed
+
+r68: the kit's extra DRC rules
+------------------------------
+
+r68 ran ``signoff/coquina_sfmt_120_full_drc.toml`` with ``--only drc -j 2`` on a copy of r65's GDS and DEF (DEF SHA-256 b9cdffed..., the layout of r66 and r67), beside r66 and r67: no marker under 862 rules, 8,759 s in all, 8,097 s of them for the extra deck on one core (6,484 s on r48)::
+
+   PASS  drc          3 of 3 items passed, 8759 s
+   Number of DRC errors for maximum rule set: 0
+
+``.ci/run`` then passed in a clean clone of commit 0fcdb7c with an empty ``HOME`` and no other environment than the tool paths (``ci: 13 passed, 0 failed``, 10.5 minutes).

@@ -427,3 +427,13 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.139
      - r58_clock_slew
+   * - r68
+     - 22092ed, layout r65
+     - the kit's extra DRC rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3.139
+     - r58_clock_slew
