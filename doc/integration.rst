@@ -58,7 +58,7 @@ The latency is the late arrival of the rising edge at the sinks from each clock 
      - 2.616
      - 0.492
 
-The earliest ``clk_core`` and ``scan_clk`` sinks are the clock pins of the 1024x64 macros, which are early by the planned offset (see Release 2.0). The latency of release 2.0 at the typical and fast corners comes from its sign-off run and is given in the README's release 2.0 section. The latency of release 1.0.1 (r21), history, at the three corners:
+The earliest ``clk_core`` and ``scan_clk`` sinks are the clock pins of the 1024x64 macros, which are early by the planned offset (see Release 2.0). The latency of release 2.0 at the typical and fast corners comes from its sign-off run and is given in *Release history*, section Release 2.0. The latency of release 1.0.1 (r21), history, at the three corners:
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ The figures in nanoseconds and microseconds change with the period, and the chip
      - within 4.1 ns of the pin
      - The chip's constraints and timing of the reset nets take the bound of 4.1 ns of the hand-off SDC, which keeps the assertion within half a ``clk_core`` period (section Ports).
 
-The README's drop-in claim names the stream-loss timeout as its one functional exception, and the same holds here: a sender set up for release 1.1 must raise *T* by the ratio of the refresh lengths, 1.154, rounded up, or a live stream is blanked. The other three are timing budgets at the pins.
+The drop-in claim in *Release history*, section Release 2.0, names the stream-loss timeout as its one functional exception, and the same holds here: a sender set up for release 1.1 must raise *T* by the ratio of the refresh lengths, 1.154, rounded up, or a live stream is blanked. The other three are timing budgets at the pins.
 
 Other figures change with the period without adding a demand on the chip:
 
@@ -357,7 +357,7 @@ Other figures change with the period without adding a demand on the chip:
      - 0 ns or more
      - +0.225 ns (+0.114 ns on r30, without the offset step)
 
-The figures that only the sign-off run of release 2.0 gives, among them the final setup and hold slack, the power at full load and in standby and their ratio, the cell count, the chain lengths and the clock latency at the typical and fast corners, are given in the README's release 2.0 section. The rest of these notes gives release 2.0's figures where they are marked r30, r31, r48, r65 or r66 or stated for 8.333 ns, and otherwise the figures of release 1.0.1 (r21) as history.
+The figures that only the sign-off run of release 2.0 gives, among them the final setup and hold slack, the power at full load and in standby and their ratio, the cell count, the chain lengths and the clock latency at the typical and fast corners, are given in *Release history*, section Release 2.0. The rest of these notes gives release 2.0's figures where they are marked r30, r31, r48, r65 or r66 or stated for 8.333 ns, and otherwise the figures of release 1.0.1 (r21) as history.
 
 Release 1.1 (history)
 ---------------------
@@ -408,7 +408,7 @@ Power
 
 The block's supply pins are its TopMetal1 straps for VDD and VSS, which run north to south across the core, and nothing is drawn on TopMetal2. The chip grid must run TopMetal2 straps across the block, at right angles to them, at a pitch of 150 um or less, with TopVia2 arrays at every crossing with the block's TopMetal1 straps. The block's static IR drop is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share of the chip's drop. The sign-off command measured 0.033% on VDD and 0.027% on VSS in r21. The drop of the chip grid up to the crossings adds to it.
 
-At the typical corner the standard cells draw 13.117 mW at full load, over the steady window of the workload, and 1.858 mW in standby, with the display blanked and no packets (14.2% of full load, r21). The spare cells draw leakage only. The sign-off command puts the whole block, the nine SRAM macros included, at 20.34 mW over the same window (r21). These are estimates from a routed layout with nominal-RC extraction, at 104 MHz (history). The power of release 2.0 at 120 MHz and its standby against full load are given in the README's release 2.0 section.
+At the typical corner the standard cells draw 13.117 mW at full load, over the steady window of the workload, and 1.858 mW in standby, with the display blanked and no packets (14.2% of full load, r21). The spare cells draw leakage only. The sign-off command puts the whole block, the nine SRAM macros included, at 20.34 mW over the same window (r21). These are estimates from a routed layout with nominal-RC extraction, at 104 MHz (history). The power of release 2.0 at 120 MHz and its standby against full load are given in *Release history*, section Release 2.0.
 
 Antennas
 --------
@@ -494,7 +494,7 @@ The block carries 480 spare cells for changes in metal, in 20 groups of 24 (r48;
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed layout, each Liberty corner in a session of its own. The LEF, the three Liberty models and the two SDC files are committed under ``views/``, and the sign-off command compares them with the rebuilt ones. The README lists the large views with their sizes and checksums.
+``make views`` builds the views from the routed layout, each Liberty corner in a session of its own. The LEF, the three Liberty models and the two SDC files are committed under ``views/``, and the sign-off command compares them with the rebuilt ones. *Release history* lists the large views of each release with their sizes and checksums.
 
 .. list-table::
    :header-rows: 1

@@ -764,7 +764,7 @@ Targets
 
 Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. The own checks run on the routed layout with nominal-RC extraction, so their timing and power figures are estimates.
 
-The results below are those of the layout of release 1.0.1 (r21) unless another run is named, and the targets hold for release 2.0 at 8.333 ns. The results of release 2.0 that only its sign-off run gives, among them the final setup and hold slack, the power, standby against full load, the cell counts and the chain lengths, are given in the README's release 2.0 section. The clock figures of r31 are given under Clock plan, and its slack by path class under Sizes and margins.
+The results below are those of the layout of release 1.0.1 (r21) unless another run is named, and the targets hold for release 2.0 at 8.333 ns. The results of release 2.0 that only its sign-off run gives, among them the final setup and hold slack, the power, standby against full load, the cell counts and the chain lengths, are given in *Release history*, section Release 2.0. The clock figures of r31 are given under Clock plan, and its slack by path class under Sizes and margins.
 
 .. list-table::
    :header-rows: 1
