@@ -111,11 +111,23 @@ SPEF_DIR ?=
 # the design description that the own checks read, the patched copy's for the stream-loss change
 DESIGN_JSON ?= design.json
 
-OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
-             scan-shift model-check views-sdc-read spare-fit bench-latency
-OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS)) scan-chains-bad scan-chains-bypass-bad power-period-bad clock-tree-offset-bad
+OWN_CHECKS = clock-tree release-clock gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict \
+             x-after-reset scan-shift model-check views-sdc-read spare-fit bench-latency
+# checks of the sign-off command's report, which make signoff runs once the command is done
+REPORT_CHECKS = release-power release-slack
+OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS) $(REPORT_CHECKS)) scan-chains-bad scan-chains-bypass-bad power-period-bad \
+          clock-tree-offset-bad
 
-.PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
+# release 2.1 rows, held beside the locked limits, since the power-recovery layout must not spend the tree
+# margin or the slack of release 2.0
+RELEASE_POWER_MW = 20.8
+RELEASE_INSERTION_NS = 2.65
+RELEASE_SKEW_NS = 0.55
+RELEASE_SETUP_NS = 0.10
+RELEASE_HOLD_NS = 0.028
+SIGNOFF_REPORT = $(BUILD)/signoff/coquina_sfmt_120/report.json
+
+.PHONY: own-checks own-bad $(OWN_CHECKS) $(REPORT_CHECKS) $(OWN_BAD)
 
 own-checks:
 	@passed=0; failed=0; \
@@ -160,6 +172,36 @@ clock-tree-offset-bad: $(OWN_DEF) tests/cases/macro_clock_late.py
 
 sh-clk-window:
 	@$(call corner_runs,scripts/sh_clk_window.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/sh_clk_window,$(OWN_CORNERS))
+
+# release rows of clk_core in functional mode and scan_clk in shift mode, from the slow-corner logs
+# that make clock-tree writes for the same layout
+release-clock:
+	@python3 scripts/release_rows.py --check release-clock --pending signoff/pending clock --layout $(OWN_DEF) \
+	  --func $(OWN)/clock_tree/slow.log --shift $(OWN)/clock_tree_shift/slow.log \
+	  --insertion $(RELEASE_INSERTION_NS) --skew $(RELEASE_SKEW_NS)
+
+# a small layout whose source latencies put clk_core insertion and scan_clk skew between the release
+# rows and the locked limits
+# The layout has no macros, so the clock-tree script fails it on its macro counts, and only its tree
+# figures are read.
+CLOCK_LATE = $(OWN)/cases/clock_late
+
+release-clock-bad: tests/cases/clock_tree_late.py
+	mkdir -p $(CLOCK_LATE)
+	python3 tests/cases/clock_tree_late.py $(CLOCK_LATE)/clock_late.def
+	@( $(call corner_runs,scripts/clock_tree_report.tcl,$(CLOCK_LATE)/clock_late.def,tests/cases/clock_late_func.sdc,$(CLOCK_LATE)/func,slow) ) \
+	  > /dev/null || true
+	@( $(call corner_runs,scripts/clock_tree_report.tcl,$(CLOCK_LATE)/clock_late.def,tests/cases/clock_late_shift.sdc,$(CLOCK_LATE)/shift,slow) ) \
+	  > /dev/null || true
+	grep -h "^clk_core .* all \|^scan_clk .* both " $(CLOCK_LATE)/func/slow.log $(CLOCK_LATE)/shift/slow.log
+	! grep -q "FAIL, \(clk_core\|scan_clk\) \(insertion\|skew\)" $(CLOCK_LATE)/func/slow.log $(CLOCK_LATE)/shift/slow.log
+	! python3 scripts/release_rows.py --check release-clock --pending tests/cases/release_pending clock \
+	  --layout $(CLOCK_LATE)/clock_late.def --func $(CLOCK_LATE)/func/slow.log --shift $(CLOCK_LATE)/shift/slow.log \
+	  --insertion $(RELEASE_INSERTION_NS) --skew $(RELEASE_SKEW_NS) > $(CLOCK_LATE)/check.log
+	cat $(CLOCK_LATE)/check.log
+	grep -q "^release-clock: FAIL, clk_core insertion 2\.6[6-9][0-9] ns over 2\.65 ns$$" $(CLOCK_LATE)/check.log
+	grep -q "^release-clock: FAIL, scan_clk skew 0\.5[6-9][0-9] ns over 0\.55 ns$$" $(CLOCK_LATE)/check.log
+	test $$(grep -c "^release-clock: FAIL" $(CLOCK_LATE)/check.log) -eq 2
 
 $(OWN)/cases/clock_tree_bad.def $(OWN)/cases/sh_clk_window_bad.def: tests/cases/timing_cases.py
 	mkdir -p $(OWN)/cases
@@ -544,6 +586,47 @@ power-period-bad:
 	cat $(OWN)/cases/period.log
 	grep -q "FAIL, tb/dut/clk_core runs at 9.615 ns" $(OWN)/cases/period.log
 
+# release rows of the sign-off command's report
+release-power:
+	@python3 scripts/release_rows.py --check release-power --pending signoff/pending report --report $(SIGNOFF_REPORT) \
+	  --max power_mw=$(RELEASE_POWER_MW)
+
+release-slack:
+	@python3 scripts/release_rows.py --check release-slack --pending signoff/pending report --report $(SIGNOFF_REPORT) \
+	  --min setup_slack_ns=$(RELEASE_SETUP_NS) --min hold_slack_ns=$(RELEASE_HOLD_NS)
+
+# reports over the power row and under the hold row, one without a report and one with figures that are
+# missing or not numbers; the power miss is listed as pending in the case's list and must still fail
+RELEASE_CASES = $(OWN)/cases/release
+
+release-power-bad:
+	mkdir -p $(RELEASE_CASES)
+	! python3 scripts/release_rows.py --check release-power --pending tests/cases/release_pending report \
+	  --report tests/cases/release_report_bad.json --max power_mw=$(RELEASE_POWER_MW) > $(RELEASE_CASES)/power.log
+	cat $(RELEASE_CASES)/power.log
+	grep -q "^release-power: FAIL, power_mw 22\.000 over 20\.8$$" $(RELEASE_CASES)/power.log
+	grep -q "^release-power: the miss is listed in tests/cases/release_pending: " $(RELEASE_CASES)/power.log
+	rm -f $(RELEASE_CASES)/absent.json
+	! python3 scripts/release_rows.py --check release-power --pending tests/cases/release_pending report \
+	  --report $(RELEASE_CASES)/absent.json --max power_mw=$(RELEASE_POWER_MW) > $(RELEASE_CASES)/absent.log
+	cat $(RELEASE_CASES)/absent.log
+	grep -q "^release-power: FAIL, no report " $(RELEASE_CASES)/absent.log
+
+release-slack-bad:
+	mkdir -p $(RELEASE_CASES)
+	! python3 scripts/release_rows.py --check release-slack --pending tests/cases/release_pending report \
+	  --report tests/cases/release_report_bad.json --min setup_slack_ns=$(RELEASE_SETUP_NS) \
+	  --min hold_slack_ns=$(RELEASE_HOLD_NS) > $(RELEASE_CASES)/slack.log
+	cat $(RELEASE_CASES)/slack.log
+	grep -q "^release-slack: FAIL, hold_slack_ns 0\.020 under 0\.028$$" $(RELEASE_CASES)/slack.log
+	test $$(grep -c "^release-slack: FAIL" $(RELEASE_CASES)/slack.log) -eq 1
+	! python3 scripts/release_rows.py --check release-slack --pending tests/cases/release_pending report \
+	  --report tests/cases/release_report_unparsed.json --min setup_slack_ns=$(RELEASE_SETUP_NS) \
+	  --min hold_slack_ns=$(RELEASE_HOLD_NS) > $(RELEASE_CASES)/unparsed.log
+	cat $(RELEASE_CASES)/unparsed.log
+	grep -q "^release-slack: FAIL, setup_slack_ns is not a number ('n/a')$$" $(RELEASE_CASES)/unparsed.log
+	grep -q "^release-slack: FAIL, hold_slack_ns missing from the report$$" $(RELEASE_CASES)/unparsed.log
+
 power-ratio-bad: $(OWN)/cases/sh_clk_window_bad.def
 	python3 tests/cases/power_cases.py $(OWN)/cases/power_full.vcd $(OWN)/cases/power_standby.vcd
 	@! ( $(call power_run,$<,tests/cases/timing_small.sdc,$(OWN)/cases/power_full.vcd,$(OWN)/cases/power_standby.vcd,$(OWN)/cases/power.log) )
@@ -702,9 +785,18 @@ signoff_beside_own = mkdir -p $(BUILD)/signoff; \
   $(MAKE) --no-print-directory $(3); own=$$?; wait; cat $(2).log; \
   test "$$(cat $(2).status)" = 0 -a $$own -eq 0
 
+# The report checks read the command's report once it is done. An earlier run's report is removed
+# first, so that a run which writes none fails them.
 signoff: final views $(RELEASE_1_1_FLOORPLAN)
 	python3 flow/power_sources.py --check $(ROUTED_DEF) $(CONFIG)
-	@$(call signoff_beside_own,$(CONFIG),$(BUILD)/signoff/coquina_sfmt_120,own-checks OWN_DEF=$(FINAL_DEF))
+	rm -f $(SIGNOFF_REPORT)
+	@status=0; \
+	( $(call signoff_beside_own,$(CONFIG),$(BUILD)/signoff/coquina_sfmt_120,own-checks OWN_DEF=$(FINAL_DEF)) ) || status=1; \
+	for check in $(REPORT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then echo "check $$check: pass"; \
+	  else echo "check $$check: FAIL"; status=1; fi; \
+	done; \
+	exit $$status
 
 power-sources: final
 	python3 flow/power_sources.py $(ROUTED_DEF) $(CONFIG)
