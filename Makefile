@@ -727,7 +727,6 @@ stream-loss-hold-bad:
 	grep -q "^HOLD_255 FAIL" $(HOLD_255)_bad/sim.log
 
 # release 1.1, rebuilt from its own commit in a clone of its own, and signed off there
-# Its floorplan is the start of the frozen pins, pin order and outline.
 RELEASE_1_1_COMMIT = f695a1e251de7f801473a7ce8deb8c9c9a400a53
 RELEASE_1_1 = $(BUILD)/release_1_1
 RELEASE_1_1_RESULTS = $(RELEASE_1_1)/build/flow/results/ihp-sg13g2/coquina_sfmt/base
@@ -748,6 +747,30 @@ release-1.1-floorplan: $(RELEASE_1_1_FLOORPLAN)
 
 release-1.1: $(RELEASE_1_1)/Makefile
 	$(MAKE) -C $(RELEASE_1_1) signoff
+
+# release 2.0, rebuilt in the same way
+# Its floorplan is the start of the frozen ports, pins, pin order and outline, since release 2.1 is a
+# drop-in for it.
+RELEASE_2_0_COMMIT = dd588f8c3b20f66ab7ebacb61caa7bb54259a2a4
+RELEASE_2_0 = $(BUILD)/release_2_0
+RELEASE_2_0_RESULTS = $(RELEASE_2_0)/build/flow/results/ihp-sg13g2/coquina_sfmt/base
+RELEASE_2_0_FLOORPLAN = $(RELEASE_2_0_RESULTS)/2_floorplan.def
+
+.PHONY: release-2.0 release-2.0-floorplan
+$(RELEASE_2_0)/Makefile:
+	rm -rf $(RELEASE_2_0)
+	git clone -q --no-checkout $(CURDIR) $(RELEASE_2_0)
+	git -C $(RELEASE_2_0) checkout -q $(RELEASE_2_0_COMMIT)
+
+$(RELEASE_2_0_FLOORPLAN): $(RELEASE_2_0)/Makefile
+	$(MAKE) -C $(RELEASE_2_0) floorplan > $(BUILD)/release_2_0_floorplan.log 2>&1 || { tail -20 $(BUILD)/release_2_0_floorplan.log; exit 1; }
+	LAYOUT_ODB=$(RELEASE_2_0_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(LAYOUT_SHELL) -exit -no_init scripts/write_def.tcl \
+	  > $(BUILD)/release_2_0_def.log 2>&1 || { tail -20 $(BUILD)/release_2_0_def.log; exit 1; }
+
+release-2.0-floorplan: $(RELEASE_2_0_FLOORPLAN)
+
+release-2.0: $(RELEASE_2_0)/Makefile
+	$(MAKE) -C $(RELEASE_2_0) signoff
 
 # added cells by class at every stage database, a report
 CELL_STAGES = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt \
@@ -787,7 +810,7 @@ signoff_beside_own = mkdir -p $(BUILD)/signoff; \
 
 # The report checks read the command's report once it is done. An earlier run's report is removed
 # first, so that a run which writes none fails them.
-signoff: final views $(RELEASE_1_1_FLOORPLAN)
+signoff: final views $(RELEASE_2_0_FLOORPLAN)
 	python3 flow/power_sources.py --check $(ROUTED_DEF) $(CONFIG)
 	rm -f $(SIGNOFF_REPORT)
 	@status=0; \
