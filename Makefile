@@ -116,7 +116,7 @@ OWN_CHECKS = clock-tree release-clock gated-share sh-clk-window power-ratio util
 # checks of the sign-off command's report, which make signoff runs once the command is done
 REPORT_CHECKS = release-power release-slack
 OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS) $(REPORT_CHECKS)) scan-chains-bad scan-chains-bypass-bad power-period-bad \
-          clock-tree-offset-bad
+          clock-tree-offset-bad clock-tree-offset-early-bad
 
 # release 2.1 rows, held beside the locked limits, since the power-recovery layout must not spend the tree
 # margin or the slack of release 2.0
@@ -169,6 +169,15 @@ clock-tree-offset-bad: $(OWN_DEF) tests/cases/macro_clock_late.py
 	  > $(OWN)/clock_tree_offset_bad.txt
 	grep "clock offset" $(OWN)/clock_tree_offset_bad.txt | head -3
 	test $$(grep -c "FAIL, u_.*u_macro clock offset -*[0-9.]* ns under 0.25 ns" $(OWN)/clock_tree_offset_bad.txt) -eq 8
+
+# the routed layout with each 1024x64 clock pin on the clk_core port's net
+clock-tree-offset-early-bad: $(OWN_DEF) tests/cases/macro_clock_early.py
+	mkdir -p $(OWN)/cases
+	python3 tests/cases/macro_clock_early.py $(OWN_DEF) $(OWN)/cases/macro_clock_early.def
+	! ( $(call corner_runs,scripts/clock_tree_report.tcl,$(OWN)/cases/macro_clock_early.def,constraints/func.sdc,$(OWN)/clock_tree_offset_early_bad,slow) ) \
+	  > $(OWN)/clock_tree_offset_early_bad.txt
+	grep "clock offset" $(OWN)/clock_tree_offset_early_bad.txt | head -3
+	test $$(grep -c "FAIL, u_.*u_macro clock offset [0-9.]* ns over 0.40 ns" $(OWN)/clock_tree_offset_early_bad.txt) -eq 8
 
 sh-clk-window:
 	@$(call corner_runs,scripts/sh_clk_window.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/sh_clk_window,$(OWN_CORNERS))

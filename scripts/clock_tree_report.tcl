@@ -204,6 +204,7 @@ foreach root [dict keys $arrivals] {
 
 # planned offset of each 1024x64 clock pin against its own capture flops, judged at the slow corner
 set offset_floor 0.25
+set offset_ceiling 0.40
 puts "\n1024x64 clock offset against the capture flops (ns)"
 puts [format "%-36s %7s %7s %8s %8s %7s" macro A_CLK flops earliest mean offset]
 set offset_macros [get_cells -quiet -hierarchical -filter "ref_name == RM_IHPSG13_1P_1024x64_c2_bm_bist"]
@@ -232,6 +233,9 @@ foreach macro $offset_macros {
     $earliest $mean $offset]
   if {$corner eq "slow" && $offset < $offset_floor} {
     lappend faults [format "%s clock offset %.3f ns under %.2f ns" [get_full_name $macro] $offset $offset_floor]
+  }
+  if {$corner eq "slow" && $offset > $offset_ceiling} {
+    lappend faults [format "%s clock offset %.3f ns over %.2f ns" [get_full_name $macro] $offset $offset_ceiling]
   }
 }
 
