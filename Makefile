@@ -549,6 +549,29 @@ power-ratio-bad: $(OWN)/cases/sh_clk_window_bad.def
 	@! ( $(call power_run,$<,tests/cases/timing_small.sdc,$(OWN)/cases/power_full.vcd,$(OWN)/cases/power_standby.vcd,$(OWN)/cases/power.log) )
 	grep -q "FAIL, standby is" $(OWN)/cases/power.log
 
+# full-load window of the workload run, the same cut as the power script's
+$(OWN)/power/workload_full_load.vcd: $(OWN)/power/workload.vcd
+	python3 scripts/vcd_window.py $< $@ $$(sed -n 's/^FIGURE full_load_from_ns //p' $(OWN)/power/workload.log) \
+	  $$(sed -n 's/^FIGURE full_load_to_ns //p' $(OWN)/power/workload.log)
+
+# share of clocked edges at which no register behind a clock gate, a regional subtree or an ungated
+# unit changes, in full load and in standby, ranked by register clock edges spent while idle
+.PHONY: clock-idle-share clock-idle-share-bad
+
+clock-idle-share: $(OWN)/power/workload_full_load.vcd $(OWN)/power/standby.vcd
+	python3 scripts/clock_idle_share.py $(OWN_DEF) $(OWN)/power/idle_share.tsv --top 20 \
+	  workload=$(OWN)/power/workload_full_load.vcd standby=$(OWN)/power/standby.vcd
+
+# the standby activity cut short, which the script must refuse
+clock-idle-share-bad: $(OWN)/power/standby.vcd
+	mkdir -p $(OWN)/cases
+	head -n 1500000 $< > $(OWN)/cases/idle_cut.vcd
+	cp $(OWN)/power/standby.log $(OWN)/cases/idle_cut.log
+	! python3 scripts/clock_idle_share.py $(OWN_DEF) $(OWN)/cases/idle_cut.tsv standby=$(OWN)/cases/idle_cut.vcd \
+	  > $(OWN)/cases/idle_share.log
+	cat $(OWN)/cases/idle_share.log
+	grep -q "FAIL, .*idle_cut.vcd ends at [0-9]* ns, before the run's end" $(OWN)/cases/idle_share.log
+
 # layout stages
 # A stage runs again only when the content of its inputs changes: each stamp holds their hashes and is
 # rewritten only when these differ, and a stage's own stamp is a copy of its inputs' stamp.
