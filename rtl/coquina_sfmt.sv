@@ -242,6 +242,7 @@ module coquina_sfmt #(
   frame_store u_frame_store (
     .clk          (clk_fw),
     .rst_n        (core_rst_n),
+    .scan_mode    (scan_mode),
     .swap         (swap),
     .front_select (front_select),
     .wr_en        (bank_wr_en),

@@ -1,6 +1,7 @@
 module frame_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
 
   input  logic         swap,
   output logic         front_select,
@@ -21,7 +22,7 @@ module frame_store (
   logic [2:0]   read_valid;
   logic [2:0]   read_frame;
   logic [191:0] bank_dout [2];
-  logic [191:0] captured [2];
+  logic [63:0]  captured [2][3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,13 +110,26 @@ module frame_store (
 
   // The macro's clock-to-output leaves no room for logic, so every DOUT bit goes
   // straight into a capture flop and the frame is chosen after it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      captured[0] <= 192'd0;
-      captured[1] <= 192'd0;
-    end else begin
-      captured[0] <= bank_dout[0];
-      captured[1] <= bank_dout[1];
+  // A_DOUT changes only at an edge that reads the bank, so each bank's capture flops are clocked
+  // only at the edge after a read of their frame, which read_valid[1] and read_frame[1] mark.
+  for (genvar f = 0; f < 2; f++) begin : g_frame
+    for (genvar b = 0; b < 3; b++) begin : g_bank
+      logic capture_clk;
+
+      clk_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_valid[1] && read_frame[1] == 1'(f)),
+        .test_enable (scan_mode),
+        .gclk        (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          captured[f][b] <= 64'd0;
+        end else begin
+          captured[f][b] <= bank_dout[f][b*64 +: 64];
+        end
+      end
     end
   end
 
@@ -131,6 +145,7 @@ module frame_store (
   end
 
   assign rd_valid = read_valid[2];
-  assign rd_data  = read_frame[2] ? captured[1] : captured[0];
+  assign rd_data  = read_frame[2] ? {captured[1][2], captured[1][1], captured[1][0]}
+                                  : {captured[0][2], captured[0][1], captured[0][0]};
 
 endmodule

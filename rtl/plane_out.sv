@@ -137,12 +137,37 @@ module plane_out (
   );
 
   // read capture at the macro pins, then select and re-register
-  always_ff @(posedge clk_pb or negedge rst_n) begin
+  // A plane buffer is read only at the edge that ends a phase-0 cycle, so its output can change
+  // only then, and the capture flops are clocked only at the edge that ends the phase-1 cycle.
+  logic capture_clk_0;
+  logic capture_clk_1;
+
+  clk_gate u_capture_gate_0 (
+    .clk         (clk_pb),
+    .enable      (phase == 2'd1),
+    .test_enable (scan_mode),
+    .gclk        (capture_clk_0)
+  );
+
+  clk_gate u_capture_gate_1 (
+    .clk         (clk_pb),
+    .enable      (phase == 2'd1),
+    .test_enable (scan_mode),
+    .gclk        (capture_clk_1)
+  );
+
+  always_ff @(posedge capture_clk_0 or negedge rst_n) begin
     if (!rst_n) begin
       capture_0 <= '0;
-      capture_1 <= '0;
     end else begin
       capture_0 <= rdata_0;
+    end
+  end
+
+  always_ff @(posedge capture_clk_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_1 <= '0;
+    end else begin
       capture_1 <= rdata_1;
     end
   end
