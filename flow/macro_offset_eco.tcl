@@ -1,13 +1,16 @@
 # the 1024x64 clock offset again on routed wires
 # The tree stage makes each macro's offset on estimated wires. Once routed, the offsets came out up
 # to 0.045 ns under and 0.031 ns over that estimate, and one frame bank fell to 0.247 ns, under the
-# 0.25 ns of the specification (r60). A macro whose routed offset is under
-# offset_low moves its clock pin once more, to the net of its own subtree (below the same gate or
-# root multiplexer, through buffers and inverters only, with the polarity of its own net) whose
-# routed arrival comes nearest to the aim without falling under offset_low. The nets are those up its
-# own branch and those that pass within offset_reach of the pin. The moved nets are routed again.
+# 0.25 ns of the specification (r60). With the capture flops behind gates of their own, a plane
+# buffer came out at 0.430 ns, over the 0.4 ns of the specification. A macro whose routed offset
+# lies outside offset_low to offset_high moves its clock pin once more, to the net of its own
+# subtree (below the same gate or root multiplexer, through buffers and inverters only, with the
+# polarity of its own net) whose routed arrival comes nearest to the aim within that band. The nets
+# are those up its own branch and those that pass within offset_reach of the pin. The moved nets are
+# routed again.
 set offset_aim 0.30
 set offset_low 0.27
+set offset_high 0.37
 set offset_reach 150.0
 
 source $::env(PROJECT_DIR)/flow/clock_nets.tcl
@@ -26,7 +29,7 @@ foreach inst $macros {
   set capture [clock_capture_mean $name]
   set own [$clock_term getNet]
   set offset [expr {$capture - [clock_pin_arrival $clock_term]}]
-  if {$offset >= $offset_low} {
+  if {$offset >= $offset_low && $offset <= $offset_high} {
     puts [format "eco (%s): %s offset %.3f ns on routed wires, kept" $mode $name $offset]
     continue
   }
@@ -54,14 +57,14 @@ foreach inst $macros {
   set best ""
   foreach candidate $candidates {
     set candidate_offset [expr {$capture - [lindex $candidate 1]}]
-    if {$candidate_offset < $offset_low} continue
+    if {$candidate_offset < $offset_low || $candidate_offset > $offset_high} continue
     if {$best eq "" || abs($candidate_offset - $offset_aim) < abs([lindex $best 3] - $offset_aim)} {
       set best [list {*}$candidate $candidate_offset]
     }
   }
   if {$best eq ""} {
-    error [format "macro offset: %s at %.3f ns on routed wires, and none of %d nets of its subtree reaches %.2f ns" \
-      $name $offset [llength $candidates] $offset_low]
+    error [format "macro offset: %s at %.3f ns on routed wires, and none of %d nets of its subtree gives %.2f to %.2f ns" \
+      $name $offset [llength $candidates] $offset_low $offset_high]
   }
   lappend moves [list $inst $best]
   puts [format "eco (%s): %s offset %.3f ns on routed wires, moves to %s (%d nets), load %.0f um away, offset %.3f ns before the move" \
