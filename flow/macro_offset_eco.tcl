@@ -7,10 +7,13 @@
 # subtree (below the same gate or root multiplexer, through buffers and inverters only, with the
 # polarity of its own net) whose routed arrival comes nearest to the aim within that band. The nets
 # are those up its own branch and those that pass within offset_reach of the pin. The moved nets are
-# routed again.
+# routed again. A macro that finds no such net keeps its pin if it is within the specification's
+# band of offset_floor to offset_ceiling.
 set offset_aim 0.30
 set offset_low 0.27
 set offset_high 0.37
+set offset_floor 0.25
+set offset_ceiling 0.40
 set offset_reach 150.0
 
 source $::env(PROJECT_DIR)/flow/clock_nets.tcl
@@ -63,6 +66,11 @@ foreach inst $macros {
     }
   }
   if {$best eq ""} {
+    if {$offset >= $offset_floor && $offset <= $offset_ceiling} {
+      puts [format "eco (%s): %s offset %.3f ns on routed wires, kept, since none of %d nets of its subtree gives %.2f to %.2f ns" \
+        $mode $name $offset [llength $candidates] $offset_low $offset_high]
+      continue
+    }
     error [format "macro offset: %s at %.3f ns on routed wires, and none of %d nets of its subtree gives %.2f to %.2f ns" \
       $name $offset [llength $candidates] $offset_low $offset_high]
   }
