@@ -8,7 +8,7 @@
 # polarity of its own net) whose routed arrival comes nearest to the aim within that band. The nets
 # are those up its own branch and those that pass within offset_reach of the pin. The moved nets are
 # routed again. A macro that finds no such net keeps its pin if it is within the specification's
-# band of offset_floor to offset_ceiling.
+# band of offset_floor to offset_ceiling. A macro over offset_high is delayed instead (below).
 set offset_aim 0.30
 set offset_low 0.27
 set offset_high 0.37
@@ -26,6 +26,7 @@ set macros [lmap inst [$block getInsts] {
 if {[llength $macros] != 8} { error "[llength $macros] 1024x64 macros found, expected 8" }
 
 set moves {}
+set early {}
 foreach inst $macros {
   set name [$inst getName]
   set clock_term [$inst findITerm A_CLK]
@@ -34,6 +35,10 @@ foreach inst $macros {
   set offset [expr {$capture - [clock_pin_arrival $clock_term]}]
   if {$offset >= $offset_low && $offset <= $offset_high} {
     puts [format "eco (%s): %s offset %.3f ns on routed wires, kept" $mode $name $offset]
+    continue
+  }
+  if {$offset > $offset_high} {
+    lappend early $inst
     continue
   }
   lassign [$clock_term getAvgXY] ok x y
@@ -92,3 +97,34 @@ if {[llength $moves]} {
   eco_update_routed
 }
 puts "eco ($mode): [llength $moves] macro clock pins moved for the offset"
+
+# clock pins too early, each delayed by a buffer in front of it
+# The capture flops sit behind their own gates, so a macro's own net can arrive more than
+# offset_high before them, and its subtree holds no later net that stays ahead of the gate. A
+# buffer delays the pin alone, and a round is repeated while a pin is still over offset_high.
+set delayed 0
+for {set round 1} {[llength $early] && $round <= 3} {incr round} {
+  global_route -start_incremental
+  foreach inst $early {
+    set label [string map {. _ [ _ ] {}} [$inst getName]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [$inst getName]/A_CLK \
+      -buffer_name offset_delay_${label}_$round -net_name offset_delay_${label}_$round
+    incr delayed
+  }
+  global_route -end_incremental
+  detailed_route
+  eco_update_routed
+  set still {}
+  foreach inst $early {
+    set offset [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
+    puts [format "eco (%s): %s offset %.3f ns after %d delay buffers" $mode [$inst getName] $offset $round]
+    if {$offset < $offset_floor} { error [format "macro offset: %s at %.3f ns after a delay buffer" [$inst getName] $offset] }
+    if {$offset > $offset_high} { lappend still $inst }
+  }
+  set early $still
+}
+foreach inst $early {
+  set offset [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
+  if {$offset > $offset_ceiling} { error [format "macro offset: %s at %.3f ns after three delay buffers" [$inst getName] $offset] }
+}
+puts "eco ($mode): $delayed delay buffers in front of macro clock pins"
