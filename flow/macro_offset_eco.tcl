@@ -111,6 +111,17 @@ for {set round 1} {[llength $early] && $round <= 3} {incr round} {
       -buffer_name offset_delay_${label}_$round -net_name offset_delay_${label}_$round
     incr delayed
   }
+
+  # the new buffers legalized alone, every other cell held where it is
+  set held {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] eq "PLACED" && ![string match offset_delay_* [$other getName]]} {
+      $other setPlacementStatus FIRM
+      lappend held $other
+    }
+  }
+  detailed_placement
+  foreach other $held { $other setPlacementStatus PLACED }
   global_route -end_incremental
   detailed_route
   eco_update_routed
