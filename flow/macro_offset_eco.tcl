@@ -113,6 +113,8 @@ for {set round 1} {[llength $early] && $round <= 3} {incr round} {
   }
 
   # the new buffers legalized alone, every other cell held where it is
+  # Fill goes back at the end of the stage.
+  remove_fillers
   set held {}
   foreach other [$block getInsts] {
     if {[$other getPlacementStatus] eq "PLACED" && ![string match offset_delay_* [$other getName]]} {
