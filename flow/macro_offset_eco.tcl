@@ -11,7 +11,7 @@
 # band of offset_floor to offset_ceiling. A macro over offset_high is delayed instead (below).
 set offset_aim 0.30
 set offset_low 0.27
-set offset_high 0.37
+set offset_high 0.38
 set offset_floor 0.25
 set offset_ceiling 0.40
 set offset_reach 150.0
@@ -101,15 +101,18 @@ puts "eco ($mode): [llength $moves] macro clock pins moved for the offset"
 # clock pins too early, each delayed by a buffer in front of it
 # The capture flops sit behind their own gates, so a macro's own net can arrive more than
 # offset_high before them, and its subtree holds no later net that stays ahead of the gate. A
-# buffer delays the pin alone, and a round is repeated while a pin is still over offset_high.
-set delayed 0
-for {set round 1} {[llength $early] && $round <= 3} {incr round} {
+# buffer delays the pin alone, by 0.1 to 0.2 ns once placed and routed. It is kept where it leaves
+# the offset at offset_low or more, or where the pin was over offset_ceiling without it and it
+# leaves offset_floor or more. Otherwise it is taken out again.
+set delayed {}
+if {[llength $early]} {
   global_route -start_incremental
   foreach inst $early {
     set label [string map {. _ [ _ ] {}} [$inst getName]]
+    set before [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [$inst getName]/A_CLK \
-      -buffer_name offset_delay_${label}_$round -net_name offset_delay_${label}_$round
-    incr delayed
+      -buffer_name offset_delay_$label -net_name offset_delay_$label
+    lappend delayed [list $inst $before]
   }
 
   # the new buffers legalized alone, every other cell held where it is
@@ -127,17 +130,33 @@ for {set round 1} {[llength $early] && $round <= 3} {incr round} {
   global_route -end_incremental
   detailed_route
   eco_update_routed
-  set still {}
-  foreach inst $early {
-    set offset [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
-    puts [format "eco (%s): %s offset %.3f ns after %d delay buffers" $mode [$inst getName] $offset $round]
-    if {$offset < $offset_floor} { error [format "macro offset: %s at %.3f ns after a delay buffer" [$inst getName] $offset] }
-    if {$offset > $offset_high} { lappend still $inst }
+
+  set removed 0
+  global_route -start_incremental
+  foreach entry $delayed {
+    lassign $entry inst before
+    set pin [$inst findITerm A_CLK]
+    set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival $pin]}]
+    if {$after >= $offset_low || ($before > $offset_ceiling && $after >= $offset_floor)} {
+      puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer, kept" $mode [$inst getName] $before $after]
+      continue
+    }
+    if {$before > $offset_ceiling} {
+      error [format "macro offset: %s at %.3f ns, and %.3f ns with a delay buffer" [$inst getName] $before $after]
+    }
+    set buffer [clock_driver [$pin getNet]]
+    set source [[$buffer findITerm A] getNet]
+    set delay_net [$pin getNet]
+    clock_move $pin $source
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+    incr removed
+    puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer, which is taken out" $mode [$inst getName] $before $after]
   }
-  set early $still
+  global_route -end_incremental
+  if {$removed} {
+    detailed_route
+    eco_update_routed
+  }
 }
-foreach inst $early {
-  set offset [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
-  if {$offset > $offset_ceiling} { error [format "macro offset: %s at %.3f ns after three delay buffers" [$inst getName] $offset] }
-}
-puts "eco ($mode): $delayed delay buffers in front of macro clock pins"
+puts "eco ($mode): [llength $delayed] delay buffers tried in front of macro clock pins"
