@@ -210,15 +210,17 @@ module plane_out (
     end
   end
 
-  // port output clock, one edge in two
+  // port output clock, one edge in two, and none while the display is blanked
   // The port registers and sh_clk load only at the sh_clk edges, so a gate opened on those phases
   // halves their clock power. One gate serves them all, which keeps sh_clk and the data on one
-  // branch of the tree for the output window.
+  // branch of the tree for the output window. Every display output of the sequencer is qualified by
+  // its shift state, so with period_shift and port_shift both low the ports already hold their idle
+  // values and load them again, and the gate stays shut.
   logic port_clk;
 
   clk_gate u_port_gate (
     .clk         (clk_root),
-    .enable      (phase[0]),
+    .enable      (phase[0] && (period_shift || port_shift)),
     .test_enable (scan_mode),
     .gclk        (port_clk)
   );
