@@ -112,7 +112,7 @@ SPEF_DIR ?=
 DESIGN_JSON ?= design.json
 
 OWN_CHECKS = clock-tree gated-share sh-clk-window power-ratio utilization tm2-spacing antenna-strict x-after-reset \
-             scan-shift model-check views-sdc-read spare-fit bench-latency
+             scan-shift model-check views-sdc-read spare-fit bench-latency gate-enable-proof
 OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS)) scan-chains-bad scan-chains-bypass-bad power-period-bad clock-tree-offset-bad
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(OWN_BAD)
@@ -449,6 +449,75 @@ mutant-slot2-run-bad: $(OWN)/cells.v $(SLOT2_BENCH)/tb/coquina_tests.svh
 	test "$$(diff rtl/pix_map.sv $(SLOT2)/pix_map_any_index.sv | grep -c '^>')" = 1
 	! ( $(call slot2_run,any_index,$(SLOT2)/pix_map_any_index.sv) )
 	grep -q "^BENCH FAIL" $(SLOT2_BENCH)/any_index.log
+
+# Capture gates of the frame banks and the plane buffers. On the design without them, each gate
+# replaced by a plain wire, a capture flop that is about to change implies its gate's enable from the
+# first edge of its clock after reset, and a miter of the designs with and without the gates keeps
+# the outputs that are read equal from reset. The plane-output proofs rest on clk_pb running from a
+# read request until its data is selected, which task pb_clock proves on the sequencer. The bad runs
+# take every enable one cycle early, check from reset on, compare rd_data without rd_valid, and drop
+# shift_issued from the sequencer's clk_pb request.
+GATE_PROOF = $(OWN)/gate_enable
+GATE_PROOF_LIMIT_S ?= 300
+GATE_PROOF_RTL = $(addprefix rtl/,sram_1024x64.sv frame_store.sv plane_out.sv stream_loss.sv scan_seq.sv clock_ctrl.sv)
+GATE_PROOF_FILES = $(addprefix tests/,capture_gate_clock.v capture_gate_models.sv capture_gate_frame_store.sv \
+  capture_gate_plane_out.sv capture_gate_pb_clock.sv capture_gate_proof.sby)
+GATE_PROOF_TASKS = frame_store_obligation frame_store_miter plane_out_obligation plane_out_miter pb_clock
+GATE_BANK_OBLIGATIONS = $(foreach frame,0 1,$(foreach bank,0 1 2,'g_frame[$(frame)].g_bank[$(bank)].obligation'))
+
+.PHONY: gate-enable-proof gate-enable-proof-bad
+
+# $(call gate_sby,TASK,SED): TASK in GATE_PROOF/TASK on the RTL edited by SED (if given), its exit
+# status in GATE_PROOF/TASK/sby.status
+gate_sby = rm -rf $(GATE_PROOF)/$(1) && mkdir -p $(GATE_PROOF)/$(1) && cp $(GATE_PROOF_FILES) $(GATE_PROOF)/$(1)/ && \
+  for file in $(GATE_PROOF_RTL); do $(if $(2),sed -f $(2),cat) $$file > $(GATE_PROOF)/$(1)/$$(basename $$file) || exit 1; done && \
+  for unit in frame_store plane_out; do \
+    sed -f tests/capture_gate_ungated.sed $(GATE_PROOF)/$(1)/$$unit.sv > $(GATE_PROOF)/$(1)/$${unit}_ungated.sv || exit 1; \
+  done && \
+  test "$$(cat $(GATE_PROOF)/$(1)/*_ungated.sv | grep -c '^module [a-z_]*_ungated (\|^ *clk_pass u_capture_gate')" = 5 && \
+  sed -i 's/^timeout .*/timeout $(GATE_PROOF_LIMIT_S)/' $(GATE_PROOF)/$(1)/capture_gate_proof.sby && \
+  (cd $(GATE_PROOF)/$(1) && start=$$(date +%s) && \
+   timeout --kill-after=10 $$(($(GATE_PROOF_LIMIT_S) + 60)) sby -f -d run capture_gate_proof.sby $(1) > sby.log 2>&1; \
+   echo $$? > sby.status; echo "$(1): $$(grep DONE sby.log | tail -1 | sed 's/^.*\] //'), $$(($$(date +%s) - start)) s")
+
+# $(call gate_fails,TASK,SED,ASSERTIONS): TASK must fail, each of ASSERTIONS among its failed assertions
+gate_fails = $(call gate_sby,$(1),$(2)) && \
+  test "$$(cat $(GATE_PROOF)/$(1)/sby.status)" = 2 && \
+  test "$$(cut -d ' ' -f 1 $(GATE_PROOF)/$(1)/run/status)" = FAIL && \
+  for assertion in $(3); do \
+    grep "failed assertion capture_gate_clock\.harness\." $(GATE_PROOF)/$(1)/sby.log | grep -qF "$$assertion" || \
+      { echo "$(1): $$assertion did not fail"; exit 1; }; \
+  done && \
+  echo "$(1): fails as expected"
+
+# passes on the prover's explicit PASS of every task alone, so a time-out, an error or an unknown fails
+gate-enable-proof: $(GATE_PROOF_FILES) $(GATE_PROOF_RTL) tests/capture_gate_ungated.sed
+	@status=0; \
+	for task in $(GATE_PROOF_TASKS); do \
+	  $(call gate_sby,$$task,) || status=1; \
+	  if test "$$(cat $(GATE_PROOF)/$$task/sby.status)" = 0 && \
+	     test "$$(cut -d ' ' -f 1 $(GATE_PROOF)/$$task/run/status)" = PASS && \
+	     tail -1 $(GATE_PROOF)/$$task/sby.log | grep -q "DONE (PASS, rc=0)$$"; then \
+	    echo "PASS $$task"; \
+	  else \
+	    echo "FAIL $$task"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+gate-enable-proof-bad: $(GATE_PROOF_FILES) $(GATE_PROOF_RTL) tests/capture_gate_ungated.sed tests/cases/capture_gate_early.sed \
+                       tests/cases/pb_request_short.sed
+	test "$$(cat rtl/frame_store.sv rtl/plane_out.sv | sed -f tests/cases/capture_gate_early.sed | \
+	  diff - <(cat rtl/frame_store.sv rtl/plane_out.sv) | grep -c '^<')" = 3
+	test "$$(sed -f tests/cases/pb_request_short.sed rtl/scan_seq.sv | diff - rtl/scan_seq.sv | grep -c '^<')" = 1
+	@$(call gate_fails,frame_store_early,tests/cases/capture_gate_early.sed,$(GATE_BANK_OBLIGATIONS))
+	@$(call gate_fails,frame_store_miter_early,tests/cases/capture_gate_early.sed,data_equal)
+	@$(call gate_fails,frame_store_reset_window,,obligation)
+	@$(call gate_fails,frame_store_data_always,,data_equal)
+	@$(call gate_fails,plane_out_early,tests/cases/capture_gate_early.sed,obligation_0 obligation_1)
+	@$(call gate_fails,plane_out_miter_early,tests/cases/capture_gate_early.sed,ports_equal)
+	@$(call gate_fails,plane_out_reset_window,,obligation_)
+	@$(call gate_fails,pb_clock_short,tests/cases/pb_request_short.sed,pb_clock_on)
 
 # netlist of the layout
 $(OWN)/netlist/coquina_sfmt.v: $(OWN_DEF) scripts/write_netlist.tcl
