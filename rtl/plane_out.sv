@@ -190,7 +190,16 @@ module plane_out (
   end
 
   // control of the period in flight, one period behind the sequencer
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  logic period_clk;
+
+  clk_gate u_period_gate (
+    .clk         (clk_root),
+    .enable      (period_last),
+    .test_enable (scan_mode),
+    .gclk        (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_read <= 1'b0;
       period_buffer <= 1'b0;
