@@ -18,22 +18,25 @@ proc packet_register {name} {
 # clock cells from the clock ports down to the register pins
 # Each cell is marked as the trunk (no gate above it) or a gated branch, and a trunk cell that feeds
 # only port registers counts with the port stages.
+# The part of the tree that holds each cell goes into ::clock_part: the trunk of a clock, the
+# subtree of a regional gate, or the leaf gates that hang from a trunk.
 proc clock_cells {} {
   set block [ord::get_db_block]
   set classes [dict create]
+  set ::clock_part [dict create]
+  set ::register_part [dict create]
   set pending {}
   foreach port {clk_core clk_rx scan_clk} {
     set bterm [$block findBTerm $port]
     if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend pending [list [$bterm getNet] trunk]
+      lappend pending [list [$bterm getNet] trunk "" "$port trunk"]
     }
   }
   set children [dict create]
   set sinks [dict create]
   while {[llength $pending]} {
     set pending [lassign $pending item]
-    lassign $item net kind
-    set parent [expr {[llength $item] > 2 ? [lindex $item 2] : ""}]
+    lassign $item net kind parent part
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
@@ -43,14 +46,21 @@ proc clock_cells {} {
       if {[is_register $master]} {
         if {$pin eq "CLK" || $pin eq "GATE_N" || $pin eq "GATE"} {
           if {$parent ne ""} { dict lappend sinks $parent $name }
+          dict set ::register_part $name $part
         }
         continue
       }
       if {[dict exists $classes $name]} continue
+      set next_part $part
       if {[is_clock_gate $master]} {
         if {$pin ne "CLK"} continue
         set next gated
         dict set classes $name gate
+        if {[regexp {^u_clock_ctrl\.u_(\w+)_gate\.} $name -> region]} {
+          set next_part "$region subtree"
+        } elseif {[string match "* trunk" $part]} {
+          set next_part "[lindex $part 0] leaf gates"
+        }
       } elseif {[regexp {^sg13g2_(buf|inv|mux2|dlygate|clkbuf)} $master]} {
         set next $kind
         dict set classes $name $kind
@@ -58,9 +68,10 @@ proc clock_cells {} {
         continue
       }
       if {$parent ne ""} { dict lappend children $parent $name }
+      dict set ::clock_part $name [expr {[is_clock_gate $master] ? $next_part : $part}]
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [list [$out getNet] $next $name]
+          lappend pending [list [$out getNet] $next $name $next_part]
         }
       }
     }
@@ -86,6 +97,9 @@ proc clock_cells {} {
   dict for {name kind} $classes {
     if {$kind eq "trunk" && [feeds_ports_only $name $children $sinks]} {
       dict set classes $name port_clock
+    }
+    if {$kind eq "trunk" && ![dict exists $children $name] && [dict exists $sinks $name]} {
+      dict set ::clock_part $name "[lindex [dict get $::clock_part $name] 0] ungated leaves"
     }
   }
   return $classes
@@ -140,6 +154,7 @@ proc power_classes {} {
   }
   set leakage 0.0
   set lines 0
+  set parts [dict create]
   foreach line [split $report \n] {
     if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> internal switching leak total name]} continue
     if {![string is double -strict $internal]} continue
@@ -166,6 +181,19 @@ proc power_classes {} {
     dict set dynamic $key [expr {[dict get $dynamic $key] + $internal + $switching}]
     dict incr counts $key
     set leakage [expr {$leakage + $leak}]
+
+    # the same power by part of the tree, registers by unit
+    if {$key eq "spare"} {
+      set part "spare cells"
+    } elseif {[dict exists $::clock_part $name]} {
+      set part "tree: [dict get $::clock_part $name]"
+    } elseif {[is_register $master]} {
+      set unit [expr {[regexp {^([A-Za-z_]+)[^.]*\.} $name -> prefix] ? $prefix : "top level"}]
+      set part "registers: $unit"
+    } else {
+      set part "combinational and repair cells"
+    }
+    dict set parts $part [expr {([dict exists $parts $part] ? [dict get $parts $part] : 0.0) + $internal + $switching + $leak}]
   }
   if {$lines == 0} {
     return -code error "no instance lines in the power report"
@@ -178,5 +206,9 @@ proc power_classes {} {
   }
   puts [format "    %-38s %6d cells %9.3f mW" leakage $lines [expr {$leakage * 1e3}]]
   puts [format "    %-38s %6s       %9.3f mW" "sum" "" [expr {($sum + $leakage) * 1e3}]]
+  puts "  by part of the tree, registers by unit (leakage included)"
+  foreach part [lsort [dict keys $parts]] {
+    puts [format "    %-44s %9.3f mW" $part [expr {[dict get $parts $part] * 1e3}]]
+  }
   return [expr {$sum + $leakage}]
 }
