@@ -102,8 +102,8 @@ puts "eco ($mode): [llength $moves] macro clock pins moved for the offset"
 # The capture flops sit behind their own gates, so a macro's own net can arrive more than
 # offset_high before them, and its subtree holds no later net that stays ahead of the gate. A
 # buffer delays the pin alone, by 0.1 to 0.2 ns once placed and routed. It is kept where it leaves
-# the offset at offset_low or more, or where the pin was over offset_ceiling without it and it
-# leaves offset_floor or more. Otherwise it is taken out again.
+# the offset at offset_low or more, and taken out again otherwise. The margin over offset_floor
+# covers the clock-tree check's own timing, which read 0.246 ns where this stage read 0.25 ns.
 set delayed {}
 if {[llength $early]} {
   global_route -start_incremental
@@ -137,7 +137,7 @@ if {[llength $early]} {
     lassign $entry inst before
     set pin [$inst findITerm A_CLK]
     set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival $pin]}]
-    if {$after >= $offset_low || ($before > $offset_ceiling && $after >= $offset_floor)} {
+    if {$after >= $offset_low} {
       puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer, kept" $mode [$inst getName] $before $after]
       continue
     }
