@@ -226,6 +226,69 @@ if {$mode eq "func"} {
     eco_update_routed
   }
   puts [format "eco (%s): %d clock-tree nets behind the largest drivers over %.2f ns routed wide" $mode [llength $wide] $wide_aim]
+
+  # nets still over the slew aim once wide, their buffer loads one size smaller
+  # With eight sinks a cluster the builder's leaf drivers are larger, and a long upper net behind an
+  # inv_16 carried four inv_8 inputs at 0.199 ns (typical 0.168 ns). A smaller load keeps only where
+  # its own net stays within the aim.
+  set lighter 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set swapped {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_16$} $master -> kind]} continue
+      set net [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set worst 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        foreach side {slew_max_rise slew_max_fall} {
+          set value [get_property $pin $side]
+          if {[string is double -strict $value] && $value > $worst} { set worst $value }
+        }
+      }
+      if {$worst <= $slew_aim} continue
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$load getMaster] getName] -> load_kind size]} continue
+        set index [lsearch $sizes $size]
+        if {$index <= 0} continue
+        lappend swapped [list [$load getName] [[$load getMaster] getName] sg13g2_${load_kind}_[lindex $sizes [expr {$index - 1}]] $load_kind]
+      }
+    }
+    if {![llength $swapped]} break
+    foreach entry $swapped {
+      lassign $entry name old new
+      set inst [$block findInst $name]
+      set keep [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $name $new
+      $inst setDoNotTouch $keep
+    }
+    eco_update_routed
+    foreach entry $swapped {
+      lassign $entry name old new load_kind
+      set inst [$block findInst $name]
+      set net [[$inst findITerm [expr {$load_kind eq "buf" ? "X" : "Y"}]] getNet]
+      set worst 0.0
+      foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        foreach side {slew_max_rise slew_max_fall} {
+          set value [get_property $pin $side]
+          if {[string is double -strict $value] && $value > $worst} { set worst $value }
+        }
+      }
+      if {$worst > $slew_aim} {
+        set keep [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        replace_cell $name $old
+        $inst setDoNotTouch $keep
+      } else {
+        incr lighter
+      }
+    }
+    eco_update_routed
+  }
+  puts [format "eco (%s): %d loads of clock-tree nets over %.2f ns one size smaller" $mode $lighter $slew_aim]
 }
 
 # setup and hold of this mode on the extracted layout
