@@ -501,19 +501,24 @@ mutant-slot2-run-bad: $(OWN)/cells.v $(SLOT2_BENCH)/tb/coquina_tests.svh
 	! ( $(call slot2_run,any_index,$(SLOT2)/pix_map_any_index.sv) )
 	grep -q "^BENCH FAIL" $(SLOT2_BENCH)/any_index.log
 
-# Capture gates of the frame banks and the plane buffers. On the design without them, each gate
-# replaced by a plain wire, a capture flop that is about to change implies its gate's enable from the
-# first edge of its clock after reset, and a miter of the designs with and without the gates keeps
-# the outputs that are read equal from reset. The plane-output proofs rest on clk_pb running from a
-# read request until its data is selected, which task pb_clock proves on the sequencer. The bad runs
-# take every enable one cycle early, check from reset on, compare rd_data without rd_valid, and drop
-# shift_issued from the sequencer's clk_pb request.
+# Capture gates of the frame banks and the plane buffers, and the period and port gates of the plane
+# output. On the design without them, each new gate replaced by a plain wire and the port gate given
+# back its enable phase[0], a capture flop that is about to change implies its gate's enable from the
+# first edge of its clock after reset, a period or port register that changes at an edge had its
+# gate's enable at that edge, and a miter of the designs with and without the gates keeps the
+# outputs that are read equal from reset. The plane-output proofs rest on clk_pb running from a read
+# request until its data is selected, which task pb_clock proves on the sequencer, and the port
+# proofs on every display flag of the sequencer implying display_shift, which task display_shift
+# proves in every state. The bad runs take every enable one cycle early, drop port_shift from the
+# port enable, check from reset on, compare rd_data without rd_valid, drop shift_issued from the
+# sequencer's clk_pb request and display_lit's qualification by shift_on.
 GATE_PROOF = $(OWN)/gate_enable
 GATE_PROOF_LIMIT_S ?= 300
 GATE_PROOF_RTL = $(addprefix rtl/,sram_1024x64.sv frame_store.sv plane_out.sv stream_loss.sv scan_seq.sv clock_ctrl.sv)
 GATE_PROOF_FILES = $(addprefix tests/,capture_gate_clock.v capture_gate_models.sv capture_gate_frame_store.sv \
-  capture_gate_plane_out.sv capture_gate_pb_clock.sv capture_gate_proof.sby)
-GATE_PROOF_TASKS = frame_store_obligation frame_store_miter plane_out_obligation plane_out_miter pb_clock
+  capture_gate_plane_out.sv capture_gate_pb_clock.sv capture_gate_display.sv capture_gate_proof.sby)
+GATE_PROOF_TASKS = frame_store_obligation frame_store_miter plane_out_obligation plane_out_miter pb_clock \
+  plane_out_port_obligation display_shift
 GATE_BANK_OBLIGATIONS = $(foreach frame,0 1,$(foreach bank,0 1 2,'g_frame[$(frame)].g_bank[$(bank)].obligation'))
 
 .PHONY: gate-enable-proof gate-enable-proof-bad
@@ -525,7 +530,8 @@ gate_sby = rm -rf $(GATE_PROOF)/$(1) && mkdir -p $(GATE_PROOF)/$(1) && cp $(GATE
   for unit in frame_store plane_out; do \
     sed -f tests/capture_gate_ungated.sed $(GATE_PROOF)/$(1)/$$unit.sv > $(GATE_PROOF)/$(1)/$${unit}_ungated.sv || exit 1; \
   done && \
-  test "$$(cat $(GATE_PROOF)/$(1)/*_ungated.sv | grep -c '^module [a-z_]*_ungated (\|^ *clk_pass u_capture_gate')" = 5 && \
+  test "$$(cat $(GATE_PROOF)/$(1)/*_ungated.sv | \
+    grep -c '^module [a-z_]*_ungated (\|^ *clk_pass u_\(capture\|period\|port\)_gate\|^ *clk_gate u_port_gate_old (')" = 8 && \
   sed -i 's/^timeout .*/timeout $(GATE_PROOF_LIMIT_S)/' $(GATE_PROOF)/$(1)/capture_gate_proof.sby && \
   (cd $(GATE_PROOF)/$(1) && start=$$(date +%s) && \
    timeout --kill-after=10 $$(($(GATE_PROOF_LIMIT_S) + 60)) sby -f -d run capture_gate_proof.sby $(1) > sby.log 2>&1; \
@@ -557,10 +563,14 @@ gate-enable-proof: $(GATE_PROOF_FILES) $(GATE_PROOF_RTL) tests/capture_gate_unga
 	exit $$status
 
 gate-enable-proof-bad: $(GATE_PROOF_FILES) $(GATE_PROOF_RTL) tests/capture_gate_ungated.sed tests/cases/capture_gate_early.sed \
-                       tests/cases/pb_request_short.sed
+                       tests/cases/pb_request_short.sed tests/cases/port_gate_early.sed tests/cases/period_gate_early.sed \
+                       tests/cases/display_lit_unqualified.sed
 	test "$$(cat rtl/frame_store.sv rtl/plane_out.sv | sed -f tests/cases/capture_gate_early.sed | \
 	  diff - <(cat rtl/frame_store.sv rtl/plane_out.sv) | grep -c '^<')" = 3
 	test "$$(sed -f tests/cases/pb_request_short.sed rtl/scan_seq.sv | diff - rtl/scan_seq.sv | grep -c '^<')" = 1
+	test "$$(sed -f tests/cases/port_gate_early.sed rtl/plane_out.sv | diff - rtl/plane_out.sv | grep -c '^<')" = 1
+	test "$$(sed -f tests/cases/period_gate_early.sed rtl/plane_out.sv | diff - rtl/plane_out.sv | grep -c '^<')" = 1
+	test "$$(sed -f tests/cases/display_lit_unqualified.sed rtl/scan_seq.sv | diff - rtl/scan_seq.sv | grep -c '^<')" = 1
 	@$(call gate_fails,frame_store_early,tests/cases/capture_gate_early.sed,$(GATE_BANK_OBLIGATIONS))
 	@$(call gate_fails,frame_store_miter_early,tests/cases/capture_gate_early.sed,data_equal)
 	@$(call gate_fails,frame_store_reset_window,,obligation)
@@ -569,6 +579,10 @@ gate-enable-proof-bad: $(GATE_PROOF_FILES) $(GATE_PROOF_RTL) tests/capture_gate_
 	@$(call gate_fails,plane_out_miter_early,tests/cases/capture_gate_early.sed,ports_equal)
 	@$(call gate_fails,plane_out_reset_window,,obligation_)
 	@$(call gate_fails,pb_clock_short,tests/cases/pb_request_short.sed,pb_clock_on)
+	@$(call gate_fails,plane_out_port_early,tests/cases/port_gate_early.sed,port_obligation)
+	@$(call gate_fails,plane_out_period_early,tests/cases/period_gate_early.sed,period_obligation)
+	@$(call gate_fails,plane_out_miter_port_early,tests/cases/port_gate_early.sed,ports_equal)
+	@$(call gate_fails,display_shift_unqualified,tests/cases/display_lit_unqualified.sed,display_flags_shift)
 
 # netlist of the layout
 $(OWN)/netlist/coquina_sfmt.v: $(OWN_DEF) scripts/write_netlist.tcl

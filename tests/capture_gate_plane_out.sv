@@ -166,6 +166,11 @@ module plane_out_miter (
     assume (gated.u_buffer_1.rdata == ungated.u_buffer_1.rdata);
   end
 
+  // every display output of the sequencer implies display_shift (task display_shift)
+  always_comb begin
+    assume (!(display_read || display_lat || display_lit || display_row_load) || display_shift);
+  end
+
   always_comb begin
     if (started) begin
       ports_equal: assert ({gated_last, gated_r, gated_g, gated_b, gated_lat, gated_oe_n, gated_row, gated_sh_clk}
@@ -176,7 +181,8 @@ module plane_out_miter (
 
   // Lemmas. Every register but the capture and select flops is equal in both copies, the ungated
   // capture flops follow the macro output as in plane_out_obligation, and the gated ones equal them
-  // from their first edge after reset.
+  // from their first edge after reset. The ungated ports are idle while port_shift is low, as in
+  // plane_out_port_obligation.
   logic clocked;
   logic loaded_0;
   logic loaded_1;
@@ -227,6 +233,104 @@ module plane_out_miter (
       end
       if (rst_n && loaded_0) capture_0_equal: assert (clocked && gated.capture_0 == ungated.capture_0);
       if (rst_n && loaded_1) capture_1_equal: assert (clocked && gated.capture_1 == ungated.capture_1);
+      period_flags_shift: assert (!(ungated.period_read || ungated.period_lat || ungated.period_lit
+                                    || ungated.period_row_load) || ungated.period_shift);
+      ports_idle: assert (ungated.port_shift
+                          || {ungated_r, ungated_g, ungated_b, ungated_lat, ungated_oe_n} == {49'd0, 1'b1});
+      sh_clk_shift: assert (!ungated_sh_clk || ungated.port_shift);
+    end
+  end
+
+endmodule
+
+module plane_out_port_obligation (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  input  logic        pb_on,
+  input  logic        display_read,
+  input  logic [9:0]  display_addr,
+  input  logic        display_buffer,
+  input  logic        display_shift,
+  input  logic        display_lat,
+  input  logic        display_lit,
+  input  logic        display_row_load,
+  input  logic [2:0]  display_row,
+  input  logic        plane_write,
+  input  logic [9:0]  plane_addr,
+  input  logic [47:0] plane_data,
+  input  logic        write_buffer
+);
+
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) started <= 1'b1;
+
+  always_comb begin
+    if (!started) assume (!rst_n);
+  end
+
+  // every display output of the sequencer implies display_shift (task display_shift)
+  always_comb begin
+    assume (!(display_read || display_lat || display_lit || display_row_load) || display_shift);
+  end
+
+  // clk_pb runs or stops at will, the ports do not depend on it
+  logic clk_pb;
+
+  clk_gate u_pb_gate (
+    .clk         (clk),
+    .enable      (pb_on),
+    .test_enable (scan_mode),
+    .gclk        (clk_pb)
+  );
+
+  logic        period_last;
+  logic [15:0] port_r, port_g, port_b;
+  logic        port_lat, port_oe_n, sh_clk;
+  logic [2:0]  port_row;
+
+  plane_out_ungated dut (
+    .clk_root(clk), .clk_pb, .rst_n, .scan_mode, .period_last, .display_read, .display_addr, .display_buffer,
+    .display_shift, .display_lat, .display_lit, .display_row_load, .display_row, .plane_write, .plane_addr,
+    .plane_data, .write_buffer, .port_r, .port_g, .port_b, .port_lat, .port_oe_n, .port_row, .sh_clk
+  );
+
+  // registers behind each gate and the gate's enable, as they stood before the last edge of clk
+  logic [54:0] port_state, port_before;
+  logic [8:0]  period_state, period_before;
+  logic        port_enable_before;
+  logic        period_enable_before;
+  logic        reset_free_before;
+
+  assign port_state = {port_r, port_g, port_b, port_lat, port_oe_n, port_row, dut.port_shift, sh_clk};
+  assign period_state = {dut.period_read, dut.period_buffer, dut.period_shift, dut.period_lat, dut.period_lit,
+                         dut.period_row_load, dut.period_row};
+
+  always_ff @(posedge clk) begin
+    port_before <= port_state;
+    period_before <= period_state;
+    port_enable_before <= dut.u_port_gate.enable;
+    period_enable_before <= dut.u_period_gate.enable;
+    reset_free_before <= rst_n;
+  end
+
+  // Lemmas. A period flag implies period_shift, the ports hold their idle values while
+  // port_shift is low, and sh_clk rises only with port_shift.
+  always_comb begin
+    if (started) begin
+      period_flags_shift: assert (!(dut.period_read || dut.period_lat || dut.period_lit || dut.period_row_load)
+                                  || dut.period_shift);
+      ports_idle: assert (dut.port_shift || {port_r, port_g, port_b, port_lat, port_oe_n} == {49'd0, 1'b1});
+      sh_clk_shift: assert (!sh_clk || dut.port_shift);
+    end
+  end
+
+  // a register that changed at the last edge of clk had its gate's enable at that edge
+  always_comb begin
+    if (started && clk && rst_n && reset_free_before) begin
+      port_obligation: assert (port_state == port_before || port_enable_before);
+      period_obligation: assert (period_state == period_before || period_enable_before);
     end
   end
 

@@ -1,0 +1,1 @@
+s/^\( *assign display_lit = \)shift_on && \((period < .*\);$/\1\2;/
