@@ -137,12 +137,37 @@ module plane_out (
   );
 
   // read capture at the macro pins, then select and re-register
-  always_ff @(posedge clk_pb or negedge rst_n) begin
+  // A plane buffer is read only at the edge that ends a phase-0 cycle, so its output can change
+  // only then, and the capture flops are clocked only at the edge that ends the phase-1 cycle.
+  logic capture_clk_0;
+  logic capture_clk_1;
+
+  clk_gate u_capture_gate_0 (
+    .clk         (clk_pb),
+    .enable      (phase == 2'd1),
+    .test_enable (scan_mode),
+    .gclk        (capture_clk_0)
+  );
+
+  clk_gate u_capture_gate_1 (
+    .clk         (clk_pb),
+    .enable      (phase == 2'd1),
+    .test_enable (scan_mode),
+    .gclk        (capture_clk_1)
+  );
+
+  always_ff @(posedge capture_clk_0 or negedge rst_n) begin
     if (!rst_n) begin
       capture_0 <= '0;
-      capture_1 <= '0;
     end else begin
       capture_0 <= rdata_0;
+    end
+  end
+
+  always_ff @(posedge capture_clk_1 or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_1 <= '0;
+    end else begin
       capture_1 <= rdata_1;
     end
   end
@@ -165,7 +190,16 @@ module plane_out (
   end
 
   // control of the period in flight, one period behind the sequencer
-  always_ff @(posedge clk_root or negedge rst_n) begin
+  logic period_clk;
+
+  clk_gate u_period_gate (
+    .clk         (clk_root),
+    .enable      (period_last),
+    .test_enable (scan_mode),
+    .gclk        (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
     if (!rst_n) begin
       period_read <= 1'b0;
       period_buffer <= 1'b0;
@@ -185,15 +219,17 @@ module plane_out (
     end
   end
 
-  // port output clock, one edge in two
+  // port output clock, one edge in two, and none while the display is blanked
   // The port registers and sh_clk load only at the sh_clk edges, so a gate opened on those phases
   // halves their clock power. One gate serves them all, which keeps sh_clk and the data on one
-  // branch of the tree for the output window.
+  // branch of the tree for the output window. Every display output of the sequencer is qualified by
+  // its shift state, so with period_shift and port_shift both low the ports already hold their idle
+  // values and load them again, and the gate stays shut.
   logic port_clk;
 
   clk_gate u_port_gate (
     .clk         (clk_root),
-    .enable      (phase[0]),
+    .enable      (phase[0] && (period_shift || port_shift)),
     .test_enable (scan_mode),
     .gclk        (port_clk)
   );
