@@ -51,12 +51,14 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_capture.tcl
 
 # clock tree
 # CTS_ARGS replaces the separate CTS variables, so the cluster size and buffer distance are repeated
-# there. Six sinks a cluster keeps every leaf driver within the Liberty fanout limit, and its lighter
-# leaves brought clk_core insertion from 2.74 to 2.64 ns at 120 MHz (r42, r41). CTS_TOOL_ARGS holds
-# the tree builder's own limits on slew and skew.
-export CTS_CLUSTER_SIZE = 6
+# there. Eight sinks a cluster is the Liberty fanout limit. With the capture gates it drew 0.14 mW
+# less in the clock cells behind the gates than six at the same slew aim, for the same insertion
+# (2.519 against 2.514 ns, r78 and r70); six had been chosen for insertion before those gates
+# (2.64 against 2.74 ns, r41 and r42). CTS_TOOL_ARGS holds the tree builder's own limits on slew and
+# skew.
+export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 800
-export CTS_ARGS = -sink_clustering_size 6 -distance_between_buffers 800 -repair_clock_nets $(CTS_TOOL_ARGS)
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -repair_clock_nets $(CTS_TOOL_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # The hold repairs after the tree and at global route work on estimated wires in functional mode,
