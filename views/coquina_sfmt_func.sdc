@@ -15,234 +15,234 @@ create_generated_clock -name sh_clk -source [get_ports {clk_core}] -divide_by 4 
 set_clock_uncertainty -setup 0.2900 sh_clk
 set_clock_uncertainty -hold 0.0500 sh_clk
 set_propagated_clock [get_clocks {sh_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {rst_rx_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_pkt_rx.unlimited$_DFFE_PP0P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_gain_table.g_row_gain[5].entry[7]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[9].port_word[92]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
     -to [list [get_pins {u_cdc_fifo.g_read_sync[0].u_sync.stage1$_DFF_PP0_/D}]\
@@ -288,22 +288,21 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P__1267}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P__1269}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P__1270}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P__1272}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P__1273}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P__1275}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P__1279}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
@@ -317,6 +316,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
@@ -329,6 +329,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
@@ -336,61 +337,59 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P__1310}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P__1311}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P__1312}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P__1316}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P__1322}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P__1331}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P__1332}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P__1335}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P__1338}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P__1340}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P__1346}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P__1347}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P__1352}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P__1353}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P__1355}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
@@ -405,15 +404,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P__1368}]\
            [get_cells {u_cdc_fifo.storage[12].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P__1370}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P__1371}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P__1373}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
@@ -430,7 +425,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P__1389}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].u_gate.u_cell}]\
@@ -442,11 +436,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P__1399}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P__1401}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P__1403}]\
            [get_cells {u_cdc_fifo.storage[13].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[22]$_DFF_P_}]\
@@ -454,10 +449,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P__1410}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P__1412}]\
            [get_cells {u_cdc_fifo.storage[13].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[30]$_DFF_P_}]\
@@ -466,9 +459,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P__1417}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P__1419}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P__1420}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P__1421}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
@@ -476,11 +470,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P__1425}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P__1426}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P__1431}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P__1432}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
@@ -492,37 +488,37 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P__1441}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P__1444}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P__1445}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P__1448}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P__1455}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P__1456}]\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P__1458}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1463}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P__1465}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
@@ -531,9 +527,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P__1473}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P__1474}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
@@ -544,12 +538,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P__1484}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P__1486}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P__1487}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
@@ -562,16 +553,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P__1496}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P__1497}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P__1498}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P__1500}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P__1502}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P__1505}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
@@ -581,30 +573,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P__1514}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P__1518}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P__1519}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P__1524}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P__1525}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P__1526}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P__1528}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
@@ -615,6 +600,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P__1538}]\
            [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
@@ -623,6 +609,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P__1543}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P__1545}]\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
@@ -639,7 +626,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P__1561}]\
            [get_cells {u_cdc_fifo.storage[2].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[3].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[10]$_DFF_P_}]\
@@ -650,36 +636,42 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P__1570}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P__1574}]\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P__1576}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P__1578}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P__1584}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P__1587}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P__1590}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P__1592}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P__1594}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P__1597}]\
            [get_cells {u_cdc_fifo.storage[4].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
@@ -688,7 +680,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P__1605}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
@@ -698,8 +689,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P__1614}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P__1615}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
@@ -722,34 +713,29 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P__1636}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P__1640}]\
            [get_cells {u_cdc_fifo.storage[5].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P__1643}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P__1648}]\
            [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P__1652}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P__1657}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P__1658}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
@@ -757,41 +743,47 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P__1664}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P__1665}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1667}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P__1669}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P__1671}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P__1673}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P__1685}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P__1691}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P__1694}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P__1695}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].u_gate.u_cell}]\
@@ -816,20 +808,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P__1718}]\
            [get_cells {u_cdc_fifo.storage[7].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P__1721}]\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P__1727}]\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P__1731}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[8].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[10]$_DFF_P_}]\
@@ -845,18 +839,21 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P__1744}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P__1749}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P__1751}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P__1753}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
@@ -870,7 +867,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[8].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P__1767}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
@@ -879,22 +875,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P__1774}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1776}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P__1777}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P__1778}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P__1782}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P__1783}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P__1786}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
@@ -905,7 +901,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P__1796}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P_}]\
@@ -944,22 +939,21 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P__1267}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P__1269}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P__1270}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P__1272}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P__1273}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P__1275}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P__1279}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
@@ -973,6 +967,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
@@ -985,6 +980,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
@@ -992,61 +988,59 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P__1310}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P__1311}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P__1312}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P__1316}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P__1322}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P__1331}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P__1332}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P__1335}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P__1338}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P__1340}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P__1346}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P__1347}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P__1352}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P__1353}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P__1355}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
@@ -1061,15 +1055,11 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[19]$_DFF_P__1368}]\
            [get_cells {u_cdc_fifo.storage[12].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P__1370}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P__1371}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P__1373}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
@@ -1086,7 +1076,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P__1389}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].u_gate.u_cell}]\
@@ -1098,11 +1087,12 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P__1399}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P__1401}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P__1403}]\
            [get_cells {u_cdc_fifo.storage[13].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[22]$_DFF_P_}]\
@@ -1110,10 +1100,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P__1410}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P__1412}]\
            [get_cells {u_cdc_fifo.storage[13].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[30]$_DFF_P_}]\
@@ -1122,9 +1110,10 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P__1417}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P__1419}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P__1420}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P__1421}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
@@ -1132,11 +1121,13 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P__1425}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P__1426}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P__1431}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P__1432}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
@@ -1148,37 +1139,37 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P__1441}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P__1444}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P__1445}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P__1448}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P__1455}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P__1456}]\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P__1458}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1463}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P__1465}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
@@ -1187,9 +1178,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P__1473}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P__1474}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
@@ -1200,12 +1189,9 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P__1484}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P__1486}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P__1487}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
@@ -1218,16 +1204,17 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P__1496}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P__1497}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P__1498}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P__1500}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P__1502}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P__1505}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
@@ -1237,30 +1224,23 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P__1514}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P__1518}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P__1519}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P__1524}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P__1525}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P__1526}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P__1528}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
@@ -1271,6 +1251,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P__1538}]\
            [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
@@ -1279,6 +1260,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P__1543}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P__1545}]\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
@@ -1295,7 +1277,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P__1561}]\
            [get_cells {u_cdc_fifo.storage[2].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[3].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[10]$_DFF_P_}]\
@@ -1306,36 +1287,42 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P__1570}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P__1574}]\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P__1576}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P__1578}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P__1584}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P__1587}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P__1590}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P__1592}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P__1594}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P__1597}]\
            [get_cells {u_cdc_fifo.storage[4].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
@@ -1344,7 +1331,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P__1605}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
@@ -1354,8 +1340,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P__1614}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P__1615}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
@@ -1378,34 +1364,29 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P__1636}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P__1640}]\
            [get_cells {u_cdc_fifo.storage[5].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P__1643}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P__1648}]\
            [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P__1652}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P__1657}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P__1658}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
@@ -1413,41 +1394,47 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P__1664}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P__1665}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1667}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P__1669}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P__1671}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P__1673}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P__1685}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P__1691}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P__1694}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P__1695}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].u_gate.u_cell}]\
@@ -1472,20 +1459,22 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P__1718}]\
            [get_cells {u_cdc_fifo.storage[7].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P__1721}]\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P__1727}]\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P__1731}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[8].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[10]$_DFF_P_}]\
@@ -1501,18 +1490,21 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P__1744}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P__1749}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P__1751}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P__1753}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
@@ -1526,7 +1518,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[8].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P__1767}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
@@ -1535,22 +1526,22 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P__1774}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1776}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P__1777}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P__1778}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P__1782}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P__1783}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P__1786}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
@@ -1561,7 +1552,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P__1796}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P_}]\
