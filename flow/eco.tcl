@@ -291,6 +291,38 @@ if {$mode eq "func"} {
   puts [format "eco (%s): %d loads of clock-tree nets over %.2f ns one size smaller" $mode $lighter $slew_aim]
 }
 
+# nets near their Liberty slew or capacitance limits, buffered
+# The enable of three frame-bank capture gates runs 1.3 mm from one nor2b_1, and sign-off read
+# 2.586 ns at the gates against their limit of 2.507 ns, and a plane-buffer address flop drove
+# 314.8 fF against 300 fF (r81), where this stage read them just under. Nets within a tenth of a
+# limit get buffers, which are legalized alone and routed before the timing repair.
+set block [ord::get_db_block]
+set known [dict create]
+foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set held {}
+set added_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $known [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  } else {
+    incr added_cells
+  }
+}
+if {$added_cells} { detailed_placement }
+foreach inst $held { $inst setPlacementStatus PLACED }
+global_route -end_incremental
+if {$added_cells} {
+  detailed_route
+  eco_update_routed
+}
+puts "eco ($mode): $added_cells cells added on nets near their slew or capacitance limits"
+
 # setup and hold of this mode on the extracted layout
 # The flow repairs in functional mode only. In shift mode both trees hang from scan_clk, so paths
 # between clk_rx and clk_core registers, whose hold is false in functional mode, need hold too.
