@@ -73,7 +73,18 @@ set workload $env(POWER_WORKLOAD)
 if {[file exists $workload]} {
   set workload [full_load_window $workload]
 }
-foreach {name vcd} [list workload $workload standby $env(POWER_STANDBY)] {
+
+# the whole standby run, without the bench's real-valued variables as in the full-load window
+set standby $env(POWER_STANDBY)
+if {[file exists $standby]} {
+  set whole [file rootname $standby]_whole.vcd
+  if {[catch {exec python3 [file join $script_dir vcd_window.py] $standby $whole 0 end} message]} {
+    lappend faults "no copy of $standby without its real-valued variables: $message"
+  } else {
+    set standby $whole
+  }
+}
+foreach {name vcd} [list workload $workload standby $standby] {
   lassign [cell_power $vcd] cells groups annotation
   if {$cells eq ""} {
     continue
