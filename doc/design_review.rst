@@ -277,3 +277,95 @@ The stream-loss registers then moved from the ungated root onto a leaf gate of t
      - minor
      - The check asserts the reset with an edge. The block's reset needs none, since the reset clears the registers by level.
      - ``make stream-loss-hold`` (passes), ``make stream-loss-hold-bad`` (3 errors on a count that wraps), ``make x-after-reset``.
+
+Power recovery of release 2.1
+-----------------------------
+
+Findings P1 to P8 come from the review of the power-recovery plan. Before the RTL or the tree changed, a review with no part in the changes worked cases through the requirements, the plan with its power-recovery section and the specification of release 2.0, against the measured breakdown of release 2.0 (r69) and the chosen levers: standby and full load by class, each new gate enable against its registers' load conditions, the tree rows in both modes and the 1024x64 offset. Its findings are Q1 to Q7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 33 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - At 20.8 mW with 8.27 mW in the macros the standard cells draw 12.46 mW, and the unchanged standby of 1.949 mW is 15.6% of that, while every lever behind the regional gates leaves standby as it is.
+     - serious
+     - Standby has its own row, at most 15% of the new full load, and every lever is judged in the standby run too. The levers that reduce standby are the trunk, the ungated leaves, the ``clk_rx`` tree and, from Q1, the port and period gates.
+     - ``make power-ratio`` on every trial, both runs by class and part in the run record of r69 to r80.
+   * - P2
+     - Insertion and skew rows of 2.6 and 0.5 ns already failed on release 2.0 (``scan_clk`` 2.616 ns in shift mode), and tree levers for power lengthen paths.
+     - serious
+     - At most 2.65 and 0.55 ns in both modes.
+     - ``make release-clock`` on the slow-corner runs of ``make clock-tree``, with ``make release-clock-bad``.
+   * - P3
+     - A higher slew aim could put inner tree pins far over 150 ps at the slow corner, where the constraints set no clock-path limit.
+     - minor
+     - The typical-corner limit stays on every tree pin, the slow-corner figure is recorded beside release 2.0's, and Liberty's limits hold at every corner.
+     - ``make clock-tree`` at every corner, ``make release-clock`` (records the slow corner), the sign-off electrical check.
+   * - P4
+     - A check that the registers hold while a new enable is low is true by construction, so an enable that drops one cycle before the last load passes it.
+     - serious
+     - The obligation is stated on the design without the new gate and proven on the RTL by induction, with a copy whose enable drops one cycle early shown to fail.
+     - ``make gate-enable-proof``, ``make gate-enable-proof-bad``.
+   * - P5
+     - The target leaned on a card budget set for release 1.1.
+     - minor
+     - The target is 10% below release 2.0, within 2% of release 1.1.
+     - ``make release-power``.
+   * - P6
+     - The breakdown did not add up (8.27 + 14.78 mW against 23.12 mW).
+     - minor
+     - The remainder is named by class from the sign-off report before any lever is judged: 0.072 mW in the registers, by instance.
+     - Run record r69.
+   * - P7
+     - The grade's locked limits pass a layout at 22 mW or one that spends the tree margin.
+     - minor
+     - ``make signoff`` runs an own check for each release row and fails on a miss.
+     - ``make release-clock``, ``make release-power``, ``make release-slack`` and their ``-bad`` targets.
+   * - P8
+     - The detoured configuration-register nets can save at most about 0.2 mW, against an insertion break seen when gate copies were tried.
+     - minor
+     - Judged last, mainly for the tree's slew. The cfg subtree draws 0.004 mW at full load (r69) and the typical slew is met without it (r79), so it was not tried.
+     - Run record r69 to r80.
+   * - Q1
+     - The capture gates save about 3 mW at full load and nothing in standby, since the fw and pb gates are shut there. With standby unchanged at 1.949 mW it is 16.5% of the new full load, and measured 17.6% (r70). In the standby run the port gate opened at every second edge while no port register changed (21,600 edges).
+     - serious
+     - The port gate opens only while ``period_shift`` or ``port_shift`` is set, and the nine period registers load through a gate of their own. A lever is kept for its gain in the workload run with the ratio met in the standby run.
+     - ``make gate-enable-proof`` (tasks ``plane_out_port_obligation``, ``display_shift``, ``plane_out_miter``) and its bad cases; ``make power-ratio`` on r75 to r79; the bench's standby and blanking runs in sign-off.
+   * - Q2
+     - The new gates have no insertion allowance: a gate adds about 0.18 ns, and without taking a level's place the capture flops would reach 2.62 to 2.71 ns against 2.65 ns.
+     - serious
+     - The builder absorbed the gates: 2.514 ns with the release 2.0 tree (r70) and 2.387 / 2.411 ns in the two modes on the release layout (r79, r82). The specification's rule that an added gate leaves 0.1 ns of the limit is replaced by the release row.
+     - ``make clock-tree`` and ``make release-clock`` on every trial and at sign-off.
+   * - Q3
+     - Earlier trials of eight sinks a cluster and of a higher slew aim broke insertion (2.740 ns in r42), and the tree stages size inner nets back up, so the trunk may not fall.
+     - serious
+     - No standby saving was counted from the tree. Trials r71 to r78 measured every setting in both runs: the trunk moved at random between 0.84 and 1.14 mW, 80 ps and more broke the offset or the typical slew, and 70 ps with eight sinks met every row. A leaf at the fanout limit is held by the sign-off electrical check.
+     - Run record r69 to r80, ``make release-clock``, the sign-off electrical check.
+   * - Q4
+     - Behind a gate of their own the capture flops share no net with their macro's clock pin, so an offset can only grow, and the ECO step acted only under 0.27 ns. A plane buffer reached 0.430 ns (r70).
+     - minor
+     - The ECO puts a buffer in front of a clock pin more than 0.38 ns ahead of its capture flops, kept only where the offset stays at 0.27 ns or more. The clock-tree check fails an offset over 0.4 ns.
+     - ``make clock-tree``, ``make clock-tree-offset-early-bad``.
+   * - Q5
+     - Release 2.0 has +0.027963 ns of hold, under the row of +0.028 ns unrounded.
+     - minor
+     - The check compares figures to 1 ps, and the ECO's hold margin rises from 0.06 to 0.08 ns for the 0.02 ns by which sign-off reads under the ECO's own extraction.
+     - ``make release-slack``, ``make release-slack-bad``.
+   * - Q6
+     - On the design without the gate a capture flop takes the macro's undefined output at the first edge after reset, and a macro left as a box makes its output free at every edge. The plane-buffer schedule holds only while ``clk_pb`` runs through each read.
+     - minor
+     - The proofs model the macro's output register and hold from the first edge of the flop's clock after reset. A miter shows the used outputs equal with and without the gates from reset on, and task ``pb_clock`` proves that ``clk_pb`` runs through every read.
+     - ``make gate-enable-proof`` and its bad cases, among them the check from reset on and ``shift_issued`` left out of the ``clk_pb`` request.
+   * - Q7
+     - The mutant score had one mutant of margin (26 of 30 against 85%), and a new enable stuck at 1 survives.
+     - minor
+     - The sign-off command's mutant step ran on the RTL with the capture gates before it landed (86.7% of all and 90% of control mutants caught). A mutant that forces a new enable high is listed with its reason.
+     - The mutant check of the sign-off run on the release RTL.
+
+The same review found these to hold: the frame-bank enable against reads, writes to the back frame, a swap with a read in flight, a ``clk_rx`` reset alone, the BIST inputs and shift mode; the plane-buffer enable against writes, blanking and reset; no standby cost from the capture gates; the 1024x64 read at about +0.18 ns with a 0.3 ns offset; the gated share (the capture flops stay behind fw and pb); the typical-corner slew of the new gates' outputs; scan chains and lockups; and the enables' timing, with about 6 ns of path.

@@ -1,7 +1,197 @@
 Release history
 ===============
 
-Releases 1.0, 1.0.1 and 1.1 of Coquina-SFMT run ``clk_core`` at 104 MHz (9.615 ns), release 1.1 adding the stream-loss function as a change in metal on the layout of release 1.0.1. Release 2.0 is a new base-layer layout at 120 MHz (8.333 ns) and a drop-in for release 1.1.
+Releases 1.0, 1.0.1 and 1.1 of Coquina-SFMT run ``clk_core`` at 104 MHz (9.615 ns), release 1.1 adding the stream-loss function as a change in metal on the layout of release 1.0.1. Release 2.0 is a new base-layer layout at 120 MHz (8.333 ns) and a drop-in for release 1.1. Release 2.1 is a new base-layer layout of the same grade that draws less power, a drop-in for release 2.0.
+
+Release 2.1
+-----------
+
+Release 2.1 recovers power at 120 MHz. Its layout (DEF SHA-256 f8d9e3c5...) was signed off in the work tree by ``make signoff SIGNOFF_FLAGS=--record`` at commit 1b4832c (r82) and from a clean clone under the release bars (r83), and the kit's extra DRC rules ran on it (r84). Its trials and decisions are in run record r69 to r80.
+
+What changed:
+
+- The 384 capture flops of the frame banks and the 96 of the plane buffers load through eight new leaf gates, open only at the edge after a read of their macro. The nine period registers of the plane output load through a gate open in the last cycle of each ``sh_clk`` period, and the port gate stays shut while the display is blanked. Each gate's enable is proven on the RTL against the design without it (``make gate-enable-proof``, specification, Gates of release 2.1).
+- The tree builder's slew aim is 70 ps (60 ps before) and it clusters eight sinks a leaf (six before).
+- The ECO stage delays a 1024x64 clock pin more than 0.38 ns ahead of its gated capture flops with a buffer, takes the buffer loads of a still slow tree net one size down, buffers nets within a tenth of their Liberty slew or capacitance limit (found by r81), and aims hold at 0.08 ns.
+- Own checks for every release row (``make release-clock``, ``make release-power``, ``make release-slack``), the clock-tree check's ceiling of 0.4 ns on the 1024x64 offset, the power script's breakdown by part of the tree and unit, and ``make clock-idle-share``.
+- The frozen ports, pins, pin order and outline are those of release 2.0's floorplan, and ``make release-2.0`` rebuilds release 2.0 from dd588f8.
+
+Against release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's figures come from r66 on r65 and ``make timing-classes`` on r65, release 2.1's from r82 and ``make timing-classes`` on its DEF. Power by class in both runs is given in the specification, section Power plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (r65/r66)
+     - Release 2.1 (r82)
+   * - Power in the workload run (sign-off): total / macros
+     - 23.12 / 8.267 mW
+     - 19.62 / 8.267 mW
+   * - Sign-off classes: clock / sequential / combinational
+     - 5.051 / 7.772 / 2.029 mW
+     - 3.374 / 5.903 / 2.079 mW
+   * - Standard cells at full load / in standby (project script)
+     - 14.779 / 1.949 mW, 13.2%
+     - 11.300 / 1.646 mW, 14.6%
+   * - Cells after synthesis / placed
+     - 30,973 / 42,590
+     - 31,037 after synthesis, 42,600 placed with 480 spare cells
+   * - Standard-cell area, utilization
+     - 977,751 um2, 54.1%
+     - 974,362 um2, 54.0%
+   * - Setup / hold slack (sign-off)
+     - +0.170 / +0.028 ns
+     - +0.242 / +0.044 ns
+   * - 1024x64 read into its capture flop
+     - +0.225 ns
+     - +0.236 ns
+   * - 256x32 gain-table read
+     - +2.444 ns
+     - +2.471 ns
+   * - 1024x64 ``A_MEN`` / ``A_WEN`` / ``A_REN`` / ``A_ADDR``
+     - +5.391 / +4.746 / +4.909 / +5.282 ns
+     - +4.609 / +4.632 / +4.829 / +4.525 ns
+   * - Lane column-gain product
+     - +0.852 ns
+     - +0.682 ns
+   * - Regional gate enables
+     - +5.440 ns
+     - +5.364 ns
+   * - ``port_*`` register to pin / packet stream
+     - +2.547 / +7.325 ns
+     - +2.497 / +7.451 ns
+   * - ``clk_core`` insertion / skew
+     - 2.591 / 0.492 ns
+     - 2.387 / 0.469 ns
+   * - ``scan_clk`` in shift mode, insertion / skew
+     - 2.616 / 0.492 ns
+     - 2.411 / 0.469 ns
+   * - ``clk_rx`` insertion / skew
+     - 1.126 / 0.041 ns
+     - 1.193 / 0.044 ns
+   * - 1024x64 clock offsets
+     - 0.287 to 0.374 ns
+     - 0.278 to 0.374 ns
+   * - Clock-path slew, typical / slow corner
+     - 127 ps / 166 ps, 25 pins over 150 ps
+     - 133 ps / 168 ps, 59 pins over 150 ps
+   * - Tree nets routed wide
+     - 5
+     - 1
+   * - Work-tree ``make signoff`` / release run from a clean clone
+     - 37 / 41 min
+     - 30 / [[T83]] min
+
+The same power by part of the clock tree and registers by unit, from the project's script (r69 on r65, and on the release 2.1 layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Part, typical corner
+     - 2.0 full load (mW)
+     - 2.0 standby (mW)
+     - 2.1 full load (mW)
+     - 2.1 standby (mW)
+   * - ``clk_core`` trunk
+     - 0.774
+     - 0.774
+     - 0.743
+     - 0.743
+   * - ``clk_core`` ungated leaves
+     - 0.170
+     - 0.170
+     - 0.185
+     - 0.185
+   * - Leaf gates on the ``clk_core`` root and their trees
+     - 0.271
+     - 0.147
+     - 0.285
+     - 0.050
+   * - Subtree of the fw gate
+     - 1.798
+     - 0.002
+     - 0.544
+     - 0.002
+   * - Subtree of the cor gate
+     - 1.219
+     - 0.005
+     - 1.030
+     - 0.005
+   * - Subtree of the pb gate
+     - 0.573
+     - 0.005
+     - 0.378
+     - 0.011
+   * - Subtree of the cfg gate
+     - 0.004
+     - 0.003
+     - 0.004
+     - 0.003
+   * - ``clk_rx`` tree
+     - 0.242
+     - 0.164
+     - 0.206
+     - 0.135
+   * - Registers of the frame store
+     - 1.718
+     - 0.001
+     - 0.187
+     - 0.001
+   * - Registers of the four correction lanes
+     - 1.573
+     - 0.001
+     - 1.561
+     - 0.001
+   * - Registers of the plane output
+     - 1.038
+     - 0.215
+     - 0.725
+     - 0.033
+   * - Registers of the corner turn
+     - 0.933
+     - 0.002
+     - 0.931
+     - 0.002
+   * - Registers of the scan sequencer
+     - 0.834
+     - 0.102
+     - 0.838
+     - 0.102
+   * - Registers of the configuration unit
+     - 0.520
+     - 0.002
+     - 0.517
+     - 0.002
+   * - Registers of the packet path
+     - 0.647
+     - 0.188
+     - 0.657
+     - 0.189
+   * - Other registers
+     - 0.437
+     - 0.093
+     - 0.432
+     - 0.093
+   * - Combinational and repair cells
+     - 2.027
+     - 0.073
+     - 2.077
+     - 0.089
+   * - Standard cells
+     - 14.779
+     - 1.949
+     - 11.300
+     - 1.646
+
+Release runs
+~~~~~~~~~~~~
+
+[[RELRUNS]]
 
 Release 2.0
 -----------

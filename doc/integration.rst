@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. They describe release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) and is a drop-in for release 1.1 with the exceptions listed in section Release 2.0. Figures marked r30 and r31 come from the first two routed layouts of release 2.0. Its released layout is r65, signed off in r66, which shares synthesis, placement and the built clock tree with the earlier layout r48; figures fixed before the ECO stage (chains, spare cells) are marked r48. Figures marked r21 come from the run that closed release 1.0.1, whose record is kept with the runs; they are history, measured at 104 MHz (9.615 ns), and are kept where release 2.0 gives no figure of its own in these notes.
+Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. They describe release 2.1, which runs ``clk_core`` at 120 MHz (8.333 ns) and is a drop-in for release 2.0 (section Release 2.1), itself a drop-in for release 1.1 with the exceptions listed in section Release 2.0. Release 2.1's layout is signed off in r82. Figures marked r30 and r31 come from the first two routed layouts of release 2.0. Its released layout is r65, signed off in r66, which shares synthesis, placement and the built clock tree with the earlier layout r48; figures fixed before the ECO stage (chains, spare cells) are marked r48. Figures marked r21 come from the run that closed release 1.0.1, whose record is kept with the runs; they are history, measured at 104 MHz (9.615 ns), and are kept where release 2.0 gives no figure of its own in these notes.
 
 Pin order
 ---------
@@ -264,6 +264,42 @@ A sender set up for release 1.1 must raise *T* by the ratio of the refresh lengt
 
 In release 1.1 the change was made in metal on the spare cells of release 1.0.1 (section Release 1.1 (history)). In release 2.0 it is part of the RTL and of the layout, and behaves the same in ``clk_core`` cycles.
 
+Release 2.1
+-----------
+
+Release 2.1 is a new base-layer layout of the 120 MHz grade that draws less power. It is a drop-in for release 2.0 with no exception: the outline, the ports, the pins and their order are those of release 2.0, which the sign-off command's frozen check holds against release 2.0's own floorplan, the function at the ports is that of release 2.0 cycle for cycle, and the hand-off SDC of each mode keeps release 2.0's constraints. The chip sees the changes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 2.0 (r66)
+     - Release 2.1 (r82)
+     - For the chip
+   * - Power of the block in the workload run, typical corner
+     - 23.12 mW
+     - 19.62 mW
+     - The supply budget of the card may fall by the difference.
+   * - Standard cells in standby, display blanked, no packets
+     - 1.949 mW
+     - 1.646 mW
+     - 
+   * - ``clk_core`` insertion / skew, slow corner
+     - 2.591 / 0.492 ns
+     - 2.387 / 0.469 ns
+     - The timing models carry the new latencies; the chip's clock balance uses them.
+   * - ``scan_clk`` insertion / skew in shift mode
+     - 2.616 / 0.492 ns
+     - 2.411 / 0.469 ns
+     - As above.
+   * - ``port_*`` change after the fall of ``sh_clk``, slow corner
+     - 0.529 to 0.639 ns
+     - 0.526 to 0.651 ns
+     - Within the 1.2 ns window as before.
+
+The new clock gates change no port, status flag or chain: the chains keep their lengths and order of release 2.0, and the spare cells their groups.
+
 Release 2.0
 -----------
 
@@ -408,7 +444,7 @@ Power
 
 The block's supply pins are its TopMetal1 straps for VDD and VSS, which run north to south across the core, and nothing is drawn on TopMetal2. The chip grid must run TopMetal2 straps across the block, at right angles to them, at a pitch of 150 um or less, with TopVia2 arrays at every crossing with the block's TopMetal1 straps. The block's static IR drop is analysed with those crossings as the power sources, and its limit of 3% per rail is the block's share of the chip's drop. The sign-off command measured 0.033% on VDD and 0.027% on VSS in r21. The drop of the chip grid up to the crossings adds to it.
 
-At the typical corner the standard cells draw 13.117 mW at full load, over the steady window of the workload, and 1.858 mW in standby, with the display blanked and no packets (14.2% of full load, r21). The spare cells draw leakage only. The sign-off command puts the whole block, the nine SRAM macros included, at 20.34 mW over the same window (r21). These are estimates from a routed layout with nominal-RC extraction, at 104 MHz (history). The power of release 2.0 at 120 MHz and its standby against full load are given in *Release history*, section Release 2.0.
+At the typical corner the standard cells draw 13.117 mW at full load, over the steady window of the workload, and 1.858 mW in standby, with the display blanked and no packets (14.2% of full load, r21). The spare cells draw leakage only. The sign-off command puts the whole block, the nine SRAM macros included, at 20.34 mW over the same window (r21). These are estimates from a routed layout with nominal-RC extraction, at 104 MHz (history). At 120 MHz, release 2.1 draws 19.62 mW for the whole block in the workload run, 8.267 mW of it in the macros, and its standard cells draw 11.300 mW at full load and 1.646 mW in standby (14.6%, r82, the project's script for the standard cells). Release 2.0 drew 23.12 mW (r66); its figures are in *Release history*, section Release 2.0.
 
 Antennas
 --------
@@ -479,7 +515,7 @@ The root multiplexers are plain cells, and ``scan_mode`` also releases the reset
      - ``scan_out[7]``
      - 618, all on ``clk_rx``
 
-Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. The lengths in the table are those of release 2.0 (r48), 10,230 flops in all. Release 1.0.1 had 1,371 flops on each of chains 0 to 5 (r21), and release 1.1 made chain 0 1,389 flops long (r27). In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.492 ns over all ``scan_clk`` sinks, the macro clock offset included, and an insertion of 2.616 ns at the slow corner, r66; 0.398 and 2.555 ns in r21). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
+Chains 0 to 6 hold the ``clk_core`` flops. A full load or unload takes as many ``scan_clk`` cycles as the longest chain. The lengths in the table are those of release 2.0 (r48), 10,230 flops in all. Release 1.0.1 had 1,371 flops on each of chains 0 to 5 (r21), and release 1.1 made chain 0 1,389 flops long (r27). In shift mode ``scan_clk`` reaches the ``clk_rx`` flops through a short delay line in front of the ``clk_rx`` root multiplexer, which brings them to the arrival of the ``clk_core`` flops (a skew of 0.469 ns over all ``scan_clk`` sinks, the macro clock offset included, and an insertion of 2.411 ns at the slow corner, r82; 0.492 and 2.616 ns in release 2.0, r66). Every scan port is timed with 10 ns of external delay on ``scan_clk`` in shift mode.
 
 Status flags
 ------------

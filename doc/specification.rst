@@ -3,7 +3,7 @@ Specification
 
 Coquina-SFMT is the pixel mapper and scan formatter of an LED receiving-card controller. It takes pixel and configuration packets from the Ethernet MAC on a 32-bit AXI4-Stream, keeps two frames in six frame banks, corrects every pixel for gamma and seam gain, and drives a cabinet region of 64 columns by 128 rows through 16 shift-register ports at 1/8 scan with 14-bit grayscale. The block is one flat level, ``coquina_sfmt``, in IHP SG13G2, with nine SRAM macros and 30,834 cells after synthesis (r05).
 
-This document describes release 2.0, which runs ``clk_core`` at 120 MHz (8.333 ns) on a new base-layer layout. Releases 1.0 to 1.1 ran it at 104 MHz (9.615 ns). Release 2.0 is a drop-in for release 1.1: the outline (die 3,020.16 by 1,958.04 um), the ports, the pins and their order are those of 1.1, and the function at the ports is cycle for cycle that of 1.1. Its RTL is the RTL of release 1.1 with the stream-loss change, which release 1.1 made as a patch in metal, merged into the sources as the module ``stream_loss`` of the scan sequencer. No pipeline stage was added (see Row schedule). The figures in nanoseconds and microseconds change with the period, and those that the chip sees are listed in the *Integration notes*, section Release 2.0. Figures named r30 and r31 come from the first two routed layouts at 8.333 ns. r65 is the layout of release 2.0, signed off in r66; it shares synthesis, placement and the built clock tree with the earlier layout r48 and differs from it in the ECO stage (see Clock plan, Tree sizing), so figures fixed before that stage are named by r48 where they were first measured. Figures named by earlier runs come from releases 1.0 to 1.1 at 9.615 ns and are kept where they still hold.
+This document describes release 2.1, which runs ``clk_core`` at 120 MHz (8.333 ns) on a new base-layer layout that draws less power than release 2.0 and is a drop-in for it: the same outline, ports, pins and pin order, and the same function at the ports cycle for cycle. Release 2.1 gives the capture flops of the frame banks and plane buffers, the period registers of the plane output and the port registers (in standby) clock gates that open only when they load, and builds the clock tree with a weaker slew aim and eight sinks a cluster (see Power plan, Leaf gates and Clock plan). Figures named r69 to r80 come from the trials of release 2.1 (record ``runs/r69_power_recovery.rst``), and r81 is its sign-off run. Release 2.0 also runs ``clk_core`` at 120 MHz on a new base-layer layout. Releases 1.0 to 1.1 ran it at 104 MHz (9.615 ns). Release 2.0 is a drop-in for release 1.1: the outline (die 3,020.16 by 1,958.04 um), the ports, the pins and their order are those of 1.1, and the function at the ports is cycle for cycle that of 1.1. Its RTL is the RTL of release 1.1 with the stream-loss change, which release 1.1 made as a patch in metal, merged into the sources as the module ``stream_loss`` of the scan sequencer. No pipeline stage was added (see Row schedule). The figures in nanoseconds and microseconds change with the period, and those that the chip sees are listed in the *Integration notes*, section Release 2.0. Figures named r30 and r31 come from the first two routed layouts at 8.333 ns. r65 is the layout of release 2.0, signed off in r66; it shares synthesis, placement and the built clock tree with the earlier layout r48 and differs from it in the ECO stage (see Clock plan, Tree sizing), so figures fixed before that stage are named by r48 where they were first measured. Figures named by earlier runs come from releases 1.0 to 1.1 at 9.615 ns and are kept where they still hold.
 
 The ports, the packet formats, the configuration entries, the correction formula, the display timing and the effect of each reset are specified in the document *Interface*. This document describes how the block meets them, and derives the sizes and margins of the implementation.
 
@@ -244,7 +244,7 @@ The assertion of either reset pin is bounded by a maximum delay of 4.1 ns to eve
 Clock plan
 ----------
 
-``clk_core`` enters on the west edge at the height of channel C. A trunk of placed buffers runs east along channel C, with one riser north through the west corridor and channel V1 and one riser south through channel V2. The four regional gates are fixed at taps on the trunk before placement, and the tree builder builds each gated subtree from its tap. The tree is built with buffers up to 800 um apart, a slew aim of 60 ps, a skew bound of 0.3 ns and no cell weaker than ``buf_2`` or ``inv_2``, which brought insertion from 3.57 to 3.81 ns in r06 down to the figures below.
+``clk_core`` enters on the west edge at the height of channel C. A trunk of placed buffers runs east along channel C, with one riser north through the west corridor and channel V1 and one riser south through channel V2. The four regional gates are fixed at taps on the trunk before placement, and the tree builder builds each gated subtree from its tap. The tree is built with buffers up to 800 um apart, a slew aim of 70 ps, eight sinks a cluster, a skew bound of 0.3 ns and no cell weaker than ``buf_2`` or ``inv_2``. Releases 1.0 to 2.0 used a slew aim of 60 ps and six sinks a cluster, which brought insertion from 3.57 to 3.81 ns in r06 down to the figures of r21 and r66. With the capture gates of release 2.1 the weaker aim and the larger clusters draw less power for the same or less insertion (r70, r76, r78); an aim of 80 ps or more broke the 1024x64 offset or the typical-corner slew (r75, r77).
 
 .. list-table::
    :header-rows: 1
@@ -291,30 +291,34 @@ Insertion is counted at the slow corner to all clock pins, the SRAM clock pins i
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 19 17 17 17
 
    * - Domain, slow corner, SRAM clock pins included
-     - Limit (ns)
+     - Limit (ns), release row
+     - r81, release 2.1 (ns)
      - r66, release 2.0 (ns)
      - r21, release 1.0.1 (ns)
    * - ``clk_core`` insertion / skew
-     - 2.7 / 0.6
+     - 2.7 / 0.6, 2.65 / 0.55
+     - 2.387 / 0.469
      - 2.591 / 0.492
      - 2.531 / 0.398
    * - ``scan_clk`` in shift mode, both trees, insertion / skew
-     - 2.7 / 0.6
+     - 2.7 / 0.6, 2.65 / 0.55
+     - 2.411 / 0.469
      - 2.616 / 0.492
      - 2.555 / 0.398
    * - ``clk_rx`` insertion / skew
      - 2.7 / 0.6
+     - 1.193 / 0.044
      - 1.126 / 0.041
      - 1.306 / 0.076
 
-The ``clk_core`` and ``scan_clk`` skew of r66 includes the planned offset of the 1024x64 clock pins (see Macro clock offset). The worst clock-path slew at the typical corner, over every pin of the tree, is 127 ps against 150 ps (r66; 116 ps in r21). On the first layout of release 2.0 that was read with the sign-off parasitics, r48, five pins reached 162 to 205 ps (see Tree sizing below). ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits. It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout).
+The ``clk_core`` and ``scan_clk`` skew includes the planned offset of the 1024x64 clock pins (see Macro clock offset). The worst clock-path slew at the typical corner, over every pin of the tree, is 133 ps against 150 ps (r81; 127 ps in r66, 116 ps in r21). At the slow corner, where the specification sets no limit on the tree's inner pins beyond Liberty's, 59 pins exceed 150 ps and the worst has 168 ps (r81; 25 pins and 166 ps in r66). On the first layout of release 2.0 that was read with the sign-off parasitics, r48, five pins reached 162 to 205 ps (see Tree sizing below). ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits. It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout).
 
-Every gate on the tree must be weighed against the insertion limit, and a gate that is added must leave at least 0.1 ns of it at the slow corner. The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns. On the release 2.0 layout it is 2.591 ns, which leaves 0.109 ns, and 0.084 ns for ``scan_clk`` in shift mode (r66). The latest sinks are configuration registers, three gates deep, and registers of the corner turn below its leaf gates, and small changes of the netlist moved the latest branch by up to 0.3 ns (runs r33 to r47; with the layout tool's timing, r60 to r64).
+Every gate on the tree must be weighed against the insertion limit. A release may spend no more than its rows allow: release 2.1 holds insertion at 2.65 ns and skew at 0.55 ns in both modes, 0.05 ns inside each limit (``make release-clock``). The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns. On the release 2.0 layout it is 2.591 ns, which leaves 0.109 ns, and 0.084 ns for ``scan_clk`` in shift mode (r66). The eight capture gates of release 2.1 add a gate level in front of 480 flops; the builder absorbed it (2.514 ns with the tree of release 2.0, r70), and the release layout has 2.387 ns, 2.411 ns in shift mode (r81). The latest sinks are configuration registers, three gates deep, and registers of the corner turn below its leaf gates, and small changes of the netlist moved the latest branch by up to 0.3 ns (runs r33 to r47; with the layout tool's timing, r60 to r64).
 
-Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 6.7 ns at 8.333 ns (the period less 0.9 ns of early arrival, the 0.29 ns of uncertainty and the flop and gate overheads, derived; about 8 ns at 9.615 ns), and its worst setup slack is +5.440 ns (r65, ``make timing-classes``). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
+Each regional enable is registered by a flop placed one site beside its gate and clocked from a balanced ungated leaf. The enable flops thus count in the skew at the same insertion as the other sinks. The gate's clock pin sits at the tap, which is early by the insertion of its subtree (about 0.9 ns, so about 1.3 ns from the root). The enable path therefore has about 6.7 ns at 8.333 ns (the period less 0.9 ns of early arrival, the 0.29 ns of uncertainty and the flop and gate overheads, derived; about 8 ns at 9.615 ns), and its worst setup slack is +5.364 ns (r82, ``make timing-classes``; +5.440 ns on r65). Because the enable is registered, a unit must raise its request one cycle before it needs gated edges, and hold it until its pipeline has drained.
 
 Of the 9,594 ``clk_core`` flops, 9,358 sit behind the regional gates (97.5%, r21), against the required 85%. The 76 spare flip-flops, whose clocks are tied off, are left out of the count (r21). All eight 1024-word macros are behind the fw and pb gates, and the gain table is behind the cor gate.
 
@@ -327,39 +331,46 @@ At 8.333 ns the read of a 1024x64 macro into its capture flop closes only if the
 
 On routed wires the offsets came out up to 0.045 ns under and 0.031 ns over the tree stage's estimate, and one frame bank fell to 0.247 ns (r60). The ECO stage therefore reads each offset again on extracted wires (``flow/macro_offset_eco.tcl``). A macro under 0.27 ns moves its clock pin once more, to the net of its own subtree (the nets below the same gate through buffers and inverters only, with the polarity of its own net) whose routed arrival comes nearest to 0.3 ns without falling under 0.27 ns. Its candidates are the nets up its own branch and those within 150 um of the pin, so the macro stays behind the same gate and the function is unchanged. In r65 the frame bank ``u_bank_0r`` moved, from 0.269 ns on the ECO stage's reading; the clock-tree script gives it 0.328 ns in r66, against 0.268 ns in r48.
 
-The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_core`` and in ``scan_clk`` over both trees in shift mode. A macro clock pin 0.3 ns ahead of its capture flops stays within the limit only if those flops arrive no earlier than the latest sink of the domain less 0.3 ns (0.6 ns less the offset). The clock-tree script reports the offset of each macro at the slow corner and fails on one under 0.25 ns (``make clock-tree-offset-bad`` shows the failure).
+In release 2.1 the capture flops sit behind gates of their own (see Leaf gates), so no net of a macro's subtree also feeds its capture flops, and the gate delay adds to the offset. A plane buffer came out at 0.430 ns, over the 0.4 ns of this specification (r70). The ECO stage therefore puts a ``buf_2`` in front of a clock pin that is more than 0.38 ns ahead of its capture flops on routed wires, legalized alone and routed. It delays the pin by 0.1 to 0.2 ns and is kept only where the offset stays at 0.27 ns or more, since the clock-tree script has read 0.246 ns where the ECO stage read 0.25 ns (r75). On the release layout no pin needed it (offsets 0.278 to 0.374 ns, r81).
+
+The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_core`` and in ``scan_clk`` over both trees in shift mode. A macro clock pin 0.3 ns ahead of its capture flops stays within the limit only if those flops arrive no earlier than the latest sink of the domain less 0.3 ns (0.6 ns less the offset). The clock-tree script reports the offset of each macro at the slow corner and fails on one under 0.25 ns or over 0.4 ns (``make clock-tree-offset-bad`` and ``make clock-tree-offset-early-bad`` show the failures).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Slow corner
      - Planned (ns)
      - r30, no offset step (ns)
      - r66 (ns)
+     - r81 (ns)
    * - Offset of the 1024x64 macros
-     - 0.3 (floor 0.25)
+     - 0.3 (0.25 to 0.4)
      - 0.163 to 0.200
      - 0.287 to 0.374
+     - 0.278 to 0.374
    * - Of which the six frame banks
      - 0.3
      - 0.168 to 0.192
      - 0.287 to 0.374
+     - 0.278 to 0.374
    * - Of which the two plane buffers
      - 0.3
      - 0.163 and 0.200
      - 0.349 and 0.326
+     - 0.347 and 0.304
    * - Worst setup slack of the 1024x64 read into its capture flop
      - about +0.25 (derived under Sizes and margins)
      - +0.114
      - +0.225 (r65, ``make timing-classes``)
+     - +0.236 (r82, ``make timing-classes``)
 
 On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, without the offset step. With the step, r66 holds the insertion and skew of every domain within the limits (see the table of totals above). A first form of the step, which walked up one buffer at a time (r31 to r33), could overshoot: one frame bank reached 0.557 ns in r33 and set the skew.
 
 Tree sizing
 ~~~~~~~~~~~
 
-The builder aims its slew at the register pins only. Three steps size the inner nets of the tree. After the macro offset, every tree net whose estimated slew exceeds 0.16 ns at the slow corner gets its driver one size larger (``flow/clock_slew.tcl``). In the ECO stage the same is done on extracted wires with an aim of 0.17 ns. A tree net that is still over 0.15 ns at the slow corner behind an ``inv_16`` or ``buf_16``, for which no larger size exists, is routed again at twice the width and spacing on Metal2 to Metal5, which about halves its wire resistance.
+The builder aims its slew at the register pins only. Three steps size the inner nets of the tree. After the macro offset, every tree net whose estimated slew exceeds 0.16 ns at the slow corner gets its driver one size larger (``flow/clock_slew.tcl``). In the ECO stage the same is done on extracted wires with an aim of 0.17 ns. A tree net that is still over 0.15 ns at the slow corner behind an ``inv_16`` or ``buf_16``, for which no larger size exists, is routed again at twice the width and spacing on Metal2 to Metal5, which about halves its wire resistance. A net that is still over 0.17 ns then gets its buffer and inverter loads one size smaller, each kept only where its own net stays within 0.17 ns. With eight sinks a cluster the builder's leaf drivers are larger, and an upper net behind an ``inv_16`` with four ``inv_8`` loads read 0.170 ns at the typical corner (r76); the step took four loads down and the worst tree pin to 133 ps (r79).
 
 These nets are the tree nets of some leaf gates of the configuration registers. Such a gate stands north of the frame bank ``u_bank_1r`` with a few of its registers south of it, and the router takes the net round the bank's west end, since the bank blocks Metal1 to Metal4: 1,260 to 1,880 um of wire for a half perimeter of 435 to 713 um. In r48 five pins on four such nets had 162 to 205 ps at the typical corner. Two faults of the flow had hidden them: the platform's RC settings gave the vias a tenth of the LEF's resistance, which the sign-off extraction uses (the flow read 156 ps where sign-off read 205 ps), and the ECO's sizing read slews on the router's estimate instead of the extracted wires. Both are fixed (``flow/cut_resistance.tcl``, also read by the hand-off views). Copies of the leaf gates beside their far registers removed the detours but moved the configuration region's tree across the bank, and the builder balanced the other regions to it: ``scan_clk`` then reached 2.710 ns in shift mode (r60, r61). Sizing or moving the latest leaves made the tree later still (r62, r63), and so did routing the builder's upper levels wide (r64). On r65 five nets are routed wide, and the worst pin of the tree has 127 ps at the typical corner (r66). At the slow corner, where the specification sets no limit on the tree's inner pins, 25 pins exceed 150 ps, the worst at 166 ps (r66; 28 pins and 229 ps in r48). The records are in ``runs/r58_clock_slew.rst``.
 
@@ -398,6 +409,10 @@ The stream-loss registers of the scan sequencer (18 flip-flops) load through a l
      - Each of the six run words
      - Its stream word is taken
      - 6
+   * - Frame store
+     - Capture flops of each of the six frame banks
+     - The edge after a read of the bank's frame
+     - 6
    * - Scan sequencer
      - Row timer, window registers, north-band register, each of the 16 port words of the window buffer, each half of the column bytes, lane feed
      - Last cycle of an ``sh_clk`` period, a correction window is open or a row ends, a bank word arrives, the word's port is loaded, the half is loaded, a feed cycle
@@ -411,11 +426,55 @@ The stream-loss registers of the scan sequencer (18 flip-flops) load through a l
      - The lanes deliver that slot, a plane word is drained
      - 25
    * - Plane output
-     - Plane write registers, select registers, port registers and ``sh_clk``
-     - A plane write, once in each ``sh_clk`` period, each edge of ``sh_clk``
-     - 3
+     - Plane write registers, capture flops of each plane buffer, select registers, period registers, port registers and ``sh_clk``
+     - A plane write, the end of phase 1 of each ``sh_clk`` period, once in each ``sh_clk`` period, the last cycle of each ``sh_clk`` period, each edge of ``sh_clk`` while ``period_shift`` or ``port_shift`` is set
+     - 6
 
-With four lanes the RTL holds 184 leaf gates, one of them for the stream-loss registers (release 2.0), and 4 regional gates. The row timer and the window registers of the sequencer, the dispatch word, the FIFO pointers, and the port registers with ``sh_clk`` are on the ungated trunk and have leaf gates of their own. The port registers and ``sh_clk`` share one gate, which opens at the two edges of each ``sh_clk`` period, so that all 54 port outputs stay on one branch of the tree for the output window.
+With four lanes the RTL holds 193 leaf gates and 4 regional gates (197 in the synthesis netlist of r81): one leaf gate for the stream-loss registers since release 2.0, and nine since release 2.1, for the capture flops of the six frame banks and the two plane buffers and for the period registers. The row timer and the window registers of the sequencer, the dispatch word, the FIFO pointers, the period registers, and the port registers with ``sh_clk`` are on the ungated trunk and have leaf gates of their own. The port registers and ``sh_clk`` share one gate, which opens at the two edges of each ``sh_clk`` period while the display shifts or the ports still hold shifted values, so that all 54 port outputs stay on one branch of the tree for the output window.
+
+Gates of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+The capture flops behind the frame banks (6 times 64) and the plane buffers (2 times 48) took every edge of their regional clock while their macros were read only now and then, and the port gate opened at every second edge of standby while no port register changed (r69). A gate added for power must be open in every cycle in which a register behind it would change. This obligation is stated on the design without the new gate and proven on the RTL by induction (``make gate-enable-proof``). Every macro is replaced by a model whose output takes any value at an edge that reads it and holds otherwise, with an arbitrary value at power-up, and every clock gate by a model of its latch. The design without the new gates is made from the RTL at run time by putting a wire in place of each capture and period gate and the enable ``phase[0]`` back on the port gate. Whenever a register behind a new gate is about to take a new value at an edge of its clock, the enable of its gate must be high. A miter then runs the unit with and without its gates on the same inputs and the same macro outputs and compares the outputs that other units use. ``make gate-enable-proof-bad`` repeats the obligations with each enable taken one cycle early, and each must fail.
+
+The gate of frame bank f is enabled by ``read_valid[1] && read_frame[1] == f``. A bank's ``A_DOUT`` changes only at an edge with ``A_MEN`` and ``A_REN`` high, and the wrapper drives ``A_REN`` as the complement of the write, so only a read changes it. A read request in cycle t loads the bank's enable at edge t+1, the macro reads at edge t+2 and the capture flops take the word at edge t+3. ``read_valid[1]`` and ``read_frame[1]`` load from that request at edge t+2, so the gate opens for the capture edge of every read of the frame and for no other edge. With ``read_valid[0] && read_frame[0] == f`` each of the six obligations fails on the first read of its frame, and the miter fails on ``rd_data``.
+
+Out of reset the capture flops hold 0 while the output of a bank is undefined. On the design without the gates a capture flop therefore takes a new value at the first ``clk_fw`` edge after reset without a read, unless the bank's output is 0, and the obligation fails at that edge, as a bad run that checks from reset on shows. It holds from the first edge on, which a harness register marks. Until the first read of a bank is captured, the gated flops hold 0 where the ungated ones hold the undefined word, so ``rd_data`` differs in those cycles (a bad run that compares it without ``rd_valid`` fails right after reset). The miter shows ``rd_valid`` and ``front_select`` equal in every cycle and ``rd_data`` equal whenever ``rd_valid`` is set. The scan sequencer reads ``bank_rd_data`` only into its north-band register, whose leaf gate is enabled by ``bank_rd_valid``.
+
+The gates of both plane buffers are enabled by ``phase == 2'd1``. A buffer is read only after a read request in the last cycle of an ``sh_clk`` period has loaded its enable, and the macro reads at the edge that ends the next cycle (phase 0), so its output changes only at that edge. The capture flops take it at the end of phase 1 and the select registers at the end of phase 2. This schedule holds only while ``clk_pb`` runs in the cycle of a read request and in the three cycles after it, which the plane-output proofs assume and task ``pb_clock`` proves on the scan sequencer, the regional gate and the unit: ``shift_issued`` keeps ``clk_pb`` running for one period after the display stops. With ``phase == 2'd0`` both obligations fail and the miter fails at the ports, and without ``shift_issued`` in the request ``pb_clock`` fails. A plane buffer's output is undefined after reset as well, and the obligation holds from the first ``clk_pb`` edge after reset. The port registers take the select registers only for a period that read a buffer, and the miter shows every output of the unit equal in every cycle.
+
+The port registers and ``sh_clk`` share ``u_port_gate``, enabled by ``phase[0] && (period_shift || port_shift)``. Each display output of the scan sequencer (``display_read``, ``display_lat``, ``display_lit``, ``display_row_load``) is qualified by ``shift_on``, and ``display_shift`` is ``shift_on`` itself; task ``display_shift`` proves on the sequencer, from an arbitrary state, that any of these flags implies ``display_shift``. With ``period_shift`` low the port registers load their idle values, and with ``port_shift`` low the last load was idle and ``sh_clk`` is low, so no port register can change and the gate stays shut while the display is blanked. With ``phase[0] && period_shift`` instead, the obligation fails in the period after the display stops, at the edge where ``sh_clk`` rises for the last shifted word. The period registers load only in the last cycle of an ``sh_clk`` period, and their gate ``u_period_gate`` is enabled by ``period_last``; with the enable one cycle early the obligation fails at the first load after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Task of ``make gate-enable-proof``
+     - Shows
+     - Bad run that must fail
+   * - ``frame_store_obligation``
+     - Each frame-bank capture flop changes only with its gate's enable, from the first edge after reset
+     - Each enable one cycle early, and the check from reset on
+   * - ``frame_store_miter``
+     - ``rd_valid`` and ``front_select`` equal with and without the gates, ``rd_data`` equal while ``rd_valid`` is set
+     - Each enable one cycle early, and ``rd_data`` compared without ``rd_valid``
+   * - ``plane_out_obligation``
+     - Each plane-buffer capture flop changes only with its gate's enable, from the first ``clk_pb`` edge after reset
+     - Each enable one cycle early, and the check from reset on
+   * - ``plane_out_port_obligation``
+     - Each port register and ``sh_clk`` change only with ``phase[0] && (period_shift || port_shift)``, each period register only with ``period_last``
+     - The port enable without ``port_shift``, and the period enable one cycle early
+   * - ``plane_out_miter``
+     - Every output of the unit equal with and without the capture, period and port gates
+     - Each capture enable one cycle early, and the port enable without ``port_shift``
+   * - ``pb_clock``
+     - ``clk_pb`` runs in the cycle of a read request and the three after it
+     - ``shift_issued`` left out of the request
+   * - ``display_shift``
+     - In every state of the scan sequencer a display flag implies ``display_shift``
+     - ``display_lit`` not qualified by ``shift_on``
+
+A mutant that forces the enable of a new gate high gives the design without that gate, and the miters pass on copies of the RTL with the capture enables tied high. It changes clock power alone and no port. A mutant that forces an enable low leaves its registers at their reset values; with the capture enables tied low every obligation fails on the first read, and the miters fail on ``rd_data`` and at the ports.
 
 Floorplan
 ---------
@@ -525,6 +584,70 @@ The power script breaks both figures down by class. In r12, 0.526 mW of the stan
 The trunk is now the largest share of standby. It runs to the 187 gates and must keep running, because the row timer counts through the blanked time. The branch below the port gate counts with the cells behind the gates in r18. These figures are estimates from routed layouts with nominal-RC extraction, measured at 9.615 ns.
 
 At 8.333 ns the trunk runs to 188 gates, and the stream-loss registers sit behind a leaf gate of their own (see Leaf gates). On the release 2.0 layout standby is 1.949 mW against 14.779 mW at full load, or 13.2% (r66; 1.950 against 14.786 mW in r48). With the stream-loss registers on the ungated root it was 2.296 against 14.975 mW, or 15.3% (r32), which missed the limit. The power of the whole block in the workload run is 23.12 mW (r66; 23.13 mW in r48), against 20.45 mW for release 1.1 at 9.615 ns (r29).
+
+Release 2.1 recovers power at 8.333 ns and must draw at most 20.8 mW in the workload run, with standby at most 15% of its own standard-cell full load. The breakdown of release 2.0 put 2.09 mW in the 480 capture flops of the 1024x64 macros, which took every edge of their regional clock, and 0.23 mW of standby in the port gate's branch and registers, which took every second edge while the display was blanked (r69). The capture flops, the period registers and, in standby, the port registers now load through gates that open only when they load (see Leaf gates), and the tree is built with a slew aim of 70 ps and eight sinks a cluster (see Clock plan). The class and part of each cell come from the project's power script, which walks the clock network from the clock ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class, typical corner
+     - r66 full load (mW)
+     - r66 standby (mW)
+     - r82 full load (mW)
+     - r82 standby (mW)
+   * - Clock root and trunk
+     - 1.064
+     - 1.064
+     - 1.039
+     - 1.039
+   * - Regional and leaf gates
+     - 0.120
+     - 0.047
+     - 0.149
+     - 0.052
+   * - Clock cells behind the gates
+     - 3.839
+     - 0.131
+     - 2.178
+     - 0.035
+   * - Clock cells feeding only the port stages
+     - 0.027
+     - 0.027
+     - 0.006
+     - 0.006
+   * - Port stages and ``sh_clk`` divider
+     - 0.289
+     - 0.215
+     - 0.248
+     - 0.032
+   * - Packet-path registers
+     - 0.646
+     - 0.188
+     - 0.656
+     - 0.189
+   * - Other registers
+     - 6.807
+     - 0.194
+     - 4.987
+     - 0.194
+   * - Combinational and repair cells
+     - 1.975
+     - 0.070
+     - 2.024
+     - 0.085
+   * - Leakage
+     - 0.013
+     - 0.012
+     - 0.013
+     - 0.012
+   * - Standard cells
+     - 14.779
+     - 1.949
+     - 11.300
+     - 1.646
+
+Standby is 1.646 mW against 11.300 mW, or 14.6% (r82), and the whole block draws 19.62 mW in the workload run, 8.267 mW of it in the macros (r82). The ratio is the binding figure: the capture gates saved 2.87 mW at full load and nothing in standby (r70), and the trunk moved by up to 0.3 mW between trees of the same settings (r71 to r78), so any change that rebuilds the tree must measure the ratio again. Power recovery by the routed repair saved 0.029 mW at full load and nothing in standby, and is not used (r80).
 
 Spare cells
 -----------
@@ -641,7 +764,7 @@ The main sizes and margins of the implementation are derived below from the macr
 
 **SRAM read path.** The 1024x64 read into its capture flop needs about 8.02 ns at the slow corner: a clock-to-output of 7.31 to 7.33 ns at the load of the capture flop, 7.69 ns with the 5% derate, and about 0.33 ns of setup of the scan flop that captures it. The cycle offers 8.333 ns less 0.29 ns of uncertainty, 8.043 ns, which leaves about +0.02 ns with no offset (derived). The macro clock offset of 0.3 ns (see Clock plan, Macro clock offset) nets about 0.23 ns under the derates and brings the margin to about +0.25 ns (derived). The measured slack is +0.114 ns on r30, whose offsets of 0.163 to 0.200 ns the tree gave by itself, and +0.225 ns on r65 with the offset step (+0.224 ns on r48). Nothing is left for logic, so each ``A_DOUT`` bit is captured next to the pin with no logic in front. Every read is a one-cycle read; release 2.0 uses no read over two cycles.
 
-The 256x32 gain table is read in one cycle as well. Its read fits with about +2.2 ns (derived from the plan) and has +2.444 ns on r48 and r65, so it has no offset.
+The 256x32 gain table is read in one cycle as well. Its read fits with about +2.2 ns (derived from the plan) and has +2.444 ns on r48 and r65 and +2.471 ns on r82, so it has no offset.
 
 **Path classes.** The worst setup slack of each class of paths of the timing plan, at the slow corner with OCV and uncertainty, on the routed layouts r30 and r65 (``make timing-classes``):
 
@@ -702,7 +825,7 @@ The 256x32 gain table is read in one cycle as well. Its read fits with about +2.
      - +7.271
      - +7.325
 
-The lane's column-gain product is the path for which the plan proposed one more lane stage; with +0.604 ns on r30, +0.292 ns on r31 and +0.852 ns on r48 and r65 it closes without it.
+The lane's column-gain product is the path for which the plan proposed one more lane stage; with +0.604 ns on r30, +0.292 ns on r31 and +0.852 ns on r48 and r65 and +0.682 ns on r82 it closes without it.
 
 **Read-to-pin latency.** The plane data take 4 ``clk_core`` cycles from the read to the pin, against the limit of 5. The count starts with the cycle of the read edge at the plane buffer's clock pin, which is the first, and ends with the cycle in which the port register loads the word. The bench measures it on every shifted word when a probe in the macro model reports the plane-buffer reads (``make bench-latency``, see Verification limits). A run then fails on a word that takes more than 5 cycles, on a word that has not reached the pins 12 cycles after its read, and on a run that shifts with no word measured. In the bench check of bench-latency on the r18 layout, the worst figure is 4 cycles in every run that shifts, on the RTL, the synthesis netlist and the layout's netlist. It covers 262,458 words in nine runs on the RTL and 260,633 words in eight runs on each netlist. These measurements are those of releases 1.0 to 1.1. Release 2.0 keeps the same pipeline with one-cycle reads, so its budget is again 4 of 5 cycles; the count is in cycles and does not change with the period.
 
@@ -753,7 +876,7 @@ The lane's column-gain product is the path for which the plan proposed one more 
      - 10.0
      - 29.52
 
-The figures left in the block are derived: the clock less the uncertainty and the external delay. The ``port_*`` budget of 3.74 ns has +2.547 ns of slack on r65. The external delays of the test ports are half a period of their clock, so they shrink with ``clk_core`` (see Clocks and modes).
+The figures left in the block are derived: the clock less the uncertainty and the external delay. The ``port_*`` budget of 3.74 ns has +2.547 ns of slack on r65 and +2.497 ns on r82. The external delays of the test ports are half a period of their clock, so they shrink with ``clk_core`` (see Clocks and modes).
 
 The 53 ``port_*`` outputs and ``sh_clk`` are launched by flops in the south strip on the same ``clk_core`` edge. Their spread (local skew plus the difference in clock-to-pin delay) must stay within the 1.2 ns window after the fall of ``sh_clk``. It was 0.526 to 0.645 ns after the fall at the slow corner in r21. The window depends on the output stages and the local tree, not on the period, so the limit and the stages are unchanged in release 2.0. At 8.333 ns the LED drivers then see 2 x 8.333 - 1.2 = 15.47 ns of setup before the rising edge of ``sh_clk`` and about 16.67 ns of hold after it (18.0 and 19.2 ns at 9.615 ns, derived).
 
@@ -764,7 +887,7 @@ Targets
 
 Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the fast corner. The own checks run on the routed layout with nominal-RC extraction, so their timing and power figures are estimates.
 
-The results below are those of the layout of release 1.0.1 (r21) unless another run is named, and the targets hold for release 2.0 at 8.333 ns. The results of release 2.0 that only its sign-off run gives, among them the final setup and hold slack, the power, standby against full load, the cell counts and the chain lengths, are given in *Release history*, section Release 2.0. The clock figures of r31 are given under Clock plan, and its slack by path class under Sizes and margins.
+The results below are those of the layout of release 1.0.1 (r21) unless another run is named, and the targets hold for releases 2.0 and 2.1 at 8.333 ns. Release 2.1 adds its release rows, which ``make release-clock``, ``make release-power`` and ``make release-slack`` hold, and its results are named r82. The results of release 2.0 that only its sign-off run gives, among them the final setup and hold slack, the power, standby against full load, the cell counts and the chain lengths, are given in *Release history*, section Release 2.0. The clock figures of r31 are given under Clock plan, and its slack by path class under Sizes and margins.
 
 .. list-table::
    :header-rows: 1
@@ -776,27 +899,27 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
      - Checked by
    * - Setup and hold slack in both modes, both corners
      - 0 ns or more
-     - Setup +1.369 ns, hold +0.036 ns (r21). Hold was -0.237 ns in shift mode before the ECO stage (r08).
-     - ``make signoff``
+     - Setup +0.242 ns, hold +0.044 ns (r82; release rows +0.10 and +0.028 ns). Setup +1.369 ns, hold +0.036 ns (r21). Hold was -0.237 ns in shift mode before the ECO stage (r08).
+     - ``make signoff``, ``make release-slack``
    * - Clock insertion delay per domain, SRAM clock pins included
      - 2.7 ns at most
-     - ``clk_core`` 2.591 ns, ``clk_rx`` 1.126 ns, and ``scan_clk`` 2.616 ns over both trees in shift mode (r66). ``clk_core`` 2.531 ns, ``clk_rx`` 1.306 ns, ``scan_clk`` 2.555 ns (r21; 2.896 ns on the r18 layout)
+     - ``clk_core`` 2.387 ns, ``clk_rx`` 1.193 ns, and ``scan_clk`` 2.411 ns over both trees in shift mode (r82, release row 2.65 ns). ``clk_core`` 2.591 ns, ``clk_rx`` 1.126 ns, ``scan_clk`` 2.616 ns (r66). ``clk_core`` 2.531 ns, ``clk_rx`` 1.306 ns, ``scan_clk`` 2.555 ns (r21; 2.896 ns on the r18 layout)
      - ``make clock-tree``
    * - Clock skew per domain, SRAM clock pins included
      - 0.6 ns at most
-     - ``clk_core`` 0.492 ns, ``clk_rx`` 0.041 ns, ``scan_clk`` 0.492 ns in shift mode, with the macro clock offset (r66). 0.398, 0.076 and 0.398 ns (r21)
+     - ``clk_core`` 0.469 ns, ``clk_rx`` 0.044 ns, ``scan_clk`` 0.469 ns in shift mode, with the macro clock offset (r82, release row 0.55 ns). 0.492, 0.041 and 0.492 ns (r66). 0.398, 0.076 and 0.398 ns (r21)
      - ``make clock-tree``
    * - Clock offset of each 1024x64 macro against the mean of its capture flops, slow corner (release 2.0)
-     - 0.25 ns at least, 0.3 ns planned
-     - 0.287 to 0.374 ns on the frame banks, 0.349 and 0.326 ns on the plane buffers (r66)
+     - 0.25 to 0.4 ns, 0.3 ns planned
+     - 0.278 to 0.374 ns on the frame banks, 0.347 and 0.304 ns on the plane buffers (r82); 0.287 to 0.374 ns (r66)
      - ``make clock-tree``
    * - Clock-pin slew at the typical corner
      - 150 ps at most
-     - 127 ps at worst over every pin of the tree (r66); 5 pins at 162 to 205 ps on r48 (see Tree sizing); 116 ps (r21)
+     - 133 ps at worst over every pin of the tree (r82), 127 ps (r66); 5 pins at 162 to 205 ps on r48 (see Tree sizing); 116 ps (r21)
      - ``make clock-tree``
    * - Change of the ``port_*`` outputs after the fall of ``sh_clk`` at the pins
      - 1.2 ns at most
-     - 0.526 to 0.645 ns at slow, 0.331 to 0.405 at typical, 0.225 to 0.279 at fast (r21). It was not met before the port output stages were placed at their pins (0.639 ns before the fall, r10).
+     - 0.526 to 0.651 ns at slow, 0.332 to 0.409 at typical, 0.227 to 0.283 at fast (r82); 0.526 to 0.645, 0.331 to 0.405 and 0.225 to 0.279 ns (r21). It was not met before the port output stages were placed at their pins (0.639 ns before the fall, r10).
      - ``make sh-clk-window``
    * - Plane-buffer read to port pin
      - 5 cycles at most
@@ -808,7 +931,7 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
      - Every bench run, figure from ``+test=workload``
    * - ``clk_core`` flops behind regional gates
      - 85% at least
-     - 97.5%, 9,358 of 9,594, the 76 spare flip-flops left out (r21)
+     - 97.4%, 9,358 of 9,612, the spare flip-flops left out (r82); 97.5%, 9,358 of 9,594 (r21)
      - ``make gated-share``
    * - 1024-word macros behind regional gates
      - 8 of 8
@@ -816,11 +939,15 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
      - ``make gated-share``
    * - Standby standard-cell power against full load, typical corner
      - 15% at most
-     - 14.2% (r21). 31.4% in r10, 14.4% after the leaf gates of r11, 15.4% once the port output stages were added (r12), 13.4% with the port gate (r18)
+     - 14.6%, 1.646 against 11.300 mW (r82); 13.2% (r66); 14.2% (r21). 31.4% in r10, 14.4% after the leaf gates of r11, 15.4% once the port output stages were added (r12), 13.4% with the port gate (r18)
      - ``make power-ratio``
+   * - Power of the block in the workload run, typical corner (release 2.1 row)
+     - 20.8 mW at most
+     - 19.62 mW (r82); 23.12 mW in release 2.0 (r66)
+     - ``make release-power``
    * - Static IR drop per rail
      - 3% at most
-     - 0.033% on VDD, 0.027% on VSS (r21)
+     - 0.035% (0.42 mV) (r82); 0.033% on VDD, 0.027% on VSS (r21)
      - ``make signoff``
    * - Utilization, cells and macros over the core
      - 53%, within 52% to 57%
@@ -869,7 +996,7 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
 Verification limits
 -------------------
 
-Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebuilds the same layout (r22). Release 1.1 adds the stream-loss change in metal on that layout; its own targets, masks from Metal4 up unchanged among them, and every own check that applies to it are met on its layout (r27), which a clean clone rebuilds (r29). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the same layout from a configuration of their own and found no marker under 862 rules, in 136 minutes, most of it in the extra deck, which runs flat on one core. On the 1.0 layout, with about 627,000 one- and two-site fill cells, they had not finished after three hours. On the first layout of release 2.0 (r48, rebuilt by a clean clone in r56) every target was met but the clock-path slew at the typical corner, and the extra rules found no marker under 862 rules, in 117 minutes. On its release layout r65 every target is met (r66, and r67 from a clean clone; see Clock plan, Tree sizing), and the extra rules found no marker under 862 rules, in 146 minutes (r68).
+Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebuilds the same layout (r22). Release 1.1 adds the stream-loss change in metal on that layout; its own targets, masks from Metal4 up unchanged among them, and every own check that applies to it are met on its layout (r27), which a clean clone rebuilds (r29). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the same layout from a configuration of their own and found no marker under 862 rules, in 136 minutes, most of it in the extra deck, which runs flat on one core. On the 1.0 layout, with about 627,000 one- and two-site fill cells, they had not finished after three hours. On the first layout of release 2.0 (r48, rebuilt by a clean clone in r56) every target was met but the clock-path slew at the typical corner, and the extra rules found no marker under 862 rules, in 117 minutes. On its release layout r65 every target is met (r66, and r67 from a clean clone; see Clock plan, Tree sizing), and the extra rules found no marker under 862 rules, in 146 minutes (r68). On the layout of release 2.1 every target and every release row is met ([[VERIF]]). Its first sign-off, r81, failed the electrical check on a capture-gate enable at 2.586 ns against its slew limit of 2.507 ns and a plane-buffer address flop at 314.8 fF against 300 fF, which the ECO stage now buffers (see Tree sizing and the run record r69 to r80).
 
 The read-to-pin latency is measured with a probe bound into the plane buffers' macro model. The sign-off command's bench may not reach inside the design, so neither its bench check nor its gate-level runs measure the latency. ``make bench-latency`` runs the same bench with the probe in the simulator instead, on the RTL and on both netlists, and ``make bench-latency-bad`` shows it failing on RTL with one more register stage behind the plane buffers. The netlists run without reset_min and scan_mode, because the cell models update a flop 0.1 ns after its clock edge, which fails their reset and shift-mode checks there. At 8.333 ns the RTL runs without scan_mode as well. The bench reads the first ``sh_clk`` level of shift mode from its first watched ``scan_clk`` edge, and with the project's cell models that level showed for one watched cycle (r48), which the bench counts as a fault, while every later level lasted two cycles. The sign-off command's bench passes the run. The functional display of the scan_mode run is therefore not measured for read-to-pin latency.
 
@@ -894,6 +1021,9 @@ Four mutants of the RTL survive the bench in r18, because none of them changes w
    * - ``port_shift`` loads at every edge of the port gate instead of only at the end of a period.
      - Every run compares ``sh_clk`` and the port bus with the model in every ``clk_core`` cycle. No other test was tried.
      - The register then takes the next period's value at the edge on which ``sh_clk`` rises, and ``sh_clk`` samples it only on that same edge, before the change. The value at the end of the period is the same, so the ports are equal in every cycle.
+   * - The enable of a gate of release 2.1 (a frame-bank or plane-buffer capture gate, the period gate, or the port gate without its shift terms) is forced high.
+     - The miters of ``make gate-enable-proof`` on copies of the RTL with the capture enables tied high, which pass, and the obligations, which hold for every enable on the design without the gate.
+     - The gate then passes every edge, which is the design before the gate was added, and only clock power changes. A mutant that forces such an enable low is caught by those proofs, and no port shows the difference of one forced high.
    * - The gate of the mapper's run slot 2 is enabled by ``word_index == 2`` alone, without ``!packet_abort && take && !header && pixel_packet && !bad``.
      - A directed run, case ``slot_gate`` on a copy of the bench, in three passes, the second and third with the stream idle at random in about 70% of its ``clk_rx`` cycles. Each pass sends a run cut by ``tlast`` on its third word, a ``tkeep`` fault on word 2 of a run and a ``clk_rx`` reset as the third word of a run is taken, each followed by the same runs again, and then a whole frame of packets that each stop at word index 2 before a packet of good runs. That frame is shown and compared. The run passes on the mutant and on the RTL (``make mutant-slot2-run``) and fails when slot 2 loads at every word index (``make mutant-slot2-run-bad``). A proof by induction of the mapper against a copy with the mutant, with each slot's clock gate read as a load enable, finds the other outputs equal in every cycle and the bank data equal at every write edge, given that a bad word ends its packet (``make mutant-slot2-proof``). Without that condition it fails on the bank data after 9 cycles (``make mutant-slot2-proof-bad``). The copies with the mutant are made from the RTL at run time.
      - The slot then also loads while word index 2 waits, and on a word that is cut, aborted or bad. The index leaves 2 only on the take of a good payload word, which loads the slot in both designs, or on ``tlast``, an abort or a header, which restart the run at word 0. The packet unit sets ``tlast`` on every bad word. The slot therefore holds the same word when its run is written, and the frame banks ignore their data pins in every other cycle.

@@ -20,19 +20,19 @@ coquina_sfmt_120,bench_cycles,172855
 coquina_sfmt_120,bench_full_load_from_ns,241108
 coquina_sfmt_120,bench_full_load_to_ns,1.17056e+06
 coquina_sfmt_120,bench_row_write_cycles,940
-coquina_sfmt_120,cell_area_um2,977751
+coquina_sfmt_120,cell_area_um2,974362
 coquina_sfmt_120,core_area_um2,5.80608e+06
 coquina_sfmt_120,die_area_um2,5.91359e+06
 coquina_sfmt_120,excepted_endpoints,110
 coquina_sfmt_120,exceptions,12
-coquina_sfmt_120,hold_slack_ns,0.027963
+coquina_sfmt_120,hold_slack_ns,0.043639
 coquina_sfmt_120,max_delays_ns,11.6
 coquina_sfmt_120,period_ns,8.333
-coquina_sfmt_120,power_mw,23.1195
-coquina_sfmt_120,setup_slack_ns,0.16973
-coquina_sfmt_120,synth_cells,30973
-coquina_sfmt_120,timed_endpoints,52357
-coquina_sfmt_120,wire_length_um,3.63292e+06
+coquina_sfmt_120,power_mw,19.6237
+coquina_sfmt_120,setup_slack_ns,0.241554
+coquina_sfmt_120,synth_cells,31037
+coquina_sfmt_120,timed_endpoints,52375
+coquina_sfmt_120,wire_length_um,3.29385e+06
 coquina_sfmt_eco,bench_cycles,172849
 coquina_sfmt_eco,bench_full_load_from_ns,278301
 coquina_sfmt_eco,bench_full_load_to_ns,1.35056e+06

@@ -437,3 +437,123 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.139
      - r58_clock_slew
+   * - r69
+     - a493a91, layout r65
+     - power by class and part, idle share of every gate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r70
+     - ecdf243, eight capture gates; tree of release 2.0
+     - GDS, offset 0.430 ns over 0.4, standby 17.6%
+     - +0.229 (flow)
+     - n/a
+     - +0.061 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r71
+     - release 2.0 RTL, slew aim 0.10 ns, eight sinks
+     - GDS, clk_core skew 0.667 ns, 8 typical slews over 150 ps
+     - +0.220 (flow)
+     - n/a
+     - +0.061 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r72
+     - capture gates, 0.08 ns, eight sinks, ECO delay for early macro pins
+     - GDS, 2 typical slews over 150 ps, standby 17.2%
+     - +0.026 (flow)
+     - n/a
+     - +0.063 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r73
+     - as r72 at 0.10 ns
+     - GDS, 7 typical slews over 150 ps, standby 18.2%
+     - +0.174 (flow)
+     - n/a
+     - +0.060 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r74
+     - as r72 at 0.12 ns
+     - GDS, clk_core 2.691 / 0.586 ns, standby 16.2%
+     - +0.198 (flow)
+     - n/a
+     - +0.053 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r75
+     - 70d78fc, port gate shut while blanked, period gate; 0.08 ns
+     - GDS, offset 0.246 ns, 14 typical slews over 150 ps
+     - +0.213 (flow)
+     - n/a
+     - +0.043 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r76
+     - as r75 at 0.07 ns
+     - GDS, 2 typical slews over 150 ps, standby 14.6%
+     - +0.242 (flow)
+     - n/a
+     - +0.081 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r77
+     - as r75 at 0.09 ns
+     - GDS, offset 0.239 ns, 6 typical slews over 150 ps
+     - +0.091 (flow)
+     - n/a
+     - +0.023 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r78
+     - as r75 at 0.06 ns
+     - GDS, every tree row met, standby 14.6%
+     - +0.204 (flow)
+     - n/a
+     - +0.061 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r79
+     - r76 with the ECO's load step for slew
+     - GDS, every tree and power row met, DEF 411c9341...
+     - +0.242 (flow)
+     - n/a
+     - +0.081 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
+   * - r80
+     - r79 with power recovery in the routed repair
+     - GDS, 0.029 mW less at full load, not kept
+     - +0.242 (flow)
+     - n/a
+     - +0.080 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
