@@ -188,6 +188,34 @@ The same power by part of the clock tree and registers by unit, from the project
      - 11.300
      - 1.646
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+The hand-off views in ``views/`` were rebuilt from the release 2.1 layout (DEF f8d9e3c5...). The large views stay in ``build/views`` (``make views-list``); the GDS holds its write time in its header:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - View
+     - Bytes
+     - SHA-256 (r82)
+   * - ``coquina_sfmt.gds``
+     - 74,946,752
+     - ``42c24cc22dba2a73fa743aae1f628b7124889c6767a20d34da3b119d79e7f946``
+   * - ``coquina_sfmt.v``
+     - 12,009,983
+     - ``63ef5b9bae5c8b530698d532fdfd986bf07ce53d4eb4d3928874d7584f1508ec``
+   * - ``coquina_sfmt_slow.spef``
+     - 70,194,672
+     - ``02c5d2a729f7e47cf0e1999c3b90a656d58eed95c3a7529aa39853b2951df46d``
+   * - ``coquina_sfmt_typ.spef``
+     - 70,194,670
+     - ``a67042cfe2be478e51a985392b5217cb2ef000bd37831e5508eb3a33af1f0d83``
+   * - ``coquina_sfmt_fast.spef``
+     - 70,194,675
+     - ``9ef4396bc938ff070679594a26af717e2acbe9b709ccc4ff12fbcf7150532e19``
+
 Release runs
 ~~~~~~~~~~~~
 

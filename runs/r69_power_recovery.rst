@@ -242,6 +242,21 @@ The ECO stage needed two changes for the gated capture flops. The offset step co
 
 Lever 3, power recovery by the routed repair (``-recover``, setup kept at 0.15 ns), resized 593 cells down and saved 0.029 mW at full load and nothing in standby (r80). It is not kept, since the plan keeps a lever only with a gain in both runs. Lever 4, the configuration registers on one side of ``u_bank_1r``, was not tried: the cfg subtree draws 0.004 mW at full load and 0.003 mW in standby (r69), so it has no power to recover, and the tree's typical-corner slew is met without it (r79).
 
-r79 is the layout of release 2.1: slew aim 0.07 ns, eight sinks a cluster, the capture, port and period gates, and the ECO changes above. Its sign-off run is r81.
+r79 is the layout of release 2.1: slew aim 0.07 ns, eight sinks a cluster, the capture, port and period gates, and the ECO changes above.
 
-Not run: the shift-mode clock runs of trials that failed a ``clk_core`` row, and any trial with six sinks a cluster at 0.07 ns.
+Sign-off
+--------
+
+r81 (``make signoff SIGNOFF_FLAGS=--record`` at e45ae1a, the r79 layout, DEF 411c9341...) failed one check::
+
+    FAIL  electrical   15 of 19 items passed, 383 s
+        fail slew/func/slow_1p08V_125C: 4 pins over; worst u_frame_store.g_frame[0].g_bank[2].u_capture_gate.u_cell/GATE 2.586 ns (at most 2.507), ...
+        fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_plane_out.addr_1[3]$_DFFE_PP0P_/Q 314.8 fF (at most 300), ...
+
+The enable of the three capture gates of frame 0 comes from one ``nor2b_1`` and runs 1.3 mm along the bank row to gates placed by their flops, and a plane-buffer address flop drives its macro pin across the south strip. The ECO stage's own extraction read both just under their limits, so its routed repair left them. The ECO stage now runs ``repair_design`` with a margin of a tenth on slew and capacitance before the timing repair, legalizes the new cells alone and routes them. In the shift-mode session it added two buffers and resized four cells; the functional session then found nothing to add. A run of the sign-off command's electrical check alone on that layout passed 19 of 19. Everything else of r81 passed: 19.62 mW, setup +0.242 ns, hold +0.044 ns, own checks 15 of 15.
+
+r82 (``make signoff SIGNOFF_FLAGS=--record`` at 1b4832c, DEF f8d9e3c5..., 30 minutes) gave ``SIGNOFF PASS coquina_sfmt_120: 31 passed``: power 19.624 mW (clock 3.374, sequential 5.903, combinational 2.079, macros 8.267 mW), setup +0.242 ns, hold +0.044 ns, IR drop 0.035%, 31,037 cells after synthesis and 42,600 placed, mutants 86.7% of all and 90% of control mutants caught. The release-row checks passed, and 14 of 15 own checks: the power script stopped with ``stoll`` inside the timer's VCD reader on the standby run. The reader takes the identifier ``#I(`` of the bench's real-valued variable ``release_at`` for a time stamp; in r81 the same variable had ``!I(``, because the shift ECO's two cells added two identifiers before it. The power script now reads both runs without the bench's real-valued variables (fc7fb64), and on the r82 layout it gives 11.300 mW at full load and 1.646 mW in standby, 14.6%, the same as r79.
+
+The mutant draw of r82 has six survivors, four of all mutants and two of control mutants. One is new: ``u_pkt_rx.unlimited`` without its reset, a control mutant that no port can show, since the register is loaded at every header beat before the payload state reads it (specification, Verification limits). The others are those of release 2.0.
+
+Not run: the shift-mode clock runs of trials that failed a ``clk_core`` row, and any trial with six sinks a cluster at 0.07 ns. The own checks other than ``make clock-tree`` and ``make power-ratio`` ran only in r81 and later.

@@ -557,3 +557,23 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - n/a
      - n/a
      - r69_power_recovery
+   * - r81
+     - e45ae1a, layout r79
+     - whole sign-off with record: SIGNOFF FAIL on electrical (two nets over their slew and capacitance limits), own checks 15 of 15
+     - +0.242
+     - 0
+     - +0.044
+     - n/a
+     - 0
+     - 3.135
+     - r69_power_recovery
+   * - r82
+     - 1b4832c, ECO buffers on nets near their limits, DEF f8d9e3c5...
+     - whole sign-off with record: SIGNOFF PASS (31), own checks 14 of 15 (power script stopped in the timer's VCD reader; 14.6% after fc7fb64)
+     - +0.242
+     - 0
+     - +0.044
+     - n/a
+     - 0
+     - 3.135
+     - r69_power_recovery
