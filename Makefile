@@ -501,6 +501,51 @@ mutant-slot2-run-bad: $(OWN)/cells.v $(SLOT2_BENCH)/tb/coquina_tests.svh
 	! ( $(call slot2_run,any_index,$(SLOT2)/pix_map_any_index.sv) )
 	grep -q "^BENCH FAIL" $(SLOT2_BENCH)/any_index.log
 
+# Surviving mutant: the packet unit's unlimited flag without its reset. The flag is loaded at every
+# header beat and read only in the payload state, which a header beat precedes, so a miter of the unit
+# and a copy without the reset, its flag free at power-up, keeps the outputs equal from reset. Each
+# copy reads the beat registers' clock gate as a load enable. The bad run also drops the load at the
+# header beat, so the power-up value reaches the payload limit.
+UNLIMITED = $(OWN)/unlimited
+UNLIMITED_LIMIT_S ?= 300
+
+.PHONY: mutant-unlimited-proof mutant-unlimited-proof-bad
+
+# $(call unlimited_sby,TASK,SED): TASK in UNLIMITED/TASK, the mutant copy edited further by SED (if
+# given), its exit status in UNLIMITED/TASK/sby.status
+unlimited_sby = rm -rf $(UNLIMITED)/$(1) && mkdir -p $(UNLIMITED)/$(1) && \
+  sed -e 's/^module pkt_rx (/module pkt_rx_golden (/' -f tests/pkt_rx_cycle.sed rtl/pkt_rx.sv \
+    > $(UNLIMITED)/$(1)/pkt_rx_golden.sv && \
+  sed -e 's/^module pkt_rx (/module pkt_rx_mutant (/' -f tests/pkt_rx_cycle.sed -f tests/unlimited_unreset.sed rtl/pkt_rx.sv \
+    $(if $(2),| sed -f $(2)) > $(UNLIMITED)/$(1)/pkt_rx_mutant.sv && \
+  test "$$(grep -c 'beat_clk\|clk_gate' $(UNLIMITED)/$(1)/pkt_rx_golden.sv)" = 0 && \
+  test "$$(grep -c 'beat_load' $(UNLIMITED)/$(1)/pkt_rx_golden.sv)" = 3 && \
+  test "$$(diff $(UNLIMITED)/$(1)/pkt_rx_golden.sv $(UNLIMITED)/$(1)/pkt_rx_mutant.sv | grep -c '^[<>]')" = 10 && \
+  test "$$(grep -c "unlimited <= 1'b0" $(UNLIMITED)/$(1)/pkt_rx_mutant.sv)" = 0 && \
+  cp tests/unlimited_miter.sv $(UNLIMITED)/$(1)/ && \
+  sed 's/^timeout .*/timeout $(UNLIMITED_LIMIT_S)/' tests/unlimited_proof.sby > $(UNLIMITED)/$(1)/unlimited_proof.sby && \
+  (cd $(UNLIMITED)/$(1) && start=$$(date +%s) && \
+   timeout --kill-after=10 $$(($(UNLIMITED_LIMIT_S) + 60)) sby -f -d run unlimited_proof.sby $(1) > sby.log 2>&1; \
+   echo $$? > sby.status; echo "$(1): $$(grep DONE sby.log | tail -1 | sed 's/^.*\] //'), $$(($$(date +%s) - start)) s")
+
+# passes on the prover's explicit PASS alone, so a time-out, an error or an unknown result fails
+mutant-unlimited-proof: rtl/pkt_rx.sv tests/pkt_rx_cycle.sed tests/unlimited_unreset.sed tests/unlimited_miter.sv \
+                        tests/unlimited_proof.sby
+	@$(call unlimited_sby,proof,)
+	test "$$(cat $(UNLIMITED)/proof/sby.status)" = 0
+	test "$$(cut -d ' ' -f 1 $(UNLIMITED)/proof/run/status)" = PASS
+	tail -1 $(UNLIMITED)/proof/sby.log | grep -q "DONE (PASS, rc=0)$$"
+
+mutant-unlimited-proof-bad: rtl/pkt_rx.sv tests/pkt_rx_cycle.sed tests/unlimited_unreset.sed tests/unlimited_miter.sv \
+                            tests/unlimited_proof.sby tests/cases/unlimited_unloaded.sed
+	test "$$(sed -f tests/unlimited_unreset.sed rtl/pkt_rx.sv | sed -f tests/cases/unlimited_unloaded.sed | \
+	  diff - <(sed -f tests/unlimited_unreset.sed rtl/pkt_rx.sv) | grep -c '^<')" = 1
+	@$(call unlimited_sby,proof_bad,tests/cases/unlimited_unloaded.sed)
+	test "$$(grep -c '^ *unlimited <= unlimited;$$' $(UNLIMITED)/proof_bad/pkt_rx_mutant.sv)" = 1
+	test "$$(cat $(UNLIMITED)/proof_bad/sby.status)" = 2
+	test "$$(cut -d ' ' -f 1 $(UNLIMITED)/proof_bad/run/status)" = FAIL
+	grep "failed assertion unlimited_miter\.ports_equal " $(UNLIMITED)/proof_bad/sby.log
+
 # Capture gates of the frame banks and the plane buffers, and the period and port gates of the plane
 # output. On the design without them, each new gate replaced by a plain wire and the port gate given
 # back its enable phase[0], a capture flop that is about to change implies its gate's enable from the

@@ -1,0 +1,1 @@
+s/^\( *unlimited <= \)header_unlimited;$/\1unlimited;/
