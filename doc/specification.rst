@@ -1000,7 +1000,7 @@ Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebu
 
 The read-to-pin latency is measured with a probe bound into the plane buffers' macro model. The sign-off command's bench may not reach inside the design, so neither its bench check nor its gate-level runs measure the latency. ``make bench-latency`` runs the same bench with the probe in the simulator instead, on the RTL and on both netlists, and ``make bench-latency-bad`` shows it failing on RTL with one more register stage behind the plane buffers. The netlists run without reset_min and scan_mode, because the cell models update a flop 0.1 ns after its clock edge, which fails their reset and shift-mode checks there. At 8.333 ns the RTL runs without scan_mode as well. The bench reads the first ``sh_clk`` level of shift mode from its first watched ``scan_clk`` edge, and with the project's cell models that level showed for one watched cycle (r48), which the bench counts as a fault, while every later level lasted two cycles. The sign-off command's bench passes the run. The functional display of the scan_mode run is therefore not measured for read-to-pin latency.
 
-Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports within the rules of *Interface*. Three are those of earlier runs, and the fourth came with the port gate. Each of the three older ones was tried on a copy of the RTL with the bench runs and the test below. The sign-off of the stream-loss change (release 1.1) draws a fifth, in the mapper of the frozen RTL, which no test at the ports shows either. The sign-offs of release 2.0 (r48, r66) draw 30 mutants and the same five survive them (86.7% of all and 95% of control mutants caught, against the limits of 85% and 70%).
+Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports within the rules of *Interface*. Three are those of earlier runs, and the fourth came with the port gate. Each of the three older ones was tried on a copy of the RTL with the bench runs and the test below. The sign-off of the stream-loss change (release 1.1) draws a fifth, in the mapper of the frozen RTL, which no test at the ports shows either. The sign-offs of release 2.0 (r48, r66) draw 30 mutants and the same five survive them (86.7% of all and 95% of control mutants caught, against the limits of 85% and 70%). The sign-off of release 2.1 (r82) draws six survivors: the five of release 2.0 and the packet unit's ``unlimited`` flag without its reset, a control mutant (86.7% of all and 90% of control mutants caught).
 
 .. list-table::
    :header-rows: 1
@@ -1021,6 +1021,9 @@ Four mutants of the RTL survive the bench in r18, because none of them changes w
    * - ``port_shift`` loads at every edge of the port gate instead of only at the end of a period.
      - Every run compares ``sh_clk`` and the port bus with the model in every ``clk_core`` cycle. No other test was tried.
      - The register then takes the next period's value at the edge on which ``sh_clk`` rises, and ``sh_clk`` samples it only on that same edge, before the change. The value at the end of the period is the same, so the ports are equal in every cycle.
+   * - The packet unit's ``unlimited`` flag loses its reset (control mutant, drawn in r82).
+     - A miter of the packet unit against a copy without the reset, whose flag takes any value at power-up, both fed the same inputs from the same reset, with the beat registers' clock gate read as a load enable in each. PDR proves every output equal in every cycle (``make mutant-unlimited-proof``). A copy that also drops the load at the header beat fails on the ports after four cycles (``make mutant-unlimited-proof-bad``). The copies are made from the RTL at run time. No bench run was tried.
+     - The flag is loaded at every header beat and read only through the payload limit in the PAYLOAD state, which is entered only from HEADER after a header beat. Its reset value is never read, and a later reset returns the state to HEADER, so the value that the flag keeps through it is overwritten before it is read.
    * - The enable of a gate of release 2.1 (a frame-bank or plane-buffer capture gate, the period gate, or the port gate without its shift terms) is forced high.
      - The miters of ``make gate-enable-proof`` on copies of the RTL with the capture enables tied high, which pass, and the obligations, which hold for every enable on the design without the gate.
      - The gate then passes every edge, which is the design before the gate was added, and only clock power changes. A mutant that forces such an enable low is caught by those proofs, and no port shows the difference of one forced high.
