@@ -1022,7 +1022,7 @@ $(VIEWS)/views.done: $(VIEW_INPUTS)
 	cd $(VIEWS) && ls -l $(TEXT_VIEWS) $(LARGE_VIEWS)
 	touch $@
 
-# the large views, for the README
+# the large views, for the release history
 views-list: $(VIEWS)/views.done
 	@cd $(VIEWS) && for view in $(LARGE_VIEWS); do \
 	  printf '%-26s %12s bytes  sha256 %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1); \
