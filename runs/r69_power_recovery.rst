@@ -257,6 +257,8 @@ The enable of the three capture gates of frame 0 comes from one ``nor2b_1`` and 
 
 r82 (``make signoff SIGNOFF_FLAGS=--record`` at 1b4832c, DEF f8d9e3c5..., 30 minutes) gave ``SIGNOFF PASS coquina_sfmt_120: 31 passed``: power 19.624 mW (clock 3.374, sequential 5.903, combinational 2.079, macros 8.267 mW), setup +0.242 ns, hold +0.044 ns, IR drop 0.035%, 31,037 cells after synthesis and 42,600 placed, mutants 86.7% of all and 90% of control mutants caught. The release-row checks passed, and 14 of 15 own checks: the power script stopped with ``stoll`` inside the timer's VCD reader on the standby run. The reader takes the identifier ``#I(`` of the bench's real-valued variable ``release_at`` for a time stamp; in r81 the same variable had ``!I(``, because the shift ECO's two cells added two identifiers before it. The power script now reads both runs without the bench's real-valued variables (fc7fb64), and on the r82 layout it gives 11.300 mW at full load and 1.646 mW in standby, 14.6%, the same as r79.
 
+r83 (``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of fbd2a7b beside the locked limits, empty build, 43 minutes) rebuilt the same DEF byte for byte and gave ``SIGNOFF PASS coquina_sfmt_120: 32 passed``, the lock and record checks among them, with ``own checks: 15 passed, 0 failed`` (14.6% in the power script) and both report checks passing; ``make signoff`` exited 0. ``.ci/run`` in a clean clone of fbd2a7b with an empty ``HOME``: ``ci: 13 passed, 0 failed`` in 10.5 minutes.
+
 The mutant draw of r82 has six survivors, four of all mutants and two of control mutants. One is new: ``u_pkt_rx.unlimited`` without its reset, a control mutant that no port can show, since the register is loaded at every header beat before the payload state reads it (specification, Verification limits). The others are those of release 2.0.
 
 Not run: the shift-mode clock runs of trials that failed a ``clk_core`` row, and any trial with six sinks a cluster at 0.07 ns. The own checks other than ``make clock-tree`` and ``make power-ratio`` ran only in r81 and later.

@@ -577,3 +577,13 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.135
      - r69_power_recovery
+   * - r83
+     - fbd2a7b, clean clone, release bars
+     - SIGNOFF PASS (32, lock and record among them), own checks 15 of 15, release rows met, same DEF as r82
+     - +0.242
+     - 0
+     - +0.044
+     - n/a
+     - 0
+     - 3.135
+     - r69_power_recovery
