@@ -6,7 +6,7 @@ Releases 1.0, 1.0.1 and 1.1 of Coquina-SFMT run ``clk_core`` at 104 MHz (9.615 n
 Release 2.1
 -----------
 
-Release 2.1 recovers power at 120 MHz. Its layout (DEF SHA-256 f8d9e3c5...) was signed off in the work tree by ``make signoff SIGNOFF_FLAGS=--record`` at commit 1b4832c (r82) and from a clean clone under the release bars (r83), and the kit's extra DRC rules ran on it (r84). Its trials and decisions are in run record r69 to r80.
+Release 2.1 recovers power at 120 MHz. Its layout (DEF SHA-256 f8d9e3c5...) was signed off in the work tree by ``make signoff SIGNOFF_FLAGS=--record`` at commit 1b4832c (r82) and from a clean clone under the release bars (r83 at fbd2a7b, r86 at 4753552), and the kit's extra DRC rules ran on it (r84). Its trials and decisions are in run record r69 to r80.
 
 What changed:
 
@@ -84,7 +84,7 @@ Release 2.0's figures come from r66 on r65 and ``make timing-classes`` on r65, r
      - 1
    * - Work-tree ``make signoff`` / release run from a clean clone
      - 37 / 41 min
-     - 30 / [[T83]] min
+     - 30 / 43 min (r83), 42 min (r86)
 
 The same power by part of the clock tree and registers by unit, from the project's script (r69 on r65, and on the release 2.1 layout):
 
@@ -219,7 +219,11 @@ The hand-off views in ``views/`` were rebuilt from the release 2.1 layout (DEF f
 Release runs
 ~~~~~~~~~~~~
 
-[[RELRUNS]]
+Release run r83 was ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit fbd2a7b beside the locked limits, with an empty build. It rebuilt the layout of r82 byte for byte (DEF SHA-256 f8d9e3c5...) in 43 minutes, and the sign-off command gave SIGNOFF PASS for ``coquina_sfmt_120`` under the release bars (32 passed, the lock and record checks among them, the record equal to r82's). All fifteen own checks passed (``own checks: 15 passed, 0 failed``), the release-row checks ``make release-clock``, ``make release-power`` and ``make release-slack`` passed, and ``make signoff`` ended without error. Release run r86 repeated it at commit 4753552, whose changes after fbd2a7b are the proof of the packet unit's unlimited flag, the Makefile's list of large views and documents, and gave the same result in 42 minutes on the same DEF. ``.ci/run`` passed in a clean clone of fbd2a7b with an empty ``HOME`` (``ci: 13 passed, 0 failed``, 10.5 minutes), and again in a clean clone of 4753552 (r87, 10 minutes).
+
+The kit's extra DRC rules ran on the layout of r82, rebuilt by ``make final`` at commit 4753552 with the same DEF (``signoff/coquina_sfmt_120_full_drc.toml`` with ``--only drc``), and found no marker under the same 862 rules as on r65, in 154 minutes, 142 of them for the extra deck on one core (r84, ``Number of DRC errors for maximum rule set: 0``). As in every run, the command notes that the SRAM macros are black boxes to it and that density was not checked.
+
+``make release-2.0`` in the work tree at commit 4753552 (r85, 44 minutes) cloned dd588f8, rebuilt release 2.0's layout byte for byte (DEF SHA-256 b9cdffed..., that of r65) and gave SIGNOFF PASS for ``coquina_sfmt_120`` (31 passed; the lock check was not applicable there, since no locked limits stand beside ``build/release_2_0``) with 23.119 mW, setup +0.170 ns and hold +0.028 ns, the figures of r66, and all thirteen of its own checks passing.
 
 Release 2.0
 -----------

@@ -539,7 +539,7 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - The block with the SRAM macros merged.
+     - The block with the SRAM macros merged, with filler cells and no metal fill. The block's own DRC runs do not check metal density (release 2.1: r84, r86), so the chip's fill step must bring every layer over the block to the kit's density rules.
    * - LEF
      - Abstract with the pins and their antenna data, the supply straps on TopMetal1 and the obstructions of the layers in use.
    * - Liberty

@@ -996,7 +996,7 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
 Verification limits
 -------------------
 
-Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebuilds the same layout (r22). Release 1.1 adds the stream-loss change in metal on that layout; its own targets, masks from Metal4 up unchanged among them, and every own check that applies to it are met on its layout (r27), which a clean clone rebuilds (r29). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the same layout from a configuration of their own and found no marker under 862 rules, in 136 minutes, most of it in the extra deck, which runs flat on one core. On the 1.0 layout, with about 627,000 one- and two-site fill cells, they had not finished after three hours. On the first layout of release 2.0 (r48, rebuilt by a clean clone in r56) every target was met but the clock-path slew at the typical corner, and the extra rules found no marker under 862 rules, in 117 minutes. On its release layout r65 every target is met (r66, and r67 from a clean clone; see Clock plan, Tree sizing), and the extra rules found no marker under 862 rules, in 146 minutes (r68). On the layout of release 2.1 every target and every release row is met ([[VERIF]]). Its first sign-off, r81, failed the electrical check on a capture-gate enable at 2.586 ns against its slew limit of 2.507 ns and a plane-buffer address flop at 314.8 fF against 300 fF, which the ECO stage now buffers (see Tree sizing and the run record r69 to r80).
+Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebuilds the same layout (r22). Release 1.1 adds the stream-loss change in metal on that layout; its own targets, masks from Metal4 up unchanged among them, and every own check that applies to it are met on its layout (r27), which a clean clone rebuilds (r29). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the same layout from a configuration of their own and found no marker under 862 rules, in 136 minutes, most of it in the extra deck, which runs flat on one core. On the 1.0 layout, with about 627,000 one- and two-site fill cells, they had not finished after three hours. On the first layout of release 2.0 (r48, rebuilt by a clean clone in r56) every target was met but the clock-path slew at the typical corner, and the extra rules found no marker under 862 rules, in 117 minutes. On its release layout r65 every target is met (r66, and r67 from a clean clone; see Clock plan, Tree sizing), and the extra rules found no marker under 862 rules, in 146 minutes (r68). On the layout of release 2.1 every target and every release row is met (r82 in the work tree; r83 and r86 from clean clones under the release bars, each with the same DEF), and the extra rules found no marker under 862 rules, in 154 minutes (r84). Its first sign-off, r81, failed the electrical check on a capture-gate enable at 2.586 ns against its slew limit of 2.507 ns and a plane-buffer address flop at 314.8 fF against 300 fF, which the ECO stage now buffers (see Tree sizing and the run record r69 to r80). No run checks metal density: the sign-off command notes that it was not checked, and the block carries no metal fill, which is left to the chip's fill step.
 
 The read-to-pin latency is measured with a probe bound into the plane buffers' macro model. The sign-off command's bench may not reach inside the design, so neither its bench check nor its gate-level runs measure the latency. ``make bench-latency`` runs the same bench with the probe in the simulator instead, on the RTL and on both netlists, and ``make bench-latency-bad`` shows it failing on RTL with one more register stage behind the plane buffers. The netlists run without reset_min and scan_mode, because the cell models update a flop 0.1 ns after its clock edge, which fails their reset and shift-mode checks there. At 8.333 ns the RTL runs without scan_mode as well. The bench reads the first ``sh_clk`` level of shift mode from its first watched ``scan_clk`` edge, and with the project's cell models that level showed for one watched cycle (r48), which the bench counts as a fault, while every later level lasted two cycles. The sign-off command's bench passes the run. The functional display of the scan_mode run is therefore not measured for read-to-pin latency.
 

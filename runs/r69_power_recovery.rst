@@ -259,6 +259,12 @@ r82 (``make signoff SIGNOFF_FLAGS=--record`` at 1b4832c, DEF f8d9e3c5..., 30 min
 
 r83 (``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of fbd2a7b beside the locked limits, empty build, 43 minutes) rebuilt the same DEF byte for byte and gave ``SIGNOFF PASS coquina_sfmt_120: 32 passed``, the lock and record checks among them, with ``own checks: 15 passed, 0 failed`` (14.6% in the power script) and both report checks passing; ``make signoff`` exited 0. ``.ci/run`` in a clean clone of fbd2a7b with an empty ``HOME``: ``ci: 13 passed, 0 failed`` in 10.5 minutes.
 
+r85 (``make release-2.0`` in the work tree at 4753552, 44 minutes) cloned dd588f8 into ``build/release_2_0``, rebuilt release 2.0's layout byte for byte (DEF SHA-256 b9cdffed..., that of r65) and gave ``SIGNOFF PASS coquina_sfmt_120: 31 passed`` (lock not applicable there) with 23.119 mW, setup +0.16973 ns and hold +0.027963 ns, the figures of r66, and ``own checks: 13 passed, 0 failed``.
+
+r86 (``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 4753552 beside the locked limits, empty build, 42 minutes) rebuilt the same DEF f8d9e3c5... and gave ``SIGNOFF PASS coquina_sfmt_120: 32 passed`` with the figures of r82 (19.624 mW, setup +0.24155 ns, hold +0.043639 ns, 31,037 cells after synthesis), ``own checks: 15 passed, 0 failed`` (14.6% in the power script) and the three release-row checks passing.
+
+r84 (``signoff run signoff/coquina_sfmt_120_full_drc.toml --only drc -j 2`` on the layout rebuilt by ``make final`` at 4753552, DEF f8d9e3c5..., the same as r82) gave ``PASS drc 3 of 3 items passed, 9268 s``: 862 KLayout rules, ``Number of DRC errors for maximum rule set: 0``, the extra deck running 142 minutes on one core. Its notes: the SRAM macros are black boxes, and density was not checked. ``.ci/run`` in a clean clone of 4753552 with an empty ``HOME`` (r87): ``ci: 13 passed, 0 failed`` in 10 minutes.
+
 The mutant draw of r82 has six survivors, four of all mutants and two of control mutants. One is new: ``u_pkt_rx.unlimited`` without its reset, a control mutant that no port can show, since the register is loaded at every header beat before the payload state reads it (specification, Verification limits). The others are those of release 2.0.
 
 Not run: the shift-mode clock runs of trials that failed a ``clk_core`` row, and any trial with six sinks a cluster at 0.07 ns. The own checks other than ``make clock-tree`` and ``make power-ratio`` ran only in r81 and later.

@@ -587,3 +587,43 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.135
      - r69_power_recovery
+   * - r84
+     - 4753552, layout of r82
+     - the kit's extra DRC rules, 0 markers under 862 rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3.135
+     - r69_power_recovery
+   * - r85
+     - release 2.0 (dd588f8), rebuilt by make release-2.0
+     - SIGNOFF PASS (31), own checks 13 of 13, DEF equal to r65's
+     - +0.170
+     - 0
+     - +0.028
+     - n/a
+     - 0
+     - 3.139
+     - r69_power_recovery
+   * - r86
+     - 4753552, clean clone, release bars
+     - SIGNOFF PASS (32, lock and record among them), own checks 15 of 15, release rows met, same DEF as r82
+     - +0.242
+     - 0
+     - +0.044
+     - n/a
+     - 0
+     - 3.135
+     - r69_power_recovery
+   * - r87
+     - 4753552, clean clone, empty HOME
+     - .ci/run, 13 of 13 CI steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r69_power_recovery
