@@ -479,7 +479,7 @@ A mutant that forces the enable of a new gate high gives the design without that
 Floorplan
 ---------
 
-The core is 3,000 by 1,935.36 um (6,250 sites by 512 rows), inside a die of 3,020.16 by 1,958.04 um, with the long edge south against the chip's I/O strip. The macros are placed in three rows below the north band, with their pins facing channel C or the south strip, and the logic that does not serve the bank interface or the port pins sits in the north band. The boxes below are in millimeters from the lower left corner of the core.
+Release 3.0 places the block in a compact outline for a cost-down controller. The die is 2,749.92 by 1,719.90 um (4.730 mm\ :sup:`2`), against 3,020.16 by 1,958.04 um for releases 1.0 to 2.1, and its core is 2,729.76 by 1,697.22 um (5,687 sites by 449 rows, 4.633 mm\ :sup:`2`) with the die-to-core margins of release 2.1. The long edge lies south against the chip's I/O strip. The macros are placed in three rows below the north band, with their pins facing channel C or the south strip, and the logic that does not serve the bank interface or the port pins sits in the north band, the west corridor and the packet area. Every box below is found by the floorplan scripts from the core and the placed macros (``flow/floorplan_query.tcl``), in millimeters from the lower left corner of the core.
 
 .. list-table::
    :header-rows: 1
@@ -489,37 +489,109 @@ The core is 3,000 by 1,935.36 um (6,250 sites by 512 rows), inside a die of 3,02
      - Box (x by y, mm)
      - Contents
    * - South strip
-     - 1.34 to 2.97 by 0 to 0.05
+     - 1.06 to 2.73 by 0 to 0.03
      - PB read capture, PB select, port output registers, ``sh_clk`` divider
    * - Row P
-     - 1.34 to 2.97 by 0.05 to 0.39
+     - 1.06 to 2.73 by 0.03 to 0.41
      - PB0 under FB_G0 and PB1 under FB_B0
    * - Packet area
-     - 0.50 to 1.30 by 0 to 0.39
-     - Packet unit, FIFO, dispatch, mapper
+     - 0.22 to 1.06 by 0 to 0.41
+     - Packet unit, FIFO, dispatch, the packet side of the configuration unit
    * - Row F0
-     - 0.50 to 2.97 by 0.45 to 0.79
-     - FB_R0, FB_G0, FB_B0
+     - 0.22 to 2.73 by 0.41 to 0.78
+     - FB_R0, FB_G0, FB_B0, directly above row P's halo
    * - Channel C
-     - 0.50 to 2.97 by 0.79 to 0.97
-     - Bank address and data registers, read capture registers, tie cells
+     - 0.22 to 2.73 by 0.78 to 0.93
+     - Bank address and data registers, read capture registers, the mapper, tie cells
    * - Row F1
-     - 0.50 to 2.97 by 0.97 to 1.31
+     - 0.22 to 2.73 by 0.93 to 1.30
      - FB_R1, FB_G1, FB_B1, aligned over row F0
    * - North band
-     - 0 to 3.00 by 1.33 to 1.94
-     - Configuration and gain table (west, macro at 0.12 to 0.54 by 1.80 to 1.92), window buffer and lanes (center), corner turn (east, above V2)
+     - 0 to 2.73 by 1.30 to 1.70
+     - Window buffer (west and center), lanes and gain-table registers (east of center), corner turn (east, above V2), gain table (north-east corner, 2.28 to 2.70 by 1.56 to 1.68)
    * - West corridor
-     - 0 to 0.50 by 0 to 1.33
-     - ``clk_core`` trunk entry, the mapper's write bus to channel C
+     - 0 to 0.22 by 0 to 1.30
+     - ``clk_core`` trunk entry, configuration unit, the mapper's write bus to channel C
 
-The 60 um gaps between the macro columns line up into two vertical channels. V1 runs between FB_R and FB_G at x 1.284 to 1.344 mm, and V2 runs between FB_G and FB_B, and between PB0 and PB1, at x 2.129 to 2.189 mm. Each macro keeps a 20 um halo. Soft placement blockages keep logic out of the mouths of the two channels.
+The row of three 1024x64 macros with its two 60 um channels and the east halo is 2,493.44 um long, so the corridor takes the rest of the core's width, 236.16 um on the site grid (216.16 um placeable beside column 0's halo). The 60 um gaps between the macro columns line up into two vertical channels. V1 runs between FB_R and FB_G at x 1.021 to 1.081 mm, and V2 runs between FB_G and FB_B, and between PB0 and PB1, at x 1.865 to 1.925 mm. Each macro keeps a 20 um halo. Soft placement blockages keep logic out of the mouths of the two channels. Row P stands 30 um above the core's south edge with its halo, row F0 stands on row P's halo (the 23.5 um gap of release 2.1 is closed), and channel C keeps its 183.54 um between rows F0 and F1.
 
 The frame banks block Metal1 to Metal4, and the corner turn's 48-bit plane words must reach the plane buffers' pins on their south edge. V2 is the only route that does not cross a macro, and it ends between the two plane buffers. The corner turn is therefore placed at the north end of V2, and its write bus (48 data bits, 10 address bits and the enables) is registered there and again in the south strip.
 
-Channel C holds only the bank interface, because all bank signal pins of rows F0 and F1 sit on its edges. Its cell density must stay at or under 55%. The window buffer (3,072 flops) and its select would have filled the channel to about 69%, so they are placed in the north band beside the lanes. The placed density was 49.1% with six lanes (r03). Four lanes without the leaf gates packed it to 57.5% (r04), and with the leaf gates the floorplan check gives 47.8% on the placed layout of the r08 design. The three captured 64-bit bank words cross row F1 on TopMetal1, with a register at each end, which adds 2 cycles to every refill and is counted in the row schedule.
+Channel C holds only the bank interface, because all bank signal pins of rows F0 and F1 sit on its edges. Its cell density must stay at or under 55%. The window buffer (3,072 flops) and its select would have filled the channel to about 69%, so they are placed in the north band beside the lanes. The three captured 64-bit bank words cross row F1 on TopMetal1, with a register at each end, which adds 2 cycles to every refill and is counted in the row schedule.
 
-The pins of the packet stream and of the port bus are on the south edge in the order of the chip's I/O strip. The pin order is given in the integration notes (section South-edge pin order). ``clk_core``, ``rst_core_n`` and the scan ports are on the west edge, with ``clk_core`` at the height of channel C.
+The pins of the packet stream and of the port bus are on the south edge in the order of the chip's I/O strip, which release 3.0 keeps from release 2.1. The pin order is given in the integration notes (section South-edge pin order). The pin script spreads each group over a span that it derives from the macro plan: the packet stream from the west edge of column 0 to 16 um past its east edge, and the port bus from 16 um past the west edge of column 1 to 30 um short of the core's east edge. ``clk_core``, ``rst_core_n`` and the scan ports are on the west edge, from the middle of channel C to 6 um below the top of row F1, with ``clk_core`` at the height of channel C.
+
+Region budget
+~~~~~~~~~~~~~
+
+The smaller core loses 1.17 mm\ :sup:`2` against release 2.1, and the corridor and the north band carry nearly all of it. The cells are therefore budgeted by region against each region's free area, which is its area less the macros and their halos. The cell areas of release 2.1 are those of its placed layout (the r82 placement, ``scripts/region_budget.py``, combinational cells counted with the unit that drives most of their nets), and those of release 3.0 are its budget, made from the same units before the floorplan scripts were changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 13 13 11 13 13 11 10
+
+   * - Region
+     - Free, r82 (mm2)
+     - Cells, r82 (mm2)
+     - Density, r82
+     - Free, 3.0 (mm2)
+     - Budget, 3.0 (mm2)
+     - Density, 3.0
+     - Limit
+   * - North band
+     - 1.754
+     - 0.615
+     - 35.1%
+     - 1.004
+     - 0.480
+     - 47.8%
+     - 55%
+   * - West corridor
+     - 0.637
+     - 0.025
+     - 3.9%
+     - 0.282
+     - 0.110
+     - 39.0%
+     -
+   * - Channel C
+     - 0.362
+     - 0.169
+     - 46.6%
+     - 0.361
+     - 0.169
+     - 46.8%
+     - 55%
+   * - Packet area
+     - 0.363
+     - 0.063
+     - 17.2%
+     - 0.343
+     - 0.110
+     - 32.1%
+     -
+   * - South strip
+     - 0.050
+     - 0.023
+     - 45.3%
+     - 0.050
+     - 0.023
+     - 46.0%
+     -
+   * - Rows P, F0 and F1 (channels V1 and V2)
+     - 0.083
+     - 0.017
+     - 20.5%
+     - 0.037
+     - 0.012
+     - 32.4%
+     -
+
+In r82 the north band holds the window buffer and the sequencer (0.262 mm\ :sup:`2`), the configuration unit (0.135), the lanes (0.135), the gain-table registers (0.043) and repair buffers (0.036). At 1.004 mm\ :sup:`2` free it could not keep the configuration unit beside the rest without reaching 61%. The budget therefore moves the configuration unit (0.157 mm\ :sup:`2` in all) to the west corridor and the packet area, which it writes from and which are lightly filled, and keeps the gain table in the band, at its east end beside the lanes that read it. The band then holds 0.480 mm\ :sup:`2`, 47.8%.
+
+The band's density limit is derived as channel C's is. The tree, the hold repair and the spare cells add about 7% to the cells of a region after placement (0.910 mm\ :sup:`2` placed against 0.974 routed in r82), so a region placed at 55% ends at about 59%, one point over the placement density of 58% at which the flow spreads the cells. The band is held to 55% at placement, like channel C, and both are checked by ``make check-floorplan``, which takes its windows from the sign-off level (``[vars]`` of ``signoff/coquina_sfmt_compact.toml``).
+
+**Utilization.** The macros take 2.161 mm\ :sup:`2` (2.556 with their halos) and the placed cells 0.910 mm\ :sup:`2` in r82. The 53% starting utilization of the first outline was set on the placed cells (52.9% in r82), and it would need a core of 5.80 mm\ :sup:`2`, more than the whole slot. The derivative's starting utilization is taken the same way on its own core: (2.161 + 0.910) / 4.633 = 66.3%. A routed layout may sit up to 4 points above it (67.7% with the routed cells of r82), and 1 point below covers a smaller netlist, so ``make utilization`` and ``make check-floorplan`` hold 65.3% to 70.3%.
 
 Power plan
 ----------
