@@ -74,14 +74,17 @@ def main():
     lines.append(END)
     block = "\n".join(lines) + "\n"
 
+    # The block is replaced where its markers stand, inside [power]. Appended at the end it would fall
+    # into the configuration's last table, so a configuration without both markers is refused.
     with open(toml_path) as text:
         config = text.read()
-    if BEGIN in config:
-        head, rest = config.split(BEGIN, 1)
-        tail = rest.split(END + "\n", 1)[1]
-        config = head + block + tail
-    else:
-        config = config.rstrip("\n") + "\n\n" + block
+    if config.count(BEGIN + "\n") != 1 or config.count(END + "\n") != 1:
+        sys.exit(f"{toml_path}: no single generated block of power sources between its two marker lines")
+    head, rest = config.split(BEGIN + "\n", 1)
+    if END + "\n" not in rest:
+        sys.exit(f"{toml_path}: the end marker of the power sources comes before its start")
+    tail = rest.split(END + "\n", 1)[1]
+    config = head + block + tail
     if check:
         with open(toml_path) as text:
             if text.read() != config:
