@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 BUILD = build
-CONFIG = signoff/coquina_sfmt_120.toml
+CONFIG = signoff/coquina_sfmt_compact.toml
+LEVEL = $(basename $(notdir $(CONFIG)))
 N_LANES ?= 4
 
 include tools/tools.mk
@@ -125,7 +126,7 @@ RELEASE_INSERTION_NS = 2.65
 RELEASE_SKEW_NS = 0.55
 RELEASE_SETUP_NS = 0.10
 RELEASE_HOLD_NS = 0.028
-SIGNOFF_REPORT = $(BUILD)/signoff/coquina_sfmt_120/report.json
+SIGNOFF_REPORT = $(BUILD)/signoff/$(LEVEL)/report.json
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(REPORT_CHECKS) $(OWN_BAD)
 
@@ -909,8 +910,8 @@ release-1.1: $(RELEASE_1_1)/Makefile
 	$(MAKE) -C $(RELEASE_1_1) signoff
 
 # release 2.0, rebuilt in the same way
-# Its floorplan is the start of the frozen ports, pins, pin order and outline, since release 2.1 is a
-# drop-in for it.
+# Its floorplan was the start of the frozen ports, pins, pin order and outline of release 2.1, which
+# is a drop-in for it.
 RELEASE_2_0_COMMIT = dd588f8c3b20f66ab7ebacb61caa7bb54259a2a4
 RELEASE_2_0 = $(BUILD)/release_2_0
 RELEASE_2_0_RESULTS = $(RELEASE_2_0)/build/flow/results/ihp-sg13g2/coquina_sfmt/base
@@ -931,6 +932,29 @@ release-2.0-floorplan: $(RELEASE_2_0_FLOORPLAN)
 
 release-2.0: $(RELEASE_2_0)/Makefile
 	$(MAKE) -C $(RELEASE_2_0) signoff
+
+# release 2.1, rebuilt in the same way
+# Its floorplan is the start of the frozen ports and pin order, which the compact derivative keeps.
+RELEASE_2_1_COMMIT = 6ffd0f67c70acd109133952082b0d8f9cc287e0e
+RELEASE_2_1 = $(BUILD)/release_2_1
+RELEASE_2_1_RESULTS = $(RELEASE_2_1)/build/flow/results/ihp-sg13g2/coquina_sfmt/base
+RELEASE_2_1_FLOORPLAN = $(RELEASE_2_1_RESULTS)/2_floorplan.def
+
+.PHONY: release-2.1 release-2.1-floorplan
+$(RELEASE_2_1)/Makefile:
+	rm -rf $(RELEASE_2_1)
+	git clone -q --no-checkout $(CURDIR) $(RELEASE_2_1)
+	git -C $(RELEASE_2_1) checkout -q $(RELEASE_2_1_COMMIT)
+
+$(RELEASE_2_1_FLOORPLAN): $(RELEASE_2_1)/Makefile
+	$(MAKE) -C $(RELEASE_2_1) floorplan > $(BUILD)/release_2_1_floorplan.log 2>&1 || { tail -20 $(BUILD)/release_2_1_floorplan.log; exit 1; }
+	LAYOUT_ODB=$(RELEASE_2_1_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(LAYOUT_SHELL) -exit -no_init scripts/write_def.tcl \
+	  > $(BUILD)/release_2_1_def.log 2>&1 || { tail -20 $(BUILD)/release_2_1_def.log; exit 1; }
+
+release-2.1-floorplan: $(RELEASE_2_1_FLOORPLAN)
+
+release-2.1: $(RELEASE_2_1)/Makefile
+	$(MAKE) -C $(RELEASE_2_1) signoff
 
 # added cells by class at every stage database, a report
 CELL_STAGES = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt \
@@ -970,11 +994,11 @@ signoff_beside_own = mkdir -p $(BUILD)/signoff; \
 
 # The report checks read the command's report once it is done. An earlier run's report is removed
 # first, so that a run which writes none fails them.
-signoff: final views $(RELEASE_2_0_FLOORPLAN)
+signoff: final views $(RELEASE_2_1_FLOORPLAN)
 	python3 flow/power_sources.py --check $(ROUTED_DEF) $(CONFIG)
 	rm -f $(SIGNOFF_REPORT)
 	@status=0; \
-	( $(call signoff_beside_own,$(CONFIG),$(BUILD)/signoff/coquina_sfmt_120,own-checks OWN_DEF=$(FINAL_DEF)) ) || status=1; \
+	( $(call signoff_beside_own,$(CONFIG),$(BUILD)/signoff/$(LEVEL),own-checks OWN_DEF=$(FINAL_DEF)) ) || status=1; \
 	for check in $(REPORT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "check $$check: pass"; \
 	  else echo "check $$check: FAIL"; status=1; fi; \
