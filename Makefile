@@ -16,7 +16,7 @@ RESULTS = $(BUILD)/flow/results/ihp-sg13g2/coquina_sfmt/base
 PLACED_DEF = $(RESULTS)/3_place.def
 
 .PHONY: synth floorplan place timing timing-classes early check-floorplan check-floorplan-bad check-floorplan-spare-bad \
-        check-floorplan-bypass-bad picture clean-flow
+        check-floorplan-bypass-bad check-floorplan-band-bad picture clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -40,10 +40,16 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(CONFIG)
 
+# a broken floorplan, and the same without two of the level's windows
 check-floorplan-bad:
-	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk
+	mkdir -p $(FLOORPLAN_CASES)
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/broken.log
+	grep -q "^FAIL utilization .* outside" $(FLOORPLAN_CASES)/broken.log
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk tests/cases/level_windows_bad.toml \
+	  > $(FLOORPLAN_CASES)/windows.log
+	grep "^FAIL no windows" $(FLOORPLAN_CASES)/windows.log
 
 # an idle spare flip-flop stitched into a chain of the placed DEF, and the same spare clocked from the
 # chain's clock net as a spare in use, which the check must accept
@@ -52,9 +58,9 @@ FLOORPLAN_CASES = $(BUILD)/floorplan_cases
 check-floorplan-spare-bad: $(PLACED_DEF) tests/cases/spare_on_chain.py
 	mkdir -p $(FLOORPLAN_CASES)
 	python3 tests/cases/spare_on_chain.py $< $(FLOORPLAN_CASES)/spare_idle.def $(FLOORPLAN_CASES)/spare_used.def
-	python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_used.def flow/config.mk > $(FLOORPLAN_CASES)/spare_used.log
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_used.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/spare_used.log
 	grep "^scan flops\|^PASSED\|^FAIL" $(FLOORPLAN_CASES)/spare_used.log
-	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_idle.def flow/config.mk > $(FLOORPLAN_CASES)/spare_idle.log
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_idle.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/spare_idle.log
 	grep "^scan flops\|^FAIL" $(FLOORPLAN_CASES)/spare_idle.log
 	grep -q "^FAIL idle spare flip-flop spare_g[0-9]*_sdf[a-z0-9_]* is on a chain" $(FLOORPLAN_CASES)/spare_idle.log
 
@@ -63,11 +69,19 @@ check-floorplan-bypass-bad: $(PLACED_DEF) tests/cases/chain_bypass.py
 	mkdir -p $(FLOORPLAN_CASES)
 	python3 tests/cases/chain_bypass.py $< $(FLOORPLAN_CASES)/bypass.def | tee $(FLOORPLAN_CASES)/bypass.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
-	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/bypass.def flow/config.mk > $(FLOORPLAN_CASES)/bypass.log
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/bypass.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/bypass.log
 	grep "^scan flops\|^FAIL" $(FLOORPLAN_CASES)/bypass.log
 	grep -qx "FAILED: 1 faults" $(FLOORPLAN_CASES)/bypass.log
 	grep -qxF "FAIL 1 scan flip-flop outside the idle spares is on no chain, first $$(cut -d' ' -f3 $(FLOORPLAN_CASES)/bypass.txt)" \
 	  $(FLOORPLAN_CASES)/bypass.log
+
+# standard cells of the placed DEF moved into the north band until it is over the level's limit
+check-floorplan-band-bad: $(PLACED_DEF) tests/cases/north_band_crowded.py
+	mkdir -p $(FLOORPLAN_CASES)
+	python3 tests/cases/north_band_crowded.py $< $(FLOORPLAN_CASES)/band.def $(CONFIG)
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/band.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/band.log
+	grep "density\|^FAIL" $(FLOORPLAN_CASES)/band.log
+	grep -q "^FAIL north band density .* over " $(FLOORPLAN_CASES)/band.log
 
 picture: doc/layout_placed.png
 
@@ -81,7 +95,8 @@ clean-flow:
 # continuous integration: function, flow through placement, equivalence of the placed netlist, early
 # sign-off, floorplan targets
 CI_STEPS = ci-signoff bench-blanked-bad bench-latency-rtl bench-latency-bad place equiv-place early check-floorplan \
-           check-floorplan-bad check-floorplan-spare-bad check-floorplan-bypass-bad stream-loss-hold stream-loss-hold-bad
+           check-floorplan-bad check-floorplan-spare-bad check-floorplan-bypass-bad check-floorplan-band-bad stream-loss-hold \
+           stream-loss-hold-bad
 
 .PHONY: ci ci-signoff bench-blanked-bad
 ci:
@@ -235,12 +250,16 @@ gated-share-bad:
 	grep -q "FAIL, gated share" $(OWN)/cases/gated_share.log
 
 utilization:
-	cd scripts && python3 utilization.py $(abspath $(OWN_DEF))
+	cd scripts && python3 utilization.py $(abspath $(OWN_DEF)) $(abspath $(CONFIG))
 
+# a layout far under the window, and the level's windows with two of them unusable
 utilization-bad:
 	mkdir -p $(OWN)/cases
-	! (cd scripts && python3 utilization.py ../tests/cases/utilization_bad.def) > $(OWN)/cases/utilization.log
+	! (cd scripts && python3 utilization.py ../tests/cases/utilization_bad.def $(abspath $(CONFIG))) > $(OWN)/cases/utilization.log
 	grep -q "FAIL, .* outside" $(OWN)/cases/utilization.log
+	! (cd scripts && python3 utilization.py ../tests/cases/utilization_bad.def ../tests/cases/level_windows_bad.toml) \
+	  > $(OWN)/cases/utilization_windows.log
+	grep -q "FAIL, no window" $(OWN)/cases/utilization_windows.log
 
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS) coquina_sfmt

@@ -3,9 +3,14 @@ import os
 import re
 import sys
 
+import layout_db
+import level_vars
+import region_budget
+
 HALO = 20.0
-UTILIZATION = (50.0, 62.0)
-CHANNEL_C_DENSITY = 55.0
+WINDOWS = ("utilization_start", "utilization_below", "utilization_above", "channel_c_density_max",
+           "north_band_density_max")
+EDGES = ("south", "west")
 CHAINS = 8
 ORIENTATIONS = {"bank_0": {"FS"}, "bank_1": {"N"}, "plane_out": {"N"}, "gain": {"N", "FS"}}
 
@@ -70,31 +75,58 @@ def read_def(path):
     return units, die, rows, components, pins, supplies, nets, special.group(1) if special else ""
 
 
+def number(word):
+    try:
+        float(word)
+        return True
+    except ValueError:
+        return False
+
+
+# A group header is either EDGE FROM TO, with the span along the edge, or EDGE NAME, where the pin
+# script computes the span. Only the edge and the written order are checked here, so both are read.
 def read_pin_order(path):
     groups = []
-    for line in open(path):
+    problems = []
+    if not os.path.isfile(path):
+        return groups, [f"no pin order file {path}"]
+    for count, line in enumerate(open(path), 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         words = line.split()
-        if words[0] in ("south", "west"):
-            groups.append((words[0], float(words[1]), float(words[2]), []))
+        spans = len(words) == 3 and number(words[1]) and number(words[2])
+        named = len(words) == 2 and not number(words[1])
+        if words[0] in EDGES and (spans or named):
+            groups.append((words[0], []))
+        elif len(words) == 1 and words[0] not in EDGES and groups:
+            groups[-1][1].append(words[0])
         else:
-            groups[-1][3].append(line)
-    return groups
+            problems.append(f"pin order line {count} unparsed: {line}")
+    if not groups:
+        problems.append(f"no pin group in {path}")
+    return groups, problems
 
 
 def main():
-    def_path, config_path = sys.argv[1], sys.argv[2]
+    if len(sys.argv) != 4:
+        sys.exit("usage: check_floorplan.py LAYOUT.def FLOW_CONFIG.mk LEVEL.toml")
+    def_path, config_path, level_path = sys.argv[1:]
     faults = []
-    settings = read_config(config_path)
+    try:
+        windows = level_vars.read(level_path, WINDOWS)
+    except level_vars.LevelError as error:
+        faults.append(f"no windows: {error}")
+        windows = None
+    try:
+        settings = read_config(config_path)
+        sizes, classes = read_lef_sizes(layout_db.kit_lefs())
+        units, die, rows, components, pins, supplies, nets, special = read_def(def_path)
+    except (OSError, KeyError, AttributeError) as error:
+        print(f"FAIL cannot read the layout or its settings: {type(error).__name__} {error}")
+        print("FAILED: cannot run")
+        return 1
     flow_dir = os.path.dirname(os.path.abspath(config_path))
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
-    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-    sizes, classes = read_lef_sizes([os.path.join(platform, "lef", "sg13g2_stdcell.lef"),
-                                     os.path.join(sram, "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
-                                     os.path.join(sram, "RM_IHPSG13_1P_256x32_c2_bm_bist.lef")])
-    units, die, rows, components, pins, supplies, nets, special = read_def(def_path)
 
     # core from the rows
     if not rows:
@@ -143,32 +175,31 @@ def main():
         cell_area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * cell_area / core_area
     print(f"utilization {utilization:.1f}% (cells and macros {cell_area / 1e6:.3f} mm2)")
-    if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-        faults.append(f"utilization {utilization:.1f}% outside {UTILIZATION}")
+    if windows:
+        start = windows["utilization_start"]
+        low, high = start - windows["utilization_below"], start + windows["utilization_above"]
+        if not low <= utilization <= high:
+            faults.append(f"utilization {utilization:.1f}% outside {low:g} to {high:g}% around the starting {start:g}%")
 
-    # channel C between the two frame-bank rows, inside the halos
-    low = [b for n, b in boxes.items() if "bank_0" in n]
-    high = [b for n, b in boxes.items() if "bank_1" in n]
-    if low and high:
-        box = (min(b[0] for b in low), max(b[3] for b in low) + HALO, max(b[2] for b in low), min(b[1] for b in high) - HALO)
-        inside = 0.0
-        for name, (master, status, x, y, orient) in components.items():
-            if classes.get(master) == "BLOCK" or master not in sizes:
-                continue
-            width, height = sizes[master]
-            if box[0] <= x + width / 2 <= box[2] and box[1] <= y + height / 2 <= box[3]:
-                inside += width * height
-        density = 100.0 * inside / ((box[2] - box[0]) * (box[3] - box[1]))
-        print(f"channel C density {density:.1f}%")
-        if density > CHANNEL_C_DENSITY:
-            faults.append(f"channel C density {density:.1f}% over {CHANNEL_C_DENSITY}%")
-    else:
-        faults.append("frame-bank rows not found")
+    # channel C between the frame-bank rows and the north band above row F1, as the region budget
+    # measures them
+    try:
+        _, table, _ = region_budget.budget(def_path)
+        densities = {region: region_budget.density(table[region]) for region in ("channel C", "north band")}
+    except (layout_db.LayoutError, KeyError) as error:
+        faults.append(f"no region budget: {error}")
+        densities = {}
+    for region, limit in (("channel C", "channel_c_density_max"), ("north band", "north_band_density_max")):
+        if region in densities:
+            print(f"{region} density {densities[region]:.1f}%")
+            if windows and densities[region] > windows[limit]:
+                faults.append(f"{region} density {densities[region]:.1f}% over {windows[limit]:g}%")
 
     # pins on their edges, in the written order
-    order = read_pin_order(settings.get("PIN_ORDER_FILE", "").replace("$(FLOW_DIR)", flow_dir))
+    order, problems = read_pin_order(settings.get("PIN_ORDER_FILE", "").replace("$(FLOW_DIR)", flow_dir))
+    faults.extend(problems)
     listed = set()
-    for edge, start, end, group in order:
+    for edge, group in order:
         previous = None
         for name in group:
             listed.add(name)

@@ -104,8 +104,10 @@ def budget(path):
     boxes = regions(layout, masters)
     macros = []
     for name, (master, status, x, y, orient) in layout.components.items():
-        if masters[master][2].startswith("BLOCK"):
+        if master in masters and masters[master][2].startswith("BLOCK"):
             width, height = masters[master][:2]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
             macros.append((x - HALO, y - HALO, x + width + HALO, y + height + HALO))
     table = {}
     for region, box in boxes.items():
@@ -135,6 +137,12 @@ def budget(path):
     return layout, table, outside
 
 
+def density(entry):
+    """a region's cell area over its free area, in percent"""
+    cells = sum(entry["units"].values())
+    return 100.0 * cells / entry["free"] if entry["free"] > 0 else 0.0
+
+
 def main():
     parser = argparse.ArgumentParser(description="cell area by region and unit of a placed or routed DEF")
     parser.add_argument("layout")
@@ -162,14 +170,14 @@ def main():
         entry = table[region]
         cells = sum(entry["units"].values())
         total += cells
-        density = 100.0 * cells / entry["free"] if entry["free"] > 0 else 0.0
+        percent = density(entry)
         box = "{:.0f},{:.0f} to {:.0f},{:.0f}".format(*entry["box"])
-        print(f"{region:14s} {box:>34s} {entry['free'] / 1e6:9.3f} {cells / 1e6:10.3f} {density:7.1f}%")
+        print(f"{region:14s} {box:>34s} {entry['free'] / 1e6:9.3f} {cells / 1e6:10.3f} {percent:7.1f}%")
         if args.units:
             for unit, area in sorted(entry["units"].items(), key=lambda item: -item[1]):
                 print(f"    {unit:26s} {area / 1e6:10.4f}")
-        if region in limits and density > limits[region]:
-            faults.append(f"{region} density {density:.1f}% over {limits[region]:.1f}%")
+        if region in limits and percent > limits[region]:
+            faults.append(f"{region} density {percent:.1f}% over {limits[region]:.1f}%")
     print(f"cells in regions {total / 1e6:.3f} mm2, outside every region {outside / 1e6:.4f} mm2")
     if outside > 0:
         faults.append(f"{outside:.1f} um2 of cells outside every region")

@@ -2,19 +2,23 @@
 import sys
 
 import layout_db
+import level_vars
 
-TARGET = 53.0
-# The outline is fixed at RTL freeze from the synthesized area at 53%. Placement, the clock tree and
-# hold repair then add buffers, which on this block are a few percent of the cell area, so a placed or
-# routed layout may sit up to 4 points above the target. Rounding the outline to whole rows and sites
-# moves it by less than 0.1 point, so 1 point below covers a smaller netlist after a rerun.
-BELOW = 1.0
-ABOVE = 4.0
+WINDOW = ("utilization_start", "utilization_below", "utilization_above")
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: utilization.py LAYOUT.def")
+    if len(sys.argv) != 3:
+        sys.exit("usage: utilization.py LAYOUT.def LEVEL.toml")
+    try:
+        window = level_vars.read(sys.argv[2], WINDOW)
+    except level_vars.LevelError as error:
+        print(f"utilization: FAIL, no window: {error}")
+        return 1
+    start = window["utilization_start"]
+    low = start - window["utilization_below"]
+    high = start + window["utilization_above"]
+
     try:
         masters = layout_db.read_lef(layout_db.kit_lefs())
         layout = layout_db.Layout(sys.argv[1], with_nets=False)
@@ -54,11 +58,10 @@ def main():
     for kind, area in areas.items():
         print(f"{kind:15s} {area / 1e6:8.4f} mm2")
     print(f"utilization {utilization:.2f}% (cells, taps and macros over the core; fill and decap left out)")
-    low, high = TARGET - BELOW, TARGET + ABOVE
     if not low <= utilization <= high:
-        print(f"utilization: FAIL, {utilization:.2f}% outside {low:.0f} to {high:.0f}% around the starting {TARGET:.0f}%")
+        print(f"utilization: FAIL, {utilization:.2f}% outside {low:g} to {high:g}% around the starting {start:g}%")
         return 1
-    print(f"utilization: PASS, {utilization:.2f}% within {low:.0f} to {high:.0f}%")
+    print(f"utilization: PASS, {utilization:.2f}% within {low:g} to {high:g}% around the starting {start:g}%")
     return 0
 
 
