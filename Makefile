@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := all
 BUILD = build
-CONFIG = signoff/coquina_sfmt_120.toml
+CONFIG = signoff/coquina_sfmt_compact.toml
+LEVEL = $(basename $(notdir $(CONFIG)))
 N_LANES ?= 4
 
 include tools/tools.mk
@@ -15,7 +16,7 @@ RESULTS = $(BUILD)/flow/results/ihp-sg13g2/coquina_sfmt/base
 PLACED_DEF = $(RESULTS)/3_place.def
 
 .PHONY: synth floorplan place timing timing-classes early check-floorplan check-floorplan-bad check-floorplan-spare-bad \
-        check-floorplan-bypass-bad picture clean-flow
+        check-floorplan-bypass-bad check-floorplan-band-bad picture clean-flow
 
 synth: $(SYNTH_NETLIST)
 
@@ -39,10 +40,16 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk
+	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/config.mk $(CONFIG)
 
+# a broken floorplan, and the same without two of the level's windows
 check-floorplan-bad:
-	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk
+	mkdir -p $(FLOORPLAN_CASES)
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/broken.log
+	grep -q "^FAIL utilization .* outside" $(FLOORPLAN_CASES)/broken.log
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def flow/config.mk tests/cases/level_windows_bad.toml \
+	  > $(FLOORPLAN_CASES)/windows.log
+	grep "^FAIL no windows" $(FLOORPLAN_CASES)/windows.log
 
 # an idle spare flip-flop stitched into a chain of the placed DEF, and the same spare clocked from the
 # chain's clock net as a spare in use, which the check must accept
@@ -51,9 +58,9 @@ FLOORPLAN_CASES = $(BUILD)/floorplan_cases
 check-floorplan-spare-bad: $(PLACED_DEF) tests/cases/spare_on_chain.py
 	mkdir -p $(FLOORPLAN_CASES)
 	python3 tests/cases/spare_on_chain.py $< $(FLOORPLAN_CASES)/spare_idle.def $(FLOORPLAN_CASES)/spare_used.def
-	python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_used.def flow/config.mk > $(FLOORPLAN_CASES)/spare_used.log
+	python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_used.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/spare_used.log
 	grep "^scan flops\|^PASSED\|^FAIL" $(FLOORPLAN_CASES)/spare_used.log
-	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_idle.def flow/config.mk > $(FLOORPLAN_CASES)/spare_idle.log
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/spare_idle.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/spare_idle.log
 	grep "^scan flops\|^FAIL" $(FLOORPLAN_CASES)/spare_idle.log
 	grep -q "^FAIL idle spare flip-flop spare_g[0-9]*_sdf[a-z0-9_]* is on a chain" $(FLOORPLAN_CASES)/spare_idle.log
 
@@ -62,11 +69,19 @@ check-floorplan-bypass-bad: $(PLACED_DEF) tests/cases/chain_bypass.py
 	mkdir -p $(FLOORPLAN_CASES)
 	python3 tests/cases/chain_bypass.py $< $(FLOORPLAN_CASES)/bypass.def | tee $(FLOORPLAN_CASES)/bypass.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
-	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/bypass.def flow/config.mk > $(FLOORPLAN_CASES)/bypass.log
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/bypass.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/bypass.log
 	grep "^scan flops\|^FAIL" $(FLOORPLAN_CASES)/bypass.log
 	grep -qx "FAILED: 1 faults" $(FLOORPLAN_CASES)/bypass.log
 	grep -qxF "FAIL 1 scan flip-flop outside the idle spares is on no chain, first $$(cut -d' ' -f3 $(FLOORPLAN_CASES)/bypass.txt)" \
 	  $(FLOORPLAN_CASES)/bypass.log
+
+# standard cells of the placed DEF moved into the north band until it is over the level's limit
+check-floorplan-band-bad: $(PLACED_DEF) tests/cases/north_band_crowded.py
+	mkdir -p $(FLOORPLAN_CASES)
+	python3 tests/cases/north_band_crowded.py $< $(FLOORPLAN_CASES)/band.def $(CONFIG)
+	! python3 scripts/check_floorplan.py $(FLOORPLAN_CASES)/band.def flow/config.mk $(CONFIG) > $(FLOORPLAN_CASES)/band.log
+	grep "density\|^FAIL" $(FLOORPLAN_CASES)/band.log
+	grep -q "^FAIL north band density .* over " $(FLOORPLAN_CASES)/band.log
 
 picture: doc/layout_placed.png
 
@@ -80,7 +95,8 @@ clean-flow:
 # continuous integration: function, flow through placement, equivalence of the placed netlist, early
 # sign-off, floorplan targets
 CI_STEPS = ci-signoff bench-blanked-bad bench-latency-rtl bench-latency-bad place equiv-place early check-floorplan \
-           check-floorplan-bad check-floorplan-spare-bad check-floorplan-bypass-bad stream-loss-hold stream-loss-hold-bad
+           check-floorplan-bad check-floorplan-spare-bad check-floorplan-bypass-bad check-floorplan-band-bad stream-loss-hold \
+           stream-loss-hold-bad
 
 .PHONY: ci ci-signoff bench-blanked-bad
 ci:
@@ -125,7 +141,7 @@ RELEASE_INSERTION_NS = 2.65
 RELEASE_SKEW_NS = 0.55
 RELEASE_SETUP_NS = 0.10
 RELEASE_HOLD_NS = 0.028
-SIGNOFF_REPORT = $(BUILD)/signoff/coquina_sfmt_120/report.json
+SIGNOFF_REPORT = $(BUILD)/signoff/$(LEVEL)/report.json
 
 .PHONY: own-checks own-bad $(OWN_CHECKS) $(REPORT_CHECKS) $(OWN_BAD)
 
@@ -234,12 +250,16 @@ gated-share-bad:
 	grep -q "FAIL, gated share" $(OWN)/cases/gated_share.log
 
 utilization:
-	cd scripts && python3 utilization.py $(abspath $(OWN_DEF))
+	cd scripts && python3 utilization.py $(abspath $(OWN_DEF)) $(abspath $(CONFIG))
 
+# a layout far under the window, and the level's windows with two of them unusable
 utilization-bad:
 	mkdir -p $(OWN)/cases
-	! (cd scripts && python3 utilization.py ../tests/cases/utilization_bad.def) > $(OWN)/cases/utilization.log
+	! (cd scripts && python3 utilization.py ../tests/cases/utilization_bad.def $(abspath $(CONFIG))) > $(OWN)/cases/utilization.log
 	grep -q "FAIL, .* outside" $(OWN)/cases/utilization.log
+	! (cd scripts && python3 utilization.py ../tests/cases/utilization_bad.def ../tests/cases/level_windows_bad.toml) \
+	  > $(OWN)/cases/utilization_windows.log
+	grep -q "FAIL, no window" $(OWN)/cases/utilization_windows.log
 
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL_GDS) coquina_sfmt
@@ -909,8 +929,8 @@ release-1.1: $(RELEASE_1_1)/Makefile
 	$(MAKE) -C $(RELEASE_1_1) signoff
 
 # release 2.0, rebuilt in the same way
-# Its floorplan is the start of the frozen ports, pins, pin order and outline, since release 2.1 is a
-# drop-in for it.
+# Its floorplan was the start of the frozen ports, pins, pin order and outline of release 2.1, which
+# is a drop-in for it.
 RELEASE_2_0_COMMIT = dd588f8c3b20f66ab7ebacb61caa7bb54259a2a4
 RELEASE_2_0 = $(BUILD)/release_2_0
 RELEASE_2_0_RESULTS = $(RELEASE_2_0)/build/flow/results/ihp-sg13g2/coquina_sfmt/base
@@ -931,6 +951,29 @@ release-2.0-floorplan: $(RELEASE_2_0_FLOORPLAN)
 
 release-2.0: $(RELEASE_2_0)/Makefile
 	$(MAKE) -C $(RELEASE_2_0) signoff
+
+# release 2.1, rebuilt in the same way
+# Its floorplan is the start of the frozen ports and pin order, which the compact derivative keeps.
+RELEASE_2_1_COMMIT = 6ffd0f67c70acd109133952082b0d8f9cc287e0e
+RELEASE_2_1 = $(BUILD)/release_2_1
+RELEASE_2_1_RESULTS = $(RELEASE_2_1)/build/flow/results/ihp-sg13g2/coquina_sfmt/base
+RELEASE_2_1_FLOORPLAN = $(RELEASE_2_1_RESULTS)/2_floorplan.def
+
+.PHONY: release-2.1 release-2.1-floorplan
+$(RELEASE_2_1)/Makefile:
+	rm -rf $(RELEASE_2_1)
+	git clone -q --no-checkout $(CURDIR) $(RELEASE_2_1)
+	git -C $(RELEASE_2_1) checkout -q $(RELEASE_2_1_COMMIT)
+
+$(RELEASE_2_1_FLOORPLAN): $(RELEASE_2_1)/Makefile
+	$(MAKE) -C $(RELEASE_2_1) floorplan > $(BUILD)/release_2_1_floorplan.log 2>&1 || { tail -20 $(BUILD)/release_2_1_floorplan.log; exit 1; }
+	LAYOUT_ODB=$(RELEASE_2_1_RESULTS)/2_floorplan.odb LAYOUT_DEF=$@ $(LAYOUT_SHELL) -exit -no_init scripts/write_def.tcl \
+	  > $(BUILD)/release_2_1_def.log 2>&1 || { tail -20 $(BUILD)/release_2_1_def.log; exit 1; }
+
+release-2.1-floorplan: $(RELEASE_2_1_FLOORPLAN)
+
+release-2.1: $(RELEASE_2_1)/Makefile
+	$(MAKE) -C $(RELEASE_2_1) signoff
 
 # added cells by class at every stage database, a report
 CELL_STAGES = 1_synth 2_1_floorplan 2_3_floorplan_tapcell 3_3_place_gp 3_4_place_resized 4_1_cts 5_1_grt \
@@ -970,11 +1013,11 @@ signoff_beside_own = mkdir -p $(BUILD)/signoff; \
 
 # The report checks read the command's report once it is done. An earlier run's report is removed
 # first, so that a run which writes none fails them.
-signoff: final views $(RELEASE_2_0_FLOORPLAN)
+signoff: final views $(RELEASE_2_1_FLOORPLAN)
 	python3 flow/power_sources.py --check $(ROUTED_DEF) $(CONFIG)
 	rm -f $(SIGNOFF_REPORT)
 	@status=0; \
-	( $(call signoff_beside_own,$(CONFIG),$(BUILD)/signoff/coquina_sfmt_120,own-checks OWN_DEF=$(FINAL_DEF)) ) || status=1; \
+	( $(call signoff_beside_own,$(CONFIG),$(BUILD)/signoff/$(LEVEL),own-checks OWN_DEF=$(FINAL_DEF)) ) || status=1; \
 	for check in $(REPORT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then echo "check $$check: pass"; \
 	  else echo "check $$check: FAIL"; status=1; fi; \
