@@ -116,7 +116,7 @@ OWN_CHECKS = clock-tree release-clock gated-share sh-clk-window power-ratio util
 # checks of the sign-off command's report, which make signoff runs once the command is done
 REPORT_CHECKS = release-power release-slack
 OWN_BAD = $(addsuffix -bad,$(OWN_CHECKS) $(REPORT_CHECKS)) scan-chains-bad scan-chains-bypass-bad power-period-bad \
-          clock-tree-offset-bad clock-tree-offset-early-bad
+          clock-tree-offset-bad clock-tree-offset-early-bad clock-tree-region-bad
 
 # release 2.1 rows, held beside the locked limits, since the power-recovery layout must not spend the tree
 # margin or the slack of release 2.0
@@ -178,6 +178,19 @@ clock-tree-offset-early-bad: $(OWN_DEF) tests/cases/macro_clock_early.py
 	  > $(OWN)/clock_tree_offset_early_bad.txt
 	grep "clock offset" $(OWN)/clock_tree_offset_early_bad.txt | head -3
 	test $$(grep -c "FAIL, u_.*u_macro clock offset [0-9.]* ns over 0.40 ns" $(OWN)/clock_tree_offset_early_bad.txt) -eq 8
+
+# the routed layout with the fw gate's clock pin behind a delay cell, so that the region arrives late
+# in both modes
+clock-tree-region-bad: $(OWN_DEF) tests/cases/region_clock_late.py
+	mkdir -p $(OWN)/cases
+	python3 tests/cases/region_clock_late.py $(OWN_DEF) $(OWN)/cases/region_clock_late.def fw
+	! ( $(call corner_runs,scripts/clock_tree_report.tcl,$(OWN)/cases/region_clock_late.def,constraints/func.sdc,$(OWN)/clock_tree_region_bad,slow) ) \
+	  > $(OWN)/clock_tree_region_bad.txt
+	! ( $(call corner_runs,scripts/clock_tree_report.tcl,$(OWN)/cases/region_clock_late.def,constraints/shift.sdc,$(OWN)/clock_tree_region_bad_shift,slow) ) \
+	  > $(OWN)/clock_tree_region_bad_shift.txt
+	grep -h "^fw \|FAIL, .* region " $(OWN)/clock_tree_region_bad.txt $(OWN)/clock_tree_region_bad_shift.txt
+	grep -q "FAIL, clk_core region fw mean [0-9.]* ns is +[0-9.]* ns from the target" $(OWN)/clock_tree_region_bad.txt
+	grep -q "FAIL, scan_clk region fw mean [0-9.]* ns is +[0-9.]* ns from the target" $(OWN)/clock_tree_region_bad_shift.txt
 
 sh-clk-window:
 	@$(call corner_runs,scripts/sh_clk_window.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/sh_clk_window,$(OWN_CORNERS))

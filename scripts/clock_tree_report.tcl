@@ -6,6 +6,16 @@ set typical_slew_limit 0.150
 set macro_count 9
 set faults {}
 
+# each region's mean register arrival may stray this far from the domain's register mean
+set region_tolerance 0.12
+if {[info exists env(REGION_TOLERANCE_NS)]} {
+  set region_tolerance $env(REGION_TOLERANCE_NS)
+}
+if {![string is double -strict $region_tolerance] || $region_tolerance <= 0} {
+  puts "FAIL: region tolerance '$region_tolerance' is not a positive time in ns"
+  exit 1
+}
+
 # the input through which each tree cell passes the functional clock
 proc clock_input {master} {
   switch -regexp -- $master {
@@ -88,8 +98,10 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "spare flip-flops left out: $spare_flops"
 set macro_pins 0
+set macro_sinks [dict create]
 foreach pin [get_pins -quiet -hierarchical */A_CLK] {
   dict set sinks [get_full_name $pin] $pin
+  dict set macro_sinks [get_full_name $pin] 1
   incr macro_pins
 }
 if {$macro_pins != $macro_count} {
@@ -199,6 +211,63 @@ if {$shift} {
 foreach root [dict keys $arrivals] {
   if {$root ni {clk_core clk_rx}} {
     lappend faults "[llength [dict get $arrivals $root]] sinks traced to $root"
+  }
+}
+
+# regional arrival against the common target of the balancing step, the mean of every register
+# clock pin of the domain
+# SRAM clock pins stay out of both means because their planned early offset is judged below.
+if {$shift} {
+  set region_domain scan_clk
+  set region_trees {clk_core clk_rx}
+  set region_names {fw cor pb cfg ungated rx}
+} else {
+  set region_domain clk_core
+  set region_trees {clk_core}
+  set region_names {fw cor pb cfg ungated}
+}
+set registers {}
+foreach tree $region_trees {
+  if {![dict exists $arrivals $tree]} continue
+  foreach entry [dict get $arrivals $tree] {
+    lassign $entry arrival region name
+    if {[dict exists $macro_sinks $name]} continue
+    if {$tree eq "clk_rx"} {
+      set region rx
+    }
+    lappend registers [list $arrival $region $name]
+  }
+}
+if {$corner eq "slow"} {
+  puts [format "\nregional arrival of %s against its register mean (ns, tolerance %.2f)" $region_domain $region_tolerance]
+} else {
+  puts [format "\nregional arrival of %s against its register mean (ns, tolerance %.2f applies at the slow corner)" \
+    $region_domain $region_tolerance]
+}
+puts [format "%-9s %7s %7s %7s %10s  %s" region sinks mean target difference verdict]
+if {![llength $registers]} {
+  lappend faults "no register clock pins traced to $region_domain"
+} else {
+  set target [lindex [summary $registers] 2]
+  foreach region $region_names {
+    set part [lsearch -all -inline -index 1 -exact $registers $region]
+    if {![llength $part]} {
+      puts [format "%-9s %7d %7s %7.3f %10s  %s" $region 0 - $target - FAIL]
+      lappend faults "$region_domain region $region has no register clock pins"
+      continue
+    }
+    lassign [summary $part] count low mean high
+    set difference [expr {$mean - $target}]
+    if {$corner ne "slow"} {
+      set verdict -
+    } elseif {abs($difference) > $region_tolerance} {
+      set verdict FAIL
+      lappend faults [format "%s region %s mean %.3f ns is %+.3f ns from the target %.3f ns, outside %.2f ns" \
+        $region_domain $region $mean $difference $target $region_tolerance]
+    } else {
+      set verdict pass
+    }
+    puts [format "%-9s %7d %7.3f %7.3f %+10.3f  %s" $region $count $mean $target $difference $verdict]
   }
 }
 
