@@ -367,6 +367,60 @@ The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_c
 
 On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, without the offset step. With the step, r66 holds the insertion and skew of every domain within the limits (see the table of totals above). A first form of the step, which walked up one buffer at a time (r31 to r33), could overshoot: one frame bank reached 0.557 ns in r33 and set the skew.
 
+Regional arrival
+~~~~~~~~~~~~~~~~
+
+The tree builder balances the whole domain to one common target after the subtrees are built, so every region must arrive with the rest of its domain. At the slow corner the mean arrival of a region's register clock pins must lie within 0.12 ns of the mean arrival of every register clock pin of the domain, which stands for that target. Both means leave out the SRAM clock pins, whose planned early offset is judged on its own (see Macro clock offset), and the spare flip-flops whose clocks are tied off. In functional mode the domain is ``clk_core`` with the five regions of the table above. In shift mode it is ``scan_clk`` over both trees, and the ``clk_rx`` flops form a sixth region, rx, which the delay line on the ``scan_clk`` arm into the ``clk_rx`` root brings to the same target. A region with no register clock pin fails.
+
+The clock-tree script prints each region's sinks, mean, target and difference at every corner and judges them at the slow corner (``make clock-tree``). On the release 2.1 layout (r82, nominal-RC extraction) at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 23 23 24
+
+   * - Region
+     - Register clock pins
+     - ``clk_core``, functional: mean (ns)
+     - ``scan_clk``, shift: mean (ns)
+     - Difference from the target, functional / shift (ns)
+   * - fw
+     - 625
+     - 2.283
+     - 2.307
+     - +0.026 / +0.024
+   * - cor
+     - 6,580
+     - 2.258
+     - 2.282
+     - +0.000 / -0.002
+   * - pb
+     - 216
+     - 2.318
+     - 2.342
+     - +0.060 / +0.058
+   * - cfg
+     - 1,937
+     - 2.246
+     - 2.269
+     - -0.012 / -0.014
+   * - ungated
+     - 254
+     - 2.228
+     - 2.251
+     - -0.030 / -0.032
+   * - rx
+     - 618
+     - none, ``clk_rx`` is a domain of its own
+     - 2.315
+     - +0.032 (shift)
+   * - Target, all register clock pins
+     - 9,612 / 10,230
+     - 2.258
+     - 2.284
+     -
+
+``make clock-tree-region-bad`` puts a delay cell in front of the clock pin of the fw gate on the routed layout. The fw region then arrives 0.219 ns after its target in functional mode and 0.217 ns in shift mode and fails in both, while insertion (2.554 and 2.578 ns) and skew (0.553 ns) stay within their limits, so only this check finds it.
+
 Tree sizing
 ~~~~~~~~~~~
 
