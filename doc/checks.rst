@@ -19,8 +19,8 @@ Checks and limits
      - Limit from
      - Reads
    * - ``clock-tree``
-     - Insertion and skew of each domain, SRAM clock pins included, at most 2.7 and 0.6 ns. The offset of each 1024x64 clock pin against its capture flops, 0.25 to 0.4 ns at the slow corner. Clock-pin slew at the typical corner, at most 150 ps.
-     - Specification, Targets and Macro clock offset
+     - Insertion and skew of each domain, SRAM clock pins included, at most 2.7 and 0.6 ns. The offset of each 1024x64 clock pin against its capture flops, 0.25 to 0.4 ns at the slow corner. Clock-pin slew at the typical corner, at most 150 ps. The mean register arrival of each region (fw, cor, pb, cfg, ungated, and rx in shift mode) within ``REGION_TOLERANCE_NS`` (0.12 ns) of the mean of its domain's registers at the slow corner, SRAM clock pins left out.
+     - Specification, Targets, Macro clock offset and Regional arrival
      - DEF, SDC of both modes, three corners
    * - ``release-clock``
      - Insertion and skew of ``clk_core`` in functional mode and of ``scan_clk`` in shift mode, at most 2.65 and 0.55 ns. Prints the slow-corner slew of the tree's pins.
@@ -112,6 +112,9 @@ Every case builds its bad input at run time, or reads it from ``tests/cases/``, 
    * - ``clock-tree-offset-early-bad``
      - The layout with each 1024x64 clock pin on the net of the ``clk_core`` port
      - Eight lines ``FAIL, ... clock offset ... ns over 0.40 ns``
+   * - ``clock-tree-region-bad``
+     - The layout with one delay cell in front of the fw gate's clock pin (``tests/cases/region_clock_late.py``), slow corner, both modes
+     - ``FAIL, clk_core region fw mean ...`` in functional mode and ``FAIL, scan_clk region fw mean ...`` in shift mode
    * - ``release-clock-bad``
      - A small layout without macros whose source latencies put ``clk_core`` insertion and ``scan_clk`` skew between the release rows and the locked limits, with a pending list that does not cover them
      - No insertion or skew fault from the clock-tree script, and exactly two faults, ``release-clock: FAIL, clk_core insertion ... ns over 2.65 ns`` (2.660 to 2.699 ns) and ``release-clock: FAIL, scan_clk skew ... ns over 0.55 ns`` (0.560 to 0.599 ns)
