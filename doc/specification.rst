@@ -367,10 +367,51 @@ The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_c
 
 On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, without the offset step. With the step, r66 holds the insertion and skew of every domain within the limits (see the table of totals above). A first form of the step, which walked up one buffer at a time (r31 to r33), could overshoot: one frame bank reached 0.557 ns in r33 and set the skew.
 
+Trunk and balancing step
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the compact outline of release 3.0 the trunk is placed by the first script of the clock-tree stage (``flow/clock_trunk.tcl``), before the tree builder runs, and its cells and nets are held, so that every tree built on the same placement gets the same trunk. Its buffers (``sg13g2_buf_16``) stand at places found from the core and the placed macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Buffer
+     - Place
+     - Drives
+   * - ``trunk_root``
+     - West corridor, at the height of channel C
+     - ``trunk_v1`` and the cfg gate
+   * - ``trunk_v1``
+     - Channel C at V1
+     - ``trunk_fw``, ``trunk_leaf`` and the cor gate (``trunk_v2`` when the cor tap lies nearer V2)
+   * - ``trunk_fw``
+     - Middle of channel C
+     - The fw gate and ``trunk_v2``
+   * - ``trunk_v2``
+     - Channel C at V2
+     - ``trunk_pb``
+   * - ``trunk_pb``
+     - V2, halfway between channel C and the south strip
+     - The pb gate at the south end of V2
+   * - ``trunk_leaf``
+     - The centroid of the ungated sinks
+     - The ungated leaf: every other load of the root multiplexer
+   * - ``trunk_cor``
+     - Beside the cor gate
+     - The three cor heads
+   * - ``trunk_cor_band``, ``trunk_cor_channel``, ``trunk_cor_south``
+     - The centroid of their loads in the band, in channel C, and in the macro channel nearer to their loads in the south strip
+     - The cor gate's loads in each part
+
+The fw and pb taps stay where they were (the middle of channel C and the south end of V2), and the cfg tap moves with the configuration unit into the west corridor at the height of channel C. The cor tap is derived from its placed sinks: it stands in channel C halfway across their span. Its sinks fill the band from the west to the east edge, and the corner turn's stage registers, the region's latest sinks, lie in channel C beside the trunk, so a tap at the foot of the band sent their clock up over row F1 and down again, and one tree below the gate branched at the region's centroid inside row F1 (15 levels below the gate against 11 in r82). The three heads give each part a tree of its own.
+
+The builder then builds a tree below every gate, head and the ungated leaf, with the settings above, and cannot balance them against each other. A balancing step over the whole domain follows (``flow/clock_balance.tcl``), before the macro offset step. At the slow corner on estimated wires it takes the latest mean arrival of the registers of any branch (the fw, pb and cfg gates, the three cor heads and the ungated leaf) as the common target, and pads every earlier branch with a chain of ``sg13g2_buf_2`` at its root, behind the gate, so that the padding stops with the gate in standby. A root that drives several loads gets one ``sg13g2_buf_16`` first. One buffer goes on each branch a round, until what a branch lacks is under 0.6 of what its last buffer added or 0.05 ns. The chains are then held.
+
 Regional arrival
 ~~~~~~~~~~~~~~~~
 
-The tree builder balances the whole domain to one common target after the subtrees are built, so every region must arrive with the rest of its domain. At the slow corner the mean arrival of a region's register clock pins must lie within 0.12 ns of the mean arrival of every register clock pin of the domain, which stands for that target. Both means leave out the SRAM clock pins, whose planned early offset is judged on its own (see Macro clock offset), and the spare flip-flops whose clocks are tied off. In functional mode the domain is ``clk_core`` with the five regions of the table above. In shift mode it is ``scan_clk`` over both trees, and the ``clk_rx`` flops form a sixth region, rx, which the delay line on the ``scan_clk`` arm into the ``clk_rx`` root brings to the same target. A region with no register clock pin fails.
+The balancing step brings every branch of the domain to one common target after the subtrees are built, so every region must arrive with the rest of its domain. At the slow corner the mean arrival of a region's register clock pins must lie within 0.12 ns of the mean arrival of every register clock pin of the domain, which stands for that target. Both means leave out the SRAM clock pins, whose planned early offset is judged on its own (see Macro clock offset), and the spare flip-flops whose clocks are tied off. In functional mode the domain is ``clk_core`` with the five regions of the table above. In shift mode it is ``scan_clk`` over both trees, and the ``clk_rx`` flops form a sixth region, rx, which the delay line on the ``scan_clk`` arm into the ``clk_rx`` root brings to the same target. A region with no register clock pin fails.
 
 The clock-tree script prints each region's sinks, mean, target and difference at every corner and judges them at the slow corner (``make clock-tree``). On the release 2.1 layout (r82, nominal-RC extraction) at the slow corner:
 
