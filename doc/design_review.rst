@@ -369,3 +369,75 @@ Findings P1 to P8 come from the review of the power-recovery plan. Before the RT
      - The mutant check of the sign-off run on the release RTL.
 
 The same review found these to hold: the frame-bank enable against reads, writes to the back frame, a swap with a read in flight, a ``clk_rx`` reset alone, the BIST inputs and shift mode; the plane-buffer enable against writes, blanking and reset; no standby cost from the capture gates; the 1024x64 read at about +0.18 ns with a 0.3 ns offset; the gated share (the capture flops stay behind fw and pb); the typical-corner slew of the new gates' outputs; scan chains and lockups; and the enables' timing, with about 6 ns of path.
+
+Compact derivative of release 3.0
+---------------------------------
+
+Findings C1 to C6 come from the review of the compact-derivative plan, and their fixes are now part of the specification. Before the floorplan and clock scripts of the new outline were settled, a review with no part in the plan or its scripts read the requirements, the plan with its compact-derivative section and the specification's floorplan, region budget, clock plan, power plan, sizes and margins and targets. It worked cases through them, against a trial placement of the new outline and the draft floorplan, pin and clock scripts: each region's density and routes, the pin spans, the trunk and the balancing step in both modes, the regional arrival rule against the skew row and the macro clock offset, the gate enables, the standby ratio, the power grid and the utilization window. Its findings are C7 to C11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 33 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The north band could not hold its logic. In the largest die it is 370.76 um high with 0.940 mm\ :sup:`2` free beside the gain table, and the cells that it holds in r82, about 0.60 mm\ :sup:`2`, would fill it to about 64%, over the flow's placement density of 62%.
+     - serious
+     - The 23.5 um between the halos of rows P and F0 is closed, which gives a band 394.3 um high with 1.004 mm\ :sup:`2` free. The configuration unit (0.157 mm\ :sup:`2`) moves to the west corridor and the packet area, and the gain table stays at the band's east end. The band is budgeted at 0.480 mm\ :sup:`2` (47.8%) and held to 55% at placement, as channel C is.
+     - ``make check-floorplan``, ``make check-floorplan-band-bad``
+   * - C2
+     - Every layout in the slot failed the utilization checks. The lowest utilization is (2.161 + 0.974) / 4.633 = 67.7%, against windows of 52% to 57% in ``make utilization`` and 50% to 62% in the floorplan check, and the 53% start would need a core larger than the die.
+     - serious
+     - The starting utilization is taken on the placed cells of r82, (2.161 + 0.910) / 4.633 = 66.3%, and both checks read the window of 65.3% to 70.3% from the sign-off level.
+     - ``make utilization``, ``make utilization-bad``, ``make check-floorplan``
+   * - C3
+     - A trunk fixed at floorplan time, with the builder building only below it, left the regions unbalanced. An enable flop on a leaf built alone arrived at about 1.5 ns against 2.387 ns for the latest sink, about 0.9 ns of skew against the row of 0.55 ns.
+     - serious
+     - The trunk is placed and held by the first step of the clock-tree stage. After the subtree builds a balancing step pads every early branch behind its gate to the latest branch's mean at the slow corner, before the offset step. The cor tap stands in channel C halfway across its placed sinks, with heads in the band, channel C and the south strip. Each region's mean register arrival must lie within 0.12 ns of its domain's in both modes (see C8).
+     - ``make clock-tree``, ``make clock-tree-region-bad``, ``make release-clock``
+   * - C4
+     - The corridor of about 237 um did not fit. The row of three 1024x64 macros with its channels and east halo needs 2,493.44 um of the 2,729.76 um core, so column 2's halo would have ended 0.68 um outside it. The pin spans of release 2.1 would have put the last 8 port-bus pins off the new core.
+     - minor
+     - The macro script derives the corridor from the core width on the site grid, 236.16 um with 216.16 um placeable. The pin script derives every span from the macro plan, and the port bus ends 30 um short of the core's east edge.
+     - ``make check-floorplan``
+   * - C5
+     - The plan overstated the standby gain of the shorter trunk and gave the ratio no margin. A trunk saving *d* lowers the ratio by only about 0.85 *d* / 11.3 mW, a saving behind the cor or pb gate raises it, and at the standby of r82 full load can fall by only 0.33 mW before the ratio passes 15%.
+     - minor
+     - The plan states both margins, 0.33 mW of full load and 0.049 mW of standby at the figures of r82. The ratio is measured with its class breakdown on the first clock tree of the new outline and on every trial after it.
+     - ``make power-ratio``
+   * - C6
+     - Nothing bounded the placed cells. The Targets table gave them a limit of 62,000, but the sign-off command reads the locked cell count as the planned size and bars 1.5 times it after synthesis only.
+     - minor
+     - The derivative's locked limits carry a goal of at most 62,000 placed cells.
+     - ``make signoff``
+   * - C7
+     - The padding of the ungated leaf runs in standby. The specification puts every chain behind its gate so that it stops with the gate, but the ungated leaf has no gate. It leaves the trunk at ``trunk_v1``, three held ``buf_16`` stages and about 1.7 mm of trunk ahead of the pb gate (452 + 392 + 448 + 382 um by way of ``trunk_fw``, ``trunk_v2`` and ``trunk_pb``), and it was already the earliest region of r82 (0.030 ns before the target), so it is the branch most surely padded. As the step is written, a root that drives several loads gets a ``buf_16`` first. From the kit's typical Liberty a ``buf_16`` at 120 MHz draws about 0.021 mW (about 0.15 pJ of internal energy a cycle and 17 fF of input pin) and a ``buf_2`` about 0.003 mW. A ``buf_16`` and four ``buf_2`` then add 0.033 mW to both runs, which takes the ratio of r82 from 14.6% to 1.679 / 11.333 = 14.8% and leaves 0.021 mW of standby margin (0.15 x 11.333 - 1.679).
+     - serious
+     - The ungated chain is made of ``buf_2`` alone and is placed in front of the input of ``trunk_leaf``, which is a single load, so no ``buf_16`` is added on an ungated net. The balancing step prints each chain with its cells, and the class breakdown of ``make power-ratio`` on the first tree lists the ungated chain apart.
+     - ``make power-ratio``, ``make clock-tree``
+   * - C8
+     - The regional arrival window does not fit the skew row. One region may lie 0.12 ns before the domain mean and another 0.12 ns after it, and a 1024x64 clock pin may be 0.40 ns ahead of its capture flops. A layout that meets both rules can therefore have a macro clock pin 0.12 + 0.12 + 0.40 = 0.64 ns ahead of a register, over the row of 0.55 ns and the limit of 0.6 ns, before any spread inside a region. The failing case does not show what it claims either. ``make clock-tree-region-bad`` moves the fw region 0.219 ns late with 0.553 ns of skew, which already fails the release row of 0.55 ns in ``make release-clock``, so the regional check is not the only one to find it.
+     - minor
+     - The specification derives the window from the skew row, so that the latest region mean less the earliest is at most 0.55 - 0.40 = 0.15 ns. The release 2.1 layout meets it with 0.090 ns in both modes, and the balancing step meets it by construction, because it pads early branches only and stops under 0.6 of a ``buf_2`` step (0.13 to 0.17 ns at the slow corner in the kit's Liberty, so at most about 0.10 ns). The failing case makes one branch about 0.2 ns early by shortening its padding, which leaves insertion and skew within their rows.
+     - ``make clock-tree``, ``make clock-tree-region-bad``, ``make release-clock``
+   * - C9
+     - Channel C holds more than the bank interface. The specification's floorplan places the corner turn at the north end of V2 and keeps channel C for the bank interface, while its clock plan, the trunk script and the trial placement put the corner turn's stage registers in channel C. In that placement channel C holds 0.0799 mm\ :sup:`2` of the corner turn and 0.0286 mm\ :sup:`2` of the configuration unit, 0.108 of its 0.177 mm\ :sup:`2` of cells, and the band only 0.0184 mm\ :sup:`2` of the corner turn. The floorplan check passes it on density alone (49.0%). The configuration registers in channel C lie across frame bank ``u_bank_0r`` from the rest of their unit in the packet area, the arrangement whose leaf-gate nets ran round ``u_bank_1r`` and broke the clock-path slew in r48 (162 to 205 ps at the typical corner).
+     - minor
+     - The floorplan places the corner turn's stages in channel C east of V1, with the routes that follow from it (the 84 lane-value bits and their valid over row F1 on TopMetal1, the write bus down V2 from the channel), and the region budget gives the cells of channel C by unit. A placement region keeps the configuration unit in the corridor and the packet area, as the budget states, and the floorplan check fails a configuration register in channel C.
+     - ``make check-floorplan``, ``make clock-tree``
+   * - C10
+     - The floorplan stops at the pins. The draft pin script reads a group name (stream, port or test) from each group line of the pin order and takes the span from the macro plan, but the pin order of release 2.1, which the derivative keeps, carries spans in those lines (``south 500 1300``). The script stops at the first group with ``pin group 500 has no span``.
+     - minor
+     - The group lines of the pin order name their group and drop the old spans. The lines of pin names stay as they are, so the comparison with the floorplan of release 2.1 still holds the order.
+     - ``make floorplan``, ``make check-floorplan``
+   * - C11
+     - The rest of the specification still describes the old outline. The tap table of the clock plan gives the taps of release 1.0.1 (cor at 1324.8, 1341.9 at the foot of the band, cfg at 310.1, 1341.9 in the band) with 2.2 ns planned, and its first paragraph fixes the gates before placement and builds each subtree from its tap. Sizes and margins derives a core 3,000 um wide with a band of 605 um at 53%. Targets holds utilization at 53% within 52% to 57% and has no row for the die or the band's density. A layout of the compact outline at 66.3% fails the Targets table as written, and the clock plan, which is a deliverable with each region's planned and measured insertion, names taps that no longer exist.
+     - minor
+     - The tap table gives the taps as the scripts find them (fw in the middle of channel C, cor in channel C halfway across its sinks, pb at the south end of V2, cfg in the corridor at the height of channel C) with the planned insertion of about 2.4 ns, and the first paragraph describes the held trunk. Sizes and margins derives the compact core and heights (rows P, F0 and F1 at 50.00, 426.46 and 946.46 um above the core's south edge, a band of 394.30 um). Targets carries the window of 65.3% to 70.3%, the band's limit of 55% and the rows of release 3.0.
+     - ``make check-floorplan``, ``make clock-tree``, ``make signoff``
+
+The same review found the following to hold. The outline lies on the site and row grid (die 2,749.92 by 1,719.90 um, 4.730 mm\ :sup:`2`, core 4.633 mm\ :sup:`2`), column 2's halo ends 0.16 um inside the core's east edge, and row F1's halo ends 394.30 um below the core's top. The free areas of the region budget follow from the core and the macro plan (band 1.004, corridor 0.282, channel C 0.361, packet area 0.343 and south strip 0.050 mm\ :sup:`2`), and the trial placement stays within them (band 46.5%, channel C 49.0%, utilization (2.161 + 0.913) / 4.633 = 66.4%). Row F1 offers about 1,030 TopMetal1 tracks over its three macros, of which the straps take about a third and the router keeps 15%, which leaves about 560 for about 280 crossings (192 captured bank bits and the 84 lane-value bits with their valid). V2 offers 125 tracks on each of Metal2 and Metal4 for the write bus of 48 data and 10 address bits with its enables and the trunk's south riser. The pins fit their spans: 42 stream pins at 19.52 um, 54 port-bus pins at 30.25 um ending 30 um inside the core's east edge, and 21 west pins at 21.11 um with ``clk_core`` at the middle of channel C. The gate enables keep 8.333 - 2.65 - 0.29 = 5.39 ns before the flop and gate overheads even with the whole insertion row below a gate. The padding leaves the macro clock offset as the offset step sets it, because each chain stands above the split between a macro's branch and its capture gates. In shift mode the gates are forced on and ``scan_clk`` enters the same trunk, and the delay line on the ``clk_rx`` arm is set on routed wires after the balancing step. The moved cor and cfg taps shorten the ungated runs to their gates. Static IR drop has about 790 sources a net (72 TopMetal1 straps by 11 TopMetal2 straps) against 0.035% in r82. Insertion was not settled by reading. The cor branch runs east along channel C to its gate before its band head turns back west to the window buffer, and the band's sinks reach from the corridor to the east edge, so the first tree of the new outline must show each region's insertion against the row of 2.65 ns.
