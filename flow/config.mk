@@ -27,9 +27,9 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_ty
 export CORNERS = slow fast
 
 # floorplan
-# core 3000 x 1935.36 um (6250 sites by 512 rows) on the row grid
-export DIE_AREA = 0 0 3020.16 1958.04
-export CORE_AREA = 10.08 11.34 3010.08 1946.70
+# core 2729.76 x 1697.22 um (5687 sites by 449 rows) on the row grid, in a die of 2749.92 x 1719.90 um
+export DIE_AREA = 0 0 2749.92 1719.90
+export CORE_AREA = 10.08 11.34 2739.84 1708.56
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
@@ -43,13 +43,19 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # placement
-export PLACE_DENSITY = 0.62
+# In the compact outline 0.62 packed channel C to 56.5%, over its limit of 55%, with the
+# configuration unit spilling into its west end (r90); 0.58 keeps the channel at 49.0% and the north
+# band at 46.5% (r91).
+export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clock_taps.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/sram_capture.tcl
 
 # clock tree
+# The trunk is placed and held before the builder runs, and the balancing step pads the branches
+# after it (flow/post_cts.tcl).
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 # CTS_ARGS replaces the separate CTS variables, so the cluster size and buffer distance are repeated
 # there. Eight sinks a cluster is the Liberty fanout limit. With the capture gates it drew 0.14 mW
 # less in the clock cells behind the gates than six at the same slew aim, for the same insertion

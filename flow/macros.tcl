@@ -1,9 +1,11 @@
+source $::env(FLOW_DIR)/floorplan_query.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x [expr {[$core xMin] / double($dbu)}]
-set core_y [expr {[$core yMin] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
+set plan [macro_plan]
+lassign [dict get $plan core] core_x core_y core_right core_top
+set halo [dict get $plan halo]
+set gap [dict get $plan gap]
 
 proc find_macro {master pattern} {
   set found {}
@@ -18,47 +20,52 @@ proc find_macro {master pattern} {
   return [lindex $found 0]
 }
 
-# frame banks and plane buffers, columns 60 um apart from x 500 um
+# frame banks in rows F0 and F1, plane buffers in row P under columns 1 and 2
+# Row F0 is mirrored so that the pins of both frame-bank rows face channel C.
 set bank RM_IHPSG13_1P_1024x64_c2_bm_bist
-set bank_width [expr {[[[ord::get_db] findMaster $bank] getWidth] / double($dbu)}]
-set gap 60.0
 foreach {name column row orientation} {
-  *bank_0r* 0 450 MX
-  *bank_0g* 1 450 MX
-  *bank_0b* 2 450 MX
-  *bank_1r* 0 970 R0
-  *bank_1g* 1 970 R0
-  *bank_1b* 2 970 R0
-  *plane_out*0.u_macro 1 50 R0
-  *plane_out*1.u_macro 2 50 R0
+  *bank_0r* 0 1 MX
+  *bank_0g* 1 1 MX
+  *bank_0b* 2 1 MX
+  *bank_1r* 0 2 R0
+  *bank_1g* 1 2 R0
+  *bank_1b* 2 2 R0
+  *plane_out*0.u_macro 1 0 R0
+  *plane_out*1.u_macro 2 0 R0
 } {
   set inst [find_macro $bank $name]
-  set x [expr {$core_x + 500.0 + $column * ($bank_width + $gap)}]
-  set y [expr {$core_y + $row}]
+  set x [lindex [dict get $plan columns] $column]
+  set y [lindex [dict get $plan rows] $row]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
-# gain table against the north edge of the west part, pins down toward the lanes
+# gain table in the north-east corner of the band, pins down toward the lanes
+# The lanes sit in the east half of the band, beside the corner turn above channel V2, and the
+# configuration unit takes the west corridor, so the table is read where it is used.
 set gain RM_IHPSG13_1P_256x32_c2_bm_bist
 set inst [find_macro $gain *]
-set gain_height [expr {[[[ord::get_db] findMaster $gain] getHeight] / double($dbu)}]
-place_macro -macro_name [$inst getName] -location [list [expr {$core_x + 120.0}] [expr {$core_top - 20.0 - $gain_height}]] -orientation R0
+lassign [master_size $gain] gain_width gain_height
+place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $halo - $gain_width}] [expr {$core_top - $halo - $gain_height}]] -orientation R0
 
 # halos as hard blockages
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set box [$inst getBBox]
-  set halo [expr {round(20.0 * $dbu)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  set margin [expr {round($halo * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
 }
 
 # mouths of channels V1 and V2, where the placer would crowd the routes
-foreach {column mouths} {1 {1280 1340 420 480} 2 {1280 1340 20 80}} {
-  set x0 [expr {round(($core_x + 500.0 + $column * ($bank_width + $gap) - $gap) * $dbu)}]
-  set x1 [expr {round(($core_x + 500.0 + $column * ($bank_width + $gap)) * $dbu)}]
-  foreach {y0 y1} $mouths {
-    set blockage [odb::dbBlockage_create $block $x0 [expr {round(($core_y + $y0) * $dbu)}] $x1 [expr {round(($core_y + $y1) * $dbu)}]]
+# V1 opens north into the band and south into the packet area below row F0, V2 north into the band
+# and south into the south strip below row P.
+lassign [macro_grid] columns rows
+set north [lindex $rows 2 1]
+foreach {column south} [list 1 [lindex $rows 1 0] 2 [lindex $rows 0 0]] {
+  set x0 [expr {round([lindex $columns [expr {$column - 1}] 1] * $dbu)}]
+  set x1 [expr {round([lindex $columns $column 0] * $dbu)}]
+  foreach edge [list $north $south] {
+    set blockage [odb::dbBlockage_create $block $x0 [expr {round(($edge - 30.0) * $dbu)}] $x1 [expr {round(($edge + 30.0) * $dbu)}]]
     $blockage setSoft
   }
 }
