@@ -15,14 +15,14 @@ LAYOUT_SHELL = $(LAYPNR)
 ECO_STEPS = tools/eco_steps.tcl
 
 # clock tree limits of the layout tool, added to CTS_ARGS
-# The slew aim of 70 ps at the slow corner is the weakest that kept the tree within the release rows
-# once the capture flops had gates of their own: 60 ps gave clk_core 2.519/0.532 ns and 11.595 mW of
-# standard cells at full load, 70 ps 2.387/0.469 ns and 11.300 mW, and 80 and 90 ps left a 1024x64
-# offset under 0.25 ns and up to 14 tree pins over 150 ps at the typical corner (r75 to r78). The
-# skew bound keeps the builder from spending skew on timing, and the root muxes keep one copy each.
-# Without buf_1 and inv_1 the delay chains that balance the gated subtrees stay close to the
-# builder's estimate once routed (insertion 2.64 ns with them, 2.41 without).
-export CTS_TOOL_ARGS = -max_slew 0.07 -max_skew 0.3 -no_gate_clones -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# The slew aim is 90 ps in the compact outline. With the trunk held, the cor subtree below its gate
+# took 1.8 ns at 70 ps and its registers' mean arrival was 2.534 ns after the tree, where 80 ps gave
+# 2.331 ns and 90 ps 2.300 ns (r96); release 2.1 kept 70 ps, since 80 and 90 ps broke its 1024x64
+# offset and typical-corner slew, which the ECO stage's clock steps now take up. The skew bound
+# keeps the builder from spending skew on timing, and the root muxes keep one copy each. Without
+# buf_1 and inv_1 the delay chains that balance the gated subtrees stay close to the builder's
+# estimate once routed (insertion 2.64 ns with them, 2.41 without).
+export CTS_TOOL_ARGS = -max_slew 0.09 -max_skew 0.3 -no_gate_clones -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/coquina_sfmt.v
