@@ -838,7 +838,7 @@ endef
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/fill.mk constraints/func.sdc flow/pins.tcl flow/pin_order.txt \
                    flow/tracks.tcl flow/scan_replace.tcl flow/tie_share.tcl flow/floorplan_query.tcl flow/macros.tcl flow/pdn.tcl flow/check_grid.tcl flow/fastroute.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/spare_cells.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/corner_turn_stage.tcl flow/spare_cells.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/macro_clock_offset.tcl flow/clock_slew.tcl $(STAMPS)/cts_args
 ROUTE_INPUTS = $(STAMPS)/cts flow/input_diodes.tcl
 ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/cut_resistance.tcl flow/clock_nets.tcl flow/macro_offset_eco.tcl flow/fill.mk $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc

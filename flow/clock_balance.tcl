@@ -1,14 +1,15 @@
 # balancing step over the clk_core domain
 # The trunk is held, so the tree builder builds each regional subtree and the ungated leaf from its
 # own root and cannot balance them against each other. Each branch whose registers arrive early on
-# the mean gets a chain of buffers at its root, behind the regional gate where there is one, so that
-# the padding stops with the gate in standby, until every branch's mean lies within the tolerance of
-# the latest one at the slow corner on estimated wires. A branch whose registers spread wider than
-# the latest branch's is padded less, so that its last register does not pass the latest branch's,
-# but never by more than 0.08 ns, which keeps it well within the 0.12 ns of the regional arrival
-# rule. The macro offset step follows.
+# the mean gets a chain of buffers at its root, until every branch's mean lies within the tolerance
+# of its target at the slow corner. The tree stage runs it on estimated wires before the macro
+# offset step, and the ECO stage again on routed wires for the branches that routing left more than
+# 0.1 ns before the domain's mean (by up to 0.18 ns in r97). A branch whose registers spread wider than the latest branch's is padded less, so
+# that its last register does not pass the latest branch's, but never by more than 0.08 ns, which
+# keeps it well within the 0.12 ns of the regional arrival rule.
 set balance_tolerance 0.05
 set balance_spread 0.08
+if {![info exists balance_stage]} { set balance_stage placed }
 set block [ord::get_db_block]
 
 proc balance_output {inst} {
@@ -51,28 +52,82 @@ proc balance_latest {pins} {
   return $latest
 }
 
-# branch roots: the fw, pb and cfg gates, the two heads of the cor region and the ungated leaf's
-# trunk buffer
+# one buffer at a branch's root
+# A buf_2 stands behind a regional gate, so that the padding stops with the gate in standby, and in
+# front of a trunk buffer and of the port gate, since one buf_2 behind them drove the builder's
+# first buffer and added 0.15 to 0.21 ns at once.
+proc balance_pad {region inst} {
+  set block [ord::get_db_block]
+  set net [balance_output $inst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  set gate [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+  if {!$gate || $region eq "ports" || [llength $loads] != 1} {
+    set loads [list [$inst findITerm [expr {$gate ? "CLK" : "A"}]]]
+  }
+  set load [lindex $loads 0]
+
+  # the held cells and nets around the new buffer are released for the edit and held again
+  set released {}
+  foreach object [list [$load getInst] [$load getNet]] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend released $object
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set pad [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name balance_[string map {/ _} $region] -net_name balance_[string map {/ _} $region]]
+  foreach object $released { $object setDoNotTouch 1 }
+  return [get_full_name $pad]
+}
+
+# timing after a round of padding
+# On routed wires the new buffers are legalized alone, every other cell held where it is, and
+# routed before the arrivals are read again.
+proc balance_update {stage pads} {
+  if {$stage eq "placed"} {
+    estimate_parasitics -placement
+    return
+  }
+  set block [ord::get_db_block]
+  remove_fillers
+  set held {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] eq "PLACED" && [lsearch -exact $pads [$other getName]] < 0} {
+      $other setPlacementStatus FIRM
+      lappend held $other
+    }
+  }
+  detailed_placement
+  foreach other $held { $other setPlacementStatus PLACED }
+  global_route -end_incremental
+  detailed_route
+  eco_update_routed
+}
+
+# branch roots: the regional gates, the ungated leaf's trunk buffer and the port gate
+# The port bus and sh_clk are timed from the mean arrival of the domain, and the sign-off command
+# holds registers on port paths to 300 ps of it, so they are padded to the common target as a
+# branch of their own. Left with the ungated leaf they arrived 0.3 ns early, and sh_clk missed hold
+# at its pin by 0.056 ns (r94).
 set roots {}
-foreach region {fw pb cfg} {
+foreach region {fw cor pb cfg} {
   set inst [$block findInst u_clock_ctrl.u_${region}_gate.u_cell]
   if {$inst eq "NULL"} { error "no regional gate $region" }
   lappend roots $region $inst
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^trunk_(leaf|cor_band|cor_channel|cor_south)} [$inst getName] -> part]} {
-    lappend roots [dict get {leaf ungated cor_band cor/band cor_channel cor/channel cor_south cor/south} $part] $inst
-  }
+  if {[string match trunk_leaf* [$inst getName]]} { lappend roots ungated $inst }
 }
-# the port registers and sh_clk, behind their leaf gate on the ungated leaf
-# The port bus and sh_clk are timed from the mean arrival of the domain, and the sign-off command
-# holds registers on port paths to 300 ps of it, so they are padded to the common target as a
-# branch of their own. Left with the ungated leaf they arrived 0.3 ns early, and sh_clk missed hold
-# at its pin by 0.056 ns (r94).
 set port_gate [$block findInst u_plane_out.u_port_gate.u_cell]
 if {$port_gate eq "NULL"} { error "no port gate" }
 lappend roots ports $port_gate
-if {[llength $roots] < 14} { error "clock balance: branch roots not found" }
+if {[llength $roots] != 12} { error "clock balance: branch roots not found" }
 set sinks [dict create]
 foreach {region inst} $roots {
   set pins [balance_sinks [balance_output $inst]]
@@ -80,41 +135,9 @@ foreach {region inst} $roots {
   dict set sinks $region $pins
 }
 
-# chains at the roots against the latest branch of the built tree
-# A chain of buf_2 stands behind a regional gate, so that the padding stops with the gate in
-# standby, and in front of a trunk buffer and of the port gate, since one buf_2 behind them drove
-# the builder's first buffer and added 0.15 to 0.21 ns at once. One buffer goes on each early
-# branch a round, and a branch stops once what it still lacks is under half of what its last buffer
-# added.
-proc balance_pad {region inst} {
-  set net [balance_output $inst]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  }
-  set gate [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
-  set held 0
-  if {!$gate || $region eq "ports" || [llength $loads] != 1} {
-    set input [expr {$gate ? "CLK" : "A"}]
-    set loads [list "[$inst getName]/$input"]
-    set held [$inst isDoNotTouch]
-    set feed [[$inst findITerm $input] getNet]
-    if {$held} { unset_dont_touch [get_cells [$inst getName]] }
-    if {[$feed isDoNotTouch]} { unset_dont_touch [get_nets [$feed getName]] }
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name balance_[string map {/ _} $region] -net_name balance_[string map {/ _} $region]
-  if {$held} {
-    set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [$feed getName]]
-  }
-}
-
 # targets: the latest branch's mean, less what a branch's wider spread would add over the latest
 # branch's own last register, by at most the margin that keeps every mean near the domain's
-estimate_parasitics -placement
+if {$balance_stage eq "placed"} { estimate_parasitics -placement } else { eco_update_routed }
 set means [dict create]
 set latest [dict create]
 foreach {region inst} $roots {
@@ -124,32 +147,56 @@ foreach {region inst} $roots {
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set reference [lindex [lsort -real -decreasing -stride 2 -index 1 $means] 0]
 set ceiling [dict get $latest $reference]
+set sum 0.0
+set count 0
+foreach {region inst} $roots {
+  if {$region eq "ports"} continue
+  set sum [expr {$sum + [dict get $means $region] * [llength [dict get $sinks $region]]}]
+  incr count [llength [dict get $sinks $region]]
+}
+set domain [expr {$sum / $count}]
 set targets [dict create]
 foreach {region inst} $roots {
   set mean [dict get $means $region]
   set room [expr {$ceiling - [dict get $latest $region]}]
   set pad [expr {max($target - $mean - $balance_spread, min($target - $mean, $room))}]
   if {$region eq "ports"} { set pad [expr {$target - $mean}] }
+  if {$balance_stage ne "placed"} {
+    set pad [expr {$region eq "ports" ? 0.0 : $domain - $balance_tolerance - $mean}]
+  }
   dict set targets $region [expr {$mean + max(0.0, $pad)}]
-  puts [format "clock balance: %-11s mean %.3f ns, last register %.3f ns, target %.3f ns" $region $mean [dict get $latest $region] [dict get $targets $region]]
+  puts [format "clock balance (%s): %-8s mean %.3f ns, last register %.3f ns, target %.3f ns" \
+    $balance_stage $region $mean [dict get $latest $region] [dict get $targets $region]]
 }
+
+# rounds of padding
+# One buffer goes on each early branch a round, and a branch stops once what it lacks is under half
+# of what its last buffer added. On routed wires a buffer added 0.10 to 0.26 ns, well over its
+# estimate, so there only the branches more than 0.1 ns before the domain's mean get one buffer,
+# in at most two rounds.
 set steps [dict create]
-set counts [dict create]
-for {set round 0} {$round < 16} {incr round} {
-  set padded 0
+set rounds [expr {$balance_stage eq "placed" ? 16 : 2}]
+set padded_total 0
+for {set round 0} {$round < $rounds} {incr round} {
+  set counts [dict create]
+  set pads {}
+  if {$balance_stage ne "placed"} { global_route -start_incremental }
   foreach {region inst} $roots {
     set mean [dict get $means $region]
     set deficit [expr {[dict get $targets $region] - $mean}]
-    puts [format "clock balance round %d: %-11s mean %.3f ns, %.3f ns before its target" $round $region $mean $deficit]
+    puts [format "clock balance (%s) round %d: %-8s mean %.3f ns, %.3f ns before its target" $balance_stage $round $region $mean $deficit]
     if {$deficit <= $balance_tolerance} continue
     set count 1
     if {[dict exists $steps $region] && $deficit < 0.5 * [dict get $steps $region]} continue
-    for {set k 0} {$k < $count} {incr k} { balance_pad $region $inst }
+    for {set k 0} {$k < $count} {incr k} { lappend pads [balance_pad $region $inst] }
     dict set counts $region $count
-    incr padded $count
   }
-  if {!$padded} break
-  estimate_parasitics -placement
+  if {![llength $pads]} {
+    if {$balance_stage ne "placed"} { global_route -end_incremental }
+    break
+  }
+  incr padded_total [llength $pads]
+  balance_update $balance_stage $pads
   foreach {region inst} $roots {
     set mean [balance_mean [dict get $sinks $region]]
     if {[dict exists $counts $region]} {
@@ -157,11 +204,11 @@ for {set round 0} {$round < 16} {incr round} {
     }
     dict set means $region $mean
   }
-  set counts [dict create]
 }
+puts "clock balance ($balance_stage): $padded_total buffers added"
 
 # the chains are held through the repairs that follow
 foreach inst [$block getInsts] {
   if {[string match balance_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
 }
-detailed_placement
+if {$balance_stage eq "placed"} { detailed_placement }

@@ -52,11 +52,10 @@ proc trunk_buffer {name loads x y} {
   puts [format "trunk buffer %s at %.1f %.1f, %d loads" [$inst getName] $x $y [llength $loads]]
   return "[$inst getName]/A"
 }
-# cor tap in channel C, halfway across the span of its placed sinks
-# Its sinks fill the band from the west to the east edge, and the corner turn's registers, the
-# latest of the region, lie in channel C beside the trunk. A tap at the band's foot sent their
-# clock up over row F1 and down again, so the tap stands in the channel and its band head is
-# reached over row F1 on the upper layers.
+# cor tap at the foot of the north band, halfway across the span of its placed sinks
+# Its sinks fill the band from the west to the east edge, so a tap above one of the macro channels
+# would leave its subtree up to 1.7 mm long. The trunk reaches the tap over row F1 on the upper
+# layers, from the channel buffer nearer to it.
 set cor_gate [gate_clock cor]
 set low ""
 set high ""
@@ -71,48 +70,9 @@ foreach iterm [gated_sinks [output_net $cor_gate]] {
 }
 if {!$count} { error "cor gate has no placed sinks" }
 set cor_x [expr {($low + $high) / 2}]
-set width [fix_at [$cor_gate getName] $cor_x $channel_c]
-fix_at [enable_flop $cor_gate] [expr {$cor_x + $width + 0.48}] $channel_c
-puts [format "clock tap cor at %.1f %.1f, its %d sinks from x %.1f to %.1f" $cor_x $channel_c $count $low $high]
-
-# cor heads in the band, in channel C and in the south strip
-# The corner turn's stage registers lie in channel C east of V1, its write-bus registers in the
-# south strip, and the rest of the region in the band. Left to one tree, the builder branched at
-# their common centroid inside row F1 and crossed the row twice on the way to the band (15 levels
-# below the gate against 11 in r82), so each part gets a head of its own, placed at its loads'
-# centroid within its own part (the south head in the macro channel nearer to it), and the builder
-# builds below each head.
-set f0_top [lindex $rows 1 1]
-set f1_bottom [lindex $rows 2 0]
-set f1_top [lindex $rows 2 1]
-set parts [dict create band {} channel {} south {}]
-set sums [dict create band {0.0 0.0} channel {0.0 0.0} south {0.0 0.0}]
-foreach iterm [[output_net $cor_gate] getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  lassign [$iterm getAvgXY] ok x y
-  set x [expr {$x / double($dbu)}]
-  set y [expr {$y / double($dbu)}]
-  set part [expr {$y >= $f1_bottom ? "band" : ($y >= $f0_top ? "channel" : "south")}]
-  dict lappend parts $part "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [dict get $sums $part] sum_x sum_y
-  dict set sums $part [list [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
-}
-set heads {}
-foreach part {band channel south} {
-  set loads [dict get $parts $part]
-  if {![llength $loads]} continue
-  lassign [dict get $sums $part] sum_x sum_y
-  set x [expr {$sum_x / [llength $loads]}]
-  set y [expr {$sum_y / [llength $loads]}]
-  switch $part {
-    band { set y [expr {max($y, $f1_top + 30.0)}] }
-    channel { set y $channel_c }
-    south { set x [expr {abs($x - $channel_v1) < abs($x - $channel_v2) ? $channel_v1 : $channel_v2}] }
-  }
-  lappend heads [trunk_buffer trunk_cor_$part $loads $x $y]
-}
-trunk_buffer trunk_cor $heads [expr {$cor_x + $width + 12.0}] $channel_c
-
+set width [fix_at [$cor_gate getName] $cor_x $north_foot]
+fix_at [enable_flop $cor_gate] [expr {$cor_x + $width + 0.48}] $north_foot
+puts [format "clock tap cor at %.1f %.1f, its %d sinks from x %.1f to %.1f" $cor_x $north_foot $count $low $high]
 
 # ungated leaf: every load of the root net other than the regional gates
 set root_inst [$block findInst u_clock_ctrl.u_core_mux.u_cell]
@@ -154,12 +114,11 @@ trunk_buffer trunk_root [list $west u_clock_ctrl.u_cfg_gate.u_cell/CLK] $corrido
 # the ungated leaf; the balancing step after the builder pads the early branches.
 detailed_placement
 set_dont_touch [get_nets [$root_net getName]]
-set_dont_touch [get_nets [[output_net $cor_gate] getName]]
 foreach inst [$block getInsts] {
   if {![string match trunk_* [$inst getName]]} continue
   $inst setPlacementStatus FIRM
   set_dont_touch [get_cells [$inst getName]]
-  if {![regexp {^trunk_(leaf|cor_band|cor_channel|cor_south)} [$inst getName]]} {
+  if {![string match trunk_leaf* [$inst getName]]} {
     set_dont_touch [get_nets [[output_net $inst] getName]]
   }
 }

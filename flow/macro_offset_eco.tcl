@@ -8,13 +8,15 @@
 # polarity of its own net) whose routed arrival comes nearest to the aim within that band. The nets
 # are those up its own branch and those that pass within offset_reach of the pin. The moved nets are
 # routed again. A macro that finds no such net keeps its pin if it is within the specification's
-# band of offset_floor to offset_ceiling. A macro over offset_high is delayed instead (below).
+# band of offset_floor to offset_ceiling. A macro over offset_high that finds no such net is delayed
+# instead (below). The reach is 400 um, since with 150 um no plane buffer found a later net of its
+# subtree and every delay left one under 0.25 ns (r98).
 set offset_aim 0.30
 set offset_low 0.27
 set offset_high 0.38
 set offset_floor 0.25
 set offset_ceiling 0.40
-set offset_reach 150.0
+set offset_reach 400.0
 
 source $::env(PROJECT_DIR)/flow/clock_nets.tcl
 
@@ -35,10 +37,6 @@ foreach inst $macros {
   set offset [expr {$capture - [clock_pin_arrival $clock_term]}]
   if {$offset >= $offset_low && $offset <= $offset_high} {
     puts [format "eco (%s): %s offset %.3f ns on routed wires, kept" $mode $name $offset]
-    continue
-  }
-  if {$offset > $offset_high} {
-    lappend early $inst
     continue
   }
   lassign [$clock_term getAvgXY] ok x y
@@ -69,6 +67,10 @@ foreach inst $macros {
     if {$best eq "" || abs($candidate_offset - $offset_aim) < abs([lindex $best 3] - $offset_aim)} {
       set best [list {*}$candidate $candidate_offset]
     }
+  }
+  if {$best eq "" && $offset > $offset_high} {
+    lappend early $inst
+    continue
   }
   if {$best eq ""} {
     if {$offset >= $offset_floor && $offset <= $offset_ceiling} {
@@ -132,6 +134,7 @@ if {[llength $early]} {
   eco_update_routed
 
   set removed 0
+  set stronger {}
   global_route -start_incremental
   foreach entry $delayed {
     lassign $entry inst before
@@ -142,7 +145,8 @@ if {[llength $early]} {
       continue
     }
     if {$before > $offset_ceiling} {
-      error [format "macro offset: %s at %.3f ns, and %.3f ns with a delay buffer" [$inst getName] $before $after]
+      lappend stronger [list $inst $before $after]
+      continue
     }
     set buffer [clock_driver [$pin getNet]]
     set source [[$buffer findITerm A] getNet]
@@ -157,6 +161,113 @@ if {[llength $early]} {
   if {$removed} {
     detailed_route
     eco_update_routed
+  }
+
+  # a pin that the buffer takes from over the ceiling to under offset_low: the buffer fed from a net
+  # higher up the branch
+  # A buffer delays the pin by 0.14 to 0.16 ns whatever its size, and three pins went from 0.404 to
+  # 0.414 ns to 0.248 to 0.262 ns (r98). Fed from the net that drives its own driver, with the same
+  # polarity, it starts earlier by that level's delay (0.2 ns, 0.463 ns in r98), and a second
+  # buffer in series then brings it into the band.
+  set raised {}
+  if {[llength $stronger]} { global_route -start_incremental }
+  foreach entry $stronger {
+    lassign $entry inst before weaker
+    set buffer [clock_driver [[$inst findITerm A_CLK] getNet]]
+    set input [$buffer findITerm A]
+    set branch [clock_branch [$input getNet]]
+    set target ""
+    foreach step [lrange $branch 1 end] {
+      lassign $step net inversions
+      if {$inversions % 2 == 0} {
+        set target $net
+        break
+      }
+    }
+    if {$target eq ""} {
+      error [format "macro offset: %s at %.3f ns, %.3f ns with a delay buffer, and no net up its branch" [$inst getName] $before $weaker]
+    }
+    lappend raised [list $inst $before $weaker [clock_move $input $target]]
+  }
+  if {[llength $raised]} {
+    global_route -end_incremental
+    detailed_route
+    eco_update_routed
+  }
+  # fed from higher up, a pin that lands over the ceiling gets a second buffer in series
+  set doubled {}
+  foreach entry $raised {
+    lassign $entry inst before weaker
+    set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
+    if {$after <= $offset_ceiling} continue
+    if {![llength $doubled]} { global_route -start_incremental }
+    set buffer [clock_driver [[$inst findITerm A_CLK] getNet]]
+    set label [string map {. _ [ _ ] {}} [$inst getName]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [$buffer getName]/A -buffer_name offset_delay_$label -net_name offset_delay_$label
+    lappend doubled $inst
+  }
+  if {[llength $doubled]} {
+    remove_fillers
+    set held {}
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] eq "PLACED" && ![string match offset_delay_* [$other getName]]} {
+        $other setPlacementStatus FIRM
+        lappend held $other
+      }
+    }
+    detailed_placement
+    foreach other $held { $other setPlacementStatus PLACED }
+    global_route -end_incremental
+    detailed_route
+    eco_update_routed
+  }
+  # a pin that lands under the floor from higher up goes back to its own net behind a buf_8
+  # Between no buffer (0.414 ns) and one (0.22 to 0.26 ns) a plane buffer found nothing in the band,
+  # and its capture gate one level up gave 0.133 ns (r98). It keeps the buffer on its own net where
+  # that stays within the specification's band, and the clock-tree check judges it; a pin still
+  # outside the band is reported, and the check fails it.
+  set lowered {}
+  set unused {}
+  foreach entry $raised {
+    lassign $entry inst before weaker old
+    set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
+    if {$after >= $offset_floor + 0.005} {
+      lappend unused $old
+      continue
+    }
+    if {![llength $lowered]} { global_route -start_incremental }
+    set buffer [clock_driver [[$inst findITerm A_CLK] getNet]]
+    clock_move [$buffer findITerm A] [$block findNet $old]
+    set keep [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
+    replace_cell [$buffer getName] sg13g2_buf_8
+    $buffer setDoNotTouch $keep
+    lappend lowered $inst
+  }
+  if {[llength $unused]} {
+    if {![llength $lowered]} { global_route -start_incremental }
+    clock_prune $unused
+  }
+  if {[llength $unused] || [llength $lowered]} {
+    global_route -end_incremental
+    detailed_route
+    eco_update_routed
+  }
+  foreach entry $raised {
+    lassign $entry inst before weaker
+    set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
+    if {[lsearch -exact $lowered $inst] >= 0} {
+      if {$after < $offset_floor || $after > $offset_ceiling} {
+        puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer, and %.3f ns with a buf_8 on its own net, outside the specification's band; left to the clock-tree check" $mode [$inst getName] $before $weaker $after]
+        continue
+      }
+      puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a buf_8 on its own net, within the specification's band but under %.2f ns, kept" $mode [$inst getName] $before $after $offset_low]
+      continue
+    }
+    if {$after > $offset_ceiling} {
+      error [format "macro offset: %s at %.3f ns, %.3f ns with a delay buffer and %.3f ns with it fed from higher up" [$inst getName] $before $weaker $after]
+    }
+    puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer fed from higher up, kept" $mode [$inst getName] $before $after]
   }
 }
 puts "eco ($mode): [llength $delayed] delay buffers tried in front of macro clock pins"
