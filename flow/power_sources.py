@@ -15,11 +15,14 @@ END = "# end of generated power sources"
 
 
 def straps(def_path):
-    """x of each vertical TopMetal1 stripe by net, and the span that they cover in y, in um."""
-    found = {"VDD": set(), "VSS": set()}
+    """x of each vertical TopMetal1 strap by net, and the span that they cover in y, in um.
+
+    Pieces of TopMetal1 that the grid leaves over a macro row are no straps of the block: only
+    stripes that run at least nine tenths of the longest one count.
+    """
+    found = {"VDD": [], "VSS": []}
     net = None
     units = 1000.0
-    span = [None, None]
     in_special = False
     stripe = re.compile(r"TopMetal1 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)")
     with open(def_path) as text:
@@ -39,13 +42,19 @@ def straps(def_path):
                 if match and net in found:
                     x0, y0, x1, y1 = (int(value) for value in match.groups())
                     if x0 == x1:
-                        found[net].add(x0 / units)
-                        low, high = min(y0, y1) / units, max(y0, y1) / units
-                        span = [low if span[0] is None else max(span[0], low),
-                                high if span[1] is None else min(span[1], high)]
+                        found[net].append((x0 / units, min(y0, y1) / units, max(y0, y1) / units))
     if not found["VDD"] or not found["VSS"]:
         sys.exit(f"{def_path}: no vertical TopMetal1 straps on VDD and VSS")
-    return found, span
+    longest = max(high - low for pieces in found.values() for _, low, high in pieces)
+    span = [None, None]
+    xs = {"VDD": set(), "VSS": set()}
+    for name, pieces in found.items():
+        for x, low, high in pieces:
+            if high - low < 0.9 * longest:
+                continue
+            xs[name].add(x)
+            span = [low if span[0] is None else max(span[0], low), high if span[1] is None else min(span[1], high)]
+    return xs, span
 
 
 def crossings(xs, span, offset):
