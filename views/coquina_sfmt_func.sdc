@@ -15,234 +15,234 @@ create_generated_clock -name sh_clk -source [get_ports {clk_core}] -divide_by 4 
 set_clock_uncertainty -setup 0.2900 sh_clk
 set_clock_uncertainty -hold 0.0500 sh_clk
 set_propagated_clock [get_clocks {sh_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[0].data[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_cfg_regs.g_map[28].entry_data[2]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[14].data[23]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {g_lane[1].u_lane.gamma_2[7]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
     -to [list [get_pins {u_cdc_fifo.g_read_sync[0].u_sync.stage1$_DFF_PP0_/D}]\
@@ -278,6 +278,7 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_cdc_fifo.storage[0].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P__1257}]\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
@@ -288,23 +289,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P__1267}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P__1269}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P__1270}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P__1281}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
@@ -316,10 +316,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P__1294}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
@@ -327,9 +327,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P__1301}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
@@ -343,18 +343,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P__1316}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P__1317}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P__1323}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
@@ -364,13 +366,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P__1334}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P__1335}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P__1338}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P__1339}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
@@ -381,16 +383,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P__1346}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P__1348}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P__1353}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P__1355}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P__1356}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P_}]\
@@ -410,8 +413,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P__1374}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P__1376}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
@@ -435,11 +440,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P__1398}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P__1399}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P__1401}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[20]$_DFF_P_}]\
@@ -456,29 +460,25 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P__1417}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P__1419}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P__1420}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P__1422}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P__1425}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P__1426}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P__1427}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P__1431}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P__1432}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
@@ -486,42 +486,44 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P__1439}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P__1440}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P__1441}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P__1444}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P__1445}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P__1448}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P__1456}]\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P__1458}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P__1460}]\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P__1464}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P__1465}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P__1468}]\
            [get_cells {u_cdc_fifo.storage[15].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
@@ -533,6 +535,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P__1479}]\
            [get_cells {u_cdc_fifo.storage[15].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
@@ -551,20 +554,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P__1496}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P__1498}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P__1499}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P__1500}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P__1502}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P__1503}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P__1506}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P_}]\
@@ -574,19 +576,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P__1517}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P__1518}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P__1522}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P__1526}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
@@ -594,22 +599,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P__1532}]\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P__1538}]\
            [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P__1543}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P__1545}]\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
@@ -617,13 +620,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P__1552}]\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P__1555}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P__1559}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].u_gate.u_cell}]\
@@ -635,18 +641,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P__1569}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P__1572}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P__1574}]\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P__1576}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P__1578}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
@@ -657,17 +662,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P__1587}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P__1590}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P__1592}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P__1594}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
@@ -677,9 +678,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P__1602}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P__1605}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
@@ -690,7 +693,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P__1615}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
@@ -721,14 +723,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P__1644}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P__1646}]\
            [get_cells {u_cdc_fifo.storage[5].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P__1648}]\
            [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P__1651}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
@@ -738,52 +742,51 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P__1660}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P__1663}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P__1665}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P__1666}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1667}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P__1671}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P__1672}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P__1673}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P__1674}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P__1683}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P__1685}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P__1689}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P__1691}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P__1693}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P__1695}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].u_gate.u_cell}]\
@@ -799,6 +802,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P__1709}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
@@ -815,45 +819,43 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P__1724}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P__1727}]\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P__1731}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[8].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P__1736}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P__1741}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P__1744}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P__1749}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P__1750}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P__1752}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P__1753}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
@@ -868,35 +870,36 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P__1774}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1776}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1779}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P__1781}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P__1782}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P__1786}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P__1789}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
@@ -929,6 +932,7 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_cells {u_cdc_fifo.storage[0].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P__1257}]\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
@@ -939,23 +943,22 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P__1267}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P__1269}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P__1270}]\
            [get_cells {u_cdc_fifo.storage[0].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P__1281}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
@@ -967,10 +970,10 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P__1294}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
@@ -978,9 +981,9 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P__1301}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
@@ -994,18 +997,20 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P__1316}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P__1317}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P__1323}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
@@ -1015,13 +1020,13 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P__1334}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P__1335}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P__1338}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P__1339}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
@@ -1032,16 +1037,17 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P__1346}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P__1348}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P__1353}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P__1355}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P__1356}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P_}]\
@@ -1061,8 +1067,10 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P__1374}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P__1376}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
@@ -1086,11 +1094,10 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P__1398}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P__1399}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P__1401}]\
            [get_cells {u_cdc_fifo.storage[13].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[20]$_DFF_P_}]\
@@ -1107,29 +1114,25 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P__1417}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P__1419}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P__1420}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P__1422}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P__1425}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P__1426}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P__1427}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P__1431}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P__1432}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
@@ -1137,42 +1140,44 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P__1439}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P__1440}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P__1441}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P__1444}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P__1445}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P__1448}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[6]$_DFF_P__1456}]\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P__1458}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P__1460}]\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P__1464}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P__1465}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P__1468}]\
            [get_cells {u_cdc_fifo.storage[15].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
@@ -1184,6 +1189,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P__1479}]\
            [get_cells {u_cdc_fifo.storage[15].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
@@ -1202,20 +1208,19 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P__1496}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P__1498}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P__1499}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P__1500}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P__1502}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P__1503}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P__1506}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P_}]\
@@ -1225,19 +1230,22 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P__1517}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P__1518}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P__1522}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P__1526}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
@@ -1245,22 +1253,20 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P__1532}]\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P__1538}]\
            [get_cells {u_cdc_fifo.storage[2].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[23]$_DFF_P__1543}]\
            [get_cells {u_cdc_fifo.storage[2].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[25]$_DFF_P__1545}]\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
@@ -1268,13 +1274,16 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P__1552}]\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P__1555}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P__1559}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].u_gate.u_cell}]\
@@ -1286,18 +1295,17 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P__1569}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P__1572}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P__1574}]\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[22]$_DFF_P__1576}]\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P__1578}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
@@ -1308,17 +1316,13 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P__1587}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P__1590}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P__1592}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P__1594}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
@@ -1328,9 +1332,11 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P__1602}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P__1605}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
@@ -1341,7 +1347,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[27]$_DFF_P__1615}]\
            [get_cells {u_cdc_fifo.storage[4].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[2]$_DFF_P_}]\
@@ -1372,14 +1377,16 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P__1644}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P__1646}]\
            [get_cells {u_cdc_fifo.storage[5].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P__1648}]\
            [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P__1651}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
@@ -1389,52 +1396,51 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P__1660}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P__1663}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P__1665}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P__1666}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1667}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P__1671}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P__1672}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P__1673}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P__1674}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1675}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P__1681}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P__1683}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P__1685}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P__1689}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P__1691}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P__1693}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P__1695}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].u_gate.u_cell}]\
@@ -1450,6 +1456,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P__1709}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
@@ -1466,45 +1473,43 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P__1724}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P__1727}]\
            [get_cells {u_cdc_fifo.storage[7].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[9]$_DFF_P__1731}]\
            [get_cells {u_cdc_fifo.storage[7].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[8].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P__1736}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P__1741}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P__1744}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P__1749}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P__1750}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P__1752}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P__1753}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
@@ -1519,35 +1524,36 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P__1774}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1776}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1779}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P__1781}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P__1782}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P__1786}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P__1789}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
