@@ -841,7 +841,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/fill.mk constraints/func
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/corner_turn_stage.tcl flow/spare_cells.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/macro_clock_offset.tcl flow/clock_slew.tcl $(STAMPS)/cts_args
 ROUTE_INPUTS = $(STAMPS)/cts flow/input_diodes.tcl
-ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/cut_resistance.tcl flow/clock_nets.tcl flow/macro_offset_eco.tcl flow/fill.mk $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/clock_balance.tcl flow/cut_resistance.tcl flow/clock_nets.tcl flow/macro_offset_eco.tcl flow/fill.mk $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco
 
 .PHONY: FORCE cts route eco final signoff views power-sources layout-picture

@@ -5,10 +5,10 @@
 # of its target at the slow corner. The tree stage runs it on estimated wires before the macro
 # offset step, and the ECO stage again on routed wires for the branches that routing left more than
 # 0.1 ns before the domain's mean (by up to 0.18 ns in r97). A branch whose registers spread wider than the latest branch's is padded less, so
-# that its last register does not pass the latest branch's, but never by more than 0.08 ns, which
+# that its last register does not pass the latest branch's, but never by more than 0.04 ns, which
 # keeps it well within the 0.12 ns of the regional arrival rule.
 set balance_tolerance 0.05
-set balance_spread 0.08
+set balance_spread 0.04
 if {![info exists balance_stage]} { set balance_stage placed }
 set block [ord::get_db_block]
 
@@ -209,6 +209,9 @@ puts "clock balance ($balance_stage): $padded_total buffers added"
 
 # the chains are held through the repairs that follow
 foreach inst [$block getInsts] {
-  if {[string match balance_* [$inst getName]]} { set_dont_touch [get_cells [$inst getName]] }
+  if {[string match balance_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    [balance_output $inst] setSigType CLOCK
+  }
 }
 if {$balance_stage eq "placed"} { detailed_placement }

@@ -92,24 +92,25 @@ set ungated_x [expr {$sum_x / [llength $ungated]}]
 set ungated_y [expr {$sum_y / [llength $ungated]}]
 
 # trunk buffers, from the far ends back to the root
-set pb_riser [trunk_buffer trunk_pb [list u_clock_ctrl.u_pb_gate.u_cell/CLK] $channel_v2 \
-  [expr {([lindex $rows 0 1] + [lindex $rows 1 0]) / 2}]]
+# Every gate is two or three buffers from the root: pb was five deep through a buffer in the middle of
+# channel C and another halfway down V2, and its branch came out the latest of the domain, 0.16 ns
+# after the mean once routed (r98).
 set leaf [trunk_buffer trunk_leaf $ungated $ungated_x $ungated_y]
-set east_loads [list $pb_riser]
-set west_loads [list $leaf]
+set east_loads [list u_clock_ctrl.u_pb_gate.u_cell/CLK]
+set west_loads [list u_clock_ctrl.u_fw_gate.u_cell/CLK]
 if {abs($cor_x - $channel_v2) < abs($cor_x - $channel_v1)} {
   lappend east_loads u_clock_ctrl.u_cor_gate.u_cell/CLK
 } else {
   lappend west_loads u_clock_ctrl.u_cor_gate.u_cell/CLK
 }
-set east [trunk_buffer trunk_v2 $east_loads $channel_v2 $channel_c]
-set middle [trunk_buffer trunk_fw [list $east u_clock_ctrl.u_fw_gate.u_cell/CLK] [expr {$channel_c_mid + 30.0}] $channel_c]
-lappend west_loads $middle
+lappend west_loads [trunk_buffer trunk_v2 $east_loads $channel_v2 $channel_c]
 set west [trunk_buffer trunk_v1 $west_loads $channel_v1 $channel_c]
 set corridor_x [expr {($core_x + [lindex $columns 0 0] - 20.0) / 2}]
-trunk_buffer trunk_root [list $west u_clock_ctrl.u_cfg_gate.u_cell/CLK] $corridor_x $channel_c
+trunk_buffer trunk_root [list $west $leaf u_clock_ctrl.u_cfg_gate.u_cell/CLK] $corridor_x $channel_c
 
 # legal places next to the planned ones, then held through the tree builder and the repairs
+# The nets that insert_buffer makes are signal nets, so the trunk's are marked as clock nets for the
+# ECO stage's clock steps, which size and route wide only clock nets.
 # The trunk's nets are held too, so that the builder builds trees only below the regional gates and
 # the ungated leaf; the balancing step after the builder pads the early branches.
 detailed_placement
@@ -118,6 +119,7 @@ foreach inst [$block getInsts] {
   if {![string match trunk_* [$inst getName]]} continue
   $inst setPlacementStatus FIRM
   set_dont_touch [get_cells [$inst getName]]
+  [output_net $inst] setSigType CLOCK
   if {![string match trunk_leaf* [$inst getName]]} {
     set_dont_touch [get_nets [[output_net $inst] getName]]
   }

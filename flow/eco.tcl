@@ -150,6 +150,8 @@ if {$mode eq "func"} {
   # estimate, on which a 1,000 um tree net read 125 ps at the slow corner for the 182 ps of its
   # extracted wires, and the macro offset below needs the routed arrivals too.
   eco_update_routed
+  set balance_stage routed
+  source $::env(PROJECT_DIR)/flow/clock_balance.tcl
   source $::env(PROJECT_DIR)/flow/macro_offset_eco.tcl
   set slew_aim 0.17
   set sizes {2 4 8 16}

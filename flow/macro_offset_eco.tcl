@@ -11,9 +11,13 @@
 # band of offset_floor to offset_ceiling. A macro over offset_high that finds no such net is delayed
 # instead (below). The reach is 400 um, since with 150 um no plane buffer found a later net of its
 # subtree and every delay left one under 0.25 ns (r98).
-set offset_aim 0.30
-set offset_low 0.27
+# This stage read the routed offsets 0.005 to 0.045 ns over the clock-tree check in the compact
+# outline (r100), so its band starts 0.05 ns over the specification's floor and its keep rules
+# leave check_bias over it.
+set offset_aim 0.33
+set offset_low 0.30
 set offset_high 0.38
+set check_bias 0.045
 set offset_floor 0.25
 set offset_ceiling 0.40
 set offset_reach 400.0
@@ -29,6 +33,7 @@ if {[llength $macros] != 8} { error "[llength $macros] 1024x64 macros found, exp
 
 set moves {}
 set early {}
+set low {}
 foreach inst $macros {
   set name [$inst getName]
   set clock_term [$inst findITerm A_CLK]
@@ -73,9 +78,17 @@ foreach inst $macros {
     continue
   }
   if {$best eq ""} {
-    if {$offset >= $offset_floor && $offset <= $offset_ceiling} {
+    if {$offset >= $offset_floor + $check_bias && $offset <= $offset_ceiling} {
       puts [format "eco (%s): %s offset %.3f ns on routed wires, kept, since none of %d nets of its subtree gives %.2f to %.2f ns" \
         $mode $name $offset [llength $candidates] $offset_low $offset_high]
+      continue
+    }
+    # too late and nothing in the band: a delay buffer fed from higher up its branch (below)
+    if {$offset < $offset_low} {
+      puts [format "eco (%s): %s offset %.3f ns on routed wires, and none of %d nets of its subtree gives %.2f to %.2f ns; a delay buffer fed from higher up follows" \
+        $mode $name $offset [llength $candidates] $offset_low $offset_high]
+      lappend early $inst
+      lappend low $inst
       continue
     }
     error [format "macro offset: %s at %.3f ns on routed wires, and none of %d nets of its subtree gives %.2f to %.2f ns" \
@@ -144,7 +157,7 @@ if {[llength $early]} {
       puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer, kept" $mode [$inst getName] $before $after]
       continue
     }
-    if {$before > $offset_ceiling} {
+    if {$before > $offset_ceiling || [lsearch -exact $low $inst] >= 0} {
       lappend stronger [list $inst $before $after]
       continue
     }
@@ -231,18 +244,28 @@ if {[llength $early]} {
   foreach entry $raised {
     lassign $entry inst before weaker old
     set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
-    if {$after >= $offset_floor + 0.005} {
+    if {$after >= $offset_floor + $check_bias} {
       lappend unused $old
       continue
     }
     if {![llength $lowered]} { global_route -start_incremental }
     set buffer [clock_driver [[$inst findITerm A_CLK] getNet]]
     clock_move [$buffer findITerm A] [$block findNet $old]
+    lappend lowered $inst
+
+    # a pin that was late to begin with goes back to its own net without the buffer
+    if {[lsearch -exact $low $inst] >= 0} {
+      set pin [$inst findITerm A_CLK]
+      set delay_net [$pin getNet]
+      clock_move $pin [$block findNet $old]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delay_net
+      continue
+    }
     set keep [$buffer isDoNotTouch]
     $buffer setDoNotTouch 0
     replace_cell [$buffer getName] sg13g2_buf_8
     $buffer setDoNotTouch $keep
-    lappend lowered $inst
   }
   if {[llength $unused]} {
     if {![llength $lowered]} { global_route -start_incremental }
@@ -256,8 +279,12 @@ if {[llength $early]} {
   foreach entry $raised {
     lassign $entry inst before weaker
     set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
+    if {[lsearch -exact $low $inst] >= 0 && [lsearch -exact $lowered $inst] >= 0} {
+      puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer fed from higher up, back to %.3f ns on its own net; left to the clock-tree check" $mode [$inst getName] $before $weaker $after]
+      continue
+    }
     if {[lsearch -exact $lowered $inst] >= 0} {
-      if {$after < $offset_floor || $after > $offset_ceiling} {
+      if {$after < $offset_floor + $check_bias || $after > $offset_ceiling} {
         puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer, and %.3f ns with a buf_8 on its own net, outside the specification's band; left to the clock-tree check" $mode [$inst getName] $before $weaker $after]
         continue
       }
