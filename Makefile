@@ -173,9 +173,13 @@ corner_runs = mkdir -p $(4); status=0; \
   done; \
   exit $$status
 
+# both modes run, and the target fails after them if either does, so that the release row's check
+# finds the logs of both
 clock-tree:
-	@$(call corner_runs,scripts/clock_tree_report.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/clock_tree,$(OWN_CORNERS))
-	@$(call corner_runs,scripts/clock_tree_report.tcl,$(OWN_DEF),constraints/shift.sdc,$(OWN)/clock_tree_shift,$(OWN_CORNERS))
+	@status=0; \
+	( $(call corner_runs,scripts/clock_tree_report.tcl,$(OWN_DEF),constraints/func.sdc,$(OWN)/clock_tree,$(OWN_CORNERS)) ) || status=1; \
+	( $(call corner_runs,scripts/clock_tree_report.tcl,$(OWN_DEF),constraints/shift.sdc,$(OWN)/clock_tree_shift,$(OWN_CORNERS)) ) || status=1; \
+	exit $$status
 
 # the routed layout with each 1024x64 clock pin on the clock net of its capture flops
 clock-tree-offset-bad: $(OWN_DEF) tests/cases/macro_clock_late.py

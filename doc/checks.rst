@@ -39,7 +39,7 @@ Checks and limits
      - Specification, Targets
      - DEF, functional SDC, activity of the workload and standby runs on the layout's netlist
    * - ``utilization``
-     - Cells and macros over the core, 52% to 57% around the starting 53%
+     - Cells and macros over the core, within the window of the sign-off level's ``[vars]``: 65.3% to 70.3% around the starting 66.3% of the compact outline (52% to 57% around 53% in the first outline)
      - Specification, Targets
      - DEF
    * - ``tm2-spacing``
@@ -178,6 +178,9 @@ Every case builds its bad input at run time, or reads it from ``tests/cases/``, 
    * - ``check-floorplan-spare-bad``
      - The placed layout with an idle spare flip-flop on a chain, and with the same spare in use
      - The spare in use passes, the idle one gives ``FAIL idle spare flip-flop ... is on a chain``
+   * - ``check-floorplan-band-bad``
+     - The placed layout with standard cells moved, and if need be copied, into the north band until it passes the band's limit (``tests/cases/north_band_crowded.py``)
+     - A fault on the north band's density over its limit
    * - ``check-floorplan-bypass-bad``
      - The placed layout with one chain flop taken off its chain
      - ``FAILED: 1 faults``, that fault being ``FAIL 1 scan flip-flop outside the idle spares is on no chain, first`` and the flop's name
@@ -217,11 +220,11 @@ Proofs, testbench runs and reports
 
 **Hand-off views.** ``make model-check`` times each corner's Liberty model of the block against the hand-off netlist with that corner's SPEF, from the functional SDC without its driving cells, and passes on ``model check (CORNER): PASS`` for all three. ``make views-sdc-read`` reads each mode's SDC against the netlist in the timer and fails on any warning or error, or without the closing line that counts the clocks read.
 
-**Floorplan.** ``make check-floorplan`` reads the placed DEF with the flow settings. It checks the nine macros (fixed, oriented and with their halos inside the core), utilization, a channel C density of at most 55%, every pin on its edge and in the written order, the eight scan chains from ``scan_in`` to ``scan_out`` with no idle spare on them, the routing layers and nothing on TopMetal2. It is a step of ``make ci``.
+**Floorplan.** ``make check-floorplan`` reads the placed DEF with the flow settings. It checks the nine macros (fixed, oriented and with their halos inside the core), utilization, the densities of channel C and of the north band (at most 55% each), all three windows taken from the sign-off level, every pin on its edge and in the written order, the eight scan chains from ``scan_in`` to ``scan_out`` with no idle spare on them, the routing layers and nothing on TopMetal2. It is a step of ``make ci``.
 
 **Reports.** Three targets report without a limit. ``make clock-idle-share`` gives, for every clock gate, regional subtree and ungated unit, the share of clocked edges at which no register behind it changes, in the full-load window of the workload run and in standby, ranked by register clock edges spent idle. It reads the activity of ``make power-ratio`` and refuses activity that ends before the run does. ``make cell-classes`` counts the cells that each stage of the last ``make final`` adds after synthesis by class, resizing apart, and fails if a stage database is missing. ``make timing-classes`` gives the worst setup slack of each path class of the timing plan on the routed layout at the slow corner.
 
-**Continuous integration.** ``make ci`` runs 13 steps and ends with ``ci: N passed, M failed``: the sign-off command's lock, design, bench, coverage and mutant checks, ``bench-blanked-bad``, ``bench-latency-rtl``, ``bench-latency-bad``, placement, equivalence of the placed netlist, the early sign-off of the placed DEF, ``check-floorplan`` with its three failing cases, and ``stream-loss-hold`` with its failing case. It took 10 minutes in a clean clone (r87).
+**Continuous integration.** ``make ci`` runs 14 steps and ends with ``ci: N passed, M failed``: the sign-off command's lock, design, bench, coverage and mutant checks, ``bench-blanked-bad``, ``bench-latency-rtl``, ``bench-latency-bad``, placement, equivalence of the placed netlist, the early sign-off of the placed DEF, ``check-floorplan`` with its four failing cases, and ``stream-loss-hold`` with its failing case. It took 10 minutes in a clean clone (r87).
 
 Release targets
 ---------------

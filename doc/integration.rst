@@ -6,7 +6,7 @@ Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the 
 Pin order
 ---------
 
-The pins of the south edge follow the ballout of the previous receiving card. The flow places every pin from the list below, in order along each edge (west to east on the south edge, south to north on the west edge), spread evenly over the span given in um from the core's origin. The list is included here from the file that the flow reads, so it cannot differ from the layout.
+The pins of the south edge follow the ballout of the previous receiving card. The flow places every pin from the list below, in order along each edge (west to east on the south edge, south to north on the west edge), spread evenly over a span that the pin script derives from the macro plan of the outline. The list is included here from the file that the flow reads, so it cannot differ from the layout. Release 3.0 keeps the order and the ports of release 2.1, and its spans, below, are new.
 
 .. literalinclude:: ../flow/pin_order.txt
    :language: none
@@ -19,14 +19,16 @@ The pins of the south edge follow the ballout of the previous receiving card. Th
      - Span (mm)
      - Pins
    * - South
-     - x 0.50 to 1.30
-     - ``clk_rx``, ``rst_rx_n``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tkeep[3:0]``, ``s_axis_tdata[31:0]``
+     - x 0.246 to 1.047 (die)
+     - ``clk_rx``, ``rst_rx_n``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tkeep[3:0]``, ``s_axis_tdata[31:0]``, at a pitch of 19.52 um
    * - South
-     - x 1.36 to 2.97
-     - For *p* from 0 to 7 ``port_r[p]``, ``port_g[p]``, ``port_b[p]``, then ``sh_clk``, ``port_lat``, ``port_oe_n``, ``port_row[2:0]``, then for *p* from 8 to 15 ``port_r[p]``, ``port_g[p]``, ``port_b[p]``
+     - x 1.107 to 2.710 (die)
+     - For *p* from 0 to 7 ``port_r[p]``, ``port_g[p]``, ``port_b[p]``, then ``sh_clk``, ``port_lat``, ``port_oe_n``, ``port_row[2:0]``, then for *p* from 8 to 15 ``port_r[p]``, ``port_g[p]``, ``port_b[p]``, at a pitch of 30.25 um
    * - West
-     - y 0.88 to 1.30
-     - ``clk_core`` at the height of channel C, ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y 0.866 to 1.288 (die)
+     - ``clk_core`` at the height of channel C, ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, at a pitch of 21.11 um
+
+The spans are those of the layout of r104, in millimeters from the die's lower left corner; the LEF in ``views/`` gives every pin's place. In release 2.1 they were x 0.51 to 1.31 and x 1.37 to 2.98 on the south edge and y 0.89 to 1.31 on the west edge of a die of 3,020.16 by 1,958.04 um.
 
 The pins of the south edge are on Metal2 and those of the west edge on Metal3. The TopMetal1 straps of VDD and VSS run north to south at a pitch of 37.8 um (see Power).
 
@@ -263,6 +265,19 @@ The smallest *T* that never blanks a live stream is ``ceil((G + w) / R)``, where
 A sender set up for release 1.1 must raise *T* by the ratio of the refresh lengths, 277 / 240 = 1.154 (exactly 9.615 / 8.333), rounded up. The value of 62 that these notes gave for a 60 Hz source under release 1.1 becomes 72. A value left as it was blanks a live stream: with *T* = 62 a 60 Hz source goes dark for 8 or 9 of every 69 or 70 refreshes. The largest value, 255, now serves sources down to about 16.3 Hz (61.2 ms), against about 14 Hz in release 1.1, so a release 1.1 value of 221 or more has no equivalent. When frames stop, the display goes dark between *T* and *T* + 1 refreshes after the last frame swap, and it lights again one to two refreshes after the first good frame end. A ``rst_rx_n`` reset marks the back frame damaged, so after it the display returns only with the second good frame.
 
 In release 1.1 the change was made in metal on the spare cells of release 1.0.1 (section Release 1.1 (history)). In release 2.0 it is part of the RTL and of the layout, and behaves the same in ``clk_core`` cycles.
+
+Release 3.0 (compact derivative)
+--------------------------------
+
+Release 3.0 is the block in a compact outline for a cost-down controller: a die of 2,749.92 by 1,719.90 um (4.730 mm\ :sup:`2`) against 3,020.16 by 1,958.04 um, with the same ports, the same pin order, the same function at the ports cycle for cycle and the same locked bench. It is not a drop-in. The chip must place the block again in its slot against the I/O strip, with the long edge south, and then:
+
+- route the packet stream and the port bus again to the new pin spans (Pin order), which moved west by 0.26 mm at the packet stream's west end and by 0.27 mm at the port bus's east end;
+- route ``clk_core``, ``rst_core_n`` and the scan ports again to the west edge, where ``clk_core`` now sits 0.866 mm above the die's lower edge;
+- put the chip grid's TopMetal2 straps across the block again, with one crossing for each of the block's TopMetal1 straps every 150 um as in release 2.1 (792 crossings a net in the block's IR analysis);
+- read the new timing models and LEF from ``views/``, since insertion, port timing and the pin places have changed;
+- leave TopMetal2 over the block to the chip grid and give the block its metal fill, as before.
+
+Release 3.0 is not signed off in this repository: the clock-tree rows are missed (README, Status), and release 2.1 stays the block to integrate until it is.
 
 Release 2.1
 -----------

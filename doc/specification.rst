@@ -244,7 +244,7 @@ The assertion of either reset pin is bounded by a maximum delay of 4.1 ns to eve
 Clock plan
 ----------
 
-``clk_core`` enters on the west edge at the height of channel C. A trunk of placed buffers runs east along channel C, with one riser north through the west corridor and channel V1 and one riser south through channel V2. The four regional gates are fixed at taps on the trunk before placement, and the tree builder builds each gated subtree from its tap. The tree is built with buffers up to 800 um apart, a slew aim of 70 ps, eight sinks a cluster, a skew bound of 0.3 ns and no cell weaker than ``buf_2`` or ``inv_2``. Releases 1.0 to 2.0 used a slew aim of 60 ps and six sinks a cluster, which brought insertion from 3.57 to 3.81 ns in r06 down to the figures of r21 and r66. With the capture gates of release 2.1 the weaker aim and the larger clusters draw less power for the same or less insertion (r70, r76, r78); an aim of 80 ps or more broke the 1024x64 offset or the typical-corner slew (r75, r77).
+``clk_core`` enters on the west edge at the height of channel C. A trunk of placed and held buffers runs east along channel C, with a riser north over row F1 to the cor gate and one south through channel V2 to the pb gate (see Trunk and balancing step). The fw, pb and cfg gates are fixed at taps before placement, and the cor gate is placed again before the tree, halfway across the span of its placed sinks. The tree builder builds each gated subtree from its tap, and a balancing step brings the branches to a common arrival. The tree is built with buffers up to 800 um apart, a slew aim of 90 ps, eight sinks a cluster, a skew bound of 0.3 ns and no cell weaker than ``buf_2`` or ``inv_2``. Releases 1.0 to 2.0 used a slew aim of 60 ps and six sinks a cluster, and release 2.1 70 ps, where 80 ps or more broke the 1024x64 offset or the typical-corner slew (r75, r77); in the compact outline 90 ps gives the cor subtree 0.23 ns less insertion (r96), and the ECO stage's clock steps take up the slew.
 
 .. list-table::
    :header-rows: 1
@@ -252,42 +252,42 @@ Clock plan
 
    * - Region
      - Gate
-     - Tap (x, y in um)
+     - Tap (x, y in um), release 3.0
      - Contents
      - Planned insertion (ns)
-     - Measured insertion, r21 (ns)
+     - Measured insertion, r104 (ns)
    * - fw
      - ``u_clock_ctrl.u_fw_gate``
-     - 1747.2, 888.3 (middle of channel C)
+     - 1483.2, 866.0 (middle of channel C)
      - Mapper, frame store, six frame banks
-     - 2.2
-     - 2.133 to 2.494
+     - 2.4
+     - 2.023 to 2.502
    * - cor
      - ``u_clock_ctrl.u_cor_gate``
-     - 1324.8, 1341.9 (foot of the north band above V1)
+     - 1351.0, 1318.3 (foot of the north band, halfway across its sinks)
      - Window buffer, lanes, gain table, corner turn
-     - 2.2
-     - 2.141 to 2.531
+     - 2.4
+     - 2.052 to 2.561
    * - pb
      - ``u_clock_ctrl.u_pb_gate``
-     - 2169.6, 34.0 (south end of V2)
+     - 1905.4, 35.3 (south end of V2)
      - Plane buffers, read capture and select
-     - 2.2
-     - 2.243 to 2.501
+     - 2.4
+     - 2.127 to 2.547
    * - cfg
      - ``u_clock_ctrl.u_cfg_gate``
-     - 310.1, 1341.9 (west part of the north band)
+     - 118.4, 866.0 (west corridor at the height of channel C)
      - Configuration unit
-     - 2.2
-     - 2.383 to 2.481
+     - 2.4
+     - 2.161 to 2.475
    * - ungated
      - none
-     - Trunk
+     - Trunk (``trunk_leaf`` at the centroid of its sinks)
      - Dispatch, sequencer control and row timer, port registers and ``sh_clk`` (behind their leaf gate), ``sh_clk`` divider, gate-enable flops, synchronizers
-     - 2.2
-     - 2.315 to 2.462
+     - 2.4
+     - 2.173 to 2.573
 
-Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r21 (release 1.0.1) with nominal-RC extraction, so it is an estimate; the regions of release 2.0 keep the same taps and planned insertion. The totals per domain:
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r104 with nominal-RC extraction, so it is an estimate. Releases 1.0 to 2.1 had the taps of the first outline (cor at 1324.8, 1341.9 and cfg at 310.1, 1341.9) and 2.2 ns planned. The totals per domain:
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +370,7 @@ On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, 
 Trunk and balancing step
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the compact outline of release 3.0 the trunk is placed by the first script of the clock-tree stage (``flow/clock_trunk.tcl``), before the tree builder runs, and its cells and nets are held, so that every tree built on the same placement gets the same trunk. Its buffers (``sg13g2_buf_16``) stand at places found from the core and the placed macros:
+In the compact outline of release 3.0 the trunk is placed by the first script of the clock-tree stage (``flow/clock_trunk.tcl``), before the tree builder runs, and its cells and nets are held, so that every tree built on the same placement gets the same trunk. Its buffers (``sg13g2_buf_16``) stand at places found from the core and the placed macros, and every regional gate is two or three buffers from the root multiplexer:
 
 .. list-table::
    :header-rows: 1
@@ -381,32 +381,24 @@ In the compact outline of release 3.0 the trunk is placed by the first script of
      - Drives
    * - ``trunk_root``
      - West corridor, at the height of channel C
-     - ``trunk_v1`` and the cfg gate
+     - ``trunk_v1``, ``trunk_leaf`` and the cfg gate
    * - ``trunk_v1``
      - Channel C at V1
-     - ``trunk_fw``, ``trunk_leaf`` and the cor gate (``trunk_v2`` when the cor tap lies nearer V2)
-   * - ``trunk_fw``
-     - Middle of channel C
-     - The fw gate and ``trunk_v2``
+     - ``trunk_v2``, the fw gate and the cor gate (the cor gate from ``trunk_v2`` when its tap lies nearer V2)
    * - ``trunk_v2``
      - Channel C at V2
-     - ``trunk_pb``
-   * - ``trunk_pb``
-     - V2, halfway between channel C and the south strip
      - The pb gate at the south end of V2
    * - ``trunk_leaf``
      - The centroid of the ungated sinks
      - The ungated leaf: every other load of the root multiplexer
-   * - ``trunk_cor``
-     - Beside the cor gate
-     - The three cor heads
-   * - ``trunk_cor_band``, ``trunk_cor_channel``, ``trunk_cor_south``
-     - The centroid of their loads in the band, in channel C, and in the macro channel nearer to their loads in the south strip
-     - The cor gate's loads in each part
 
-The fw and pb taps stay where they were (the middle of channel C and the south end of V2), and the cfg tap moves with the configuration unit into the west corridor at the height of channel C. The cor tap is derived from its placed sinks: it stands in channel C halfway across their span. Its sinks fill the band from the west to the east edge, and the corner turn's stage registers, the region's latest sinks, lie in channel C beside the trunk, so a tap at the foot of the band sent their clock up over row F1 and down again, and one tree below the gate branched at the region's centroid inside row F1 (15 levels below the gate against 11 in r82). The three heads give each part a tree of its own.
+The fw and pb taps stay where they were (the middle of channel C and the south end of V2), and the cfg tap moves with the configuration unit into the west corridor at the height of channel C. The cor tap is derived from its placed sinks: it stands at the foot of the band halfway across their span, since its sinks fill the band from the west to the east edge and a tap above V1 would leave its subtree up to 1.7 mm long. Its trunk wire crosses row F1 on the upper layers.
 
-The builder then builds a tree below every gate, head and the ungated leaf, with the settings above, and cannot balance them against each other. A balancing step over the whole domain follows (``flow/clock_balance.tcl``), before the macro offset step. At the slow corner on estimated wires it takes the latest mean arrival of the registers of any branch (the fw, pb and cfg gates, the three cor heads and the ungated leaf) as the common target, and pads every earlier branch with a chain of ``sg13g2_buf_2`` at its root, behind the gate, so that the padding stops with the gate in standby. A root that drives several loads gets one ``sg13g2_buf_16`` first. One buffer goes on each branch a round, until what a branch lacks is under 0.6 of what its last buffer added or 0.05 ns. The chains are then held.
+Three other plans were tried first and are recorded in the run record r88 to r105. With the builder's own tree from the placed taps, as in release 2.1, insertion after the tree was 2.74 ns (r92). A trunk five buffers deep to the pb gate with three held heads below the cor gate came out at 2.76 to 2.81 ns once routed, because the corner turn's slot gates clocked registers on both sides of row F1 (r94, r95). Two changes made the difference. The corner turn's stage registers are moved into channel C after global placement (``flow/corner_turn_stage.tcl``), so that no slot gate drives registers on both sides of the row. The builder's slew aim is 90 ps instead of 70 ps, which took the cor subtree's mean arrival after the tree from 2.534 to 2.300 ns (r96), and the ECO stage's clock steps take up the slew that this leaves on inner nets.
+
+The builder then builds a tree below every gate and the ungated leaf, with the settings above, and cannot balance them against each other. A balancing step over the whole domain follows (``flow/clock_balance.tcl``), before the macro offset step. At the slow corner on estimated wires it takes the latest mean arrival of the registers of any branch (the four regional gates and the ungated leaf) as the common target. A branch whose registers spread wider than the latest branch's gets a target lower by the difference, so that its last register does not pass the latest branch's last one, but never by more than 0.04 ns. The port registers and ``sh_clk``, behind their leaf gate on the ungated leaf, form a branch of their own with the full target, since the port bus is timed from the mean arrival and sh_clk missed hold at its pin by 0.056 ns while they arrived 0.3 ns early (r94). Every branch short of its target is padded at its root with ``sg13g2_buf_2``: behind a regional gate, so that the padding stops with the gate in standby, and in front of the ungated leaf's buffer and of the port gate, where one buffer behind them added 0.15 to 0.21 ns at once. One buffer goes on each branch a round, until what a branch lacks is under half of what its last buffer added or under 0.05 ns, and the chains are then held.
+
+Routing moved the branches apart again by up to 0.18 ns (r97), so the ECO stage runs the same step on routed wires: a branch more than 0.1 ns before the mean of the domain's registers gets one buffer, in at most two rounds. The ECO's offset step then works in a band from 0.30 to 0.38 ns, 0.05 ns over the specification's floor, because it read the routed offsets up to 0.045 ns over the clock-tree check (r100). A pin that finds no net of its subtree in the band within 400 um is delayed by a buffer in front of it, fed from higher up its branch where one buffer alone overshoots, and a pin that none of these brings into the band is reported and left to the clock-tree check.
 
 Regional arrival
 ~~~~~~~~~~~~~~~~
@@ -460,7 +452,7 @@ The clock-tree script prints each region's sinks, mean, target and difference at
      - 2.284
      -
 
-``make clock-tree-region-bad`` puts a delay cell in front of the clock pin of the fw gate on the routed layout. The fw region then arrives 0.219 ns after its target in functional mode and 0.217 ns in shift mode and fails in both, while insertion (2.554 and 2.578 ns) and skew (0.553 ns) stay within their limits, so only this check finds it.
+``make clock-tree-region-bad`` puts a delay cell in front of the clock pin of the fw gate on the routed layout. The fw region then arrives 0.219 ns after its target in functional mode and 0.217 ns in shift mode and fails in both, while insertion (2.554 and 2.578 ns) and skew (0.553 ns) stay within the specification's limits of 2.7 and 0.6 ns; the skew exceeds the release row of 0.55 ns by 0.003 ns, so ``make release-clock`` fails the same layout.
 
 Tree sizing
 ~~~~~~~~~~~
@@ -867,9 +859,9 @@ The main sizes and margins of the implementation are derived below from the macr
 
 **Macro area.** The 1024x64 macro is 784.48 by 336.46 um (0.264 mm\ :sup:`2`) and the 256x32 macro is 416.64 by 118.78 um (0.049 mm\ :sup:`2`). Eight of the first and one of the second take 2.16 mm\ :sup:`2`.
 
-**Core.** A row of three macros with two 60 um channels is 2,473 um long. From the 0.50 mm west corridor and with the 20 um halo at the east end, the row needs 2.994 mm, so the core is 3,000 um wide. Its height of 512 rows (1,935.36 um) gives 5.806 mm\ :sup:`2`, which holds the macros and about 0.92 mm\ :sup:`2` of cells at the target utilization of 53%. The routed layout of r08 has 0.975 mm\ :sup:`2` of cells and 2.161 mm\ :sup:`2` of macros, which is 54.0% (r10).
+**Core.** A row of three macros with two 60 um channels is 2,473.44 um long, and 2,493.44 um with the halo at its east end. The slot of release 3.0 allows a die of 2,750 by 1,720 um, which on the site and row grid and with the die-to-core margins of release 2.1 (10.08 um at each side, 11.34 um at the bottom and the top) gives a die of 2,749.92 by 1,719.90 um and a core of 5,687 sites by 449 rows, 2,729.76 by 1,697.22 um (4.633 mm\ :sup:`2`). The west corridor takes the rest of the width, 236.16 um on the site grid. The macros and the placed cells of r82 (0.910 mm\ :sup:`2`) fill it to 66.3%, the derivative's starting utilization; the first outline was 3,000 by 1,935.36 um at 53% (5.806 mm\ :sup:`2`).
 
-**Heights.** Each macro row is 336 um high. Row P (0.050 to 0.386 mm), row F0 (0.450 to 0.786 mm) and row F1 (0.970 to 1.306 mm) leave 184 um for channel C and 24 um to the north band, which keeps all halos inside the core and clear of the next row. The north band is then 605 um high.
+**Heights.** Each macro row is 336.46 um high. Row P stands at 50.00 um, 30 um above the south edge's halo line for the south strip, row F0 at 426.46 um on row P's halo, and row F1 at 946.46 um, which leaves channel C its 183.54 um. Row F1's halo ends at 1,302.92 um, so the north band is 394.30 um high. The first outline had rows at 50, 450 and 970 um with 23.54 um between the halos of rows P and F0 and a band of 605 um.
 
 **Macro pins.** The setup and hold of the 1024x64 macro per pin, read from the kit's Liberty views (``RM_IHPSG13_1P_1024x64_c2_bm_bist`` at the slow corner, 1.08 V and 125 C, and at the fast corner, 1.32 V and -55 C). Each range covers the whole table, rising and falling data, over clock transitions of 0.008 to 0.595 ns and data transitions of the same range; the column for a clock transition of 0.008 ns gives the first row of the tables alone. The setup of ``A_ADDR`` holds when the macro is enabled for a read or a write, that of ``A_WEN`` and ``A_REN`` when ``A_MEN`` is high, and that of ``A_DIN`` and ``A_BM`` on a write.
 
