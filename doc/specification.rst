@@ -589,20 +589,20 @@ Release 3.0 places the block in a compact outline for a cost-down controller. Th
      - FB_R0, FB_G0, FB_B0, directly above row P's halo
    * - Channel C
      - 0.22 to 2.73 by 0.78 to 0.93
-     - Bank address and data registers, read capture registers, the mapper, tie cells
+     - Bank address and data registers, read capture registers, the mapper, the corner turn's stage registers east of V1, tie cells
    * - Row F1
      - 0.22 to 2.73 by 0.93 to 1.30
      - FB_R1, FB_G1, FB_B1, aligned over row F0
    * - North band
      - 0 to 2.73 by 1.30 to 1.70
-     - Window buffer (west and center), lanes and gain-table registers (east of center), corner turn (east, above V2), gain table (north-east corner, 2.28 to 2.70 by 1.56 to 1.68)
+     - Window buffer (west and center), lanes and gain-table registers (east of center), gain table (north-east corner, 2.28 to 2.70 by 1.56 to 1.68)
    * - West corridor
      - 0 to 0.22 by 0 to 1.30
      - ``clk_core`` trunk entry, configuration unit, the mapper's write bus to channel C
 
 The row of three 1024x64 macros with its two 60 um channels and the east halo is 2,493.44 um long, so the corridor takes the rest of the core's width, 236.16 um on the site grid (216.16 um placeable beside column 0's halo). The 60 um gaps between the macro columns line up into two vertical channels. V1 runs between FB_R and FB_G at x 1.021 to 1.081 mm, and V2 runs between FB_G and FB_B, and between PB0 and PB1, at x 1.865 to 1.925 mm. Each macro keeps a 20 um halo. Soft placement blockages keep logic out of the mouths of the two channels. Row P stands 30 um above the core's south edge with its halo, row F0 stands on row P's halo (the 23.5 um gap of release 2.1 is closed), and channel C keeps its 183.54 um between rows F0 and F1.
 
-The frame banks block Metal1 to Metal4, and the corner turn's 48-bit plane words must reach the plane buffers' pins on their south edge. V2 is the only route that does not cross a macro, and it ends between the two plane buffers. The corner turn is therefore placed at the north end of V2, and its write bus (48 data bits, 10 address bits and the enables) is registered there and again in the south strip.
+The frame banks block Metal1 to Metal4, and the corner turn's 48-bit plane words must reach the plane buffers' pins on their south edge. V2 is the only route that does not cross a macro, and it ends between the two plane buffers. The corner turn's stage registers are therefore placed in channel C east of V1, between the lanes, whose values cross row F1 on the upper layers, and V2, and its write bus (48 data bits, 10 address bits and the enables) is registered at V2 and again in the south strip. The placer split stage 0 between the band and the channel, so the flow moves every stage register above the channel into it after global placement, which keeps each slot's clock tree on one side of row F1.
 
 Channel C holds only the bank interface, because all bank signal pins of rows F0 and F1 sit on its edges. Its cell density must stay at or under 55%. The window buffer (3,072 flops) and its select would have filled the channel to about 69%, so they are placed in the north band beside the lanes. The three captured 64-bit bank words cross row F1 on TopMetal1, with a register at each end, which adds 2 cycles to every refill and is counted in the row schedule.
 
@@ -674,7 +674,7 @@ The smaller core loses 1.17 mm\ :sup:`2` against release 2.1, and the corridor a
      - 32.4%
      -
 
-In r82 the north band holds the window buffer and the sequencer (0.262 mm\ :sup:`2`), the configuration unit (0.135), the lanes (0.135), the gain-table registers (0.043) and repair buffers (0.036). At 1.004 mm\ :sup:`2` free it could not keep the configuration unit beside the rest without reaching 61%. The budget therefore moves the configuration unit (0.157 mm\ :sup:`2` in all) to the west corridor and the packet area, which it writes from and which are lightly filled, and keeps the gain table in the band, at its east end beside the lanes that read it. The band then holds 0.480 mm\ :sup:`2`, 47.8%.
+In r82 the north band holds the window buffer and the sequencer (0.262 mm\ :sup:`2`), the configuration unit (0.135), the lanes (0.135), the gain-table registers (0.043) and repair buffers (0.036). At 1.004 mm\ :sup:`2` free it could not keep the configuration unit beside the rest without reaching 61%. The budget therefore moves the configuration unit (0.157 mm\ :sup:`2` in all) to the west corridor and the packet area, which it writes from and which are lightly filled, and keeps the gain table in the band, at its east end beside the lanes that read it. The band then holds 0.480 mm\ :sup:`2`, 47.8%. The placement of r104 holds 0.453 mm\ :sup:`2` in the band (45.1%), 0.106 in the corridor (37.4%), 0.194 in channel C (53.8%, with the corner turn's stage registers, see above, and 0.029 mm\ :sup:`2` of the configuration unit at its west end) and 0.132 in the packet area (38.4%). No fence holds the configuration unit, since fences spread their members evenly over the whole region and drove the lanes out of the band (r89).
 
 The band's density limit is derived as channel C's is. The tree, the hold repair and the spare cells add about 7% to the cells of a region after placement (0.910 mm\ :sup:`2` placed against 0.974 routed in r82), so a region placed at 55% ends at about 59%, one point over the placement density of 58% at which the flow spreads the cells. The band is held to 55% at placement, like channel C, and both are checked by ``make check-floorplan``, which takes its windows from the sign-off level (``[vars]`` of ``signoff/coquina_sfmt_compact.toml``).
 
@@ -1048,6 +1048,61 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
 
 The results below are those of the layout of release 1.0.1 (r21) unless another run is named, and the targets hold for releases 2.0 and 2.1 at 8.333 ns. Release 2.1 adds its release rows, which ``make release-clock``, ``make release-power`` and ``make release-slack`` hold, and its results are named r82. The results of release 2.0 that only its sign-off run gives, among them the final setup and hold slack, the power, standby against full load, the cell counts and the chain lengths, are given in *Release history*, section Release 2.0. The clock figures of r31 are given under Clock plan, and its slack by path class under Sizes and margins.
 
+The compact outline of release 3.0 holds every target below and the release rows of release 2.1, and adds the rows of its own. Its results come from the layout r104 and its sign-off run r105:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 32 22
+
+   * - Target of release 3.0
+     - Limit
+     - Result (r104, r105)
+     - Checked by
+   * - Die area, width, height
+     - 4.73 mm2, 2,750 um, 1,720 um
+     - 4.730 mm2, 2,749.92 by 1,719.90 um
+     - ``make signoff`` (goals)
+   * - Placed cells
+     - 62,000
+     - 42,612
+     - ``make signoff`` (goals)
+   * - Utilization, cells and macros over the core
+     - 65.3% to 70.3% around 66.3%
+     - 67.52%
+     - ``make utilization``, ``make check-floorplan``
+   * - North band and channel C cell density after placement
+     - 55% each
+     - 45.1% and 53.8%
+     - ``make check-floorplan``
+   * - Regional mean arrival against the domain's, both modes
+     - 0.12 ns
+     - +0.074 ns at worst (pb)
+     - ``make clock-tree``
+   * - ``clk_core`` and ``scan_clk`` insertion / skew (release rows)
+     - 2.65 / 0.55 ns
+     - 2.573 / 0.550 and 2.597 / 0.550 ns
+     - ``make release-clock``
+   * - 1024x64 clock offset
+     - 0.25 to 0.4 ns
+     - 0.218 to 0.375 ns, u_bank_0b at 0.246 and u_bank_0r at 0.218 ns (not met)
+     - ``make clock-tree``
+   * - Clock-path slew at the typical corner
+     - 150 ps
+     - 188 ps, 8 pins over (not met)
+     - ``make clock-tree``
+   * - Power in the workload run, standby against full load
+     - 20.8 mW, 15%
+     - 19.67 mW, 13.3%
+     - ``make release-power``, ``make power-ratio``
+   * - Setup / hold slack (release rows)
+     - +0.10 / +0.028 ns
+     - +0.173 / +0.043 ns
+     - ``make release-slack``
+   * - Static IR drop per rail
+     - 3%
+     - 0.043%
+     - ``make signoff``
+
 .. list-table::
    :header-rows: 1
    :widths: 30 14 34 22
@@ -1154,6 +1209,8 @@ The results below are those of the layout of release 1.0.1 (r21) unless another 
 
 Verification limits
 -------------------
+
+The compact layout of release 3.0 (r104) passes the sign-off command (r105, SIGNOFF PASS, 31 passed) and every own check but the clock-tree check, which fails on two 1024x64 clock offsets under 0.25 ns and on eight clock-path pins over 150 ps at the typical corner after three clock plans (run record r88 to r105). That miss is listed in ``signoff/pending``, so release 3.0 is not cut, the kit's extra DRC rules and a clean-clone release run were not run on it, and release 2.1 stands.
 
 Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebuilds the same layout (r22). Release 1.1 adds the stream-loss change in metal on that layout; its own targets, masks from Metal4 up unchanged among them, and every own check that applies to it are met on its layout (r27), which a clean clone rebuilds (r29). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the same layout from a configuration of their own and found no marker under 862 rules, in 136 minutes, most of it in the extra deck, which runs flat on one core. On the 1.0 layout, with about 627,000 one- and two-site fill cells, they had not finished after three hours. On the first layout of release 2.0 (r48, rebuilt by a clean clone in r56) every target was met but the clock-path slew at the typical corner, and the extra rules found no marker under 862 rules, in 117 minutes. On its release layout r65 every target is met (r66, and r67 from a clean clone; see Clock plan, Tree sizing), and the extra rules found no marker under 862 rules, in 146 minutes (r68). On the layout of release 2.1 every target and every release row is met (r82 in the work tree; r83 and r86 from clean clones under the release bars, each with the same DEF), and the extra rules found no marker under 862 rules, in 154 minutes (r84). Its first sign-off, r81, failed the electrical check on a capture-gate enable at 2.586 ns against its slew limit of 2.507 ns and a plane-buffer address flop at 314.8 fF against 300 fF, which the ECO stage now buffers (see Tree sizing and the run record r69 to r80). No run checks metal density: the sign-off command notes that it was not checked, and the block carries no metal fill, which is left to the chip's fill step.
 

@@ -101,4 +101,19 @@ In r99 pb was five trunk buffers deep and the latest branch once routed. r100 dr
      - 11
      - 8
 
-r103's offsets sit either side of the ECO's band: one frame bank at 0.257 ns on the stage's own timing with no net of its subtree in the band, and one at 0.420 ns that a buffer takes to 0.269 ns. A band up to 0.43 ns (r103 with ``offset_high`` raised) left two frame banks at 0.415 and 0.419 ns, over the ceiling, and was not kept. r104 is r103 rebuilt in the work tree at eight threads (DEF b9c30e7a...), and r105 its sign-off run.
+r103's offsets sit either side of the ECO's band: one frame bank at 0.257 ns on the stage's own timing with no net of its subtree in the band, and one at 0.420 ns that a buffer takes to 0.269 ns. A band up to 0.43 ns (r103 with ``offset_high`` raised) left two frame banks at 0.415 and 0.419 ns, over the ceiling, and was not kept. r104 is r103 rebuilt in the work tree at eight threads (DEF b9c30e7a...), with the same figures. r105 (``make signoff SIGNOFF_FLAGS=--record`` at 8ca70b3, 41 minutes) gave ``SIGNOFF PASS coquina_sfmt_compact: 31 passed; not applicable: levels, faults, record``:
+
+::
+
+  power_mw 19.669   setup_slack_ns 0.173277   hold_slack_ns 0.043495   ir_drop_pct 0.043
+  placed_cells 42612   cell_area_um2 967322   die 2749.92 x 1719.90 um   mutants 86.7% / 90%
+  standby 1.506 mW against full load 11.347 mW: 13.3% (limit 15%)
+  utilization: PASS, 67.52% within 65.3 to 70.3% around the starting 66.3%
+  clock tree (slow): FAIL, u_frame_store.u_bank_0b.u_macro clock offset 0.246 ns under 0.25 ns
+  clock tree (slow): FAIL, u_frame_store.u_bank_0r.u_macro clock offset 0.218 ns under 0.25 ns
+  clock tree (typ): FAIL, 8 clock-path pins over 150 ps at the typical corner
+  own checks: 13 passed, 2 failed
+
+``make release-clock`` failed in r105 only because ``make clock-tree`` stopped after functional mode; with both modes run (733c745) it passes on the same layout with 2.573 / 0.550 ns (``clk_core``) and 2.597 / 0.550 ns (``scan_clk`` in shift mode), every region within 0.12 ns in both modes (pb +0.074 ns at worst) and ``clk_rx`` at 1.164 / 0.041 ns. The slow-corner tree slew, recorded only, is 237 ps at worst with 300 pins over 150 ps (168 ps and 59 pins in r82).
+
+The clock-tree row is missed after three clock plans: the builder's own tree from placed taps (r92), a held trunk with cor heads (r94, r95) and the held trunk two or three buffers deep with the corner turn's stages in channel C and a 90 ps aim (r97 to r104). It stands in ``signoff/pending`` with these figures, no release was cut from r104, and the kit's extra DRC rules were not run on it. Not run either: a clean-clone ``make signoff SIGNOFF_FLAGS=--release``, since the release bar allows no open item.

@@ -627,3 +627,183 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - n/a
      - n/a
      - r69_power_recovery
+   * - r88
+     - 6ffd0f6, release 2.1 rebuilt
+     - placement, region budget by unit
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3.071
+     - r88_compact_derivative
+   * - r89
+     - compact outline, configuration unit fenced
+     - placement: lanes driven out of the band, channel C 55.6%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3.086
+     - r88_compact_derivative
+   * - r90
+     - no fence, gain table north-east, density 0.62
+     - placement: channel C 56.5%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3.078
+     - r88_compact_derivative
+   * - r91
+     - density 0.58
+     - placement: band 46.5%, channel C 49.0%
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3.074
+     - r88_compact_derivative
+   * - r92
+     - r91, builder's own tree
+     - clock tree: 2.74 ns by the estimate
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r88_compact_derivative
+   * - r93
+     - fences of the configuration unit and the corner turn
+     - placement: band 57.4%, or -7.65 ns
+     - -7.65
+     - -144.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r88_compact_derivative
+   * - r94
+     - held trunk, cor heads, balancing step
+     - routed: 2.764 / 0.713 ns, regions and offset missed
+     - n/a
+     - n/a
+     - -0.056
+     - 298 over adjusted capacity
+     - 0
+     - n/a
+     - r88_compact_derivative
+   * - r95
+     - corner turn's stages into channel C
+     - routed before ECO: 2.813 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - r88_compact_derivative
+   * - r96
+     - slew aim 80 and 90 ps
+     - clock tree: cor mean 2.331 and 2.300 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r88_compact_derivative
+   * - r97
+     - slew aim 90 ps, cor tap at the band's foot
+     - routed: 2.533 / 0.578 ns
+     - +0.030
+     - 0
+     - +0.045
+     - n/a
+     - 0
+     - n/a
+     - r88_compact_derivative
+   * - r98
+     - ECO offset fallbacks, routed balancing, reset synchronizer at its pin
+     - routed: 2.593 to 2.718 ns, skew 0.638 to 0.735 ns
+     - +0.030
+     - 0
+     - +0.045
+     - n/a
+     - 0
+     - n/a
+     - r88_compact_derivative
+   * - r99
+     - 15e21fc
+     - SIGNOFF PASS (31); own checks 13 of 15; release-slack missed (+0.017 ns)
+     - +0.017
+     - 0
+     - +0.038
+     - n/a
+     - 0
+     - 3.124
+     - r88_compact_derivative
+   * - r100
+     - trunk two or three buffers deep (four threads)
+     - routed: 2.643 / 0.527 ns, every region within 0.12 ns
+     - +0.176
+     - 0
+     - +0.080
+     - n/a
+     - 0
+     - n/a
+     - r88_compact_derivative
+   * - r101
+     - buffer of its own for the ungated leaf
+     - routed: 2.529 / 0.669 ns, taken out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - r88_compact_derivative
+   * - r102
+     - trunk nets as clock nets
+     - routed: 2.561 / 0.538 ns
+     - +0.160
+     - 0
+     - +0.080
+     - n/a
+     - 0
+     - n/a
+     - r88_compact_derivative
+   * - r103
+     - routed balancing step
+     - routed: 2.573 / 0.550 ns, two offsets and 8 typical slews missed
+     - +0.162
+     - 0
+     - +0.080
+     - n/a
+     - 0
+     - n/a
+     - r88_compact_derivative
+   * - r104
+     - 89ca33a, eight threads
+     - final, DEF b9c30e7a..., as r103
+     - +0.162
+     - 0
+     - +0.080
+     - about 270 edges over adjusted capacity, free tracks
+     - 0
+     - 3.128
+     - r88_compact_derivative
+   * - r105
+     - 8ca70b3
+     - SIGNOFF PASS (31), own checks 13 of 15, release-power and release-slack met
+     - +0.173
+     - 0
+     - +0.043
+     - n/a
+     - 0
+     - 3.128
+     - r88_compact_derivative
