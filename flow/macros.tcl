@@ -45,7 +45,11 @@ foreach {name column row orientation} {
 set gain RM_IHPSG13_1P_256x32_c2_bm_bist
 set inst [find_macro $gain *]
 lassign [master_size $gain] gain_width gain_height
-place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $halo - $gain_width}] [expr {$core_top - $halo - $gain_height}]] -orientation R0
+# The corner is taken down to the site and row grid less one site and one row, since the placer
+# rounds a macro's place and at the exact corner it left the halo 0.26 um outside the core.
+set gain_x [expr {$core_x + (floor(($core_right - $halo - $gain_width - $core_x) / 0.48) - 1) * 0.48}]
+set gain_y [expr {$core_y + (floor(($core_top - $halo - $gain_height - $core_y) / 3.78) - 1) * 3.78}]
+place_macro -macro_name [$inst getName] -location [list $gain_x $gain_y] -orientation R0
 
 # halos as hard blockages
 foreach inst [$block getInsts] {

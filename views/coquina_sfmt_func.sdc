@@ -15,234 +15,234 @@ create_generated_clock -name sh_clk -source [get_ports {clk_core}] -divide_by 4 
 set_clock_uncertainty -setup 0.2900 sh_clk
 set_clock_uncertainty -hold 0.0500 sh_clk
 set_propagated_clock [get_clocks {sh_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[5].data[27]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[0].port_word[156]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[2].data[32]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.column_high[42]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
     -to [list [get_pins {u_cdc_fifo.g_read_sync[0].u_sync.stage1$_DFF_PP0_/D}]\
@@ -278,7 +278,6 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_cdc_fifo.storage[0].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P__1257}]\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
@@ -286,9 +285,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P__1264}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P__1267}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
@@ -300,6 +301,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P__1277}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
@@ -307,15 +309,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P__1281}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P__1288}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
@@ -327,12 +332,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P__1301}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P__1306}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
@@ -344,7 +350,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P__1317}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
@@ -356,42 +361,41 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P__1333}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P__1334}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P__1339}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P__1343}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P__1345}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P__1346}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P__1348}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P__1350}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P__1354}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P__1355}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P__1356}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
@@ -411,12 +415,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P__1372}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P__1374}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P__1375}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P__1376}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
@@ -430,6 +434,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P__1389}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].u_gate.u_cell}]\
@@ -440,7 +445,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P__1398}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
@@ -462,18 +466,17 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P__1419}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P__1420}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P__1422}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P__1426}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P__1427}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
@@ -483,22 +486,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P__1436}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P__1439}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P__1440}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P__1446}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P__1448}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
@@ -510,24 +511,24 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P__1459}]\
            [get_cells {u_cdc_fifo.storage[14].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P__1460}]\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1463}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P__1464}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P__1465}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P__1466}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P__1468}]\
            [get_cells {u_cdc_fifo.storage[15].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P__1472}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
@@ -535,74 +536,77 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P__1479}]\
            [get_cells {u_cdc_fifo.storage[15].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P__1484}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P__1485}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P__1489}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P__1499}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P__1503}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P__1504}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P__1506}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P__1508}]\
            [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P__1511}]\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P__1517}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P__1522}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P__1525}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P__1526}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P__1532}]\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P__1535}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
@@ -624,12 +628,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P__1555}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P__1558}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P__1559}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].u_gate.u_cell}]\
@@ -638,14 +641,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P__1566}]\
            [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P__1567}]\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P__1569}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P__1572}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
@@ -655,6 +658,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P__1581}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
@@ -678,11 +682,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P__1602}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P__1605}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
@@ -700,6 +702,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[33]$_DFF_P__1622}]\
            [get_cells {u_cdc_fifo.storage[4].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[5]$_DFF_P_}]\
@@ -710,11 +713,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[5].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P__1631}]\
            [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P__1633}]\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P__1636}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
@@ -723,17 +729,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P__1644}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P__1646}]\
            [get_cells {u_cdc_fifo.storage[5].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P__1648}]\
            [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P__1651}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P__1652}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
@@ -742,11 +747,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P__1660}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P__1663}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
@@ -758,7 +761,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P__1672}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P__1674}]\
@@ -769,22 +771,20 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P__1683}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P__1689}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P__1693}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
@@ -802,9 +802,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P__1709}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P__1711}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
@@ -819,7 +819,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P__1724}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
@@ -834,33 +833,36 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P__1737}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P__1739}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P__1741}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P__1747}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P__1749}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P__1750}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P__1752}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P__1753}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P__1754}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P__1760}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
@@ -870,36 +872,33 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1776}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1779}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P__1781}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P__1789}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
@@ -932,7 +931,6 @@ set_false_path -hold\
 set_false_path -hold\
     -from [list [get_cells {u_cdc_fifo.storage[0].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[10]$_DFF_P__1257}]\
            [get_cells {u_cdc_fifo.storage[0].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
@@ -940,9 +938,11 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P__1264}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P__1267}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
@@ -954,6 +954,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P__1277}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
@@ -961,15 +962,18 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P__1281}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P__1288}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
@@ -981,12 +985,13 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P__1301}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P__1306}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
@@ -998,7 +1003,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P__1317}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[6]$_DFF_P_}]\
@@ -1010,42 +1014,41 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[11]$_DFF_P__1326}]\
            [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[12]$_DFF_P__1327}]\
            [get_cells {u_cdc_fifo.storage[11].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P__1333}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P__1334}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[23]$_DFF_P__1339}]\
            [get_cells {u_cdc_fifo.storage[11].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P__1343}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P__1345}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P__1346}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P__1348}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P__1350}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P__1354}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P__1355}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P__1356}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
@@ -1065,12 +1068,12 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P__1372}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P__1374}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P__1375}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P__1376}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
@@ -1084,6 +1087,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P__1389}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].u_gate.u_cell}]\
@@ -1094,7 +1098,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[15]$_DFF_P__1398}]\
            [get_cells {u_cdc_fifo.storage[13].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[18]$_DFF_P_}]\
@@ -1116,18 +1119,17 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P__1419}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P__1420}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P__1422}]\
            [get_cells {u_cdc_fifo.storage[13].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P__1426}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P__1427}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[13]$_DFF_P_}]\
@@ -1137,22 +1139,20 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P__1436}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P__1439}]\
            [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[22]$_DFF_P__1440}]\
            [get_cells {u_cdc_fifo.storage[14].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P__1443}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P__1446}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P__1448}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
@@ -1164,24 +1164,24 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P__1459}]\
            [get_cells {u_cdc_fifo.storage[14].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P__1460}]\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1463}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P__1464}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P__1465}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P__1466}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P__1468}]\
            [get_cells {u_cdc_fifo.storage[15].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P__1472}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
@@ -1189,74 +1189,77 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[27]$_DFF_P__1479}]\
            [get_cells {u_cdc_fifo.storage[15].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P__1484}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P__1485}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P__1489}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P__1499}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P__1503}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P__1504}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P__1506}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P__1508}]\
            [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P__1511}]\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[29]$_DFF_P__1515}]\
            [get_cells {u_cdc_fifo.storage[1].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[30]$_DFF_P__1517}]\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P__1520}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P__1522}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P__1525}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P__1526}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[13]$_DFF_P__1532}]\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P__1535}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
@@ -1278,12 +1281,11 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P__1555}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P__1558}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P__1559}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].u_gate.u_cell}]\
@@ -1292,14 +1294,14 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P__1566}]\
            [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P__1567}]\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P__1569}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P__1572}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[21]$_DFF_P_}]\
@@ -1309,6 +1311,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P__1581}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
@@ -1332,11 +1335,9 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P__1602}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P__1605}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
@@ -1354,6 +1355,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[33]$_DFF_P__1622}]\
            [get_cells {u_cdc_fifo.storage[4].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[5]$_DFF_P_}]\
@@ -1364,11 +1366,14 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[5].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P__1631}]\
            [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P__1633}]\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P__1636}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
@@ -1377,17 +1382,16 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[22]$_DFF_P__1644}]\
            [get_cells {u_cdc_fifo.storage[5].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P__1646}]\
            [get_cells {u_cdc_fifo.storage[5].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P__1648}]\
            [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P__1651}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P__1652}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
@@ -1396,11 +1400,9 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P__1660}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P__1663}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
@@ -1412,7 +1414,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P__1672}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P__1674}]\
@@ -1423,22 +1424,20 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P__1683}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P__1689}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P__1693}]\
            [get_cells {u_cdc_fifo.storage[6].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[8]$_DFF_P_}]\
@@ -1456,9 +1455,9 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P__1709}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P__1711}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
@@ -1473,7 +1472,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P__1724}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
@@ -1488,33 +1486,36 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P__1737}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P__1739}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P__1741}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P__1747}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P__1749}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P__1750}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P__1752}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P__1753}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P__1754}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P__1760}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
@@ -1524,36 +1525,33 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1776}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1779}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P__1781}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P__1789}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
