@@ -397,7 +397,7 @@ Findings C1 to C6 come from the review of the compact-derivative plan, and their
    * - C3
      - A trunk fixed at floorplan time, with the builder building only below it, left the regions unbalanced. An enable flop on a leaf built alone arrived at about 1.5 ns against 2.387 ns for the latest sink, about 0.9 ns of skew against the row of 0.55 ns.
      - serious
-     - The trunk is placed and held by the first step of the clock-tree stage, two or three buffers deep to every gate. After the subtree builds a balancing step pads every early branch at its root to the latest branch's mean at the slow corner, before the offset step, and again on routed wires for a branch more than 0.1 ns early. The cor tap stands at the band's foot halfway across its placed sinks, and the corner turn's stage registers are moved into channel C so that no slot gate clocks registers on both sides of row F1. Each region's mean register arrival must lie within 0.12 ns of the domain's (specification, Trunk and balancing step and Regional arrival). In r104 every region is within 0.12 ns in both modes.
+     - The trunk is placed and held by the first step of the clock-tree stage, two or three buffers deep to every gate. After the subtree builds a balancing step pads every early branch at its root to the latest branch's mean at the slow corner, before the offset step, and again on routed wires for a branch more than 0.1 ns early. The cor tap stands at the band's foot halfway across its placed sinks, and the corner turn's stage registers are moved into channel C so that no slot gate clocks registers on both sides of row F1. Each region's mean register arrival must lie within 0.12 ns of the domain's (specification, Trunk and balancing step and Regional arrival). In r104 every region is within 0.12 ns in both modes; in r106, after the gain table moved by one site and one row, pb and cfg lie 0.124 and 0.141 ns off and the miss is listed.
      - ``make clock-tree``, ``make clock-tree-region-bad``, ``make release-clock``
    * - C4
      - The corridor of about 237 um did not fit. The row of three 1024x64 macros with its channels and east halo needs 2,493.44 um of the 2,729.76 um core, so column 2's halo would have ended 0.68 um outside it. The pin spans of release 2.1 would have put the last 8 port-bus pins off the new core.
@@ -417,7 +417,7 @@ Findings C1 to C6 come from the review of the compact-derivative plan, and their
    * - C7
      - The padding of the ungated leaf runs in standby. The specification puts every chain behind its gate so that it stops with the gate, but the ungated leaf has no gate. It leaves the trunk at ``trunk_v1``, three held ``buf_16`` stages and about 1.7 mm of trunk ahead of the pb gate (452 + 392 + 448 + 382 um by way of ``trunk_fw``, ``trunk_v2`` and ``trunk_pb``), and it was already the earliest region of r82 (0.030 ns before the target), so it is the branch most surely padded. As the step is written, a root that drives several loads gets a ``buf_16`` first. From the kit's typical Liberty a ``buf_16`` at 120 MHz draws about 0.021 mW (about 0.15 pJ of internal energy a cycle and 17 fF of input pin) and a ``buf_2`` about 0.003 mW. A ``buf_16`` and four ``buf_2`` then add 0.033 mW to both runs, which takes the ratio of r82 from 14.6% to 1.679 / 11.333 = 14.8% and leaves 0.021 mW of standby margin (0.15 x 11.333 - 1.679).
      - serious
-     - The ungated chain is made of ``buf_2`` alone, in front of the input of ``trunk_leaf``, so no ``buf_16`` is added on an ungated net, and the class breakdown of ``make power-ratio`` lists the trunk, its ungated leaves and the gates' subtrees apart. Standby was 13.5% on the first tree of the new outline and 12.4% on the layout of r99, against 15%.
+     - The ungated chain is made of ``buf_2`` alone, in front of the input of ``trunk_leaf``, so no ``buf_16`` is added on an ungated net, and the class breakdown of ``make power-ratio`` lists the trunk, its ungated leaves and the gates' subtrees apart. Standby was 13.5% on the first tree of the new outline, 12.4% in r99 and 12.6% in r107, against 15%.
      - ``make power-ratio``, ``make clock-tree``
    * - C8
      - The regional arrival window does not fit the skew row. One region may lie 0.12 ns before the domain mean and another 0.12 ns after it, and a 1024x64 clock pin may be 0.40 ns ahead of its capture flops. A layout that meets both rules can therefore have a macro clock pin 0.12 + 0.12 + 0.40 = 0.64 ns ahead of a register, over the row of 0.55 ns and the limit of 0.6 ns, before any spread inside a region. The failing case does not show what it claims either. ``make clock-tree-region-bad`` moves the fw region 0.219 ns late with 0.553 ns of skew, which already fails the release row of 0.55 ns in ``make release-clock``, so the regional check is not the only one to find it.
@@ -427,7 +427,7 @@ Findings C1 to C6 come from the review of the compact-derivative plan, and their
    * - C9
      - Channel C holds more than the bank interface. The specification's floorplan places the corner turn at the north end of V2 and keeps channel C for the bank interface, while its clock plan, the trunk script and the trial placement put the corner turn's stage registers in channel C. In that placement channel C holds 0.0799 mm\ :sup:`2` of the corner turn and 0.0286 mm\ :sup:`2` of the configuration unit, 0.108 of its 0.177 mm\ :sup:`2` of cells, and the band only 0.0184 mm\ :sup:`2` of the corner turn. The floorplan check passes it on density alone (49.0%). The configuration registers in channel C lie across frame bank ``u_bank_0r`` from the rest of their unit in the packet area, the arrangement whose leaf-gate nets ran round ``u_bank_1r`` and broke the clock-path slew in r48 (162 to 205 ps at the typical corner).
      - minor
-     - The floorplan places the corner turn's stage registers in channel C east of V1, where a script moves them after global placement, and the region budget gives channel C by unit (53.8% after placement in r104). No fence keeps the configuration unit out of the channel: fences placed their members evenly over the whole region and drove the lanes out of the band (r89) or left -7.65 ns of slack (r93), so 0.029 mm\ :sup:`2` of the configuration unit stays in the channel's west end, and the floorplan check holds the channel's density only.
+     - The floorplan places the corner turn's stage registers in channel C east of V1, where a script moves them after global placement, and the region budget gives channel C by unit (49.9% after placement in r106). No fence keeps the configuration unit out of the channel: fences placed their members evenly over the whole region and drove the lanes out of the band (r89) or left -7.65 ns of slack (r93), so 0.019 mm\ :sup:`2` of the configuration unit stays in the channel's west end, and the floorplan check holds the channel's density only.
      - ``make check-floorplan``, ``make clock-tree``
    * - C10
      - The floorplan stops at the pins. The draft pin script reads a group name (stream, port or test) from each group line of the pin order and takes the span from the macro plan, but the pin order of release 2.1, which the derivative keeps, carries spans in those lines (``south 500 1300``). The script stops at the first group with ``pin group 500 has no span``.

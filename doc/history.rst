@@ -6,7 +6,7 @@ Releases 1.0, 1.0.1 and 1.1 of Coquina-SFMT run ``clk_core`` at 104 MHz (9.615 n
 Compact derivative (release 3.0, not released)
 ----------------------------------------------
 
-Release 3.0 moves the block into a die of 2,749.92 by 1,719.90 um for a cost-down controller, with the ports, pin order, function and targets of release 2.1. Its layout r104 (DEF SHA-256 b9c30e7a...) gave SIGNOFF PASS for ``coquina_sfmt_compact`` in the work tree at commit 8ca70b3 (r105), with 19.67 mW, setup +0.173 ns, hold +0.043 ns and standby at 13.3%, but the clock-tree check fails on two 1024x64 clock offsets and the typical-corner clock slew, so no release was cut. The runs are in run record r88 to r105.
+Release 3.0 moves the block into a die of 2,749.92 by 1,719.90 um for a cost-down controller, with the ports, pin order, function and targets of release 2.1. Its layout r106 (DEF SHA-256 89e7c11f...) gave SIGNOFF PASS for ``coquina_sfmt_compact`` in the work tree at commit 633da53 (r107), with 19.23 mW, setup +0.062 ns, hold +0.032 ns and standby at 12.6%, but the clock-tree check and the release rows of skew and setup fail, so no release was cut. The runs are in run record r88 to r108.
 
 Release 2.1
 -----------

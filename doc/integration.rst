@@ -28,7 +28,7 @@ The pins of the south edge follow the ballout of the previous receiving card. Th
      - y 0.866 to 1.288 (die)
      - ``clk_core`` at the height of channel C, ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, at a pitch of 21.11 um
 
-The spans are those of the layout of r104, in millimeters from the die's lower left corner; the LEF in ``views/`` gives every pin's place. In release 2.1 they were x 0.51 to 1.31 and x 1.37 to 2.98 on the south edge and y 0.89 to 1.31 on the west edge of a die of 3,020.16 by 1,958.04 um.
+The spans are those of the layouts r104 and r106, in millimeters from the die's lower left corner; the LEF in ``views/`` gives every pin's place. In release 2.1 they were x 0.51 to 1.31 and x 1.37 to 2.98 on the south edge and y 0.89 to 1.31 on the west edge of a die of 3,020.16 by 1,958.04 um.
 
 The pins of the south edge are on Metal2 and those of the west edge on Metal3. The TopMetal1 straps of VDD and VSS run north to south at a pitch of 37.8 um (see Power).
 
@@ -277,7 +277,7 @@ Release 3.0 is the block in a compact outline for a cost-down controller: a die 
 - read the new timing models and LEF from ``views/``, since insertion, port timing and the pin places have changed;
 - leave TopMetal2 over the block to the chip grid and give the block its metal fill, as before.
 
-Release 3.0 is not signed off in this repository: the clock-tree rows are missed (README, Status), and release 2.1 stays the block to integrate until it is.
+Release 3.0 is not signed off in this repository: the clock-tree rows and the setup release row are missed (README, Status), and release 2.1 stays the block to integrate until it is.
 
 Release 2.1
 -----------

@@ -255,39 +255,39 @@ Clock plan
      - Tap (x, y in um), release 3.0
      - Contents
      - Planned insertion (ns)
-     - Measured insertion, r104 (ns)
+     - Measured insertion, r106 (ns)
    * - fw
      - ``u_clock_ctrl.u_fw_gate``
      - 1483.2, 866.0 (middle of channel C)
      - Mapper, frame store, six frame banks
      - 2.4
-     - 2.023 to 2.502
+     - 2.035 to 2.516
    * - cor
      - ``u_clock_ctrl.u_cor_gate``
-     - 1351.0, 1318.3 (foot of the north band, halfway across its sinks)
+     - 1350.7, 1318.3 (foot of the north band, halfway across its sinks)
      - Window buffer, lanes, gain table, corner turn
      - 2.4
-     - 2.052 to 2.561
+     - 2.280 to 2.605
    * - pb
      - ``u_clock_ctrl.u_pb_gate``
      - 1905.4, 35.3 (south end of V2)
      - Plane buffers, read capture and select
      - 2.4
-     - 2.127 to 2.547
+     - 2.288 to 2.613
    * - cfg
      - ``u_clock_ctrl.u_cfg_gate``
      - 118.4, 866.0 (west corridor at the height of channel C)
      - Configuration unit
      - 2.4
-     - 2.161 to 2.475
+     - 2.010 to 2.365
    * - ungated
      - none
      - Trunk (``trunk_leaf`` at the centroid of its sinks)
      - Dispatch, sequencer control and row timer, port registers and ``sh_clk`` (behind their leaf gate), ``sh_clk`` divider, gate-enable flops, synchronizers
      - 2.4
-     - 2.173 to 2.573
+     - 2.154 to 2.415
 
-Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r104 with nominal-RC extraction, so it is an estimate. Releases 1.0 to 2.1 had the taps of the first outline (cor at 1324.8, 1341.9 and cfg at 310.1, 1341.9) and 2.2 ns planned. The totals per domain:
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r106 with nominal-RC extraction, so it is an estimate. Releases 1.0 to 2.1 had the taps of the first outline (cor at 1324.8, 1341.9 and cfg at 310.1, 1341.9) and 2.2 ns planned. The totals per domain:
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +394,7 @@ In the compact outline of release 3.0 the trunk is placed by the first script of
 
 The fw and pb taps stay where they were (the middle of channel C and the south end of V2), and the cfg tap moves with the configuration unit into the west corridor at the height of channel C. The cor tap is derived from its placed sinks: it stands at the foot of the band halfway across their span, since its sinks fill the band from the west to the east edge and a tap above V1 would leave its subtree up to 1.7 mm long. Its trunk wire crosses row F1 on the upper layers.
 
-Three other plans were tried first and are recorded in the run record r88 to r105. With the builder's own tree from the placed taps, as in release 2.1, insertion after the tree was 2.74 ns (r92). A trunk five buffers deep to the pb gate with three held heads below the cor gate came out at 2.76 to 2.81 ns once routed, because the corner turn's slot gates clocked registers on both sides of row F1 (r94, r95). Two changes made the difference. The corner turn's stage registers are moved into channel C after global placement (``flow/corner_turn_stage.tcl``), so that no slot gate drives registers on both sides of the row. The builder's slew aim is 90 ps instead of 70 ps, which took the cor subtree's mean arrival after the tree from 2.534 to 2.300 ns (r96), and the ECO stage's clock steps take up the slew that this leaves on inner nets.
+Two other plans were tried first, and all three are recorded in the run record r88 to r108. With the builder's own tree from the placed taps, as in release 2.1, insertion after the tree was 2.74 ns (r92). A trunk five buffers deep to the pb gate with three held heads below the cor gate came out at 2.76 to 2.81 ns once routed, because the corner turn's slot gates clocked registers on both sides of row F1 (r94, r95). Two changes made the difference. The corner turn's stage registers are moved into channel C after global placement (``flow/corner_turn_stage.tcl``), so that no slot gate drives registers on both sides of the row. The builder's slew aim is 90 ps instead of 70 ps, which took the cor subtree's mean arrival after the tree from 2.534 to 2.300 ns (r96), and the ECO stage's clock steps take up the slew that this leaves on inner nets.
 
 The builder then builds a tree below every gate and the ungated leaf, with the settings above, and cannot balance them against each other. A balancing step over the whole domain follows (``flow/clock_balance.tcl``), before the macro offset step. At the slow corner on estimated wires it takes the latest mean arrival of the registers of any branch (the four regional gates and the ungated leaf) as the common target. A branch whose registers spread wider than the latest branch's gets a target lower by the difference, so that its last register does not pass the latest branch's last one, but never by more than 0.04 ns. The port registers and ``sh_clk``, behind their leaf gate on the ungated leaf, form a branch of their own with the full target, since the port bus is timed from the mean arrival and sh_clk missed hold at its pin by 0.056 ns while they arrived 0.3 ns early (r94). Every branch short of its target is padded at its root with ``sg13g2_buf_2``: behind a regional gate, so that the padding stops with the gate in standby, and in front of the ungated leaf's buffer and of the port gate, where one buffer behind them added 0.15 to 0.21 ns at once. One buffer goes on each branch a round, until what a branch lacks is under half of what its last buffer added or under 0.05 ns, and the chains are then held.
 
@@ -595,7 +595,7 @@ Release 3.0 places the block in a compact outline for a cost-down controller. Th
      - FB_R1, FB_G1, FB_B1, aligned over row F0
    * - North band
      - 0 to 2.73 by 1.30 to 1.70
-     - Window buffer (west and center), lanes and gain-table registers (east of center), gain table (north-east corner, 2.28 to 2.70 by 1.56 to 1.68)
+     - Window buffer (west and center), lanes and gain-table registers (east of center), gain table (north-east corner, one site and one row inside the halo line, 2.29 to 2.71 by 1.55 to 1.67)
    * - West corridor
      - 0 to 0.22 by 0 to 1.30
      - ``clk_core`` trunk entry, configuration unit, the mapper's write bus to channel C
@@ -674,7 +674,7 @@ The smaller core loses 1.17 mm\ :sup:`2` against release 2.1, and the corridor a
      - 32.4%
      -
 
-In r82 the north band holds the window buffer and the sequencer (0.262 mm\ :sup:`2`), the configuration unit (0.135), the lanes (0.135), the gain-table registers (0.043) and repair buffers (0.036). At 1.004 mm\ :sup:`2` free it could not keep the configuration unit beside the rest without reaching 61%. The budget therefore moves the configuration unit (0.157 mm\ :sup:`2` in all) to the west corridor and the packet area, which it writes from and which are lightly filled, and keeps the gain table in the band, at its east end beside the lanes that read it. The band then holds 0.480 mm\ :sup:`2`, 47.8%. The placement of r104 holds 0.453 mm\ :sup:`2` in the band (45.1%), 0.106 in the corridor (37.4%), 0.194 in channel C (53.8%, with the corner turn's stage registers, see above, and 0.029 mm\ :sup:`2` of the configuration unit at its west end) and 0.132 in the packet area (38.4%). No fence holds the configuration unit, since fences spread their members evenly over the whole region and drove the lanes out of the band (r89).
+In r82 the north band holds the window buffer and the sequencer (0.262 mm\ :sup:`2`), the configuration unit (0.135), the lanes (0.135), the gain-table registers (0.043) and repair buffers (0.036). At 1.004 mm\ :sup:`2` free it could not keep the configuration unit beside the rest without reaching 61%. The budget therefore moves the configuration unit (0.157 mm\ :sup:`2` in all) to the west corridor and the packet area, which it writes from and which are lightly filled, and keeps the gain table in the band, at its east end beside the lanes that read it. The band then holds 0.480 mm\ :sup:`2`, 47.8%. The placement of r106 holds 0.460 mm\ :sup:`2` in the band (45.9%), 0.112 in the corridor (39.5%), 0.180 in channel C (49.9%, with the corner turn's stage registers, see above, and 0.019 mm\ :sup:`2` of the configuration unit at its west end) and 0.130 in the packet area (38.0%). No fence holds the configuration unit, since fences spread their members evenly over the whole region and drove the lanes out of the band (r89).
 
 The band's density limit is derived as channel C's is. The tree, the hold repair and the spare cells add about 7% to the cells of a region after placement (0.910 mm\ :sup:`2` placed against 0.974 routed in r82), so a region placed at 55% ends at about 59%, one point over the placement density of 58% at which the flow spreads the cells. The band is held to 55% at placement, like channel C, and both are checked by ``make check-floorplan``, which takes its windows from the sign-off level (``[vars]`` of ``signoff/coquina_sfmt_compact.toml``).
 
@@ -1048,7 +1048,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
 
 The results below are those of the layout of release 1.0.1 (r21) unless another run is named, and the targets hold for releases 2.0 and 2.1 at 8.333 ns. Release 2.1 adds its release rows, which ``make release-clock``, ``make release-power`` and ``make release-slack`` hold, and its results are named r82. The results of release 2.0 that only its sign-off run gives, among them the final setup and hold slack, the power, standby against full load, the cell counts and the chain lengths, are given in *Release history*, section Release 2.0. The clock figures of r31 are given under Clock plan, and its slack by path class under Sizes and margins.
 
-The compact outline of release 3.0 holds every target below and the release rows of release 2.1, and adds the rows of its own. Its results come from the layout r104 and its sign-off run r105:
+The compact outline of release 3.0 holds every target below and the release rows of release 2.1, and adds the rows of its own. Its results come from the layout r106 and its sign-off run r107; the best tree of the session, r104, is given in brackets where it differs:
 
 .. list-table::
    :header-rows: 1
@@ -1056,7 +1056,7 @@ The compact outline of release 3.0 holds every target below and the release rows
 
    * - Target of release 3.0
      - Limit
-     - Result (r104, r105)
+     - Result (r106, r107)
      - Checked by
    * - Die area, width, height
      - 4.73 mm2, 2,750 um, 1,720 um
@@ -1064,43 +1064,43 @@ The compact outline of release 3.0 holds every target below and the release rows
      - ``make signoff`` (goals)
    * - Placed cells
      - 62,000
-     - 42,612
+     - 42,669
      - ``make signoff`` (goals)
    * - Utilization, cells and macros over the core
      - 65.3% to 70.3% around 66.3%
-     - 67.52%
+     - 67.5%
      - ``make utilization``, ``make check-floorplan``
    * - North band and channel C cell density after placement
      - 55% each
-     - 45.1% and 53.8%
+     - 45.9% and 49.9%
      - ``make check-floorplan``
    * - Regional mean arrival against the domain's, both modes
      - 0.12 ns
-     - +0.074 ns at worst (pb)
+     - pb +0.124 and cfg -0.141 ns, not met (r104: +0.074 ns)
      - ``make clock-tree``
    * - ``clk_core`` and ``scan_clk`` insertion / skew (release rows)
      - 2.65 / 0.55 ns
-     - 2.573 / 0.550 and 2.597 / 0.550 ns
+     - 2.613 / 0.604 and 2.639 / 0.604 ns, skew not met (r104: 2.573 / 0.550 and 2.597 / 0.550 ns)
      - ``make release-clock``
    * - 1024x64 clock offset
      - 0.25 to 0.4 ns
-     - 0.218 to 0.375 ns, u_bank_0b at 0.246 and u_bank_0r at 0.218 ns (not met)
+     - 0.196 to 0.358 ns, both plane buffers under 0.25 ns, not met (r104: two frame banks at 0.246 and 0.218 ns)
      - ``make clock-tree``
    * - Clock-path slew at the typical corner
      - 150 ps
-     - 188 ps, 8 pins over (not met)
+     - 274 ps, 13 pins over, not met (r104: 188 ps, 8 pins)
      - ``make clock-tree``
    * - Power in the workload run, standby against full load
      - 20.8 mW, 15%
-     - 19.67 mW, 13.3%
+     - 19.23 mW, 12.6%
      - ``make release-power``, ``make power-ratio``
    * - Setup / hold slack (release rows)
      - +0.10 / +0.028 ns
-     - +0.173 / +0.043 ns
+     - +0.062 / +0.032 ns, setup not met (r105: +0.173 / +0.043 ns)
      - ``make release-slack``
    * - Static IR drop per rail
      - 3%
-     - 0.043%
+     - 0.028%
      - ``make signoff``
 
 .. list-table::
@@ -1210,7 +1210,7 @@ The compact outline of release 3.0 holds every target below and the release rows
 Verification limits
 -------------------
 
-The compact layout of release 3.0 (r104) passes the sign-off command (r105, SIGNOFF PASS, 31 passed) and every own check but the clock-tree check, which fails on two 1024x64 clock offsets under 0.25 ns and on eight clock-path pins over 150 ps at the typical corner after three clock plans (run record r88 to r105). That miss is listed in ``signoff/pending``, so release 3.0 is not cut, the kit's extra DRC rules and a clean-clone release run were not run on it, and release 2.1 stands.
+The compact layout of release 3.0 (r106) passes the sign-off command (r107, SIGNOFF PASS, 31 passed) and the own checks but the clock-tree check and the release rows of clock skew and setup, after three clock plans (run record r88 to r108). Its skew is 0.604 ns, two regions lie outside 0.12 ns, both plane buffers' offsets are under 0.25 ns, 13 clock-path pins exceed 150 ps at the typical corner, and setup is +0.062 ns against the row of +0.10 ns. The misses are listed in ``signoff/pending``, so release 3.0 is not cut, the kit's extra DRC rules and a clean-clone release run were not run on it, and release 2.1 stands. The best tree, r104, met every clock row but two frame-bank offsets and eight typical-corner slews, and its gain table's halo lay 0.26 um outside the core.
 
 Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebuilds the same layout (r22). Release 1.1 adds the stream-loss change in metal on that layout; its own targets, masks from Metal4 up unchanged among them, and every own check that applies to it are met on its layout (r27), which a clean clone rebuilds (r29). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the same layout from a configuration of their own and found no marker under 862 rules, in 136 minutes, most of it in the extra deck, which runs flat on one core. On the 1.0 layout, with about 627,000 one- and two-site fill cells, they had not finished after three hours. On the first layout of release 2.0 (r48, rebuilt by a clean clone in r56) every target was met but the clock-path slew at the typical corner, and the extra rules found no marker under 862 rules, in 117 minutes. On its release layout r65 every target is met (r66, and r67 from a clean clone; see Clock plan, Tree sizing), and the extra rules found no marker under 862 rules, in 146 minutes (r68). On the layout of release 2.1 every target and every release row is met (r82 in the work tree; r83 and r86 from clean clones under the release bars, each with the same DEF), and the extra rules found no marker under 862 rules, in 154 minutes (r84). Its first sign-off, r81, failed the electrical check on a capture-gate enable at 2.586 ns against its slew limit of 2.507 ns and a plane-buffer address flop at 314.8 fF against 300 fF, which the ECO stage now buffers (see Tree sizing and the run record r69 to r80). No run checks metal density: the sign-off command notes that it was not checked, and the block carries no metal fill, which is left to the chip's fill step.
 

@@ -1,4 +1,4 @@
-r88 to r105: the compact derivative
+r88 to r108: the compact derivative
 ===================================
 
 Release 3.0 must fit a slot of at most 2,750 by 1,720 um (die) with every target of the 120 MHz grade and every release row of release 2.1. The chosen die is 2,749.92 by 1,719.90 um (4.730 mm2), with a core of 2,729.76 by 1,697.22 um. Region figures come from ``scripts/region_budget.py``, clock figures from ``make clock-tree`` (own extraction of the routed DEF at nominal RC, slow corner unless named) or, before routing, from the timer's estimate after the tree, and power from ``make power-ratio``. Every run is the whole flow from synthesis at eight threads unless named; r100 to r103 ran at four threads in a work tree of their own, and r104 rebuilt r103 at eight threads with the same DEF figures.
@@ -116,4 +116,45 @@ r103's offsets sit either side of the ECO's band: one frame bank at 0.257 ns on 
 
 ``make release-clock`` failed in r105 only because ``make clock-tree`` stopped after functional mode; with both modes run (733c745) it passes on the same layout with 2.573 / 0.550 ns (``clk_core``) and 2.597 / 0.550 ns (``scan_clk`` in shift mode), every region within 0.12 ns in both modes (pb +0.074 ns at worst) and ``clk_rx`` at 1.164 / 0.041 ns. The slow-corner tree slew, recorded only, is 237 ps at worst with 300 pins over 150 ps (168 ps and 59 pins in r82).
 
-The clock-tree row is missed after three clock plans: the builder's own tree from placed taps (r92), a held trunk with cor heads (r94, r95) and the held trunk two or three buffers deep with the corner turn's stages in channel C and a 90 ps aim (r97 to r104). It stands in ``signoff/pending`` with these figures, no release was cut from r104, and the kit's extra DRC rules were not run on it. Not run either: a clean-clone ``make signoff SIGNOFF_FLAGS=--release``, since the release bar allows no open item.
+The clock-tree row is missed after three clock plans: the builder's own tree from placed taps (r92), a held trunk with cor heads (r94, r95) and the held trunk two or three buffers deep with the corner turn's stages in channel C and a 90 ps aim (r97 to r104). 
+
+The layout that lands (r106 to r108)
+------------------------------------
+
+CI failed the floorplan check on r104: the placer had rounded the gain table's place, which the macro script put exactly at the core's north-east corner less its halo, and its halo ended 0.26 um outside the core (``FAIL u_gain_table.u_memory.u_macro with its 20 um halo leaves the core``). The table now stands one site and one row further in (633da53). That changed the placement, and the tree with it (r106, DEF 89e7c11f...):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - r104 / r105
+     - r106 / r107
+   * - ``clk_core`` insertion / skew (ns)
+     - 2.573 / 0.550
+     - 2.613 / 0.604
+   * - ``scan_clk`` insertion / skew in shift mode (ns)
+     - 2.597 / 0.550
+     - 2.639 / 0.604
+   * - Regions outside 0.12 ns
+     - none
+     - pb +0.124, cfg -0.141 ns
+   * - 1024x64 offsets outside 0.25 to 0.4 ns
+     - 0.246, 0.218 ns (frame banks)
+     - 0.196, 0.212 ns (plane buffers)
+   * - Tree pins over 150 ps, typical corner
+     - 8, worst 188 ps
+     - 13, worst 274 ps
+   * - Setup / hold at sign-off (ns)
+     - +0.173 / +0.043
+     - +0.062 / +0.032
+   * - Power, standby
+     - 19.67 mW, 13.3%
+     - 19.23 mW, 12.6%
+   * - Band / channel C after placement
+     - 45.1% / 53.8%
+     - 45.9% / 49.9%
+
+r107 (``make signoff SIGNOFF_FLAGS=--record`` at 633da53) gave ``SIGNOFF PASS coquina_sfmt_compact: 31 passed; not applicable: levels, faults, record``, with 42,669 placed cells, 0.968 mm2 of cells and IR drop of 0.028%. The own checks failed on ``make clock-tree`` and ``make release-clock`` (``clk_core skew 0.604 ns over 0.55 ns``), and ``make release-slack`` on setup (``setup_slack_ns 0.062 under 0.1``), on the read of a plane buffer whose clock leads its capture flops by only 0.196 ns. r108 ran ``.ci/run`` in a clean clone of 633da53 with an empty ``HOME``: ``ci: 14 passed, 0 failed`` in 9.5 minutes.
+
+The clock rows are missed after three clock plans: the builder's own tree from placed taps (r92), a held trunk with cor heads (r94, r95) and the held trunk two or three buffers deep with the corner turn's stages in channel C and a 90 ps aim (r97 to r106). r104 came closest, and r106 shows that a move of one site of the gain table moved the routed branches by up to 0.2 ns. The misses stand in ``signoff/pending`` with the figures of r106 and r104, no release was cut, and the kit's extra DRC rules were not run. Not run either: a clean-clone ``make signoff SIGNOFF_FLAGS=--release``, since the release bar allows no open item, and ``make release-2.1``, whose floorplan alone was built for the frozen check.

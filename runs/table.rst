@@ -807,3 +807,33 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.128
      - r88_compact_derivative
+   * - r106
+     - 633da53, gain table one site and one row inside the corner
+     - final layout, DEF 89e7c11f...: 2.613 / 0.604 ns, regions, offsets and slews missed
+     - +0.066
+     - 0
+     - +0.068
+     - about 270 edges over adjusted capacity, free tracks
+     - 0
+     - 3.129
+     - r88_compact_derivative
+   * - r107
+     - 633da53
+     - SIGNOFF PASS (31); clock-tree, release-clock and release-slack missed
+     - +0.062
+     - 0
+     - +0.032
+     - n/a
+     - 0
+     - 3.129
+     - r88_compact_derivative
+   * - r108
+     - 633da53, clean clone, empty HOME
+     - .ci/run, 14 of 14 CI steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r88_compact_derivative
