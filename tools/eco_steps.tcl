@@ -1,5 +1,10 @@
 # the layout tool's own commands in the ECO stage
 
+# extraction rules for every extraction of the session
+proc eco_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
 proc eco_update_timing {} {
   follow_edits
 }

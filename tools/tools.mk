@@ -21,8 +21,11 @@ ECO_STEPS = tools/eco_steps.tcl
 # offset and typical-corner slew, which the ECO stage's clock steps now take up. The skew bound
 # keeps the builder from spending skew on timing, and the root muxes keep one copy each. Without
 # buf_1 and inv_1 the delay chains that balance the gated subtrees stay close to the builder's
-# estimate once routed (insertion 2.64 ns with them, 2.41 without).
-export CTS_TOOL_ARGS = -max_slew 0.09 -max_skew 0.3 -no_gate_clones -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# estimate once routed (insertion 2.64 ns with them, 2.41 without). No tree net gets a non-default
+# rule: the ECO stage's extraction read wide clock wires 14 to 19% higher in capacitance than the
+# clock-tree check's extraction, so that the ECO stage's clock steps steered a region 0.084 ns off
+# (r106's branches, read both ways). With single width the two agreed to 0.01 ns on the offsets.
+export CTS_TOOL_ARGS = -apply_ndr none -max_slew 0.09 -max_skew 0.3 -no_gate_clones -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/coquina_sfmt.v
