@@ -11,15 +11,15 @@ foreach {corner suffix sram_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast f
   read_liberty -corner $corner $sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_suffix.lib
 }
 read_db $results/$::env(ECO_IN).odb
+source $::env(PROJECT_DIR)/$::env(ECO_STEPS)
 source $platform/setRC.tcl
 source $::env(PROJECT_DIR)/flow/cut_resistance.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+eco_extraction_rules $platform/rcx_patterns.rules
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-source $::env(PROJECT_DIR)/$::env(ECO_STEPS)
 eco_update_timing
 
 # every input that reaches logic keeps a buffer
@@ -150,9 +150,6 @@ if {$mode eq "func"} {
   # estimate, on which a 1,000 um tree net read 125 ps at the slow corner for the 182 ps of its
   # extracted wires, and the macro offset below needs the routed arrivals too.
   eco_update_routed
-  set balance_stage routed
-  source $::env(PROJECT_DIR)/flow/clock_balance.tcl
-  source $::env(PROJECT_DIR)/flow/macro_offset_eco.tcl
   set slew_aim 0.17
   set sizes {2 4 8 16}
   set block [ord::get_db_block]
@@ -190,46 +187,7 @@ if {$mode eq "func"} {
   }
   puts "eco ($mode): $resized clock-tree drivers one size larger for slew"
 
-  # nets still over the aim behind the largest drivers, routed again wider
-  # Sizing ends at inv_16 and buf_16. Some leaf gates of the configuration registers sit north of a
-  # frame bank with a few of their registers south of it, and the router takes their tree nets round
-  # the bank's west end: 1,260 to 1,880 um behind an inv_16 or buf_16, with 0.167 to 0.231 ns at the
-  # slow corner on extracted wires (r65). Each such net gets twice the width and spacing on Metal2 to
-  # Metal5, which about halves its wire resistance, and is routed again.
-  set wide_aim 0.15
-  set wide {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_(buf|inv)_16$} $master -> kind]} continue
-    set net [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-      foreach side {slew_max_rise slew_max_fall} {
-        set value [get_property $pin $side]
-        if {[string is double -strict $value] && $value > $worst} { set worst $value }
-      }
-    }
-    if {$worst > $wide_aim} { lappend wide [list $worst $net] }
-  }
-  if {[llength $wide]} {
-    if {[$block findNonDefaultRule clock_wide] eq "NULL"} {
-      create_ndr -name clock_wide -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
-    }
-    global_route -start_incremental
-    foreach entry $wide {
-      set net [lindex $entry 1]
-      assign_ndr -ndr clock_wide -net [$net getName]
-      odb::dbWire_destroy [$net getWire]
-      puts [format "eco (%s): %s at %.3f ns routed wide" $mode [$net getName] [lindex $entry 0]]
-    }
-    global_route -end_incremental
-    detailed_route
-    eco_update_routed
-  }
-  puts [format "eco (%s): %d clock-tree nets behind the largest drivers over %.2f ns routed wide" $mode [llength $wide] $wide_aim]
-
-  # nets still over the slew aim once wide, their buffer loads one size smaller
+  # nets still over the slew aim, their buffer loads one size smaller
   # With eight sinks a cluster the builder's leaf drivers are larger, and a long upper net behind an
   # inv_16 carried four inv_8 inputs at 0.199 ns (typical 0.168 ns). A smaller load keeps only where
   # its own net stays within the aim.
@@ -291,6 +249,164 @@ if {$mode eq "func"} {
     eco_update_routed
   }
   puts [format "eco (%s): %d loads of clock-tree nets over %.2f ns one size smaller" $mode $lighter $slew_aim]
+
+  # tree cells with a slow stage, one size larger where their input net stays within the aim
+  # A buf_4 leaf driver of the corner turn took 0.344 ns to its eight registers, which were then
+  # the latest of the domain. A stage over stage_aim at the slow corner is made one size larger;
+  # the change is taken back where it puts the driving net over the slew aim.
+  set stage_aim 0.25
+  set faster 0
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} continue
+    set out [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set index [lsearch $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    set in_pin [get_pins [$inst getName]/A]
+    set out_pin [get_pins [$inst getName]/[expr {$kind eq "buf" ? "X" : "Y"}]]
+    set stage [expr {[get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_[expr {$kind eq "buf" ? "rise" : "fall"}]]}]
+    if {$stage > $stage_aim} { lappend swapped [list [$inst getName] $master sg13g2_${kind}_[lindex $sizes [expr {$index + 1}]] $stage] }
+  }
+  foreach entry $swapped {
+    lassign $entry name old new
+    set inst [$block findInst $name]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $name $new
+    $inst setDoNotTouch $keep
+  }
+  if {[llength $swapped]} { eco_update_routed }
+  foreach entry $swapped {
+    lassign $entry name old new stage
+    set inst [$block findInst $name]
+    set net [[$inst findITerm A] getNet]
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      foreach side {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $side]
+        if {[string is double -strict $value] && $value > $worst} { set worst $value }
+      }
+    }
+    if {$worst > $slew_aim} {
+      set keep [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $name $old
+      $inst setDoNotTouch $keep
+    } else {
+      incr faster
+    }
+  }
+  if {[llength $swapped]} { eco_update_routed }
+  puts [format "eco (%s): %d of %d tree cells with a stage over %.2f ns one size larger" $mode $faster [llength $swapped] $stage_aim]
+
+  # long tree nets still over the slew aim behind the largest drivers, their far loads behind a
+  # repeater
+  # Without wide clock wires a cor tree net ran 735 um from an inv_16 to two inv_8 at 0.207 ns of
+  # slew at the typical corner, and the trunk from trunk_v1 to trunk_v2 850 um at 0.167 ns. The loads
+  # over slew_aim less repeat_margin get a buf_16 halfway between the driver and their centre.
+  set repeat_margin 0.02
+  set repeated {}
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv)_16$} $master -> kind]} continue
+    set net [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set far {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew 0.0
+      foreach side {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $side]
+        if {[string is double -strict $value] && $value > $slew} { set slew $value }
+      }
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $slew_aim - $repeat_margin} { lappend far $iterm }
+    }
+    if {$worst <= $slew_aim || ![llength $far]} continue
+    lappend repeated [list $inst $net $far $worst]
+  }
+  foreach entry $repeated {
+    lassign $entry inst net far worst
+    lassign [$inst getLocation] dx dy
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set x [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+    set released {}
+    foreach object [list $net {*}[lmap iterm $far {$iterm getInst}]] {
+      if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend released $object
+      }
+    }
+    set label repeat_[string map {. _ [ _ ] {} \\ {}} [$net getName]]
+    set new [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $far {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+      -load_pins_on_diff_nets -location [list $x $y] -buffer_name $label -net_name $label]
+    set buffer [$block findInst [get_full_name $new]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    foreach object $released { $object setDoNotTouch 1 }
+    puts [format "eco (%s): %s at %.3f ns of slew, %d of its loads behind a repeater" $mode [$net getName] $worst [llength $far]]
+  }
+  if {[llength $repeated]} { eco_update_routed }
+  puts "eco ($mode): [llength $repeated] tree nets behind the largest drivers with a repeater"
+
+  # clock gates whose output net is over the slew aim, each with a buf_8 beside it
+  # The gates are slgcp_1 and lgcp_1 from the RTL, with no larger size. A corner-turn slot gate
+  # drove 0.043 pF of wire to the builder's first inverter at 0.280 ns of slew and 0.337 ns of delay,
+  # and its registers came out the latest of the domain (0.614 ns after the earliest macro clock pin,
+  # a layout without wide clock wires).
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+      foreach side {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $side]
+        if {[string is double -strict $value] && $value > $worst} { set worst $value }
+      }
+    }
+    if {$worst > $slew_aim} { lappend gated [list $inst $net $worst] }
+  }
+  if {[llength $gated]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $gated {
+      lassign $entry inst net worst
+      lassign [$inst getLocation] x y
+      set label gate_drive_[string map {. _ [ _ ] {} \\ {}} [$inst getName]]
+      set keep [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set new [insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $label -net_name $label]
+      set buffer [$block findInst [get_full_name $new]]
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+      }
+      $net setDoNotTouch $keep
+      puts [format "eco (%s): %s output at %.3f ns of slew, a buf_8 beside it" $mode [$inst getName] $worst]
+    }
+    eco_update_routed
+  }
+  puts "eco ($mode): [llength $gated] clock gates over the slew aim with a buffer beside them"
+
+  # the balancing step and the macro offsets last, on the tree as it will stay
+  # Up to r106 both ran before the slew steps above, whose sizing, wide wires and lighter loads then
+  # moved the branches by up to 0.05 ns and a plane buffer's offset from 0.367 to 0.196 ns.
+  set balance_stage routed
+  source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+  source $::env(PROJECT_DIR)/flow/macro_offset_eco.tcl
 }
 
 # nets near their Liberty slew or capacitance limits, buffered

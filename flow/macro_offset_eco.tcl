@@ -1,141 +1,139 @@
 # the 1024x64 clock offset again on routed wires
-# The tree stage makes each macro's offset on estimated wires. Once routed, the offsets came out up
-# to 0.045 ns under and 0.031 ns over that estimate, and one frame bank fell to 0.247 ns, under the
-# 0.25 ns of the specification (r60). With the capture flops behind gates of their own, a plane
-# buffer came out at 0.430 ns, over the 0.4 ns of the specification. A macro whose routed offset
-# lies outside offset_low to offset_high moves its clock pin once more, to the net of its own
-# subtree (below the same gate or root multiplexer, through buffers and inverters only, with the
-# polarity of its own net) whose routed arrival comes nearest to the aim within that band. The nets
-# are those up its own branch and those that pass within offset_reach of the pin. The moved nets are
-# routed again. A macro that finds no such net keeps its pin if it is within the specification's
-# band of offset_floor to offset_ceiling. A macro over offset_high that finds no such net is delayed
-# instead (below). The reach is 400 um, since with 150 um no plane buffer found a later net of its
-# subtree and every delay left one under 0.25 ns (r98).
-# This stage read the routed offsets 0.005 to 0.045 ns over the clock-tree check in the compact
-# outline (r100), so its band starts 0.05 ns over the specification's floor and its keep rules
-# leave check_bias over it.
-set offset_aim 0.33
-set offset_low 0.30
-set offset_high 0.38
-set check_bias 0.045
+# The tree stage makes each macro's offset on estimated wires, and routing moved it by up to 0.2 ns
+# (r106). Each macro whose routed offset lies outside offset_low to offset_high is then delayed on
+# one side: a macro too early (offset over offset_high) gets delay cells in front of its clock pin,
+# and a macro too late (under offset_low) gets them in front of the clock pin of its capture gate,
+# which clocks the macro's capture flops and nothing else. Either way no other register moves.
+# The cells stand beside the pin that they drive, so their delay hardly depends on the routing
+# around them. Each round takes, for each macro still outside, the untried chain whose foretold
+# offset is nearest offset_aim, and then legalizes, routes and times the edits; a macro's later
+# foretellings are corrected by what its chain measured. A macro keeps the best chain it measured.
+#
+# Earlier forms of this step moved a too-late pin onto another net up its branch or up to 400 um
+# away, foretold by the arrival at a load of that net. Once routed, a plane buffer moved for 0.367 ns
+# came out at 0.140 to 0.196 ns (r106 and a layout without wide clock wires), and the nets up a
+# branch built from buf_2 delay stages lay 0.25 to 0.3 ns apart, more than the band is wide.
+#
+# The aim sits low in the specification's band of offset_floor to offset_ceiling, since a macro
+# clock pin is the earliest sink of the domain and its offset counts into the skew of clk_core.
+set offset_aim 0.29
+set offset_low 0.265
+set offset_high 0.33
+# a chain that leaves a macro outside the step's band is kept only this far inside the specification's
+set offset_margin 0.02
 set offset_floor 0.25
 set offset_ceiling 0.40
-set offset_reach 400.0
+set offset_rounds 4
+# chains and the delay foretold for each on routed wires (ns), before a macro's own correction
+set offset_chains {
+  {sg13g2_buf_16} 0.07
+  {sg13g2_buf_8} 0.08
+  {sg13g2_buf_4} 0.10
+  {sg13g2_buf_2} 0.13
+  {sg13g2_buf_1} 0.17
+  {sg13g2_buf_2 sg13g2_buf_2} 0.26
+  {sg13g2_buf_1 sg13g2_buf_1} 0.34
+}
 
 source $::env(PROJECT_DIR)/flow/clock_nets.tcl
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set macros [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist" ? $inst : [continue]}
 }]
 if {[llength $macros] != 8} { error "[llength $macros] 1024x64 macros found, expected 8" }
 
-set moves {}
-set early {}
-set low {}
-foreach inst $macros {
-  set name [$inst getName]
-  set clock_term [$inst findITerm A_CLK]
-  set capture [clock_capture_mean $name]
-  set own [$clock_term getNet]
-  set offset [expr {$capture - [clock_pin_arrival $clock_term]}]
-  if {$offset >= $offset_low && $offset <= $offset_high} {
-    puts [format "eco (%s): %s offset %.3f ns on routed wires, kept" $mode $name $offset]
-    continue
-  }
-  lassign [$clock_term getAvgXY] ok x y
-  set branch [clock_branch $own]
-  lassign [lindex $branch end] root root_inversions
-  set parity [expr {$root_inversions % 2}]
-
-  # candidates: the branch up, and the subtree's nets within reach, each of the pin's polarity
-  set candidates {}
-  foreach entry [lrange $branch 1 end] {
-    lassign $entry net inversions
-    if {$inversions % 2} continue
-    set driver [clock_driver [lindex [lindex $branch [expr {[lsearch -index 0 $branch $net] - 1}]] 0]]
-    lappend candidates [list $net [clock_pin_arrival [$driver findITerm A]] 0.0]
-  }
-  foreach entry [clock_subtree $root] {
-    lassign $entry net inversions
-    if {$net eq $own || ($inversions % 2) != $parity || [lsearch -index 0 $candidates $net] >= 0} continue
-    set load [clock_nearest_load $net $x $y $dbu]
-    if {$load eq "" || [lindex $load 1] > $offset_reach} continue
-    lappend candidates [list $net [clock_pin_arrival [lindex $load 0]] [lindex $load 1]]
-  }
-
-  set best ""
-  foreach candidate $candidates {
-    set candidate_offset [expr {$capture - [lindex $candidate 1]}]
-    if {$candidate_offset < $offset_low || $candidate_offset > $offset_high} continue
-    if {$best eq "" || abs($candidate_offset - $offset_aim) < abs([lindex $best 3] - $offset_aim)} {
-      set best [list {*}$candidate $candidate_offset]
-    }
-  }
-  if {$best eq "" && $offset > $offset_high} {
-    lappend early $inst
-    continue
-  }
-  if {$best eq ""} {
-    if {$offset >= $offset_floor + $check_bias && $offset <= $offset_ceiling} {
-      puts [format "eco (%s): %s offset %.3f ns on routed wires, kept, since none of %d nets of its subtree gives %.2f to %.2f ns" \
-        $mode $name $offset [llength $candidates] $offset_low $offset_high]
-      continue
-    }
-    # too late and nothing in the band: a delay buffer fed from higher up its branch (below)
-    if {$offset < $offset_low} {
-      puts [format "eco (%s): %s offset %.3f ns on routed wires, and none of %d nets of its subtree gives %.2f to %.2f ns; a delay buffer fed from higher up follows" \
-        $mode $name $offset [llength $candidates] $offset_low $offset_high]
-      lappend early $inst
-      lappend low $inst
-      continue
-    }
-    error [format "macro offset: %s at %.3f ns on routed wires, and none of %d nets of its subtree gives %.2f to %.2f ns" \
-      $name $offset [llength $candidates] $offset_low $offset_high]
-  }
-  lappend moves [list $inst $best]
-  puts [format "eco (%s): %s offset %.3f ns on routed wires, moves to %s (%d nets), load %.0f um away, offset %.3f ns before the move" \
-    $mode $name $offset [[lindex $best 0] getName] [llength $candidates] [lindex $best 2] [lindex $best 3]]
+proc offset_measure {inst} {
+  return [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
 }
 
-if {[llength $moves]} {
-  global_route -start_incremental
-  set old {}
-  foreach move $moves {
-    lassign $move inst best
-    lappend old [clock_move [$inst findITerm A_CLK] [lindex $best 0]]
+# the clock pin of the gate that clocks a macro's capture flops, and only them
+proc offset_capture_gate {inst} {
+  set gates {}
+  foreach iterm [$inst getITerms] {
+    if {![string match {*A_DOUT*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set clock [[$load getInst] findITerm CLK]
+      if {$clock eq "NULL"} continue
+      set branch [clock_branch [$clock getNet]]
+      set root [clock_driver [lindex $branch end 0]]
+      if {$root eq "" || ![string match sg13g2_*lgcp_* [[$root getMaster] getName]]} {
+        error "offset: the capture flop [[$load getInst] getName] of [$inst getName] is not behind a clock gate"
+      }
+      dict set gates [$root getName] 1
+    }
   }
-  clock_prune $old
-  global_route -end_incremental
-  detailed_route
-  eco_update_routed
+  if {[dict size $gates] != 1} { error "offset: [$inst getName] has [dict size $gates] capture gates, expected 1" }
+  return [[[ord::get_db_block] findInst [lindex [dict keys $gates] 0]] findITerm CLK]
 }
-puts "eco ($mode): [llength $moves] macro clock pins moved for the offset"
 
-# clock pins too early, each delayed by a buffer in front of it
-# The capture flops sit behind their own gates, so a macro's own net can arrive more than
-# offset_high before them, and its subtree holds no later net that stays ahead of the gate. A
-# buffer delays the pin alone, by 0.1 to 0.2 ns once placed and routed. It is kept where it leaves
-# the offset at offset_low or more, and taken out again otherwise. The margin over offset_floor
-# covers the clock-tree check's own timing, which read 0.246 ns where this stage read 0.25 ns.
-set delayed {}
-if {[llength $early]} {
-  global_route -start_incremental
-  foreach inst $early {
-    set label [string map {. _ [ _ ] {}} [$inst getName]]
-    set before [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [$inst getName]/A_CLK \
-      -buffer_name offset_delay_$label -net_name offset_delay_$label
-    lappend delayed [list $inst $before]
+# a chain of cells in front of a pin, beside it; held cells and nets are released for the edit
+proc offset_chain {pin cells label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$pin getAvgXY] ok x y
+  set released {}
+  foreach object [list [$pin getInst] [$pin getNet]] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend released $object
+    }
   }
+  set names {}
+  set k 0
+  foreach cell $cells {
+    set new [insert_buffer -buffer_cell $cell -load_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name ${label}_$k -net_name ${label}_$k]
+    set buffer [$block findInst [get_full_name $new]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    lappend names [$buffer getName]
+    incr k
+  }
+  foreach object $released { $object setDoNotTouch 1 }
+  return $names
+}
 
-  # the new buffers legalized alone, every other cell held where it is
-  # Fill goes back at the end of the stage.
+# the chain in front of a pin taken out, the pin back on the chain's input net
+proc offset_unchain {pin} {
+  set block [ord::get_db_block]
+  set keep [$pin getNet]
+  set cells {}
+  while 1 {
+    set driver [clock_driver $keep]
+    if {$driver eq "" || ![string match offset_* [$driver getName]]} break
+    lappend cells $driver
+    set keep [[$driver findITerm A] getNet]
+  }
+  if {![llength $cells]} return
+  set released {}
+  foreach object [list [$pin getInst] $keep] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend released $object
+    }
+  }
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect $keep
+  foreach cell $cells {
+    set out [[$cell findITerm X] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out
+  }
+  if {[$keep getWire] ne "NULL"} { odb::dbWire_destroy [$keep getWire] }
+  foreach object $released { $object setDoNotTouch 1 }
+}
+
+# legalize the new cells alone, every other cell held where it is, then route and time
+proc offset_update {names} {
+  set block [ord::get_db_block]
   remove_fillers
   set held {}
   foreach other [$block getInsts] {
-    if {[$other getPlacementStatus] eq "PLACED" && ![string match offset_delay_* [$other getName]]} {
+    if {[$other getPlacementStatus] eq "PLACED" && [lsearch -exact $names [$other getName]] < 0} {
       $other setPlacementStatus FIRM
       lappend held $other
     }
@@ -145,156 +143,110 @@ if {[llength $early]} {
   global_route -end_incremental
   detailed_route
   eco_update_routed
-
-  set removed 0
-  set stronger {}
-  global_route -start_incremental
-  foreach entry $delayed {
-    lassign $entry inst before
-    set pin [$inst findITerm A_CLK]
-    set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival $pin]}]
-    if {$after >= $offset_low} {
-      puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer, kept" $mode [$inst getName] $before $after]
-      continue
-    }
-    if {$before > $offset_ceiling || [lsearch -exact $low $inst] >= 0} {
-      lappend stronger [list $inst $before $after]
-      continue
-    }
-    set buffer [clock_driver [$pin getNet]]
-    set source [[$buffer findITerm A] getNet]
-    set delay_net [$pin getNet]
-    clock_move $pin $source
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $delay_net
-    incr removed
-    puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer, which is taken out" $mode [$inst getName] $before $after]
-  }
-  global_route -end_incremental
-  if {$removed} {
-    detailed_route
-    eco_update_routed
-  }
-
-  # a pin that the buffer takes from over the ceiling to under offset_low: the buffer fed from a net
-  # higher up the branch
-  # A buffer delays the pin by 0.14 to 0.16 ns whatever its size, and three pins went from 0.404 to
-  # 0.414 ns to 0.248 to 0.262 ns (r98). Fed from the net that drives its own driver, with the same
-  # polarity, it starts earlier by that level's delay (0.2 ns, 0.463 ns in r98), and a second
-  # buffer in series then brings it into the band.
-  set raised {}
-  if {[llength $stronger]} { global_route -start_incremental }
-  foreach entry $stronger {
-    lassign $entry inst before weaker
-    set buffer [clock_driver [[$inst findITerm A_CLK] getNet]]
-    set input [$buffer findITerm A]
-    set branch [clock_branch [$input getNet]]
-    set target ""
-    foreach step [lrange $branch 1 end] {
-      lassign $step net inversions
-      if {$inversions % 2 == 0} {
-        set target $net
-        break
-      }
-    }
-    if {$target eq ""} {
-      error [format "macro offset: %s at %.3f ns, %.3f ns with a delay buffer, and no net up its branch" [$inst getName] $before $weaker]
-    }
-    lappend raised [list $inst $before $weaker [clock_move $input $target]]
-  }
-  if {[llength $raised]} {
-    global_route -end_incremental
-    detailed_route
-    eco_update_routed
-  }
-  # fed from higher up, a pin that lands over the ceiling gets a second buffer in series
-  set doubled {}
-  foreach entry $raised {
-    lassign $entry inst before weaker
-    set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
-    if {$after <= $offset_ceiling} continue
-    if {![llength $doubled]} { global_route -start_incremental }
-    set buffer [clock_driver [[$inst findITerm A_CLK] getNet]]
-    set label [string map {. _ [ _ ] {}} [$inst getName]]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [$buffer getName]/A -buffer_name offset_delay_$label -net_name offset_delay_$label
-    lappend doubled $inst
-  }
-  if {[llength $doubled]} {
-    remove_fillers
-    set held {}
-    foreach other [$block getInsts] {
-      if {[$other getPlacementStatus] eq "PLACED" && ![string match offset_delay_* [$other getName]]} {
-        $other setPlacementStatus FIRM
-        lappend held $other
-      }
-    }
-    detailed_placement
-    foreach other $held { $other setPlacementStatus PLACED }
-    global_route -end_incremental
-    detailed_route
-    eco_update_routed
-  }
-  # a pin that lands under the floor from higher up goes back to its own net behind a buf_8
-  # Between no buffer (0.414 ns) and one (0.22 to 0.26 ns) a plane buffer found nothing in the band,
-  # and its capture gate one level up gave 0.133 ns (r98). It keeps the buffer on its own net where
-  # that stays within the specification's band, and the clock-tree check judges it; a pin still
-  # outside the band is reported, and the check fails it.
-  set lowered {}
-  set unused {}
-  foreach entry $raised {
-    lassign $entry inst before weaker old
-    set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
-    if {$after >= $offset_floor + $check_bias} {
-      lappend unused $old
-      continue
-    }
-    if {![llength $lowered]} { global_route -start_incremental }
-    set buffer [clock_driver [[$inst findITerm A_CLK] getNet]]
-    clock_move [$buffer findITerm A] [$block findNet $old]
-    lappend lowered $inst
-
-    # a pin that was late to begin with goes back to its own net without the buffer
-    if {[lsearch -exact $low $inst] >= 0} {
-      set pin [$inst findITerm A_CLK]
-      set delay_net [$pin getNet]
-      clock_move $pin [$block findNet $old]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $delay_net
-      continue
-    }
-    set keep [$buffer isDoNotTouch]
-    $buffer setDoNotTouch 0
-    replace_cell [$buffer getName] sg13g2_buf_8
-    $buffer setDoNotTouch $keep
-  }
-  if {[llength $unused]} {
-    if {![llength $lowered]} { global_route -start_incremental }
-    clock_prune $unused
-  }
-  if {[llength $unused] || [llength $lowered]} {
-    global_route -end_incremental
-    detailed_route
-    eco_update_routed
-  }
-  foreach entry $raised {
-    lassign $entry inst before weaker
-    set after [expr {[clock_capture_mean [$inst getName]] - [clock_pin_arrival [$inst findITerm A_CLK]]}]
-    if {[lsearch -exact $low $inst] >= 0 && [lsearch -exact $lowered $inst] >= 0} {
-      puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer fed from higher up, back to %.3f ns on its own net; left to the clock-tree check" $mode [$inst getName] $before $weaker $after]
-      continue
-    }
-    if {[lsearch -exact $lowered $inst] >= 0} {
-      if {$after < $offset_floor + $check_bias || $after > $offset_ceiling} {
-        puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer, and %.3f ns with a buf_8 on its own net, outside the specification's band; left to the clock-tree check" $mode [$inst getName] $before $weaker $after]
-        continue
-      }
-      puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a buf_8 on its own net, within the specification's band but under %.2f ns, kept" $mode [$inst getName] $before $after $offset_low]
-      continue
-    }
-    if {$after > $offset_ceiling} {
-      error [format "macro offset: %s at %.3f ns, %.3f ns with a delay buffer and %.3f ns with it fed from higher up" [$inst getName] $before $weaker $after]
-    }
-    puts [format "eco (%s): %s offset %.3f ns, %.3f ns with a delay buffer fed from higher up, kept" $mode [$inst getName] $before $after]
-  }
 }
-puts "eco ($mode): [llength $delayed] delay buffers tried in front of macro clock pins"
+
+proc offset_inside {offset} {
+  return [expr {$offset >= $::offset_low && $offset <= $::offset_high}]
+}
+
+# two passes: the side that each macro's offset calls for, and then, for a macro that one side
+# left outside the step's band, the other side on top of it (a plane buffer at 0.390 ns went to
+# 0.211 to 0.247 ns with any one cell in front of its clock pin)
+set sides [dict create]
+for {set pass 0} {$pass < 2} {incr pass} {
+  # the side of each macro outside the step's band
+  set state [dict create]
+  foreach inst $macros {
+    set name [$inst getName]
+    set offset [offset_measure $inst]
+    if {[offset_inside $offset]} {
+      if {$pass == 0} { puts [format "eco (%s): %s offset %.3f ns on routed wires, kept" $mode $name $offset] }
+      continue
+    }
+    set side [expr {$offset > $offset_high ? "pin" : "capture"}]
+    if {$pass == 1 && (![dict exists $sides $name] || [dict get $sides $name] eq $side)} continue
+    dict set sides $name $side
+    if {$side eq "pin"} {
+      set pin [$inst findITerm A_CLK]
+      set need [expr {$offset - $offset_aim}]
+    } else {
+      set pin [offset_capture_gate $inst]
+      set need [expr {$offset_aim - $offset}]
+    }
+    dict set state $name [dict create inst $inst pin $pin side $side need $need start $offset \
+      tried [dict create {} $offset] current {} correction 0.0]
+    puts [format "eco (%s) offset pass %d: %s offset %.3f ns on routed wires, delayed at its %s" $mode $pass $name $offset \
+      [expr {$side eq "pin" ? "clock pin" : "capture gate [[$pin getInst] getName]"}]]
+  }
+
+  for {set round 0} {$round < $offset_rounds} {incr round} {
+    set edits {}
+    set names {}
+    global_route -start_incremental
+    dict for {name entry} $state {
+      if {[offset_inside [dict get $entry tried [dict get $entry current]]]} continue
+      # the untried chain whose delay, corrected, comes nearest to what the macro needs
+      set best ""
+      foreach {cells delay} $offset_chains {
+        if {[dict exists $entry tried $cells]} continue
+        set miss [expr {abs($delay + [dict get $entry correction] - [dict get $entry need])}]
+        if {$best eq "" || $miss < [lindex $best 2]} { set best [list $cells $delay $miss] }
+      }
+      if {$best eq ""} continue
+      lassign $best cells delay
+      set pin [dict get $entry pin]
+      offset_unchain $pin
+      lappend names {*}[offset_chain $pin $cells offset_[string map {. _} $name]]
+      dict set state $name current $cells
+      dict set state $name delay $delay
+      lappend edits $name
+    }
+    if {![llength $edits]} {
+      global_route -end_incremental
+      break
+    }
+    offset_update $names
+    foreach name $edits {
+      set entry [dict get $state $name]
+      set offset [offset_measure [dict get $entry inst]]
+      dict set state $name tried [dict get $entry current] $offset
+      set moved [expr {abs($offset - [dict get $entry start])}]
+      dict set state $name correction [expr {$moved - [dict get $entry delay]}]
+      puts [format "eco (%s) offset pass %d round %d: %s with %s at its %s, %.3f ns moved for %.3f ns foretold, offset %.3f ns" \
+        $mode $pass $round $name [join [dict get $entry current] +] [dict get $entry side] $moved [dict get $entry delay] $offset]
+    }
+  }
+
+  # each macro on the best chain that it measured: inside the step's band nearest the aim, else
+  # nearest the specification's band
+  set names {}
+  set restore 0
+  global_route -start_incremental
+  dict for {name entry} $state {
+    set best ""
+    dict for {cells offset} [dict get $entry tried] {
+      set miss [expr {[offset_inside $offset] ? abs($offset - $offset_aim) - 1.0 : 10.0 * max($offset_floor + $offset_margin - $offset, $offset - $offset_ceiling + $offset_margin, 0.0) + abs($offset - $offset_aim)}]
+      if {$best eq "" || $miss < [lindex $best 1]} { set best [list $cells $miss] }
+    }
+    set cells [lindex $best 0]
+    if {$cells eq [dict get $entry current]} continue
+    set pin [dict get $entry pin]
+    offset_unchain $pin
+    if {[llength $cells]} { lappend names {*}[offset_chain $pin $cells offset_[string map {. _} $name]] }
+    dict set state $name current $cells
+    incr restore
+  }
+  if {$restore} {
+    offset_update $names
+  } else {
+    global_route -end_incremental
+  }
+  dict for {name entry} $state {
+    set offset [offset_measure [dict get $entry inst]]
+    set verdict [expr {$offset >= $offset_floor && $offset <= $offset_ceiling ? "within" : "outside"}]
+    puts [format "eco (%s) offset pass %d: %s offset %.3f ns with %s at its %s after %d tries, %s the specification's band" \
+      $mode $pass $name $offset [expr {[llength [dict get $entry current]] ? [join [dict get $entry current] +] : "no chain"}] \
+      [dict get $entry side] [expr {[dict size [dict get $entry tried]] - 1}] $verdict]
+  }
+
+}
