@@ -3,10 +3,10 @@
 # own root and cannot balance them against each other. Each branch whose registers arrive early on
 # the mean gets a chain of buffers at its root, until every branch's mean lies within the tolerance
 # of its target at the slow corner. The tree stage runs it on estimated wires before the macro
-# offset step, and the ECO stage again on routed wires for the branches that routing left more than
-# 0.1 ns before the domain's mean (by up to 0.18 ns in r97). A branch whose registers spread wider than the latest branch's is padded less, so
-# that its last register does not pass the latest branch's, but never by more than 0.04 ns, which
-# keeps it well within the 0.12 ns of the regional arrival rule.
+# offset step, and the ECO stage again on routed wires (below). On estimated wires a branch whose
+# registers spread wider than the latest branch's is padded less, so that its last register does not
+# pass the latest branch's, but never by more than 0.04 ns, which keeps it well within the 0.12 ns
+# of the regional arrival rule.
 set balance_tolerance 0.05
 set balance_spread 0.04
 if {![info exists balance_stage]} { set balance_stage placed }
@@ -56,7 +56,7 @@ proc balance_latest {pins} {
 # A buf_2 stands behind a regional gate, so that the padding stops with the gate in standby, and in
 # front of a trunk buffer and of the port gate, since one buf_2 behind them drove the builder's
 # first buffer and added 0.15 to 0.21 ns at once.
-proc balance_pad {region inst} {
+proc balance_pad {region inst {cell sg13g2_buf_2} {front 0}} {
   set block [ord::get_db_block]
   set net [balance_output $inst]
   set loads {}
@@ -64,22 +64,27 @@ proc balance_pad {region inst} {
     if {![$iterm isOutputSignal]} { lappend loads $iterm }
   }
   set gate [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
-  if {!$gate || $region eq "ports" || [llength $loads] != 1} {
+  if {$front && $region eq "ungated"} {
+    # behind the ungated leaf's buffer, for every load but the port gate, whose registers are the
+    # latest of the ungated region already
+    set loads [lsearch -all -inline -not -exact $loads [[$block findInst u_plane_out.u_port_gate.u_cell] findITerm CLK]]
+  } elseif {$front || !$gate || $region eq "ports" || [llength $loads] != 1} {
     set loads [list [$inst findITerm [expr {$gate ? "CLK" : "A"}]]]
   }
-  set load [lindex $loads 0]
 
   # the held cells and nets around the new buffer are released for the edit and held again
   set released {}
-  foreach object [list [$load getInst] [$load getNet]] {
-    if {[$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend released $object
+  foreach load $loads {
+    foreach object [list [$load getInst] [$load getNet]] {
+      if {[$object isDoNotTouch] && [lsearch -exact $released $object] < 0} {
+        $object setDoNotTouch 0
+        lappend released $object
+      }
     }
   }
   set dbu [$block getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
-  set pad [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins "[[$load getInst] getName]/[[$load getMTerm] getName]" \
+  set pad [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name balance_[string map {/ _} $region] -net_name balance_[string map {/ _} $region]]
   foreach object $released { $object setDoNotTouch 1 }
@@ -155,54 +160,105 @@ foreach {region inst} $roots {
   incr count [llength [dict get $sinks $region]]
 }
 set domain [expr {$sum / $count}]
-set targets [dict create]
-foreach {region inst} $roots {
-  set mean [dict get $means $region]
-  set room [expr {$ceiling - [dict get $latest $region]}]
-  set pad [expr {max($target - $mean - $balance_spread, min($target - $mean, $room))}]
-  if {$region eq "ports"} { set pad [expr {$target - $mean}] }
-  if {$balance_stage ne "placed"} {
-    set pad [expr {$region eq "ports" ? 0.0 : $domain - $balance_tolerance - $mean}]
-  }
-  dict set targets $region [expr {$mean + max(0.0, $pad)}]
-  puts [format "clock balance (%s): %-8s mean %.3f ns, last register %.3f ns, target %.3f ns" \
-    $balance_stage $region $mean [dict get $latest $region] [dict get $targets $region]]
-}
-
-# rounds of padding
-# One buffer goes on each early branch a round, and a branch stops once what it lacks is under half
-# of what its last buffer added. On routed wires a buffer added 0.10 to 0.26 ns, well over its
-# estimate, so there only the branches more than 0.1 ns before the domain's mean get one buffer,
-# in at most two rounds.
-set steps [dict create]
-set rounds [expr {$balance_stage eq "placed" ? 16 : 2}]
-set padded_total 0
-for {set round 0} {$round < $rounds} {incr round} {
-  set counts [dict create]
-  set pads {}
-  if {$balance_stage ne "placed"} { global_route -start_incremental }
+if {$balance_stage eq "placed"} {
+  set targets [dict create]
   foreach {region inst} $roots {
     set mean [dict get $means $region]
-    set deficit [expr {[dict get $targets $region] - $mean}]
-    puts [format "clock balance (%s) round %d: %-8s mean %.3f ns, %.3f ns before its target" $balance_stage $round $region $mean $deficit]
-    if {$deficit <= $balance_tolerance} continue
-    set count 1
-    if {[dict exists $steps $region] && $deficit < 0.5 * [dict get $steps $region]} continue
-    for {set k 0} {$k < $count} {incr k} { lappend pads [balance_pad $region $inst] }
-    dict set counts $region $count
+    set room [expr {$ceiling - [dict get $latest $region]}]
+    set pad [expr {max($target - $mean - $balance_spread, min($target - $mean, $room))}]
+    if {$region eq "ports"} { set pad [expr {$target - $mean}] }
+    dict set targets $region [expr {$mean + max(0.0, $pad)}]
+    puts [format "clock balance (%s): %-8s mean %.3f ns, last register %.3f ns, target %.3f ns" \
+      $balance_stage $region $mean [dict get $latest $region] [dict get $targets $region]]
   }
-  if {![llength $pads]} {
-    if {$balance_stage ne "placed"} { global_route -end_incremental }
-    break
-  }
-  incr padded_total [llength $pads]
-  balance_update $balance_stage $pads
-  foreach {region inst} $roots {
-    set mean [balance_mean [dict get $sinks $region]]
-    if {[dict exists $counts $region]} {
-      dict set steps $region [expr {max(0.02, ($mean - [dict get $means $region]) / [dict get $counts $region])}]
+
+  # rounds of padding
+  # One buffer goes on each early branch a round, and a branch stops once what it lacks is under half
+  # of what its last buffer added.
+  set steps [dict create]
+  set rounds 16
+  set padded_total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set counts [dict create]
+    set pads {}
+    foreach {region inst} $roots {
+      set mean [dict get $means $region]
+      set deficit [expr {[dict get $targets $region] - $mean}]
+      puts [format "clock balance (%s) round %d: %-8s mean %.3f ns, %.3f ns before its target" $balance_stage $round $region $mean $deficit]
+      if {$deficit <= $balance_tolerance} continue
+      set count 1
+      if {[dict exists $steps $region] && $deficit < 0.5 * [dict get $steps $region]} continue
+      for {set k 0} {$k < $count} {incr k} { lappend pads [balance_pad $region $inst] }
+      dict set counts $region $count
     }
-    dict set means $region $mean
+    if {![llength $pads]} {
+      break
+    }
+    incr padded_total [llength $pads]
+    balance_update $balance_stage $pads
+    foreach {region inst} $roots {
+      set mean [balance_mean [dict get $sinks $region]]
+      if {[dict exists $counts $region]} {
+        dict set steps $region [expr {max(0.02, ($mean - [dict get $means $region]) / [dict get $counts $region])}]
+      }
+      dict set means $region $mean
+    }
+  }
+} else {
+  # on routed wires: every branch within balance_window of the latest branch's mean
+  # A branch mean within [L, L + window], with L the latest mean less the window, lies within the
+  # window of the domain's mean, wherever that falls. Up to r106 this stage padded only the branches
+  # more than 0.1 ns before the domain's mean, one buf_2 at a time, which added 0.10 to 0.26 ns once
+  # routed; a late branch then stood over the 0.12 ns of the regional arrival rule with nothing to
+  # mend it (pb +0.122 ns with cor, the largest branch, 0.14 ns earlier than the rest, on a layout of
+  # this stage's trials). Each early branch now gets a buffer in front of its root, the one whose
+  # delay, corrected by what its last one measured, comes nearest to what it lacks. Behind a gate a
+  # buf_16 added 0.149 ns, since the gate itself slowed with the larger load; in front, driven by the
+  # trunk, the delay is the buffer's own. The port gate's branch is left as it is: its registers
+  # belong to the ungated region, and a buf_16 in front of it added 0.258 ns (this stage's trials).
+  set balance_window 0.10
+  # a branch less than this under the floor is left: the least pad added about 0.1 ns once routed,
+  # and took cor, the largest branch, 0.08 ns over the floor and its last register to 2.631 ns
+  set balance_least 0.04
+  set balance_cells {sg13g2_buf_16 0.06 sg13g2_buf_8 0.07 sg13g2_buf_4 0.085 sg13g2_buf_2 0.11}
+  set latest_mean 0.0
+  foreach {region inst} $roots {
+    if {$region ne "ports"} { set latest_mean [expr {max($latest_mean, [dict get $means $region])}] }
+  }
+  set floor [expr {$latest_mean - $balance_window}]
+  set corrections [dict create]
+  set padded_total 0
+  for {set round 0} {$round < 3} {incr round} {
+    set pads {}
+    set foretold [dict create]
+    global_route -start_incremental
+    foreach {region inst} $roots {
+      set mean [dict get $means $region]
+      set deficit [expr {$floor - $mean}]
+      puts [format "clock balance (routed) round %d: %-8s mean %.3f ns, %.3f ns under the floor %.3f ns" $round $region $mean $deficit $floor]
+      if {$deficit <= $balance_least || $region eq "ports"} continue
+      set correction [expr {[dict exists $corrections $region] ? [dict get $corrections $region] : 0.0}]
+      set best ""
+      foreach {cell delay} $balance_cells {
+        set miss [expr {abs($delay + $correction - $deficit - 0.015)}]
+        if {$best eq "" || $miss < [lindex $best 2]} { set best [list $cell $delay $miss] }
+      }
+      lappend pads [balance_pad $region $inst [lindex $best 0] 1]
+      dict set foretold $region [lindex $best 1]
+    }
+    if {![llength $pads]} {
+      global_route -end_incremental
+      break
+    }
+    incr padded_total [llength $pads]
+    balance_update routed $pads
+    foreach {region inst} $roots {
+      set mean [balance_mean [dict get $sinks $region]]
+      if {[dict exists $foretold $region]} {
+        dict set corrections $region [expr {$mean - [dict get $means $region] - [dict get $foretold $region]}]
+      }
+      dict set means $region $mean
+    }
   }
 }
 puts "clock balance ($balance_stage): $padded_total buffers added"

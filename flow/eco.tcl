@@ -190,7 +190,9 @@ if {$mode eq "func"} {
   # nets still over the slew aim, their buffer loads one size smaller
   # With eight sinks a cluster the builder's leaf drivers are larger, and a long upper net behind an
   # inv_16 carried four inv_8 inputs at 0.199 ns (typical 0.168 ns). A smaller load keeps only where
-  # its own net stays within the aim.
+  # its own net stays within the aim. Trunk buffers keep their size: trunk_v2, made a buf_8 here,
+  # drove the 850 um to the pb gate at 0.363 ns, and its branch was the latest of the domain; the
+  # repeaters below take up the trunk's slew.
   set lighter 0
   for {set pass 0} {$pass < 2} {incr pass} {
     set swapped {}
@@ -210,6 +212,7 @@ if {$mode eq "func"} {
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
         set load [$iterm getInst]
+        if {[string match trunk_* [$load getName]]} continue
         if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$load getMaster] getName] -> load_kind size]} continue
         set index [lsearch $sizes $size]
         if {$index <= 0} continue
@@ -306,8 +309,10 @@ if {$mode eq "func"} {
   # repeater
   # Without wide clock wires a cor tree net ran 735 um from an inv_16 to two inv_8 at 0.207 ns of
   # slew at the typical corner, and the trunk from trunk_v1 to trunk_v2 850 um at 0.167 ns. The loads
-  # over slew_aim less repeat_margin get a buf_16 halfway between the driver and their centre.
-  set repeat_margin 0.02
+  # over slew_aim get a buf_16 halfway between the driver and their centre. With the loads within
+  # 0.02 ns of the aim taken too, the cor gate went behind the trunk's repeater with the other two,
+  # and the whole domain came 0.1 ns later (insertion 2.656 ns, r109).
+  set repeat_margin 0.0
   set repeated {}
   set dbu [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {

@@ -15,9 +15,11 @@
 # branch built from buf_2 delay stages lay 0.25 to 0.3 ns apart, more than the band is wide.
 #
 # The aim sits low in the specification's band of offset_floor to offset_ceiling, since a macro
-# clock pin is the earliest sink of the domain and its offset counts into the skew of clk_core.
+# clock pin is the earliest sink of the domain and its offset counts into the skew of clk_core. A
+# macro at offset_low or more is left alone: a capture chain, which moves by 0.08 ns at the least,
+# took a frame bank from 0.263 to 0.365 ns and its capture flops to the latest of the domain.
 set offset_aim 0.29
-set offset_low 0.265
+set offset_low 0.26
 set offset_high 0.33
 # a chain that leaves a macro outside the step's band is kept only this far inside the specification's
 set offset_margin 0.02
