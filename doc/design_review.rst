@@ -417,12 +417,12 @@ Findings C1 to C6 come from the review of the compact-derivative plan, and their
    * - C7
      - The padding of the ungated leaf runs in standby. The specification puts every chain behind its gate so that it stops with the gate, but the ungated leaf has no gate. It leaves the trunk at ``trunk_v1``, three held ``buf_16`` stages and about 1.7 mm of trunk ahead of the pb gate (452 + 392 + 448 + 382 um by way of ``trunk_fw``, ``trunk_v2`` and ``trunk_pb``), and it was already the earliest region of r82 (0.030 ns before the target), so it is the branch most surely padded. As the step is written, a root that drives several loads gets a ``buf_16`` first. From the kit's typical Liberty a ``buf_16`` at 120 MHz draws about 0.021 mW (about 0.15 pJ of internal energy a cycle and 17 fF of input pin) and a ``buf_2`` about 0.003 mW. A ``buf_16`` and four ``buf_2`` then add 0.033 mW to both runs, which takes the ratio of r82 from 14.6% to 1.679 / 11.333 = 14.8% and leaves 0.021 mW of standby margin (0.15 x 11.333 - 1.679).
      - serious
-     - The ungated chain is made of ``buf_2`` alone, in front of the input of ``trunk_leaf``, so no ``buf_16`` is added on an ungated net, and the class breakdown of ``make power-ratio`` lists the trunk, its ungated leaves and the gates' subtrees apart. Standby was 13.5% on the first tree of the new outline, 12.4% in r99 and 12.6% in r107, against 15%.
+     - The ungated chain is made of ``buf_2`` alone, in front of the input of ``trunk_leaf`` on estimated wires and behind it on routed wires, and the class breakdown of ``make power-ratio`` lists the trunk, its ungated leaves and the gates' subtrees apart. Since r109 the routed trunk carries one ``buf_16`` repeater ahead of ``trunk_v2`` and the fw gate, which runs in standby too. Standby was 13.5% on the first tree of the new outline, 12.4% in r99, 12.6% in r107 and 12.8% in r110 (0.777 mW in the clock root and trunk), against 15%.
      - ``make power-ratio``, ``make clock-tree``
    * - C8
      - The regional arrival window does not fit the skew row. One region may lie 0.12 ns before the domain mean and another 0.12 ns after it, and a 1024x64 clock pin may be 0.40 ns ahead of its capture flops. A layout that meets both rules can therefore have a macro clock pin 0.12 + 0.12 + 0.40 = 0.64 ns ahead of a register, over the row of 0.55 ns and the limit of 0.6 ns, before any spread inside a region. The failing case does not show what it claims either. ``make clock-tree-region-bad`` moves the fw region 0.219 ns late with 0.553 ns of skew, which already fails the release row of 0.55 ns in ``make release-clock``, so the regional check is not the only one to find it.
      - minor
-     - Not changed. The skew row is judged on its own by ``make clock-tree`` and ``make release-clock``, which fail such a layout, so no layout passes on the regional rule alone; the 0.12 ns rule stays as the specification's. The failing case of ``make clock-tree-region-bad`` also exceeds the skew row by 0.003 ns, which its description now says.
+     - Not changed. The skew row is judged on its own by ``make clock-tree`` and ``make release-clock``, which fail such a layout, so no layout passes on the regional rule alone; the 0.12 ns rule stays as the specification's. The failing case of ``make clock-tree-region-bad`` also exceeds the skew row by 0.003 ns, which its description now says. On the release 3.0 layout (r111) the same case also breaks the insertion and skew limits (2.771 and 0.657 ns), so it no longer shows the regional rule failing alone; the rule still prints its own failure, which the target checks for (``make own-bad``, r111).
      - ``make clock-tree``, ``make clock-tree-region-bad``, ``make release-clock``
    * - C9
      - Channel C holds more than the bank interface. The specification's floorplan places the corner turn at the north end of V2 and keeps channel C for the bank interface, while its clock plan, the trunk script and the trial placement put the corner turn's stage registers in channel C. In that placement channel C holds 0.0799 mm\ :sup:`2` of the corner turn and 0.0286 mm\ :sup:`2` of the configuration unit, 0.108 of its 0.177 mm\ :sup:`2` of cells, and the band only 0.0184 mm\ :sup:`2` of the corner turn. The floorplan check passes it on density alone (49.0%). The configuration registers in channel C lie across frame bank ``u_bank_0r`` from the rest of their unit in the packet area, the arrangement whose leaf-gate nets ran round ``u_bank_1r`` and broke the clock-path slew in r48 (162 to 205 ps at the typical corner).
@@ -441,3 +441,30 @@ Findings C1 to C6 come from the review of the compact-derivative plan, and their
      - ``make check-floorplan``, ``make clock-tree``, ``make signoff``
 
 The same review found the following to hold. The outline lies on the site and row grid (die 2,749.92 by 1,719.90 um, 4.730 mm\ :sup:`2`, core 4.633 mm\ :sup:`2`), column 2's halo ends 0.16 um inside the core's east edge, and row F1's halo ends 394.30 um below the core's top. The free areas of the region budget follow from the core and the macro plan (band 1.004, corridor 0.282, channel C 0.361, packet area 0.343 and south strip 0.050 mm\ :sup:`2`), and the trial placement stays within them (band 46.5%, channel C 49.0%, utilization (2.161 + 0.913) / 4.633 = 66.4%). Row F1 offers about 1,030 TopMetal1 tracks over its three macros, of which the straps take about a third and the router keeps 15%, which leaves about 560 for about 280 crossings (192 captured bank bits and the 84 lane-value bits with their valid). V2 offers 125 tracks on each of Metal2 and Metal4 for the write bus of 48 data and 10 address bits with its enables and the trunk's south riser. The pins fit their spans: 42 stream pins at 19.52 um, 54 port-bus pins at 30.25 um ending 30 um inside the core's east edge, and 21 west pins at 21.11 um with ``clk_core`` at the middle of channel C. The gate enables keep 8.333 - 2.65 - 0.29 = 5.39 ns before the flop and gate overheads even with the whole insertion row below a gate. The padding leaves the macro clock offset as the offset step sets it, because each chain stands above the split between a macro's branch and its capture gates. In shift mode the gates are forced on and ``scan_clk`` enters the same trunk, and the delay line on the ``clk_rx`` arm is set on routed wires after the balancing step. The moved cor and cfg taps shorten the ungated runs to their gates. Static IR drop has about 790 sources a net (72 TopMetal1 straps by 11 TopMetal2 straps) against 0.035% in r82. Insertion was not settled by reading. The cor branch runs east along channel C to its gate before its band head turns back west to the window buffer, and the band's sinks reach from the corridor to the east edge, so the first tree of the new outline must show each region's insertion against the row of 2.65 ns.
+
+Findings C12 to C14 come from the trials that closed the clock rows of the compact outline (run record r109 to r117), not from a review. They are faults of the ECO stage's clock steps that the three clock plans of r88 to r108 had run into without finding them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 9 27 14
+
+   * - Id
+     - Finding
+     - Severity
+     - What was done
+     - Test
+   * - C12
+     - The ECO stage's clock steps measured the tree on other parasitics than the clock-tree check. On the same routed layout the stage read the cfg region 0.084 ns later than the check, and the check gave the stage's reading once it took the stage's SPEF: the wide clock wires carried 14 to 19% more capacitance and 15 to 25% less resistance in the stage's extraction. The balancing step therefore left cfg unpadded, and the offset step aimed at offsets that the check did not see.
+     - serious
+     - No tree net has a non-default rule and none is routed wide; long nets get repeaters instead. The stage's own offset readings and the check's agree to within 0.01 ns (r109 trials, r111).
+     - ``make clock-tree``
+   * - C13
+     - The ECO stage balanced the branches and set the macro offsets before its slew steps, whose sizing, wide wires and lighter loads then moved the branches by up to 0.05 ns and a plane buffer's offset from 0.367 to 0.196 ns (r106).
+     - serious
+     - The slew steps run first, then the balancing step and the offset step, and nothing after them edits the tree.
+     - ``make clock-tree``
+   * - C14
+     - The offset step foretold a moved clock pin by the arrival at a load of its new net, up to 400 um away, without the wire and load that the move adds, and it could move a late pin only onto nets up its branch that lay 0.25 to 0.3 ns apart. A late pin could not reach the band, and an early pin that it moved came out late.
+     - serious
+     - A pin is no longer moved. A too-early macro gets a delay chain at its clock pin and a too-late one at its capture gate, measured in rounds on routed wires (see the specification, Macro clock offset).
+     - ``make clock-tree``, ``make clock-tree-offset-bad``, ``make clock-tree-offset-early-bad``

@@ -1,12 +1,167 @@
 Release history
 ===============
 
-Releases 1.0, 1.0.1 and 1.1 of Coquina-SFMT run ``clk_core`` at 104 MHz (9.615 ns), release 1.1 adding the stream-loss function as a change in metal on the layout of release 1.0.1. Release 2.0 is a new base-layer layout at 120 MHz (8.333 ns) and a drop-in for release 1.1. Release 2.1 is a new base-layer layout of the same grade that draws less power, a drop-in for release 2.0.
+Releases 1.0, 1.0.1 and 1.1 of Coquina-SFMT run ``clk_core`` at 104 MHz (9.615 ns), release 1.1 adding the stream-loss function as a change in metal on the layout of release 1.0.1. Release 2.0 is a new base-layer layout at 120 MHz (8.333 ns) and a drop-in for release 1.1. Release 2.1 is a new base-layer layout of the same grade that draws less power, a drop-in for release 2.0. Release 3.0 is the same block in a compact outline, with new pin places.
 
-Compact derivative (release 3.0, not released)
-----------------------------------------------
+Release 3.0
+-----------
 
-Release 3.0 moves the block into a die of 2,749.92 by 1,719.90 um for a cost-down controller, with the ports, pin order, function and targets of release 2.1. Its layout r106 (DEF SHA-256 89e7c11f...) gave SIGNOFF PASS for ``coquina_sfmt_compact`` in the work tree at commit 633da53 (r107), with 19.23 mW, setup +0.062 ns, hold +0.032 ns and standby at 12.6%, but the clock-tree check and the release rows of skew and setup fail, so no release was cut. The runs are in run record r88 to r108.
+Release 3.0 moves the block into a die of 2,749.92 by 1,719.90 um (4.730 mm\ :sup:`2`, 20% less) for a cost-down controller, with the ports, pin order, function at the ports and targets of release 2.1; the pin spans and the outline are new, so it is not a drop-in (integration notes, section Release 3.0). Its layout r111 (DEF SHA-256 d38f244b...) was signed off in the work tree by ``make signoff SIGNOFF_FLAGS=--record`` at commit afe8af7 (r112, SIGNOFF PASS for ``coquina_sfmt_compact``, 31 passed, own checks 15 of 15) and from a clean clone of the same commit under the release bars (r113, SIGNOFF PASS, 32 passed, own checks 15 of 15, release rows met). The kit's extra DRC rules found no marker on it (r114), ``.ci/run`` passed in a clean clone (r115), and ``make release-2.1`` rebuilt release 2.1 byte for byte with SIGNOFF PASS (r117). The floorplan, budget and first three clock plans are in run record r88 to r108, and the clock closure in run record r109 to r117.
+
+What changed against release 2.1:
+
+- The outline, the core (2,729.76 by 1,697.22 um) and every place of the floorplan, found by query from the core and the placed macros: macro rows P, F0 and F1, a west corridor, the configuration unit in the corridor and the packet area, the gain table at the north-east corner, and the corner turn's stage registers in channel C. Utilization rises from 54.0% to 67.5%.
+- The clock trunk is placed and held before the tree builder, every regional gate two or three buffers from the root, and a balancing step follows the builder on estimated and again on routed wires.
+- The ECO stage's clock steps run in the order slew, balancing, macro offset; tree nets keep single width; long tree nets get repeaters and slow clock gates a buffer; the routed balancing step brings every branch to within 0.1 ns of the latest; the 1024x64 offset is set by delay chains at the macro's clock pin or its capture gate.
+- ``make release-2.1`` rebuilds release 2.1 from 6ffd0f6; the own checks take their windows from the level; the region budget, the regional arrival rule and its failing case are new.
+
+Against release 2.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's figures come from r82 and ``make timing-classes`` on its DEF; release 3.0's from r112 and, where marked, from the own checks and ``make timing-classes`` on r111. Densities are those of the placement, which r111 shares with r106.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (r82)
+     - Release 3.0 (r111, r112)
+   * - Die, width by height
+     - 5.91 mm2, 3,020.16 by 1,958.04 um
+     - 4.730 mm2, 2,749.92 by 1,719.90 um
+   * - Utilization (cells, taps and macros over the core)
+     - 54.0%
+     - 67.46%
+   * - Density after placement: north band / west corridor / channel C / packet area
+     - 35.1% / 3.9% / 46.6% / 17.2%
+     - 45.9% / 39.5% / 49.9% / 38.0%
+   * - Cells after synthesis / placed, standard-cell area
+     - 31,037 / 42,600, 974,362 um2
+     - 31,037 / 42,186, 964,283 um2
+   * - Power in the workload run (sign-off): total / macros
+     - 19.62 / 8.267 mW
+     - 19.285 / 8.267 mW
+   * - Sign-off classes: clock / sequential / combinational
+     - 3.374 / 5.903 / 2.079 mW
+     - 2.988 / 5.927 / 2.103 mW
+   * - Standard cells at full load / in standby (project script)
+     - 11.300 / 1.646 mW, 14.6%
+     - 10.962 / 1.415 mW, 12.9%
+   * - Setup / hold slack (sign-off)
+     - +0.242 / +0.044 ns
+     - +0.144 / +0.051 ns
+   * - 1024x64 read into its capture flop
+     - +0.236 ns
+     - +0.149 ns
+   * - 256x32 gain-table read
+     - +2.471 ns
+     - +2.274 ns
+   * - 1024x64 ``A_MEN`` / ``A_WEN`` / ``A_REN`` / ``A_ADDR``
+     - +4.609 / +4.632 / +4.829 / +4.525 ns
+     - +4.725 / +4.468 / +4.626 / +4.548 ns
+   * - Lane column-gain product
+     - +0.682 ns
+     - +0.755 ns
+   * - Regional gate enables
+     - +5.364 ns
+     - +5.183 ns
+   * - ``port_*`` register to pin / packet stream
+     - +2.497 / +7.451 ns
+     - +2.314 / +7.513 ns
+   * - ``clk_core`` insertion / skew
+     - 2.387 / 0.469 ns
+     - 2.617 / 0.531 ns
+   * - ``scan_clk`` in shift mode, insertion / skew
+     - 2.411 / 0.469 ns
+     - 2.649 / 0.531 ns
+   * - ``clk_rx`` insertion / skew
+     - 1.193 / 0.044 ns
+     - 1.207 / 0.143 ns
+   * - Regions against the domain's mean, functional: fw / cor / pb / cfg / ungated
+     - +0.026 / +0.000 / +0.060 / -0.012 / -0.030 ns
+     - +0.075 / -0.031 / +0.092 / +0.071 / +0.007 ns
+   * - 1024x64 clock offsets
+     - 0.278 to 0.374 ns
+     - 0.257 to 0.396 ns
+   * - Clock-path slew, typical / slow corner
+     - 133 ps / 168 ps, 59 pins over 150 ps
+     - 136 ps / 173 ps, 177 pins over 150 ps
+   * - Static IR drop, worst rail
+     - 0.035%
+     - 0.029%
+   * - ``make final`` from a clean clone / work-tree ``make signoff`` / release run from a clean clone
+     - n/a / 30 / 43 min (r83)
+     - 3.7 / 46 / 47 min (r113)
+
+The same power by part of the clock tree and registers by unit, from the project's script (r82 and r112):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Part, typical corner
+     - 2.1 full load (mW)
+     - 2.1 standby (mW)
+     - 3.0 full load (mW)
+     - 3.0 standby (mW)
+   * - ``clk_core`` trunk
+     - 0.743
+     - 0.743
+     - 0.557
+     - 0.557
+   * - ``clk_core`` ungated leaves
+     - 0.185
+     - 0.185
+     - 0.130
+     - 0.130
+   * - Subtree of the fw gate
+     - 0.544
+     - 0.002
+     - 0.488
+     - 0.002
+   * - Subtree of the cor gate
+     - 1.030
+     - 0.005
+     - 0.974
+     - 0.004
+   * - Subtree of the pb gate
+     - 0.378
+     - 0.011
+     - 0.357
+     - 0.011
+   * - Subtree of the cfg gate
+     - 0.004
+     - 0.003
+     - 0.003
+     - 0.003
+   * - Registers of the frame store
+     - 0.187
+     - 0.001
+     - 0.190
+     - 0.001
+   * - Registers of the plane output
+     - 0.725
+     - 0.033
+     - 0.725
+     - 0.033
+   * - Registers of the corner turn
+     - 0.931
+     - 0.002
+     - 0.946
+     - 0.002
+   * - Combinational and repair cells
+     - 2.077
+     - 0.089
+     - 2.101
+     - 0.106
+   * - Standard cells
+     - 11.300
+     - 1.646
+     - 10.962
+     - 1.415
+
+By the script's classes, the clock root and trunk (66 cells with the repeaters) draw 0.792 mW in both runs of r112, against 0.777 mW for the 65 cells of r109, whose trunk repeater also carried the cor gate (r110).
 
 Release 2.1
 -----------

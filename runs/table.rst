@@ -837,3 +837,93 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - n/a
      - n/a
      - r88_compact_derivative
+   * - r109
+     - a31ab28, ECO clock steps reordered, no wide clock wires, delay chains for the offsets
+     - final layout, DEF 46d180a8...: 2.656 / 0.589 ns, clock-tree check met, release clock row missed
+     - +0.176
+     - 0
+     - +0.068
+     - about 270 edges over adjusted capacity, free tracks
+     - 0
+     - 3.125
+     - r109_clock_eco
+   * - r110
+     - a31ab28
+     - make signoff --record: SIGNOFF FAIL on rebuilt views alone (30 passed), 19.28 mW, standby 12.8%
+     - +0.168
+     - 0
+     - +0.044
+     - n/a
+     - 0
+     - 3.125
+     - r109_clock_eco
+   * - r111
+     - 4178988, routed balancing to a window, trunk sizes kept, repeaters over the aim only
+     - final layout, DEF d38f244b...: 2.617 / 0.531 ns and 2.649 / 0.531 ns, every clock row met
+     - +0.153
+     - 0
+     - +0.080
+     - about 270 edges over adjusted capacity, free tracks
+     - 0
+     - 3.125
+     - r109_clock_eco
+   * - r112
+     - afe8af7, work tree
+     - make signoff --record: SIGNOFF PASS (31), own checks 15 of 15, 19.285 mW, standby 12.9%
+     - +0.144
+     - 0
+     - +0.051
+     - n/a
+     - 0
+     - 3.125
+     - r109_clock_eco
+   * - r113
+     - afe8af7, clean clone beside the lock
+     - make signoff --release: SIGNOFF PASS (32), own checks 15 of 15, release rows met
+     - +0.144
+     - 0
+     - +0.051
+     - n/a
+     - 0
+     - 3.125
+     - r109_clock_eco
+   * - r114
+     - afe8af7, clean clone of r113
+     - the kit's extra DRC rules on r111's GDS: 0 markers under 862 rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - r109_clock_eco
+   * - r115
+     - d276fc6, clean clone, empty HOME
+     - .ci/run, 14 of 14 CI steps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r109_clock_eco
+   * - r116
+     - d276fc6, work tree, layout r111
+     - make own-bad, 23 of 23 failing cases fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r109_clock_eco
+   * - r117
+     - d276fc6, make release-2.1 (6ffd0f6 rebuilt under build/)
+     - release 2.1 rebuilt byte for byte (DEF f8d9e3c5...): SIGNOFF PASS coquina_sfmt_120 (31), own checks 15 of 15
+     - +0.242
+     - 0
+     - +0.044
+     - n/a
+     - 0
+     - 3.135
+     - r109_clock_eco
