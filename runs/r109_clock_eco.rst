@@ -6,7 +6,7 @@ Release 3.0 had missed its clock rows after three clock plans (record r88 to r10
 Trials
 ------
 
-Each trial ran the ECO stage alone on a routed database, or the flow from the tree builder on, in folders of their own outside the work tree, and was judged by the clock-tree script at the slow and typical corners in functional mode and at the slow corner in shift mode. Standby power was not measured on the trials, only on r109 and r111, which are one ECO stage apart from them.
+Each trial ran the ECO stage alone on a routed database, or the flow from the tree builder on, in folders of their own outside the work tree, and was judged by the clock-tree script at the slow and typical corners in functional mode and at the slow corner in shift mode. Standby against full load, with the class breakdown, was measured afterwards on each trial's layout by ``make power-ratio`` in a folder of its own (table below); the layouts of T3 and T10 had been overwritten by later trials and were not measured.
 
 The ECO stage and the check read different parasitics (T1). With the balancing and offset steps moved behind the slew steps on r106's routed database, the stage read the regions' means 0.03 to 0.08 ns later than the check did, cfg most (2.321 against 2.237 ns). Read on the same layout, the layout tool's extraction and the check's gave the same delays once the check took the layout tool's SPEF (cfg 2.328 ns), so the difference lay in the parasitics. Over the 2,705 clock nets the layout tool's extraction held 64.6 pF against 61.4 pF; the difference sat on the nets with the wide rule (2x width and spacing), 14 to 19% more capacitance and 15 to 25% less resistance, and on single-width nets the two agreed.
 
@@ -104,6 +104,123 @@ The ECO stage and the check read different parasitics (T1). With the balancing a
      - 2.617 / 0.531
      - 2.649 / 0.531
      - none
+
+Standby against full load on each trial's layout (``make power-ratio``, typical corner, standard cells; the clock root and trunk by the script's classes, the ``clk_core`` trunk by part of the tree; both draw the same in both runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 14 18 18
+
+   * - Trial
+     - Standby (mW)
+     - Full load (mW)
+     - Ratio
+     - Clock root and trunk (mW)
+     - ``clk_core`` trunk (mW)
+   * - T1
+     - 1.379
+     - 10.890
+     - 12.7%
+     - 0.765
+     - 0.530
+   * - T2
+     - 1.414
+     - 11.194
+     - 12.6%
+     - 0.781
+     - 0.559
+   * - T3
+     - not measured
+     -
+     -
+     -
+     -
+   * - T4
+     - 1.509
+     - 11.190
+     - 13.5%
+     - 0.887
+     - 0.635
+   * - T5
+     - 1.373
+     - 10.900
+     - 12.6%
+     - 0.750
+     - 0.515
+   * - T6
+     - 1.373
+     - 10.902
+     - 12.6%
+     - 0.750
+     - 0.515
+   * - T7
+     - 1.375
+     - 10.930
+     - 12.6%
+     - 0.753
+     - 0.517
+   * - T8 (r109, measured in r110)
+     - 1.399
+     - 10.958
+     - 12.8%
+     - 0.777
+     - 0.542
+   * - T9
+     - 1.501
+     - 11.180
+     - 13.4%
+     - 0.875
+     - 0.620
+   * - T10
+     - not measured
+     -
+     -
+     -
+     -
+   * - T11
+     - 1.396
+     - 10.939
+     - 12.8%
+     - 0.774
+     - 0.538
+   * - T12
+     - 1.397
+     - 10.953
+     - 12.8%
+     - 0.774
+     - 0.539
+   * - T13
+     - 1.399
+     - 10.955
+     - 12.8%
+     - 0.777
+     - 0.542
+   * - T14
+     - 1.406
+     - 10.962
+     - 12.8%
+     - 0.784
+     - 0.548
+   * - T15
+     - 1.458
+     - 11.018
+     - 13.2%
+     - 0.815
+     - 0.600
+   * - T16
+     - 1.459
+     - 11.006
+     - 13.3%
+     - 0.836
+     - 0.601
+   * - T17 (r111, measured in r112)
+     - 1.415
+     - 10.962
+     - 12.9%
+     - 0.792
+     - 0.557
+
+The trials with clock nets on the upper layers (T4) or 168 cells made larger (T9) drew about 0.1 mW more in the trunk; the routed pads in front of the roots (T15, T16) about 0.06 mW more; r111 keeps 2.1% of standby margin against 15%.
 
 What each step does in the end (``flow/eco.tcl``, ``flow/clock_balance.tcl``, ``flow/macro_offset_eco.tcl``, and ``-apply_ndr none`` among the tree builder's limits in the tools' make include):
 
