@@ -843,7 +843,7 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - +0.176
      - 0
      - +0.068
-     - about 270 edges over adjusted capacity, free tracks
+     - 593 tracks on 471 edges over adjusted capacity, free tracks
      - 0
      - 3.125
      - r109_clock_eco
@@ -863,7 +863,7 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - +0.153
      - 0
      - +0.080
-     - about 270 edges over adjusted capacity, free tracks
+     - 593 tracks on 471 edges over adjusted capacity, free tracks
      - 0
      - 3.125
      - r109_clock_eco
