@@ -666,6 +666,7 @@ package coquina_model_pkg;
           if (!header_good(data)) begin
             packets_bad++;
             if (!last) state = DISCARD;
+            else if (user) damaged = 1;
             return;
           end
           header     = data;
@@ -684,6 +685,7 @@ package coquina_model_pkg;
         end
         default: begin
           if (last) state = IDLE;
+          if (last && user) damaged = 1;
         end
       endcase
     endfunction
@@ -776,6 +778,7 @@ package coquina_model_pkg;
           run_words.delete();
         end
       endcase
+      if (user) damaged = 1;
       if (good) packets_good++;
       else packets_bad++;
       last_kind = kind;

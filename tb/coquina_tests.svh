@@ -264,6 +264,41 @@
     drain(100);
     if (scan_out[3] !== 1'b0) fail("pixel packet with no payload marked the back frame damaged");
 
+    // tuser on a tlast beat marks the back frame whatever the header before it
+    pixel_packet(words, $urandom_range(1023), 4);
+    words[0] ^= 32'h1 << $urandom_range(31, 8);
+    send(words, 1);
+    drain(100);
+    if (scan_out[3] !== 1'b1) fail("pixel packet whose header failed its check, with tuser, did not mark the back frame damaged");
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after a failed pixel header with tuser");
+    words = '{make_header(PKT_PIXEL, 5) ^ 32'h0000_0040};
+    send(words, 1);
+    drain(100);
+    if (scan_out[3] !== 1'b1) fail("failed header with tlast and tuser did not mark the back frame damaged");
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after a failed header with tlast and tuser");
+    words = '{make_header(PKT_MAP, 0), 32'd5, 32'd9, 32'd100, 32'd7};
+    send(words, 1, 1);
+    drain(100);
+    if (scan_out[3] !== 1'b1) fail("beats discarded after a tkeep fault, with tuser, did not mark the back frame damaged");
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after a discard that ended with tuser");
+    entries = '{model.map[3], model.map[4]};
+    send_map(3, entries, 1);
+    drain(100);
+    if (scan_out[3] !== 1'b1) fail("map packet with tuser did not mark the back frame damaged");
+    send_frame_end(1);
+    drain(100);
+    if (scan_out[3] !== 1'b1) fail("frame end with tuser cleared the mark");
+    send_frame_end();
+    drain(100);
+    check_frame_flags("frame end after a map packet and a frame end with tuser");
+    entries.delete();
+
     // a display refresh boundary between the bad configuration packets and the good ones below,
     // so a bad brightness or blank that was taken would show
     wait_refreshes(1);
