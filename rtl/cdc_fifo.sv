@@ -1,5 +1,5 @@
 module cdc_fifo #(
-  parameter int WIDTH = 34
+  parameter int WIDTH = 35
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,

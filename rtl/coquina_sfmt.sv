@@ -56,10 +56,10 @@ module coquina_sfmt #(
 
   // packet path
   logic        fifo_wr_en;
-  logic [33:0] fifo_wr_data;
+  logic [34:0] fifo_wr_data;
   logic [4:0]  fifo_level;
   logic        fifo_rd_en;
-  logic [33:0] fifo_rd_data;
+  logic [34:0] fifo_rd_data;
   logic        fifo_empty;
   logic        pix_valid;
   logic [34:0] pix_word;
@@ -156,7 +156,7 @@ module coquina_sfmt #(
   );
 
   cdc_fifo #(
-    .WIDTH (34)
+    .WIDTH (35)
   ) u_cdc_fifo (
     .wr_clk    (clk_rx_root),
     .wr_rst_n  (pkt_rx_rst_n),

@@ -4,7 +4,7 @@ module pkt_dispatch (
   input  logic        scan_mode,
 
   input  logic        fifo_empty,
-  input  logic [33:0] fifo_rd_data,
+  input  logic [34:0] fifo_rd_data,
   output logic        fifo_rd_en,
 
   output logic        pix_valid,
@@ -24,11 +24,13 @@ module pkt_dispatch (
   logic        out_valid;
   logic        out_to_mapper;
   logic [34:0] out_word;
+  logic        out_user;
   logic        fifo_last;
   logic        fifo_to_mapper;
   logic        out_header;
   logic        out_held;
   logic        out_taken;
+  logic        mark;
   logic        load;
 
   // pixel and frame end packets go to the mapper, the rest to configuration
@@ -41,25 +43,31 @@ module pkt_dispatch (
   assign pix_valid  = out_valid && out_to_mapper && !out_held;
   assign cfg_valid  = out_valid && !out_to_mapper && !out_held;
   assign out_taken  = (pix_valid && pix_ready) || (cfg_valid && cfg_ready);
-  assign load       = !fifo_empty && (!out_valid || out_taken);
+
+  // A packet whose last word carried tuser is followed by one word to the mapper, a pixel header
+  // bad and last, which marks the back frame damaged whatever the packet's type.
+  localparam logic [34:0] MARK_WORD = {1'b1, 1'b1, 1'b1, 9'd0, 3'd1, 20'd0};
+
+  assign mark       = out_taken && out_user;
+  assign load       = !fifo_empty && (!out_valid || out_taken) && !mark;
   assign fifo_rd_en = load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (load) begin
+    end else if (load || mark) begin
       out_valid <= 1'b1;
     end else if (out_taken) begin
       out_valid <= 1'b0;
     end
   end
 
-  // output word, clocked only on a load
+  // output word, clocked only on a load or a mark
   logic load_clk;
 
   clk_gate u_load_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load || mark),
     .test_enable (scan_mode),
     .gclk        (load_clk)
   );
@@ -70,11 +78,17 @@ module pkt_dispatch (
       to_mapper     <= 1'b0;
       out_to_mapper <= 1'b0;
       out_word      <= 35'd0;
+      out_user      <= 1'b0;
+    end else if (mark) begin
+      out_to_mapper <= 1'b1;
+      out_word      <= MARK_WORD;
+      out_user      <= 1'b0;
     end else if (load) begin
       in_packet     <= !fifo_last;
       to_mapper     <= fifo_to_mapper;
       out_to_mapper <= fifo_to_mapper;
-      out_word      <= {!in_packet, fifo_rd_data};
+      out_word      <= {!in_packet, fifo_rd_data[33:0]};
+      out_user      <= fifo_rd_data[34];
     end
   end
 

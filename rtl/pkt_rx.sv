@@ -12,7 +12,7 @@ module pkt_rx (
 
   input  logic [4:0]  fifo_level,
   output logic        fifo_wr_en,
-  output logic [33:0] fifo_wr_data,
+  output logic [34:0] fifo_wr_data,
 
   output logic        discarding
 );
@@ -116,8 +116,14 @@ module pkt_rx (
   end
 
   // packet state
+  // A tlast beat with tuser is the MAC's bad-frame flag, which covers the header too. Where the
+  // packet's last word reaches the FIFO, that word carries the flag as write_user; where the header
+  // failed its check, or the beats were being discarded, one word takes its place: a pixel header,
+  // bad and last, which the mapper turns into the back frame's damage mark.
   logic write_last;
   logic write_bad;
+  logic write_user;
+  logic write_lost;
   logic over_limit;
 
   assign over_limit = !unlimited && (remaining == 6'd0);
@@ -127,6 +133,8 @@ module pkt_rx (
     fifo_wr_en = 1'b0;
     write_last = 1'b0;
     write_bad  = 1'b0;
+    write_user = 1'b0;
+    write_lost = 1'b0;
     if (beat_valid) begin
       case (state)
         HEADER: begin
@@ -134,17 +142,21 @@ module pkt_rx (
             fifo_wr_en = 1'b1;
             write_bad  = !keep_ok || (beat_last && (beat_user || header_needs_payload));
             write_last = beat_last || !keep_ok;
+            write_user = beat_last && beat_user;
             if (!beat_last) begin
               next_state = keep_ok ? PAYLOAD : DISCARD;
             end
           end else if (!beat_last) begin
             next_state = DISCARD;
+          end else if (beat_user) begin
+            write_lost = 1'b1;
           end
         end
         PAYLOAD: begin
           fifo_wr_en = 1'b1;
           write_bad  = !keep_ok || over_limit || (beat_last && beat_user);
           write_last = beat_last || write_bad;
+          write_user = beat_last && beat_user;
           if (beat_last) begin
             next_state = HEADER;
           end else if (write_bad) begin
@@ -154,13 +166,21 @@ module pkt_rx (
         default: begin
           if (beat_last) begin
             next_state = HEADER;
+            write_lost = beat_user;
           end
         end
       endcase
+      if (write_lost) begin
+        fifo_wr_en = 1'b1;
+        write_bad  = 1'b1;
+        write_last = 1'b1;
+      end
     end
   end
 
-  assign fifo_wr_data = {write_bad, write_last, beat_data};
+  // a lost packet's word keeps the beat's data but for the type, which is that of a pixel packet
+  assign fifo_wr_data = {write_user, write_bad, write_last, beat_data[31:23],
+                         write_lost ? 3'd1 : beat_data[22:20], beat_data[19:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -12,7 +12,7 @@ module unlimited_miter (
 
   logic        golden_ready, mutant_ready;
   logic        golden_write, mutant_write;
-  logic [33:0] golden_data, mutant_data;
+  logic [34:0] golden_data, mutant_data;
   logic        golden_discarding, mutant_discarding;
 
   pkt_rx_golden golden (
