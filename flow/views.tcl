@@ -31,5 +31,9 @@ if {$corner eq "slow"} {
   set abstract_in $raw/coquina_sfmt_abstract.lef
   set abstract_out $raw/coquina_sfmt.lef
   source $::env(PROJECT_DIR)/scripts/lef_antenna.tcl
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $out/coquina_sfmt.v
+  # the routed block without fill cells, the flow's fill cell setting taken as the list
+  if {[llength $::env(FILL_CELLS)] == 0} {
+    error "views: the fill cell setting is empty"
+  }
+  write_verilog -remove_cells $::env(FILL_CELLS) $out/coquina_sfmt.v
 }
