@@ -64,13 +64,33 @@ proc balance_pad {region inst {cell sg13g2_buf_2} {front 0}} {
     if {![$iterm isOutputSignal]} { lappend loads $iterm }
   }
   set gate [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+  set shared 0
   if {$front && $region eq "ungated"} {
     # behind the ungated leaf's buffer, for every load but the port gate, whose registers are the
-    # latest of the ungated region already
-    set loads [lsearch -all -inline -not -exact $loads [[$block findInst u_plane_out.u_port_gate.u_cell] findITerm CLK]]
-  } elseif {$front || !$gate || $region eq "ports" || [llength $loads] != 1} {
+    # latest of the ungated region already, and but a tree buffer that the port gate hangs below
+    set port_pin [[$block findInst u_plane_out.u_port_gate.u_cell] findITerm CLK]
+    set above [balance_above $port_pin]
+    set kept {}
+    foreach load $loads {
+      if {$load eq $port_pin} continue
+      if {[lsearch -exact $above [[$load getInst] getName]] >= 0} {
+        set shared 1
+        continue
+      }
+      lappend kept $load
+    }
+    set loads $kept
+  }
+  if {$shared && $::balance_ports_deficit > $::balance_least} {
+    # The port gate shares a tree buffer with ungated registers, and its own branch lacks as much:
+    # one buffer in front of the ungated leaf's buffer serves both. Behind it, a buf_2 that drove
+    # the builder's three first buffers across 340 um, the port gate's among them, added 0.345 ns to
+    # both branches for 0.11 ns foretold, with 0.256 ns of slew at the slow corner.
+    set loads [list [$inst findITerm A]]
+  } elseif {!($front && $region eq "ungated") && ($front || !$gate || $region eq "ports" || [llength $loads] != 1)} {
     set loads [list [$inst findITerm [expr {$gate ? "CLK" : "A"}]]]
   }
+  if {![llength $loads]} { error "clock balance: no load left to pad on $region" }
 
   # the held cells and nets around the new buffer are released for the edit and held again
   set released {}
@@ -89,6 +109,26 @@ proc balance_pad {region inst {cell sg13g2_buf_2} {front 0}} {
     -buffer_name balance_[string map {/ _} $region] -net_name balance_[string map {/ _} $region]]
   foreach object $released { $object setDoNotTouch 1 }
   return [get_full_name $pad]
+}
+
+# tree cells between a pin and the trunk, nearest first: the driver of its net, then the driver
+# of that cell's clock input, and so on
+proc balance_above {pin} {
+  set names {}
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    lappend names [$cell getName]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $names
 }
 
 # timing after a round of padding
@@ -219,7 +259,7 @@ if {$balance_stage eq "placed"} {
   set balance_window 0.10
   # a branch less than this under the floor is left: the least pad added about 0.1 ns once routed,
   # and took cor, the largest branch, 0.08 ns over the floor and its last register to 2.631 ns
-  set balance_least 0.04
+  set ::balance_least 0.04
   set balance_cells {sg13g2_buf_16 0.06 sg13g2_buf_8 0.07 sg13g2_buf_4 0.085 sg13g2_buf_2 0.11}
   set latest_mean 0.0
   foreach {region inst} $roots {
@@ -236,7 +276,8 @@ if {$balance_stage eq "placed"} {
       set mean [dict get $means $region]
       set deficit [expr {$floor - $mean}]
       puts [format "clock balance (routed) round %d: %-8s mean %.3f ns, %.3f ns under the floor %.3f ns" $round $region $mean $deficit $floor]
-      if {$deficit <= $balance_least || $region eq "ports"} continue
+      if {$deficit <= $::balance_least || $region eq "ports"} continue
+      set ::balance_ports_deficit [expr {$floor - [dict get $means ports]}]
       set correction [expr {[dict exists $corrections $region] ? [dict get $corrections $region] : 0.0}]
       set best ""
       foreach {cell delay} $balance_cells {

@@ -220,14 +220,22 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 
   # each macro on the best chain that it measured: inside the step's band nearest the aim, else
-  # nearest the specification's band
+  # nearest the specification's band. In the first pass a macro delayed at its clock pin that no
+  # chain brought inside the step's band keeps, if it has one, the chain that took it under the
+  # band, nearest the aim, and the second pass adds a capture chain on top: left over the band with
+  # no chain, two red frame banks kept their clock pins 0.6 ns before the latest register of
+  # clk_core, over the skew limit, since a single cell at the pin moves 0.13 ns at the least.
   set names {}
   set restore 0
   global_route -start_incremental
   dict for {name entry} $state {
     set best ""
+    set under [expr {$pass == 0 && [dict get $entry side] eq "pin"}]
     dict for {cells offset} [dict get $entry tried] {
       set miss [expr {[offset_inside $offset] ? abs($offset - $offset_aim) - 1.0 : 10.0 * max($offset_floor + $offset_margin - $offset, $offset - $offset_ceiling + $offset_margin, 0.0) + abs($offset - $offset_aim)}]
+      if {$under && ![offset_inside $offset]} {
+        set miss [expr {$offset < $offset_low ? abs($offset - $offset_aim) : 10.0 + abs($offset - $offset_aim)}]
+      }
       if {$best eq "" || $miss < [lindex $best 1]} { set best [list $cells $miss] }
     }
     set cells [lindex $best 0]
