@@ -15,234 +15,234 @@ create_generated_clock -name sh_clk -source [get_ports {clk_core}] -divide_by 4 
 set_clock_uncertainty -setup 0.2900 sh_clk
 set_clock_uncertainty -hold 0.0500 sh_clk
 set_propagated_clock [get_clocks {sh_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[15].data[33]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
-set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[8].port_word[92]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {rst_core_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {rst_rx_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tkeep[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tlast}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tuser}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 6.4000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tvalid}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_clk}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_mode}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_b[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_g[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_lat}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_oe_n}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_r[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_row[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_row[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {port_row[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 7.2000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {s_axis_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 4.1665 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_rx}] -min -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 8.0000 -clock [get_clocks {clk_rx}] -max -add_delay -reference_pin [get_pins {u_cdc_fifo.storage[8].data[27]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
+set_output_delay 4.3000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {u_scan_seq.g_window[12].port_word[94]$_DFF_PP0_/CLK}] [get_ports {sh_clk}]
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk_core}]\
     -to [list [get_pins {u_cdc_fifo.g_read_sync[0].u_sync.stage1$_DFF_PP0_/D}]\
@@ -282,14 +282,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P__1261}]\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P__1262}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P__1264}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P__1266}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P__1267}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
@@ -299,56 +300,55 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P__1277}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P__1281}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[34]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[34]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P__1288}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P__1294}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P__1298}]\
            [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P__1305}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P__1306}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P__1311}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
@@ -356,7 +356,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P__1323}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
@@ -366,9 +365,9 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P__1333}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P__1333}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
@@ -379,25 +378,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P__1343}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P__1345}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P__1346}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P__1349}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P__1350}]\
+           [get_cells {u_cdc_fifo.storage[11].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P__1354}]\
+           [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P__1357}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P__1356}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P_}]\
@@ -415,12 +411,12 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P__1372}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P__1377}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P__1375}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P__1379}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
@@ -429,16 +425,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[12].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P__1389}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P__1394}]\
            [get_cells {u_cdc_fifo.storage[12].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[13].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[0]$_DFF_P__1396}]\
            [get_cells {u_cdc_fifo.storage[13].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[12]$_DFF_P_}]\
@@ -456,6 +454,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P__1413}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P_}]\
@@ -465,8 +464,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P__1419}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
@@ -475,7 +474,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P__1426}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
@@ -483,10 +481,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P__1438}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P__1436}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
@@ -495,15 +493,18 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P__1449}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P__1446}]\
+           [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P__1451}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
@@ -511,27 +512,28 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P__1459}]\
            [get_cells {u_cdc_fifo.storage[14].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P__1467}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P__1468}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1463}]\
+           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1469}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P__1466}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[19]$_DFF_P__1476}]\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P__1472}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P__1481}]\
            [get_cells {u_cdc_fifo.storage[15].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[26]$_DFF_P_}]\
@@ -541,21 +543,21 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P__1484}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P__1485}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P__1495}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P__1489}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P__1497}]\
            [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
@@ -563,21 +565,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P__1508}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P__1503}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P__1504}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P__1506}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P__1514}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P__1508}]\
            [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P__1516}]\
            [get_cells {u_cdc_fifo.storage[1].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P__1511}]\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
@@ -587,16 +587,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P__1522}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P__1532}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P__1525}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
@@ -606,7 +605,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P__1535}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
@@ -620,18 +618,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P__1556}]\
            [get_cells {u_cdc_fifo.storage[2].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P__1552}]\
+           [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P__1560}]\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P__1558}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
@@ -641,12 +640,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P__1566}]\
            [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P__1567}]\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P__1579}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
@@ -656,26 +654,29 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P__1588}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P__1581}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P__1584}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P__1594}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P__1601}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P__1606}]\
            [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
@@ -683,11 +684,13 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P__1613}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P__1618}]\
            [get_cells {u_cdc_fifo.storage[4].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[23]$_DFF_P_}]\
@@ -702,29 +705,31 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[4].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[33]$_DFF_P__1622}]\
+           [get_cells {u_cdc_fifo.storage[4].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[8]$_DFF_P__1639}]\
            [get_cells {u_cdc_fifo.storage[4].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[9]$_DFF_P__1640}]\
            [get_cells {u_cdc_fifo.storage[4].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[5].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P__1631}]\
            [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P__1643}]\
            [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P__1633}]\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P__1636}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P__1650}]\
            [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P__1651}]\
            [get_cells {u_cdc_fifo.storage[5].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
@@ -733,55 +738,60 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P__1648}]\
            [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P__1660}]\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P__1652}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P__1667}]\
+           [get_cells {u_cdc_fifo.storage[5].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P__1670}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P__1671}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P__1673}]\
            [get_cells {u_cdc_fifo.storage[5].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P__1666}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P__1674}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1687}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P__1698}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
@@ -796,6 +806,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P__1716}]\
            [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P_}]\
@@ -804,21 +815,23 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P__1711}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P__1725}]\
            [get_cells {u_cdc_fifo.storage[7].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P__1728}]\
            [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P__1721}]\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P__1737}]\
+           [get_cells {u_cdc_fifo.storage[7].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
@@ -833,36 +846,33 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P__1737}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P__1752}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P__1739}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P__1747}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P__1749}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P__1754}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[34]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[34]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P__1760}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
@@ -872,40 +882,50 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P__1785}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P__1786}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1776}]\
+           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1794}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P__1800}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P__1804}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1806}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P__1811}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P__1813}]\
            [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P__1814}]\
            [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P__1815}]\
            [get_cells {u_cdc_fifo.storage[9].u_gate.u_cell}]]\
     -to [get_clocks {clk_core}] 7.5000
 set_max_delay -ignore_clock_latency\
@@ -935,14 +955,15 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[14]$_DFF_P__1261}]\
            [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[15]$_DFF_P__1262}]\
            [get_cells {u_cdc_fifo.storage[0].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[17]$_DFF_P__1264}]\
            [get_cells {u_cdc_fifo.storage[0].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[19]$_DFF_P__1266}]\
            [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[1]$_DFF_P__1267}]\
            [get_cells {u_cdc_fifo.storage[0].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[22]$_DFF_P_}]\
@@ -952,56 +973,55 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[0].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[28]$_DFF_P__1276}]\
            [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[29]$_DFF_P__1277}]\
            [get_cells {u_cdc_fifo.storage[0].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[32]$_DFF_P__1281}]\
            [get_cells {u_cdc_fifo.storage[0].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[34]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[0].data[34]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[3]$_DFF_P__1283}]\
            [get_cells {u_cdc_fifo.storage[0].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[0].data[8]$_DFF_P__1288}]\
            [get_cells {u_cdc_fifo.storage[0].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[0].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[10].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[10]$_DFF_P__1291}]\
            [get_cells {u_cdc_fifo.storage[10].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[13]$_DFF_P__1294}]\
            [get_cells {u_cdc_fifo.storage[10].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[16]$_DFF_P__1298}]\
            [get_cells {u_cdc_fifo.storage[10].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[20]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[21]$_DFF_P__1303}]\
            [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[22]$_DFF_P__1305}]\
            [get_cells {u_cdc_fifo.storage[10].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[24]$_DFF_P__1306}]\
            [get_cells {u_cdc_fifo.storage[10].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[28]$_DFF_P__1311}]\
            [get_cells {u_cdc_fifo.storage[10].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[10].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[5]$_DFF_P_}]\
@@ -1009,7 +1029,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[10].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[10].data[9]$_DFF_P__1323}]\
            [get_cells {u_cdc_fifo.storage[10].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[11].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[10]$_DFF_P_}]\
@@ -1019,9 +1038,9 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[16]$_DFF_P__1333}]\
            [get_cells {u_cdc_fifo.storage[11].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[18]$_DFF_P__1333}]\
            [get_cells {u_cdc_fifo.storage[11].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[20]$_DFF_P_}]\
@@ -1032,25 +1051,22 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[11].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[27]$_DFF_P__1343}]\
            [get_cells {u_cdc_fifo.storage[11].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[29]$_DFF_P__1345}]\
            [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[2]$_DFF_P__1346}]\
            [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[11].data[30]$_DFF_P__1349}]\
            [get_cells {u_cdc_fifo.storage[11].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[33]$_DFF_P__1350}]\
+           [get_cells {u_cdc_fifo.storage[11].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P__1354}]\
+           [get_cells {u_cdc_fifo.storage[11].data[6]$_DFF_P__1357}]\
            [get_cells {u_cdc_fifo.storage[11].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[11].data[8]$_DFF_P__1356}]\
            [get_cells {u_cdc_fifo.storage[11].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[11].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[12].data[0]$_DFF_P_}]\
@@ -1068,12 +1084,12 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[22]$_DFF_P__1372}]\
            [get_cells {u_cdc_fifo.storage[12].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[24]$_DFF_P__1377}]\
            [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[25]$_DFF_P__1375}]\
            [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[26]$_DFF_P__1379}]\
            [get_cells {u_cdc_fifo.storage[12].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[29]$_DFF_P_}]\
@@ -1082,16 +1098,18 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[12].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[12].data[7]$_DFF_P__1389}]\
            [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[12].data[8]$_DFF_P__1394}]\
            [get_cells {u_cdc_fifo.storage[12].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[12].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[13].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[0]$_DFF_P__1396}]\
            [get_cells {u_cdc_fifo.storage[13].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[12]$_DFF_P_}]\
@@ -1109,6 +1127,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[25]$_DFF_P__1413}]\
            [get_cells {u_cdc_fifo.storage[13].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[28]$_DFF_P_}]\
@@ -1118,8 +1137,8 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[13].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[13].data[3]$_DFF_P__1419}]\
            [get_cells {u_cdc_fifo.storage[13].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].data[6]$_DFF_P_}]\
@@ -1128,7 +1147,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[13].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[13].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[0]$_DFF_P__1426}]\
            [get_cells {u_cdc_fifo.storage[14].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[12]$_DFF_P_}]\
@@ -1136,10 +1154,10 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[16]$_DFF_P__1438}]\
            [get_cells {u_cdc_fifo.storage[14].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[19]$_DFF_P__1436}]\
            [get_cells {u_cdc_fifo.storage[14].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[21]$_DFF_P_}]\
@@ -1148,15 +1166,18 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[26]$_DFF_P__1449}]\
            [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[27]$_DFF_P__1450}]\
            [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P__1446}]\
+           [get_cells {u_cdc_fifo.storage[14].data[28]$_DFF_P__1451}]\
            [get_cells {u_cdc_fifo.storage[14].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[14].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[5]$_DFF_P_}]\
@@ -1164,27 +1185,28 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[14].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[14].data[9]$_DFF_P__1459}]\
            [get_cells {u_cdc_fifo.storage[14].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[15].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[10]$_DFF_P__1467}]\
            [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[11]$_DFF_P__1468}]\
            [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1463}]\
+           [get_cells {u_cdc_fifo.storage[15].data[12]$_DFF_P__1469}]\
            [get_cells {u_cdc_fifo.storage[15].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[15]$_DFF_P__1466}]\
            [get_cells {u_cdc_fifo.storage[15].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[19]$_DFF_P__1476}]\
            [get_cells {u_cdc_fifo.storage[15].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[20]$_DFF_P__1472}]\
            [get_cells {u_cdc_fifo.storage[15].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[23]$_DFF_P__1481}]\
            [get_cells {u_cdc_fifo.storage[15].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[26]$_DFF_P_}]\
@@ -1194,21 +1216,21 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[15].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[31]$_DFF_P__1484}]\
            [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[32]$_DFF_P__1485}]\
            [get_cells {u_cdc_fifo.storage[15].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[3]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[4]$_DFF_P__1495}]\
            [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[15].data[5]$_DFF_P__1489}]\
            [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[15].data[6]$_DFF_P__1497}]\
            [get_cells {u_cdc_fifo.storage[15].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[15].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[0]$_DFF_P__1494}]\
            [get_cells {u_cdc_fifo.storage[1].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[12]$_DFF_P_}]\
@@ -1216,21 +1238,19 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[16]$_DFF_P__1508}]\
            [get_cells {u_cdc_fifo.storage[1].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[18]$_DFF_P__1503}]\
            [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[19]$_DFF_P__1504}]\
            [get_cells {u_cdc_fifo.storage[1].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[20]$_DFF_P__1506}]\
            [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[21]$_DFF_P__1514}]\
            [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[22]$_DFF_P__1508}]\
            [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[23]$_DFF_P__1516}]\
            [get_cells {u_cdc_fifo.storage[1].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[25]$_DFF_P__1511}]\
            [get_cells {u_cdc_fifo.storage[1].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[28]$_DFF_P_}]\
@@ -1240,16 +1260,15 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[1].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[4]$_DFF_P__1522}]\
            [get_cells {u_cdc_fifo.storage[1].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[1].data[6]$_DFF_P__1532}]\
            [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[7]$_DFF_P__1525}]\
            [get_cells {u_cdc_fifo.storage[1].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[1].data[9]$_DFF_P__1527}]\
            [get_cells {u_cdc_fifo.storage[1].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[2].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[10]$_DFF_P_}]\
@@ -1259,7 +1278,6 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[16]$_DFF_P__1535}]\
            [get_cells {u_cdc_fifo.storage[2].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[19]$_DFF_P_}]\
@@ -1273,18 +1291,19 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[2].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[28]$_DFF_P__1556}]\
            [get_cells {u_cdc_fifo.storage[2].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P__1552}]\
+           [get_cells {u_cdc_fifo.storage[2].data[31]$_DFF_P__1560}]\
            [get_cells {u_cdc_fifo.storage[2].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[2].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[2].data[6]$_DFF_P__1558}]\
            [get_cells {u_cdc_fifo.storage[2].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[2].data[9]$_DFF_P_}]\
@@ -1294,12 +1313,11 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[13]$_DFF_P__1566}]\
            [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[14]$_DFF_P__1567}]\
            [get_cells {u_cdc_fifo.storage[3].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[17]$_DFF_P__1579}]\
            [get_cells {u_cdc_fifo.storage[3].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[1]$_DFF_P_}]\
@@ -1309,26 +1327,29 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[3].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[25]$_DFF_P__1588}]\
            [get_cells {u_cdc_fifo.storage[3].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[27]$_DFF_P__1581}]\
            [get_cells {u_cdc_fifo.storage[3].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[3].data[2]$_DFF_P__1584}]\
            [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[30]$_DFF_P__1594}]\
            [get_cells {u_cdc_fifo.storage[3].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[3].data[5]$_DFF_P__1601}]\
            [get_cells {u_cdc_fifo.storage[3].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[3].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[0]$_DFF_P__1606}]\
            [get_cells {u_cdc_fifo.storage[4].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[11]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[12]$_DFF_P_}]\
@@ -1336,11 +1357,13 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[16]$_DFF_P__1613}]\
            [get_cells {u_cdc_fifo.storage[4].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[20]$_DFF_P__1618}]\
            [get_cells {u_cdc_fifo.storage[4].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[23]$_DFF_P_}]\
@@ -1355,29 +1378,31 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[4].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[33]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[4].data[33]$_DFF_P__1622}]\
+           [get_cells {u_cdc_fifo.storage[4].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[7]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[4].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[8]$_DFF_P__1639}]\
            [get_cells {u_cdc_fifo.storage[4].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[4].data[9]$_DFF_P__1640}]\
            [get_cells {u_cdc_fifo.storage[4].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[5].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[10]$_DFF_P__1631}]\
            [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[11]$_DFF_P__1643}]\
            [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[12]$_DFF_P__1633}]\
            [get_cells {u_cdc_fifo.storage[5].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[15]$_DFF_P__1636}]\
            [get_cells {u_cdc_fifo.storage[5].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[18]$_DFF_P__1650}]\
            [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[19]$_DFF_P__1651}]\
            [get_cells {u_cdc_fifo.storage[5].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[21]$_DFF_P_}]\
@@ -1386,55 +1411,60 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[5].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[26]$_DFF_P__1648}]\
            [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[27]$_DFF_P__1660}]\
            [get_cells {u_cdc_fifo.storage[5].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[5].data[2]$_DFF_P__1652}]\
            [get_cells {u_cdc_fifo.storage[5].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[33]$_DFF_P__1667}]\
+           [get_cells {u_cdc_fifo.storage[5].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[4]$_DFF_P__1670}]\
            [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[5]$_DFF_P__1671}]\
            [get_cells {u_cdc_fifo.storage[5].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[5].data[7]$_DFF_P__1673}]\
            [get_cells {u_cdc_fifo.storage[5].data[8]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].data[9]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[5].u_gate.u_cell}]\
            [get_cells {u_cdc_fifo.storage[6].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[11]$_DFF_P__1666}]\
            [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[12]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[13]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[14]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[19]$_DFF_P__1674}]\
            [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[1]$_DFF_P__1687}]\
            [get_cells {u_cdc_fifo.storage[6].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[23]$_DFF_P__1679}]\
            [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[6].data[24]$_DFF_P__1680}]\
            [get_cells {u_cdc_fifo.storage[6].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[2]$_DFF_P__1698}]\
            [get_cells {u_cdc_fifo.storage[6].data[30]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[6].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[6].data[5]$_DFF_P_}]\
@@ -1449,6 +1479,7 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[14]$_DFF_P__1716}]\
            [get_cells {u_cdc_fifo.storage[7].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[17]$_DFF_P_}]\
@@ -1457,21 +1488,23 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[7].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[21]$_DFF_P__1711}]\
            [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[22]$_DFF_P__1725}]\
            [get_cells {u_cdc_fifo.storage[7].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[25]$_DFF_P__1728}]\
            [get_cells {u_cdc_fifo.storage[7].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[7].data[30]$_DFF_P__1721}]\
            [get_cells {u_cdc_fifo.storage[7].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[7].data[33]$_DFF_P__1737}]\
+           [get_cells {u_cdc_fifo.storage[7].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[7].data[5]$_DFF_P_}]\
@@ -1486,36 +1519,33 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[8].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[13]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[14]$_DFF_P__1737}]\
            [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[15]$_DFF_P__1752}]\
            [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[16]$_DFF_P__1739}]\
            [get_cells {u_cdc_fifo.storage[8].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[18]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[19]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[1]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[21]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[23]$_DFF_P__1747}]\
            [get_cells {u_cdc_fifo.storage[8].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[25]$_DFF_P__1749}]\
            [get_cells {u_cdc_fifo.storage[8].data[26]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[27]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[2]$_DFF_P__1754}]\
            [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[30]$_DFF_P__1755}]\
            [get_cells {u_cdc_fifo.storage[8].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[32]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[34]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[8].data[34]$_DFF_P__1773}]\
            [get_cells {u_cdc_fifo.storage[8].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[8].data[4]$_DFF_P__1760}]\
            [get_cells {u_cdc_fifo.storage[8].data[5]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[8].data[7]$_DFF_P_}]\
@@ -1525,40 +1555,50 @@ set_false_path -hold\
            [get_cells {u_cdc_fifo.storage[9].data[0]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[10]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[11]$_DFF_P__1768}]\
            [get_cells {u_cdc_fifo.storage[9].data[12]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[13]$_DFF_P__1785}]\
            [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[14]$_DFF_P__1786}]\
            [get_cells {u_cdc_fifo.storage[9].data[15]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[16]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[17]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[18]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1776}]\
+           [get_cells {u_cdc_fifo.storage[9].data[19]$_DFF_P__1791}]\
            [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[1]$_DFF_P__1792}]\
            [get_cells {u_cdc_fifo.storage[9].data[20]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[21]$_DFF_P__1794}]\
            [get_cells {u_cdc_fifo.storage[9].data[22]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[23]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[24]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[25]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P_}]\
-           [get_cells {u_cdc_fifo.storage[9].data[26]$_DFF_P__1784}]\
            [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[27]$_DFF_P__1800}]\
            [get_cells {u_cdc_fifo.storage[9].data[28]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[29]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[2]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[30]$_DFF_P__1804}]\
            [get_cells {u_cdc_fifo.storage[9].data[31]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[32]$_DFF_P__1806}]\
            [get_cells {u_cdc_fifo.storage[9].data[33]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[34]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[3]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[4]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[5]$_DFF_P__1811}]\
            [get_cells {u_cdc_fifo.storage[9].data[6]$_DFF_P_}]\
            [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[7]$_DFF_P__1813}]\
            [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[8]$_DFF_P__1814}]\
            [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P_}]\
+           [get_cells {u_cdc_fifo.storage[9].data[9]$_DFF_P__1815}]\
            [get_cells {u_cdc_fifo.storage[9].u_gate.u_cell}]]\
     -to [get_clocks {clk_core}]
 set_false_path -hold\
