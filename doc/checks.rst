@@ -157,6 +157,9 @@ Every case builds its bad input at run time, or reads it from ``tests/cases/``, 
    * - ``views-sdc-read-bad``
      - The functional hand-off SDC naming a synchronizer stage that does not exist (``stage9``)
      - The read fails on ``stage9 ... not found``
+   * - ``views-fill-bad``
+     - The hand-off netlist with one ``sg13g2_fill_8`` put back in front of its end (``tests/cases/netlist_fill.sed``)
+     - ``FAIL 1 instances of fill cell sg13g2_fill_8, first FILLER_views_bad``
    * - ``spare-fit-bad``
      - The sketch with its missed-refresh count widened to 16 bits
      - ``FAIL, the change needs more than the spares near the scan sequencer``, naming ``sg13g2_sdfrbpq_1``

@@ -37,8 +37,8 @@ Findings
    * - R4
      - Bad packets could not be dropped once written. The MAC flags a bad frame only on ``tlast``, after most of a long packet has left the 16-word FIFO, so a corrupt map entry took effect and misplaced a module in every later frame.
      - serious
-     - Configuration packets carry at most 32 entries, are staged and are committed only on a good ``tlast``. A run that is incomplete at ``tlast`` is dropped, and a back frame that took a bad or truncated pixel packet is marked damaged and is not swapped.
-     - ``+test=bad_packets``: ``tuser`` on ``tlast`` and truncated packets of each type.
+     - Configuration packets carry at most 32 entries, are staged and are committed only on a good ``tlast``. A run that is incomplete at ``tlast`` is dropped. A back frame that took a bad or truncated pixel packet, or any ``tlast`` beat with ``tuser`` whatever header came before it, is marked damaged and is not swapped.
+     - ``+test=bad_packets``: ``tuser`` on ``tlast`` and truncated packets of each type; ``tuser`` after a pixel header that failed its check, on a failed header that carries ``tlast``, after a ``tkeep`` fault, on a map packet and on a frame end.
    * - R5
      - A ``clk_rx`` reset in mid-packet made payload look like a header. The MAC is not reset and kept sending beats 21 to 49, and a pixel word decoded as a map header overwrote the map.
      - serious

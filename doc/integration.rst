@@ -585,7 +585,7 @@ Hand-off views
    * - Liberty
      - Timing model of the block in functional mode, one file for each corner (slow at 1.08 V and 125 C, typical at 1.20 V and 25 C, fast at 1.32 V and -40 C), written from the constraints without driving cells.
    * - Netlist
-     - Verilog netlist of the routed block, with scan flops, chains and clock tree, and without fill cells.
+     - Verilog netlist of the routed block, with scan flops, chains and clock tree, and without fill cells. The views step removes the cells of the flow's fill cell setting and fails on a netlist that still holds a fill cell (``make views-fill-bad``).
    * - SPEF
      - Extracted parasitics, one file for each Liberty corner. The extraction rules have a single corner, so all three files hold nominal RC.
    * - SDC

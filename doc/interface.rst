@@ -196,7 +196,9 @@ A packet is bad when any of the following holds. A bad packet changes no configu
 - A map, gamma or gain packet has no payload, more payload words than its limit, or entries that run past the end of its table (32 map entries, 24 gamma segments, 192 gain addresses).
 - A scan settings packet has other than one payload word, or a display control or frame end packet has any payload.
 
-A header that fails its check is not a packet start. From it the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header. After a reset of the packet path the first beat is taken as a header only if it passes the check, and otherwise the unit discards in the same way, because the MAC may be in the middle of a packet. The unused upper bits of payload words, and header argument bits outside the field of the packet's type, are ignored. A pixel packet with no payload is good and writes nothing.
+A header that fails its check is not a packet start. From it the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header.
+
+``tuser`` is the MAC's bad-frame flag, which covers the header too. A ``tlast`` beat with ``tuser`` high therefore marks the back frame damaged whatever header came before it: it may end a packet of any type, good or bad in other respects, or beats that are discarded after a header that fails its check, a ``tkeep`` fault or a payload word past the limit, or it may be a header that fails its check and carries ``tlast`` itself. A discard whose ``tlast`` beat has ``tuser`` low leaves the mark as it is, so a header that fails its check marks the frame only through ``tuser``. After a reset of the packet path the first beat is taken as a header only if it passes the check, and otherwise the unit discards in the same way, because the MAC may be in the middle of a packet. The unused upper bits of payload words, and header argument bits outside the field of the packet's type, are ignored. A pixel packet with no payload is good and writes nothing.
 
 Pixel packets and the frame store
 ---------------------------------
@@ -205,7 +207,7 @@ The region is 64 columns by 128 rows. Panel row *R* (0 to 127) is row ``R mod 8`
 
 The sender numbers runs logically. Run *n* (0 to 1,023) belongs to module ``m = n[9:5]``, at local row ``n[4:1]`` and local group ``n[0]``, and is written at word address ``(map[m] + 8*n[4:1] + n[0]) mod 1024`` of the back frame. Its 24 bytes (stream byte ``4w+b`` is byte *b* of payload word *w*) are pixels 0 to 7 in turn, each as R, G, B. Pixel *j* of the run goes to byte *j* of each of the three words, and all 64 bits of each word are written.
 
-A run that is incomplete at ``tlast`` is not written. If a pixel packet is bad or ends with an incomplete run, the back frame is marked damaged. Which runs of a bad packet are written is not specified, since the damaged frame is never displayed.
+A run that is incomplete at ``tlast`` is not written. If a pixel packet is bad or ends with an incomplete run, the back frame is marked damaged, as it is by every ``tlast`` beat with ``tuser`` high (see Packets). Which runs of a bad packet are written is not specified, since the damaged frame is never displayed.
 
 A core reset leaves the damaged mark clear. A frame end packet that finds the back frame damaged clears the mark and does nothing else, so the display keeps the last good frame. Otherwise it requests a swap of front and back. The swap is made at the next correction refresh boundary (see below), or at once while the display is blanked. While a swap is pending the block holds the next pixel run and every packet behind it, and ``tready`` falls once the crossing FIFO is full. ``tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles, 240 us at 8.333 ns; 277 us in releases 1.0 to 1.1).
 

@@ -23,15 +23,15 @@ Data enters at the packet pins on the south edge, moves north into the frame ban
    * - Packet unit
      - ``pkt_rx``
      - clk_rx
-     - Registers the stream at the pins, checks headers, discards beats through ``tlast`` after a bad header or a reset, drives ``s_axis_tready`` from a flop and writes tagged words into the FIFO.
+     - Registers the stream at the pins, checks headers, discards beats through ``tlast`` after a bad header or a reset, drives ``s_axis_tready`` from a flop and writes tagged words into the FIFO. A discard or a failed header that ends on a ``tlast`` beat with ``tuser`` writes one bad pixel header in their place, which the mapper turns into the damage mark.
    * - Crossing FIFO
      - ``cdc_fifo``
      - clk_rx and clk_core
-     - Asynchronous FIFO of 16 words of 36 bits, stored in clk_rx flops, with Gray pointers. Each word and each pointer loads on a leaf gate.
+     - Asynchronous FIFO of 16 words of 35 bits (32 data bits, last, bad, and ``tuser`` on a last word), stored in clk_rx flops, with Gray pointers. Each word and each pointer loads on a leaf gate.
    * - Dispatch
      - ``pkt_dispatch``
      - clk_core, ungated
-     - Reads the FIFO, sends pixel and frame-end packets to the mapper and configuration packets to the configuration unit, and holds the stream while either is busy.
+     - Reads the FIFO, sends pixel and frame-end packets to the mapper and configuration packets to the configuration unit, and holds the stream while either is busy. Behind every packet whose last word carried ``tuser`` it sends the mapper one mark word, a bad pixel header, which marks the back frame damaged in stream order.
    * - Configuration
      - ``cfg_regs``
      - cfg
