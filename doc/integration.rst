@@ -203,7 +203,7 @@ The stream runs on ``clk_rx`` (62.5 MHz) from the MAC. Each beat must have all f
 
 While a frame swap is pending the block holds the stream, and ``s_axis_tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles, 240 us; 277 us in releases 1.0 to 1.1). The MAC must buffer the incoming data for that time without loss. For every 1 Gb/s of line rate this is 30 kB (about 35 kB in releases 1.0 to 1.1), so a MAC sized for release 1.1 suffices.
 
-The MAC need not be reset with the block. After a reset of the packet path the block takes the first beat as a header only if it passes the header check, and otherwise discards beats through the next ``tlast``. Only the interrupted packet is lost.
+The MAC need not be reset with the block. After a reset of the packet path the block takes the first beat as a header only if it passes the header check, and otherwise discards beats through the next ``tlast``. A ``clk_rx`` reset loses the interrupted packet, and each packet still in the crossing FIFO when the reset reaches the core side is either applied in full or lost. Behind a pending swap a packet may wait in the FIFO for up to a refresh (240 us) before that. The sender must therefore send its configuration again after a ``clk_rx`` reset.
 
 Stream loss
 -----------
@@ -525,12 +525,12 @@ The block's GDS passes the kit's antenna rules in the sign-off run and a stricte
 Resets
 ------
 
-``rst_core_n`` and ``rst_rx_n`` are active low and may be asserted at any time, alone or together, without regard to either clock. Each must be held for at least 256 ns (30.7 ``clk_core`` cycles at 8.333 ns; the length is a time and is unchanged from release 1.1). The effect of each reset alone is given in *Interface*, section Resets. After a core reset the display is blanked and the configuration is at its reset values. The gain table and both frames hold no defined value after power-up, and they must be written before the first unblank.
+``rst_core_n`` and ``rst_rx_n`` are active low and may be asserted at any time in functional mode, alone or together, without regard to either clock. In shift mode both must be held high (see Scan and modes). Each must be held for at least 256 ns (30.7 ``clk_core`` cycles at 8.333 ns; the length is a time and is unchanged from release 1.1). The effect of each reset alone is given in *Interface*, section Resets. After a core reset the display is blanked and the configuration is at its reset values. The gain table and both frames hold no defined value after power-up, and they must be written before the first unblank.
 
 Scan and modes
 --------------
 
-The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0. Shift mode is selected by ``scan_mode`` at 1, which switches both clock roots to ``scan_clk``, forces every clock gate on through its test enable, and holds both resets inactive inside the block by bypassing the reset synchronizers and the cross-domain reset holds. ``scan_en`` at 1 then shifts the eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. Every flop of the block is a scan flop and on a chain, but for the spare flip-flops (see Spare cells), and the SRAM macros are not on a chain.
+The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` must be held at 0. Shift mode is selected by ``scan_mode`` at 1, which switches both clock roots to ``scan_clk``, forces every clock gate on through its test enable, and holds both resets inactive inside the block by bypassing the reset synchronizers and the cross-domain reset holds. The bypass acts behind the synchronizers: ``rst_core_n`` and ``rst_rx_n`` still clear the flops of ``u_reset_ctrl.u_core_sync`` and ``u_rx_sync``, which are on chains, so a chain shifted with either pin low reads zeros from those flops on. Both pins must therefore be held high while ``scan_mode`` is 1. ``scan_en`` at 1 then shifts the eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at up to 25 MHz. Every flop of the block is a scan flop and on a chain, but for the spare flip-flops (see Spare cells), and the SRAM macros are not on a chain.
 
 The root multiplexers are plain cells, and ``scan_mode`` also releases the resets of the registers clocked straight from them. ``scan_mode`` must therefore change only while ``clk_core``, ``clk_rx`` and ``scan_clk`` are stopped, and ``rst_core_n`` and ``rst_rx_n`` must be asserted after shift mode before the block is used in functional mode. A change of ``scan_mode`` with the clocks running can give a runt clock pulse in the same instant as a reset release.
 

@@ -127,9 +127,9 @@ Every ``port_*`` output changes only on the ``clk_core`` edge at which ``sh_clk`
      - Packet path held in reset (core side).
    * - 7
      - clk_rx
-     - Packet unit discarding beats through the next ``tlast``.
+     - Packet unit discarding beats: high from a header that fails its check, sync or type, from a beat with ``tkeep`` other than ``4'b1111``, from a payload word past its packet's limit, and from a first beat after a reset of the packet path that is not a header, through the next ``tlast``. Such a beat that carries ``tlast`` itself leaves the flag low.
 
-Each flag lags the event that it reports by at most two ``clk_core`` cycles (``clk_rx`` cycles for bit 7). Flag 0 is the throughput probe: the number of ``clk_core`` cycles that it is high for a row is that row's write time, which must not exceed 1,000 cycles.
+Each flag lags the event that it reports by at most two ``clk_core`` cycles (``clk_rx`` cycles for bit 7). Windows, swaps and boundaries act in the sequencer, which runs ahead of the pins by the output pipeline: flags 0 and 1 rise 7 ``clk_core`` cycles, and flag 2 changes 6 cycles, before the row start or refresh boundary that the pins show (the edge at which ``sh_clk`` falls to begin period 0 of the row time, see Display timing). Flag 0 is the throughput probe: the number of ``clk_core`` cycles that it is high for a row is that row's write time, which must not exceed 1,000 cycles.
 
 Packets
 -------
@@ -196,7 +196,7 @@ A packet is bad when any of the following holds. A bad packet changes no configu
 - A map, gamma or gain packet has no payload, more payload words than its limit, or entries that run past the end of its table (32 map entries, 24 gamma segments, 192 gain addresses).
 - A scan settings packet has other than one payload word, or a display control or frame end packet has any payload.
 
-A header that fails its check is not a packet start. From it the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header.
+A header that fails its check is not a packet start. From it the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header. A failed header that carries ``tlast`` itself ends the discard on that same beat, and the next beat is taken as a header.
 
 ``tuser`` is the MAC's bad-frame flag, which covers the header too. A ``tlast`` beat with ``tuser`` high therefore marks the back frame damaged whatever header came before it: it may end a packet of any type, good or bad in other respects, or beats that are discarded after a header that fails its check, a ``tkeep`` fault or a payload word past the limit, or it may be a header that fails its check and carries ``tlast`` itself. A discard whose ``tlast`` beat has ``tuser`` low leaves the mark as it is, so a header that fails its check marks the frame only through ``tuser``. After a reset of the packet path the first beat is taken as a header only if it passes the check, and otherwise the unit discards in the same way, because the MAC may be in the middle of a packet. The unused upper bits of payload words, and header argument bits outside the field of the packet's type, are ignored. A pixel packet with no payload is good and writes nothing.
 
@@ -209,7 +209,7 @@ The sender numbers runs logically. Run *n* (0 to 1,023) belongs to module ``m = 
 
 A run that is incomplete at ``tlast`` is not written. If a pixel packet is bad or ends with an incomplete run, the back frame is marked damaged, as it is by every ``tlast`` beat with ``tuser`` high (see Packets). Which runs of a bad packet are written is not specified, since the damaged frame is never displayed.
 
-A core reset leaves the damaged mark clear. A frame end packet that finds the back frame damaged clears the mark and does nothing else, so the display keeps the last good frame. Otherwise it requests a swap of front and back. The swap is made at the next correction refresh boundary (see below), or at once while the display is blanked. While a swap is pending the block holds the next pixel run and every packet behind it, and ``tready`` falls once the crossing FIFO is full. ``tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles, 240 us at 8.333 ns; 277 us in releases 1.0 to 1.1).
+A core reset leaves the damaged mark clear. A frame end packet that finds the back frame damaged clears the mark and does nothing else, so the display keeps the last good frame. Otherwise it requests a swap of front and back. The swap is made at the next correction refresh boundary (see below), or at once while the display is blanked. A swap pending when the display blanks is made at the display refresh boundary at which the blank takes effect, as for a stream loss. While a swap is pending the block holds the next pixel run and every packet behind it, and ``tready`` falls once the crossing FIFO is full. ``tready`` can stay low for up to one refresh (28,800 ``clk_core`` cycles, 240 us at 8.333 ns; 277 us in releases 1.0 to 1.1).
 
 Configuration entries
 ---------------------
@@ -259,7 +259,7 @@ The 14-bit value *v* is displayed as 14 bit planes. Plane *k* holds bit *k* of *
 Display timing
 --------------
 
-The display works in rows, refreshes and slots, all counted at the port pins in ``sh_clk`` periods. A period begins at a falling edge of ``sh_clk``. The LED drivers shift on the rising edge and latch on the falling edge of ``port_lat``.
+The display works in rows, refreshes and slots, all counted at the port pins in ``sh_clk`` periods. A period begins at a falling edge of ``sh_clk``. The sequencer that makes them runs ahead of the pins by the output pipeline, so its windows, swaps and boundaries, and the status flags that show them, come 6 to 7 ``clk_core`` cycles before the pins show them (see Ports). The LED drivers shift on the rising edge and latch on the falling edge of ``port_lat``.
 
 A row time is 900 periods (3,600 ``clk_core`` cycles, 30.0 us). A refresh is eight row times, 0 to 7 (28,800 cycles, 240.0 us, a refresh rate of 4.17 kHz). At the 104 MHz of releases 1.0 to 1.1 a row time was 34.6 us and a refresh 277 us (3.61 kHz); the counts in cycles and periods are unchanged. Row time *t* shifts the planes of multiplex row *t* and, in parallel, corrects multiplex row ``t+1 mod 8`` into the other plane buffer. A row time has 14 slots. Slot 0 has 68 periods and slots 1 to 13 have 64.
 
@@ -328,11 +328,11 @@ A display refresh is 28,800 ``clk_core`` cycles: 240 us in release 2.0 and 277 u
 
 "At any time" is defined at the ports by status flag 4 (frame swap pending), whose register samples the pending swap at every ``clk_core`` edge. *M* becomes 0 at a boundary if flag 4 is high in any cycle from the one that begins 7 cycles before the previous boundary through the one that begins 8 cycles before this boundary. Each cycle thus counts for exactly one boundary.
 
-**Counting window.** For a frame end packet that the block does not hold, the boundary it counts for follows from its ``tlast`` beat within a few cycles of uncertainty, which come from the clock crossing and from the frame-write clock gate. The packet is not held when no swap is pending and no gamma or gain commit is waiting while it and the packet before it arrive, and no display control packet has been taken in the 32 ``clk_rx`` cycles before its ``tlast`` beat. The block needs two ``clk_core`` cycles for each display control packet, which the stream can deliver once a ``clk_rx`` cycle, so a burst of them delays the packets behind it. Count the rising ``clk_core`` edges at the ports that follow the rising ``clk_rx`` edge on which its ``tlast`` beat is taken. The packet counts for a boundary that is the 18th of these edges or a later one, and for the next boundary when the boundary is the 14th edge or an earlier one. When the boundary is the 15th, 16th or 17th edge it may count for either. The same window places the boundary at which *T* takes effect, counted from the ``tlast`` beat of the scan settings packet.
+**Counting window.** For a frame end packet that the block does not hold, the boundary it counts for follows from its ``tlast`` beat within a few cycles of uncertainty, which come from the clock crossing and from the frame-write clock gate. The packet is not held when no swap is pending and no gamma or gain commit is waiting while it and the packet before it arrive, neither a swap nor a gamma or gain commit was pending in the 32 ``clk_rx`` cycles before its ``tlast`` beat, and no display control packet has been taken in those 32 cycles. A packet directly behind a gamma or gain packet whose commit waits is held, since the commit starts to wait only once that packet has been found good. A hold leaves the crossing FIFO full when it ends: its 16 words drain at 6 words in 7 ``clk_core`` cycles at the slowest (pixel runs, whose sixth word the mapper follows with a cycle of its own), against one word a ``clk_rx`` cycle (1.92 ``clk_core`` cycles) from the stream, so they are through after 16 / (6/7 x 1.92 - 1) = 24.8 ``clk_rx`` cycles, and with the held word in dispatch after 26.3, within the 32. The block needs two ``clk_core`` cycles for each display control packet, which the stream can deliver once a ``clk_rx`` cycle, so a burst of them delays the packets behind it in the same way. Count the rising ``clk_core`` edges at the ports that follow the rising ``clk_rx`` edge on which its ``tlast`` beat is taken. The packet counts for a boundary that is the 18th of these edges or a later one, and for the next boundary when the boundary is the 14th edge or an earlier one. When the boundary is the 15th, 16th or 17th edge it may count for either. The same window places the boundary at which *T* takes effect, counted from the ``tlast`` beat of the scan settings packet, and the boundary at which a display control packet takes effect (a blank at a display refresh boundary, an unblank at a correction refresh boundary), counted from its own ``tlast`` beat.
 
 **Loss.** The stream is lost at a display refresh boundary where *T* is not 0 and *M* >= *T*, both as they stand after that boundary. The display blanks there, as for a display control blank (see Blanked display), and the ports hold the blanked state while the stream is lost. No window opens and no plane buffer is read, so the block draws standby power. When frames stop, the display therefore goes dark at the *T*-th boundary after the last one at which *M* became 0.
 
-**Recovery.** The loss ends at the first display refresh boundary at which *M* is 0 or *T* is 0. The display then turns on as after an unblank: the correction window of row time 7 of the same refresh corrects row 0, and shifting starts at the next display refresh boundary unless the stream is lost again there. A display control blank in force at the correction refresh boundary keeps the display dark. Raising *T* during a loss does not end it.
+**Recovery.** The loss ends at the first display refresh boundary at which *M* is 0 or *T* is 0. The display then turns on as after an unblank: the correction window of row time 7 of the same refresh corrects row 0, and shifting starts at the next display refresh boundary unless the stream is lost again there. A display control blank in force at the correction refresh boundary keeps the display dark. A blank taken before that boundary is in force there even when no display refresh boundary has passed since it was taken, as when a loss has just ended. Raising *T* during a loss does not end it.
 
 **Setting the timeout.** The smallest *T* that never blanks a live stream follows from the definitions above. Let *G* be the longest interval between the ``tlast`` beats of two successive good frame end packets, the sender's own jitter and any time that the block holds a frame end included (see Counting window), and let *R* be the refresh.
 
@@ -438,11 +438,11 @@ Each reset is asserted asynchronously and released synchronously in its own doma
    * - Reset
      - Effect
    * - ``rst_core_n``
-     - Resets all ``clk_core`` logic at once: configuration to its reset values, display blanked, frame 0 in front, damaged mark and pending swap clear, stream-loss timeout and count 0 and no stream loss, ports at idle (``port_oe_n`` high, ``port_lat``, ``sh_clk``, ``port_row`` and data low). It reaches the ``clk_rx`` side through a synchronizer, so ``tready`` falls on the second or third ``clk_rx`` edge after the assertion and the packet unit is reset on that edge. Beats taken before then are lost with the packet that they belong to.
+     - Resets all ``clk_core`` logic at once: configuration to its reset values, display blanked, frame 0 in front, damaged mark and pending swap clear, stream-loss timeout and count 0 and no stream loss, ports at idle (``port_oe_n`` high, ``port_lat``, ``sh_clk``, ``port_row`` and data low). It reaches the ``clk_rx`` side through a synchronizer, so ``tready`` falls on the second or third ``clk_rx`` edge after the assertion and the packet unit is reset on that edge. Beats taken before then are lost with the packet that they belong to. The gain table and both frames are memories and keep their contents through the reset, but for the entries of a gain commit and the words of a pixel run that the reset cuts.
    * - ``rst_rx_n``
      - Resets the ``clk_rx`` side at once (``tready`` falls asynchronously). It reaches the ``clk_core`` side through a synchronizer, which then clears the FIFO read side and dispatch on a clock edge and aborts the packet in progress: a partial pixel run is dropped, the back frame is marked damaged (also when no pixel packet was open, since words may have been lost in the FIFO), and staged configuration entries are discarded. The rest of the core keeps running, and the display is not disturbed. The stream-loss timeout, the count and a stream loss are kept.
 
-The packet path leaves reset only when both sides have seen both resets released, so the FIFO's two pointers start together. ``tready`` rises no earlier than the fourth ``clk_rx`` edge after both resets are released. The first beat after that is taken as a header if it passes the check, and otherwise the packet unit discards through the next ``tlast``.
+The packet path leaves reset only when both sides have seen both resets released, so the FIFO's two pointers start together. ``tready`` rises on the fourth to the sixth ``clk_rx`` edge after both resets are released, the fourth only where ``rst_rx_n`` was released first. A synchronizer on the way (``u_reset_ctrl.u_rx_sync``, ``u_core_sync``, ``u_rx_to_core`` or ``u_core_to_rx``) that takes one more edge of its clock makes it one edge later, and all of them together two, so it rises by the eighth edge. The first beat after that is taken as a header if it passes the check, and otherwise the packet unit discards through the next ``tlast``.
 
 Requests that meet
 ------------------
@@ -468,11 +468,11 @@ Requests that meet
    * - A blank and an unblank in the same refresh
      - The later packet decides.
    * - Both resets at once, or one during the other
-     - The packet path stays in reset until both are released, then restarts as after either reset alone.
-   * - A packet whose ``tlast`` was taken just before a ``clk_rx`` reset
-     - The order is free: the packet is either applied in full or lost.
+     - The packet path stays in reset until both are released, then restarts as after either reset alone. A ``clk_rx`` reset whose abort begins while the core reset still holds the packet path leaves the damaged mark clear, and one whose abort begins later sets it, even before ``tready`` has risen again. The last edge for the first case is the third rising ``clk_core`` edge after ``rst_core_n`` rises (the fourth where the core's reset synchronizer takes one more edge): a ``clk_rx`` reset in force at that edge, from the fall of ``rst_rx_n`` until its synchronizer releases it two or three ``clk_rx`` edges after the pin rises, leaves the mark clear, and one asserted after that edge sets it.
+   * - A packet whose ``tlast`` was taken before a ``clk_rx`` reset
+     - Every packet still in the crossing FIFO when the reset reaches the core side is either applied in full or lost, which is free. Behind a pending swap a packet may have waited there for up to a refresh (28,800 ``clk_core`` cycles) before the reset. The sender sends its configuration again after a ``clk_rx`` reset.
    * - A gamma or gain commit while the display is blanked
-     - It is made at once. Status flag 5 may stay low throughout.
+     - It is made at once, except in the last 76 ``clk_core`` cycles (19 periods) of a row time of the sequencer, when it waits for the start of the next row time with the stream held and flag 5 high, up to 77 cycles longer than the entry count. This keeps a commit off the window that an unblank opens. A commit made at once may leave status flag 5 low throughout.
    * - A frame end or a scan settings packet near a display refresh boundary (release 1.1)
      - The counting window of Stream loss decides the boundary. *T* and the brightness of one packet always take effect at the same boundary.
    * - A frame swap during a stream loss (release 1.1)

@@ -192,7 +192,7 @@ The only paths between ``clk_rx`` and ``clk_core`` are the FIFO's Gray pointers,
 
 In functional mode the test ports are timed against half a period of their clock. ``scan_in[6:0]``, ``scan_en``, ``scan_mode``, ``scan_clk`` and the status flags on ``scan_out[6:0]`` have half a ``clk_core`` period, 4.1665 ns (4.8075 ns in releases 1.0 to 1.1), and ``scan_in[7]`` and ``scan_out[7]`` half a ``clk_rx`` period, 8.0 ns. The budgets left in the block are given under Sizes and margins.
 
-The block has two modes, ``func`` and ``shift``. In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock muxes at the ``clk_core`` and ``clk_rx`` roots (``u_clock_ctrl.u_core_mux`` and ``u_rx_mux``) select ``scan_clk``, every clock gate (regional and leaf) is forced on through its test enable, which is ``scan_mode``, and the reset synchronizers are bypassed so that reset stays inactive. Every flop is a scan flop, stitched into eight chains.
+The block has two modes, ``func`` and ``shift``. In shift mode ``scan_mode`` and ``scan_en`` are 1, the clock muxes at the ``clk_core`` and ``clk_rx`` roots (``u_clock_ctrl.u_core_mux`` and ``u_rx_mux``) select ``scan_clk``, every clock gate (regional and leaf) is forced on through its test enable, which is ``scan_mode``, and the reset synchronizers are bypassed so that reset stays inactive. The bypass follows the synchronizers: ``rst_core_n`` and ``rst_rx_n`` still clear the flops of ``u_reset_ctrl.u_core_sync`` and ``u_rx_sync``, which are on chains, so a chain shifted with either pin low reads zeros from those flops on, and both pins must be held high while ``scan_mode`` is 1. Every flop is a scan flop, stitched into eight chains.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ Each reset is asserted asynchronously and released synchronously in its own doma
      - ``rst_rx_n`` through ``u_reset_ctrl.u_rx_sync``
      - The ``clk_rx`` logic outside the packet path (the status flag on ``scan_out[7]``).
    * - ``pkt_core_rst_n``
-     - ``core_rst_n`` at once, or ``rx_rst_n`` through ``u_rx_to_core`` and one more register, on a ``clk_core`` edge
+     - ``core_rst_n`` at once, or ``rx_rst_n`` through ``u_rx_to_core``, on a ``clk_core`` edge
      - The read side of the FIFO and the dispatch. Its inverse is the synchronous abort of the mapper and the configuration unit.
    * - ``pkt_rx_rst_n``
      - ``rx_rst_n`` at once, or ``pkt_core_rst_n`` through ``u_core_to_rx``, on a ``clk_rx`` edge
