@@ -17,6 +17,11 @@ proc eco_repair_routed {} {
   repair_routed_timing -hold_margin 0.08 -hold_args {-hold_missed_only} -skip_layers
 }
 
+# setup alone, to a margin, on the parasitics of the rules in force
+proc eco_repair_setup {margin} {
+  repair_routed_timing -setup_margin $margin -skip_hold -skip_layers
+}
+
 # timing after small edits on routed wires, for the measurements that steer an edit
 proc eco_update_routed {} {
   follow_edits -detailed
