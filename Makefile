@@ -845,7 +845,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/config.mk flow/fill.mk constraints/func
 PLACE_INPUTS = $(STAMPS)/floorplan flow/clock_taps.tcl flow/post_global_place.tcl flow/corner_turn_stage.tcl flow/spare_cells.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/port_loads.tcl flow/sram_capture.tcl flow/check_place.tcl
 CTS_INPUTS = $(STAMPS)/place flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/macro_clock_offset.tcl flow/clock_slew.tcl $(STAMPS)/cts_args
 ROUTE_INPUTS = $(STAMPS)/cts flow/input_diodes.tcl
-ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/clock_balance.tcl flow/cut_resistance.tcl flow/clock_nets.tcl flow/macro_offset_eco.tcl flow/fill.mk $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = $(STAMPS)/route flow/eco.tcl flow/clock_balance.tcl flow/cut_resistance.tcl flow/clock_nets.tcl flow/macro_offset_eco.tcl flow/fill.mk flow/rules_scaled.py $(ECO_STEPS) constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco
 
 .PHONY: FORCE cts route eco final signoff views power-sources layout-picture
@@ -885,9 +885,17 @@ $(STAMPS)/route: $(STAMPS)/route.in
 
 # ECO on the routed database: input buffers, then timing repair in shift mode and again in
 # functional mode, each mode in a session of its own at both corners
-ECO_RUN = RESULTS_DIR=$(abspath $(RESULTS)) PROJECT_DIR=$(CURDIR) ECO_STEPS=$(ECO_STEPS) $(LAYOUT_SHELL) -threads 8 -exit flow/eco.tcl
+ECO_MAX_RULES = $(BUILD)/flow/rcx_max.rules
+ECO_RUN = RESULTS_DIR=$(abspath $(RESULTS)) PROJECT_DIR=$(CURDIR) ECO_STEPS=$(ECO_STEPS) ECO_MAX_RULES=$(abspath $(ECO_MAX_RULES)) \
+  $(LAYOUT_SHELL) -threads 8 -exit flow/eco.tcl
 
-$(STAMPS)/eco: $(STAMPS)/eco.in
+# the kit's extraction rules with the capacitance of the sign-off command's slow corner
+# (order only: the stage's hash of its inputs holds the generator)
+$(ECO_MAX_RULES): $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules flow/rules_scaled.py
+	mkdir -p $(dir $@)
+	python3 flow/rules_scaled.py $< 1.12 > $@
+
+$(STAMPS)/eco: $(STAMPS)/eco.in | $(ECO_MAX_RULES)
 	ECO_MODE=shift ECO_IN=5_route_base ECO_OUT=5_eco_shift $(ECO_RUN) > $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/base/5_4_eco_shift.log 2>&1
 	ECO_MODE=func ECO_IN=5_eco_shift ECO_OUT=5_route $(ECO_RUN) > $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/base/5_5_eco_func.log 2>&1
 	grep -h "^eco\|^worst slack" $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/base/5_4_eco_shift.log $(BUILD)/flow/logs/ihp-sg13g2/coquina_sfmt/base/5_5_eco_func.log

@@ -446,6 +446,16 @@ if {$added_cells} {
 }
 puts "eco ($mode): $added_cells cells added on nets near their slew or capacitance limits"
 
+# setup at the slow corner on the sign-off command's parasitics, which take the rules' capacitance
+# times 1.12 there. On the nominal rules a corner-turn path of one-strength cells on long wires read
+# +0.65 ns and sign-off read +0.075 ns, under the release row's +0.10 ns (r123); on the scaled rules
+# this stage read +0.025 ns on it, and every other path over +0.14 ns.
+if {$mode eq "func"} {
+  eco_extraction_rules $::env(ECO_MAX_RULES)
+  eco_repair_setup 0.14
+  eco_extraction_rules $platform/rcx_patterns.rules
+}
+
 # setup and hold of this mode on the extracted layout
 # The flow repairs in functional mode only. In shift mode both trees hang from scan_clk, so paths
 # between clk_rx and clk_core registers, whose hold is false in functional mode, need hold too.
