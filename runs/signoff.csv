@@ -37,19 +37,19 @@ coquina_sfmt_compact,bench_cycles,172855
 coquina_sfmt_compact,bench_full_load_from_ns,241108
 coquina_sfmt_compact,bench_full_load_to_ns,1.17056e+06
 coquina_sfmt_compact,bench_row_write_cycles,940
-coquina_sfmt_compact,cell_area_um2,964283
+coquina_sfmt_compact,cell_area_um2,964985
 coquina_sfmt_compact,core_area_um2,4.633e+06
 coquina_sfmt_compact,die_area_um2,4.72959e+06
-coquina_sfmt_compact,excepted_endpoints,110
+coquina_sfmt_compact,excepted_endpoints,112
 coquina_sfmt_compact,exceptions,12
-coquina_sfmt_compact,hold_slack_ns,0.050763
+coquina_sfmt_compact,hold_slack_ns,0.040314
 coquina_sfmt_compact,max_delays_ns,11.6
 coquina_sfmt_compact,period_ns,8.333
-coquina_sfmt_compact,power_mw,19.2846
-coquina_sfmt_compact,setup_slack_ns,0.144091
-coquina_sfmt_compact,synth_cells,31037
-coquina_sfmt_compact,timed_endpoints,52375
-coquina_sfmt_compact,wire_length_um,3.62729e+06
+coquina_sfmt_compact,power_mw,19.5029
+coquina_sfmt_compact,setup_slack_ns,0.144684
+coquina_sfmt_compact,synth_cells,30990
+coquina_sfmt_compact,timed_endpoints,52444
+coquina_sfmt_compact,wire_length_um,3.67908e+06
 coquina_sfmt_eco,bench_cycles,172849
 coquina_sfmt_eco,bench_full_load_from_ns,278301
 coquina_sfmt_eco,bench_full_load_to_ns,1.35056e+06
