@@ -422,7 +422,7 @@ Findings C1 to C6 come from the review of the compact-derivative plan, and their
    * - C8
      - The regional arrival window does not fit the skew row. One region may lie 0.12 ns before the domain mean and another 0.12 ns after it, and a 1024x64 clock pin may be 0.40 ns ahead of its capture flops. A layout that meets both rules can therefore have a macro clock pin 0.12 + 0.12 + 0.40 = 0.64 ns ahead of a register, over the row of 0.55 ns and the limit of 0.6 ns, before any spread inside a region. The failing case does not show what it claims either. ``make clock-tree-region-bad`` moves the fw region 0.219 ns late with 0.553 ns of skew, which already fails the release row of 0.55 ns in ``make release-clock``, so the regional check is not the only one to find it.
      - minor
-     - Not changed. The skew row is judged on its own by ``make clock-tree`` and ``make release-clock``, which fail such a layout, so no layout passes on the regional rule alone; the 0.12 ns rule stays as the specification's. The failing case of ``make clock-tree-region-bad`` also exceeds the skew row by 0.003 ns, which its description now says. On the release 3.0 layout (r111) the same case also breaks the insertion and skew limits (2.771 and 0.657 ns), so it no longer shows the regional rule failing alone; the rule still prints its own failure, which the target checks for (``make own-bad``, r111).
+     - Not changed. The skew row is judged on its own by ``make clock-tree`` and ``make release-clock``, which fail such a layout, so no layout passes on the regional rule alone; the 0.12 ns rule stays as the specification's. The failing case of ``make clock-tree-region-bad`` also exceeds the skew row by 0.003 ns, which its description now says. On the layout of release 3.0.1 (r126) the same case also breaks the insertion and skew limits (2.755 and 0.686 ns; 2.771 and 0.657 ns on r111), so it does not show the regional rule failing alone; the rule still prints its own failure, which the target checks for (``make own-bad``, r130).
      - ``make clock-tree``, ``make clock-tree-region-bad``, ``make release-clock``
    * - C9
      - Channel C holds more than the bank interface. The specification's floorplan places the corner turn at the north end of V2 and keeps channel C for the bank interface, while its clock plan, the trunk script and the trial placement put the corner turn's stage registers in channel C. In that placement channel C holds 0.0799 mm\ :sup:`2` of the corner turn and 0.0286 mm\ :sup:`2` of the configuration unit, 0.108 of its 0.177 mm\ :sup:`2` of cells, and the band only 0.0184 mm\ :sup:`2` of the corner turn. The floorplan check passes it on density alone (49.0%). The configuration registers in channel C lie across frame bank ``u_bank_0r`` from the rest of their unit in the packet area, the arrangement whose leaf-gate nets ran round ``u_bank_1r`` and broke the clock-path slew in r48 (162 to 205 ps at the typical corner).
@@ -468,3 +468,30 @@ Findings C12 to C14 come from the trials that closed the clock rows of the compa
      - serious
      - A pin is no longer moved. A too-early macro gets a delay chain at its clock pin and a too-late one at its capture gate, measured in rounds on routed wires (see the specification, Macro clock offset).
      - ``make clock-tree``, ``make clock-tree-offset-bad``, ``make clock-tree-offset-early-bad``
+
+Findings C15 to C17 come from the layout of the packet-path repair of release 3.0 (run record r118 to r131), not from a review. The repair changed synthesis and placement, and with them the tree, and the ECO stage then met cases that the layout r111 had not shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 9 27 14
+
+   * - Id
+     - Finding
+     - Severity
+     - What was done
+     - Test
+   * - C15
+     - The routed balancing step padded the ungated leaf behind its buffer on every load but the port gate, and took the port gate to hang from that buffer directly. Where it hung below one of the builder's first buffers, the pad drove all of them and the port branch too: a ``buf_2`` across 340 um added 0.345 ns to both branches for 0.11 ns foretold, with 0.256 ns of slew (r120).
+     - serious
+     - A tree buffer that the port gate hangs below counts as the port gate's, and where the port branch is short as well, one pad in front of the ungated leaf's buffer serves both (+0.101 and +0.102 ns, r126).
+     - ``make clock-tree``
+   * - C16
+     - The offset step kept a macro over the band with no chain when every chain at its clock pin took it under the band, since one cell there moves 0.13 ns at the least. The clock pins of two frame banks were then the earliest sinks, 0.602 ns before the latest register, over the skew limit (r121).
+     - serious
+     - Such a macro keeps the pin chain nearest the aim under the band and gets a capture chain on top (0.306 and 0.296 ns, skew 0.545 ns, r126).
+     - ``make clock-tree``, ``make release-clock``
+   * - C17
+     - The ECO stage repaired setup on the kit's nominal extraction, while the sign-off command reads the slow corner with its capacitance times 1.12. A corner-turn path of one-strength cells on long wires, with slews of about 1 ns, read +0.65 ns in the stage and +0.075 ns at sign-off, under the release row (r123).
+     - serious
+     - In functional mode the stage first repairs setup alone to +0.14 ns on a copy of the rules with every capacitance times 1.12, then goes on with the nominal rules (sign-off setup +0.145 ns, r126).
+     - ``make release-slack``

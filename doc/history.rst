@@ -1,7 +1,79 @@
 Release history
 ===============
 
-Releases 1.0, 1.0.1 and 1.1 of Coquina-SFMT run ``clk_core`` at 104 MHz (9.615 ns), release 1.1 adding the stream-loss function as a change in metal on the layout of release 1.0.1. Release 2.0 is a new base-layer layout at 120 MHz (8.333 ns) and a drop-in for release 1.1. Release 2.1 is a new base-layer layout of the same grade that draws less power, a drop-in for release 2.0. Release 3.0 is the same block in a compact outline, with new pin places.
+Releases 1.0, 1.0.1 and 1.1 of Coquina-SFMT run ``clk_core`` at 104 MHz (9.615 ns), release 1.1 adding the stream-loss function as a change in metal on the layout of release 1.0.1. Release 2.0 is a new base-layer layout at 120 MHz (8.333 ns) and a drop-in for release 1.1. Release 2.1 is a new base-layer layout of the same grade that draws less power, a drop-in for release 2.0. Release 3.0 is the same block in a compact outline, with new pin places, and release 3.0.1 repairs it on a new layout of that outline.
+
+Release 3.0.1
+-------------
+
+Release 3.0.1 repairs two defects of release 3.0 and keeps its outline, ports, pin places, targets and function at the ports otherwise. The RTL changed, so the block was laid out again from synthesis. Its layout r126 (DEF SHA-256 8ca96cad...) was signed off in the work tree by ``make signoff SIGNOFF_FLAGS=--record`` at commit 35e010b (r127, SIGNOFF PASS for ``coquina_sfmt_compact``, 31 passed, own checks 15 of 15) and from a clean clone of commit adb7bb5 under the release bars (r128). The kit's extra DRC rules ran on it (r129), every failing case of the own checks fails on it (r130), and ``.ci/run`` passed in a clean clone (r131). The runs are in run record r118 to r131. The chip reads the new timing models and LEF of ``views/``: the latency (integration notes, section Release 3.0) and the pins' antenna figures changed, the pin places did not.
+
+What changed against release 3.0:
+
+- A ``tlast`` beat with ``tuser`` marks the back frame damaged whatever header came before it (*Interface*, Packets). In release 3.0 a pixel packet whose corrupt header failed its check lost its runs without the mark, and the incomplete frame was swapped in; the current lock's ``bad_packets`` run fails on the RTL of release 3.0 (r119) and passes on this one (r118). The crossing FIFO's words carry ``tuser`` in a 35th bit, the packet unit writes a bad pixel header in place of a packet lost after a failed header or a discard, and dispatch sends the mapper the same word behind any packet whose last word carried ``tuser``.
+- The hand-off netlist holds no fill cell: release 3.0's kept every ``fill_8`` and ``fill_4``. The views step takes the cells to remove from the flow's fill cell setting and fails on a netlist that still holds one (``make views-fill-bad``).
+- The ECO stage's balancing step counts a tree buffer that the port gate hangs below as the port gate's, and pads in front of the ungated leaf's buffer where the port branch is short as well; the offset step delays a macro on both sides where its clock pin alone cannot reach the band; and setup is repaired once on the kit's extraction rules with the capacitance of sign-off's slow corner (design review, C15 to C17). Release 3.0's ECO stage is that of commit afe8af7.
+
+Against release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's figures come from r112 and the own checks on r111, release 3.0.1's from r127 and the own checks, ``make timing-classes`` and ``make check-floorplan`` on r126.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 3.0 (r111, r112)
+     - Release 3.0.1 (r126, r127)
+   * - Cells after synthesis / placed, standard-cell area
+     - 31,037 / 42,186, 964,283 um2
+     - 30,990 / 42,152, 964,985 um2
+   * - Utilization; north band / channel C density after placement
+     - 67.46%; 45.9% / 49.9%
+     - 67.47%; 45.6% / 50.2%
+   * - Power in the workload run (sign-off): total / macros
+     - 19.285 / 8.267 mW
+     - 19.503 / 8.267 mW
+   * - Sign-off classes: clock / sequential / combinational
+     - 2.988 / 5.927 / 2.103 mW
+     - 3.220 / 5.941 / 2.074 mW
+   * - Standard cells at full load / in standby (project script)
+     - 10.962 / 1.415 mW, 12.9%
+     - 11.180 / 1.476 mW, 13.2%
+   * - Setup / hold slack (sign-off)
+     - +0.144 / +0.051 ns
+     - +0.145 / +0.040 ns
+   * - 1024x64 read into its capture flop (``make timing-classes``)
+     - +0.149 ns
+     - +0.149 ns
+   * - ``clk_core`` / ``scan_clk`` insertion and skew
+     - 2.617 / 0.531, 2.649 / 0.531 ns
+     - 2.617 / 0.545, 2.644 / 0.545 ns
+   * - ``clk_rx`` insertion / skew
+     - 1.207 / 0.143 ns
+     - 1.198 / 0.039 ns
+   * - Regions against the domain's mean, both modes
+     - -0.032 to +0.092 ns
+     - -0.096 to +0.065 ns
+   * - 1024x64 clock offsets
+     - 0.257 to 0.396 ns
+     - 0.287 to 0.323 ns
+   * - Clock-path slew, typical / slow corner
+     - 136 ps / 173 ps, 177 pins over 150 ps
+     - 140 ps / 174 ps, 224 pins over 150 ps
+   * - Global-route overflow over the adjusted capacity
+     - 593 tracks on 471 edges
+     - 832 tracks on 559 edges
+   * - Static IR drop, worst rail
+     - 0.029%
+     - 0.034%
+   * - Mutants caught, all / control
+     - 86.7% / 90%
+     - 90% / 95%
+   * - Work-tree ``make signoff`` / release run from a clean clone
+     - 46 / 47 min (r112, r113)
+     - 44 / 48 min (r127, r128)
 
 Release 3.0
 -----------

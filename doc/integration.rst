@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um, and 2,749.92 by 1,719.90 um in release 3.0, the compact derivative signed off in r113, whose differences for the chip are in section Release 3.0. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. They describe release 2.1, which runs ``clk_core`` at 120 MHz (8.333 ns) and is a drop-in for release 2.0 (section Release 2.1), itself a drop-in for release 1.1 with the exceptions listed in section Release 2.0. Release 2.1's layout is signed off in r82. Figures marked r30 and r31 come from the first two routed layouts of release 2.0. Its released layout is r65, signed off in r66, which shares synthesis, placement and the built clock tree with the earlier layout r48; figures fixed before the ECO stage (chains, spare cells) are marked r48. Figures marked r21 come from the run that closed release 1.0.1, whose record is kept with the runs; they are history, measured at 104 MHz (9.615 ns), and are kept where release 2.0 gives no figure of its own in these notes.
+Coquina-SFMT is a hard block of one level, ``coquina_sfmt``, placed against the chip's I/O strip with its long edge south. The packet stream from the Ethernet MAC and the 54 outputs of the LED port bus leave on that edge, and the core clock, the core reset and the scan ports enter on the west edge. The die is 3,020.16 by 1,958.04 um, and 2,749.92 by 1,719.90 um in release 3.0, the compact derivative, and in its repair, release 3.0.1, signed off in r128, whose differences for the chip are in section Release 3.0. These notes give what the chip, the board and the LED drivers must provide. The ports, the packets and the display timing are specified in *Interface*. They describe release 2.1, which runs ``clk_core`` at 120 MHz (8.333 ns) and is a drop-in for release 2.0 (section Release 2.1), itself a drop-in for release 1.1 with the exceptions listed in section Release 2.0. Release 2.1's layout is signed off in r82. Figures marked r30 and r31 come from the first two routed layouts of release 2.0. Its released layout is r65, signed off in r66, which shares synthesis, placement and the built clock tree with the earlier layout r48; figures fixed before the ECO stage (chains, spare cells) are marked r48. Figures marked r21 come from the run that closed release 1.0.1, whose record is kept with the runs; they are history, measured at 104 MHz (9.615 ns), and are kept where release 2.0 gives no figure of its own in these notes.
 
 Pin order
 ---------
@@ -28,7 +28,7 @@ The pins of the south edge follow the ballout of the previous receiving card. Th
      - y 0.866 to 1.288 (die)
      - ``clk_core`` at the height of channel C, ``rst_core_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, at a pitch of 21.11 um
 
-The spans are those of the layouts r104, r106 and r111, in millimeters from the die's lower left corner; the LEF in ``views/`` gives every pin's place. In release 2.1 they were x 0.51 to 1.31 and x 1.37 to 2.98 on the south edge and y 0.89 to 1.31 on the west edge of a die of 3,020.16 by 1,958.04 um.
+The spans are those of the layouts r104, r106, r111 and r126, in millimeters from the die's lower left corner; the LEF in ``views/`` gives every pin's place. In release 2.1 they were x 0.51 to 1.31 and x 1.37 to 2.98 on the south edge and y 0.89 to 1.31 on the west edge of a die of 3,020.16 by 1,958.04 um.
 
 The pins of the south edge are on Metal2 and those of the west edge on Metal3. The TopMetal1 straps of VDD and VSS run north to south at a pitch of 37.8 um (see Power).
 
@@ -277,7 +277,7 @@ Release 3.0 is the block in a compact outline for a cost-down controller: a die 
 - read the new timing models and LEF from ``views/``, since insertion, port timing and the pin places have changed;
 - leave TopMetal2 over the block to the chip grid and give the block its metal fill, as before.
 
-The clock latency of release 3.0 on its routed layout (r111), with the same definition as in section Clocks (all clock pins of flops and SRAM macros, nominal-RC extraction, the 5% derates of the constraints), replaces that of release 2.1:
+The clock latency of release 3.0 on its routed layout (r126), with the same definition as in section Clocks (all clock pins of flops and SRAM macros, nominal-RC extraction, the 5% derates of the constraints), replaces that of release 2.1:
 
 .. list-table::
    :header-rows: 1
@@ -288,21 +288,21 @@ The clock latency of release 3.0 on its routed layout (r111), with the same defi
      - Latest sink (ns)
      - Skew (ns)
    * - ``clk_core``, slow / typical / fast
-     - 2.086 / 1.383 / 0.978
-     - 2.617 / 1.707 / 1.209
-     - 0.531 / 0.324 / 0.231
+     - 2.072 / 1.373 / 0.957
+     - 2.617 / 1.765 / 1.267
+     - 0.545 / 0.391 / 0.310
    * - ``scan_clk`` in shift mode, both trees, slow / typical / fast
-     - 2.118 / 1.401 / 0.992
-     - 2.649 / 1.725 / 1.223
-     - 0.531 / 0.324 / 0.231
+     - 2.099 / 1.389 / 0.969
+     - 2.644 / 1.780 / 1.279
+     - 0.545 / 0.391 / 0.310
    * - ``clk_rx``, slow / typical / fast
-     - 1.064 / 0.678 / 0.459
-     - 1.207 / 0.773 / 0.527
-     - 0.143 / 0.094 / 0.067
+     - 1.159 / 0.746 / 0.508
+     - 1.198 / 0.776 / 0.542
+     - 0.039 / 0.030 / 0.033
 
-As in release 2.1 the earliest ``clk_core`` and ``scan_clk`` sinks are 1024x64 clock pins, early by the planned offset (0.257 to 0.396 ns on r111). In release 3.0 the ECO stage sets that offset with delay chains in front of a macro's clock pin or of its capture gate instead of moving the pin (*Specification*, section Macro clock offset); nothing of it reaches the ports.
+As in release 2.1 the earliest ``clk_core`` and ``scan_clk`` sinks are 1024x64 clock pins, early by the planned offset (0.287 to 0.323 ns on r126). In release 3.0 the ECO stage sets that offset with delay chains in front of a macro's clock pin or of its capture gate instead of moving the pin (*Specification*, section Macro clock offset); nothing of it reaches the ports.
 
-Release 3.0's sign-off status, power and slack are given in the README (Status) and in *Release history*, section Release 3.0.
+Release 3.0.1 keeps the outline, the ports and the pin places of release 3.0; the latency above is that of its layout r126, and the chip reads its timing models and LEF, whose antenna figures changed. Its sign-off status, power and slack are given in the README (Status) and in *Release history*, section Release 3.0.1.
 
 Release 2.1
 -----------

@@ -196,9 +196,9 @@ A packet is bad when any of the following holds. A bad packet changes no configu
 - A map, gamma or gain packet has no payload, more payload words than its limit, or entries that run past the end of its table (32 map entries, 24 gamma segments, 192 gain addresses).
 - A scan settings packet has other than one payload word, or a display control or frame end packet has any payload.
 
-A header that fails its check is not a packet start. From it the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header. A failed header that carries ``tlast`` itself ends the discard on that same beat, and the next beat is taken as a header.
+A header that fails its check is not a packet start. From it the packet unit discards beats through the next ``tlast`` and takes the beat after that as a header. A failed header that carries ``tlast`` itself ends the discard on that same beat, and the next beat is taken as a header. After a reset of the packet path the first beat is taken as a header only if it passes the check, and otherwise the unit discards in the same way, because the MAC may be in the middle of a packet. The unused upper bits of payload words, and header argument bits outside the field of the packet's type, are ignored. A pixel packet with no payload is good and writes nothing.
 
-``tuser`` is the MAC's bad-frame flag, which covers the header too. A ``tlast`` beat with ``tuser`` high therefore marks the back frame damaged whatever header came before it: it may end a packet of any type, good or bad in other respects, or beats that are discarded after a header that fails its check, a ``tkeep`` fault or a payload word past the limit, or it may be a header that fails its check and carries ``tlast`` itself. A discard whose ``tlast`` beat has ``tuser`` low leaves the mark as it is, so a header that fails its check marks the frame only through ``tuser``. After a reset of the packet path the first beat is taken as a header only if it passes the check, and otherwise the unit discards in the same way, because the MAC may be in the middle of a packet. The unused upper bits of payload words, and header argument bits outside the field of the packet's type, are ignored. A pixel packet with no payload is good and writes nothing.
+``tuser`` is the MAC's bad-frame flag, which covers the header too. A ``tlast`` beat with ``tuser`` high therefore marks the back frame damaged whatever header came before it: it may end a packet of any type, good or bad in other respects, or beats that are discarded after a header that fails its check, a ``tkeep`` fault or a payload word past the limit, or it may be a header that fails its check and carries ``tlast`` itself. A discard whose ``tlast`` beat has ``tuser`` low leaves the mark as it is, so a header that fails its check marks the frame only through ``tuser``.
 
 Pixel packets and the frame store
 ---------------------------------

@@ -255,39 +255,39 @@ Clock plan
      - Tap (x, y in um), release 3.0
      - Contents
      - Planned insertion (ns)
-     - Measured insertion, r111 (ns)
+     - Measured insertion, r126 (ns)
    * - fw
      - ``u_clock_ctrl.u_fw_gate``
      - 1483.2, 866.0 (middle of channel C)
      - Mapper, frame store, six frame banks
      - 2.4
-     - 2.086 to 2.569
+     - 2.129 to 2.588
    * - cor
      - ``u_clock_ctrl.u_cor_gate``
      - 1350.7, 1318.3 (foot of the north band, halfway across its sinks)
      - Window buffer, lanes, gain table, corner turn
      - 2.4
-     - 2.214 to 2.519
+     - 2.212 to 2.617
    * - pb
      - ``u_clock_ctrl.u_pb_gate``
      - 1905.4, 35.3 (south end of V2)
      - Plane buffers, read capture and select
      - 2.4
-     - 2.117 to 2.578
+     - 2.072 to 2.411
    * - cfg
      - ``u_clock_ctrl.u_cfg_gate``
      - 118.4, 866.0 (west corridor at the height of channel C)
      - Configuration unit
      - 2.4
-     - 2.290 to 2.617
+     - 2.112 to 2.499
    * - ungated
      - none
      - Trunk (``trunk_leaf`` at the centroid of its sinks)
      - Dispatch, sequencer control and row timer, port registers and ``sh_clk`` (behind their leaf gate), ``sh_clk`` divider, gate-enable flops, synchronizers
      - 2.4
-     - 2.257 to 2.607
+     - 2.156 to 2.448
 
-Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r111 with nominal-RC extraction, so it is an estimate. Releases 1.0 to 2.1 had the taps of the first outline (cor at 1324.8, 1341.9 and cfg at 310.1, 1341.9) and 2.2 ns planned. The totals per domain:
+Insertion is counted at the slow corner to all clock pins, the SRAM clock pins included. The measured column comes from the clock script on the routed layout of r126 with nominal-RC extraction, so it is an estimate. Releases 1.0 to 2.1 had the taps of the first outline (cor at 1324.8, 1341.9 and cfg at 310.1, 1341.9) and 2.2 ns planned. The totals per domain:
 
 .. list-table::
    :header-rows: 1
@@ -295,30 +295,30 @@ Insertion is counted at the slow corner to all clock pins, the SRAM clock pins i
 
    * - Domain, slow corner, SRAM clock pins included
      - Limit (ns), release row
-     - r111, release 3.0 (ns)
+     - r126, release 3.0 (ns)
      - r81, release 2.1 (ns)
      - r66, release 2.0 (ns)
      - r21, release 1.0.1 (ns)
    * - ``clk_core`` insertion / skew
      - 2.7 / 0.6, 2.65 / 0.55
-     - 2.617 / 0.531
+     - 2.617 / 0.545
      - 2.387 / 0.469
      - 2.591 / 0.492
      - 2.531 / 0.398
    * - ``scan_clk`` in shift mode, both trees, insertion / skew
      - 2.7 / 0.6, 2.65 / 0.55
-     - 2.649 / 0.531
+     - 2.644 / 0.545
      - 2.411 / 0.469
      - 2.616 / 0.492
      - 2.555 / 0.398
    * - ``clk_rx`` insertion / skew
      - 2.7 / 0.6
-     - 1.207 / 0.143
+     - 1.198 / 0.039
      - 1.193 / 0.044
      - 1.126 / 0.041
      - 1.306 / 0.076
 
-The ``clk_core`` and ``scan_clk`` skew includes the planned offset of the 1024x64 clock pins (see Macro clock offset). The worst clock-path slew at the typical corner, over every pin of the tree, is 136 ps against 150 ps on the compact layout (r111), and was 133 ps in release 2.1 (r81; 127 ps in r66, 116 ps in r21). At the slow corner the compact layout has 177 pins over 150 ps, the worst at 173 ps (r111). At the slow corner, where the specification sets no limit on the tree's inner pins beyond Liberty's, 59 pins exceed 150 ps and the worst has 168 ps (r81; 25 pins and 166 ps in r66). On the first layout of release 2.0 that was read with the sign-off parasitics, r48, five pins reached 162 to 205 ps (see Tree sizing below). ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits. It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout).
+The ``clk_core`` and ``scan_clk`` skew includes the planned offset of the 1024x64 clock pins (see Macro clock offset). The worst clock-path slew at the typical corner, over every pin of the tree, is 140 ps against 150 ps on the compact layout (r126), and was 133 ps in release 2.1 (r81; 127 ps in r66, 116 ps in r21). At the slow corner the compact layout has 224 pins over 150 ps, the worst at 174 ps (r126). At the slow corner, where the specification sets no limit on the tree's inner pins beyond Liberty's, 59 pins exceed 150 ps and the worst has 168 ps (r81; 25 pins and 166 ps in r66). On the first layout of release 2.0 that was read with the sign-off parasitics, r48, five pins reached 162 to 205 ps (see Tree sizing below). ``scan_clk`` is a domain of its own in shift mode, with every sink of both trees, and is held to the same limits. It enters its root multiplexer straight from the pin, as ``clk_core`` does, and its input buffer drives only the arm into the ``clk_rx`` multiplexer. Through that buffer it had arrived 0.42 ns after ``clk_core`` and reached 2.896 ns (r18 layout).
 
 Every gate on the tree must be weighed against the insertion limit. A release may spend no more than its rows allow: release 2.1 holds insertion at 2.65 ns and skew at 0.55 ns in both modes, 0.05 ns inside each limit (``make release-clock``). The leaf gates added for standby power (see Power plan) raised ``clk_core`` insertion to 2.532 ns in r11, and a first gate on the port output registers gave 2.656 ns there. The port registers and ``sh_clk`` now share one leaf gate. With ``buf_1`` in the tree's cells, the delay chains that balance the gated subtrees came out about 0.2 ns longer once routed than the builder had planned, and insertion reached 2.64 ns. Without them it was 2.431 ns (r18). The spare cells of r21 disturb the placement that the tree is built on, and it came out at 2.531 ns, which leaves 0.169 ns. On the release 2.0 layout it is 2.591 ns, which leaves 0.109 ns, and 0.084 ns for ``scan_clk`` in shift mode (r66). The eight capture gates of release 2.1 add a gate level in front of 480 flops; the builder absorbed it (2.514 ns with the tree of release 2.0, r70), and the release layout has 2.387 ns, 2.411 ns in shift mode (r81). The latest sinks are configuration registers, three gates deep, and registers of the corner turn below its leaf gates, and small changes of the netlist moved the latest branch by up to 0.3 ns (runs r33 to r47; with the layout tool's timing, r60 to r64).
 
@@ -337,7 +337,7 @@ On routed wires the offsets came out up to 0.045 ns under and 0.031 ns over the 
 
 In release 2.1 the capture flops sit behind gates of their own (see Leaf gates), so no net of a macro's subtree also feeds its capture flops, and the gate delay adds to the offset. A plane buffer came out at 0.430 ns, over the 0.4 ns of this specification (r70). The ECO stage therefore puts a ``buf_2`` in front of a clock pin that is more than 0.38 ns ahead of its capture flops on routed wires, legalized alone and routed. It delays the pin by 0.1 to 0.2 ns and is kept only where the offset stays at 0.27 ns or more, since the clock-tree script has read 0.246 ns where the ECO stage read 0.25 ns (r75). On the release layout no pin needed it (offsets 0.278 to 0.374 ns, r81).
 
-In the compact outline of release 3.0 those moves failed: a plane buffer moved onto a net 386 um away for a foretold 0.367 ns came out at 0.140 to 0.196 ns, since the new wire and its load were left out of the foretelling, and the nets up a branch built from ``buf_2`` delay stages lay 0.25 to 0.3 ns apart (r106, trials of r109). The ECO step of release 3.0 (``flow/macro_offset_eco.tcl``) moves no pin. A macro whose routed offset is over 0.33 ns gets a delay chain in front of its clock pin, and one under 0.26 ns a chain in front of the clock pin of its capture gate, which clocks its 64 or 48 capture flops and nothing else; either way no other register moves. The chains (``buf_16``, ``buf_8``, ``buf_4``, ``buf_2``, ``buf_1``, two ``buf_2``, two ``buf_1``) stand beside the pin they drive and are tried in up to four rounds on routed and extracted wires, each round taking the untried chain whose delay, corrected by what that macro's last chain measured, comes nearest to an offset of 0.29 ns. A macro keeps the best chain it measured, and one that a side leaves outside 0.26 to 0.33 ns gets the other side on top. The step aims low in the band because a macro clock pin is the earliest sink of the domain and its offset counts into the skew. With single-width tree nets (see Tree sizing) the step's own reading and the clock-tree script's agree to within 0.01 ns. On r111 the offsets are 0.257 to 0.396 ns.
+In the compact outline of release 3.0 those moves failed: a plane buffer moved onto a net 386 um away for a foretold 0.367 ns came out at 0.140 to 0.196 ns, since the new wire and its load were left out of the foretelling, and the nets up a branch built from ``buf_2`` delay stages lay 0.25 to 0.3 ns apart (r106, trials of r109). The ECO step of release 3.0 (``flow/macro_offset_eco.tcl``) moves no pin. A macro whose routed offset is over 0.33 ns gets a delay chain in front of its clock pin, and one under 0.26 ns a chain in front of the clock pin of its capture gate, which clocks its 64 or 48 capture flops and nothing else; either way no other register moves. The chains (``buf_16``, ``buf_8``, ``buf_4``, ``buf_2``, ``buf_1``, two ``buf_2``, two ``buf_1``) stand beside the pin they drive and are tried in up to four rounds on routed and extracted wires, each round taking the untried chain whose delay, corrected by what that macro's last chain measured, comes nearest to an offset of 0.29 ns. A macro keeps the best chain it measured, and one that a side leaves outside 0.26 to 0.33 ns gets the other side on top. A macro over the band that no chain at its clock pin brings inside keeps the pin chain that took it under the band nearest the aim, and gets a capture chain on top, so that its clock pin still moves later: one cell at a pin moves it 0.13 ns at the least, and two frame banks left over the band with no chain had their clock pins 0.6 ns before the latest register of the domain (r121). On r126 the red frame banks carry a chain on both sides (a ``buf_8`` or ``buf_2`` at the pin and a ``buf_8`` or ``buf_16`` at the capture gate), four other macros a chain on one side and one plane buffer none. The step aims low in the band because a macro clock pin is the earliest sink of the domain and its offset counts into the skew. With single-width tree nets (see Tree sizing) the step's own reading and the clock-tree script's agree to within 0.01 ns. On r126 the offsets are 0.287 to 0.323 ns.
 
 The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_core`` and in ``scan_clk`` over both trees in shift mode. A macro clock pin 0.3 ns ahead of its capture flops stays within the limit only if those flops arrive no earlier than the latest sink of the domain less 0.3 ns (0.6 ns less the offset). The clock-tree script reports the offset of each macro at the slow corner and fails on one under 0.25 ns or over 0.4 ns (``make clock-tree-offset-bad`` and ``make clock-tree-offset-early-bad`` show the failures).
 
@@ -350,31 +350,31 @@ The offset counts in the 0.6 ns skew limit, with the SRAM clock pins, in ``clk_c
      - r30, no offset step (ns)
      - r66 (ns)
      - r81 (ns)
-     - r111, compact (ns)
+     - r126, compact (ns)
    * - Offset of the 1024x64 macros
      - 0.3 (0.25 to 0.4)
      - 0.163 to 0.200
      - 0.287 to 0.374
      - 0.278 to 0.374
-     - 0.257 to 0.396
+     - 0.287 to 0.323
    * - Of which the six frame banks
      - 0.3
      - 0.168 to 0.192
      - 0.287 to 0.374
      - 0.278 to 0.374
-     - 0.257 to 0.349
+     - 0.294 to 0.323
    * - Of which the two plane buffers
      - 0.3
      - 0.163 and 0.200
      - 0.349 and 0.326
      - 0.347 and 0.304
-     - 0.396 and 0.324
+     - 0.303 and 0.287
    * - Worst setup slack of the 1024x64 read into its capture flop
      - about +0.25 (derived under Sizes and margins)
      - +0.114
      - +0.225 (r65, ``make timing-classes``)
      - +0.236 (r82, ``make timing-classes``)
-     - see Targets (worst setup of the block +0.144 ns, r111)
+     - +0.149 (r126, ``make timing-classes``)
 
 On r30 the offsets of 0.163 to 0.200 ns are those that the tree gave by itself, without the offset step. With the step, r66 holds the insertion and skew of every domain within the limits (see the table of totals above). A first form of the step, which walked up one buffer at a time (r31 to r33), could overshoot: one frame bank reached 0.557 ns in r33 and set the skew.
 
@@ -409,7 +409,7 @@ Two other plans were tried first, and all three are recorded in the run record r
 
 The builder then builds a tree below every gate and the ungated leaf, with the settings above, and cannot balance them against each other. A balancing step over the whole domain follows (``flow/clock_balance.tcl``), before the macro offset step. At the slow corner on estimated wires it takes the latest mean arrival of the registers of any branch (the four regional gates and the ungated leaf) as the common target. A branch whose registers spread wider than the latest branch's gets a target lower by the difference, so that its last register does not pass the latest branch's last one, but never by more than 0.04 ns. The port registers and ``sh_clk``, behind their leaf gate on the ungated leaf, form a branch of their own with the full target, since the port bus is timed from the mean arrival and sh_clk missed hold at its pin by 0.056 ns while they arrived 0.3 ns early (r94). Every branch short of its target is padded at its root with ``sg13g2_buf_2``: behind a regional gate, so that the padding stops with the gate in standby, and in front of the ungated leaf's buffer and of the port gate, where one buffer behind them added 0.15 to 0.21 ns at once. One buffer goes on each branch a round, until what a branch lacks is under half of what its last buffer added or under 0.05 ns, and the chains are then held.
 
-Routing moved the branches apart again by up to 0.18 ns (r97), so the ECO stage runs the step again on routed wires, after its slew steps and before its offset step, so that nothing it does is undone later in the stage (up to r106 it ran first, and the slew steps then moved the branches by up to 0.05 ns). On routed wires a branch's mean need not reach the latest branch's: every branch is brought to within 0.1 ns under the latest branch's mean, which puts every branch within 0.1 ns of the domain's mean wherever that falls. A branch short of that floor gets one buffer a round in front of its root (for the ungated leaf, behind its buffer, for every load but the port gate), of the size whose foretold delay, corrected by what its last buffer measured, comes nearest to what it lacks, in up to three rounds; a branch less than 0.04 ns short is left, since the least buffer added about 0.1 ns once routed. The port gate's branch is not padded on routed wires. Up to r106 this step padded only branches more than 0.1 ns before the domain's mean with one ``buf_2``, and a late branch could not be mended: in a trial of r111's plan cor, the largest branch, came 0.14 ns ahead of the rest and pb stood 0.122 ns after the mean (run record r109 to r117).
+Routing moved the branches apart again by up to 0.18 ns (r97), so the ECO stage runs the step again on routed wires, after its slew steps and before its offset step, so that nothing it does is undone later in the stage (up to r106 it ran first, and the slew steps then moved the branches by up to 0.05 ns). On routed wires a branch's mean need not reach the latest branch's: every branch is brought to within 0.1 ns under the latest branch's mean, which puts every branch within 0.1 ns of the domain's mean wherever that falls. A branch short of that floor gets one buffer a round in front of its root (for the ungated leaf, behind its buffer, for every load but the port gate and a tree buffer that the port gate hangs below; where the port branch is more than 0.04 ns short as well, in front of the ungated leaf's buffer, which pads both: +0.101 and +0.102 ns on r126, where a ``buf_2`` behind it had driven the builder's three first buffers across 340 um and added 0.345 ns to both, r120), of the size whose foretold delay, corrected by what its last buffer measured, comes nearest to what it lacks, in up to three rounds; a branch less than 0.04 ns short is left, since the least buffer added about 0.1 ns once routed. The port gate's branch is not padded on its own on routed wires. Up to r106 this step padded only branches more than 0.1 ns before the domain's mean with one ``buf_2``, and a late branch could not be mended: in a trial of r111's plan cor, the largest branch, came 0.14 ns ahead of the rest and pb stood 0.122 ns after the mean (run record r109 to r117).
 
 Regional arrival
 ~~~~~~~~~~~~~~~~
@@ -463,9 +463,9 @@ The clock-tree script prints each region's sinks, mean, target and difference at
      - 2.284
      -
 
-On the compact layout of release 3.0 (r111) at the slow corner the regions' differences from the target are, functional / shift: fw +0.075 / +0.074, cor -0.031 / -0.032, pb +0.092 / +0.092, cfg +0.071 / +0.070, ungated +0.007 / +0.006 and rx +0.007 ns (shift), against targets of 2.375 and 2.408 ns.
+On the compact layout of release 3.0 (r126) at the slow corner the regions' differences from the target are, functional / shift: fw +0.060 / +0.065, cor +0.027 / +0.032, pb -0.032 / -0.027, cfg -0.096 / -0.091, ungated -0.072 / -0.066 and rx -0.082 ns (shift), against targets of 2.380 and 2.402 ns.
 
-``make clock-tree-region-bad`` puts a delay cell in front of the clock pin of the fw gate on the routed layout. On r82 the fw region then arrived 0.219 ns after its target in functional mode and 0.217 ns in shift mode and failed in both, while insertion (2.554 and 2.578 ns) and skew (0.553 ns) stayed within the specification's limits of 2.7 and 0.6 ns; the skew exceeded the release row of 0.55 ns by 0.003 ns, so ``make release-clock`` failed the same layout. On r111 the region arrives 0.264 ns late in both modes and fails, and the same delay also takes insertion to 2.771 and 2.803 ns and skew to 0.657 ns, over the limits, so on the release layout the case shows the regional rule's own failure beside those of insertion and skew, not alone.
+``make clock-tree-region-bad`` puts a delay cell in front of the clock pin of the fw gate on the routed layout. On r82 the fw region then arrived 0.219 ns after its target in functional mode and 0.217 ns in shift mode and failed in both, while insertion (2.554 and 2.578 ns) and skew (0.553 ns) stayed within the specification's limits of 2.7 and 0.6 ns; the skew exceeded the release row of 0.55 ns by 0.003 ns, so ``make release-clock`` failed the same layout. On r126 the region arrives 0.218 ns late in functional mode and 0.224 ns in shift mode and fails, and the same delay also takes insertion to 2.755 and 2.782 ns and skew to 0.686 ns, over the limits (r130; on r111 0.264 ns, 2.771 and 2.803 ns, 0.657 ns), so on the release layout the case shows the regional rule's own failure beside those of insertion and skew, not alone.
 
 Tree sizing
 ~~~~~~~~~~~
@@ -474,7 +474,7 @@ The builder aims its slew at the register pins only. Three steps size the inner 
 
 These nets are the tree nets of some leaf gates of the configuration registers. Such a gate stands north of the frame bank ``u_bank_1r`` with a few of its registers south of it, and the router takes the net round the bank's west end, since the bank blocks Metal1 to Metal4: 1,260 to 1,880 um of wire for a half perimeter of 435 to 713 um. In r48 five pins on four such nets had 162 to 205 ps at the typical corner. Two faults of the flow had hidden them: the platform's RC settings gave the vias a tenth of the LEF's resistance, which the sign-off extraction uses (the flow read 156 ps where sign-off read 205 ps), and the ECO's sizing read slews on the router's estimate instead of the extracted wires. Both are fixed (``flow/cut_resistance.tcl``, also read by the hand-off views). Copies of the leaf gates beside their far registers removed the detours but moved the configuration region's tree across the bank, and the builder balanced the other regions to it: ``scan_clk`` then reached 2.710 ns in shift mode (r60, r61). Sizing or moving the latest leaves made the tree later still (r62, r63), and so did routing the builder's upper levels wide (r64). On r65 five nets are routed wide, and the worst pin of the tree has 127 ps at the typical corner (r66). At the slow corner, where the specification sets no limit on the tree's inner pins, 25 pins exceed 150 ps, the worst at 166 ps (r66; 28 pins and 229 ps in r48). The records are in ``runs/r58_clock_slew.rst``.
 
-In release 3.0 no tree net has a non-default rule (``-apply_ndr none`` among the tree builder's limits) and the ECO stage routes none wide. The ECO stage's extraction read wide clock wires 14 to 19% higher in capacitance and 15 to 25% lower in resistance than the clock-tree script's, which steered the routed balancing step up to 0.084 ns off on one region (r109 trials); on single-width nets the two agree. In their place the ECO stage, after sizing the drivers and lightening the loads as above (trunk buffers keep their size), makes every tree cell whose stage takes over 0.25 ns at the slow corner one size larger where its input net stays within the aim, puts a ``buf_16`` repeater halfway to the loads over the aim of a long net behind a size-16 driver (the trunk from ``trunk_v1`` to ``trunk_v2`` and one cor net on r111), and a ``buf_8`` beside each clock gate whose output net is over the aim (five gates on r111). On r111 no tree pin exceeds 150 ps at the typical corner (worst 136 ps), and at the slow corner, recorded only, 177 pins exceed it (worst 173 ps).
+In release 3.0 no tree net has a non-default rule (``-apply_ndr none`` among the tree builder's limits) and the ECO stage routes none wide. The ECO stage's extraction read wide clock wires 14 to 19% higher in capacitance and 15 to 25% lower in resistance than the clock-tree script's, which steered the routed balancing step up to 0.084 ns off on one region (r109 trials); on single-width nets the two agree. In their place the ECO stage, after sizing the drivers and lightening the loads as above (trunk buffers keep their size), makes every tree cell whose stage takes over 0.25 ns at the slow corner one size larger where its input net stays within the aim, puts a ``buf_16`` repeater halfway to the loads over the aim of a long net behind a size-16 driver (three nets on r126, one of them the trunk below ``trunk_root``), and a ``buf_8`` beside each clock gate whose output net is over the aim (four gates on r126). On r126 no tree pin exceeds 150 ps at the typical corner (worst 140 ps), and at the slow corner, recorded only, 224 pins exceed it (worst 174 ps).
 
 Leaf gates
 ~~~~~~~~~~
@@ -1063,7 +1063,7 @@ Timing is checked at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also 
 
 The results below are those of the layout of release 1.0.1 (r21) unless another run is named, and the targets hold for releases 2.0 and 2.1 at 8.333 ns. Release 2.1 adds its release rows, which ``make release-clock``, ``make release-power`` and ``make release-slack`` hold, and its results are named r82. The results of release 2.0 that only its sign-off run gives, among them the final setup and hold slack, the power, standby against full load, the cell counts and the chain lengths, are given in *Release history*, section Release 2.0. The clock figures of r31 are given under Clock plan, and its slack by path class under Sizes and margins.
 
-The compact outline of release 3.0 holds every target below and the release rows of release 2.1, and adds the rows of its own. Its results come from the layout r111, its sign-off record r112 and its release run r113 from a clean clone (run record r109 to r117); the layout r106 of the third clock plan, signed off in r107 with the clock rows missed, is given in brackets where it differs:
+The compact outline of release 3.0 holds every target below and the release rows of release 2.1, and adds the rows of its own. Its results come from the layout r126 of the packet-path repair (release 3.0.1), its sign-off record r127 and its release run r128 from a clean clone (run record r118 to r131); the layout r111 of release 3.0 before the repair, signed off in r112 and r113, is given in brackets where it differs:
 
 .. list-table::
    :header-rows: 1
@@ -1071,7 +1071,7 @@ The compact outline of release 3.0 holds every target below and the release rows
 
    * - Target of release 3.0
      - Limit
-     - Result (r111, r112)
+     - Result (r126, r127)
      - Checked by
    * - Die area, width, height
      - 4.73 mm2, 2,750 um, 1,720 um
@@ -1079,43 +1079,43 @@ The compact outline of release 3.0 holds every target below and the release rows
      - ``make signoff`` (goals)
    * - Placed cells
      - 62,000
-     - 42,186 (r106: 42,669)
+     - 42,152 (r111: 42,186)
      - ``make signoff`` (goals)
    * - Utilization, cells and macros over the core
      - 65.3% to 70.3% around 66.3%
-     - 67.46%
+     - 67.47% (r111: 67.46%)
      - ``make utilization``, ``make check-floorplan``
    * - North band and channel C cell density after placement
      - 55% each
-     - 45.9% and 49.9%
+     - 45.6% and 50.2% (r111: 45.9% and 49.9%)
      - ``make check-floorplan``
    * - Regional mean arrival against the domain's, both modes
      - 0.12 ns
-     - -0.032 (cor, shift) to +0.092 ns (pb) (r106: pb +0.124 and cfg -0.141 ns)
+     - -0.096 (cfg) to +0.065 ns (fw, shift) (r111: -0.032 to +0.092 ns)
      - ``make clock-tree``
    * - ``clk_core`` and ``scan_clk`` insertion / skew (release rows)
      - 2.65 / 0.55 ns
-     - 2.617 / 0.531 and 2.649 / 0.531 ns (r106: 2.613 / 0.604 and 2.639 / 0.604 ns)
+     - 2.617 / 0.545 and 2.644 / 0.545 ns (r111: 2.617 / 0.531 and 2.649 / 0.531 ns)
      - ``make release-clock``
    * - 1024x64 clock offset
      - 0.25 to 0.4 ns
-     - 0.257 to 0.396 ns (r106: 0.196 to 0.358 ns)
+     - 0.287 to 0.323 ns (r111: 0.257 to 0.396 ns)
      - ``make clock-tree``
    * - Clock-path slew at the typical corner
      - 150 ps
-     - 136 ps, no pin over (r106: 274 ps, 13 pins over)
+     - 140 ps, no pin over (r111: 136 ps)
      - ``make clock-tree``
    * - Power in the workload run, standby against full load
      - 20.8 mW, 15%
-     - 19.285 mW, 12.9% (1.415 / 10.962 mW)
+     - 19.503 mW, 13.2% (1.476 / 11.180 mW) (r111: 19.285 mW, 12.9%)
      - ``make release-power``, ``make power-ratio``
    * - Setup / hold slack (release rows)
      - +0.10 / +0.028 ns
-     - +0.144 / +0.051 ns (r106: +0.062 / +0.032 ns)
+     - +0.145 / +0.040 ns (r111: +0.144 / +0.051 ns)
      - ``make release-slack``
    * - Static IR drop per rail
      - 3%
-     - 0.029%
+     - 0.034% (r111: 0.029%)
      - ``make signoff``
 
 .. list-table::
@@ -1225,13 +1225,13 @@ The compact outline of release 3.0 holds every target below and the release rows
 Verification limits
 -------------------
 
-The compact layout of release 3.0 (r111) passes the sign-off command under the release bars from a clean clone (r113, SIGNOFF PASS, 32 passed) and in the work tree (r112, 31 passed), with every own check and every release row. Its earlier layout r106 (r107) missed the clock-tree check and the release rows of skew and setup after three clock plans (run record r88 to r108); the fourth plan changed the ECO stage's clock steps alone (run record r109 to r117). The kit's extra rules ran on the same layout, the GDS of the clean clone of r113, and found no marker under 862 rules, in 58 minutes (r114).
+The layout of release 3.0.1 (r126) passes the sign-off command under the release bars from a clean clone (r128, SIGNOFF PASS, 32 passed) and in the work tree (r127, 31 passed), with every own check and every release row, and the kit's extra rules found no marker under 862 rules on its GDS (r129, 75 minutes). Its first layout r122 missed the release row of setup at sign-off (r123), which the ECO stage's setup repair on the slow corner's capacitance mended (run record r118 to r131). The compact layout of release 3.0 (r111) passed the sign-off command under the release bars from a clean clone (r113, SIGNOFF PASS, 32 passed) and in the work tree (r112, 31 passed), with every own check and every release row. Its earlier layout r106 (r107) missed the clock-tree check and the release rows of skew and setup after three clock plans (run record r88 to r108); the fourth plan changed the ECO stage's clock steps alone (run record r109 to r117). The kit's extra rules ran on r111, the GDS of the clean clone of r113, and found no marker under 862 rules, in 58 minutes (r114).
 
 Every target is met on the layout of release 1.0.1 (r21), and a clean clone rebuilds the same layout (r22). Release 1.1 adds the stream-loss change in metal on that layout; its own targets, masks from Metal4 up unchanged among them, and every own check that applies to it are met on its layout (r27), which a clean clone rebuilds (r29). The sign-off configuration runs the kit's main DRC rules, as the release bar does above 10,000 cells. The extra rules ran on the same layout from a configuration of their own and found no marker under 862 rules, in 136 minutes, most of it in the extra deck, which runs flat on one core. On the 1.0 layout, with about 627,000 one- and two-site fill cells, they had not finished after three hours. On the first layout of release 2.0 (r48, rebuilt by a clean clone in r56) every target was met but the clock-path slew at the typical corner, and the extra rules found no marker under 862 rules, in 117 minutes. On its release layout r65 every target is met (r66, and r67 from a clean clone; see Clock plan, Tree sizing), and the extra rules found no marker under 862 rules, in 146 minutes (r68). On the layout of release 2.1 every target and every release row is met (r82 in the work tree; r83 and r86 from clean clones under the release bars, each with the same DEF), and the extra rules found no marker under 862 rules, in 154 minutes (r84). Its first sign-off, r81, failed the electrical check on a capture-gate enable at 2.586 ns against its slew limit of 2.507 ns and a plane-buffer address flop at 314.8 fF against 300 fF, which the ECO stage now buffers (see Tree sizing and the run record r69 to r80). No run checks metal density: the sign-off command notes that it was not checked, and the block carries no metal fill, which is left to the chip's fill step.
 
 The read-to-pin latency is measured with a probe bound into the plane buffers' macro model. The sign-off command's bench may not reach inside the design, so neither its bench check nor its gate-level runs measure the latency. ``make bench-latency`` runs the same bench with the probe in the simulator instead, on the RTL and on both netlists, and ``make bench-latency-bad`` shows it failing on RTL with one more register stage behind the plane buffers. The netlists run without reset_min and scan_mode, because the cell models update a flop 0.1 ns after its clock edge, which fails their reset and shift-mode checks there. At 8.333 ns the RTL runs without scan_mode as well. The bench reads the first ``sh_clk`` level of shift mode from its first watched ``scan_clk`` edge, and with the project's cell models that level showed for one watched cycle (r48), which the bench counts as a fault, while every later level lasted two cycles. The sign-off command's bench passes the run. The functional display of the scan_mode run is therefore not measured for read-to-pin latency.
 
-Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports within the rules of *Interface*. Three are those of earlier runs, and the fourth came with the port gate. Each of the three older ones was tried on a copy of the RTL with the bench runs and the test below. The sign-off of the stream-loss change (release 1.1) draws a fifth, in the mapper of the frozen RTL, which no test at the ports shows either. The sign-offs of release 2.0 (r48, r66) draw 30 mutants and the same five survive them (86.7% of all and 95% of control mutants caught, against the limits of 85% and 70%). The sign-off of release 2.1 (r82) draws six survivors: the five of release 2.0 and the packet unit's ``unlimited`` flag without its reset, a control mutant (86.7% of all and 90% of control mutants caught).
+Four mutants of the RTL survive the bench in r18, because none of them changes what is seen at the ports within the rules of *Interface*. Three are those of earlier runs, and the fourth came with the port gate. Each of the three older ones was tried on a copy of the RTL with the bench runs and the test below. The sign-off of the stream-loss change (release 1.1) draws a fifth, in the mapper of the frozen RTL, which no test at the ports shows either. The sign-offs of release 2.0 (r48, r66) draw 30 mutants and the same five survive them (86.7% of all and 95% of control mutants caught, against the limits of 85% and 70%). The sign-off of release 2.1 (r82) draws six survivors: the five of release 2.0 and the packet unit's ``unlimited`` flag without its reset, a control mutant (86.7% of all and 90% of control mutants caught). The RTL of release 3.0.1 draws 30 and 20 mutants in r127, and four of the table survive them: the write-pointer synchronizer, ``column_phase``, ``port_shift`` and the gain table's memory enable. The mapper's slot-2 gate mutant is set aside, and the sign-off command proves the ``unlimited`` flag's mutant equivalent (90% of all and 95% of control mutants caught).
 
 .. list-table::
    :header-rows: 1

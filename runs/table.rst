@@ -927,3 +927,143 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - 0
      - 3.135
      - r109_clock_eco
+   * - r118
+     - a62edbf, damage mark on tuser
+     - sign-off lock, design and bench groups: 17 of 17 bench runs, bad_packets passing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r118_tuser_mark
+   * - r119
+     - 457efe6 (release 3.0) with the current lock's bench
+     - sign-off bench group: FAIL, bad_packets with 22 errors (16 of 17)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r118_tuser_mark
+   * - r120
+     - a62edbf, make final from synthesis
+     - final layout: ungated +0.164 ns, 2.695 / 0.679 ns, 4 typical tree pins over 150 ps
+     - n/a
+     - n/a
+     - n/a
+     - 832 tracks on 559 edges over adjusted capacity, free tracks
+     - 0
+     - n/a
+     - r118_tuser_mark
+   * - r121
+     - a62edbf with the balancing change of 8f510d1, ungated pad in front of the trunk leaf
+     - final layout: regions met, skew 0.602 ns over 0.6 ns
+     - n/a
+     - n/a
+     - n/a
+     - 832 tracks on 559 edges over adjusted capacity, free tracks
+     - 0
+     - n/a
+     - r118_tuser_mark
+   * - r122
+     - 8f510d1, red frame banks delayed on both sides
+     - final layout, DEF eded65fa...: clock-tree check met, 2.617 / 0.545 and 2.644 / 0.545 ns
+     - +0.157 (ECO stage, nominal RC)
+     - 0
+     - +0.080 (ECO stage)
+     - 832 tracks on 559 edges over adjusted capacity, free tracks
+     - 0
+     - n/a
+     - r118_tuser_mark
+   * - r123
+     - 0f66673, work tree, layout r122
+     - make signoff --record: SIGNOFF FAIL on crossings (out_user unlisted, 30 passed), release-slack FAIL at +0.075 ns
+     - +0.075
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 3.126
+     - r118_tuser_mark
+   * - r124
+     - 0f66673, work tree
+     - the kit's extra DRC rules on r122's GDS: stopped by hand after 80 minutes, the layout superseded; no result
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r118_tuser_mark
+   * - r125
+     - 2d0c401, clean clone, empty HOME
+     - ``.ci/run``, 14 of 14 CI steps, 13.9 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r118_tuser_mark
+   * - r126
+     - 19a06be, setup repaired on the slow corner's capacitance
+     - final layout, DEF 8ca96cad...: clock-tree check met; sign-off slack and electrical groups passing
+     - +0.145
+     - 0
+     - +0.040
+     - 832 tracks on 559 edges over adjusted capacity, free tracks
+     - 0
+     - 3.126
+     - r118_tuser_mark
+   * - r127
+     - 35e010b, work tree
+     - make signoff --record: SIGNOFF PASS (31), own checks 15 of 15, 19.503 mW, standby 13.2%
+     - +0.145
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 3.126
+     - r118_tuser_mark
+   * - r128
+     - adb7bb5, clean clone beside the lock
+     - make signoff --release: SIGNOFF PASS (32), own checks 15 of 15, release rows met, record 19 of 19, same DEF
+     - +0.145
+     - 0
+     - +0.040
+     - n/a
+     - 0
+     - 3.126
+     - r118_tuser_mark
+   * - r129
+     - 35e010b, work tree, layout r126
+     - the kit's extra DRC rules on r126's GDS: 0 markers under 862 rules, 75 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - r118_tuser_mark
+   * - r130
+     - 35e010b, work tree, layout r126
+     - make own-bad, 24 of 24 failing cases fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r118_tuser_mark
+   * - r131
+     - adb7bb5, clean clone, empty HOME
+     - ``.ci/run``, 14 of 14 CI steps, 11.8 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r118_tuser_mark
