@@ -127,7 +127,7 @@ Every ``port_*`` output changes only on the ``clk_core`` edge at which ``sh_clk`
      - Packet path held in reset (core side).
    * - 7
      - clk_rx
-     - Packet unit discarding beats: high from a header that fails its check, sync or type, from a beat with ``tkeep`` other than ``4'b1111``, from a payload word past its packet's limit, and from a first beat after a reset of the packet path that is not a header, through the next ``tlast``. Such a beat that carries ``tlast`` itself leaves the flag low.
+     - Packet unit discarding beats: high from a header that fails its check, sync or type, from a beat with ``tkeep`` other than ``4'b1111``, from the first payload word past its type's word limit or whose entry lies past the end of its table (see Packets), and from a first beat after a reset of the packet path that is not a header, through the next ``tlast``. Such a beat that carries ``tlast`` itself leaves the flag low.
 
 Each flag lags the event that it reports by at most two ``clk_core`` cycles (``clk_rx`` cycles for bit 7). Windows, swaps and boundaries act in the sequencer, which runs ahead of the pins by the output pipeline: flags 0 and 1 rise 7 ``clk_core`` cycles, and flag 2 changes 6 cycles, before the row start or refresh boundary that the pins show (the edge at which ``sh_clk`` falls to begin period 0 of the row time, see Display timing). Flag 0 is the throughput probe: the number of ``clk_core`` cycles that it is high for a row is that row's write time, which must not exceed 1,000 cycles.
 
@@ -242,7 +242,7 @@ All packets are taken in stream order. A configuration packet is staged and take
      - Blank (1) or on (0)
      - Blank at the next display refresh boundary, on at the next correction refresh boundary.
 
-Gain addresses 0 to 127 hold the row gain of panel row *R*, and addresses 128 to 191 the column gain of column ``x = address - 128``. A gap between windows is a time when no correction window is open and the next one opens no sooner than 64 cycles later, so a commit never overlaps a window and a row is never corrected with two settings.
+Gain addresses 0 to 127 hold the row gain of panel row *R*, and addresses 128 to 191 the column gain of column ``x = address - 128``. A gap between windows is a time when no correction window is open and the next one opens no sooner than 76 ``clk_core`` cycles (19 periods) later, so a commit never overlaps a window and a row is never corrected with two settings. A commit that is requested later than that waits until the next window has ended, with flag 5 high and the stream held for about 1,000 cycles, and the row corrected in that window uses the old entries.
 
 Reset values: map entry *m* is ``128*m[4:2] + 2*m[1:0]`` (modules of 16 rows by 16 columns, in reading order), gamma segment ``8c+s`` has base ``2048*s`` and slope 64 (the value is the pixel times 64), brightness is 64, the stream-loss timeout is 0 and the display is blanked. The gain table and the frames are memories and hold no defined value after power-up. They must be written before the first unblank.
 
@@ -472,7 +472,7 @@ Requests that meet
    * - A packet whose ``tlast`` was taken before a ``clk_rx`` reset
      - Every packet still in the crossing FIFO when the reset reaches the core side is either applied in full or lost, which is free. Behind a pending swap a packet may have waited there for up to a refresh (28,800 ``clk_core`` cycles) before the reset. The sender sends its configuration again after a ``clk_rx`` reset.
    * - A gamma or gain commit while the display is blanked
-     - It is made at once, except in the last 76 ``clk_core`` cycles (19 periods) of a row time of the sequencer, when it waits for the start of the next row time with the stream held and flag 5 high, up to 77 cycles longer than the entry count. This keeps a commit off the window that an unblank opens. A commit made at once may leave status flag 5 low throughout.
+     - It is made at once, except in the last 76 ``clk_core`` cycles (19 periods) of a row time of the sequencer, when it waits with the stream held and flag 5 high. Where the next row start opens no window, the wait ends there, up to 77 cycles longer than the entry count. Where it opens one, because an unblank takes effect there, the commit waits until that window has ended, with flag 5 high and the stream held for about 1,000 cycles, and the row corrected in that window uses the old entries. A commit thus never overlaps the window that an unblank opens. A commit made at once may leave status flag 5 low throughout.
    * - A frame end or a scan settings packet near a display refresh boundary (release 1.1)
      - The counting window of Stream loss decides the boundary. *T* and the brightness of one packet always take effect at the same boundary.
    * - A frame swap during a stream loss (release 1.1)
