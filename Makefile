@@ -96,7 +96,7 @@ clean-flow:
 # sign-off, floorplan targets
 CI_STEPS = ci-signoff bench-blanked-bad bench-latency-rtl bench-latency-bad place equiv-place early check-floorplan \
            check-floorplan-bad check-floorplan-spare-bad check-floorplan-bypass-bad check-floorplan-band-bad stream-loss-hold \
-           stream-loss-hold-bad
+           stream-loss-hold-bad bench-settings-only bench-settings-load-bad
 
 .PHONY: ci ci-signoff bench-blanked-bad
 ci:
@@ -390,6 +390,42 @@ bench-blanked-bad: $(OWN)/cells.v
 	$(call four_state_sim,$(BLANKED_BAD)/files.f,coquina_tb,$(BLANKED_BAD)/sim.log,+incdir+tb $(call bench_args,settings))
 	! grep -q "^BENCH PASS" $(BLANKED_BAD)/sim.log
 	grep -q "ERROR blanked display" $(BLANKED_BAD)/sim.log
+
+# Case settings_only: only a scan settings packet loads the stream-loss timeout. The bench's files are
+# locked, so the case stands in tests/ and runs on a copy of the bench that holds it, with the RTL
+# and, as its failing case, with RTL that loads the timeout from the staged first payload word in
+# every cycle but that of a settings commit.
+SETTINGS_ONLY = $(OWN)/settings_only
+
+.PHONY: bench-settings-only bench-settings-load-bad
+
+$(SETTINGS_ONLY)/tb/coquina_tests.svh: $(wildcard tb/*) tests/settings_only_bench.sed tests/settings_only_test.svh
+	rm -rf $(SETTINGS_ONLY) && mkdir -p $(SETTINGS_ONLY) && cp -r tb $(SETTINGS_ONLY)/tb
+	cp tests/settings_only_test.svh $(SETTINGS_ONLY)/tb/
+	sed -f tests/settings_only_bench.sed tb/coquina_tests.svh > $@
+	test "$$(grep -c 'settings_only_test\|test_settings_only' $@)" = 2
+
+# $(call settings_only_run,NAME,CFG_REGS): case settings_only with CFG_REGS as the configuration unit,
+# logged in SETTINGS_ONLY/NAME.log
+settings_only_run = printf '%s\n' $(abspath $(OWN)/cells.v) $(SRAM_MODELS) > $(SETTINGS_ONLY)/$(1).f && \
+  python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')); print('\n'.join(d['files'] + d['bench']['files']))" \
+    | sed -e 's|^tb/|$(SETTINGS_ONLY)/tb/|' -e 's|^rtl/cfg_regs\.sv$$|$(2)|' >> $(SETTINGS_ONLY)/$(1).f && \
+  grep -qx '$(2)' $(SETTINGS_ONLY)/$(1).f && \
+  $(call four_state_sim,$(SETTINGS_ONLY)/$(1).f,coquina_tb,$(SETTINGS_ONLY)/$(1).log,+incdir+$(SETTINGS_ONLY)/tb +test=settings_only +seed=14 +period_ns=8.333); \
+  if test "$$(cat $(SETTINGS_ONLY)/$(1).log.status)" = 0 && grep -q "^BENCH PASS" $(SETTINGS_ONLY)/$(1).log; then \
+    echo "case settings_only on $(1): pass"; \
+  else \
+    echo "case settings_only on $(1): FAIL, $$(grep -m 1 -o 'ERROR .*\|BENCH FAIL.*' $(SETTINGS_ONLY)/$(1).log)"; false; \
+  fi
+
+bench-settings-only: $(OWN)/cells.v $(SETTINGS_ONLY)/tb/coquina_tests.svh
+	@$(call settings_only_run,rtl,rtl/cfg_regs.sv)
+
+bench-settings-load-bad: $(OWN)/cells.v $(SETTINGS_ONLY)/tb/coquina_tests.svh
+	sed -f tests/cases/settings_load_any_commit.sed rtl/cfg_regs.sv > $(SETTINGS_ONLY)/cfg_regs_any_commit.sv
+	test "$$(diff rtl/cfg_regs.sv $(SETTINGS_ONLY)/cfg_regs_any_commit.sv | grep -c '^>')" = 1
+	! ( $(call settings_only_run,any_commit,$(SETTINGS_ONLY)/cfg_regs_any_commit.sv) )
+	grep -q "ERROR settings_only: display shifting after the boundary" $(SETTINGS_ONLY)/any_commit.log
 
 # read-to-pin latency of the plane data, in every bench run on the RTL, the synthesis netlist and the
 # layout's netlist

@@ -190,6 +190,9 @@ Every case builds its bad input at run time, or reads it from ``tests/cases/``, 
    * - ``bench-blanked-bad``
      - RTL that keeps the last data bits on the port bus once the display stops, settings run
      - No ``BENCH PASS``, and ``ERROR blanked display``
+   * - ``bench-settings-load-bad``
+     - RTL whose configuration unit loads the stream-loss timeout from the first staged payload word in every cycle but that of a scan settings commit (``tests/cases/settings_load_any_commit.sed``), case ``settings_only``
+     - No ``BENCH PASS``, and ``ERROR settings_only: display shifting after the boundary``
    * - ``stream-loss-hold-bad``
      - A stand-in for the stream-loss module whose count wraps
      - ``HOLD_255 FAIL``
@@ -206,7 +209,7 @@ Every case builds its bad input at run time, or reads it from ``tests/cases/``, 
      - The standby activity cut after 1,500,000 lines
      - ``FAIL, ... idle_cut.vcd ends at N ns, before the run's end``
 
-``make own-bad`` runs the first 22 rows. ``make ci`` runs the three cases of the floorplan check, ``bench-blanked-bad``, ``bench-latency-bad`` and ``stream-loss-hold-bad``. The mutant and idle-share cases run on their own.
+``make own-bad`` runs the first 24 rows. ``make ci`` runs the four cases of the floorplan check, ``bench-blanked-bad``, ``bench-latency-bad``, ``stream-loss-hold-bad`` and ``bench-settings-load-bad``. The mutant and idle-share cases run on their own.
 
 Proofs, testbench runs and reports
 ----------------------------------
@@ -219,6 +222,8 @@ Proofs, testbench runs and reports
 
 **Stream-loss hold.** ``make stream-loss-hold`` holds the stream-loss count at 255 on its module alone, with the project's cell models, and passes on ``HOLD_255 PASS`` and a clean exit of the simulator. At the block's ports the count needs 256 refreshes (7.4 million cycles), more than the testbench's time allows. It is a step of ``make ci``.
 
+**Timeout load.** The testbench's files are locked, so case ``settings_only`` stands in ``tests/settings_only_test.svh`` and ``make bench-settings-only`` runs it (seed 14, 8.333 ns) in the simulator on the RTL, with a copy of the testbench that holds it (``tests/settings_only_bench.sed``). After bring-up with a timeout of 0 the frames stop. A scan settings packet loads a timeout of 1, and a map, a gamma and a gain packet follow, whose first payload words the configuration unit stages where it staged the settings word, each holding 0 in bits ``[15:8]``, and an unblank. The display must go dark at the next boundary. ``make bench-settings-load-bad`` runs the case on RTL that loads the timeout from the staged word in every cycle but that of a settings commit, which keeps the display on there, and the case fails. Both are steps of ``make ci``; the case does not run on the netlists.
+
 **Reset and scan.** ``make x-after-reset`` samples the control outputs in every ``clk_core`` and ``clk_rx`` cycle of a four-state run on the RTL, and found none unknown in 201,464 samples (r21). ``make scan-shift`` traces the chains from the DEF, which also fails on an idle spare flip-flop on a chain or a flop on no chain, and shifts through each of them on the layout's netlist. The chains were six of 1,371 flops, one of 1,368 and one of 618 (r21).
 
 **Hand-off views.** ``make model-check`` times each corner's Liberty model of the block against the hand-off netlist with that corner's SPEF, from the functional SDC without its driving cells, and passes on ``model check (CORNER): PASS`` for all three. ``make views-sdc-read`` reads each mode's SDC against the netlist in the timer and fails on any warning or error, or without the closing line that counts the clocks read.
@@ -227,7 +232,7 @@ Proofs, testbench runs and reports
 
 **Reports.** Three targets report without a limit. ``make clock-idle-share`` gives, for every clock gate, regional subtree and ungated unit, the share of clocked edges at which no register behind it changes, in the full-load window of the workload run and in standby, ranked by register clock edges spent idle. It reads the activity of ``make power-ratio`` and refuses activity that ends before the run does. ``make cell-classes`` counts the cells that each stage of the last ``make final`` adds after synthesis by class, resizing apart, and fails if a stage database is missing. ``make timing-classes`` gives the worst setup slack of each path class of the timing plan on the routed layout at the slow corner.
 
-**Continuous integration.** ``make ci`` runs 14 steps and ends with ``ci: N passed, M failed``: the sign-off command's lock, design, bench, coverage and mutant checks, ``bench-blanked-bad``, ``bench-latency-rtl``, ``bench-latency-bad``, placement, equivalence of the placed netlist, the early sign-off of the placed DEF, ``check-floorplan`` with its four failing cases, and ``stream-loss-hold`` with its failing case. It took 10 minutes in a clean clone (r87).
+**Continuous integration.** ``make ci`` runs 16 steps and ends with ``ci: N passed, M failed``: the sign-off command's lock, design, bench, coverage and mutant checks, ``bench-blanked-bad``, ``bench-latency-rtl``, ``bench-latency-bad``, placement, equivalence of the placed netlist, the early sign-off of the placed DEF, ``check-floorplan`` with its four failing cases, ``stream-loss-hold`` with its failing case, and ``bench-settings-only`` with its failing case. It took 10 minutes in a clean clone (r87).
 
 Release targets
 ---------------

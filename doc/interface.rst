@@ -320,7 +320,7 @@ Blanked display. ``port_oe_n`` is high, ``sh_clk``, ``port_lat`` and the data ar
 Stream loss
 -----------
 
-Added in release 1.1. The block blanks the display when frames stop arriving and turns it on again when they return. The check is set by the stream-loss timeout *T* in bits ``[15:8]`` of the scan settings word, counted in display refreshes, and *T* = 0 turns it off. Release 1.0 ignored these bits, so a sender must write them as zero to keep the behaviour of release 1.0.
+Added in release 1.1. The block blanks the display when frames stop arriving and turns it on again when they return. The check is set by the stream-loss timeout *T* in bits ``[15:8]`` of the scan settings word, counted in display refreshes, and *T* = 0 turns it off. Only a scan settings packet changes *T*. Pixel, map, gamma, gain, display control and frame end packets leave it as it is, whatever their words hold in bits ``[15:8]``. Release 1.0 ignored these bits, so a sender must write them as zero to keep the behaviour of release 1.0.
 
 A display refresh is 28,800 ``clk_core`` cycles: 240 us in release 2.0 and 277 us in release 1.1 (see Display timing). The same *T* therefore covers 1.154 times less time in release 2.0 (277 / 240, exactly 9.615 / 8.333), and the setting depends on the release (see Setting the timeout).
 

@@ -1,0 +1,1 @@
+s/^\( *assign settings_load = !packet_abort && (commit_type \)== SCAN);$/\1!= SCAN);/
