@@ -232,7 +232,7 @@ Proofs, testbench runs and reports
 
 **Reports.** Three targets report without a limit. ``make clock-idle-share`` gives, for every clock gate, regional subtree and ungated unit, the share of clocked edges at which no register behind it changes, in the full-load window of the workload run and in standby, ranked by register clock edges spent idle. It reads the activity of ``make power-ratio`` and refuses activity that ends before the run does. ``make cell-classes`` counts the cells that each stage of the last ``make final`` adds after synthesis by class, resizing apart, and fails if a stage database is missing. ``make timing-classes`` gives the worst setup slack of each path class of the timing plan on the routed layout at the slow corner.
 
-**Continuous integration.** ``make ci`` runs 16 steps and ends with ``ci: N passed, M failed``: the sign-off command's lock, design, bench, coverage and mutant checks, ``bench-blanked-bad``, ``bench-latency-rtl``, ``bench-latency-bad``, placement, equivalence of the placed netlist, the early sign-off of the placed DEF, ``check-floorplan`` with its four failing cases, ``stream-loss-hold`` with its failing case, and ``bench-settings-only`` with its failing case. It took 10 minutes in a clean clone (r87).
+**Continuous integration.** ``make ci`` runs 16 steps and ends with ``ci: N passed, M failed``: the sign-off command's lock, design, bench, coverage and mutant checks, ``bench-blanked-bad``, ``bench-latency-rtl``, ``bench-latency-bad``, placement, equivalence of the placed netlist, the early sign-off of the placed DEF, ``check-floorplan`` with its four failing cases, ``stream-loss-hold`` with its failing case, and ``bench-settings-only`` with its failing case. It took 7.8 minutes in a clean clone (r132).
 
 Release targets
 ---------------

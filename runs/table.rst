@@ -1067,3 +1067,13 @@ Each row is a run that reached the stage shown. Slack is at the slow corner with
      - n/a
      - n/a
      - r118_tuser_mark
+   * - r132
+     - 5cc96ec, clean clone, empty HOME
+     - ``.ci/run`` with case settings_only and its failing case, 16 of 16 CI steps, 7.8 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r132_settings_only
